@@ -1,0 +1,488 @@
+.. ===========================================================================
+.. spec.rst - link aggregation engine specification
+.. ===========================================================================
+
+============================================
+Radio-link aggregation engine: specification
+============================================
+
+1. Design
+=========
+
+The link aggregation engine (level ``lag``, top module ``lag_top``) is the
+packet side of a four-carrier split-mount microwave radio. Frames from the
+switch MAC arrive on an AXI4-Stream port, have their 802.1Q header replaced
+by a two-byte context ID where the flow is known, and are held in one frame
+store. Each time a carrier is ready, the next piece of the oldest frame is cut
+as a segment sized to that carrier's capacity, numbered and sent. In the
+receive direction the segments of the four carriers are put back in sequence
+order, their headers restored, and the frames returned to the MAC.
+
+The block is implemented flat in IHP SG13G2 at 120 MHz, with about 31,000
+cells and eight SRAM macros. Port and register behaviour is given in the
+companion document *Radio-link aggregation engine: interface*; this document
+gives the formats, rules, clocks, resets, floorplan and budgets.
+
+1.1 Data flow
+-------------
+
+The units below make up the block. Each is one RTL module.
+
+===================  ================  ===========  =============================================
+Unit                 Module            Clock        Function
+===================  ================  ===========  =============================================
+Compressor           ``hdr_compress``  core         header window, body FIFO, hash, lookup,
+                                                    install, refresh sweep, context ID insert
+Frame store          ``tx_store``      core         512 x 64 circular store, frame descriptors
+Link scheduler       ``link_sched``    core         late binding of segments, sequence numbers,
+                                                    segment sizing, store read arbitration
+Gearbox (x4)         ``car_gearbox``   core, car    holding register, pacing, carrier TX port
+Deframer (x4)        ``car_deframer``  car, core    RX capture, header check, truncation,
+                                                    64-bit assembly
+Reorder buffer       ``reorder_buf``   core         four word streams in linked pages
+Resequencer          ``reseq``         core         expected number, heads, loss rules
+Decompressor         ``hdr_restore``   core         context check, header restore, install,
+                                                    m_axis output
+Registers            ``lag_regs``      cfg, core    AXI4-Lite slave, settings, counters
+Clock and reset      ``lag_clkgen``    core         divider, clock muxes, reset synchronizers
+===================  ================  ===========  =============================================
+
+2. Formats
+==========
+
+2.1 Byte order
+--------------
+
+Byte 0 of a frame is the first byte on the wire (the first byte of the
+destination address). On AXI4-Stream, byte *i* of a beat is ``tdata[8i+7:8i]``
+and is valid when ``tkeep[i]`` is set. Every beat but the last of a frame has
+``tkeep`` all ones, and the last beat has ``tkeep`` contiguous from bit 0.
+On a carrier, byte *i* (0 to 3) of a 32-bit word is ``data[8i+7:8i]``. A
+64-bit store or buffer word holds two carrier words, the earlier one in bits
+[31:0].
+
+2.2 Tagged header
+-----------------
+
+A frame is eligible for compression when it carries exactly one 802.1Q tag,
+that is when bytes 12 and 13 are 0x81 0x00 and bytes 16 and 17 are none of
+0x81 0x00, 0x88 0xA8 and 0x91 0x00. Its first 18 bytes are then:
+
+=========  ======  ===========================================
+Bytes      Field   Content
+=========  ======  ===========================================
+0 to 5     DA      destination address
+6 to 11    SA      source address
+12, 13     TPID    0x81 0x00
+14, 15     TCI     PCP (byte 14 bits 7:5), DEI (byte 14 bit 4),
+                   VID (byte 14 bits 3:0, byte 15)
+16, 17     type    EtherType
+=========  ======  ===========================================
+
+2.3 Context ID
+--------------
+
+The context ID is two bytes, sent most significant byte first.
+
+========  =======  =====================================
+Bits      Field    Meaning
+========  =======  =====================================
+15:13     PCP      priority of this frame
+12        DEI      drop eligibility of this frame
+11:9      GEN      generation of the table entry
+8:0       INDEX    table index
+========  =======  =====================================
+
+A compressed frame is the context ID followed by the frame from byte 18. An
+install frame is the context ID followed by the whole frame. A plain frame is
+the frame unchanged.
+
+2.4 Context entry
+-----------------
+
+An entry of either context table is 128 bits, held as two 64-bit SRAM words
+at the same address. The high word is in ``u_txctx1`` (``u_rxctx1``), the low
+word in ``u_txctx0`` (``u_rxctx0``).
+
+===========  =========  ============================================
+Bits         Field      Content
+===========  =========  ============================================
+127          VALID      entry in use (TX table only, see 4.6)
+126:124      GEN        generation, incremented at each install
+123:112      VID        VLAN ID
+111:96       TYPE       EtherType
+95:48        DA         destination address, byte 0 in bits 95:88
+47:0         SA         source address, byte 6 in bits 47:40
+===========  =========  ============================================
+
+2.5 Hash
+--------
+
+The table index is a CRC-9 with the polynomial x^9 + x^4 + 1, initial value
+zero, no final inversion, over 16 bytes taken in this order: DA bytes 0 to 5,
+SA bytes 6 to 11, the VID as two bytes (0000 followed by VID bits 11:8, then
+VID bits 7:0) and the EtherType bytes 16 and 17. Each byte is taken most
+significant bit first. The register is shifted left and the input bit is
+added to the feedback at bit 8, so that a single one bit in the last input
+position gives 0x011.
+
+2.6 Segment header
+------------------
+
+A segment is one header word, sent with ``sof`` set, followed by its payload
+words. The header word has the following fields.
+
+=========  ========  ==========================================================
+Bits       Field     Meaning
+=========  ========  ==========================================================
+31:20      SEQ       sequence number, modulo 4096
+19         FIRST     the segment holds the first byte of its frame
+18         LAST      the segment holds the last byte of its frame
+17:16      KIND      0 plain, 1 compressed, 2 install, 3 idle (keep-alive)
+15         RESTART   sent within the restart window of the sender (4.5)
+14:7       LENGTH    payload length in bytes, 1 to 128 (0 for idle)
+6:0        CHECK     CRC-7 of bits 31:7
+=========  ========  ==========================================================
+
+CHECK is a CRC-7 with the polynomial x^7 + x^3 + 1, initial value zero, over
+header bits 31 down to 7, most significant first. A segment carries
+ceil(LENGTH / 4) payload words. In the last payload word, bytes past LENGTH
+are zero.
+
+An idle segment carries no payload. Its SEQ is the number that the sender
+will give to its next segment, and it tells the receiver that this carrier
+will bring no segment with a lower number (4.3).
+
+3. Transmit path
+================
+
+3.1 Compressor
+--------------
+
+The compressor accepts one beat per core cycle. It holds the first
+``HDR_WINDOW_BYTES`` of each frame (parameter, 32 as built, 24 to 48 allowed)
+in a window register while the header is hashed and looked up; beats that
+arrive meanwhile go into a body FIFO behind the window, so that ``s_axis``
+never waits for a lookup. The lookup of one frame overlaps the body of the
+previous one.
+
+Each eligible frame is looked up at its index. On a hit (VALID set and DA, SA,
+VID and TYPE equal) it is sent compressed with the entry's GEN. On a miss the
+entry is written with VALID set, GEN incremented modulo 8 and the frame's
+fields, and the frame is sent as an install frame carrying the new GEN. A
+frame that is not eligible is sent plain. The lookup from the last header
+beat in (beat 2) to the compressed first word out takes at most 7 core cycles
+when no other access holds the table.
+
+A refresh sweep clears VALID (and keeps GEN) of one entry every
+``REFRESH_PERIOD`` core cycles, walking the table in index order, so that an
+install that is lost on the air is repaired within 512 refresh periods. The
+sweep writes only in a cycle in which no lookup is in flight.
+
+Frames of 1 to 1,536 bytes are carried. A frame longer than 1,536 bytes is
+discarded whole and counted in ``TX_DROPPED``. A frame shorter than 18 bytes
+is sent plain.
+
+3.2 Frame store
+---------------
+
+Compressed frames are written into a circular store of 512 words of 64 bits
+(``u_txbuf0`` bits 31:0, ``u_txbuf1`` bits 63:32; port A writes, port B
+reads). Each frame starts on a word boundary. A descriptor FIFO of 16 entries
+holds the start address, length in bytes and KIND of each complete frame. A
+frame becomes available for cutting only when it is complete in the store.
+``s_axis_tready`` falls when the store has fewer than 200 free words or the
+descriptor FIFO is full.
+
+3.3 Segment cutting and late binding
+------------------------------------
+
+Each carrier *k* has an effective code
+
+    C_k = (code_k x (WEIGHT_k + 1)) >> 8
+
+where code_k is ``OVERRIDE_k.CODE`` when ``OVERRIDE_k.EN`` is set and
+``cark_cap`` otherwise. With the default weight of 255, C_k equals the code.
+
+A carrier whose gearbox will need a new segment within two words asks the
+scheduler for one. The scheduler then cuts the next piece of the oldest frame
+in the store, gives it the next sequence number and hands it to that carrier.
+The payload of a segment for carrier *k* is at most
+
+    S(C_k) = 8 x max(2, floor((C_k + 1) / 16)) bytes,
+
+so 128 bytes at code 255, 64 at 128 and 16 at 32 and below. Every segment but
+the last of its frame is exactly S(C_k) long, so segments start on store word
+boundaries. Requests from several carriers in one cycle are served in carrier
+order starting after the last carrier served (round robin). A frame's
+segments carry consecutive numbers.
+
+A carrier takes no new segment when any of the following holds:
+
+- C_k is below ``MIN_CODE``;
+- it is in its warm-up time (3.5);
+- another carrier's segment is overdue (3.4).
+
+3.4 Pacing and code changes
+---------------------------
+
+Each gearbox adds C_k to a credit accumulator every clk_car cycle and may send
+a word when the credit is at least 255, which it then spends. Credit is held
+at 255 while there is nothing to send. A carrier with code C therefore sends
+at most C words in every 255 clk_car cycles, and one word every cycle at 255.
+
+When C_k falls to 0, the gearbox abandons its segment: no further word of it
+is sent and its store space is released. The far end drops the truncated
+segment (4.2).
+
+A segment is overdue when it has been on the air longer than it would have
+taken at the code it was sized for, plus 8 clk_car cycles. This follows a
+code drop in mid-segment. While any segment is overdue, no carrier takes a
+new segment, so that the lead of the other carriers over the stretched
+segment, and with it the receiver's reorder buffer, stays within its budget
+(8.4).
+
+3.5 Keep-alive and warm-up
+--------------------------
+
+A carrier with C_k at least ``MIN_CODE`` that has sent no header word for 64
+clk_car cycles sends an idle segment. A carrier enters warm-up when C_k rises
+to ``MIN_CODE`` or above from below it, and when the core or car domain
+leaves reset. In warm-up it sends only idle segments (every 64 clk_car
+cycles) for ``TIMEOUT`` core cycles, and then takes segments as usual. The
+receiver therefore marks a returning carrier active before its first real
+segment can be overtaken by a later number on a faster carrier.
+
+3.6 Sequence numbers and restart
+--------------------------------
+
+Numbering starts at 0 after a core reset. Every segment and idle segment sent
+within the restart window, which lasts 2 x ``TIMEOUT`` core cycles from the
+end of the context table sweep after a core reset, has RESTART set.
+
+4. Receive path
+===============
+
+4.1 Deframer
+------------
+
+Each deframer registers its carrier's RX port on clk_car and passes the words
+to the core domain. A word with ``sof`` starts a segment. The header is
+accepted when its CHECK is right, LENGTH is 1 to 128 for KIND 0 to 2 and 0
+for KIND 3. A rejected header, and every word up to the next ``sof``, is
+discarded and counted in ``RX_BAD``. Words without ``sof`` outside a segment
+are discarded.
+
+A segment is truncated when a ``sof`` arrives before all its payload words,
+when its carrier brings no word for 320 clk_car cycles, or when the reorder
+buffer has no free page for it. A truncated segment is kept in the reorder
+stream, marked, so that the resequencer drops it; it is counted in
+``RX_BAD``.
+
+4.2 Reorder buffer
+------------------
+
+The reorder buffer holds 512 words of 64 bits (``u_rob0`` bits 31:0,
+``u_rob1`` bits 63:32; port A writes, port B reads) as a pool of 128 pages of
+4 words. Each carrier's stream is a chain of pages, linked by a next-page
+table, and a free-page map holds unused pages. A page returns to the pool
+when its last word has been read or skipped.
+
+In a carrier's stream each segment occupies one header word followed by
+ceil(words / 2) payload words, where words is the number of 32-bit payload
+words received. The header word is reserved when the header arrives and
+written when the segment ends:
+
+========  ===========================================================
+Bits      Content
+========  ===========================================================
+31:0      the segment header word as received
+36:32     payload words used in the buffer, 0 to 16
+37        TRUNCATED
+63:38     zero
+========  ===========================================================
+
+A segment is complete once its header word is written. Writes from the four
+deframers are served round robin, one a cycle.
+
+4.3 Resequencer
+---------------
+
+Sequence numbers are compared modulo 4096. A number *n* is later than the
+expected number E when (n - E) mod 4096 is 1 to 2047, and behind E when it is
+2048 to 4095.
+
+The resequencer keeps E and, for each carrier, the header of the oldest
+complete segment in that carrier's stream (its head). In every core cycle the
+following rules apply, in this order:
+
+1. A head that is behind E is dropped and its pages freed. An idle head whose
+   SEQ is not later than E is dropped too.
+2. A complete head equal to E is released: its payload words are read out to
+   the decompressor in order, and E advances by one. A truncated head equal to
+   E is dropped, counted, and E advances.
+3. Otherwise E is missing. It is skipped (E advances and ``RX_SKIPPED``
+   counts) when any of these holds:
+
+   a. every active carrier has a head later than E, and at least one
+      carrier is active;
+   b. the missing-number timer reaches ``TIMEOUT``;
+   c. the reorder buffer has fewer than 6 free pages.
+
+The missing-number timer counts core cycles while E is missing, at least one
+head is later than E, and no carrier is receiving the segment numbered E.
+It restarts whenever E changes.
+
+A carrier is active while it has brought a word within the last ``TIMEOUT``
+core cycles. A carrier with no head has not passed E. A carrier never reorders
+its own segments, so once its head is later than E it will not bring E.
+
+Head select and the advance of E form a loop that is closed in one core
+cycle.
+
+4.4 Acquisition
+---------------
+
+After a core reset the resequencer has no expected number. In the first
+cycle in which any carrier has a head, E is set to the oldest head's number
+and normal operation starts. It acquires in the same way when, for one
+``TIMEOUT``, heads have been dropped as behind and no segment was released.
+
+4.5 Far-end restart
+-------------------
+
+When a head with RESTART set is seen outside the restart hold, the
+resequencer takes E from that head, sends a restart marker to the
+decompressor (which invalidates its whole context table and closes any open
+frame), and starts the restart hold. For the first ``TIMEOUT`` core cycles of
+the hold every head without RESTART is dropped, which removes the far end's
+old segments from slower carriers. For 3 x ``TIMEOUT`` core cycles no further
+restart is detected, which covers the sender's restart window plus the
+largest skew.
+
+4.6 Decompressor
+----------------
+
+The decompressor receives released segments in order, with markers for
+skipped numbers and restarts. It reassembles frames from FIRST to LAST:
+
+- a plain frame is passed on unchanged;
+- an install frame writes its entry at INDEX (GEN from its ID, the fields from
+  its header) and is passed on without its ID;
+- a compressed frame is restored when the entry at INDEX is valid with an
+  equal GEN: DA, SA, 0x8100, the TCI from the ID's PCP and DEI and the entry's
+  VID, and the entry's EtherType replace the ID. Otherwise the whole frame is
+  discarded and counted in ``RX_CTX_MISS``.
+
+The validity of RX entries is held in a 512-bit register so that a restart or
+a core reset invalidates the whole table at once.
+
+A skip marker, or a segment with FIRST set while a frame is open, ends the
+open frame at once: its last beat already held is sent with ``tlast``. The
+frame then fails its FCS at the MAC. Segments without FIRST that arrive while
+no frame is open are discarded.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are defined as follows. All functional clocks are synchronous to
+clk_core, with rising edges aligned after reset.
+
+==============  =====================================  ===========  =====================
+Clock           Source                                 Period (ns)  Domain
+==============  =====================================  ===========  =====================
+clk_core        port ``clk_core``, through the core     8.333       datapath, all SRAMs
+                clock mux
+clk_cfg         divide by 2, cfg clock mux output      16.667       AXI4-Lite, registers
+clk_cfg_out     port ``clk_cfg_out``                   16.667       forwarded
+clk_car         divide by 4, car clock mux output      33.333       gearboxes, deframers
+clk_car_out0-3  ports ``clk_car_out[k]``               33.333       forwarded
+scan_clk        port ``scan_clk``                      40.0         every register, shift
+==============  =====================================  ===========  =====================
+
+The divider is a two-bit counter on clk_core. The cfg and car clocks are the
+outputs of registers that both rise on the core edge that ends count 0.
+The core domain reads the count as the phase of each divided clock.
+
+5.2 Crossings
+-------------
+
+Every crossing between clk_core and a divided clock is an ordinary
+synchronous path. A core register that a divided-clock register reads is
+loaded only in the core cycle that starts at the divided clock's rising edge,
+and a core register that reads a divided-clock register does so in the core
+cycle that ends at that clock's next rising edge, so each value is stable for
+at least one core period before it is sampled. No multicycle path is used.
+
+5.3 Resets
+----------
+
+Resets are active low. ``rst_n`` clears the divider and every domain
+asynchronously. ``rst_core_n``, ``rst_cfg_n`` and ``rst_car_n`` each reset one
+domain. Each domain's reset wrapper samples its domain reset through two
+registers on the domain's own clock, so that a domain reset alone is asserted
+and released synchronously and the domains that keep running see only timed
+paths. ``rst_n`` clears the same registers asynchronously and is released
+through them.
+
+The minimum lengths below clear every pipeline and handshake behind a reset.
+
+===============  ===============  ==============================================
+Reset            Minimum length   What it clears
+===============  ===============  ==============================================
+``rst_n``        16 core cycles   divider, all domains (the divided clocks stop)
+``rst_core_n``   16 core cycles   datapath, both context tables, counters
+``rst_cfg_n``    8 cfg cycles     AXI4-Lite slave, settings back to defaults
+``rst_car_n``    8 car cycles     gearbox and deframer carrier sides
+===============  ===============  ==============================================
+
+A domain in reset accepts no transfer on its ports: ``s_axis_tready``,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
+carrier RX words are ignored. Its outputs ``m_axis_tvalid``,
+``s_axil_bvalid``, ``s_axil_rvalid`` and ``cark_tx_valid`` are low.
+
+A core reset alone:
+
+- clears both context tables. The TX table is cleared by a sweep of 512 core
+  cycles after the reset, during which ``s_axis_tready`` stays low;
+- restarts numbering, with RESTART set for the restart window (3.6);
+- puts the resequencer into acquisition (4.4);
+- keeps the frame boundaries on both AXI4-Stream ports. The block keeps an
+  in-frame bit for each stream, cleared only by ``rst_n``. If the MAC was in
+  mid-frame on ``s_axis``, the block discards its beats up to and including
+  ``tlast`` after the reset. If a frame was open on ``m_axis``, the block's
+  first beat after the reset is a one-byte beat (``tkeep`` 0x01, data zero)
+  with ``tlast``, which closes that frame with a bad FCS.
+
+A cfg reset alone returns every setting to its default and leaves the
+counters running. A car reset alone stops all four carriers: segments in
+flight are abandoned and truncated at the far end, and each carrier then
+warms up (3.5).
+
+5.4 Modes
+---------
+
+Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1: the three clock muxes select scan_clk (the cfg and car
+muxes through a delay cell that matches the divider), the synchronized resets
+are held inactive, and the SRAM enables are held off.
+
+6. Memories
+===========
+
+Each memory is a kit macro behind a wrapper, with A_DLY and B_DLY tied to 1,
+the BIST inputs tied off and the enables held off in test mode. All ports are
+on clk_core. Read data is registered at the macro pins with no logic in
+between.
+
+===========================  ====================================  ===============================
+Instances                    Macro                                 Use
+===========================  ====================================  ===============================
+``u_txctx0``, ``u_txctx1``   RM_IHPSG13_1P_512x64_c2_bm_bist       TX context table, 512 x 128
+``u_rxctx0``, ``u_rxctx1``   RM_IHPSG13_1P_512x64_c2_bm_bist       RX context table, 512 x 128
+``u_txbuf0``, ``u_txbuf1``   RM_IHPSG13_2P_512x32_c2_bm_bist       frame store, 512 x 64
+``u_rob0``, ``u_rob1``       RM_IHPSG13_2P_512x32_c2_bm_bist       reorder buffer, 512 x 64
+===========================  ====================================  ===============================

@@ -1,0 +1,19 @@
+// ===========================================================================
+// lag_clk_gate.v - clock gate wrapper with test enable
+// ===========================================================================
+
+module lag_clk_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule
