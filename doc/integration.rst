@@ -1,0 +1,298 @@
+.. ===========================================================================
+.. integration.rst - clocks, modes, port budgets and crossings for the chip
+.. ===========================================================================
+
+================================================
+Radio-link aggregation engine: integration notes
+================================================
+
+1. Design
+=========
+
+The block ``lag_top`` takes one functional clock from the chip, clk_core at
+120 MHz, and makes its register clock clk_cfg (60 MHz) and its carrier clock
+clk_car (30 MHz) from it with a two-bit divider at the clock centre. Both
+divided clocks leave the block again: clk_cfg on ``clk_cfg_out`` beside the
+register port, and clk_car on ``clk_car_out[k]`` beside carrier group *k*.
+The register and carrier ports are timed against these forwarded clocks at
+their own pins, and the Ethernet ports against clk_core as it arrives at the
+block's registers. In test mode a scan clock from the tester replaces all
+three clocks.
+
+The constraints are written for OpenSTA. ``constraints/func.sdc`` and
+``constraints/shift.sdc`` define the two sign-off modes, and
+``constraints/flow.sdc`` is read by the layout flow, which times both modes
+at once. Every number in this document is also in those files.
+
+2. Clocks
+=========
+
+The clocks below are defined in the constraints. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps. The divided clocks are generated
+clocks on the outputs of their clock multiplexers (cells
+``u_clkgen.u_cfg_mux.u_mux`` and ``u_clkgen.u_car_mux.u_mux`` of the flat
+netlist), which drive their trees. The forwarded clocks are generated clocks
+on the output ports.
+
+==============  ===============================  ===========  =================  ======
+Clock           Created on                       Period (ns)  Uncertainty (ns)   Mode
+                                                              setup / hold
+==============  ===============================  ===========  =================  ======
+clk_core        port ``clk_core``                8.333        0.25 / 0.05        func
+clk_cfg         cfg clock mux output, clk_core   16.667       0.50 / 0.05        func
+                divided by 2
+clk_cfg_out     port ``clk_cfg_out``, from       16.667       0.50 / 0.05        func
+                clk_cfg
+clk_car         car clock mux output, clk_core   33.333       1.00 / 0.05        func
+                divided by 4
+clk_car_out0-3  ports ``clk_car_out[k]``, from   33.333       1.00 / 0.05        func
+                clk_car
+scan_clk        port ``scan_clk``                40.0         1.20 / 0.05        shift
+==============  ===============================  ===========  =================  ======
+
+The divided clocks rise on the same clk_core edge after reset, so every path
+between clk_core, clk_cfg and clk_car is timed as an ordinary synchronous path
+(section 6). The clocks are ideal until the tree is built and propagated
+after it.
+
+3. Modes
+========
+
+Two modes are timed. The test inputs are held by case analysis in each, as
+the table shows.
+
+=====  ===========  =========  =====================================================
+Mode   test_mode    scan_en    Clocks at the registers
+=====  ===========  =========  =====================================================
+func   0            0          clk_core, clk_cfg and clk_car; forwarded clocks at
+                               their ports
+shift  1            1          scan_clk at every register and SRAM, through the three
+                               clock multiplexers; the divider is bypassed, the
+                               synchronized resets are held inactive and the SRAM
+                               enables are held off
+=====  ===========  =========  =====================================================
+
+In shift mode the forwarded clock ports carry scan_clk. They are defined as
+generated clocks of scan_clk, so that they are clock outputs in both modes.
+
+4. Port budgets
+===============
+
+4.1 Functional mode
+-------------------
+
+The chip's share of each port path is given as an input or output delay.
+Ethernet delays count from the mean arrival of clk_core at the block's
+registers, so the clock owner need not know the block's insertion delay. The
+register and carrier delays count from the forwarded clock at its pin. The
+last column is what remains inside the block for the slowest path at the
+given setup uncertainty.
+
+==========================  ===============  ===========  ===========  ==============
+Ports                       Reference        Input (ns)   Output (ns)  Block share
+                                             min / max    min / max    (ns)
+==========================  ===============  ===========  ===========  ==============
+``s_axis_*``, ``m_axis_*``  clk_core, mean   0.0 / 3.7    0.0 / 3.7    4.38
+                            arrival
+``s_axil_*``                clk_cfg_out pin  0.0 / 8.3    0.0 / 8.3    7.87
+``cark_*`` (k = 0 to 3)     clk_car_outk     0.0 / 15.0   0.0 / 15.0   17.33
+                            pin
+``scan_in``, ``scan_out``   clk_core, mean   0.0 / 4.0    0.0 / 4.0    4.08
+                            arrival
+==========================  ===============  ===========  ===========  ==============
+
+The scan ports carry nothing in functional mode. After stitching, their paths
+exist and are timed so that no endpoint is left unconstrained. The chip must
+hold ``scan_in`` steady and may leave ``scan_out`` unread.
+
+4.2 Shift mode
+--------------
+
+In shift mode every data port is timed against scan_clk at the tester, with
+delays counted from the mean arrival of scan_clk at the registers.
+
+=================================================  ===========  ===========
+Ports                                              Input (ns)   Output (ns)
+                                                   min / max    min / max
+=================================================  ===========  ===========
+``scan_in``, ``scan_out`` and every functional     0.0 / 10.0   0.0 / 10.0
+data port
+=================================================  ===========  ===========
+
+4.3 Drivers, loads and design rules
+-----------------------------------
+
+The port environment assumed in both modes is listed below. The drivers stand
+for a repeater of the chip next to the block edge, and the load for such a
+repeater's input with about 100 um of wire.
+
+=========================================  ========================================
+Item                                       Value
+=========================================  ========================================
+Driver of ``clk_core`` and ``scan_clk``    sg13g2_buf_8
+Driver of every other input                sg13g2_buf_4
+Load on every output                       20 fF
+Maximum fanout                             8 (Liberty, binds clock trees too)
+Maximum transition                         2.507 ns (Liberty)
+Derate, cells and nets                     0.95 early, 1.05 late
+=========================================  ========================================
+
+5. Resets and test inputs
+=========================
+
+The four reset inputs are asynchronous. ``rst_n`` clears the divider and all
+domains through the reset synchronizers of the clock generator, and each
+domain reset enters the first stage of its own synchronizer (specification,
+section 5.3). No reset input has an input delay. Each is bounded by a maximum
+delay of 4.0 ns from the pin to the synchronizer registers, with clock
+latency ignored and hold not checked, so that the reset net stays short and
+buffered. The chip may change a reset at any time, and must hold it asserted
+for the minimum length that the specification gives.
+
+``test_mode`` is a static strap and ``scan_en`` changes only in test, so both
+are held by case analysis in each sign-off mode. In the layout constraints
+``scan_en`` is timed against scan_clk (10.0 ns) and against clk_core
+(4.0 ns), and ``test_mode`` is excluded from timing.
+
+6. Crossings
+============
+
+6.1 Clock pairs
+---------------
+
+The clock pairs that have paths are listed below. Every pair is timed, with
+the tightest edge pair that the waveforms allow. For clk_core against a
+divided clock that is one core period for setup and the common edge for
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - Launch
+     - Capture
+     - What crosses
+     - Why it is safe
+   * - clk_cfg
+     - clk_core
+     - settings, read by the core domain directly
+     - synchronous, load-enable rule (6.2)
+   * - clk_core
+     - clk_cfg
+     - counter snapshot and status read by the register port
+     - synchronous, load-enable rule
+   * - clk_core
+     - clk_car
+     - segment words in the gearbox holding registers
+     - synchronous, load-enable rule
+   * - clk_car
+     - clk_core
+     - received words, capacity codes and carrier state
+     - synchronous, load-enable rule
+   * - clk_cfg, clk_cfg_out
+     - clk_cfg_out, clk_cfg
+     - register port outputs and inputs
+     - port budget against the forwarded clock
+   * - clk_car, clk_car_outk
+     - clk_car_outk, clk_car
+     - carrier port outputs and inputs
+     - port budget against the forwarded clock
+   * - none (asynchronous)
+     - clk_core, clk_cfg, clk_car
+     - ``rst_n``, ``rst_core_n``, ``rst_cfg_n``, ``rst_car_n``
+     - two-stage reset synchronizers, bounded at 4.0 ns
+
+No path runs between clk_cfg and clk_car. In shift mode every register is on
+scan_clk and the only asynchronous inputs are the resets.
+
+6.2 Load-enable rule
+--------------------
+
+The divider's phase count in the core domain gives the phase of each divided
+clock. A core register that a divided-clock register reads is loaded only in
+the core cycle that starts at the divided clock's rising edge, and a core
+register that reads a divided-clock register samples it at the end of the
+core cycle that ends at that clock's next rising edge. Each value is
+therefore stable for at least one core period before it is sampled, which is
+the setup window that static timing checks, so no multicycle path is used.
+In the direction from a divided clock to clk_core the hold check at the
+common edge is real, because the core register samples on the edge at which
+the divided register changes. The skew between the core tree and each divided
+tree at crossing registers must therefore stay within 0.6 ns.
+
+7. Timing exceptions
+====================
+
+The exceptions are listed below, each with its reason. There is no multicycle
+path, no disabled timing arc and no false path between functional clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Files
+     - Exception
+     - Reason
+   * - func, shift
+     - case analysis on ``test_mode`` and ``scan_en`` (0 in func, 1 in
+       shift)
+     - selects the mode; both are static within a mode
+   * - all
+     - generated clocks clk_cfg and clk_car on the clock multiplexer outputs
+     - the divided clocks drive their trees from there; the tree builder
+       fails on a clock created on the divider register itself
+   * - all
+     - ``set_max_delay 4.0 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from the four reset inputs
+     - asynchronous inputs into reset synchronizers, bounded but not timed
+       against a clock
+   * - flow
+     - generated clocks scan_cfg and scan_car of scan_clk on the clock
+       multiplexer outputs, added only after the tree is built
+     - a clock created on a pin stops others there, so scan_clk needs them
+       to reach the divided trees for hold repair, and two clocks on one
+       multiplexer output stop the tree builder
+   * - flow
+     - logically exclusive clock groups: the clk_core family against the
+       scan_clk family
+     - test_mode selects one family at every clock multiplexer
+   * - flow
+     - ``set_false_path`` from ``test_mode``
+     - a strap that changes only with the clocks stopped; sign-off times
+       each of its values as a mode
+
+8. Requirements on the chip
+===========================
+
+The chip's clock owner must provide the following.
+
+- clk_core at 120 MHz on the ``clk_core`` pin, driven by a cell no weaker
+  than sg13g2_buf_8. The constraints set no source latency, and the block's
+  own insertion delay from that pin to every register and SRAM is at most
+  2.7 ns at the slow corner (specification, section 8.7).
+- Jitter and chip skew to the pin within the uncertainty assumed above:
+  0.25 ns for setup and 0.05 ns for hold on clk_core.
+- Timing of the register master against ``clk_cfg_out`` and of each framer
+  against its own ``clk_car_out[k]``, with the outside budgets of section 4.1
+  counted at those pins. Inside the block the forwarded clocks leave within
+  0.6 ns of the internal registers of their domain (target for the layout,
+  checked at sign-off).
+- scan_clk at 25 MHz or slower from the tester, with ``test_mode`` changed
+  only while all clocks are stopped.
+
+9. Constraint files
+===================
+
+The three files are read from the project root. Each sources the sign-off
+tool's helper, whose ``at_mean_arrival`` gives the reference for the
+Ethernet and shift budgets. Before the clock tree it gives the plain clock,
+and once ``::clock_tree_built`` is 1 the register nearest the mean arrival.
+A flow must therefore read the constraints again after the tree is built,
+with that variable set.
+
+``flow.sdc`` leaves ``test_mode`` and ``scan_en`` free and defines clk_core
+and scan_clk together, so that placement and repair see the paths of both
+modes. It adds the scan clocks on the divided trees only after the tree. The
+clock multiplexer cells are found by cell type and instance name, and every
+file stops with an error if they are missing, so that a renamed netlist
+cannot leave the divided clocks undefined.
