@@ -377,6 +377,183 @@ module lag_top #(
     // =======================================================================
 
     // TX-PATH-BEGIN
+
+    // compressor to frame store
+    wire         tx_frame_start;
+    wire         tx_st_ready;
+    wire         tx_out_valid;
+    wire [63:0]  tx_out_data;
+    wire [3:0]   tx_out_bytes;
+    wire         tx_out_last;
+    wire         tx_out_abort;
+    wire [1:0]   tx_out_kind;
+
+    // frame store to scheduler
+    wire         tx_desc_valid;
+    wire [8:0]   tx_desc_start;
+    wire [10:0]  tx_desc_len;
+    wire [1:0]   tx_desc_kind;
+    wire         tx_desc_pop;
+    wire         tx_st_rd_en;
+    wire [8:0]   tx_st_rd_addr;
+    wire [8:0]   tx_rel_addr;
+
+    // scheduler and gearboxes
+    wire [3:0]   tx_seg_req;
+    wire [3:0]   tx_seg_give;
+    wire [24:0]  tx_give_fields;
+    wire [8:0]   tx_give_addr;
+    wire [4:0]   tx_give_words;
+    wire [3:0]   tx_rd_req;
+    wire [35:0]  tx_rd_addr;
+    wire [3:0]   tx_rd_grant;
+    wire [3:0]   tx_rd_valid;
+    wire [3:0]   tx_unread_valid;
+    wire [35:0]  tx_unread_addr;
+    wire [3:0]   tx_car_ok;
+    wire [31:0]  tx_idle_hdr;
+    wire         tx_car_down;
+    wire [31:0]  tx_gb_cap;
+    wire [3:0]   tx_gb_alive;
+    wire [3:0]   tx_gb_overdue;
+    wire [3:0]   tx_gb_sent;
+    wire         tx_sweep_ending;
+
+    hdr_compress #(
+        .HDR_WINDOW_BYTES (HDR_WINDOW_BYTES)
+    ) u_compress (
+        .clk           (clk_core_g),
+        .rst_n         (rst_core_sn),
+        .rst_por_n     (rst_por_sn),
+        .set_refresh   (set_refresh),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tkeep  (s_axis_tkeep),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .st_ready      (tx_st_ready),
+        .frame_start   (tx_frame_start),
+        .out_valid     (tx_out_valid),
+        .out_data      (tx_out_data),
+        .out_bytes     (tx_out_bytes),
+        .out_last      (tx_out_last),
+        .out_abort     (tx_out_abort),
+        .out_kind      (tx_out_kind),
+        .txctx_en      (txctx_en),
+        .txctx_we      (txctx_we),
+        .txctx_addr    (txctx_addr),
+        .txctx_wdata   (txctx_wdata),
+        .txctx_bmask   (txctx_bmask),
+        .txctx_rdata   (txctx_rdata),
+        .sweeping      (tx_sweeping),
+        .sweep_ending  (tx_sweep_ending),
+        .ev_tx_dropped (ev_tx_dropped)
+    );
+
+    tx_store u_store (
+        .clk              (clk_core_g),
+        .rst_n            (rst_core_sn),
+        .in_valid         (tx_out_valid),
+        .in_data          (tx_out_data),
+        .in_bytes         (tx_out_bytes),
+        .in_last          (tx_out_last),
+        .in_abort         (tx_out_abort),
+        .in_kind          (tx_out_kind),
+        .frame_start      (tx_frame_start),
+        .st_ready         (tx_st_ready),
+        .desc_valid       (tx_desc_valid),
+        .desc_start       (tx_desc_start),
+        .desc_len         (tx_desc_len),
+        .desc_kind        (tx_desc_kind),
+        .desc_pop         (tx_desc_pop),
+        .rd_en            (tx_st_rd_en),
+        .rd_addr          (tx_st_rd_addr),
+        .rel_addr         (tx_rel_addr),
+        .txbuf_wr_en      (txbuf_wr_en),
+        .txbuf_wr_addr    (txbuf_wr_addr),
+        .txbuf_wr_data    (txbuf_wr_data),
+        .txbuf_rd_en      (txbuf_rd_en),
+        .txbuf_rd_addr    (txbuf_rd_addr),
+        .ev_tx_frame      (ev_tx_frame),
+        .ev_tx_install    (ev_tx_install),
+        .ev_tx_compressed (ev_tx_compressed)
+    );
+
+    link_sched u_sched (
+        .clk           (clk_core_g),
+        .rst_n         (rst_core_sn),
+        .car_phase     (car_phase),
+        .set_min_code  (set_min_code),
+        .set_timeout   (set_timeout),
+        .set_weight    (set_weight),
+        .set_override  (set_override),
+        .sweep_ending  (tx_sweep_ending),
+        .desc_valid    (tx_desc_valid),
+        .desc_start    (tx_desc_start),
+        .desc_len      (tx_desc_len),
+        .desc_kind     (tx_desc_kind),
+        .desc_pop      (tx_desc_pop),
+        .gb_cap        (tx_gb_cap),
+        .gb_alive      (tx_gb_alive),
+        .gb_overdue    (tx_gb_overdue),
+        .gb_sent       (tx_gb_sent),
+        .seg_req       (tx_seg_req),
+        .seg_give      (tx_seg_give),
+        .give_fields   (tx_give_fields),
+        .give_addr     (tx_give_addr),
+        .give_words    (tx_give_words),
+        .rd_req        (tx_rd_req),
+        .rd_addr       (tx_rd_addr),
+        .rd_grant      (tx_rd_grant),
+        .rd_valid      (tx_rd_valid),
+        .st_rd_en      (tx_st_rd_en),
+        .st_rd_addr    (tx_st_rd_addr),
+        .unread_valid  (tx_unread_valid),
+        .unread_addr   (tx_unread_addr),
+        .rel_addr      (tx_rel_addr),
+        .car_code      (car_code),
+        .car_ok        (tx_car_ok),
+        .idle_hdr      (tx_idle_hdr),
+        .car_down      (tx_car_down),
+        .ev_tx_segment (ev_tx_segment)
+    );
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_gearbox
+            car_gearbox u_gearbox (
+                .clk_core     (clk_core_g),
+                .rst_core_n   (rst_core_sn),
+                .car_phase    (car_phase),
+                .seg_req      (tx_seg_req[k]),
+                .seg_give     (tx_seg_give[k]),
+                .give_fields  (tx_give_fields),
+                .give_addr    (tx_give_addr),
+                .give_words   (tx_give_words),
+                .rd_req       (tx_rd_req[k]),
+                .rd_addr      (tx_rd_addr[9 * k +: 9]),
+                .rd_grant     (tx_rd_grant[k]),
+                .rd_valid     (tx_rd_valid[k]),
+                .rd_data      (txbuf_rd_data),
+                .unread_valid (tx_unread_valid[k]),
+                .unread_addr  (tx_unread_addr[9 * k +: 9]),
+                .code         (car_code[8 * k +: 8]),
+                .code_ok      (tx_car_ok[k]),
+                .idle_hdr     (tx_idle_hdr),
+                .car_down     (tx_car_down),
+                .clk_car      (clk_car_g),
+                .rst_car_n    (rst_car_sn),
+                .cap          (car_cap[8 * k +: 8]),
+                .cap_reg      (tx_gb_cap[8 * k +: 8]),
+                .alive        (tx_gb_alive[k]),
+                .overdue      (tx_gb_overdue[k]),
+                .sent_toggle  (tx_gb_sent[k]),
+                .tx_data      (car_tx_data[32 * k +: 32]),
+                .tx_valid     (car_tx_valid[k]),
+                .tx_sof       (car_tx_sof[k])
+            );
+        end
+    endgenerate
+
     // TX-PATH-END
 
     // =======================================================================
@@ -396,6 +573,141 @@ module lag_top #(
     wire [1:0]  rs_mark;
 
     // RX-PATH-BEGIN
+
+    // deframers to reorder buffer
+    wire [3:0]   rx_resv;
+    wire [3:0]   rx_pay;
+    wire [3:0]   rx_fill;
+    wire [3:0]   rx_space;
+    wire [3:0]   rx_pay_pend;
+    wire [255:0] rx_pay_data;
+    wire [3:0]   rx_pay_ack;
+    wire [3:0]   rx_fill_pend;
+    wire [151:0] rx_fill_data;
+    wire [3:0]   rx_fill_ack;
+
+    // deframers to resequencer
+    wire [3:0]   rx_word_seen;
+    wire [3:0]   rx_seg_open;
+    wire [47:0]  rx_seg_seq;
+    wire [3:0]   rx_seg_bad;
+
+    // reorder buffer and resequencer
+    wire         rx_rel_start;
+    wire [1:0]   rx_rel_car;
+    wire [4:0]   rx_rel_words;
+    wire         rx_rel_credit;
+    wire         rx_rel_busy;
+    wire         rx_rel_issue;
+    wire [3:0]   rx_drop;
+    wire [19:0]  rx_drop_words;
+    wire [3:0]   rx_head_load;
+    wire         rx_rel_load;
+    wire         rx_free_low;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_deframer
+            car_deframer #(
+                .SLOT (k)
+            ) u_deframer (
+                .clk_car   (clk_car_g),
+                .rst_car_n (rst_car_sn),
+                .clk       (clk_core_g),
+                .rst_n     (rst_core_sn),
+                .car_phase (car_phase),
+                .rx_data   (car_rx_data[32 * k +: 32]),
+                .rx_valid  (car_rx_valid[k]),
+                .rx_sof    (car_rx_sof[k]),
+                .buf_resv  (rx_resv[k]),
+                .buf_pay   (rx_pay[k]),
+                .buf_fill  (rx_fill[k]),
+                .buf_space (rx_space[k]),
+                .pay_pend  (rx_pay_pend[k]),
+                .pay_data  (rx_pay_data[64 * k +: 64]),
+                .pay_ack   (rx_pay_ack[k]),
+                .fill_pend (rx_fill_pend[k]),
+                .fill_data (rx_fill_data[38 * k +: 38]),
+                .fill_ack  (rx_fill_ack[k]),
+                .word_seen (rx_word_seen[k]),
+                .seg_open  (rx_seg_open[k]),
+                .seg_seq   (rx_seg_seq[12 * k +: 12]),
+                .seg_bad   (rx_seg_bad[k])
+            );
+        end
+    endgenerate
+
+    reorder_buf u_reorder (
+        .clk          (clk_core_g),
+        .rst_n        (rst_core_sn),
+        .scan_en      (scan_en),
+        .df_resv      (rx_resv),
+        .df_pay       (rx_pay),
+        .df_fill      (rx_fill),
+        .df_space     (rx_space),
+        .df_pay_pend  (rx_pay_pend),
+        .df_pay_data  (rx_pay_data),
+        .df_pay_ack   (rx_pay_ack),
+        .df_fill_pend (rx_fill_pend),
+        .df_fill_data (rx_fill_data),
+        .df_fill_ack  (rx_fill_ack),
+        .rel_start    (rx_rel_start),
+        .rel_car      (rx_rel_car),
+        .rel_words    (rx_rel_words),
+        .rel_credit   (rx_rel_credit),
+        .rel_busy     (rx_rel_busy),
+        .rel_issue    (rx_rel_issue),
+        .drop         (rx_drop),
+        .drop_words   (rx_drop_words),
+        .head_load    (rx_head_load),
+        .rel_load     (rx_rel_load),
+        .free_low     (rx_free_low),
+        .rob_wr_en    (rob_wr_en),
+        .rob_wr_addr  (rob_wr_addr),
+        .rob_wr_data  (rob_wr_data),
+        .rob_rd_en    (rob_rd_en),
+        .rob_rd_addr  (rob_rd_addr)
+    );
+
+    reseq u_reseq (
+        .clk             (clk_core_g),
+        .rst_n           (rst_core_sn),
+        .cfg_phase       (cfg_phase),
+        .set_timeout     (set_timeout),
+        .word_seen       (rx_word_seen),
+        .seg_open        (rx_seg_open),
+        .seg_seq         (rx_seg_seq),
+        .seg_bad         (rx_seg_bad),
+        .rob_rd_data     (rob_rd_data),
+        .head_load       (rx_head_load),
+        .rel_load        (rx_rel_load),
+        .rel_issue       (rx_rel_issue),
+        .rel_busy        (rx_rel_busy),
+        .free_low        (rx_free_low),
+        .rel_start       (rx_rel_start),
+        .rel_car         (rx_rel_car),
+        .rel_words       (rx_rel_words),
+        .rel_credit      (rx_rel_credit),
+        .drop            (rx_drop),
+        .drop_words      (rx_drop_words),
+        .rs_valid        (rs_valid),
+        .rs_ready        (rs_ready),
+        .rs_data         (rs_data),
+        .rs_bytes        (rs_bytes),
+        .rs_sos          (rs_sos),
+        .rs_eos          (rs_eos),
+        .rs_first        (rs_first),
+        .rs_last         (rs_last),
+        .rs_kind         (rs_kind),
+        .rs_mark         (rs_mark),
+        .rx_active       (rx_active),
+        .rx_acquiring    (rx_acquiring),
+        .rx_restart_hold (rx_restart_hold),
+        .ev_rx_skipped   (ev_rx_skipped),
+        .ev_rx_dropped   (ev_rx_dropped),
+        .ev_rx_bad       (ev_rx_bad),
+        .ev_rx_restart   (ev_rx_restart)
+    );
+
     // RX-PATH-END
 
     hdr_restore u_restore (

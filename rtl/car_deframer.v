@@ -1,0 +1,301 @@
+// ===========================================================================
+// car_deframer.v - carrier RX capture, header check and word assembly
+// ===========================================================================
+
+module car_deframer #(
+    parameter SLOT = 0
+) (
+    input  wire        clk_car,
+    input  wire        rst_car_n,
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [1:0]  car_phase,
+
+    // carrier RX port
+    input  wire [31:0] rx_data,
+    input  wire        rx_valid,
+    input  wire        rx_sof,
+
+    // reorder buffer
+    output wire        buf_resv,
+    output wire        buf_pay,
+    output wire        buf_fill,
+    input  wire        buf_space,
+    output reg         pay_pend,
+    output reg  [63:0] pay_data,
+    input  wire        pay_ack,
+    output reg         fill_pend,
+    output reg  [37:0] fill_data,
+    input  wire        fill_ack,
+
+    // resequencer
+    output wire        word_seen,
+    output wire        seg_open,
+    output wire [11:0] seg_seq,
+    output wire        seg_bad
+);
+
+    // =======================================================================
+    // Carrier side
+    // =======================================================================
+
+    reg [31:0] car_data;
+    reg        car_valid;
+    reg        car_sof;
+
+    always @(posedge clk_car or negedge rst_car_n) begin
+        if (!rst_car_n) begin
+            car_valid <= 1'b0;
+            car_sof   <= 1'b0;
+        end else begin
+            car_valid <= rx_valid;
+            car_sof   <= rx_sof;
+        end
+    end
+
+    always @(posedge clk_car) begin
+        car_data <= rx_data;
+    end
+
+    // =======================================================================
+    // Core capture
+    // =======================================================================
+
+    reg [31:0] word_data;
+    reg        word_valid;
+    reg        word_sof;
+
+    // sampled in the core cycle that ends at the next clk_car edge
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+            word_sof   <= 1'b0;
+        end else if (car_phase == 2'd3) begin
+            word_valid <= car_valid;
+            word_sof   <= car_sof;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (car_phase == 2'd3) begin
+            word_data <= car_data;
+        end
+    end
+
+    // Each deframer acts in its own core cycle of the clk_car period, so the
+    // reorder buffer sees at most one slot allocation per cycle.
+    localparam [1:0] SLOT_PHASE = SLOT;
+
+    wire slot;
+    wire word_in;
+
+    assign slot    = (car_phase == SLOT_PHASE);
+    assign word_in = slot & word_valid;
+
+    // =======================================================================
+    // Header check
+    // =======================================================================
+
+    function [6:0] crc7;
+        input [24:0] bits;
+        integer i;
+        reg [6:0] state;
+        reg       feedback;
+        begin
+            state = 7'd0;
+            for (i = 24; i >= 0; i = i - 1) begin
+                feedback = state[6] ^ bits[i];
+                state    = {state[5:0], 1'b0} ^ {3'b000, feedback, 2'b00, feedback};
+            end
+            crc7 = state;
+        end
+    endfunction
+
+    wire [1:0] hdr_kind;
+    wire [7:0] hdr_length;
+    wire       hdr_idle;
+    wire       crc_ok;
+    wire       length_ok;
+    wire       hdr_ok;
+    wire [5:0] hdr_words;
+
+    assign hdr_kind   = word_data[17:16];
+    assign hdr_length = word_data[14:7];
+    assign hdr_idle   = (hdr_kind == 2'd3);
+    assign crc_ok     = (crc7(word_data[31:7]) == word_data[6:0]);
+    assign length_ok  = hdr_idle ? (hdr_length == 8'd0)
+                                 : ((hdr_length != 8'd0) & (~hdr_length[7] | (hdr_length[6:0] == 7'd0)));
+    assign hdr_ok     = crc_ok & length_ok;
+    assign hdr_words  = hdr_length[7:2] + {5'd0, (hdr_length[1:0] != 2'd0)};
+
+    // =======================================================================
+    // Segment state
+    // =======================================================================
+
+    reg        in_seg;
+    reg        half;
+    reg [5:0]  need;
+    reg [4:0]  used;
+    reg [31:0] seg_hdr;
+    reg        idle_wait;
+    reg [8:0]  silence;
+    reg        bad_late;
+
+    // word classes
+    wire hdr_in;
+    wire payload;
+    wire last_word;
+    wire pay_alloc;
+    wire pay_ok;
+    wire pay_fail;
+
+    assign hdr_in    = word_in & word_sof;
+    assign payload   = word_in & ~word_sof & in_seg;
+    assign last_word = (need == 6'd1);
+    assign pay_alloc = payload & (half | last_word);
+    assign pay_ok    = pay_alloc & buf_space;
+    assign pay_fail  = pay_alloc & ~buf_space;
+
+    // segment ends
+    wire end_ok;
+    wire end_early;
+    wire end_silent;
+    wire end_trunc;
+    wire seg_end;
+    wire [4:0] end_used;
+
+    assign end_ok     = payload & last_word & buf_space;
+    assign end_early  = hdr_in & in_seg;
+    assign end_silent = slot & ~word_valid & in_seg & (silence == 9'd319);
+    assign end_trunc  = pay_fail | end_early | end_silent;
+    assign seg_end    = end_ok | end_trunc;
+    assign end_used   = used + {4'd0, end_ok};
+
+    // new headers
+    wire new_data;
+    wire new_idle;
+    wire hdr_reject;
+
+    assign new_data   = hdr_in & hdr_ok & ~hdr_idle & buf_space;
+    assign new_idle   = hdr_in & hdr_ok & hdr_idle & buf_space;
+    assign hdr_reject = hdr_in & ~(new_data | new_idle);
+
+    // An idle header is written one cycle or more after its slot is
+    // reserved, because the header word of a segment cut short by it may
+    // still be waiting for the write port.
+    wire fill_free;
+    wire idle_go;
+
+    assign fill_free = ~fill_pend | fill_ack;
+    assign idle_go   = idle_wait & fill_free & ~seg_end;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_seg    <= 1'b0;
+            half      <= 1'b0;
+            need      <= 6'd0;
+            used      <= 5'd0;
+            idle_wait <= 1'b0;
+            silence   <= 9'd0;
+            bad_late  <= 1'b0;
+        end else begin
+            // payload words
+            if (payload) begin
+                half <= ~half;
+                need <= need - 6'd1;
+            end
+            if (pay_ok) begin
+                used <= used + 5'd1;
+            end
+            if (seg_end) begin
+                in_seg <= 1'b0;
+            end
+
+            // segment start
+            if (new_data) begin
+                in_seg <= 1'b1;
+                half   <= 1'b0;
+                need   <= hdr_words;
+                used   <= 5'd0;
+            end
+
+            // idle header
+            if (new_idle) begin
+                idle_wait <= 1'b1;
+            end else if (idle_go) begin
+                idle_wait <= 1'b0;
+            end
+
+            // silence
+            if (slot) begin
+                if (word_valid | ~in_seg) begin
+                    silence <= 9'd0;
+                end else begin
+                    silence <= silence + 9'd1;
+                end
+            end
+
+            bad_late <= end_trunc & hdr_reject;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (new_data | new_idle) begin
+            seg_hdr <= word_data;
+        end
+    end
+
+    // =======================================================================
+    // Words for the reorder buffer
+    // =======================================================================
+
+    assign buf_resv = new_data | new_idle;
+    assign buf_pay  = pay_ok;
+    assign buf_fill = seg_end | idle_go;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pay_pend  <= 1'b0;
+            fill_pend <= 1'b0;
+        end else begin
+            if (pay_ok) begin
+                pay_pend <= 1'b1;
+            end else if (pay_ack) begin
+                pay_pend <= 1'b0;
+            end
+            if (buf_fill) begin
+                fill_pend <= 1'b1;
+            end else if (fill_ack) begin
+                fill_pend <= 1'b0;
+            end
+        end
+    end
+
+    // payload pair, earlier word low
+    always @(posedge clk) begin
+        if (payload & ~half) begin
+            pay_data <= {32'd0, word_data};
+        end else if (payload) begin
+            pay_data[63:32] <= word_data;
+        end
+    end
+
+    // header word with its buffer count and truncation flag
+    always @(posedge clk) begin
+        if (idle_go) begin
+            fill_data <= {6'd0, seg_hdr};
+        end else if (seg_end) begin
+            fill_data <= {end_trunc, end_used, seg_hdr};
+        end
+    end
+
+    // =======================================================================
+    // Resequencer status
+    // =======================================================================
+
+    assign word_seen = word_in;
+    assign seg_open  = in_seg;
+    assign seg_seq   = seg_hdr[31:20];
+    assign seg_bad   = end_trunc | hdr_reject | bad_late;
+
+endmodule
