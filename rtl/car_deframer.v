@@ -9,6 +9,7 @@ module car_deframer #(
     input  wire        rst_car_n,
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [1:0]  car_phase,
 
     // carrier RX port
@@ -22,10 +23,10 @@ module car_deframer #(
     output wire        buf_fill,
     input  wire        buf_space,
     output reg         pay_pend,
-    output reg  [63:0] pay_data,
+    output wire [63:0] pay_data,
     input  wire        pay_ack,
     output reg         fill_pend,
-    output reg  [37:0] fill_data,
+    output wire [37:0] fill_data,
     input  wire        fill_ack,
 
     // resequencer
@@ -42,14 +43,17 @@ module car_deframer #(
     reg [31:0] car_data;
     reg        car_valid;
     reg        car_sof;
+    reg        car_up;
 
     always @(posedge clk_car or negedge rst_car_n) begin
         if (!rst_car_n) begin
             car_valid <= 1'b0;
             car_sof   <= 1'b0;
+            car_up    <= 1'b0;
         end else begin
             car_valid <= rx_valid;
             car_sof   <= rx_sof;
+            car_up    <= 1'b1;
         end
     end
 
@@ -64,22 +68,32 @@ module car_deframer #(
     reg [31:0] word_data;
     reg        word_valid;
     reg        word_sof;
+    reg        word_up;
 
     // sampled in the core cycle that ends at the next clk_car edge
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
             word_sof   <= 1'b0;
+            word_up    <= 1'b0;
         end else if (car_phase == 2'd3) begin
             word_valid <= car_valid;
             word_sof   <= car_sof;
+            word_up    <= car_up;
         end
     end
 
-    always @(posedge clk) begin
-        if (car_phase == 2'd3) begin
-            word_data <= car_data;
-        end
+    wire word_clk;
+
+    lag_clk_gate u_word_gate (
+        .clk         (clk),
+        .enable      (car_phase == 2'd3),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word_data <= car_data;
     end
 
     // Each deframer acts in its own core cycle of the clk_car period, so the
@@ -156,10 +170,13 @@ module car_deframer #(
     assign pay_ok    = pay_alloc & buf_space;
     assign pay_fail  = pay_alloc & ~buf_space;
 
-    // segment ends
+    // Segment ends. A carrier reset loses words, so the segment open at
+    // that time is truncated. Later payload words could belong to a
+    // segment whose header was lost.
     wire end_ok;
     wire end_early;
     wire end_silent;
+    wire end_down;
     wire end_trunc;
     wire seg_end;
     wire [4:0] end_used;
@@ -167,7 +184,8 @@ module car_deframer #(
     assign end_ok     = payload & last_word & buf_space;
     assign end_early  = hdr_in & in_seg;
     assign end_silent = slot & ~word_valid & in_seg & (silence == 9'd319);
-    assign end_trunc  = pay_fail | end_early | end_silent;
+    assign end_down   = slot & ~word_up & in_seg;
+    assign end_trunc  = pay_fail | end_early | end_silent | end_down;
     assign seg_end    = end_ok | end_trunc;
     assign end_used   = used + {4'd0, end_ok};
 
@@ -239,10 +257,17 @@ module car_deframer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (new_data | new_idle) begin
-            seg_hdr <= word_data;
-        end
+    wire hdr_clk;
+
+    lag_clk_gate u_hdr_gate (
+        .clk         (clk),
+        .enable      (new_data | new_idle),
+        .test_enable (scan_en),
+        .gclk        (hdr_clk)
+    );
+
+    always @(posedge hdr_clk) begin
+        seg_hdr <= word_data;
     end
 
     // =======================================================================
@@ -272,22 +297,51 @@ module car_deframer #(
     end
 
     // payload pair, earlier word low
-    always @(posedge clk) begin
-        if (payload & ~half) begin
-            pay_data <= {32'd0, word_data};
-        end else if (payload) begin
-            pay_data[63:32] <= word_data;
-        end
+    reg  [31:0] pay_low;
+    reg  [31:0] pay_high;
+    wire        low_clk;
+    wire        high_clk;
+
+    lag_clk_gate u_low_gate (
+        .clk         (clk),
+        .enable      (payload & ~half),
+        .test_enable (scan_en),
+        .gclk        (low_clk)
+    );
+
+    lag_clk_gate u_high_gate (
+        .clk         (clk),
+        .enable      (payload),
+        .test_enable (scan_en),
+        .gclk        (high_clk)
+    );
+
+    always @(posedge low_clk) begin
+        pay_low <= word_data;
     end
 
-    // header word with its buffer count and truncation flag
-    always @(posedge clk) begin
-        if (idle_go) begin
-            fill_data <= {6'd0, seg_hdr};
-        end else if (seg_end) begin
-            fill_data <= {end_trunc, end_used, seg_hdr};
-        end
+    always @(posedge high_clk) begin
+        pay_high <= half ? word_data : 32'd0;
     end
+
+    assign pay_data = {pay_high, pay_low};
+
+    // header word with its buffer count and truncation flag
+    reg  [37:0] fill_word;
+    wire        fill_clk;
+
+    lag_clk_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (buf_fill),
+        .test_enable (scan_en),
+        .gclk        (fill_clk)
+    );
+
+    always @(posedge fill_clk) begin
+        fill_word <= idle_go ? {6'd0, seg_hdr} : {end_trunc, end_used, seg_hdr};
+    end
+
+    assign fill_data = fill_word;
 
     // =======================================================================
     // Resequencer status

@@ -603,6 +603,7 @@ module lag_top #(
     wire [19:0]  rx_drop_words;
     wire [3:0]   rx_head_load;
     wire         rx_rel_load;
+    wire [3:0]   rx_queued;
     wire         rx_free_low;
 
     generate
@@ -614,6 +615,7 @@ module lag_top #(
                 .rst_car_n (rst_car_sn),
                 .clk       (clk_core_g),
                 .rst_n     (rst_core_sn),
+                .scan_en   (scan_en),
                 .car_phase (car_phase),
                 .rx_data   (car_rx_data[32 * k +: 32]),
                 .rx_valid  (car_rx_valid[k]),
@@ -660,6 +662,7 @@ module lag_top #(
         .drop_words   (rx_drop_words),
         .head_load    (rx_head_load),
         .rel_load     (rx_rel_load),
+        .queued       (rx_queued),
         .free_low     (rx_free_low),
         .rob_wr_en    (rob_wr_en),
         .rob_wr_addr  (rob_wr_addr),
@@ -671,6 +674,7 @@ module lag_top #(
     reseq u_reseq (
         .clk             (clk_core_g),
         .rst_n           (rst_core_sn),
+        .scan_en         (scan_en),
         .cfg_phase       (cfg_phase),
         .set_timeout     (set_timeout),
         .word_seen       (rx_word_seen),
@@ -680,6 +684,7 @@ module lag_top #(
         .rob_rd_data     (rob_rd_data),
         .head_load       (rx_head_load),
         .rel_load        (rx_rel_load),
+        .queued          (rx_queued),
         .rel_issue       (rx_rel_issue),
         .rel_busy        (rx_rel_busy),
         .free_low        (rx_free_low),

@@ -30,6 +30,7 @@ module reorder_buf (
     input  wire [19:0]  drop_words,
     output wire [3:0]   head_load,
     output wire         rel_load,
+    output wire [3:0]   queued,
     output reg          free_low,
 
     // reorder buffer SRAM
@@ -380,6 +381,14 @@ module reorder_buf (
     end
 
     assign rel_issue = rel_go;
+
+    // a head is held or on its way
+    genvar car;
+    generate
+        for (car = 0; car < 4; car = car + 1) begin : g_queued
+            assign queued[car] = head_busy[car] | (seg_count[9*car +: 9] != 9'd0);
+        end
+    endgenerate
 
     // =======================================================================
     // Page map
