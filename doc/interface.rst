@@ -144,10 +144,17 @@ cycle is not in the copy and is not lost. A snapshot requested while the core
 domain is in reset copies zeros.
 
 Settings are read by the core domain directly. A write to ``WEIGHTk``,
-``OVERRIDEk`` or ``MIN_CODE`` during traffic takes effect at the next segment
-cut and for pacing at the next clk_car cycle; a segment already cut keeps its
-length. A write to ``TIMEOUT`` takes effect at the next comparison. The order
-of a setting write against a segment cut in the same cycle is free.
+``OVERRIDEk`` or ``MIN_CODE`` during traffic takes effect for segment cuts and
+pacing within two clk_car cycles; a segment already cut keeps its length. A
+write to ``TIMEOUT`` takes effect for each carrier's activity count at that
+carrier's next word, and for the timers at their next comparison. The order of
+a setting write against a segment cut in the same cycle is free.
+
+The slave registers its ready signals, so a transaction takes at least three
+clk_cfg cycles. Address bits 1:0 are ignored. A write to a read-only register
+is answered OKAY and changes nothing. SNAPSHOT is written with ``wstrb[0]``.
+``MIN_CODE`` is clamped when written, so a written 0 reads back as 1;
+``TIMEOUT`` reads back as written and the clamp to 64 applies to its use.
 
 3. Shared resources
 ===================
@@ -168,9 +175,10 @@ gearbox reads                   serves one gearbox a cycle, round robin. A frame
                                 read only after the frame is complete.
 Segment cut: several carriers   Round robin from the carrier after the last one served; the
 ask in one cycle                served carrier gets the next number.
-Reorder buffer: four deframer   The write port serves one deframer a cycle, round robin, each
-writes, release read            with a four-word queue. The read port serves the release and
-                                head fetches.
+Reorder buffer: four deframer   The write port serves one deframer a cycle, round robin; each
+writes, release read            deframer holds one payload word and one header word, and a
+                                carrier brings at most one word in four core cycles. The read
+                                port serves the release and head fetches.
 RX table: install and lookup    In frame order; a compressed frame sees every install released
                                 before it.
 Counter: snapshot and           The snapshot takes the value before that cycle's increment.

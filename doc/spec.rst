@@ -235,8 +235,9 @@ When C_k falls to 0, the gearbox abandons its segment: no further word of it
 is sent and its store space is released. The far end drops the truncated
 segment (4.2).
 
-A segment is overdue when it has been on the air longer than it would have
-taken at the code it was sized for, plus 8 clk_car cycles. This follows a
+A segment is overdue when it has been on the air 9 clk_car cycles longer
+than a shadow pacer, running at the code in force when its header went out,
+takes to send it. This follows a
 code drop in mid-segment. While any segment is overdue, no carrier takes a
 new segment, so that the lead of the other carriers over the stretched
 segment, and with it the receiver's reorder buffer, stays within its budget
@@ -256,9 +257,11 @@ segment can be overtaken by a later number on a faster carrier.
 3.6 Sequence numbers and restart
 --------------------------------
 
-Numbering starts at 0 after a core reset. Every segment and idle segment sent
-within the restart window, which lasts 2 x ``TIMEOUT`` core cycles from the
-end of the context table sweep after a core reset, has RESTART set.
+Numbering starts at 0 after a core reset. Every segment and idle segment cut
+within the restart window has RESTART set. The window opens 8 core cycles
+before the end of the context table sweep that follows a core reset and lasts
+2 x ``TIMEOUT`` + 8 core cycles; idle segments sent during the sweep itself
+carry RESTART clear.
 
 4. Receive path
 ===============
@@ -303,7 +306,12 @@ Bits      Content
 ========  ===========================================================
 
 A segment is complete once its header word is written. Writes from the four
-deframers are served round robin, one a cycle.
+deframers are served round robin, one a cycle. A truncated segment keeps only
+its whole buffer words, so its odd last half-word is not written and its
+header records floor(words / 2). A header that finds no free page drops its
+segment whole; it is counted in ``RX_BAD`` and its number is skipped later. A
+page that has been read out returns to the pool when the chain is next
+followed out of it, so each carrier can hold one such page.
 
 4.3 Resequencer
 ---------------
@@ -337,6 +345,10 @@ A carrier is active while it has brought a word within the last ``TIMEOUT``
 core cycles. A carrier with no head has not passed E. A carrier never reorders
 its own segments, so once its head is later than E it will not bring E.
 
+No number is skipped by rule 3a while a carrier's next head is still being
+read from the buffer, since that head may be E. A truncated head equal to E
+is dropped with a skip marker, so that the frame it belongs to is ended.
+
 Head select and the advance of E form a loop that is closed in one core
 cycle.
 
@@ -344,9 +356,13 @@ cycle.
 ---------------
 
 After a core reset the resequencer has no expected number. In the first
-cycle in which any carrier has a head, E is set to the oldest head's number
-and normal operation starts. It acquires in the same way when, for one
-``TIMEOUT``, heads have been dropped as behind and no segment was released.
+cycle in which any carrier has a head, E is set to that head's number, and
+for the next three cycles it moves to any older head that appears; normal
+operation then starts. The resequencer acquires again when heads are still
+being dropped as behind at least one ``TIMEOUT`` after the first such drop,
+with no segment released since and within two ``TIMEOUT``. It then sends a
+skip marker, which closes any open frame, and keeps the decompressor's table.
+A single stale drop on an idle link therefore does not start acquisition.
 
 4.5 Far-end restart
 -------------------
@@ -375,7 +391,9 @@ skipped numbers and restarts. It reassembles frames from FIRST to LAST:
   discarded and counted in ``RX_CTX_MISS``.
 
 The validity of RX entries is held in a 512-bit register so that a restart or
-a core reset invalidates the whole table at once.
+a core reset invalidates the whole table at once. An install entry is written
+when the third word of its frame arrives, even if the frame is later cut. A
+segment of KIND 3 that reaches the decompressor is treated as plain.
 
 A skip marker, or a segment with FIRST set while a frame is open, ends the
 open frame at once: its last beat already held is sent with ``tlast``. The
@@ -486,3 +504,143 @@ Instances                    Macro                                 Use
 ``u_txbuf0``, ``u_txbuf1``   RM_IHPSG13_2P_512x32_c2_bm_bist       frame store, 512 x 64
 ``u_rob0``, ``u_rob1``       RM_IHPSG13_2P_512x32_c2_bm_bist       reorder buffer, 512 x 64
 ===========================  ====================================  ===============================
+
+7. Floorplan
+============
+
+The outline is a rectangle 1.5 wide by 1 high. Utilization is standard-cell
+plus macro area over the core area less the keep-out, 52% at the floorplan of
+the scan-inserted netlist. With 1.204 mm2 of macros (four macros of 784.48 x
+191.34 um and four of 685.49 x 219.77 um) and about 0.6 mm2 of cells, the
+core is
+
+    A_core = (A_macro + A_cell) / (0.52 x (1 - 1/20)) = 3.65 mm2,
+
+or about 2,340 x 1,560 um; the keep-out takes a twentieth of the core. The
+final outline is set from the area of the first scan-inserted netlist and
+recorded in the run records.
+
+The keep-out at the southwest corner is a fifth of the width by a quarter of
+the height (about 470 x 390 um). It has no rows, no cells and routing
+blockages on Metal1 to TopMetal1, because the chip's PLL sits there.
+
+The macros are placed as four pairs. Each pair is stacked with the pin edges
+of its two macros facing a channel of about 80 um that holds the unit's SRAM
+interface registers.
+
+==================  =======================================  ====================
+Pair                Place                                    Channel opens to
+==================  =======================================  ====================
+TX context          west column, top                         west edge, s_axis
+RX context          west column, below it, above keep-out    west edge, m_axis
+TX frame store      east column, top, 200 um from east edge  east logic column
+Reorder buffer      east column, bottom                      east logic column
+==================  =======================================  ====================
+
+The band between the columns holds the scheduler (north), the resequencer
+(south), the registers (north, beside the s_axil pins) and the clock centre.
+The column between the east macros and the east edge holds the gearboxes and
+deframers beside their carrier pins.
+
+The ports are placed by interface: s_axis and m_axis on the west edge,
+s_axil and clk_cfg_out on the north edge, the four carrier groups on the east
+edge from carrier 0 in the north to carrier 3 in the south, each with its
+clk_car_out bit beside it, and clk_core, the resets and the test pins on the
+south edge, clk_core next to the keep-out. Signals use Metal1 to Metal5. The
+grid is Metal1 rails, Metal5 straps (also across every macro's Metal4 supply
+pins) and TopMetal1 straps, which carry the block's supply pins. TopMetal2 is
+left to the chip.
+
+8. Budgets
+==========
+
+8.1 Ethernet margin
+-------------------
+
+A 64-byte tagged frame compresses to 48 bytes, which is 12 payload words and
+one header word on a carrier. The four carriers move one word per core cycle
+together, so the frame takes 13 core cycles of carrier time against 8 core
+cycles on s_axis. The input is therefore 13/8 faster than the carriers for
+compressed frames, and 18/8 for install frames (66 bytes, 17 payload words
+and a header). The body FIFO keeps the compressor at one beat per cycle, so
+the carriers set the rate for every header window from 24 to 48 bytes.
+
+8.2 Throughput
+--------------
+
+At code 255 on all four carriers the block sends and receives 4 x 32 = 128
+bits per clk_car cycle, header words included. The frame store needs one
+64-bit read per two carrier words, so its read port is half used. The
+reorder buffer's release reads one 64-bit word per core cycle, twice the
+incoming rate.
+
+8.3 Segment timing
+------------------
+
+A segment of S(C) bytes at code C takes (S(C) / 4 + 1) x 255 / C clk_car
+cycles on the air. This is 33 cycles (1.1 us) at code 255, 34 at 128, 36 at
+64 and 40 at 32. Below 32 the 16-byte minimum makes segments longer: 80 cycles
+(2.7 us) at code 16.
+
+8.4 Reorder buffer
+------------------
+
+With one carrier 8 us late at full load, the other three deliver 240 words
+each in 8 us (720 carrier words), plus one segment time of 33 words each (99
+words), before the late carrier's segment completes. A segment of w payload
+words takes ceil(w / 2) + 1 buffer words. The worst ratio of the workloads
+is that of install frames (18 carrier words to 10 buffer words), so the
+backlog is
+
+    819 x 10 / 18 = 455 buffer words.
+
+Each carrier can hold two partial pages (one being written, one being read),
+which wastes at most 4 x 2 x 3 = 24 words, and the buffer-full rule keeps 6
+pages (24 words) in hand. The total of 503 words fits the 512-word pool. The
+sender's overdue pause (3.4) keeps a code drop in mid-segment from adding to
+the backlog.
+
+8.5 Timeout
+-----------
+
+The missing-number timer starts only when a later segment is complete and is
+held while the awaited header is arriving, so it must cover the time from a
+later segment's end on a fast carrier to the awaited header on a slow one.
+That is the 8 us of differential carrier delay, plus the start skew of
+segments cut up to two words early (67 ns), plus the deframer and buffer
+latency (about 0.1 us). The default of 9.5 us (1,140 core cycles) leaves 1.3
+us in hand. The keep-alive interval of 64 clk_car cycles (2.1 us) is well
+inside it, so an idle carrier stays active, and the deframer's silence limit
+of 320 clk_car cycles (10.7 us) lies above it.
+
+8.6 SRAM paths
+--------------
+
+The macros' clock-to-output at the slow corner is 6.42 to 6.70 ns. With 5%
+derate (0.33 ns), 0.25 ns of uncertainty and about 0.1 ns of setup, the read
+path leaves about 1.0 ns for the wire to the read register, which therefore
+sits at the macro pins with no logic in between. Clocking the macros 0.5 ns
+ahead of the registers adds 0.5 ns to this path.
+
+Input hold at the slow corner is up to 1.05 ns on DIN and 0.85 ns on ADDR,
+against about 0.37 ns of register clock-to-output. The early macro clock
+adds its 0.5 ns to the hold margin, so most inputs need no delay cells; the
+rest are fixed by hold repair and counted in the cell estimate.
+
+8.7 Clock tree
+--------------
+
+The insertion delay from the clk_core pin to every register and SRAM clock
+pin is at most 2.7 ns at the slow corner, clock gates and the divider
+included. Skew within a domain, and between clk_core and each divided clock at
+crossing registers, is at most 0.6 ns, and the forwarded clocks leave within
+0.6 ns of their internal registers. The trunk from the pin beside the
+keep-out to the clock centre runs on Metal5 at double width, and the divider
+and the three clock muxes sit at the centre, so that all trees start there.
+
+8.8 Static IR drop
+------------------
+
+The static drop on each rail is at most 3% of the supply at the workload's
+power, with the feed points where the chip's TopMetal2 straps would cross
+the block's TopMetal1 straps.

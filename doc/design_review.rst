@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. design_review.rst - findings of the plan reviews and their coverage
+.. ===========================================================================
+
+====================================================
+Radio-link aggregation engine: design review results
+====================================================
+
+1. Findings
+===========
+
+The plan was reviewed twice by engineers who had only the requirements and
+the plan. The first review worked concrete cases in three classes (ordinary
+operation, limits and mode changes, and budgets); the second added five cases
+on idle gaps, reset crossings, restarts, code drops and frame boundaries.
+Every finding below held for the plan. The table gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case (plan as reviewed)
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reorder storage in whole 64-byte pages: with one carrier 8 us late,
+       all-install traffic needs 80 pages of 64, so the buffer-full rule
+       skips segments that are only late.
+     - serious
+     - Each carrier's word stream is packed into chained 32-byte pages from
+       a pool of 128 (specification 4.2); budget in words (8.4).
+     - @@F1@@
+   * - 2
+     - The 8.5 us timeout was shorter than the worst wait: at 8 us skew a
+       128-byte segment that starts with its predecessor finishes 9.1 us
+       later and is skipped.
+     - serious
+     - Timer held while the awaited header is arriving and started only
+       when a later segment is held; 9.5 us default derived in 8.5.
+     - @@F2@@
+   * - 3
+     - Numbers stamped into per-carrier queues: a code drop adds 8.5 us of
+       skew, and a carrier at code 0 strands numbered segments until the
+       numbers wrap.
+     - serious
+     - Late binding from one frame store, segments sized by code, abandon at
+       code 0 (3.3, 3.4).
+     - @@F3@@
+   * - 4
+     - The loss rule compared with each carrier's last-arrived number, which
+       aliases after 2,048 numbers of silence.
+     - serious
+     - The rule reads only present heads; an empty carrier has not passed
+       the number; a silent carrier is inactive (4.3).
+     - @@F4@@
+   * - 5
+     - A far-end restart numbers again from 0, so new segments look behind
+       and stale contexts restore the wrong addresses; a near-end reset is
+       the mirror case.
+     - serious
+     - RESTART flag window, restart hold and table invalidation (3.6, 4.5);
+       acquisition after a near-end reset (4.4).
+     - @@F5@@
+   * - 6
+     - A head that falls behind E after its header arrived stays at the head
+       forever and blocks its carrier.
+     - serious
+     - Every cycle a head behind E is dropped (rule 1 of 4.3).
+     - @@F6@@
+   * - 7
+     - The compressor stalled s_axis during the lookup, so a 24-byte window
+       gave 119 bits per clk_car cycle.
+     - serious
+     - A body FIFO behind the header window; lookups overlap (3.1).
+     - @@F7@@
+   * - 8
+     - clk_cfg was made inside the block and not forwarded, so the register
+       master had no reference for the 8.3 ns budget.
+     - serious
+     - clk_cfg is forwarded on clk_cfg_out and the s_axil budgets count
+       from it.
+     - @@F8@@
+   * - 9
+     - Per-carrier descriptor FIFOs in the resequencer took about 9,000
+       cells against a 0.47 mm2 cell area.
+     - serious
+     - One head header per carrier, read from the reorder stream; units
+       re-estimated to 31,000 cells.
+     - @@F9@@
+   * - 10
+     - The clock plan had no margin, and in shift mode the divided trees
+       arrived 0.41 ns early.
+     - minor
+     - Metal5 trunk at double width, test clock through a delay matching the
+       divider, clock gates at the leaves (5.4, 8.7).
+     - @@F10@@
+   * - 11
+     - SRAM input hold of about 1.0 ns at the slow corner would need delay
+       cells on about 900 macro inputs.
+     - minor
+     - Macro clock pins tapped 0.5 ns early (8.6).
+     - @@F11@@
+   * - 12
+     - After an idle gap every carrier is inactive, so segment N on a slower
+       carrier is skipped as soon as N+1 arrives on a faster one; a carrier
+       returning from a fade is treated the same way.
+     - serious
+     - Idle carriers send keep-alive idle segments; a returning carrier
+       warms up for one timeout; the timer starts only when a later number
+       is held (3.5, 4.3).
+     - @@C1@@
+   * - 13
+     - A domain reset asserted asynchronously clears core registers inside
+       the setup window of clk_car registers that keep running.
+     - serious
+     - Each domain reset is sampled on its own clock, so it asserts and
+       releases synchronously; only rst_n stays asynchronous (5.3).
+     - @@C2@@
+   * - 14
+     - After a far-end restart, old segments still arriving on a slow carrier
+       count as later than the new expected number and block that carrier.
+     - serious
+     - The restart hold drops heads without RESTART for one timeout, and
+       the sender flags segments for two timeouts (3.6, 4.5).
+     - @@C3@@
+   * - 15
+     - A code drop in mid-segment stretches it and lets the other carriers
+       run ahead, overflowing the reorder buffer.
+     - serious
+     - The sender pauses every carrier while a segment is overdue (3.4).
+     - @@C4@@
+   * - 16
+     - Frame boundaries on both streams are undefined after a core reset in
+       mid-frame.
+     - serious
+     - In-frame bits on rst_n only: s_axis discarded up to tlast, an open
+       m_axis frame closed by a one-byte tlast beat (5.3).
+     - @@C5@@
