@@ -1,0 +1,84 @@
+# ===========================================================================
+# tools.mk - the team's tools and how each step calls them
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Programs
+# ---------------------------------------------------------------------------
+
+SYNTH_TOOL    ?= gatesyn
+LAYOUT_TOOL   ?= laypnr
+EQUIV_TOOL    ?= eqcheck
+SIM_TOOL      ?= poppy
+VIEW_TOOL     ?= openroad
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_LIBS     = $(SLOW_LIBS)
+SYNTH_LEFS     = $(SC_LEF) $(MACRO_LEFS)
+
+# $(1): output folder, $(2): log
+define run_synthesis
+	SYNTH_TOP="$(TOP)" SYNTH_OUT_DIR="$(1)" SYNTH_THREADS="$(THREADS)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_SDC="$(FLOW_SDC)" SYNTH_SDC_DIR="$(SIGNOFF_SDC_DIR)" \
+	SYNTH_FILES="$(RTL_FILES)" \
+	$(SYNTH_TOOL) tools/synth.tcl > $(2) 2>&1
+endef
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Thread count is fixed so that a run repeats exactly.
+LAYOUT_RUN     = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level down.
+EQ_DIR         = $(realpath $(BUILD))/equivalence
+EQ_CLOCKS      = clk_core, scan_clk
+EQ_RESET_CYCLES = 16
+
+# $(1): gate netlist, $(2): log
+define run_equivalence
+	test -d "$(realpath $(BUILD))"
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) --remove-port scan_out \
+	    $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(2) 2>&1
+	python3 tools/drop_ports.py scan_out < $(1) > $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(EQ_CLOCKS)]" \
+	    "reset: {rst_n: 0}" \
+	    "reset_cycles: $(EQ_RESET_CYCLES)" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml >> $(abspath $(2)) 2>&1
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
