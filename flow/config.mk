@@ -1,0 +1,99 @@
+# ===========================================================================
+# config.mk - layout settings of the aggregation engine
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+KIT_DIR        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# LEF views are the flow platform's, which sign-off reads as well; the
+# platform has no view of the two-port macro, so that one is the kit's.
+export TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF        = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS    = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                       $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export SLOW_LIBS     = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
+
+# Scan twins are placed only by the flop swap, the clock gates and delay
+# cells only where the RTL instantiates them.
+export DONT_USE      = sg13g2_sdfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+                       sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
+                       sg13g2_dlygate4sd*
+export SCAN_TWINS    = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                       sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1  sg13g2_sdfrbp_1 \
+                       sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+export THREADS       ?= 6
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline from the scan-inserted area; a frozen outline sets CORE_WIDTH and
+# CORE_HEIGHT in microns instead.
+export UTILIZATION   = 0.52
+export ASPECT        = 1.5
+export CORE_WIDTH   ?=
+export CORE_HEIGHT  ?=
+export CORE_MARGIN   = 10
+
+# PLL keep-out at the southwest corner, as shares of the core
+export KEEPOUT_WIDTH  = 0.20
+export KEEPOUT_HEIGHT = 0.25
+
+# Macro pairs: two macros stacked with their pin edges facing a channel
+export MACRO_CHANNEL  = 80
+export WEST_MARGIN    = 60
+export EAST_MARGIN    = 200
+export TOP_MARGIN     = 40
+export BOTTOM_MARGIN  = 40
+export MACRO_HALO     = 4
+export CLOCK_CENTRE   = 40
+
+# Pins
+export PIN_LAYER_HOR  = Metal3
+export PIN_LAYER_VER  = Metal2
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+export RAIL_WIDTH          = 0.44
+export STRAP_M5_WIDTH      = 2.0
+export STRAP_M5_PITCH      = 113.4
+export STRAP_M5_OFFSET     = 28.35
+export STRAP_TM1_WIDTH     = 4.0
+export STRAP_TM1_SPACING   = 4.0
+export STRAP_TM1_PITCH     = 75.6
+export STRAP_TM1_OFFSET    = 20.0
+export MACRO_M5_WIDTH      = 2.0
+export MACRO_M5_PITCH      = 20.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export SIGNAL_LAYERS   = Metal2-Metal5
+export PLACE_DENSITY   = 0.60
+export PLACE_SEED      = 1
+export SETUP_MARGIN    = 0.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+export SCAN_CHAINS     = 8
+export SCAN_BUFFER     = sg13g2_buf_4
+export SCAN_FANOUT     = 8
+export SCAN_OUT_BUFFER = sg13g2_buf_2
