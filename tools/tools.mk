@@ -37,6 +37,11 @@ endef
 LAYOUT_RUN     = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# Clock tree and routing run on their own thread count, also pinned.
+PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(PD_THREADS)
+PD_VIEW_RUN    = THREADS=$(PD_THREADS) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit \
+                 -threads $(PD_THREADS)
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
@@ -82,3 +87,17 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+SIM_THREADS   ?= 2
+
+# The cell and SRAM models run untimed, without their specify blocks, and
+# the SRAMs in their functional form.
+# $(1): top module, $(2): argument file, $(3): log
+define run_simulation
+	$(SIM_TOOL) sim --top $(1) -f $(2) -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+	    --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(3) 2>&1
+endef
