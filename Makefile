@@ -34,6 +34,15 @@ SCAN_NETLIST    := $(BUILD)/$(TOP).scan.v
 PLACED_IMAGE    := $(BUILD)/place/$(TOP).png
 CI_REPORT       := $(BUILD)/place_global/ci_checks.rpt
 EQ_REPORT       := $(BUILD)/equivalence.log
+CTS_DB          := $(BUILD)/cts/$(TOP).odb
+GRT_DB          := $(BUILD)/route_global/$(TOP).odb
+ROUTE_DB        := $(BUILD)/route/$(TOP).odb
+ECO_DB          := $(BUILD)/eco/$(TOP).odb
+FINAL_DB        := $(BUILD)/final/$(TOP).odb
+FINAL_DEF       := $(BUILD)/final/$(TOP).def
+FINAL_GDS       := $(BUILD)/final/$(TOP).gds
+CLOCK_REPORT    := $(BUILD)/final/clocks.rpt
+ROUTED_IMAGE    := $(BUILD)/final/$(TOP).png
 
 # ---------------------------------------------------------------------------
 # Settings by stage
@@ -53,6 +62,13 @@ PDN_VARS        := RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET STRA
 GLOBAL_VARS     := SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_BUFFER \
                    SCAN_FANOUT SCAN_OUT_BUFFER
 PLACE_VARS      := SIGNAL_LAYERS SETUP_MARGIN
+PD_VARS         := FAST_LIBS RCX_RULES PD_THREADS
+CTS_VARS        := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_DELAY_STEP SRAM_CLOCK_LEAD HOLD_MARGIN SETUP_MARGIN
+GRT_VARS        := ROUTE_LAYERS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ANTENNA_CELL \
+                   ANTENNA_MARGIN HOLD_MARGIN
+ROUTE_VARS      := ROUTE_BOTTOM ROUTE_TOP ROUTE_SEED
+ECO_VARS        := ECO_ROUNDS HOLD_MARGIN SETUP_MARGIN
+FINAL_VARS      := FILL_CELLS
 
 define settings_rule
 $(SETTINGS)/$(1).txt: FORCE
@@ -67,14 +83,23 @@ $(eval $(call settings_rule,floorplan,$(FLOORPLAN_VARS)))
 $(eval $(call settings_rule,pdn,$(PDN_VARS)))
 $(eval $(call settings_rule,place_global,$(GLOBAL_VARS)))
 $(eval $(call settings_rule,place,$(PLACE_VARS)))
+$(eval $(call settings_rule,pd,$(PD_VARS)))
+$(eval $(call settings_rule,cts,$(CTS_VARS)))
+$(eval $(call settings_rule,route_global,$(GRT_VARS)))
+$(eval $(call settings_rule,route,$(ROUTE_VARS)))
+$(eval $(call settings_rule,eco,$(ECO_VARS)))
+$(eval $(call settings_rule,final,$(FINAL_VARS)))
 
 .PHONY: FORCE
 FORCE:
 
 COMMON          := flow/common.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
+PD_COMMON       := flow/corners.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
 .PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence \
-        check-floorplan check-floorplan-selftest ci model clean-flow
+        check-floorplan check-floorplan-selftest ci model clean-flow \
+        cts route_global route eco final gds check-clocks check-clocks-selftest \
+        routed-picture signoff
 
 help:
 	@echo "make synth                     synthesis to $(SYNTH_NETLIST), with cells by unit"
@@ -83,12 +108,26 @@ help:
 	@echo "make place_global              global placement and scan chains"
 	@echo "make place                     detailed placement, placed timing report and picture"
 	@echo "make picture                   small picture of the placement as doc/layout_placed.png"
+	@echo "make cts                       clock trunk and trees, early taps, timing repair"
+	@echo "make route_global              global route, antenna repair, timing at global route"
+	@echo "make route                     detailed route on Metal1 to Metal5"
+	@echo "make eco                       timing repair on the extracted routed design"
+	@echo "make final                     fill, checks and the routed DEF"
+	@echo "make gds                       GDS merged with the kit's cells and SRAMs"
+	@echo "make check-clocks              insertion delay and skew, both modes, both corners"
+	@echo "make check-clocks-selftest     the clock check against a tightened skew limit"
+	@echo "make routed-picture            small picture of the routed layout as doc/layout_routed.png"
+	@echo "make signoff                   clean rebuild to GDS, sign-off and the clock check"
 	@echo "make ci-flow                   flow through global placement with its checks"
 	@echo "make equivalence               last netlist of ci-flow against the RTL"
 	@echo "make check-floorplan           placed design against the floorplan and scan targets"
 	@echo "make check-floorplan-selftest  the floorplan check on a DEF with a pin on the wrong side"
 	@echo "make ci                        the checks of every landing"
 	@echo "make model                     protocol models"
+	@echo "make scan-shift                shift test through every chain of $(SCAN_NETLIST)"
+	@echo "make scan-shift-selftest       the shift test on a netlist with two scan inputs swapped"
+	@echo "make xcheck                    four-state RTL run, control outputs known after reset"
+	@echo "make xcheck-selftest           the four-state run on an RTL copy with one reset removed"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -150,6 +189,105 @@ picture: $(PLACED_DB) flow/image.tcl
 	    $(VIEW_RUN) -log $(LOGS)/picture.log flow/image.tcl > /dev/null
 
 # ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl $(PD_COMMON) $(SETTINGS)/cts.txt | $(LOGS)
+	STAGE_IN=$(PLACED_DB) STAGE_DIR=$(BUILD)/cts \
+	    $(PD_RUN) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
+	cat $(BUILD)/cts/clock_tree.rpt $(BUILD)/cts/timing_summary.rpt
+
+route_global: $(GRT_DB)
+
+$(GRT_DB): $(CTS_DB) flow/route_global.tcl $(PD_COMMON) $(SETTINGS)/route_global.txt | $(LOGS)
+	STAGE_IN=$(CTS_DB) STAGE_DIR=$(BUILD)/route_global \
+	    $(PD_RUN) -log $(LOGS)/route_global.log flow/route_global.tcl > /dev/null
+	cat $(BUILD)/route_global/timing_summary.rpt
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GRT_DB) flow/route_detail.tcl $(PD_COMMON) $(SETTINGS)/route.txt | $(LOGS)
+	STAGE_IN=$(GRT_DB) STAGE_DIR=$(BUILD)/route \
+	    $(PD_RUN) -log $(LOGS)/route.log flow/route_detail.tcl > /dev/null
+	cat $(BUILD)/route/route.rpt
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
+	STAGE_IN=$(ROUTE_DB) STAGE_DIR=$(BUILD)/eco \
+	    $(PD_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
+	cat $(BUILD)/eco/timing_summary.rpt
+
+final: $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_DB): $(ECO_DB) flow/final.tcl $(PD_COMMON) $(SETTINGS)/final.txt | $(LOGS)
+	STAGE_IN=$(ECO_DB) STAGE_DIR=$(BUILD)/final \
+	    $(PD_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null
+	cat $(BUILD)/final/final.rpt
+
+gds: $(FINAL_GDS)
+
+GDS_FILES       := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py | $(LOGS)
+	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GDS_FILES="$(GDS_FILES)" \
+	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map TECH_FILE=$(PLATFORM_DIR)/sg13g2.lyt \
+	    klayout -zz -r flow/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@.new > $(LOGS)/gds.log 2>&1
+	mv $@.new $@
+	tail -3 $(LOGS)/gds.log
+
+# Insertion delay and skew in both modes at both corners, on the extracted
+# routed design; any miss fails the target.
+CLOCK_LIMITS    ?=
+CLOCK_RUNS      := func-slow func-fast shift-slow shift-fast
+
+check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
+	mkdir -p $(BUILD)/clocks
+	rm -f $(BUILD)/clocks/*.rpt
+	status=0; for run in $(CLOCK_RUNS); do \
+	    MODE=$${run%-*} CORNER=$${run#*-} STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/clocks \
+	    CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	        $(PD_RUN) -log $(LOGS)/clocks_$$run.log flow/clock_check.tcl > /dev/null || status=1; \
+	    cat $(BUILD)/clocks/$$run.rpt || status=1; \
+	done; exit $$status
+
+# The skew limit cut to 10 ps must make the check fail.
+check-clocks-selftest: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
+	mkdir -p $(SCRATCH)/clocks
+	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks \
+	    CLOCK_LIMITS="skew 0.01" $(PD_RUN) -log $(LOGS)/clocks_selftest.log \
+	    flow/clock_check.tcl > /dev/null; then \
+	    echo "clock check passed a skew limit of 10 ps"; exit 1; fi
+	grep "FAIL skew" $(SCRATCH)/clocks/func-slow.rpt
+	@echo "selftest passed: the clock check failed on the tightened limit"
+
+$(ROUTED_IMAGE): $(FINAL_DEF) flow/image.tcl
+	STAGE_DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=2400 \
+	    $(VIEW_RUN) -log $(LOGS)/routed_image.log flow/image.tcl > /dev/null
+
+routed-picture: $(FINAL_DEF) flow/image.tcl
+	STAGE_DEF=$(FINAL_DEF) IMAGE=doc/layout_routed.png IMAGE_WIDTH=800 \
+	    $(VIEW_RUN) -log $(LOGS)/routed_picture.log flow/image.tcl > /dev/null
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT     ?= build/signoff/lag
+
+# Everything from synthesis on is rebuilt, then the sign-off command and the
+# clock check run; both must pass.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
+	status=0; signoff run signoff/lag.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-clocks || status=1; exit $$status
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -199,4 +337,73 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place_global \
-	    $(BUILD)/place $(BUILD)/equivalence $(LOGS) $(SCAN_NETLIST) $(EQ_REPORT)
+	    $(BUILD)/place $(BUILD)/equivalence $(LOGS) $(SCAN_NETLIST) $(EQ_REPORT) \
+	    $(BUILD)/cts $(BUILD)/route_global $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
+	    $(BUILD)/clocks
+
+# ---------------------------------------------------------------------------
+# Simulation checks
+# ---------------------------------------------------------------------------
+
+SIM_DIR         := build/scan
+SHIFT_DIR       ?= $(SIM_DIR)/shift
+XCHECK_DIR      ?= $(SIM_DIR)/xcheck
+SCAN_REPORT     := $(BUILD)/place_global/scan_chains.rpt
+SIM_MODELS      := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+# The netlist is not rebuilt here: run make place_global first.
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "no scan netlist $(SCAN_NETLIST): run make place_global"; exit 1; }
+	mkdir -p $(SHIFT_DIR)
+	python3 tb/scan_chains.py $(SCAN_REPORT) $(SCAN_NETLIST) > $(SHIFT_DIR)/lengths.f
+	printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SHIFT_DIR)/files.f
+	cat $(SHIFT_DIR)/lengths.f >> $(SHIFT_DIR)/files.f
+	status=0; $(call run_simulation,scan_shift_tb,$(SHIFT_DIR)/files.f,$(SHIFT_DIR)/sim.log) || status=$$?; \
+	    grep -E "^(chain|ERROR|SCAN SHIFT| +[0-9])" $(SHIFT_DIR)/sim.log; \
+	    test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(SHIFT_DIR)/sim.log || \
+	    { tail -n 4 $(SHIFT_DIR)/sim.log; exit 1; }
+
+# A copy of the netlist in which two flops take each other's scan input must
+# fail the shift test on its chains, with the lengths of the real netlist.
+SHIFT_SELFTEST  := $(SIM_DIR)/shift-selftest
+
+scan-shift-selftest:
+	@test -f $(SCAN_NETLIST) || { echo "no scan netlist $(SCAN_NETLIST): run make place_global"; exit 1; }
+	rm -rf $(SHIFT_SELFTEST) && mkdir -p $(SHIFT_SELFTEST)
+	python3 tb/scan_break.py $(SCAN_NETLIST) > $(SHIFT_SELFTEST)/$(TOP).swapped.v
+	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SHIFT_SELFTEST)/$(TOP).swapped.v \
+	    SHIFT_DIR=$(SHIFT_SELFTEST)/run > $(SHIFT_SELFTEST)/make.log 2>&1; then \
+	    echo "shift test passed a netlist with two scan inputs swapped"; exit 1; fi
+	grep "FAIL, " $(SHIFT_SELFTEST)/run/sim.log
+	@echo "selftest passed: the shift test failed on the swapped netlist"
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	status=0; $(call run_simulation,xcheck_tb,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/sim.log) || status=$$?; \
+	    grep -E "^(ERROR|ID|XCHECK)" $(XCHECK_DIR)/sim.log; \
+	    test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/sim.log || \
+	    { tail -n 4 $(XCHECK_DIR)/sim.log; exit 1; }
+
+# A copy of the RTL whose register port leaves bvalid out of its reset must
+# fail the four-state run.
+XCHECK_SELFTEST := $(SIM_DIR)/xcheck-selftest
+
+xcheck-selftest:
+	rm -rf $(XCHECK_SELFTEST) && mkdir -p $(XCHECK_SELFTEST)
+	cp -r rtl $(XCHECK_SELFTEST)/rtl
+	sed -i "0,/bvalid <= 1'b0;/{/bvalid <= 1'b0;/d}" $(XCHECK_SELFTEST)/rtl/lag_regs.v
+	if cmp -s rtl/lag_regs.v $(XCHECK_SELFTEST)/rtl/lag_regs.v; then \
+	    echo "no reset of bvalid found in rtl/lag_regs.v"; exit 1; fi
+	if $(MAKE) --no-print-directory xcheck RTL_FILES="$(addprefix $(XCHECK_SELFTEST)/,$(RTL_FILES))" \
+	    XCHECK_DIR=$(XCHECK_SELFTEST)/run > $(XCHECK_SELFTEST)/make.log 2>&1; then \
+	    echo "four-state run passed an RTL copy without the reset of bvalid"; exit 1; fi
+	grep "ERROR s_axil_bvalid unknown" $(XCHECK_SELFTEST)/run/sim.log
+	@echo "selftest passed: the four-state run failed on the RTL copy"

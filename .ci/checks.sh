@@ -32,6 +32,10 @@ check equivalence make equivalence
 check early      signoff run signoff/lag.toml --early build/lag/place_global/lag_top.def --out build/ci/early
 check floorplan  make check-floorplan
 check floorplan-selftest make check-floorplan-selftest
+check scan-shift make scan-shift
+check scan-shift-selftest make scan-shift-selftest
+check xcheck     make xcheck
+check xcheck-selftest make xcheck-selftest
 check windows    bash tb/run_windows.sh
 
 echo
