@@ -260,8 +260,9 @@ segment can be overtaken by a later number on a faster carrier.
 Numbering starts at 0 after a core reset. Every segment and idle segment cut
 within the restart window has RESTART set. The window opens 8 core cycles
 before the end of the context table sweep that follows a core reset and lasts
-2 x ``TIMEOUT`` + 8 core cycles; idle segments sent during the sweep itself
-carry RESTART clear.
+2 x ``TIMEOUT`` + 8 core cycles in which at least one carrier has C_k at
+least ``MIN_CODE``, so that it cannot pass unseen while every carrier is
+down. Idle segments sent during the sweep itself carry RESTART clear.
 
 4. Receive path
 ===============
@@ -335,14 +336,15 @@ following rules apply, in this order:
    a. every active carrier has a head later than E, and at least one
       carrier is active;
    b. the missing-number timer reaches ``TIMEOUT``;
-   c. the reorder buffer has fewer than 6 free pages.
+   c. the reorder buffer has fewer than 6 free pages, and no head was
+      dropped in this cycle (the next segment of that stream may be E).
 
 The missing-number timer counts core cycles while E is missing, at least one
 head is later than E, and no carrier is receiving the segment numbered E.
 It restarts whenever E changes.
 
-A carrier is active while it has brought a word within the last ``TIMEOUT``
-core cycles. A carrier with no head has not passed E. A carrier never reorders
+A carrier is active while it has brought a word, accepted or discarded,
+within the last ``TIMEOUT`` core cycles. A carrier with no head has not passed E. A carrier never reorders
 its own segments, so once its head is later than E it will not bring E.
 
 No number is skipped by rule 3a while a carrier's next head is still being
@@ -370,11 +372,13 @@ A single stale drop on an idle link therefore does not start acquisition.
 When a head with RESTART set is seen outside the restart hold, the
 resequencer takes E from that head, sends a restart marker to the
 decompressor (which invalidates its whole context table and closes any open
-frame), and starts the restart hold. For the first ``TIMEOUT`` core cycles of
-the hold every head without RESTART is dropped, which removes the far end's
-old segments from slower carriers. For 3 x ``TIMEOUT`` core cycles no further
-restart is detected, which covers the sender's restart window plus the
-largest skew.
+frame), and starts the restart hold. The hold counts only core cycles in which at least
+one carrier is active. For its first ``TIMEOUT`` every head without RESTART,
+idle heads included, is dropped, which removes the far end's old segments
+from slower carriers. For 3 x ``TIMEOUT`` no further restart is detected,
+which covers the sender's restart window plus the largest skew. In the cycle
+in which acquisition or a restart loads E, no head is dropped, released or
+skipped, so that loading E stays out of the one-cycle loop.
 
 4.6 Decompressor
 ----------------
@@ -596,9 +600,17 @@ backlog is
 
 Each carrier can hold two partial pages (one being written, one being read),
 which wastes at most 4 x 2 x 3 = 24 words, and the buffer-full rule keeps 6
-pages (24 words) in hand. The total of 503 words fits the 512-word pool. The
-sender's overdue pause (3.4) keeps a code drop in mid-segment from adding to
-the backlog.
+pages (24 words) in hand. The total of 503 words fits the 512-word pool.
+
+A code drop in mid-segment is bounded by the sender's overdue pause (3.4),
+but segments that the other carriers had started before the pause run to
+their end, and after the stretched segment ends they run ahead by the skew
+again. Their lead is then the skew plus two segment times plus 8 clk_car
+cycles, about 521 words at 8 us of skew and full load. A code drop at the
+full skew and full load can therefore cost one number, which the buffer-full
+rule skips and ``RX_SKIPPED`` counts, and the frame that held it ends early
+with ``tlast``. Without loss the block holds 6.9 us of skew at full load
+through a code drop, and 8 us at any other time.
 
 8.5 Timeout
 -----------
