@@ -377,8 +377,9 @@ one carrier is active. For its first ``TIMEOUT`` every head without RESTART,
 idle heads included, is dropped, which removes the far end's old segments
 from slower carriers. For 3 x ``TIMEOUT`` no further restart is detected,
 which covers the sender's restart window plus the largest skew. In the cycle
-in which acquisition or a restart loads E, no head is dropped, released or
-skipped, so that loading E stays out of the one-cycle loop.
+in which acquisition or a restart loads E, rules 1 to 3 are not applied, so
+that loading E stays out of the one-cycle loop; the hold's own drop of heads
+without RESTART, which compares nothing with E, still acts.
 
 4.6 Decompressor
 ----------------

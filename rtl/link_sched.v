@@ -243,14 +243,16 @@ module link_sched (
         end
     end
 
-    // opened 8 cycles before the sweep ends, so that a header already on
-    // its way out when the window starts still carries RESTART
+    // Opened 8 cycles before the sweep ends, so that a header already on
+    // its way out when the window starts still carries RESTART. Cycles with
+    // every carrier below the minimum code are not counted, because no
+    // segment could carry the flag to the far end then.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_count <= 17'd0;
         end else if (sweep_ending) begin
             restart_count <= {timeout, 1'b0} + 17'd8;
-        end else if (restart_count != 17'd0) begin
+        end else if ((restart_count != 17'd0) & |car_ok) begin
             restart_count <= restart_count - 17'd1;
         end
     end

@@ -168,6 +168,8 @@ module reseq (
 
     assign fetching = |(queued & ~head_valid);
 
+    // A full buffer skips nothing in a cycle that drops a head, because the
+    // next segment of that stream may be E.
     wire [3:0] passed;
     wire       missing;
     wire       all_passed;
@@ -178,7 +180,7 @@ module reseq (
     assign missing    = ~|at_expected;
     assign all_passed = |active & ~|(active & ~passed);
     assign expired    = (timer >= timeout);
-    assign skip       = normal & missing & ~fetching & (all_passed | expired | free_low);
+    assign skip       = normal & missing & ~fetching & (all_passed | expired | (free_low & ~|gone));
 
     always @(*) begin
         rel_car = 2'd0;
@@ -284,12 +286,14 @@ module reseq (
                 acquiring <= 1'b0;
             end
 
-            // restart hold, three parts of one timeout each
+            // Restart hold, three parts of one timeout each. Only cycles with
+            // an active carrier count, so that the hold outlasts the far
+            // end's restart window however long its carriers stay down.
             if (restart_seen) begin
                 hold       <= 1'b1;
                 hold_part  <= 2'd0;
                 hold_count <= 16'd0;
-            end else if (hold) begin
+            end else if (hold & |active) begin
                 if (hold_count + 16'd1 >= timeout) begin
                     hold_count <= 16'd0;
                     hold_part  <= hold_part + 2'd1;
