@@ -33,11 +33,12 @@
   ],
   "bench": {
     "top": "lag_tb",
-    "files": ["tb/lag_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": ["tb/lag_tb_pkg.sv", "tb/lag_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/lag_checks.hex", "tests/cases/lag_frames.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=vectors", "+test=registers", "+test=resets", "+test=load",
+                 "+test=skew", "+test=codes", "+test=restart", "+test=timeout", "+test=faults", "+test=gaps"]
   },
   "spec": "doc/spec.rst",
   "model": "model/lag_ref.py",
