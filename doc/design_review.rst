@@ -33,7 +33,7 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - serious
      - Each carrier's word stream is packed into chained 32-byte pages from
        a pool of 128 (specification 4.2); budget in words (8.4).
-     - @@F1@@
+     - ``load`` (all-install and 81-byte frames, one carrier 8 us late, no skip); pipeline model page accounting
    * - 2
      - The 8.5 us timeout was shorter than the worst wait: at 8 us skew a
        128-byte segment that starts with its predecessor finishes 9.1 us
@@ -41,7 +41,7 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - serious
      - Timer held while the awaited header is arriving and started only
        when a later segment is held; 9.5 us default derived in 8.5.
-     - @@F2@@
+     - ``skew`` (1,522-byte frames at codes 255, 128, 64 and 32 with 8 us of skew, no skip); ``timeout``
    * - 3
      - Numbers stamped into per-carrier queues: a code drop adds 8.5 us of
        skew, and a carrier at code 0 strands numbered segments until the
@@ -49,14 +49,14 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - serious
      - Late binding from one frame store, segments sized by code, abandon at
        code 0 (3.3, 3.4).
-     - @@F3@@
+     - ``codes`` (code drop in mid-segment, a carrier at 0 for 4,200 numbers and back, weight and override writes)
    * - 4
      - The loss rule compared with each carrier's last-arrived number, which
        aliases after 2,048 numbers of silence.
      - serious
      - The rule reads only present heads; an empty carrier has not passed
        the number; a silent carrier is inactive (4.3).
-     - @@F4@@
+     - ``codes`` (silence beyond half the number space); message model, 32-number space
    * - 5
      - A far-end restart numbers again from 0, so new segments look behind
        and stale contexts restore the wrong addresses; a near-end reset is
@@ -64,46 +64,46 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - serious
      - RESTART flag window, restart hold and table invalidation (3.6, 4.5);
        acquisition after a near-end reset (4.4).
-     - @@F5@@
+     - ``restart`` (far-end restart with a carrier 8 us late, then a near-end core reset); message model restart run
    * - 6
      - A head that falls behind E after its header arrived stays at the head
        forever and blocks its carrier.
      - serious
      - Every cycle a head behind E is dropped (rule 1 of 4.3).
-     - @@F6@@
+     - ``timeout`` (awaited header swept across the timeout); pipeline model
    * - 7
      - The compressor stalled s_axis during the lookup, so a 24-byte window
        gave 119 bits per clk_car cycle.
      - serious
      - A body FIFO behind the header window; lookups overlap (3.1).
-     - @@F7@@
+     - ``workload`` at 24 bytes and ``tb/run_windows.sh`` at 24 and 48 bytes, 128 bits per clk_car cycle
    * - 8
      - clk_cfg was made inside the block and not forwarded, so the register
        master had no reference for the 8.3 ns budget.
      - serious
      - clk_cfg is forwarded on clk_cfg_out and the s_axil budgets count
        from it.
-     - @@F8@@
+     - sign-off sdc and slack items on the s_axil ports; ``make check-clocks`` for clk_cfg_out
    * - 9
      - Per-carrier descriptor FIFOs in the resequencer took about 9,000
        cells against a 0.47 mm2 cell area.
      - serious
      - One head header per carrier, read from the reorder stream; units
        re-estimated to 31,000 cells.
-     - @@F9@@
+     - cells and area by unit at the first synthesis (run record *Header window at synthesis*)
    * - 10
      - The clock plan had no margin, and in shift mode the divided trees
        arrived 0.41 ns early.
      - minor
      - Metal5 trunk at double width, test clock through a delay matching the
        divider, clock gates at the leaves (5.4, 8.7).
-     - @@F10@@
+     - ``make check-clocks`` (insertion and skew in both modes, slow and fast corners)
    * - 11
      - SRAM input hold of about 1.0 ns at the slow corner would need delay
        cells on about 900 macro inputs.
      - minor
      - Macro clock pins tapped 0.5 ns early (8.6).
-     - @@F11@@
+     - sign-off hold slack on macro inputs at the fast and slow corners
    * - 12
      - After an idle gap every carrier is inactive, so segment N on a slower
        carrier is skipped as soon as N+1 arrives on a faster one; a carrier
@@ -112,31 +112,31 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - Idle carriers send keep-alive idle segments; a returning carrier
        warms up for one timeout; the timer starts only when a later number
        is held (3.5, 4.3).
-     - @@C1@@
+     - ``gaps`` (20 us idle, then N on a carrier 5 us slower); message model loss run
    * - 13
      - A domain reset asserted asynchronously clears core registers inside
        the setup window of clk_car registers that keep running.
      - serious
      - Each domain reset is sampled on its own clock, so it asserts and
        releases synchronously; only rst_n stays asynchronous (5.3).
-     - @@C2@@
+     - reset synchronizers sampled on their own clock (sign-off crossings check); ``resets`` in each of the four core phases of a clk_car period
    * - 14
      - After a far-end restart, old segments still arriving on a slow carrier
        count as later than the new expected number and block that carrier.
      - serious
      - The restart hold drops heads without RESTART for one timeout, and
        the sender flags segments for two timeouts (3.6, 4.5).
-     - @@C3@@
+     - ``restart``; message model restart run
    * - 15
      - A code drop in mid-segment stretches it and lets the other carriers
        run ahead, overflowing the reorder buffer.
      - serious
      - The sender pauses every carrier while a segment is overdue (3.4).
-     - @@C4@@
+     - ``gaps`` (255 to 64 after a 128-byte header, one carrier 8 us late, no skip); residual risk at the full skew stated in 8.4
    * - 16
      - Frame boundaries on both streams are undefined after a core reset in
        mid-frame.
      - serious
      - In-frame bits on rst_n only: s_axis discarded up to tlast, an open
        m_axis frame closed by a one-byte tlast beat (5.3).
-     - @@C5@@
+     - ``resets`` (open m_axis frames closed, s_axis tails discarded)
