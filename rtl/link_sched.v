@@ -162,7 +162,12 @@ module link_sched (
             source_k <= override_k[8] ? override_k[7:0] : cap_core[8 * car_phase +: 8];
             weight_k <= {1'b0, set_weight[8 * car_phase +: 8]} + 9'd1;
             index_k  <= car_phase;
-            code_next[8 * index_k +: 8] <= scaled_k;
+            case (index_k)
+                2'd0:    code_next[7:0]   <= scaled_k;
+                2'd1:    code_next[15:8]  <= scaled_k;
+                2'd2:    code_next[23:16] <= scaled_k;
+                default: code_next[31:24] <= scaled_k;
+            endcase
         end
     end
 
