@@ -26,10 +26,10 @@ check() {
     fi
 }
 
-check function   signoff run signoff/lag.toml --only lock,design,bench,mutants --out build/ci/function
+check function   signoff run signoff/lag.toml -j 4 --only lock,design,bench,mutants --out build/ci/function
 check flow       make ci-flow
 check equivalence make equivalence
-check early      signoff run signoff/lag.toml --early build/lag/place_global/lag_top.def --out build/ci/early
+check early      signoff run signoff/lag.toml -j 4 --early build/lag/place_global/lag_top.def --out build/ci/early
 check floorplan  make check-floorplan
 check floorplan-selftest make check-floorplan-selftest
 check scan-shift make scan-shift
