@@ -160,7 +160,7 @@ will bring no segment with a lower number (4.3).
 --------------
 
 The compressor accepts one beat per core cycle. It holds the first
-``HDR_WINDOW_BYTES`` of each frame (parameter, 24 as built, 24 to 48 allowed)
+``HDR_WINDOW_BYTES`` of each frame (parameter, 32 as built, 24 to 48 allowed)
 in a window register while the header is hashed and looked up; beats that
 arrive meanwhile go into a body FIFO behind the window, so that ``s_axis``
 never waits for a lookup. The lookup of one frame overlaps the body of the

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module lag_top #(
-    parameter HDR_WINDOW_BYTES = 24
+    parameter HDR_WINDOW_BYTES = 32
 ) (
     // clock and resets
     input  wire        clk_core,
