@@ -21,6 +21,8 @@ module lag_tb;
     logic   clk_core;
     logic   scan_clk;
     logic   rst_n;
+    // outputs are judged only once reset has acted, since the start state is random
+    bit     reset_acted = 1'b0;
     logic   rst_core_n;
     logic   rst_cfg_n;
     logic   rst_car_n;
@@ -32,7 +34,7 @@ module lag_tb;
         forever #(period_ns / 2.0) clk_core = ~clk_core;
     end
 
-    // the scan clock runs but is not selected
+    // the scan clock runs, selected only in shift mode
     initial begin
         scan_clk = 1'b0;
         forever #20.0 scan_clk = ~scan_clk;
@@ -80,6 +82,8 @@ module lag_tb;
     logic        rx_sof   [4];
     logic [7:0]  cap      [4];
     wire  [3:0]  clk_car_out;
+    logic        test_mode;
+    logic        scan_en;
     wire  [7:0]  scan_out;
 
     lag_top dut (
@@ -146,8 +150,8 @@ module lag_tb;
         .car3_cap       (cap[3]),
         .clk_car_out    (clk_car_out),
         .scan_clk       (scan_clk),
-        .test_mode      (1'b0),
-        .scan_en        (1'b0),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .scan_in        (8'd0),
         .scan_out       (scan_out)
     );
@@ -513,13 +517,13 @@ module lag_tb;
         if (sink_check_reset && s_axis_tready)
             fail("s_axis_tready high while the core domain is in reset");
 
-        if (sink_held && rst_n && !sink_check_reset) begin
+        if (sink_held && rst_n && !sink_check_reset && !test_mode) begin
             if (!m_axis_tvalid || m_axis_tdata != sink_held_data || m_axis_tkeep != sink_held_keep
                 || m_axis_tlast != sink_held_last)
                 fail("m_axis: beat changed or withdrawn before it was taken");
         end
 
-        if (m_axis_tvalid && m_axis_tready) begin
+        if (m_axis_tvalid && m_axis_tready && !test_mode) begin
             if (sink_close_owed) begin
                 sink_close_owed = 0;
                 frames_closed++;
@@ -589,6 +593,10 @@ module lag_tb;
     longint      tx_last_header_car [4];
     longint      tx_segment_end_car [4];
     int          idle_floor [4];
+    int          below_headers [4];
+    int          tx_first_carrier;
+    int          tx_last_carrier;
+    int          tx_segments_on [4];
     longint      tx_silent_car [4];
     int          tx_bucket [4];
     int          segment_uid;
@@ -656,6 +664,7 @@ module lag_tb;
         tx_pending.delete();
         for (int k = 0; k < 4; k++)
             idle_floor[k] = -1;
+        tx_first_carrier = -1;
         tx_next_seq = 0;
         tx_highest  = 4095;
         // a frame half sent may already be coming out, cut
@@ -965,6 +974,14 @@ module lag_tb;
         if (now < warm_until[k] - 8 && now > quiet_until)
             fail($sformatf("TX car%0d: segment %0d sent during warm-up (%0d cycles early)", k, seq, warm_until[k] - now));
 
+        // below MIN_CODE only the segments cut before the code fell may follow
+        if (below_headers[k] >= 0 && now > quiet_until) begin
+            below_headers[k]++;
+            if (below_headers[k] > 2)
+                fail($sformatf("TX car%0d: segment %0d taken at code %0d, below MIN_CODE %0d", k, seq, code_now[k],
+                               min_code_effective()));
+        end
+
         // length against the code, when the code has been steady
         if (!word[18] && car_cycle - code_changed_car[k] > 64 && length != segment_size(code_now[k]))
             fail($sformatf("TX car%0d: segment %0d is %0d bytes long at code %0d", k, seq, length, code_now[k]));
@@ -973,6 +990,10 @@ module lag_tb;
 
         if (seq_later(seq, tx_highest))
             tx_highest = seq;
+        if (tx_first_carrier < 0)
+            tx_first_carrier = k;
+        tx_last_carrier = k;
+        tx_segments_on[k]++;
         tx_segments_seen++;
         segment_uid++;
         segment = new();
@@ -1361,6 +1382,10 @@ module lag_tb;
             code_now[k] = code_history[k][0];
             code_changed_car[k] = car_cycle;
         end
+        if (code_max(k) >= min_code_effective() || car_cycle - code_changed_car[k] < 16)
+            below_headers[k] = -1;
+        else if (below_headers[k] < 0)
+            below_headers[k] = 0;
 
         if (link_check_reset && tx_valid[k])
             fail($sformatf("car%0d_tx_valid high while the carrier domain is in reset", k));
@@ -1457,7 +1482,8 @@ module lag_tb;
     generate
         for (gk = 0; gk < 4; gk++) begin : g_carrier
             always @(posedge clk_car_out[gk])
-                carrier_edge(gk);
+                if (reset_acted)
+                    carrier_edge(gk);
         end
     endgenerate
 
@@ -1739,6 +1765,8 @@ module lag_tb;
         rst_core_n = 1'b1;
         rst_cfg_n  = 1'b1;
         rst_car_n  = 1'b1;
+        test_mode  = 1'b0;
+        scan_en    = 1'b0;
         s_axis_tdata  = '0;
         s_axis_tkeep  = '0;
         s_axis_tlast  = 1'b0;
@@ -1779,6 +1807,8 @@ module lag_tb;
             tx_last_header_car[k] = 0;
             tx_segment_end_car[k] = 0;
             idle_floor[k] = -1;
+            below_headers[k] = -1;
+            tx_segments_on[k] = 0;
             tx_silent_car[k] = 0;
             tx_bucket[k] = 2 * 255;
             generator_pace[k] = 255;
@@ -1831,6 +1861,8 @@ module lag_tb;
         sink_check_reset = 0;
         tx_next_seq = 0;
         tx_highest = 4095;
+        tx_first_carrier = -1;
+        tx_last_carrier = -1;
         segment_uid = 0;
         tx_segments_seen = 0;
         tx_abandoned = 0;
@@ -1873,6 +1905,7 @@ module lag_tb;
         repeat (40) @(posedge clk_core) #1;
         rst_n = 1'b0;
         repeat (20) @(posedge clk_core) #1;
+        reset_acted = 1'b1;
         rst_n = 1'b1;
         core_reset_seen(1, 0);
         quiet_until = core_cycle + 64;
@@ -1974,6 +2007,8 @@ module lag_tb;
         check_vectors_run();
         if (test_name == "restart" || test_name == "timeout" || test_name == "faults")
             use_generator();
+        if (test_name == "registers")
+            check_shift_clocks();
         power_on();
         case (test_name)
             "workload": test_workload();

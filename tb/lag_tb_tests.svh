@@ -89,6 +89,31 @@
     endtask
 
     // =======================================================================
+    // Shift mode clocks
+    // =======================================================================
+
+    // the forwarded clocks follow scan_clk in phase while test_mode is set
+    task automatic check_shift_clocks();
+        int wrong;
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        wrong     = 0;
+        @(posedge scan_clk);
+        repeat (8) begin
+            @(posedge scan_clk) #1;
+            if (clk_cfg_out !== 1'b1 || clk_car_out !== 4'hF)
+                wrong++;
+            @(negedge scan_clk) #1;
+            if (clk_cfg_out !== 1'b0 || clk_car_out !== 4'h0)
+                wrong++;
+        end
+        if (wrong > 0)
+            fail($sformatf("shift mode: clk_cfg_out and clk_car_out differ from scan_clk in %0d of 16 samples", wrong));
+        test_mode = 1'b0;
+        scan_en   = 1'b0;
+    endtask
+
+    // =======================================================================
     // Registers
     // =======================================================================
 
@@ -173,6 +198,7 @@
         logic [1:0]  response;
         int          counted;
         int          lost_flows;
+        logic [31:0] dropped;
 
         // reset values
         check_defaults();
@@ -325,6 +351,35 @@
         read_expect(REG_REFRESH, 32'd4, "REFRESH_PERIOD after a core reset");
         write_setting(REG_REFRESH, 32'h2EE0);
         check_defaults();
+
+        // oversize frames and their end marker
+        // An oversize frame puts 190 beats through the body FIFO and a 64-byte frame 5,
+        // so eight pairs leave the marker once in each of the FIFO's eight slots.
+        snapshot();
+        read_register(REG_TX_DROPPED, dropped);
+        read_register(REG_TX_FRAMES, data);
+        for (int n = 0; n < 8; n++) begin
+            source_queue.push_back(new_frame(make_tagged(64'h0000_0800_0000_0000 + n, 64'h0000_0800_0100_0000 + n, 0,
+                                                         300 + n, 16'h0800, 1600, 600 + n)));
+            source_queue.push_back(new_frame(make_tagged(64'h0000_0800_0000_0010 + n, 64'h0000_0800_0100_0010 + n, 0,
+                                                         320 + n, 16'h0800, 64, 700 + n)));
+        end
+        drain(60000);
+        snapshot();
+        counter_within(REG_TX_DROPPED, dropped + 8, dropped + 8, "TX_DROPPED after eight oversize frames");
+        counter_within(REG_TX_FRAMES, data + 8, data + 8, "TX_FRAMES beside eight oversize frames");
+
+        // after a core reset the round robin starts at carrier 0
+        if (tx_last_carrier == 3) begin
+            source_queue.push_back(new_frame(far_flow_frame(30, 64, 800)));
+            drain(20000);
+        end
+        pulse_rst_core_n(0);
+        wait_core(timeout_effective() + 600);
+        source_queue.push_back(new_frame(far_flow_frame(31, 64, 801)));
+        drain(20000);
+        if (tx_first_carrier != 0)
+            fail($sformatf("round robin: first segment after a core reset went to carrier %0d, not 0", tx_first_carrier));
     endtask
 
     // =======================================================================
@@ -524,6 +579,7 @@
     task automatic test_codes();
         int     start_seq;
         int     numbers;
+        int     taken [4];
         longint now;
         logic [31:0] data;
 
@@ -575,6 +631,21 @@
         write_setting(REG_OVERRIDE + 4, 0);
         write_setting(REG_WEIGHT + 0, 255);
         write_setting(REG_OVERRIDE + 12, 0);
+        wait_core(timeout_effective() + 3000);
+
+        // code 16 against MIN_CODE 20, then against 16
+        write_setting(REG_MIN_CODE, 20);
+        set_caps(16, 255, 16, 255);
+        wait_core(6000);
+        read_expect(REG_CODE + 0, 16, "CODE0 at cap 16");
+        read_expect(REG_CODE + 8, 16, "CODE2 at cap 16");
+        taken = tx_segments_on;
+        write_setting(REG_MIN_CODE, inject == "min_code" ? 20 : 16);
+        wait_core(timeout_effective() + 6000);
+        if (tx_segments_on[0] == taken[0] || tx_segments_on[2] == taken[2])
+            fail("codes: carriers 0 and 2 took no segment at code 16 with MIN_CODE 16");
+        set_caps(255, 255, 255, 255);
+        write_setting(REG_MIN_CODE, 16);
         wait_core(timeout_effective() + 3000);
 
         drain(80000);
@@ -637,6 +708,7 @@
     task automatic test_restart();
         bytes_t    victim;
         bytes_t    intruder;
+        bytes_t    single;
         frame_item item;
         logic [31:0] data;
 
@@ -681,6 +753,35 @@
         generator_flush();
         wait_core(4000);
         drain(40000);
+
+        // acquisition after a core reset, with two older heads right behind the first
+        generator_keepalive = 0;
+        set_delays(0, 0, 0, 0);
+        wait_car(300);
+        pulse_rst_core_n(0);
+        far_table.clear();
+        for (int i = 0; i < 512; i++)
+            far_risk[i] = -2;
+        wait_core(200);
+        for (int k = 0; k < 4; k++)
+            generator_credit[k] = 255;
+        for (int k = 2; k >= 0; k--) begin
+            single = far_flow_frame(40 + k, 64, 13000 + k);
+            single[12] = 8'h08;
+            single[13] = 8'h00;
+            item = far_frame(single, k, FAULT_NONE, 0);
+        end
+        generator_flush();
+        wait_car(200);
+        generator_keepalive = 1;
+        far_traffic(40, 24, 64, 14000);
+        generator_flush();
+        wait_core(4000);
+        drain(40000);
+        snapshot();
+        read_register(REG_RX_DROPPED, data);
+        if (data != 0)
+            fail($sformatf("restart: %0d heads dropped around acquisition", data));
         report_frames("restart");
     endtask
 
@@ -698,6 +799,7 @@
         int        trials;
         int        released;
         int        late_uid;
+        int        skipped;
 
         use_generator();
         set_delays(0, 0, 0, 0);
@@ -767,6 +869,32 @@
         $display("timeout: %0d trials, %0d numbers skipped", trials, data);
         if (data > trials - released)
             fail($sformatf("timeout: %0d numbers skipped in %0d trials", data, trials));
+
+        // a gap in the numbers that only a full pool skips, so that every page is taken
+        write_setting(REG_TIMEOUT, 60000);
+        set_delays(0, 0, 0, 0);
+        generator_reserved[0] = far_seq;
+        wait_car(200);
+        skipped = data;
+        far_seq = seq_add(far_seq, inject == "gap" ? 0 : 200);
+        far_lossy_until = core_cycle + 1000000;
+        for (int n = 0; n < 60; n++)
+            item = far_frame(far_flow_frame(n % 8, 120, 95000 + n), 1 + n % 3, FAULT_NONE, 0);
+        generator_flush();
+        wait_core(4000);
+        far_lossy_until = core_cycle;
+        generator_reserved[0] = -1;
+        write_setting(REG_TIMEOUT, timeout_value);
+        wait_car(200);
+        far_traffic(60, 8, 64, 96000);
+        generator_flush();
+        wait_core(4000);
+        drain(40000);
+        snapshot();
+        read_register(REG_RX_SKIPPED, data);
+        $display("timeout: %0d numbers skipped around a full pool", data - skipped);
+        if (data < skipped + 200)
+            fail($sformatf("timeout: %0d numbers skipped across a gap of 200", data - skipped));
         report_frames("timeout");
     endtask
 
@@ -777,6 +905,7 @@
     task automatic test_faults();
         frame_item   item;
         logic [31:0] data;
+        bytes_t      owner;
 
         use_generator();
         set_delays(0, 7, 13, 21);
@@ -798,6 +927,17 @@
             generator_push(3, 0, 32'hDEAD_BEEF, 0);
             far_traffic(20, 8, 200, 1100 + 20 * round);
         end
+
+        // a lost install leaves the older entry at its index, with another GEN
+        owner = far_flow_frame(20, 100, 2000);
+        item = far_frame(owner, -1, FAULT_NONE, 0);
+        far_traffic(10, 8, 200, 2100);
+        item = far_frame(colliding_frame(owner, 100, 2200), -1, FAULT_FLIP, 0);
+        far_traffic(10, 8, 200, 2300);
+        for (int n = 0; n < 2; n++) begin
+            item = far_frame(colliding_frame(owner, 120 + n, 2400 + n), -1, FAULT_NONE, 0);
+            far_traffic(10, 8, 200, 2500 + 20 * n);
+        end
         generator_flush();
         wait_core(8000);
         drain(40000);
@@ -805,6 +945,9 @@
         read_register(REG_RX_BAD, data);
         if (data != far_bad_sent)
             fail($sformatf("faults: RX_BAD is %0d after %0d bad segments", data, far_bad_sent));
+        read_register(REG_RX_CTX_MISS, data);
+        if (data != 2)
+            fail($sformatf("faults: RX_CTX_MISS is %0d after two frames behind a lost install", data));
         read_register(REG_RX_RESTARTS, data);
         if (data != 0)
             fail($sformatf("faults: RX_RESTARTS is %0d", data));
