@@ -37,10 +37,15 @@ endef
 LAYOUT_RUN     = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# The router's own options and commands, which the layout scripts take from
+# here: a skew bound and buffers only for the tree builder, the trunk's
+# layers, and routed repair in rounds with extraction.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
+export TRUNK_HOOK    = tools/trunk_layers.tcl
+export ROUTED_REPAIR = tools/routed_repair.tcl
+
 # Clock tree and routing run on their own thread count, also pinned.
 PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(PD_THREADS)
-PD_VIEW_RUN    = THREADS=$(PD_THREADS) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit \
-                 -threads $(PD_THREADS)
 
 # ---------------------------------------------------------------------------
 # Equivalence
