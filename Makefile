@@ -62,7 +62,7 @@ PDN_VARS        := RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET STRA
 GLOBAL_VARS     := SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_BUFFER \
                    SCAN_FANOUT SCAN_OUT_BUFFER
 PLACE_VARS      := SIGNAL_LAYERS SETUP_MARGIN
-PD_VARS         := FAST_LIBS RCX_RULES PD_THREADS
+PD_VARS         := FAST_LIBS RCX_RULES PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK ROUTED_REPAIR
 CTS_VARS        := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_DELAY_STEP SRAM_CLOCK_LEAD HOLD_MARGIN SETUP_MARGIN
 GRT_VARS        := ROUTE_LAYERS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ANTENNA_CELL \
                    ANTENNA_MARGIN HOLD_MARGIN
@@ -194,7 +194,7 @@ picture: $(PLACED_DB) flow/image.tcl
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) flow/cts.tcl $(PD_COMMON) $(SETTINGS)/cts.txt | $(LOGS)
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl $(TRUNK_HOOK) $(PD_COMMON) $(SETTINGS)/cts.txt | $(LOGS)
 	STAGE_IN=$(PLACED_DB) STAGE_DIR=$(BUILD)/cts \
 	    $(PD_RUN) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
 	cat $(BUILD)/cts/clock_tree.rpt $(BUILD)/cts/timing_summary.rpt
@@ -215,7 +215,7 @@ $(ROUTE_DB): $(GRT_DB) flow/route_detail.tcl $(PD_COMMON) $(SETTINGS)/route.txt 
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(ROUTED_REPAIR) $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
 	STAGE_IN=$(ROUTE_DB) STAGE_DIR=$(BUILD)/eco \
 	    $(PD_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
 	cat $(BUILD)/eco/timing_summary.rpt
@@ -270,7 +270,7 @@ $(ROUTED_IMAGE): $(FINAL_DEF) flow/image.tcl
 	    $(VIEW_RUN) -log $(LOGS)/routed_image.log flow/image.tcl > /dev/null
 
 routed-picture: $(FINAL_DEF) flow/image.tcl
-	STAGE_DEF=$(FINAL_DEF) IMAGE=doc/layout_routed.png IMAGE_WIDTH=800 \
+	STAGE_DEF=$(FINAL_DEF) IMAGE=doc/layout_routed.png IMAGE_WIDTH=640 \
 	    $(VIEW_RUN) -log $(LOGS)/routed_picture.log flow/image.tcl > /dev/null
 
 # ---------------------------------------------------------------------------
@@ -278,13 +278,16 @@ routed-picture: $(FINAL_DEF) flow/image.tcl
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT     ?= build/signoff/lag
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_ARGS    ?=
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # clock check run; both must pass.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
-	status=0; signoff run signoff/lag.toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-clocks || status=1; exit $$status
 
 # ---------------------------------------------------------------------------

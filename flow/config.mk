@@ -18,7 +18,11 @@ export MACRO_LEFS    = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 export SLOW_LIBS     = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIBS     = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES     = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Scan twins are placed only by the flop swap, the clock gates and delay
 # cells only where the RTL instantiates them.
@@ -35,6 +39,8 @@ export SCAN_TWINS    = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
 # ---------------------------------------------------------------------------
 
 export THREADS       ?= 6
+# Clock tree, routing and the stages after them
+export PD_THREADS    ?= 8
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -97,3 +103,34 @@ export SCAN_CHAINS     = 8
 export SCAN_BUFFER     = sg13g2_buf_4
 export SCAN_FANOUT     = 8
 export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.3
+export CTS_DELAY_STEP   = 0.15
+export SRAM_CLOCK_LEAD  = 0.5
+export HOLD_MARGIN      = 0.1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export ROUTE_LAYERS     = Metal2-Metal5
+export ROUTE_BOTTOM     = Metal1
+export ROUTE_TOP        = Metal5
+export ROUTE_SEED       = 0
+export GRT_ADJUST_M2    = 0.4
+export GRT_ADJUST_M3    = 0.3
+export GRT_ADJUST_UPPER = 0.15
+export ANTENNA_CELL     = sg13g2_antennanp
+export ANTENNA_MARGIN   = 30
+
+# ---------------------------------------------------------------------------
+# Routed repair and fill
+# ---------------------------------------------------------------------------
+
+export ECO_ROUNDS       = 3
+export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

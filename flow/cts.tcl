@@ -1,0 +1,370 @@
+# ===========================================================================
+# cts.tcl - clock trunk, trees, early taps and timing repair
+# ===========================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+load_stage $::env(STAGE_IN) 0
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set block [ord::get_db_block]
+set report_file $stage_dir/clock_tree.rpt
+file delete $report_file
+
+proc output_net {inst_name pin_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "cts.tcl: no instance $inst_name"
+    }
+    return [[$inst findITerm $pin_name] getNet]
+}
+
+proc log {text} {
+    puts $text
+    set report [open $::report_file a]
+    puts $report $text
+    close $report
+}
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own at its pin. The
+# forwarded clock ports have theirs in the RTL, so their nets are held.
+set_dont_touch [get_nets {clk_cfg_out clk_car_out*}]
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock generator
+# ---------------------------------------------------------------------------
+
+set core_root [output_net u_clkgen.u_core_mux.u_mux X]
+set cfg_root  [output_net u_clkgen.u_cfg_mux.u_mux X]
+set car_root  [output_net u_clkgen.u_car_mux.u_mux X]
+
+# ---------------------------------------------------------------------------
+# Early sinks
+# ---------------------------------------------------------------------------
+
+# The divider and the scan delay stay on the core mux output. Balanced with
+# the core registers they would add a whole core tree to the divided clocks.
+# The SRAM clock pins are hung on the tree later, about 0.5 ns early.
+set divider_pins {}
+set sram_pins {}
+foreach iterm [$core_root getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins [list $name [[$iterm getMTerm] getName]]
+    } elseif {[string match "u_clkgen.div_*" $name] || $name eq "u_clkgen.u_scan_dly.u_dly"} {
+        lappend divider_pins [list $name [[$iterm getMTerm] getName]]
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+log [format "early sinks: %d divider and delay pins, %d SRAM clock pins" \
+    [llength $divider_pins] [llength $sram_pins]]
+
+# The muxes, the scan delay and the forwarded clock buffers are the RTL's
+# own cells, so the tree builder must neither remove nor resize them.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "u_clkgen.u_*_mux.u_mux" $name] || $name eq "u_clkgen.u_scan_dly.u_dly" ||
+        [string match "*u_c*_out_buf.u_buf" $name]} {
+        lappend fixed_cells $name
+    }
+}
+set_dont_touch [get_cells $fixed_cells]
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_cts_config -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# The tree builder's own limits (skew, buffers only) come from the tool
+# settings.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only \
+    {*}$::env(CTS_TOOL_ARGS)
+
+unset_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
+foreach pin $divider_pins {
+    [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $core_root
+}
+set_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# Every net from the clk_core pin to the core mux is the trunk, which gets
+# double width and spacing and runs on Metal5, with Metal4 for its north
+# legs.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets {}
+set net [[$block findBTerm clk_core] getNet]
+while {$net ne "NULL"} {
+    lappend trunk_nets [$net getName]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm X] getNet]
+        }
+    }
+    set net $next
+}
+if {[info exists ::env(TRUNK_HOOK)] && $::env(TRUNK_HOOK) ne ""} {
+    source $::env(TRUNK_HOOK)
+}
+log "trunk nets: $trunk_nets"
+
+# ---------------------------------------------------------------------------
+# Arrivals
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Functional arrivals only: test_mode is held at 0 while they are read. The
+# scan clocks on the divided muxes stay defined, so the domain is taken from
+# the functional clock in each pin's list.
+proc register_arrivals {clock_name} {
+    set arrivals {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+        set names {}
+        foreach clock [get_property $pin clocks] {
+            lappend names [get_name $clock]
+        }
+        if {[lsearch -all -inline -glob $names clk_*] eq [list $clock_name]} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![[$inst getMaster] isBlock] && ![string match "u_clkgen.div_*" [$inst getName]]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    return [lsort -real $arrivals]
+}
+
+proc median {values} {
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc domain_report {title} {
+    set_case_analysis 0 [get_ports test_mode]
+    set result {}
+    log $title
+    foreach clock {clk_core clk_cfg clk_car} {
+        set arrivals [register_arrivals $clock]
+        set middle [median $arrivals]
+        dict set result $clock $middle
+        log [format "  %-8s registers %5d  min %6.3f  median %6.3f  max %6.3f ns" $clock \
+            [llength $arrivals] [lindex $arrivals 0] $middle [lindex $arrivals end]]
+    }
+    unset_case_analysis [get_ports test_mode]
+    return $result
+}
+
+set medians [domain_report "after the tree, slow corner"]
+
+# ---------------------------------------------------------------------------
+# Divided clocks against clk_core
+# ---------------------------------------------------------------------------
+
+# The divided trees start a clock-to-output and a mux later than the core
+# tree. Whichever side is early gets buffers at its root until the medians
+# lie within one buffer of each other.
+proc root_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+set step $::env(CTS_DELAY_STEP)
+for {set round 1} {$round <= 12} {incr round} {
+    set core [dict get $medians clk_core]
+    set changed 0
+    set core_late 0
+    foreach clock {clk_cfg clk_car} {
+        set offset [expr {[dict get $medians $clock] - $core}]
+        if {$offset < -$step} {
+            set root [expr {$clock eq "clk_cfg" ? $cfg_root : $car_root}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [root_loads $root] \
+                -buffer_name ${clock}_delay -net_name ${clock}_delay
+            set changed 1
+        } elseif {$offset > $step} {
+            set core_late 1
+        }
+    }
+    if {$core_late} {
+        set loads {}
+        foreach pin [root_loads $core_root] {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![string match "u_clkgen.div_*" $name] && $name ne "u_clkgen.u_scan_dly.u_dly"} {
+                lappend loads $pin
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -buffer_name clk_core_delay -net_name clk_core_delay
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+    set medians [domain_report "balance round $round"]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM taps
+# ---------------------------------------------------------------------------
+
+# Each macro pair gets a buffer of its own, fed from the core tree net whose
+# arrival puts the clock pins the set lead ahead of the core registers.
+proc buffer_chain_to_root {net root} {
+    while {$net ne $root} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match "sg13g2_buf_*" [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set candidates {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+        continue
+    }
+    if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
+        [buffer_chain_to_root $net $core_root]} {
+        lappend candidates $net
+    }
+}
+
+set target [expr {[dict get $medians clk_core] - $::env(SRAM_CLOCK_LEAD)}]
+array set pairs {}
+foreach pin $sram_pins {
+    regexp {^(u_[a-z]+)[01]\.} [lindex $pin 0] -> pair
+    lappend pairs($pair) $pin
+}
+set taken {}
+foreach pair [lsort [array names pairs]] {
+    set x 0.0
+    set y 0.0
+    foreach pin $pairs($pair) {
+        set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+        set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    set x [expr {$x / [llength $pairs($pair)]}]
+    set y [expr {$y / [llength $pairs($pair)]}]
+
+    # Estimate: 0.15 ns in the tap buffer and 0.3 ps a micron of wire
+    set best ""
+    set best_error 1e9
+    foreach net $candidates {
+        if {[lsearch -exact $taken $net] >= 0} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
+        set pin [get_pins [$driver getName]/X]
+        set arrival [expr {[get_property $pin arrival_max_rise] + 0.15 + 0.0003 * $distance}]
+        set error [expr {abs($arrival - $target) + 0.0002 * $distance}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    lappend taken $best
+
+    set loads {}
+    foreach pin $pairs($pair) {
+        set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+        $iterm connect $best
+        lappend loads [get_pins [lindex $pin 0]/[lindex $pin 1]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+        -buffer_name ${pair}_clock_tap -net_name ${pair}_clock_tap
+    log [format "SRAM tap %-8s from %-30s at %7.1f %7.1f" $pair [$best getName] $x $y]
+}
+
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports test_mode]
+foreach pin $sram_pins {
+    set arrival [get_property [get_pins [lindex $pin 0]/[lindex $pin 1]] arrival_max_rise]
+    log [format "  %-30s %-6s %6.3f ns, %6.3f ns ahead of the core median" {*}$pin $arrival \
+        [expr {[dict get $medians clk_core] - $arrival}]]
+}
+unset_case_analysis [get_ports test_mode]
+
+# ---------------------------------------------------------------------------
+# Divider outputs
+# ---------------------------------------------------------------------------
+
+# The divided clock registers also feed a scan chain and the phase logic.
+# Their outputs are clock nets, which hold repair leaves alone, so these
+# loads are moved behind a buffer of their own that hold repair can pad.
+foreach name {u_clkgen.div_cfg u_clkgen.div_car} {
+    set flop [get_cells -quiet "${name}\$*"]
+    if {[llength $flop] != 1} {
+        error "cts.tcl: no single register $name"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $flop -filter "direction == output"]] \
+                     -filter "direction == input"] {
+        if {![string match "u_clkgen.u_c*_mux.u_mux/*" [get_full_name $pin]]} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] > 0} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+            -buffer_name [string map {u_clkgen. ""} $name]_data -net_name [string map {u_clkgen. ""} $name]_data
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+domain_report "after repair, slow corner"
+report_summary $stage_dir/timing_summary.rpt "clock tree stage, placement parasitics"
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
+    -digits 3 > $stage_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
+    -digits 3 >> $stage_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+report_design_area > $stage_dir/area.rpt
+
+save_stage

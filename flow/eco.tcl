@@ -1,0 +1,54 @@
+# ===========================================================================
+# eco.tcl - timing repair on the extracted routed design
+# ===========================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+load_stage $::env(STAGE_IN)
+
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set route_args [list -bottom_routing_layer $::env(ROUTE_BOTTOM) -top_routing_layer $::env(ROUTE_TOP) \
+                    -or_seed $::env(ROUTE_SEED)]
+
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+# ---------------------------------------------------------------------------
+# Timing before
+# ---------------------------------------------------------------------------
+
+read_extraction before
+report_summary $stage_dir/timing_summary.rpt "routed, extracted, before repair"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The router's own repair resizes and buffers, routes what changed and
+# extracts again, round by round; the hook names its command.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    source $::env(ROUTED_REPAIR)
+} else {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+}
+
+# Extraction drops the router's patches, so the design is routed once more,
+# which keeps every sound wire, before it is written.
+detailed_route {*}$route_args -output_drc $stage_dir/eco_drc.rpt -verbose 0
+save_stage
+
+read_extraction after
+report_summary $stage_dir/timing_summary.rpt "routed, extracted, after repair"
+set report [open $stage_dir/timing_summary.rpt a]
+puts $report "router markers after repair: [count_markers $stage_dir/eco_drc.rpt]"
+close $report
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
+    -digits 3 > $stage_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
+    -digits 3 >> $stage_dir/timing.rpt
