@@ -26,7 +26,7 @@ check() {
     fi
 }
 
-check function   signoff run signoff/lag.toml -j 4 --only lock,design,bench,mutants --out build/ci/function
+check function   signoff run signoff/lag.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
 check flow       make ci-flow
 check equivalence make equivalence
 check early      signoff run signoff/lag.toml -j 4 --early build/lag/place_global/lag_top.def --out build/ci/early
