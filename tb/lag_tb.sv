@@ -235,6 +235,15 @@ module lag_tb;
     longint warm_until       [4];
 
     // highest code of the last cycles, for checks that must not fire early
+    function automatic int code_min(input int k);
+        int lowest;
+        lowest = 255;
+        for (int i = 0; i < 8; i++)
+            if (code_history[k][i] < lowest)
+                lowest = code_history[k][i];
+        return lowest;
+    endfunction
+
     function automatic int code_max(input int k);
         int highest;
         highest = 0;
@@ -964,10 +973,12 @@ module lag_tb;
             fail($sformatf("TX car%0d: segment %0d after an idle that carried %0d", k, seq, idle_floor[k]));
         idle_floor[k] = -1;
 
-        // no new segment while another carrier's segment is overdue
+        // no new segment while another carrier's segment is overdue. A segment is
+        // cut up to two words before its carrier needs it, so one cut just before
+        // the other went overdue may still start two word times later.
         for (int other = 0; other < 4; other++)
             if (other != k && tx_segment[other] != null && now > quiet_until)
-                if (car_cycle > tx_segment[other].due_car + 6)
+                if (car_cycle > tx_segment[other].due_car + 6 + 2 * 255 / (code_min(k) > 0 ? code_min(k) : 1))
                     fail($sformatf("TX car%0d: segment %0d started while car%0d's segment %0d is %0d cycles overdue", k, seq,
                                    other, tx_segment[other].seq, car_cycle - tx_segment[other].due_car));
 
