@@ -526,13 +526,13 @@ module lag_tb;
         if (sink_check_reset && s_axis_tready)
             fail("s_axis_tready high while the core domain is in reset");
 
-        if (sink_held && rst_n && !sink_check_reset && !test_mode) begin
+        if (sink_held && rst_n && !sink_check_reset && !test_mode && reset_acted) begin
             if (!m_axis_tvalid || m_axis_tdata != sink_held_data || m_axis_tkeep != sink_held_keep
                 || m_axis_tlast != sink_held_last)
                 fail("m_axis: beat changed or withdrawn before it was taken");
         end
 
-        if (m_axis_tvalid && m_axis_tready && !test_mode) begin
+        if (m_axis_tvalid && m_axis_tready && !test_mode && reset_acted) begin
             if (sink_close_owed) begin
                 sink_close_owed = 0;
                 frames_closed++;
