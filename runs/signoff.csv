@@ -6,11 +6,11 @@ lag,core_area_um2,3.94871e+06
 lag,die_area_um2,4.03709e+06
 lag,excepted_endpoints,44
 lag,exceptions,8
-lag,hold_slack_ns,0.091298
+lag,hold_slack_ns,0.091418
 lag,max_delays_ns,4
 lag,period_ns,8.333
 lag,power_mw,62.481
-lag,setup_slack_ns,0.400371
+lag,setup_slack_ns,0.769101
 lag,synth_cells,32315
 lag,timed_endpoints,37667
-lag,wire_length_um,2.74043e+06
+lag,wire_length_um,2.82535e+06

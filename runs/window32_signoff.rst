@@ -53,8 +53,16 @@ At 363 ns the bench is between its two power-on resets, and the core domain
 has not yet been reset from its random state. The testbench's m_axis sink
 judged beats before reset had acted, which the sign-off's random starts do
 not allow, so the sink now waits for the power-on reset as the carrier
-monitors already did (commit after 649c86d). A gate-simulation run of that
-testbench was started; its result is in the README.
+monitors already did (commit 59fc4be). A gate-simulation run of that
+testbench on run E's synthesized and routed netlists
+(``signoff run signoff/lag.toml --only gatesim``) passed all 22 items:
+
+::
+
+    FAIL  gatesim      22 of 23 items passed, 719 s
+            fail pending/*: nothing fails under the pending row lag:gatesim: remove the row
+
+The pending row was then removed.
 
 3. Clock checks
 ===============
