@@ -36,14 +36,17 @@ A       ``first_signoff``     sign-off      0.895     0.000    0.100     8      
 B       ``first_signoff``     GDS           0.701     0.000    0.113     7                2,077,917     841bf96+
 C       ``global_route``      GDS           0.686     0.000    0.100     2                2,065,449     841bf96+
 D       ``final_signoff``     sign-off      0.683     0.000    0.101     1         0      2,060,438     49e6b56+
-E       ``window32_signoff``  sign-off      0.769     0.000    0.091               0                    f648d39
+E       ``window32_signoff``  sign-off      0.769     0.000    0.091     --        0      2,057,984     f648d39
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
 Run E is the current layout, of the frozen RTL at a 32-byte window; its
-record compares it with run D. Run D, described below, was made by
+record compares it with run D. Its setup and hold are the sign-off's, its
+area is the sign-off's cell plus macro area, and its global-route overflow
+was not kept: the stage's log was overwritten by a later partial run before
+it was read. Run D, described below, was made by
 ``make signoff`` from a clean build of the RTL at a 24-byte window.
 The core is 2,435.04 by 1,621.62 um, and the block holds 30,242 cells
 from synthesis and scan, with about 1,500 clock buffers, 564 port buffers
