@@ -76,7 +76,7 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        gave 119 bits per clk_car cycle.
      - serious
      - A body FIFO behind the header window; lookups overlap (3.1).
-     - ``workload`` at 24 bytes and ``tb/run_windows.sh`` at 24 and 48 bytes, 128 bits per clk_car cycle
+     - ``workload`` at 32 bytes (as built) and ``tb/run_windows.sh`` at 24 and 48 bytes, 128 bits per clk_car cycle
    * - 8
      - clk_cfg was made inside the block and not forwarded, so the register
        master had no reference for the 8.3 ns budget.
