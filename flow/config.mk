@@ -46,12 +46,13 @@ export PD_THREADS    ?= 8
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline from the scan-inserted area; a frozen outline sets CORE_WIDTH and
-# CORE_HEIGHT in microns instead.
+# Outline frozen with the RTL (f648d39): 1.5:1 at 52% of the core less the
+# keep-out, from the scan-inserted area of that netlist. The floorplan check
+# still holds the utilization that it gives to 52%.
 export UTILIZATION   = 0.52
 export ASPECT        = 1.5
-export CORE_WIDTH   ?=
-export CORE_HEIGHT  ?=
+export CORE_WIDTH   ?= 2435.04
+export CORE_HEIGHT  ?= 1621.62
 export CORE_MARGIN   = 10
 
 # PLL keep-out at the southwest corner, as shares of the core

@@ -65,3 +65,10 @@ min = 128
 [[goal]]
 figure = "bench_rx_bits_per_car_cycle"
 min = 128
+
+# Outline fixed at RTL freeze: 1.5:1 at 52% utilization of the core less the
+# keep-out, core 2,435.04 x 1,621.62 um with 10 um margins (die 4.037e6 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 3990000
+max = 4040000
