@@ -9,6 +9,7 @@
     "rtl/lag_clk_gate.v",
     "rtl/lag_rst_sync.v",
     "rtl/lag_clkgen.v",
+    "rtl/lag_crc7.v",
     "rtl/lag_regs.v",
     "rtl/hdr_compress.v",
     "rtl/tx_store.v",

@@ -110,21 +110,6 @@ module car_deframer #(
     // Header check
     // =======================================================================
 
-    function [6:0] crc7;
-        input [24:0] bits;
-        integer i;
-        reg [6:0] state;
-        reg       feedback;
-        begin
-            state = 7'd0;
-            for (i = 24; i >= 0; i = i - 1) begin
-                feedback = state[6] ^ bits[i];
-                state    = {state[5:0], 1'b0} ^ {3'b000, feedback, 2'b00, feedback};
-            end
-            crc7 = state;
-        end
-    endfunction
-
     wire [1:0] hdr_kind;
     wire [7:0] hdr_length;
     wire       hdr_idle;
@@ -132,11 +117,17 @@ module car_deframer #(
     wire       length_ok;
     wire       hdr_ok;
     wire [5:0] hdr_words;
+    wire [6:0] word_crc;
+
+    lag_crc7 u_crc (
+        .fields (word_data[31:7]),
+        .crc    (word_crc)
+    );
 
     assign hdr_kind   = word_data[17:16];
     assign hdr_length = word_data[14:7];
     assign hdr_idle   = (hdr_kind == 2'd3);
-    assign crc_ok     = (crc7(word_data[31:7]) == word_data[6:0]);
+    assign crc_ok     = (word_crc == word_data[6:0]);
     assign length_ok  = hdr_idle ? (hdr_length == 8'd0)
                                  : ((hdr_length != 8'd0) & (~hdr_length[7] | (hdr_length[6:0] == 7'd0)));
     assign hdr_ok     = crc_ok & length_ok;

@@ -72,21 +72,6 @@ module car_gearbox (
     wire        load_head;
     wire        load_hold;
 
-    function [6:0] crc7;
-        input [24:0] fields;
-        integer n;
-        reg [6:0] c;
-        reg       feedback;
-        begin
-            c = 7'd0;
-            for (n = 24; n >= 0; n = n - 1) begin
-                feedback = c[6] ^ fields[n];
-                c = {c[5:0], 1'b0} ^ (feedback ? 7'h09 : 7'h00);
-            end
-            crc7 = c;
-        end
-    endfunction
-
     // abandon on code 0 or carrier reset
     assign flush = (code == 8'd0) | car_down;
 
@@ -190,9 +175,16 @@ module car_gearbox (
         end
     end
 
+    wire [6:0] pend_crc;
+
+    lag_crc7 u_head_crc (
+        .fields (pend_fields),
+        .crc    (pend_crc)
+    );
+
     always @(posedge clk_core) begin
         if (load_head) begin
-            head_hdr <= {pend_fields, crc7(pend_fields)};
+            head_hdr <= {pend_fields, pend_crc};
         end
         if (load_hold) begin
             hold <= stage;

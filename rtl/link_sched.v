@@ -73,21 +73,6 @@ module link_sched (
     assign phase_load   = (car_phase == 2'd0);
     assign phase_sample = (car_phase == 2'd3);
 
-    function [6:0] crc7;
-        input [24:0] fields;
-        integer n;
-        reg [6:0] c;
-        reg       feedback;
-        begin
-            c = 7'd0;
-            for (n = 24; n >= 0; n = n - 1) begin
-                feedback = c[6] ^ fields[n];
-                c = {c[5:0], 1'b0} ^ (feedback ? 7'h09 : 7'h00);
-            end
-            crc7 = c;
-        end
-    endfunction
-
     // =======================================================================
     // Carrier side samples
     // =======================================================================
@@ -181,6 +166,12 @@ module link_sched (
 
     // idle header with the codes, so that a reset clears them together
     wire [24:0] idle_fields;
+    wire [6:0]  idle_crc;
+
+    lag_crc7 u_idle_crc (
+        .fields (idle_fields),
+        .crc    (idle_crc)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,7 +181,7 @@ module link_sched (
         end else if (phase_load) begin
             car_code <= code_next;
             car_ok   <= ok_next;
-            idle_hdr <= {idle_fields, crc7(idle_fields)};
+            idle_hdr <= {idle_fields, idle_crc};
         end
     end
 
