@@ -9,11 +9,13 @@ Radio-link aggregation engine: design review results
 1. Findings
 ===========
 
-The plan was reviewed twice by engineers who had only the requirements and
-the plan. The first review worked concrete cases in three classes (ordinary
-operation, limits and mode changes, and budgets); the second added five cases
-on idle gaps, reset crossings, restarts, code drops and frame boundaries.
-Every finding below held for the plan. The table gives the failing case, its
+The plan was reviewed twice against the requirements, with nothing but the
+requirements and the plan as input. Each review worked concrete cases step by
+step through the plan and recomputed its budgets, and reported only faults
+that it could show with a failing case. The first review took cases in three
+classes (ordinary operation, limits and mode changes, and budgets); the
+second added five cases on idle gaps, reset crossings, restarts, code drops
+and frame boundaries. Every finding below held for the plan. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
