@@ -62,7 +62,7 @@ PDN_VARS        := RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET STRA
 GLOBAL_VARS     := SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_BUFFER \
                    SCAN_FANOUT SCAN_OUT_BUFFER
 PLACE_VARS      := SIGNAL_LAYERS SETUP_MARGIN
-PD_VARS         := FAST_LIBS RCX_RULES PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK ROUTED_REPAIR
+PD_VARS         := FAST_LIBS RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK ROUTED_REPAIR
 CTS_VARS        := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_DELAY_STEP SRAM_CLOCK_LEAD HOLD_MARGIN SETUP_MARGIN
 GRT_VARS        := ROUTE_LAYERS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ANTENNA_CELL \
                    ANTENNA_MARGIN HOLD_MARGIN
@@ -244,6 +244,19 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py | $(LOGS)
 # routed design; any miss fails the target.
 CLOCK_LIMITS    ?=
 CLOCK_RUNS      := func-slow func-fast shift-slow shift-fast
+
+# Flow timing of the routed design against the last sign-off run's
+CORRELATION_PATHS ?= 20
+CORRELATION_LIMIT ?= 0.05
+SIGNOFF_TIMING    ?= $(SIGNOFF_OUT)/timing
+
+.PHONY: correlate
+correlate: $(FINAL_DB) flow/correlate.tcl $(PD_COMMON) | $(LOGS)
+	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/correlation SPEF_IN=$(BUILD)/final/$(TOP).spef \
+	SIGNOFF_TIMING=$(SIGNOFF_TIMING) CORRELATION_PATHS=$(CORRELATION_PATHS) \
+	CORRELATION_LIMIT=$(CORRELATION_LIMIT) \
+	    $(PD_RUN) -log $(LOGS)/correlate.log flow/correlate.tcl > /dev/null || status=1; \
+	cat $(BUILD)/correlation/correlation.rpt; exit $${status:-0}
 
 check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(BUILD)/clocks

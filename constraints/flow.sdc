@@ -38,6 +38,15 @@ create_generated_clock -name clk_car -source [get_ports clk_core] -divide_by 4 $
 set_clock_uncertainty -setup 1.00 [get_clocks clk_car]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_car]
 
+# Divided clocks through their dividers only
+# Each divided clock comes only through its divider. The test input of its
+# mux is open only in test mode, which sign-off's functional mode holds at
+# 0, so clk_core is stopped there. Traced through both inputs, the divided
+# clocks took their early latency through the scan delay cell, which gave
+# every path that they launch or capture about 0.12 ns of false skew.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
+    [get_pins -of_objects [concat $cfg_mux $car_mux] -filter "lib_pin_name == A1"]
+
 # Forwarded clocks
 create_generated_clock -name clk_cfg_out -source $cfg_root -master_clock clk_cfg \
     -combinational [get_ports clk_cfg_out]

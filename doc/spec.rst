@@ -26,26 +26,41 @@ gives the formats, rules, clocks, resets, floorplan and budgets.
 1.1 Data flow
 -------------
 
-The units below make up the block. Each is one RTL module.
+The units below make up the block. Each is one RTL module. The cell counts
+are those of synthesis (``make synth``, its unit report), for the built
+32-byte header window.
 
-===================  ================  ===========  =============================================
-Unit                 Module            Clock        Function
-===================  ================  ===========  =============================================
-Compressor           ``hdr_compress``  core         header window, body FIFO, hash, lookup,
-                                                    install, refresh sweep, context ID insert
-Frame store          ``tx_store``      core         512 x 64 circular store, frame descriptors
-Link scheduler       ``link_sched``    core         late binding of segments, sequence numbers,
-                                                    segment sizing, store read arbitration
-Gearbox (x4)         ``car_gearbox``   core, car    holding register, pacing, carrier TX port
-Deframer (x4)        ``car_deframer``  car, core    RX capture, header check, truncation,
-                                                    64-bit assembly
-Reorder buffer       ``reorder_buf``   core         four word streams in linked pages
-Resequencer          ``reseq``         core         expected number, heads, loss rules
-Decompressor         ``hdr_restore``   core         context check, header restore, install,
-                                                    m_axis output
-Registers            ``lag_regs``      cfg, core    AXI4-Lite slave, settings, counters
-Clock and reset      ``lag_clkgen``    core         divider, clock muxes, reset synchronizers
-===================  ================  ===========  =============================================
+===================  ================  ===========  ======  =============================================
+Unit                 Module            Clock        Cells   Function
+===================  ================  ===========  ======  =============================================
+Compressor           ``hdr_compress``  core         5,200   header window, body FIFO, hash, lookup,
+                                                            install, refresh sweep, context ID insert
+Frame store          ``tx_store``      core         1,560   512 x 64 circular store, frame descriptors
+Link scheduler       ``link_sched``    core         2,570   late binding of segments, sequence numbers,
+                                                            segment sizing, store read arbitration
+Gearbox (x4)         ``car_gearbox``   core, car    1,460   holding register, pacing, carrier TX port
+Deframer (x4)        ``car_deframer``  car, core    390     RX capture, header check, truncation,
+                                                            64-bit assembly
+Reorder buffer       ``reorder_buf``   core         4,590   four word streams in linked pages
+Resequencer          ``reseq``         core         1,660   expected number, heads, loss rules
+Decompressor         ``hdr_restore``   core         4,660   context check, header restore, install,
+                                                            m_axis output
+Registers            ``lag_regs``      cfg, core    2,650   AXI4-Lite slave, settings, counters
+Clock and reset      ``lag_clkgen``    core         20      divider, clock muxes, reset synchronizers
+SRAM wrappers (x8)   ``lag_sram_*``    core         70-165  read data registers
+===================  ================  ===========  ======  =============================================
+
+The first estimate of the plan was 30,700 cells. Synthesis gives 32,432,
+and 1,300 of them are glue between the units. The gearboxes are 1,460 cells
+each against 400 planned, because each holds two 64-bit words (the word
+being read from the store and the holding register), a 32-bit segment
+header, the credit pacer and the shadow pacer of the overdue rule (3.4), 337
+flops in all. The deframers (390 against 600) and the registers (2,650
+against 4,500) are mostly registers with little logic around them: 230
+flops in each deframer, and in the registers eleven 32-bit counters whose
+snapshot registers share one clock gate. The block's size is the count of standard cells as
+placed, after placement and its buffering and before the clock tree and
+hold repair, as the placement report gives it (7).
 
 2. Formats
 ==========
@@ -522,8 +537,11 @@ core is
     A_core = (A_macro + A_cell) / (0.52 x (1 - 1/20)) = 3.65 mm2,
 
 or about 2,340 x 1,560 um; the keep-out takes a twentieth of the core. The
-final outline is set from the area of the first scan-inserted netlist and
-recorded in the run records.
+outline was set from the area of the scan-inserted netlist at RTL freeze and
+is now fixed: a core of 2,435.04 x 1,621.62 um inside margins of at least 10
+um (rounded up to the site and row grid), a die of
+2,455.2 x 1,644.3 um. The floorplan report gives the utilization at this
+outline, and the floorplan check holds it to 52% within one point.
 
 The keep-out at the southwest corner is a fifth of the width by a quarter of
 the height (about 470 x 390 um). It has no rows, no cells and routing

@@ -15,14 +15,21 @@ export TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF        = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS    = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                        $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-export SLOW_LIBS     = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+# Liberty views are the ones that sign-off reads: the platform's cells and
+# one-port macro, and the kit's two-port macro. The kit's own cell views are
+# a later revision that times the same paths up to 0.35 ns slower.
+export SLOW_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-export FAST_LIBS     = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                       $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+export FAST_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                       $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES     = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# The rules are nominal. Sign-off takes their capacitance 12% up at the slow
+# corner and 12% down at the fast one, and so does the flow.
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
 
 # Scan twins are placed only by the flop swap, the clock gates and delay
 # cells only where the RTL instantiates them.

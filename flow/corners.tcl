@@ -58,6 +58,20 @@ proc save_stage {} {
     write_def $::stage_dir/$::top.def
 }
 
+# Extracted parasitics at each corner: the nominal SPEF with its capacitance
+# unit scaled as sign-off scales it
+proc read_corner_parasitics {spef} {
+    foreach corner {slow fast} {
+        set scale $::env(RC_SCALE_[string toupper $corner])
+        set copy [file rootname $spef].$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $copy
+        if {[catch {exec grep -q -m1 "^\\*C_UNIT $scale PF" $copy}]} {
+            error "corners.tcl: no capacitance unit to scale in $spef"
+        }
+        read_spef -corner $corner $copy
+    }
+}
+
 # Worst and total negative slack by corner, and the worst hold slack
 proc report_summary {file title} {
     set report [open $file a]
@@ -86,4 +100,81 @@ proc count_markers {file} {
         close $drc
     }
     return $markers
+}
+
+# Hold misses by class, at each corner, for the record of what repair pads.
+# A path that ends on a scan data pin is a shift path whatever its clocks,
+# since the flow leaves scan_en free.
+proc hold_class {path_end} {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    set launch  [get_name [get_property $path_end startpoint_clock]]
+    set capture [get_name [get_property $path_end endpoint_clock]]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
+        return ports
+    }
+    foreach pin [list $start $end] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            return sram
+        }
+    }
+    if {[get_property $end lib_pin_name] eq "SCD"} {
+        if {[string match scan_* $launch] && [string match scan_* $capture] && $launch ne $capture} {
+            return shift_across_roots
+        }
+        return shift_in_tree
+    }
+    if {$launch eq $capture} {
+        return functional_in_domain
+    }
+    return functional_crossing
+}
+
+proc report_hold_classes {file title margin} {
+    set classes {shift_in_tree shift_across_roots functional_in_domain functional_crossing ports sram}
+    set report [open $file a]
+    puts $report "$title (endpoints with hold slack under $margin ns)"
+    puts $report [format "  %-22s %8s %10s %8s %10s" class slow "worst" fast "worst"]
+    foreach corner {slow fast} {
+        foreach class $classes {
+            dict set count $corner $class 0
+            dict set worst $corner $class ""
+        }
+        # An endpoint can head a path in each clock's group, so the worst
+        # one of each endpoint is taken.
+        set ends [dict create]
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            set pin   [get_full_name [get_property $path_end endpoint]]
+            set slack [get_property $path_end slack]
+            if {![dict exists $ends $pin] || $slack < [lindex [dict get $ends $pin] 1]} {
+                dict set ends $pin [list [hold_class $path_end] $slack]
+            }
+        }
+        dict for {pin end} $ends {
+            lassign $end class slack
+            dict set count $corner $class [expr {[dict get $count $corner $class] + 1}]
+            set old [dict get $worst $corner $class]
+            if {$old eq "" || $slack < $old} {
+                dict set worst $corner $class $slack
+            }
+        }
+    }
+    foreach class $classes {
+        set line [format "  %-22s" $class]
+        foreach corner {slow fast} {
+            set value [dict get $worst $corner $class]
+            append line [format " %8d %10s" [dict get $count $corner $class] \
+                [expr {$value eq "" ? "-" : [format %.3f $value]}]]
+        }
+        puts $report $line
+    }
+    set hold_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr hold_cells
+        }
+    }
+    puts $report "  hold buffers in the design: $hold_cells"
+    close $report
 }

@@ -353,7 +353,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+file delete $stage_dir/hold_classes.rpt
+report_hold_classes $stage_dir/hold_classes.rpt "clock tree stage, before hold repair" $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_hold_classes $stage_dir/hold_classes.rpt "clock tree stage, after hold repair" $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

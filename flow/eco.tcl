@@ -12,7 +12,7 @@ set route_args [list -bottom_routing_layer $::env(ROUTE_BOTTOM) -top_routing_lay
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::stage_dir/$name.spef
-    read_spef $::stage_dir/$name.spef
+    read_corner_parasitics $::stage_dir/$name.spef
 }
 
 # ---------------------------------------------------------------------------
@@ -21,6 +21,8 @@ proc read_extraction {name} {
 
 read_extraction before
 report_summary $stage_dir/timing_summary.rpt "routed, extracted, before repair"
+file delete $stage_dir/hold_classes.rpt
+report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, before repair" $::env(HOLD_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -45,6 +47,7 @@ save_stage
 
 read_extraction after
 report_summary $stage_dir/timing_summary.rpt "routed, extracted, after repair"
+report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, after repair" $::env(HOLD_MARGIN)
 set report [open $stage_dir/timing_summary.rpt a]
 puts $report "router markers after repair: [count_markers $stage_dir/eco_drc.rpt]"
 close $report

@@ -29,7 +29,7 @@ save_stage
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$top.spef
-read_spef $stage_dir/$top.spef
+read_corner_parasitics $stage_dir/$top.spef
 report_summary $stage_dir/timing_summary.rpt "final, extracted"
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
     -digits 3 > $stage_dir/timing.rpt

@@ -36,6 +36,20 @@ report_checks -path_delay max -group_path_count 200 -format end >> $stage_dir/ti
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 report_design_area > $stage_dir/area.rpt
 
+# Standard cells as placed, the count that the specification's size refers
+# to: logic, flops and the placement's buffers, before the clock tree and
+# hold repair, without fill and macros
+set placed_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE"} {
+        incr placed_cells
+    }
+}
+set report [open $stage_dir/area.rpt a]
+puts $report "Standard cells as placed: $placed_cells"
+close $report
+
 # Worst and total negative slack, and the worst path, for each capturing
 # clock
 foreach clock [all_clocks] {

@@ -33,6 +33,8 @@ report_summary $stage_dir/timing_summary.rpt "global route, before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+file delete $stage_dir/hold_classes.rpt
+report_hold_classes $stage_dir/hold_classes.rpt "global route, before hold repair" $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
