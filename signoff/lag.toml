@@ -283,3 +283,8 @@ sources.VSS = [
     ["TopMetal1", 2381.68, 652.80], ["TopMetal1", 2381.68, 804.00], ["TopMetal1", 2381.68, 955.20], ["TopMetal1", 2381.68, 1106.40],
     ["TopMetal1", 2381.68, 1257.60], ["TopMetal1", 2381.68, 1408.80], ["TopMetal1", 2381.68, 1560.00],
 ]
+
+# Liberty views of the block, as make liberty writes them
+[[rebuilt]]
+committed = "views/lag_top_*.lib"
+built     = "build/views/lag_top_*.lib"
