@@ -41,7 +41,7 @@ define crossing_run
 	    cat $(2)/check.log; exit $$status
 endef
 
-crossing-list crossing-list-update crossing-list-selftest: THREADS = $(CROSSING_THREADS)
+crossing-list crossing-list-update crossing-list-selftest: private THREADS = $(CROSSING_THREADS)
 
 crossing-list: $(CROSSING_SCRIPTS)
 	$(call crossing_run,$(CROSSING_DEF),$(CROSSING_OUT),--committed $(CROSSING_LIST))

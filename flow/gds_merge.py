@@ -27,11 +27,18 @@ config.read_lef_with_def = False
 # Cells come from the kit's GDS, not from LEF abstracts.
 config.macro_resolution_mode = 2
 
+# KLayout ends with status 0 on sys.exit with a message, so a failure
+# prints its reason and exits with 1.
+def fail(reason):
+    print("gds_merge: " + reason, file=sys.stderr)
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_path, options)
 top_cells = layout.top_cells()
 if len(top_cells) != 1:
-    sys.exit("gds_merge: the DEF gave %d top cells" % len(top_cells))
+    fail("the DEF gave %d top cells" % len(top_cells))
 top = top_cells[0]
 
 # ---------------------------------------------------------------------------
@@ -54,7 +61,7 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 
 if missing:
-    sys.exit("gds_merge: no layout for " + ", ".join(missing))
+    fail("no layout for " + ", ".join(missing))
 
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"

@@ -52,7 +52,7 @@ endef
 
 # $(1): mode, $(2): corner
 define liberty_rules
-$(call view_file,$(1),$(2)): THREADS = $(LIBERTY_THREADS)
+$(call view_file,$(1),$(2)): private THREADS = $(LIBERTY_THREADS)
 $(call view_file,$(1),$(2)): $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraints/$(1).sdc \
                              flow/liberty_write.tcl $(LIBERTY_SETTINGS)
 	$(call liberty_inputs,$(2))
@@ -61,7 +61,7 @@ $(call view_file,$(1),$(2)): $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraint
 	LIBERTY_DEF=$(LIBERTY_DEF) LIBERTY_SPEF=$(call liberty_spef,$(2)) \
 	    $$(LIBERTY_RUN) -log $(LIBERTY_LOGS)/write_$(1)_$(2).log flow/liberty_write.tcl > /dev/null
 
-$(LIBERTY_WORK)/flat_$(1)_$(2)/figures.tsv: THREADS = $(LIBERTY_THREADS)
+$(LIBERTY_WORK)/flat_$(1)_$(2)/figures.tsv: private THREADS = $(LIBERTY_THREADS)
 $(LIBERTY_WORK)/flat_$(1)_$(2)/figures.tsv: $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraints/$(1).sdc \
                                              flow/liberty_flat.tcl $(LIBERTY_SETTINGS)
 	$(call liberty_inputs,$(2))
@@ -91,7 +91,7 @@ define liberty_check
 	    $(LIBERTY_RUN) -log $(5) flow/liberty_check.tcl > /dev/null
 endef
 
-liberty-check: THREADS = $(LIBERTY_THREADS)
+liberty-check: private THREADS = $(LIBERTY_THREADS)
 liberty-check: $(LIBERTY_VIEWS) $(LIBERTY_FLATS) flow/liberty_check.tcl
 	mkdir -p $(LIBERTY_WORK)/check
 	rm -f $(LIBERTY_WORK)/check/*.rpt
@@ -109,7 +109,7 @@ liberty-check: $(LIBERTY_VIEWS) $(LIBERTY_FLATS) flow/liberty_check.tcl
 LIBERTY_SELFTEST  := $(LIBERTY_WORK)/selftest
 SELFTEST_VIEW      = $(call view_file,func,slow)
 
-liberty-check-selftest: THREADS = $(LIBERTY_THREADS)
+liberty-check-selftest: private THREADS = $(LIBERTY_THREADS)
 liberty-check-selftest: $(SELFTEST_VIEW) $(LIBERTY_WORK)/flat_func_slow/figures.tsv flow/liberty_check.tcl \
                         flow/liberty_shift.tcl
 	rm -rf $(LIBERTY_SELFTEST) && mkdir -p $(LIBERTY_SELFTEST)
