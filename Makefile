@@ -258,6 +258,16 @@ correlate: $(FINAL_DB) flow/correlate.tcl $(PD_COMMON) | $(LOGS)
 	    $(PD_RUN) -log $(LOGS)/correlate.log flow/correlate.tcl > /dev/null || status=1; \
 	cat $(BUILD)/correlation/correlation.rpt; exit $${status:-0}
 
+# Hold buffers of the routed design by mode and path class
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_DB) flow/hold_buffers.py flow/hold_buffers.tcl $(PD_COMMON) | $(LOGS)
+	mkdir -p $(BUILD)/hold_buffers
+	python3 flow/hold_buffers.py $(FINAL_DEF) > $(BUILD)/hold_buffers/pins.tsv
+	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/hold_buffers SPEF_IN=$(BUILD)/final/$(TOP).spef \
+	HOLD_LIST=$(BUILD)/hold_buffers/pins.tsv \
+	    $(PD_RUN) -log $(LOGS)/hold_buffers.log flow/hold_buffers.tcl > /dev/null
+	cat $(BUILD)/hold_buffers/hold_buffers.rpt
+
 check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(BUILD)/clocks
 	rm -f $(BUILD)/clocks/*.rpt
@@ -293,6 +303,8 @@ routed-picture: $(FINAL_DEF) flow/image.tcl
 SIGNOFF_OUT     ?= build/signoff/lag
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_ARGS    ?=
+# The project's own checks, each of which fails make signoff on a miss
+SIGNOFF_OWN_CHECKS ?= check-clocks scan-shift xcheck crossing-list
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # clock check run; both must pass.
@@ -301,7 +313,9 @@ signoff:
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-clocks || status=1; exit $$status
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAIL $$check"; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -650,13 +650,16 @@ of 320 clk_car cycles (10.7 us) lies above it.
 The macros' clock-to-output at the slow corner is 6.42 to 6.70 ns. With 5%
 derate (0.33 ns), 0.25 ns of uncertainty and about 0.1 ns of setup, the read
 path leaves about 1.0 ns for the wire to the read register, which therefore
-sits at the macro pins with no logic in between. Clocking the macros 0.5 ns
-ahead of the registers adds 0.5 ns to this path.
+sits at the macro pins with no logic in between. Clocking the macros 0.8 ns
+ahead of the registers at the slow corner adds 0.8 ns to this path, and takes
+it from the write and address paths, which have over 5 ns to spare.
 
 Input hold at the slow corner is up to 1.05 ns on DIN and 0.85 ns on ADDR,
-against about 0.37 ns of register clock-to-output. The early macro clock
-adds its 0.5 ns to the hold margin, so most inputs need no delay cells; the
-rest are fixed by hold repair and counted in the cell estimate.
+against about 0.37 ns of register clock-to-output, and 0.37 ns on DIN at the
+fast corner. The early macro clock adds its lead to the hold margin. With a
+lead of 0.5 ns the macro inputs took about 900 hold buffers, most of them at
+the fast corner, where the lead shrinks with the tree's delays. With 0.8 ns
+they need few.
 
 8.7 Clock tree
 --------------

@@ -119,8 +119,12 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.3
 export CTS_DELAY_STEP   = 0.15
-export SRAM_CLOCK_LEAD  = 0.5
-export HOLD_MARGIN      = 0.1
+# The SRAMs hold their inputs for 0.37 ns after the clock at the fast
+# corner, so their clock pins are tapped 0.8 ns ahead of the core registers
+# at the slow corner. The flow's hold agrees with sign-off's within about
+# 20 ps, so repair aims at 50 ps.
+export SRAM_CLOCK_LEAD  = 0.8
+export HOLD_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -33,9 +33,11 @@ report_summary $stage_dir/timing_summary.rpt "global route, before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold is left to the routed repair. On global-route parasitics the repair
+# put about 900 buffers on some 80 endpoints that the extracted design
+# mends with about 25, so the misses are only recorded here.
 file delete $stage_dir/hold_classes.rpt
-report_hold_classes $stage_dir/hold_classes.rpt "global route, before hold repair" $::env(HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_hold_classes $stage_dir/hold_classes.rpt "global route, hold misses left to the routed repair" $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 
