@@ -304,13 +304,20 @@ SIGNOFF_OUT     ?= build/signoff/lag
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
-SIGNOFF_OWN_CHECKS ?= check-clocks scan-shift xcheck crossing-list
+SIGNOFF_OWN_CHECKS ?= check-clocks scan-shift xcheck crossing-list liberty-check
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
-# clock check run; both must pass.
+# project's own checks run, and all must pass. The Liberty views are built
+# from sign-off's extraction before the whole run, which compares them with
+# the committed copies.
+SIGNOFF_PRE     ?= build/signoff/pre
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
+	rm -rf build/views
+	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PRE)
+	$(MAKE) liberty LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

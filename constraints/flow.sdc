@@ -88,15 +88,6 @@ set_clock_groups -logically_exclusive \
     -group [get_clocks {clk_core clk_cfg clk_car clk_cfg_out clk_car_out*}] \
     -group $scan_clocks
 
-# Under the scan clocks scan_en is 1, so every scan register takes its scan
-# input and none captures its data input. Hold from a scan clock into the
-# data input of a scan register is met by construction, and repair spends
-# no buffers on it. Sign-off's shift mode holds scan_en at 1 by case
-# analysis, which removes the same paths.
-set scan_registers [get_cells -filter "ref_name =~ sg13g2_sdf*" [all_registers -edge_triggered]]
-set_false_path -hold -from $scan_clocks \
-    -to [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]
-
 # ---------------------------------------------------------------------------
 # Design rules and derates
 # ---------------------------------------------------------------------------

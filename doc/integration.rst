@@ -297,6 +297,12 @@ path, no disabled timing arc and no false path between functional clocks.
        scan_clk family
      - test_mode selects one family at every clock multiplexer
    * - flow
+     - clk_core stopped at the test inputs of the cfg and car clock
+       multiplexers (``set_sense -stop_propagation``)
+     - the divided clocks come only through the divider in functional mode,
+       where sign-off holds test_mode at 0; traced through both inputs they
+       took 0.12 ns of false skew
+   * - flow
      - ``set_false_path`` from ``test_mode``
      - a strap that changes only with the clocks stopped; sign-off times
        each of its values as a mode
