@@ -21,11 +21,20 @@ RUMURFLAGS := --deadlock-detection stuttering --threads $(THREADS)
 messages_loss_FROM       := messages
 messages_loss_SET        := s/^  EPOCHS        : 1;/  EPOCHS        : 0;/;s/^  FLOWS         : 2;/  FLOWS         : 1;/;s/^  GENS          : 2;/  GENS          : 1;/;s/^  SWEEP         : true;/  SWEEP         : false;/
 messages_restart_FROM    := messages
-messages_restart_SET     := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  STRETCH       : true;/  STRETCH       : false;/;s/^  GENS          : 2;/  GENS          : 1;/;s/^  SWEEP         : true;/  SWEEP         : false;/
+messages_restart_SET     := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  STRETCH       : true;/  STRETCH       : false;/;s/^  GENS          : 2;/  GENS          : 1;/;s/^  SWEEP         : true;/  SWEEP         : false;/;s/^  KEEP_UP       : false;/  KEEP_UP       : true;/
+messages_window_FROM     := messages
+messages_window_SET      := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  STRETCH       : true;/  STRETCH       : false;/;s/^  GENS          : 2;/  GENS          : 1;/;s/^  SWEEP         : true;/  SWEEP         : false;/
 pipeline_FROM            := pipeline
 pipeline_SET             :=
 
-RUNS := messages_loss messages_restart pipeline
+# messages_window fails with the restart hold as specified, so it runs last.
+RUNS := messages_loss messages_restart pipeline messages_window
+
+# Proposed rules, run by the proposals target only.
+messages_extend_FROM     := messages
+messages_extend_SET      := $(messages_window_SET);s/^  HOLD_EXTEND   : false;/  HOLD_EXTEND   : true;/
+
+PROPOSALS := messages_extend
 
 # Each mutant removes one rule and must be caught with the message given.
 mutant_keepalive_FROM    := messages_loss
@@ -38,19 +47,19 @@ mutant_full_EXPECT       := loss: a number is skipped
 
 mutant_hold_FROM         := messages_restart
 mutant_hold_SET          := s/^  RESTART_HOLD  : true;/  RESTART_HOLD  : false;/
-mutant_hold_EXPECT       := deadlock
+mutant_hold_EXPECT       := restart: one far-end restart detected twice|deadlock
 
 mutant_old_FROM          := messages_restart
 mutant_old_SET           := s/^  DROP_OLD      : true;/  DROP_OLD      : false;/
 mutant_old_EXPECT        := order: |loss: |ownership: |data: |deadlock
 
-mutant_window_FROM       := messages_restart
-mutant_window_SET        := s/^  KEEP_UP       : true;/  KEEP_UP       : false;/
-mutant_window_EXPECT     := ownership: 
+mutant_window_FROM       := messages_extend
+mutant_window_SET        := s/^  WINDOW_UP     : true;/  WINDOW_UP     : false;/
+mutant_window_EXPECT     := ownership: |restart: hold drops
 
-mutant_restore_FROM      := messages_restart
-mutant_restore_SET       := s/^  KEEP_UP       : true;/  KEEP_UP       : false;/;s/^  WINDOW_UP     : false;/  WINDOW_UP     : true;/
-mutant_restore_EXPECT    := data: 
+mutant_restore_FROM      := messages_extend
+mutant_restore_SET       := s/^  HOLD_ACTIVE   : true;/  HOLD_ACTIVE   : false;/
+mutant_restore_EXPECT    := data: |restart: one far-end restart detected twice
 
 mutant_head_FROM         := pipeline
 mutant_head_SET          := s/^  DROP_BEHIND  : true;/  DROP_BEHIND  : false;/
@@ -63,7 +72,7 @@ mutant_pages_EXPECT      := chain pages match
 MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
            mutant_restore mutant_head mutant_pages
 
-.PHONY: all mutants clean $(RUNS) $(MUTANTS)
+.PHONY: all mutants proposals clean $(RUNS) $(PROPOSALS) $(MUTANTS)
 
 all: $(RUNS)
 
@@ -79,7 +88,7 @@ $(BUILD)/$(1).m: $(2).m Makefile | $(BUILD)
 	sed -e '$(3)' $$< > $$@
 endef
 
-$(foreach r,$(RUNS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
+$(foreach r,$(RUNS) $(PROPOSALS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
 $(foreach m,$(MUTANTS),$(eval $(call run_source,$(m),$($($(m)_FROM)_FROM),$($($(m)_FROM)_SET);$($(m)_SET))))
 
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -93,7 +102,7 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 # ---------------------------------------------------------------------------
 
 # A run fails on any error, and on running past the limit.
-$(RUNS): %: $(BUILD)/%.bin
+$(RUNS) $(PROPOSALS): %: $(BUILD)/%.bin
 	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; echo "exit $$?" >> $(BUILD)/$@.log
 	@grep -a -E "No error found|error\(s\) found|states, " $(BUILD)/$@.log | sed 's/^[[:space:]]*/$@: /'
 	@grep -a -q "No error found" $(BUILD)/$@.log
@@ -106,6 +115,8 @@ $(MUTANTS): %: $(BUILD)/%.bin
 	@grep -a -q -E "$($@_EXPECT)" $(BUILD)/$@.log
 
 mutants: $(MUTANTS)
+
+proposals: $(PROPOSALS)
 
 clean:
 	rm -rf $(BUILD)

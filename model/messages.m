@@ -33,16 +33,18 @@ const
   WARMUP        : true;
   OVERDUE_PAUSE : true;
   RESTART_HOLD  : true;
+  HOLD_ACTIVE   : true;
   DROP_OLD      : true;
   DROP_BEHIND   : true;
+  FULL_WAIT     : true;
+  WINDOW_UP     : true;
 
   -- proposed rules, see results.rst
-  FULL_WAIT     : true;
-  WINDOW_UP     : false;
   BACKSTOP_FLUSH: false;
+  HOLD_EXTEND   : false;
 
   -- environment
-  KEEP_UP       : true;
+  KEEP_UP       : false;
 
 type
   seq_t      : 0..SEQ_SPACE-1;
@@ -140,6 +142,7 @@ type
     ghost     : ghost_t;
     epoch     : epoch_t;
     last_epoch: epoch_t;
+    seen      : epoch_t;
   end;
 
 var
@@ -334,20 +337,20 @@ begin
   return best;
 end;
 
-function epoch_of(r : rx_t; n : seq_t) : epoch_t;
+function epoch_of(r : rx_t; n : seq_t; restart_only : boolean) : epoch_t;
 begin
   for c : carrier_t do
-    if has_head(r, c) then
+    if has_head(r, c) & (!restart_only | r.stream[c].entry[0].segment.restart) then
       if r.stream[c].entry[0].segment.seq = n then return r.stream[c].entry[0].segment.epoch; endif;
     endif;
   endfor;
   error "no head with that number";
 end;
 
-function ghost_of(r : rx_t; n : seq_t) : ghost_t;
+function ghost_of(r : rx_t; n : seq_t; restart_only : boolean) : ghost_t;
 begin
   for c : carrier_t do
-    if has_head(r, c) then
+    if has_head(r, c) & (!restart_only | r.stream[c].entry[0].segment.restart) then
       if r.stream[c].entry[0].segment.seq = n then return r.stream[c].entry[0].segment.ghost; endif;
     endif;
   endfor;
@@ -427,8 +430,8 @@ begin
   if r.acquiring then
     if any_head(r, false) then
       r.expected := oldest_head(r, false);
-      r.ghost := ghost_of(r, r.expected);
-      r.epoch := epoch_of(r, r.expected);
+      r.ghost := ghost_of(r, r.expected, false);
+      r.epoch := epoch_of(r, r.expected, false);
       r.acquiring := false;
       r.timer := 0;
       r.behind := 0;
@@ -438,13 +441,21 @@ begin
 
   if r.hold = 0 & any_head(r, true) then
     r.expected := oldest_head(r, true);
-    r.ghost := ghost_of(r, r.expected);
-    r.epoch := epoch_of(r, r.expected);
+    r.ghost := ghost_of(r, r.expected, true);
+    r.epoch := epoch_of(r, r.expected, true);
+    assert r.epoch > r.seen "restart: one far-end restart detected twice";
+    r.seen := r.epoch;
     invalidate_table(r);
     r.timer := 0;
     r.behind := 0;
     if RESTART_HOLD then r.hold := 3 * TIMEOUT; endif;
     return;
+  endif;
+
+  -- A head with RESTART after the first TIMEOUT starts the last two parts
+  -- again, so the hold ends 2 x TIMEOUT after the last flagged head.
+  if HOLD_EXTEND & r.hold > 0 & r.hold < 2 * TIMEOUT & any_head(r, true) then
+    r.hold := 2 * TIMEOUT;
   endif;
 
   -- rule 1, drop
@@ -454,6 +465,8 @@ begin
     if head[c] then
       s := r.stream[c].entry[0].segment;
       if DROP_OLD & r.hold > 2 * TIMEOUT & !s.restart then
+        assert s.kind = IDLE | s.truncated | s.epoch != tx.epoch
+          "restart: hold drops a segment numbered after the restart";
         pop(r, c);
         head[c] := false;
         cleared := true;
@@ -594,6 +607,7 @@ begin
   rx.resets := 0;
   rx.any := false;
   rx.last_epoch := 0;
+  rx.seen := 0;
   for c : carrier_t do
     rx.stream[c].count := 0;
     rx.stream[c].open := false;
@@ -835,6 +849,7 @@ begin
   rx.hold := 0;
   rx.dropped := false;
   rx.released := false;
+  rx.seen := 0;
   for c : carrier_t do
     while rx.stream[c].count > 0 do pop(rx, c); endwhile;
     rx.stream[c].orphan := rx.stream[c].open;
@@ -897,7 +912,13 @@ begin
       rx.stream[c].silence := rx.stream[c].silence + 1;
     endif;
   endfor;
-  if rx.hold > 0 then rx.hold := rx.hold - 1; endif;
+
+  -- A tick counts for the hold when a carrier is still active at its end,
+  -- which gives exactly TIMEOUT ticks after a carrier's last word.
+  if rx.hold > 0
+     & (!HOLD_ACTIVE | exists c : carrier_t do active(rx, c) endexists) then
+    rx.hold := rx.hold - 1;
+  endif;
 
   if !rx.acquiring then
     missing := true;
