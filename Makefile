@@ -336,26 +336,6 @@ $(CI_REPORT): $(GLOBAL_DB) flow/ci_checks.tcl $(COMMON) | $(LOGS)
 	mv $@.new $@
 	cat $@
 
-# The frozen RTL (f648d39) against today's synthesized netlist, for RTL
-# changes after freeze that must not change the function
-FROZEN_COMMIT   := f648d39
-FROZEN_DIR      := $(SCRATCH)/frozen
-FROZEN_REPORT   := $(BUILD)/equivalence_frozen.log
-FROZEN_FILES     = $(shell git show $(FROZEN_COMMIT):design.json | \
-                       python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
-
-.PHONY: equivalence-frozen
-equivalence-frozen: $(FROZEN_REPORT)
-
-$(FROZEN_REPORT): EQ_DIR = $(realpath $(BUILD))/equivalence_frozen
-$(FROZEN_REPORT): RTL_FILES = $(addprefix $(FROZEN_DIR)/,$(FROZEN_FILES))
-$(FROZEN_REPORT): $(SYNTH_NETLIST) tools/tools.mk
-	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
-	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
-	$(call run_equivalence,$(SYNTH_NETLIST),$@.new)
-	mv $@.new $@
-	tail -5 $@
-
 equivalence: $(EQ_REPORT)
 
 $(EQ_REPORT): $(SCAN_NETLIST) $(CI_REPORT) tools/tools.mk

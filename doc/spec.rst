@@ -252,11 +252,11 @@ segment (4.2).
 
 A segment is overdue when it has been on the air 9 clk_car cycles longer
 than a shadow pacer, running at the code in force when its header went out,
-takes to send it. This follows a
-code drop in mid-segment. While any segment is overdue, no carrier takes a
-new segment, so that the lead of the other carriers over the stretched
-segment, and with it the receiver's reorder buffer, stays within its budget
-(8.4).
+takes to send it. This follows a code drop in mid-segment. While a
+segment is overdue, no other carrier takes a new segment, so that the lead of
+the other carriers over the stretched segment, and with it the receiver's
+reorder buffer, stays within its budget (8.4). The carrier of the overdue
+segment may take its next one, which adds nothing to that lead.
 
 3.5 Keep-alive and warm-up
 --------------------------
@@ -391,7 +391,13 @@ frame), and starts the restart hold. The hold counts only core cycles in which a
 one carrier is active. For its first ``TIMEOUT`` every head without RESTART,
 idle heads included, is dropped, which removes the far end's old segments
 from slower carriers. For 3 x ``TIMEOUT`` no further restart is detected,
-which covers the sender's restart window plus the largest skew. In the cycle
+which covers the sender's restart window plus the largest skew. A head with
+RESTART seen after the first ``TIMEOUT`` of the hold starts its last 2 x
+``TIMEOUT`` again. The sender's window stops while all its carriers are
+down, but the receiver's count runs on for a ``TIMEOUT`` after their last
+word, so without this a long fall could end the hold inside the window and
+the same restart would be detected twice (*Resequencing and context
+protocol: model check*, finding 5.2). In the cycle
 in which acquisition or a restart loads E, rules 1 to 3 are not applied, so
 that loading E stays out of the one-cycle loop; the hold's own drop of heads
 without RESTART, which compares nothing with E, still acts.
@@ -621,15 +627,27 @@ Each carrier can hold two partial pages (one being written, one being read),
 which wastes at most 4 x 2 x 3 = 24 words, and the buffer-full rule keeps 6
 pages (24 words) in hand. The total of 503 words fits the 512-word pool.
 
-A code drop in mid-segment is bounded by the sender's overdue pause (3.4),
-but segments that the other carriers had started before the pause run to
-their end, and after the stretched segment ends they run ahead by the skew
-again. Their lead is then the skew plus two segment times plus 8 clk_car
-cycles, about 521 words at 8 us of skew and full load. A code drop at the
-full skew and full load can therefore cost one number, which the buffer-full
-rule skips and ``RX_SKIPPED`` counts, and the frame that held it ends early
-with ``tlast``. Without loss the block holds 6.9 us of skew at full load
-through a code drop, and 8 us at any other time.
+A code drop in mid-segment on the late carrier is bounded by the sender's
+overdue pause (3.4), but segments that the other carriers had started before
+the pause run to their end, and after the stretched segment ends they run
+ahead by the skew again. Their lead is then the skew plus two segment times
+plus 8 clk_car cycles, about 521 words at 8 us of skew and full load. A
+stretch that lasts many keep-alive intervals adds the idle segments that the
+other carriers store meanwhile, and a drop to 0 abandons the segment (3.4),
+whose number is then lost at any skew. At 8 us of skew and full load, a drop
+of the late carrier's code in mid-segment therefore costs at most one number,
+that of the late segment. It is lost at every drop to 0, and at a drop to a
+code low enough to stretch the segment far past the pause (in the testbench,
+1 to 4 with 64-byte frames and 8 with 1,522-byte frames). The buffer-full
+rule skips it and ``RX_SKIPPED`` counts 1. When the late segment completes it
+is dropped as behind E and ``RX_DROPPED`` counts 1, and a segment cut short
+by a drop to 0 is also counted in ``RX_BAD``. The frame that held the number
+is lost, or ends early with ``tlast`` if an earlier segment of it was
+released. Every other frame is delivered whole and in order, and none twice.
+Without a code drop the block holds 8 us of skew at full load without loss.
+Through a code drop the pause alone would hold 6.9 us, but the stored idle
+segments lower that figure: a drop to code 1 cost one number at 6.9 us and
+none at 6 us.
 
 8.5 Timeout
 -----------

@@ -27,14 +27,7 @@ messages_window_SET      := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  S
 pipeline_FROM            := pipeline
 pipeline_SET             :=
 
-# messages_window fails with the restart hold as specified, so it runs last.
 RUNS := messages_loss messages_restart pipeline messages_window
-
-# Proposed rules, run by the proposals target only.
-messages_extend_FROM     := messages
-messages_extend_SET      := $(messages_window_SET);s/^  HOLD_EXTEND   : false;/  HOLD_EXTEND   : true;/
-
-PROPOSALS := messages_extend
 
 # Each mutant removes one rule and must be caught with the message given.
 mutant_keepalive_FROM    := messages_loss
@@ -53,11 +46,11 @@ mutant_old_FROM          := messages_restart
 mutant_old_SET           := s/^  DROP_OLD      : true;/  DROP_OLD      : false;/
 mutant_old_EXPECT        := order: |loss: |ownership: |data: |deadlock
 
-mutant_window_FROM       := messages_extend
+mutant_window_FROM       := messages_window
 mutant_window_SET        := s/^  WINDOW_UP     : true;/  WINDOW_UP     : false;/
 mutant_window_EXPECT     := ownership: |restart: hold drops
 
-mutant_restore_FROM      := messages_extend
+mutant_restore_FROM      := messages_window
 mutant_restore_SET       := s/^  HOLD_ACTIVE   : true;/  HOLD_ACTIVE   : false;/
 mutant_restore_EXPECT    := data: |restart: one far-end restart detected twice
 
@@ -69,10 +62,14 @@ mutant_pages_FROM        := pipeline
 mutant_pages_SET         := s/^  FREE_DROPPED : true;/  FREE_DROPPED : false;/
 mutant_pages_EXPECT      := chain pages match
 
-MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
-           mutant_restore mutant_head mutant_pages
+mutant_extend_FROM       := messages_window
+mutant_extend_SET        := s/^  HOLD_EXTEND   : true;/  HOLD_EXTEND   : false;/
+mutant_extend_EXPECT     := restart: one far-end restart detected twice
 
-.PHONY: all mutants proposals clean $(RUNS) $(PROPOSALS) $(MUTANTS)
+MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
+           mutant_restore mutant_head mutant_pages mutant_extend
+
+.PHONY: all mutants clean $(RUNS) $(MUTANTS)
 
 all: $(RUNS)
 
@@ -88,7 +85,7 @@ $(BUILD)/$(1).m: $(2).m Makefile | $(BUILD)
 	sed -e '$(3)' $$< > $$@
 endef
 
-$(foreach r,$(RUNS) $(PROPOSALS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
+$(foreach r,$(RUNS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
 $(foreach m,$(MUTANTS),$(eval $(call run_source,$(m),$($($(m)_FROM)_FROM),$($($(m)_FROM)_SET);$($(m)_SET))))
 
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -102,7 +99,7 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 # ---------------------------------------------------------------------------
 
 # A run fails on any error, and on running past the limit.
-$(RUNS) $(PROPOSALS): %: $(BUILD)/%.bin
+$(RUNS): %: $(BUILD)/%.bin
 	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; echo "exit $$?" >> $(BUILD)/$@.log
 	@grep -a -E "No error found|error\(s\) found|states, " $(BUILD)/$@.log | sed 's/^[[:space:]]*/$@: /'
 	@grep -a -q "No error found" $(BUILD)/$@.log
@@ -116,7 +113,6 @@ $(MUTANTS): %: $(BUILD)/%.bin
 
 mutants: $(MUTANTS)
 
-proposals: $(PROPOSALS)
 
 clean:
 	rm -rf $(BUILD)

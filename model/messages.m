@@ -38,10 +38,10 @@ const
   DROP_BEHIND   : true;
   FULL_WAIT     : true;
   WINDOW_UP     : true;
+  HOLD_EXTEND   : true;
 
   -- proposed rules, see results.rst
   BACKSTOP_FLUSH: false;
-  HOLD_EXTEND   : false;
 
   -- environment
   KEEP_UP       : false;

@@ -311,6 +311,19 @@ module link_sched (
     assign piece_words = piece_last ? rest_q[7:3] + {4'd0, (rest_q[2:0] != 3'd0)} : pick_words;
 
     assign seg_give    = {4{do_cut}} & (4'd1 << pick);
+
+    // Overdue pause at the cut, checked in simulation: no carrier is given a
+    // segment while another carrier's segment is overdue. The cut is not
+    // seen at a port, so this is where the rule is held exactly.
+    integer check;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (check = 0; check < 4; check = check + 1) begin
+                assert (!(seg_give[check] && |(overdue_core & ~(4'd1 << check))));
+            end
+        end
+    end
     assign give_fields = {seq, first_q, piece_last, kind_q, restart, piece_len[7:0]};
     assign give_addr   = addr_q;
     assign give_words  = piece_words;

@@ -130,11 +130,13 @@ module reseq (
     wire [3:0] active;
 
     wire       hold_drop;
+    wire       hold_renew;
     wire [3:0] old;
     wire       restart_seen;
     wire       normal;
 
     assign hold_drop    = hold & (hold_part == 2'd0);
+    assign hold_renew   = hold & (hold_part != 2'd0) & |(head_valid & head_restart);
     assign old          = head_valid & ~head_restart & {4{hold_drop}};
     assign restart_seen = ~hold & |(head_valid & head_restart);
     assign normal       = ~acquiring & ~restart_seen;
@@ -287,11 +289,17 @@ module reseq (
             end
 
             // Restart hold, three parts of one timeout each. Only cycles with
-            // an active carrier count, so that the hold outlasts the far
-            // end's restart window however long its carriers stay down.
+            // an active carrier count. A head with RESTART in the last two
+            // parts starts them again: the far end's window stops while its
+            // carriers are down, but the count here runs on for a timeout
+            // after their last word, so without it a long fall let the hold
+            // end inside the window and detect the same restart twice.
             if (restart_seen) begin
                 hold       <= 1'b1;
                 hold_part  <= 2'd0;
+                hold_count <= 16'd0;
+            end else if (hold_renew) begin
+                hold_part  <= 2'd1;
                 hold_count <= 16'd0;
             end else if (hold & |active) begin
                 if (hold_count + 16'd1 >= timeout) begin
