@@ -169,6 +169,7 @@ module lag_tb;
     endfunction
 
     task automatic finish_run();
+        overdue_report();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -234,7 +235,7 @@ module lag_tb;
     longint code_changed_car [4];
     longint warm_until       [4];
 
-    // highest code of the last cycles, for checks that must not fire early
+    // lowest and highest code of the last cycles, for checks that must not fire early
     function automatic int code_min(input int k);
         int lowest;
         lowest = 255;
@@ -593,6 +594,8 @@ module lag_tb;
         longint      cycle;
         logic [31:0] header;
         longint      due_car;
+        real         overdue_at;
+        real         ended_at;
     endclass
 
     segment_item tx_segment [4];
@@ -635,6 +638,49 @@ module lag_tb;
     int           rx_context_risk[512];
     int           segment_frame[int];
 
+    // =======================================================================
+    // Overdue segments
+    // =======================================================================
+
+    longint      settings_car;
+    int          overdue_segments;
+
+    // The shadow pacer starts from zero credit at the header word and adds the
+    // code before it compares, so the last payload word is due
+    // ceil(255 x words / code) clk_car cycles after the header. The gearbox
+    // finds the segment overdue 9 cycles later, and the scheduler sees that at
+    // the next clk_car edge (specification 5.2), which is the time returned.
+    // Where the code moved in the last 8 cycles the lowest one is taken, since
+    // the gearbox's copy lags the cap port.
+    function automatic real overdue_time(input int k, input int length);
+        int code;
+        int cycles;
+        code = 0;
+        for (int i = 0; i < 8; i++)
+            if (code_history[k][i] > 0 && (code == 0 || code_history[k][i] < code))
+                code = code_history[k][i];
+        if (code == 0 || car_cycle - settings_car < 16)
+            return 1.0e18;
+        cycles = (255 * ((length + 3) / 4) + code - 1) / code + 9;
+        if (inject == "overdue")
+            cycles -= 30;
+        return $realtime + 4.0 * period_ns * cycles;
+    endfunction
+
+    // The scheduler sees the end at the clk_car edge after the last word, the
+    // edge at which the bench sees that word.
+    function automatic void segment_off_air(input segment_item segment);
+        if (segment.ended_at != 0.0)
+            return;
+        segment.ended_at = $realtime;
+        if (segment.ended_at > segment.overdue_at)
+            overdue_segments++;
+    endfunction
+
+    function automatic void overdue_report();
+        $display("overdue pause: %0d segments overdue", overdue_segments);
+    endfunction
+
     function automatic bit cycle_lossy(input longint cycle);
         for (int i = 0; i + 1 < lossy_windows.size(); i += 2)
             if (cycle >= lossy_windows[i] && cycle <= lossy_windows[i + 1])
@@ -666,8 +712,10 @@ module lag_tb;
 
     function automatic void tx_monitor_reset();
         for (int k = 0; k < 4; k++) begin
-            if (tx_segment[k] != null)
+            if (tx_segment[k] != null) begin
+                segment_off_air(tx_segment[k]);
                 tx_abandoned++;
+            end
             tx_segment[k] = null;
         end
         tx_pending.delete();
@@ -916,6 +964,7 @@ module lag_tb;
         segment = tx_segment[k];
         tx_segment[k] = null;
         tx_segment_end_car[k] = car_cycle;
+        segment_off_air(segment);
         if (segment.abandoned)
             tx_abandoned++;
         if (tx_pending.exists(segment.seq)) begin
@@ -975,7 +1024,8 @@ module lag_tb;
 
         // no new segment while another carrier's segment is overdue. A segment is
         // cut up to two words before its carrier needs it, so one cut just before
-        // the other went overdue may still start two word times later.
+        // the other went overdue may still start two word times later. The exact
+        // rule at the cut is an assertion in the scheduler.
         for (int other = 0; other < 4; other++)
             if (other != k && tx_segment[other] != null && now > quiet_until)
                 if (car_cycle > tx_segment[other].due_car + 6 + 2 * 255 / (code_min(k) > 0 ? code_min(k) : 1))
@@ -1023,6 +1073,8 @@ module lag_tb;
             segment.due_car = car_cycle + 100000;
         if (inject == "overdue")
             segment.due_car -= 30;
+        segment.overdue_at = overdue_time(k, length);
+        segment.ended_at   = 0.0;
         segment.abandoned = 0;
         segment.lost    = 0;
         tx_segment[k]   = segment;
@@ -1393,6 +1445,11 @@ module lag_tb;
             code_now[k] = code_history[k][0];
             code_changed_car[k] = car_cycle;
         end
+
+        // a segment at code 0 is abandoned, so it is not overdue
+        if (code_now[k] == 0 && tx_segment[k] != null)
+            segment_off_air(tx_segment[k]);
+
         if (code_max(k) >= min_code_effective() || car_cycle - code_changed_car[k] < 16)
             below_headers[k] = -1;
         else if (below_headers[k] < 0)
@@ -1627,6 +1684,7 @@ module lag_tb;
     // the block may apply a setting a little before or after the bench's copy changes
     function automatic void settings_moving();
         rate_free_until = car_cycle + 64;
+        settings_car = car_cycle;
         for (int k = 0; k < 4; k++)
             code_changed_car[k] = car_cycle;
     endfunction
@@ -1897,6 +1955,8 @@ module lag_tb;
         link_flip_done = 0;
         keepalive_slack = inject == "keepalive" ? -40 : 8;
         rate_free_until = 0;
+        settings_car = -1000;
+        overdue_segments = 0;
         vectors_compared = 0;
         vector_seq_base = 0;
         core_release = 0;
@@ -2049,3 +2109,4 @@ module lag_tb;
     end
 
 endmodule
+

@@ -508,6 +508,79 @@
     // Full load with one late carrier
     // =======================================================================
 
+    // Car0's code falls to code four words into one of its segments, and
+    // comes back to 255 once that segment has ended, or after hold clk_car
+    // cycles at code 0. The frame of that segment may be lost or end early,
+    // by one number at most, and every other frame must arrive whole.
+    task automatic late_code_drop(input int code, input int hold);
+        logic [31:0] counts_before [3];
+        logic [31:0] counts_after [3];
+        int          lost_before;
+        int          lost;
+        int          skipped;
+        int          dropped;
+        int          bad;
+        int          waited;
+        segment_item segment;
+
+        source_auto       = 1;
+        source_unique     = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(8000);
+        snapshot();
+        read_register(REG_RX_SKIPPED, counts_before[0]);
+        read_register(REG_RX_DROPPED, counts_before[1]);
+        read_register(REG_RX_BAD, counts_before[2]);
+        lost_before = frames_cut + frames_dropped;
+
+        // drop in mid-segment
+        wait_segment_start(0, 64);
+        wait_car(4);
+        segment = tx_segment[0];
+        if (segment == null) begin
+            fail("load: no segment on car0 to drop the code in");
+            return;
+        end
+        if (inject != "drop")
+            segment.lost = 1;
+        cap[0] = code[7:0];
+        if (code == 0) begin
+            wait_car(hold);
+        end else begin
+            waited = 0;
+            while (tx_segment[0] == segment && waited < 20000) begin
+                wait_car(1);
+                waited++;
+            end
+            if (tx_segment[0] == segment)
+                fail($sformatf("load: segment %0d still on car0 after 20000 cycles at code %0d", segment.seq, code));
+        end
+        set_cap(0, 255);
+        wait_core(2 * timeout_effective() + 4000);
+        drain(60000);
+
+        // one number at most, and the counters account for it
+        snapshot();
+        read_register(REG_RX_SKIPPED, counts_after[0]);
+        read_register(REG_RX_DROPPED, counts_after[1]);
+        read_register(REG_RX_BAD, counts_after[2]);
+        lost    = frames_cut + frames_dropped - lost_before;
+        skipped = counts_after[0] - counts_before[0];
+        dropped = counts_after[1] - counts_before[1];
+        bad     = counts_after[2] - counts_before[2];
+        $display("load: code drop to %0d on the late carrier in segment %0d, %0d numbers lost, RX_SKIPPED +%0d, RX_DROPPED +%0d, RX_BAD +%0d",
+                 code, segment.seq, lost, skipped, dropped, bad);
+        if (lost > 1 || (code == 0 && lost != 1))
+            fail($sformatf("load: %0d numbers lost after a code drop to %0d", lost, code));
+        if (skipped != lost)
+            fail($sformatf("load: RX_SKIPPED counts %0d for %0d lost numbers", skipped, lost));
+        if (dropped != skipped)
+            fail($sformatf("load: RX_DROPPED counts %0d, the late segment of %0d skipped numbers", dropped, skipped));
+        if (bad != (code == 0 ? 1 : 0))
+            fail($sformatf("load: RX_BAD counts %0d after a code drop to %0d", bad, code));
+    endtask
+
     task automatic test_load();
         set_delays(240, 0, 0, 0);
         source_auto       = 1;
@@ -521,8 +594,12 @@
         source_length_max = 81;
         wait_core(12000);
         drain(40000);
-        report_frames("load");
         check_counters_clean(0);
+
+        // code drops on the late carrier, to 0 and to 1
+        late_code_drop(0, 400);
+        late_code_drop(1, 0);
+        report_frames("load");
     endtask
 
     // =======================================================================
