@@ -118,7 +118,7 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.3
-export CTS_DELAY_STEP   = 0.15
+export CTS_DELAY_STEP   = 0.075
 # The SRAMs hold their inputs for 0.37 ns after the clock at the fast
 # corner, so their clock pins are tapped 0.8 ns ahead of the core registers
 # at the slow corner. The flow's hold agrees with sign-off's within about

@@ -39,9 +39,9 @@ detailed_placement
 # Clock generator
 # ---------------------------------------------------------------------------
 
-set core_root [output_net u_clkgen.u_core_mux.u_mux X]
-set cfg_root  [output_net u_clkgen.u_cfg_mux.u_mux X]
-set car_root  [output_net u_clkgen.u_car_mux.u_mux X]
+set core_root_net [output_net u_clkgen.u_core_mux.u_mux X]
+set cfg_root_net  [output_net u_clkgen.u_cfg_mux.u_mux X]
+set car_root_net  [output_net u_clkgen.u_car_mux.u_mux X]
 
 # ---------------------------------------------------------------------------
 # Early sinks
@@ -52,7 +52,7 @@ set car_root  [output_net u_clkgen.u_car_mux.u_mux X]
 # The SRAM clock pins are hung on the tree later, about 0.5 ns early.
 set divider_pins {}
 set sram_pins {}
-foreach iterm [$core_root getITerms] {
+foreach iterm [$core_root_net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
@@ -94,7 +94,7 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr r
 
 unset_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
 foreach pin $divider_pins {
-    [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $core_root
+    [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $core_root_net
 }
 set_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
 
@@ -175,58 +175,6 @@ proc domain_report {title} {
 set medians [domain_report "after the tree, slow corner"]
 
 # ---------------------------------------------------------------------------
-# Divided clocks against clk_core
-# ---------------------------------------------------------------------------
-
-# The divided trees start a clock-to-output and a mux later than the core
-# tree. Whichever side is early gets buffers at its root until the medians
-# lie within one buffer of each other.
-proc root_loads {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
-
-set step $::env(CTS_DELAY_STEP)
-for {set round 1} {$round <= 12} {incr round} {
-    set core [dict get $medians clk_core]
-    set changed 0
-    set core_late 0
-    foreach clock {clk_cfg clk_car} {
-        set offset [expr {[dict get $medians $clock] - $core}]
-        if {$offset < -$step} {
-            set root [expr {$clock eq "clk_cfg" ? $cfg_root : $car_root}]
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [root_loads $root] \
-                -buffer_name ${clock}_delay -net_name ${clock}_delay
-            set changed 1
-        } elseif {$offset > $step} {
-            set core_late 1
-        }
-    }
-    if {$core_late} {
-        set loads {}
-        foreach pin [root_loads $core_root] {
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {![string match "u_clkgen.div_*" $name] && $name ne "u_clkgen.u_scan_dly.u_dly"} {
-                lappend loads $pin
-            }
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -buffer_name clk_core_delay -net_name clk_core_delay
-        set changed 1
-    }
-    if {!$changed} {
-        break
-    }
-    estimate_parasitics -placement
-    set medians [domain_report "balance round $round"]
-}
-
-# ---------------------------------------------------------------------------
 # SRAM taps
 # ---------------------------------------------------------------------------
 
@@ -257,7 +205,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
-        [buffer_chain_to_root $net $core_root]} {
+        [buffer_chain_to_root $net $core_root_net]} {
         lappend candidates $net
     }
 }
@@ -353,6 +301,62 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The divided trees start a clock-to-output and a mux later than the core
+# tree. Whichever side is early gets buffers at its root until the medians
+# lie within one buffer of each other. This is done after setup repair,
+# which moved the core median by up to 0.2 ns, and before hold repair,
+# which would otherwise pad every crossing for that skew.
+proc root_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+estimate_parasitics -placement
+set medians [domain_report "after setup repair, slow corner"]
+set step $::env(CTS_DELAY_STEP)
+for {set round 1} {$round <= 12} {incr round} {
+    set core [dict get $medians clk_core]
+    set changed 0
+    set core_late 0
+    foreach clock {clk_cfg clk_car} {
+        set offset [expr {[dict get $medians $clock] - $core}]
+        if {$offset < -$step} {
+            set root [expr {$clock eq "clk_cfg" ? $cfg_root_net : $car_root_net}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [root_loads $root] \
+                -buffer_name ${clock}_delay -net_name ${clock}_delay
+            set changed 1
+        } elseif {$offset > $step} {
+            set core_late 1
+        }
+    }
+    if {$core_late} {
+        set loads {}
+        foreach pin [root_loads $core_root_net] {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![string match "u_clkgen.div_*" $name] && $name ne "u_clkgen.u_scan_dly.u_dly"} {
+                lappend loads $pin
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -buffer_name clk_core_delay -net_name clk_core_delay
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+    set medians [domain_report "balance round $round"]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
 file delete $stage_dir/hold_classes.rpt
 report_hold_classes $stage_dir/hold_classes.rpt "clock tree stage, before hold repair" $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
