@@ -1389,6 +1389,19 @@ module lag_tb;
             far_risk[i] = -2;
     endfunction
 
+    function automatic bit far_carrier_up();
+        for (int k = 0; k < 4; k++)
+            if (line_from_generator[k] && generator_pace[k] >= min_code_effective())
+                return 1;
+        return 0;
+    endfunction
+
+    // The far end's restart window only counts cycles with a carrier at MIN_CODE or above,
+    // so its end moves out while every generator carrier is down.
+    always @(posedge clk_core)
+        if (far_restart_now() && !far_carrier_up())
+            far_restart_until++;
+
     function automatic link_word generator_step(input int k);
         link_word word;
         word.valid   = 0;

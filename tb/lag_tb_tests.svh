@@ -786,8 +786,12 @@
         bytes_t    victim;
         bytes_t    intruder;
         bytes_t    single;
+        bytes_t    first_flow;
         frame_item item;
         logic [31:0] data;
+        logic [31:0] restarts_before;
+        logic [31:0] dropped_before;
+        int        timeout_short;
 
         use_generator();
         write_setting(REG_TIMEOUT, 1140);
@@ -859,6 +863,67 @@
         read_register(REG_RX_DROPPED, data);
         if (data != 0)
             fail($sformatf("restart: %0d heads dropped around acquisition", data));
+
+        // far-end restart with its only carrier falling twice in the window
+        timeout_short = 800;
+        write_setting(REG_TIMEOUT, timeout_short);
+        for (int k = 0; k < 4; k++)
+            generator_pace[k] = k == 1 ? min_code_effective() : 0;
+        wait_car(300);
+        snapshot();
+        read_register(REG_RX_RESTARTS, restarts_before);
+        read_register(REG_RX_DROPPED, dropped_before);
+        far_restart(2 * timeout_short + 8);
+        while (!(rx_word[1].valid && rx_word[1].sof && rx_word[1].data[15]))
+            @(posedge clk_car_out[1]) #1;
+        $display("%0d ns: restart: first flagged idle on car1", $time);
+
+        // Each fall stops the sender's window but not the receiver's hold, which runs on for
+        // a TIMEOUT after the last word. The short rise sends one flagged idle.
+        generator_pace[1] = 0;
+        wait_core(2 * timeout_short);
+        generator_pace[1] = min_code_effective();
+        wait_car(64);
+        generator_pace[1] = 0;
+        wait_core(2 * timeout_short);
+        generator_pace[1] = 255;
+        $display("%0d ns: restart: car1 up for good, window open for %0d more core cycles", $time,
+                 far_restart_until - core_cycle);
+
+        // two flows on one index, installed in turn, across the end of the window
+        first_flow = far_flow_frame(60, 64, 20000);
+        for (int n = 0; n < 48; n++) begin
+            if (n % 4 < 2)
+                single = far_flow_frame(60, 64 + n, 20000 + n);
+            else
+                single = colliding_frame(first_flow, 64 + n, 20000 + n);
+            // bench self-check: the second flow's install is lost and its compressed frame
+            // carries the first flow's GEN, so the block restores it with the wrong header
+            if (inject == "alias" && n == 2) begin
+                item = far_frame(single, 1, FAULT_FLIP, 0);
+                far_table.generation[frame_index(single)]--;
+            end else begin
+                item = far_frame(single, 1, FAULT_NONE, 0);
+            end
+            // RESTART is set when a segment is queued, so keep at most one frame ahead of the line
+            while (generator_queue[1].size() > 20)
+                @(posedge clk_car_out[1]) #1;
+        end
+        generator_flush();
+        wait_core(4000);
+        drain(40000);
+        snapshot();
+        read_register(REG_RX_RESTARTS, data);
+        $display("restart: RX_RESTARTS %0d after the falls", data - restarts_before);
+        if (data - restarts_before != 1)
+            fail($sformatf("restart: RX_RESTARTS counts %0d for one far-end restart with two falls",
+                           data - restarts_before));
+        read_register(REG_RX_DROPPED, data);
+        $display("restart: RX_DROPPED %0d after the falls", data - dropped_before);
+        if (data != dropped_before)
+            fail($sformatf("restart: %0d heads dropped after the window", data - dropped_before));
+        for (int k = 0; k < 4; k++)
+            generator_pace[k] = 255;
         report_frames("restart");
     endtask
 
