@@ -102,6 +102,19 @@ set_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
 # Trunk
 # ---------------------------------------------------------------------------
 
+# The clock pins lie on the south edge beside the keep-out, about 0.9 mm
+# from the clock centre. A buffer at each pin drives its trunk, so that the
+# pin's own net is a short stub: the chip's driver then sees one cell's
+# input, and the block's timing views, which hold a pin as a lumped load,
+# agree with its flat timing.
+foreach clock_pin {clk_core scan_clk} {
+    set pin_box [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [microns [$pin_box yMax]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $clock_pin -location [list $pin_x [expr {$pin_y + 12}]] \
+        -buffer_name ${clock_pin}_pin_buf -net_name ${clock_pin}_trunk
+}
+
 # Every net from the clk_core pin to the core mux is the trunk, which gets
 # double width and spacing and runs on Metal5, with Metal4 for its north
 # legs.
