@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # Each padded pin is classed by its worst hold path at either corner, and
-# its mode is that of the path's clocks.
+# its mode is that of the path's clocks. A scan input belongs to the shift
+# mode whatever clock its worst path has, since the flow leaves scan_en free.
 source $::env(FLOW_DIR)/corners.tcl
 load_stage $::env(STAGE_IN)
 read_corner_parasitics $::env(SPEF_IN)
@@ -45,6 +46,9 @@ while {[gets $list line] >= 0} {
         }
     }
     set class [hold_class $worst]
+    if {[string match shift_* $class]} {
+        set mode shift
+    }
     dict set pins $mode $class [expr {[dict get $pins $mode $class] + 1}]
     dict set buffers $mode $class [expr {[dict get $buffers $mode $class] + $count}]
 }
