@@ -11,7 +11,7 @@ Layout runs
 and judged by the sign-off command and by ``make check-clocks``. Each run
 below was made on the commit given. A plus sign marks layout scripts that
 stood in the working tree on top of it, as they were while the flow was
-being built. Run D was made from a clean build folder. Synthesis is
+being built. Runs D and H were made from a clean build folder. Synthesis is
 described in its own record.
 
 1. Runs
@@ -37,47 +37,43 @@ B       ``first_signoff``     GDS           0.701     0.000    0.113     7      
 C       ``global_route``      GDS           0.686     0.000    0.100     2                2,065,449     841bf96+
 D       ``final_signoff``     sign-off      0.683     0.000    0.101     1         0      2,060,438     49e6b56+
 E       ``window32_signoff``  sign-off      0.769     0.000    0.091     --        0      2,057,984     f648d39
+F       ``closure_signoff``   sign-off      0.436     0.000    -0.009    --         0      2,046,040     2da93bc+
+G       ``closure_signoff``   sign-off      0.667     0.000    0.041     --         0      2,045,290     7854228
+H       ``closure_signoff``   sign-off      0.777     0.000    0.048     1         0      2,044,217     2830333
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run E is the current layout, of the frozen RTL at a 32-byte window; its
-record compares it with run D. Its setup and hold are the sign-off's, its
-area is the sign-off's cell plus macro area, and its global-route overflow
-was not kept: the stage's log was overwritten by a later partial run before
-it was read. Run D, described below, was made by
-``make signoff`` from a clean build of the RTL at a 24-byte window.
-The core is 2,435.04 by 1,621.62 um, and the block holds 30,242 cells
-from synthesis and scan, with about 1,500 clock buffers, 564 port buffers
-and 4,300 hold buffers added by the layout stages. The figures below come from
-the flow's reports (``build/lag/STAGE/``) and from the clock check.
+Run H is the current layout: ``make signoff`` from a clean clone of commit
+2830333, which gave ``SIGNOFF PASS`` with every project check passing (record
+``closure_signoff``). Its setup and hold in the table are sign-off's, as are
+those of runs E to G, whose global-route overflow was not kept. Runs F and G
+were whole sign-off runs of earlier layouts on the working build. The
+records ``hold_buffers`` and ``correlation`` give the flow changes between
+run E and run H. The figures below are those of run H, from the flow's
+reports and the project's checks.
 
 ==============================================  ==================
-Figure                                          Run D
+Figure                                          Run H
 ==============================================  ==================
-global route overflow, usage                    1 track, 15.7%
+global route overflow, usage                    1 track, 15.8%
 router markers, antenna nets                    0, 0
-setup WNS slow / fast, flow extraction (ns)     0.683 / 2.224
-hold WNS slow / fast, flow extraction (ns)      0.198 / 0.101
-setup / hold slack, sign-off, all corners (ns)  0.400 / 0.091
-worst insertion delay, slow corner (ns)         2.294
-worst skew in a tree, slow corner (ns)          0.361
-SRAM clock lead on the core median, slow (ns)   0.33 to 0.57
-power at the workload, IR drop                  62.5 mW, 0.06%
+setup WNS slow / fast, flow extraction (ns)     0.788 / 2.525
+hold WNS slow / fast, flow extraction (ns)      0.134 / 0.037
+setup / hold slack, sign-off, all corners (ns)  0.777 / 0.048
+worst insertion delay, slow corner (ns)         2.441
+worst skew in a tree, slow corner (ns)          0.301
+SRAM clock lead on the core median, slow (ns)   0.8 to 1.3
+hold buffers                                    339
+power at the workload, IR drop                  63.0 mW, 0.045%
 DRC markers, LVS                                0, clean
 ==============================================  ==================
 
-The sign-off extraction reads the worst setup path 0.28 ns slower than the
-flow's own, on a path of 17 gates in the header restorer
-(``u_restore.frame_kind[1]`` to ``u_restore.out_keep[4]``), which is also
-the sign-off's worst path. The flow's figures should be read with that
-margin.
-
 The SRAM taps are picked from an estimate of the tap buffer and its wire,
-and land 0.33 to 0.57 ns ahead of the core registers rather than at 0.5 ns.
-The clock trunk runs 0.73 mm on Metal5 and 0.82 mm on Metal4 at double
-width and spacing (run C).
+and land 0.8 to 1.3 ns ahead of the core registers rather than at 0.8 ns.
+The clock trunk runs from a buffer at the clk_core pin on Metal5 and Metal4
+at double width and spacing.
 
 3. Commands
 ===========
@@ -96,7 +92,9 @@ Command                                   What it does
                                           ``"insertion 2.0 forwarded 0.1"``
 ``make check-clocks-selftest``            passes only if a skew limit of 10 ps fails
 ``make signoff``                          clean rebuild to GDS, the sign-off command
-                                          and the clock check
+                                          and the project's own checks
+``make correlate``                        flow timing of sign-off's worst endpoints
+``make hold-buffers``                     hold buffers by mode and class
 ========================================  ==============================================
 
 The clock check measures every register and SRAM clock pin. The divider

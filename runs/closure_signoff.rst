@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. closure_signoff.rst - the sign-off runs that closed the block
+.. ===========================================================================
+
+=====================================
+Run record: closure sign-off runs
+=====================================
+
+Runs F, G and H follow run E. Each is a whole sign-off run of one layout.
+Runs F and G were made on the working build to find what still failed; run
+H is ``make signoff`` from a clean clone of commit 2830333, which rebuilds
+every stage from synthesis, extracts with sign-off, builds the Liberty views
+from that extraction, runs the whole sign-off and then the project's own
+checks.
+
+1. Run F
+========
+
+Run F judged the layout of commit 2da93bc, with a hold-only false path from
+the scan clocks into the data inputs of the scan registers in the flow's
+constraints (315 hold buffers). It ended ``SIGNOFF FAIL lag (not signed
+off): 28 passed; failed: design, slack, record``.
+
+::
+
+    fail bench/inside: 1 places where the bench reaches inside the design:
+        tb/lag_tb.sv:2169 bind link_sched
+    fail hold/shift/fast_1p32V_m40C: -0.009286 ns (at least 0),
+        g_deframer[1].u_deframer.car_data[6]$_DFF_P_/Q to
+        g_deframer[1].u_deframer.word_data[6]$_DFF_P_/D; 12 of 16840
+        endpoints miss, by 0.04139 ns in all
+
+- ``design``: the testbench checked the overdue pause at the segment cut
+  through a probe bound into the scheduler, and the sign-off command forbids
+  a bench that reaches into the design. The exact rule at the cut became an
+  immediate assertion in the scheduler's RTL (commit 6701f43), and the bench
+  kept its start-based check at the ports.
+- ``slack``: sign-off times hold into data inputs in shift mode, because the
+  cells' hold checks carry no condition, so the exception was wrong and was
+  removed (record ``hold_buffers``).
+- ``record``: setup moved by more than 2% of the period from run E.
+
+2. Run G
+========
+
+Run G judged the layout of commit 7854228 (RTL of 6701f43, tree balance
+after setup repair, 318 hold buffers). It ended ``SIGNOFF FAIL lag (not
+signed off): 30 passed; failed: record``; every layout, timing, deck and
+function group passed, with setup slack 0.667 ns and hold slack 0.041 ns.
+
+::
+
+    fail wire_length_um: 2.7576e+06, recorded as 2.8254e+06 (within 5.65e+04)
+
+Its own checks then found one miss: the Liberty check of the func view at
+the slow corner failed on 348 items, by up to 31.9 ps against a limit of
+20 ps. The clock pins' nets ran the whole trunk from the south edge, which a
+timing view holds as one lumped load. A buffer at each clock pin (commit
+3ae58e4) brought every view within 6.2 ps. The figures of that layout were
+recorded with ``--record`` (commit 2830333).
+
+3. Run H
+========
+
+Run H is ``make signoff`` in a clean clone of commit 2830333, with an empty
+build folder, on 8 threads for the layout and 8 jobs for sign-off. It took
+46 minutes and ended with exit status 0:
+
+::
+
+    SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
+
+``lock`` is not applicable in a clone that stands alone, where the locked
+copies cannot be compared; it passes in the project's own checkout. Then
+every project check passed in the same run:
+
+::
+
+    == check-clocks     PASSED (func and shift, slow and fast)
+    == scan-shift       SCAN SHIFT PASS: 8 chains, 8352 flops, 2564 shifts
+    == xcheck           XCHECK PASS: 29 control outputs known in 10041 samples
+    == crossing-list    CROSSING LIST PASS
+    == liberty-check    PASSED (four views, largest difference 6.2 ps)
+
+The layout is the one of the flow's own build at that commit, bit for bit
+(the routed DEFs are equal), and ``rebuilt`` found the committed Liberty
+views equal to those built in the clone. The main figures are below.
+
+==========================================  =========================
+Figure                                      Run H
+==========================================  =========================
+setup slack, func slow / shift slow (ns)    0.777 / 2.357
+hold slack, func fast / shift fast (ns)     0.051 / 0.048
+synthesized cells                           32,822
+standard cells as placed                    39,224
+hold buffers                                339
+standard-cell area (um2)                    841,207
+wire length (m)                             2.74
+power at the workload (mW)                  63.0
+static IR drop                              0.045% (0.54 mV)
+insertion delay, slow corner (ns)           2.441
+skew within a tree, slow corner (ns)        0.301 (core)
+skew at crossings, slow corner (ns)         0.120 (cfg), 0.099 (car)
+forwarded clocks to their registers (ns)    0.177 at most
+DRC markers, LVS                            0, clean
+mutants caught, all and control             93.3%, 100%
+gate simulation items                       22 of 22
+==========================================  =========================
+
+The two surviving mutants have written reasons in place of a test, because
+neither can change an output:
+
+- ``rtl/tx_store.v:84``, ``u_store.ev_tx_compressed`` never reset: during
+  reset the register loads ``commit`` and a compressed kind, and ``commit``
+  comes from the compressor's output valid, which the same reset holds at
+  0, so the first core edge in reset loads 0, and the counter it feeds is
+  held in reset until then.
+- ``rtl/link_sched.v:394``, ``u_sched.read_pipe`` never reset: during reset
+  it shifts in ``read_any``, which is 0 because every gearbox's read count
+  is reset. At most one stale bit reaches a read valid in the first cycle
+  after release, and every gearbox is then flushing for at least 5 core
+  cycles (its code and carrier state are 0), which ignores read valid.
+
+A comparison of every output bit in every core cycle from a random start,
+with each survivor's netlist against the unmutated one in the resets,
+registers and restart runs, found no difference; a caught mutant, compared
+the same way, differed in 337,950 and 10,536 cycles.
