@@ -147,7 +147,17 @@ section 5.3). No reset input has an input delay. Each is bounded by a maximum
 delay of 4.0 ns from the pin to the synchronizer registers, with clock
 latency ignored and hold not checked, so that the reset net stays short and
 buffered. The chip may change a reset at any time, and must hold it asserted
-for the minimum length that the specification gives.
+for at least the length below, with the clocks running (specification,
+section 5.3).
+
+===============  ===============  ==============================================
+Reset            Minimum length   What it clears
+===============  ===============  ==============================================
+``rst_n``        16 core cycles   divider, all domains (the divided clocks stop)
+``rst_core_n``   16 core cycles   datapath, both context tables, counters
+``rst_cfg_n``    8 cfg cycles     AXI4-Lite slave, settings back to defaults
+``rst_car_n``    8 car cycles     gearbox and deframer carrier sides
+===============  ===============  ==============================================
 
 ``test_mode`` is a static strap and ``scan_en`` changes only in test, so both
 are held by case analysis in each sign-off mode. In the layout constraints
@@ -176,11 +186,12 @@ hold.
    * - clk_cfg
      - clk_core
      - settings, read by the core domain directly
-     - synchronous, load-enable rule (6.2)
+     - synchronous at one core period, no load enable (6.3)
    * - clk_core
      - clk_cfg
-     - counter snapshot and status read by the register port
-     - synchronous, load-enable rule
+     - counter snapshot, and status read by the register port
+     - synchronous; the snapshot by the load-enable rule (6.2), the status
+       bits at one core period without it (6.3)
    * - clk_core
      - clk_car
      - segment words in the gearbox holding registers
@@ -393,3 +404,162 @@ modes. It adds the scan clocks on the divided trees only after the tree. The
 clock multiplexer cells are found by cell type and instance name, and every
 file stops with an error if they are missing, so that a renamed netlist
 cannot leave the divided clocks undefined.
+
+The hand-off constraints (section 10) are written from these files and the
+routed layout, and source nothing.
+
+10. Hand-off views
+==================
+
+The views are built by ``make views`` into ``build/views/`` from the routed
+layout, and are held to one another by ``make views-check``. Each is read
+there by the tool that the chip will read it with, as the table shows.
+
+==================================  ============================================  ==================
+File                                Contents                                      Read in the check
+==================================  ============================================  ==================
+``lag_top.gds``                     layout, pins on datatype 2 with labels on     KLayout
+                                    datatype 25
+``lag_top.lef``                     abstract with antenna data; signal pins on    OpenROAD
+                                    Metal2 and Metal3 at their planned edges,
+                                    VDD and VSS on TopMetal1; obstructions on
+                                    Metal1 to TopMetal1 except over the PLL
+                                    keep-out; TopMetal2 free
+``lag_top_MODE_CORNER.lib``         timing views, func and shift, slow and fast   OpenSTA
+                                    (section 11)
+``lag_top.scan.v``                  scan-inserted netlist                         OpenROAD
+``lag_top.v``                       final netlist of the routed layout, without   OpenROAD
+                                    supply pins and fill cells
+``lag_top_slow_1p08V_125C.spef``,   parasitics of sign-off's extraction, maximum  OpenROAD
+``lag_top_fast_1p32V_m40C.spef``    RC at the slow corner and minimum RC at the
+                                    fast one
+``handoff_func.sdc``,               constraints of each mode that stand alone;    OpenROAD
+``handoff_shift.sdc``               the registers nearest the mean clock arrival
+                                    are named for each corner
+==================================  ============================================  ==================
+
+The check compares the ports of the LEF, both netlists, every Liberty view
+and the GDS labels by name, direction and bus bit. It also requires that
+every driven net has parasitics at both corners and that every label lies on
+its LEF pin shape. The hand-off SDC reads the corner (slow or fast) from the
+Tcl variable ``corner`` or the environment variable ``CORNER``. ``make
+handoff-sdc-check`` times the routed design with it and with the
+constraints of section 9. The worst setup and hold slacks of the design and
+through each port must agree within 1 ps in both modes at both corners. The
+reference registers are flat names of the final netlist, so a chip that
+reads the block inside a hierarchy must add the instance path, or time the
+block through its Liberty views.
+
+11. Liberty views for the clock owner
+=====================================
+
+``views/lag_top_MODE_CORNER.lib`` are the committed copies of the four
+timing views, written by ``make liberty`` from the routed layout with
+sign-off's parasitics, one corner a session and without the clock port's
+driving cell. Sign-off compares them with the views just built. Each view
+holds:
+
+- the insertion delay from ``clk_core`` (``scan_clk`` in the shift views) to
+  the registers and SRAM clock pins, minimum and maximum;
+- ``clk_cfg_out`` and ``clk_car_out[3:0]`` as clocks generated from
+  ``clk_core``, divided by 2 and 4 (by 1 in shift), with their delay arcs
+  from ``clk_core``;
+- setup and hold of every input and clock-to-output of every output, related
+  to ``clk_core`` (``scan_clk`` in shift). Delay arcs carry no derate, so
+  that the chip applies its own; setup and hold already hold the block's.
+
+``make liberty-check`` times a one-instance wrapper through each view with
+the port budgets of section 4 and compares every port's slack and the
+insertion delays with flat timing of the routed design; they must agree
+within 20 ps. Liberty cannot say the following, which the clock owner must
+take from this document:
+
+- The ``s_axil_*`` and ``cark_*`` arcs are related to ``clk_core``, while
+  their registers run on clk_cfg and clk_car. The chip must time them against
+  the forwarded clocks: multicycle setup 2 and hold 1 for ``clk_cfg_out``,
+  setup 4 and hold 3 for ``clk_car_out[k]``, with ``-end`` for inputs and
+  ``-start`` for outputs, and the divided clocks' setup uncertainty of
+  0.5 ns and 1.0 ns in place of clk_core's 0.25 ns. In func mode
+  ``scan_in[6]`` and ``scan_in[7]`` start on divided-clock registers and read
+  optimistic in the view; they are idle in func.
+- No credit for the clock path shared inside the block (clock reconvergence
+  pessimism): the views are up to about 0.2 ns pessimistic at the register
+  and carrier ports against sign-off at the slow corner.
+- Clock uncertainty, which the chip applies at the clock pin.
+- The reset inputs' bound of 4.0 ns with clock latency ignored (section 5),
+  which the block meets and checks itself.
+- The insertion delay to the divided-domain registers, which appears only
+  through the port arcs and the forwarded clocks.
+- The ``clk_core`` input net, the long trunk from the PLL corner, is one
+  lumped load in the view.
+
+12. Power and IR drop
+=====================
+
+Power at the workload of the testbench (full load, 64-byte frames over 256
+flows) is given below, from sign-off's power analysis of the routed layout
+at the typical corner with the activity of that run (run H). The activity
+comes from a run without cell delays, so glitch power is not in it.
+
+==========================  ==========
+Part                        Power (mW)
+==========================  ==========
+clock network               12.7
+registers                   27.7
+logic                       3.4
+SRAM macros                 19.2
+total                       63.0
+==========================  ==========
+
+The supplies enter on the TopMetal1 straps at 331 feed points for each of
+VDD and VSS, where the chip's TopMetal2 straps, a VDD and VSS pair every
+151.2 um, would cross them (listed in ``signoff/lag.toml``, written by
+``flow/power_sources.py``). With ideal supplies at those points the static
+drop is 0.045% (0.54 mV) on the worse rail, against the specification's 3%,
+which is shared with the chip's own grid. TopMetal2 is left to the chip.
+
+13. Test
+========
+
+The block has eight scan chains, stitched by location after placement, one
+set per clock domain so that no chain crosses a clock multiplexer. Their
+lengths are given below, from the scan report of the flow.
+
+============  ===========  =====  ==========  ==========================
+Chain         Domain       Flops  Scan input  Scan output
+============  ===========  =====  ==========  ==========================
+0 to 4        clk_core     1,250  scan_in[k]  scan_out[k]
+5             clk_core     1,246  scan_in[5]  scan_out[5]
+6             clk_cfg      194    scan_in[6]  scan_out[6]
+7             clk_car      662    scan_in[7]  scan_out[7]
+============  ===========  =====  ==========  ==========================
+
+In test mode (``test_mode`` at 1) the three clock multiplexers select
+``scan_clk``, the cfg and car multiplexers through a delay cell that stands in
+for the divider, the synchronized resets are held inactive, and the SRAM
+enables are held off. ``scan_en`` at 1 selects the scan inputs of every
+register; it reaches them through a buffer tree of its own. The tester
+drives ``scan_clk`` at 25 MHz or slower, and the shift mode's port budgets
+(section 4.2) count from its mean arrival at the registers. ``test_mode``
+changes only with every clock stopped (section 8.4), and ``rst_n`` is
+asserted after test before functional traffic. ``make scan-shift`` shifts a
+pattern through every chain of the scan-inserted netlist in simulation.
+
+14. Open items
+==============
+
+The block passed sign-off and the project's checks in run H. The items below
+stay open; the README lists them with their figures too.
+
+- The block holds 39,224 standard cells as placed, against the estimate of
+  about 31,000 (specification, section 1.1).
+- At 8 us of skew and full load, a code drop in mid-segment on the late
+  carrier costs one sequence number, counted in ``RX_SKIPPED`` (section 8.4
+  of the specification). Whether that is acceptable is for the chip's
+  requirements.
+- The restart hold's renewal assumes a ``TIMEOUT`` well above the
+  keep-alive interval plus one segment time, which holds at the default but
+  not near the lowest setting of 64 cycles, and a second far-end restart
+  during an extended hold is not detected.
+- The register and carrier ports' timing against the forwarded clocks is not
+  in the Liberty views and must be added by the chip (section 11).

@@ -33,34 +33,42 @@ are those of synthesis (``make synth``, its unit report), for the built
 ===================  ================  ===========  ======  =============================================
 Unit                 Module            Clock        Cells   Function
 ===================  ================  ===========  ======  =============================================
-Compressor           ``hdr_compress``  core         5,200   header window, body FIFO, hash, lookup,
+Compressor           ``hdr_compress``  core         5,280   header window, body FIFO, hash, lookup,
                                                             install, refresh sweep, context ID insert
-Frame store          ``tx_store``      core         1,560   512 x 64 circular store, frame descriptors
-Link scheduler       ``link_sched``    core         2,570   late binding of segments, sequence numbers,
+Frame store          ``tx_store``      core         1,570   512 x 64 circular store, frame descriptors
+Link scheduler       ``link_sched``    core         2,460   late binding of segments, sequence numbers,
                                                             segment sizing, store read arbitration
 Gearbox (x4)         ``car_gearbox``   core, car    1,460   holding register, pacing, carrier TX port
 Deframer (x4)        ``car_deframer``  car, core    390     RX capture, header check, truncation,
                                                             64-bit assembly
-Reorder buffer       ``reorder_buf``   core         4,590   four word streams in linked pages
-Resequencer          ``reseq``         core         1,660   expected number, heads, loss rules
-Decompressor         ``hdr_restore``   core         4,660   context check, header restore, install,
+Reorder buffer       ``reorder_buf``   core         4,730   four word streams in linked pages
+Resequencer          ``reseq``         core         1,730   expected number, heads, loss rules
+Decompressor         ``hdr_restore``   core         4,800   context check, header restore, install,
                                                             m_axis output
-Registers            ``lag_regs``      cfg, core    2,650   AXI4-Lite slave, settings, counters
+Registers            ``lag_regs``      cfg, core    2,670   AXI4-Lite slave, settings, counters
 Clock and reset      ``lag_clkgen``    core         20      divider, clock muxes, reset synchronizers
 SRAM wrappers (x8)   ``lag_sram_*``    core         70-165  read data registers
 ===================  ================  ===========  ======  =============================================
 
-The first estimate of the plan was 30,700 cells. Synthesis gives 32,432,
-and 1,300 of them are glue between the units. The gearboxes are 1,460 cells
+The first estimate of the plan was 30,700 cells. Synthesis gives 32,822,
+and 1,370 of them are glue between the units. The gearboxes are 1,460 cells
 each against 400 planned, because each holds two 64-bit words (the word
 being read from the store and the holding register), a 32-bit segment
 header, the credit pacer and the shadow pacer of the overdue rule (3.4), 337
-flops in all. The deframers (390 against 600) and the registers (2,650
+flops in all. The deframers (390 against 600) and the registers (2,670
 against 4,500) are mostly registers with little logic around them: 230
 flops in each deframer, and in the registers eleven 32-bit counters whose
-snapshot registers share one clock gate. The block's size is the count of standard cells as
-placed, after placement and its buffering and before the clock tree and
-hold repair, as the placement report gives it (7).
+snapshot registers share one clock gate.
+
+The block's size is the count of standard cells as placed, after placement
+and its buffering and before the clock tree and hold repair, as the
+placement report gives it: 39,224, against the estimate of about 31,000.
+Placement adds about 6,400 buffers and inverters to the synthesized
+netlist, most of them by the timing-driven placement's repair of slew,
+capacitance and fanout on the long nets of a 2.4 mm core. Letting that
+repair leave the netlist alone gave 39,310 cells in a trial on the RTL of
+commit 2da93bc (38,685 with it), because detailed
+placement then buffered the same nets.
 
 2. Formats
 ==========
@@ -455,11 +463,17 @@ The core domain reads the count as the phase of each divided clock.
 -------------
 
 Every crossing between clk_core and a divided clock is an ordinary
-synchronous path. A core register that a divided-clock register reads is
-loaded only in the core cycle that starts at the divided clock's rising edge,
-and a core register that reads a divided-clock register does so in the core
-cycle that ends at that clock's next rising edge, so each value is stable for
-at least one core period before it is sampled. No multicycle path is used.
+synchronous path, timed at one core period. For the data crossings (the
+gearbox holding registers, the received carrier words and the counter
+snapshot) a core register that a divided-clock register reads is loaded only
+in the core cycle that starts at the divided clock's rising edge, and a core
+register that reads a divided-clock register does so in the core cycle that
+ends at that clock's next rising edge, so each value is stable for at least
+one core period before it is sampled. The settings, which the core domain
+reads from clk_cfg registers, and the status bits, which the register port
+reads from the core domain, have no load enable. Every bit of a setting
+changes on one clk_cfg edge and each status bit is read alone, so a read
+sees either the old or the new value. No multicycle path is used.
 
 5.3 Resets
 ----------
