@@ -125,3 +125,20 @@ A comparison of every output bit in every core cycle from a random start,
 with each survivor's netlist against the unmutated one in the resets,
 registers and restart runs, found no difference; a caught mutant, compared
 the same way, differed in 337,950 and 10,536 cycles.
+
+4. Release 1.0
+==============
+
+In the same clone, after run H, ``make views`` built the hand-off views into
+``build/views/``, ``make views-check`` and ``make handoff-sdc-check`` passed
+(every view read back by the tool that the chip will use, the same ports in
+the LEF, both netlists, the four Liberty views and the GDS labels, and the
+hand-off SDC within 0.000 ps of the project's constraints on all 589 ports
+in both modes at both corners), and ``signoff run signoff/lag.toml
+--release`` ended in 23 minutes with:
+
+::
+
+    SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 1.0 is commit 2830333 with the views of that run.
