@@ -94,7 +94,7 @@ $(eval $(call settings_rule,final,$(FINAL_VARS)))
 FORCE:
 
 COMMON          := flow/common.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
-PD_COMMON       := flow/corners.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
+PD_COMMON       := flow/corners.tcl flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
 .PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
@@ -317,7 +317,8 @@ SIGNOFF_OWN_CHECKS ?= check-clocks scan-shift xcheck crossing-list liberty-check
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # project's own checks run, and all must pass. The Liberty views are built
 # from sign-off's extraction before the whole run, which compares them with
-# the committed copies.
+# the committed copies, and the Liberty check reads the same extraction, so
+# that the views are not written twice.
 SIGNOFF_PRE     ?= build/signoff/pre
 
 signoff:
@@ -329,7 +330,8 @@ signoff:
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAIL $$check"; }; \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics || \
+	        { status=1; echo "FAIL $$check"; }; \
 	done; exit $$status
 
 # ---------------------------------------------------------------------------

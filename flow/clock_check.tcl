@@ -16,16 +16,8 @@ foreach {name value} $::env(CLOCK_LIMITS) {
 # Views, one corner a session
 # ---------------------------------------------------------------------------
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-foreach lib $libs {
-    read_liberty $lib
-}
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/one_corner.tcl
+read_corner_views $corner
 
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
@@ -35,7 +27,7 @@ read_sdc constraints/$mode.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$mode-$corner.spef
-read_spef $stage_dir/$mode-$corner.spef
+read_spef [scaled_spef $stage_dir/$mode-$corner.spef $corner]
 
 set block [ord::get_db_block]
 set report [open $stage_dir/$mode-$corner.rpt w]

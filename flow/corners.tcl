@@ -58,17 +58,12 @@ proc save_stage {} {
     write_def $::stage_dir/$::top.def
 }
 
-# Extracted parasitics at each corner: the nominal SPEF with its capacitance
-# unit scaled as sign-off scales it
+# Extracted parasitics at each corner, scaled as sign-off scales them
+source $::env(FLOW_DIR)/one_corner.tcl
+
 proc read_corner_parasitics {spef} {
     foreach corner {slow fast} {
-        set scale $::env(RC_SCALE_[string toupper $corner])
-        set copy [file rootname $spef].$corner.spef
-        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $copy
-        if {[catch {exec grep -q -m1 "^\\*C_UNIT $scale PF" $copy}]} {
-            error "corners.tcl: no capacitance unit to scale in $spef"
-        }
-        read_spef -corner $corner $copy
+        read_spef -corner $corner [scaled_spef $spef $corner]
     }
 }
 

@@ -10,16 +10,8 @@ file mkdir $out_dir
 # Views and parasitics
 # ---------------------------------------------------------------------------
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-foreach lib $libs {
-    read_liberty $lib
-}
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/one_corner.tcl
+read_corner_views $corner
 
 read_def $::env(CROSSING_DEF)
 set ::clock_tree_built 1

@@ -11,7 +11,7 @@ CROSSING_OUT       ?= build/crossings
 CROSSING_LIST      := doc/crossings.inc
 CROSSING_THREADS   ?= 2
 CROSSING_TOLERANCE ?= 0.05
-CROSSING_SCRIPTS   := flow/crossing_list.tcl flow/crossing_list.py constraints/func.sdc
+CROSSING_SCRIPTS   := flow/crossing_list.tcl flow/one_corner.tcl flow/crossing_list.py constraints/func.sdc
 
 CROSSING_SPEF_slow := slow_1p08V_125C.spef
 CROSSING_SPEF_fast := fast_1p32V_m40C.spef

@@ -54,7 +54,7 @@ endef
 define liberty_rules
 $(call view_file,$(1),$(2)): private THREADS = $(LIBERTY_THREADS)
 $(call view_file,$(1),$(2)): $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraints/$(1).sdc \
-                             flow/liberty_write.tcl $(LIBERTY_SETTINGS)
+                             flow/liberty_write.tcl flow/one_corner.tcl $(LIBERTY_SETTINGS)
 	$(call liberty_inputs,$(2))
 	mkdir -p $(LIBERTY_OUT)
 	MODE=$(1) CORNER=$(2) VIEW=$$@ WORK_DIR=$(LIBERTY_WORK)/write_$(1)_$(2) \
@@ -63,7 +63,7 @@ $(call view_file,$(1),$(2)): $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraint
 
 $(LIBERTY_WORK)/flat_$(1)_$(2)/figures.tsv: private THREADS = $(LIBERTY_THREADS)
 $(LIBERTY_WORK)/flat_$(1)_$(2)/figures.tsv: $(LIBERTY_DEF) $(call liberty_spef,$(2)) constraints/$(1).sdc \
-                                             flow/liberty_flat.tcl $(LIBERTY_SETTINGS)
+                                             flow/liberty_flat.tcl flow/one_corner.tcl $(LIBERTY_SETTINGS)
 	$(call liberty_inputs,$(2))
 	MODE=$(1) CORNER=$(2) WORK_DIR=$(LIBERTY_WORK)/flat_$(1)_$(2) \
 	LIBERTY_DEF=$(LIBERTY_DEF) LIBERTY_SPEF=$(call liberty_spef,$(2)) \
