@@ -594,8 +594,7 @@ module lag_tb;
         longint      cycle;
         logic [31:0] header;
         longint      due_car;
-        real         overdue_at;
-        real         ended_at;
+        bit          ended;
     endclass
 
     segment_item tx_segment [4];
@@ -642,38 +641,14 @@ module lag_tb;
     // Overdue segments
     // =======================================================================
 
-    longint      settings_car;
     int          overdue_segments;
 
-    // The shadow pacer starts from zero credit at the header word and adds the
-    // code before it compares, so the last payload word is due
-    // ceil(255 x words / code) clk_car cycles after the header. The gearbox
-    // finds the segment overdue 9 cycles later, and the scheduler sees that at
-    // the next clk_car edge (specification 5.2), which is the time returned.
-    // Where the code moved in the last 8 cycles the lowest one is taken, since
-    // the gearbox's copy lags the cap port.
-    function automatic real overdue_time(input int k, input int length);
-        int code;
-        int cycles;
-        code = 0;
-        for (int i = 0; i < 8; i++)
-            if (code_history[k][i] > 0 && (code == 0 || code_history[k][i] < code))
-                code = code_history[k][i];
-        if (code == 0 || car_cycle - settings_car < 16)
-            return 1.0e18;
-        cycles = (255 * ((length + 3) / 4) + code - 1) / code + 9;
-        if (inject == "overdue")
-            cycles -= 30;
-        return $realtime + 4.0 * period_ns * cycles;
-    endfunction
-
-    // The scheduler sees the end at the clk_car edge after the last word, the
-    // edge at which the bench sees that word.
+    // counted once, when the segment leaves the air or is abandoned
     function automatic void segment_off_air(input segment_item segment);
-        if (segment.ended_at != 0.0)
+        if (segment.ended)
             return;
-        segment.ended_at = $realtime;
-        if (segment.ended_at > segment.overdue_at)
+        segment.ended = 1;
+        if (car_cycle > segment.due_car)
             overdue_segments++;
     endfunction
 
@@ -1073,8 +1048,7 @@ module lag_tb;
             segment.due_car = car_cycle + 100000;
         if (inject == "overdue")
             segment.due_car -= 30;
-        segment.overdue_at = overdue_time(k, length);
-        segment.ended_at   = 0.0;
+        segment.ended   = 0;
         segment.abandoned = 0;
         segment.lost    = 0;
         tx_segment[k]   = segment;
@@ -1697,7 +1671,6 @@ module lag_tb;
     // the block may apply a setting a little before or after the bench's copy changes
     function automatic void settings_moving();
         rate_free_until = car_cycle + 64;
-        settings_car = car_cycle;
         for (int k = 0; k < 4; k++)
             code_changed_car[k] = car_cycle;
     endfunction
@@ -1968,7 +1941,6 @@ module lag_tb;
         link_flip_done = 0;
         keepalive_slack = inject == "keepalive" ? -40 : 8;
         rate_free_until = 0;
-        settings_car = -1000;
         overdue_segments = 0;
         vectors_compared = 0;
         vector_seq_base = 0;
