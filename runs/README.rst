@@ -52,7 +52,9 @@ those of runs E to G, whose global-route overflow was not kept. Runs F and G
 were whole sign-off runs of earlier layouts on the working build. The
 records ``hold_buffers`` and ``correlation`` give the flow changes between
 run E and run H. The figures below are those of run H, from the flow's
-reports and the project's checks.
+reports and the project's checks; the clock figures are those of ``make
+check-clocks`` at commit 34be43b, on the extraction scaled as sign-off
+scales it (run H's own check, on the nominal extraction, read 2.441 ns).
 
 ==============================================  ==================
 Figure                                          Run H
@@ -62,8 +64,8 @@ router markers, antenna nets                    0, 0
 setup WNS slow / fast, flow extraction (ns)     0.788 / 2.525
 hold WNS slow / fast, flow extraction (ns)      0.134 / 0.037
 setup / hold slack, sign-off, all corners (ns)  0.777 / 0.048
-worst insertion delay, slow corner (ns)         2.441
-worst skew in a tree, slow corner (ns)          0.301
+worst insertion delay, slow corner (ns)         2.524
+worst skew in a tree, slow corner (ns)          0.311
 SRAM clock lead on the core median, slow (ns)   0.8 to 1.3
 hold buffers                                    339
 power at the workload, IR drop                  63.0 mW, 0.045%

@@ -107,6 +107,11 @@ mutants caught, all and control             93.3%, 100%
 gate simulation items                       22 of 22
 ==========================================  =========================
 
+The clock figures are run H's own check, which then read the nominal
+extraction. From commit 34be43b the check reads it scaled as sign-off does,
+and on the same layout gives 2.524 ns of insertion delay, 0.311 ns of core
+skew, 0.096 ns at the crossings and 0.179 ns at the forwarded clocks.
+
 The two surviving mutants have written reasons in place of a test, because
 neither can change an output:
 
