@@ -11,7 +11,7 @@ Layout runs
 and judged by the sign-off command and by ``make check-clocks``. Each run
 below was made on the commit given. A plus sign marks layout scripts that
 stood in the working tree on top of it, as they were while the flow was
-being built. Runs D and H were made from a clean build folder. Synthesis is
+being built. Runs D, H and I were made from a clean build folder. Synthesis is
 described in its own record.
 
 1. Runs
@@ -40,6 +40,7 @@ E       ``window32_signoff``  sign-off      0.769     0.000    0.091     --     
 F       ``closure_signoff``   sign-off      0.436     0.000    -0.009    --         0      2,046,040     2da93bc+
 G       ``closure_signoff``   sign-off      0.667     0.000    0.041     --         0      2,045,290     7854228
 H       ``closure_signoff``   sign-off      0.777     0.000    0.048     1         0      2,044,217     2830333
+I       ``closure_signoff``   sign-off      0.777     0.000    0.048     1         0      2,044,217     e7d1193
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout

@@ -147,3 +147,16 @@ in both modes at both corners), and ``signoff run signoff/lag.toml
     SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
 
 Release 1.0 is commit 2830333 with the views of that run.
+
+5. Run I
+========
+
+After the release, the scripts were tidied without changing any check:
+one reader of a corner's views for the clock check, the Liberty writer and
+check and the crossing list, the clock check on the scaled extraction, the
+Liberty check in ``make signoff`` on the views' own extraction, and one
+overdue model in the testbench. ``make signoff`` from a clean clone of
+commit e7d1193 then took 41 minutes, ended with exit status 0 and ``SIGNOFF
+PASS lag: 30 passed``, and every project check passed. Its routed DEF
+equals run H's, and its clock check gives 2.524 ns of insertion delay at
+the slow corner.
