@@ -286,7 +286,8 @@ check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	    cat $(BUILD)/clocks/$$run.rpt || status=1; \
 	done; exit $$status
 
-# The skew limit cut to 10 ps must make the check fail.
+# The skew limit cut to 10 ps must make the check fail, and so must the SRAM
+# clock pins hung ahead of the tree at the unchanged limit.
 check-clocks-selftest: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(SCRATCH)/clocks
 	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks \
@@ -294,7 +295,11 @@ check-clocks-selftest: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	    flow/clock_check.tcl > /dev/null; then \
 	    echo "clock check passed a skew limit of 10 ps"; exit 1; fi
 	grep "FAIL skew" $(SCRATCH)/clocks/func-slow.rpt
-	@echo "selftest passed: the clock check failed on the tightened limit"
+	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks CLOCK_EARLY_SRAMS=1 \
+	    $(PD_RUN) -log $(LOGS)/clocks_selftest_srams.log flow/clock_check.tcl > /dev/null; then \
+	    echo "clock check passed SRAM clock pins ahead of the tree"; exit 1; fi
+	grep "FAIL skew.*clk_core, every sink" $(SCRATCH)/clocks/func-slow.rpt
+	@echo "selftest passed: the clock check failed on the tightened limit and on early SRAM clocks"
 
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/image.tcl
 	STAGE_DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=2400 \

@@ -29,6 +29,23 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$mode-$corner.spef
 read_spef [scaled_spef $stage_dir/$mode-$corner.spef $corner]
 
+# Selftest only: the SRAM clock pins are hung on the core clock mux, ahead
+# of the whole tree after extraction, so that the skew of clk_core must
+# fail.
+if {[info exists ::env(CLOCK_EARLY_SRAMS)] && $::env(CLOCK_EARLY_SRAMS)} {
+    set mux_net [[[[ord::get_db_block] findInst u_clkgen.u_core_mux.u_mux] findITerm X] getNet]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+                    $iterm disconnect
+                    $iterm connect $mux_net
+                }
+            }
+        }
+    }
+}
+
 set block [ord::get_db_block]
 set report [open $stage_dir/$mode-$corner.rpt w]
 set failures 0
@@ -144,14 +161,51 @@ foreach entry [lsort -index 0 $srams] {
 puts $report ""
 
 # ---------------------------------------------------------------------------
-# Insertion delay and skew in each tree
+# Insertion delay and skew in each domain
 # ---------------------------------------------------------------------------
 
+# A domain holds every register and SRAM clock pin of its clock: in func
+# the core tree with the SRAMs, the cfg tree and the car tree; in shift all
+# of them, on scan_clk. The divider registers are the roots of the divided
+# clocks and are counted in their insertion delay, not as sinks.
+if {$mode eq "func"} {
+    set domains [dict create clk_core {core} clk_cfg {cfg} clk_car {car}]
+} else {
+    set domains [dict create scan_clk {core cfg car}]
+}
+set sram_arrivals {}
+foreach entry $srams {
+    lappend sram_arrivals [lindex $entry 1]
+}
+
 verdict insertion $insertion [dict get $limits insertion] "worst, $insertion_pin"
-foreach tree {core cfg car} {
-    if {[info exists median($tree)]} {
-        verdict skew [expr {$high($tree) - $low($tree)}] [dict get $limits skew] "within the $tree tree"
+dict for {domain trees} $domains {
+    set registers {}
+    foreach tree $trees {
+        lappend registers {*}$arrivals($tree)
     }
+    if {[llength $registers] == 0} {
+        continue
+    }
+    set registers [lsort -real $registers]
+    set sinks $registers
+    if {[lsearch -exact $trees core] >= 0} {
+        set sinks [lsort -real [concat $registers $sram_arrivals]]
+    }
+    set register_spread [expr {[lindex $registers end] - [lindex $registers 0]}]
+    set spread [expr {[lindex $sinks end] - [lindex $sinks 0]}]
+    set line [format "     %-10s %d registers %.3f to %.3f ns, spread %.3f ns" $domain [llength $registers] \
+        [lindex $registers 0] [lindex $registers end] $register_spread]
+    if {[llength $sinks] > [llength $registers]} {
+        append line [format "; with %d SRAM clock pins %.3f to %.3f ns, spread %.3f ns" \
+            [expr {[llength $sinks] - [llength $registers]}] [lindex $sinks 0] [lindex $sinks end] $spread]
+    }
+    puts $report $line
+    verdict skew $spread [dict get $limits skew] "$domain, every sink"
+}
+if {[llength $srams] != 12} {
+    puts $report "FAIL skew: [llength $srams] SRAM clock pins found, 12 expected"
+    incr failures
 }
 
 # ---------------------------------------------------------------------------
