@@ -15,7 +15,8 @@ step through the plan and recomputed its budgets, and reported only faults
 that it could show with a failing case. The first review took cases in three
 classes (ordinary operation, limits and mode changes, and budgets); the
 second added five cases on idle gaps, reset crossings, restarts, code drops
-and frame boundaries. Every finding below held for the plan. The table gives the failing case, its
+and frame boundaries. A third finding (17) came from reading the layout of
+release 1.0 against the clock targets. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -142,3 +143,15 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - In-frame bits on rst_n only: s_axis discarded up to tlast, an open
        m_axis frame closed by a one-byte tlast beat (5.3).
      - ``resets`` (open m_axis frames closed, s_axis tails discarded)
+   * - 17
+     - The fix of finding 11 breaks the skew target. The SRAM clock pins are
+       clk_core sinks, and in the layout of release 1.0 they arrive 0.83 to
+       1.37 ns ahead of the core median at the slow corner, so the domain
+       spans 1.503 ns against 0.6 ns. The clock check had left them out.
+     - serious
+     - The lead is bounded by the skew budget, 0.3 ns from the core median,
+       with the taps tuned against the finished tree; the rest of the macro
+       input hold is met by delay cells at the macro pins (8.6, 8.7).
+     - ``make check-clocks``, every sink of each domain in both modes at both
+       corners; sign-off hold slack on macro inputs at the fast and slow
+       corners

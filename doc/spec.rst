@@ -679,30 +679,91 @@ of 320 clk_car cycles (10.7 us) lies above it.
 8.6 SRAM paths
 --------------
 
+The SRAM clock pins are clk_core sinks, so they count in the domain's skew
+(section 8.7). They are clocked a little ahead of the core registers, by a
+lead L measured from the median of the core registers' arrivals at the slow
+corner, because the lead shortens the macro input hold, which is the hard
+side of the macro paths. The lead is bounded by the skew target.
+
+The skew budget at the slow corner is as follows. Each figure is the largest
+seen in the routed layouts of runs J and K (record ``sram_clock``).
+
+==========================================  ==========
+Item                                        ns
+==========================================  ==========
+Skew target within a domain                 0.60
+Latest core register above the core median  0.18
+Taps off their target after routing         0.04
+Flow against sign-off extraction            0.05
+Left for the lead                           0.33
+Lead L chosen                               0.30
+==========================================  ==========
+
+The lead is taken after the core tree is finished, that is after setup
+repair and the balance of the divided trees, and each macro pair's tap is
+moved along the tree until the measured arrival at its clock pins lies
+within 30 ps of the target. The tree's delays shrink to about 0.4 of their
+slow values at the fast corner, so the lead there is about 0.12 ns and the
+domain's spread well under 0.3 ns. In the shift mode the same trees carry
+scan_clk, so the figures are the same.
+
 The macros' clock-to-output at the slow corner is 6.42 to 6.70 ns. With 5%
-derate (0.33 ns), 0.25 ns of uncertainty and about 0.1 ns of setup, the read
-path leaves about 1.0 ns for the wire to the read register, which therefore
-sits at the macro pins with no logic in between. Clocking the macros 0.8 ns
-ahead of the registers at the slow corner adds 0.8 ns to this path, and takes
-it from the write and address paths, which have over 5 ns to spare.
+derate (0.33 ns), 0.25 ns of uncertainty and 0.35 ns of setup at the read
+register, the read path leaves 0.70 ns plus the lead over the capturing
+register for the wire, so the read register sits at the macro pins with no
+logic in between. The write and address paths have over 3 ns to spare.
 
 Input hold at the slow corner is up to 1.05 ns on DIN and 0.85 ns on ADDR,
-against about 0.37 ns of register clock-to-output, and 0.37 ns on DIN at the
-fast corner. The early macro clock adds its lead to the hold margin. With a
-lead of 0.5 ns the macro inputs took about 900 hold buffers, most of them at
-the fast corner, where the lead shrinks with the tree's delays. With 0.8 ns
-they need few.
+and 0.37 ns on DIN at the fast corner, against a register clock-to-output of
+about 0.37 ns at the slow corner and 0.15 ns at the fast one. With the lead
+of 0.3 ns, 0.05 ns of hold uncertainty and the flow's 0.05 ns repair margin,
+a DIN input can fall short by up to 0.48 ns at the slow corner and 0.2 ns at
+the fast one. One delay cell beside the macro pin covers that: the largest
+(sg13g2_dlygate4sd3_1) gives 0.55 to 0.61 ns at the slow corner and 0.24 to
+0.26 ns at the fast one, and the two smaller ones serve the inputs that are
+short by less. Each input gets the smallest cell, or cells, that covers its
+shortfall at both corners, and hold repair pads what is left with buffers.
+
+Four ways of meeting the macro input hold within the skew target were
+weighed.
+
+- A smaller lead with delay cells at the macro pins, as above, was taken.
+  About 270 inputs get a delay cell (about 4,300 um2), and the macro inputs
+  then need few hold buffers.
+- A tighter core tree would leave more room for the lead. Halving the core
+  spread of 0.31 ns would allow a lead of about 0.45 ns, which still leaves
+  DIN short by 0.3 ns at the slow corner, so nearly the same inputs would
+  still need a delay cell, for a tree that is harder to build.
+- Taps chosen from the extracted arrivals of a first pass would remove the
+  estimate's error of up to 0.5 ns, but double the run. The error came from
+  choosing the taps before setup repair moved the tree and from a fixed
+  estimate of the tap's delay. Tuning the taps by measurement against the
+  finished tree in the same run leaves 0.04 ns after routing.
+- Registers that launch the macro inputs on the falling edge of clk_core,
+  or a latch open while the clock is low in front of each macro input,
+  would remove the hold problem at its source. It takes a register or latch
+  on each of about 700 inputs, two to three times a delay cell's area, an
+  RTL change in every SRAM unit, and negative-edge cells in the scan chains.
+
+Without any lead, the DIN inputs would fall short by about 0.8 ns at the
+slow corner and need two delay cells each.
 
 8.7 Clock tree
 --------------
 
 The insertion delay from the clk_core pin to every register and SRAM clock
 pin is at most 2.7 ns at the slow corner, clock gates and the divider
-included. Skew within a domain, and between clk_core and each divided clock at
-crossing registers, is at most 0.6 ns, and the forwarded clocks leave within
-0.6 ns of their internal registers. The trunk from the pin beside the
-keep-out to the clock centre runs on Metal5 at double width, and the divider
-and the three clock muxes sit at the centre, so that all trees start there.
+included. Skew within a domain is at most 0.6 ns, counted over every sink of
+the domain: in the functional mode the clk_core domain is its registers and
+the twelve SRAM clock pins, and the clk_cfg and clk_car domains their
+registers; in the shift mode every register and SRAM clock pin is in the
+scan_clk domain. The divider registers are the roots of the divided clocks
+and count in those clocks' insertion delay, not as sinks. Skew between
+clk_core and each divided clock at crossing registers is at most 0.6 ns, and
+the forwarded clocks leave within 0.6 ns of their internal registers. The
+trunk from the pin beside the keep-out to the clock centre runs on Metal5 at
+double width, and the divider and the three clock muxes sit at the centre,
+so that all trees start there.
 
 8.8 Static IR drop
 ------------------

@@ -119,11 +119,14 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.3
 export CTS_DELAY_STEP   = 0.075
-# The SRAMs hold their inputs for 0.37 ns after the clock at the fast
-# corner, so their clock pins are tapped 0.8 ns ahead of the core registers
-# at the slow corner. The flow's hold agrees with sign-off's within about
-# 20 ps, so repair aims at 50 ps.
-export SRAM_CLOCK_LEAD  = 0.8
+# The SRAM clock pins lead the core median by 0.3 ns at the slow corner,
+# which with the core tree's spread keeps the clk_core domain inside its
+# 0.6 ns (specification, section 8.7). The taps are tuned against the
+# finished tree in up to six rounds, to within 30 ps. The flow's hold agrees
+# with sign-off's within about 20 ps, so repair aims at 50 ps.
+export SRAM_CLOCK_LEAD    = 0.3
+export SRAM_TAP_ROUNDS    = 6
+export SRAM_TAP_TOLERANCE = 0.03
 export HOLD_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------

@@ -49,7 +49,7 @@ set car_root_net  [output_net u_clkgen.u_car_mux.u_mux X]
 
 # The divider and the scan delay stay on the core mux output. Balanced with
 # the core registers they would add a whole core tree to the divided clocks.
-# The SRAM clock pins are hung on the tree later, about 0.5 ns early.
+# The SRAM clock pins are hung on the tree later, a little early.
 set divider_pins {}
 set sram_pins {}
 foreach iterm [$core_root_net getITerms] {
@@ -365,6 +365,198 @@ for {set round 1} {$round <= 12} {incr round} {
     }
     estimate_parasitics -placement
     set medians [domain_report "balance round $round"]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM taps against the final tree
+# ---------------------------------------------------------------------------
+
+# Setup repair and the balance have moved the core tree since the taps were
+# chosen. Each tap's input is now moved to the tree net whose arrival, plus
+# the tap's own measured delay, puts the macro clock pins the set lead ahead
+# of the core median.
+proc sram_pin_arrival {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins [lindex $pin 0]/[lindex $pin 1]] arrival_max_rise])}]
+    }
+    return $worst
+}
+
+proc tap_candidates {root} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
+            ![string match "*_clock_tap*" $name] && [buffer_chain_to_root $net $root]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+detailed_placement
+estimate_parasitics -placement
+set medians [domain_report "before the SRAM taps are tuned, slow corner"]
+set target [expr {[dict get $medians clk_core] - $::env(SRAM_CLOCK_LEAD)}]
+set candidates [tap_candidates $core_root_net]
+log [format "tap target %.3f ns, %d candidate nets" $target [llength $candidates]]
+
+set_case_analysis 0 [get_ports test_mode]
+foreach pair [lsort [array names pairs]] {
+    set first [lindex $pairs($pair) 0]
+    set tap [[[[$block findInst [lindex $first 0]] findITerm [lindex $first 1]] getNet] getFirstOutput]
+    set tap_input [[$tap getInst] findITerm A]
+    set tap_name [[$tap getInst] getName]
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    set tried {}
+    for {set round 1} {$round <= $::env(SRAM_TAP_ROUNDS)} {incr round} {
+        set arrival [sram_pin_arrival $pairs($pair)]
+        set source [$tap_input getNet]
+        lappend tried [$source getName]
+        log [format "  %-8s round %d from %-30s %6.3f ns, %6.3f ns ahead of the core median" \
+            $pair $round [$source getName] $arrival [expr {[dict get $medians clk_core] - $arrival}]]
+        if {abs($arrival - $target) <= $::env(SRAM_TAP_TOLERANCE)} {
+            break
+        }
+
+        # The tap's own delay is taken as measured; only the source changes.
+        set source_driver [[$source getFirstOutput] getInst]
+        lassign [$source_driver getLocation] sx sy
+        set tap_delay [expr {$arrival - [get_property [get_pins [$source_driver getName]/X] arrival_max_rise]
+                             - 0.0003 * (abs($sx - $tap_x) + abs($sy - $tap_y)) / [$block getDbUnitsPerMicron]}]
+        set best ""
+        set best_error 1e9
+        foreach net $candidates {
+            if {[lsearch -exact $tried [$net getName]] >= 0 || [lsearch -exact $taken $net] >= 0} {
+                continue
+            }
+            set driver [[$net getFirstOutput] getInst]
+            lassign [$driver getLocation] dx dy
+            set distance [expr {(abs($dx - $tap_x) + abs($dy - $tap_y)) / double([$block getDbUnitsPerMicron])}]
+            set estimate [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise]
+                                + $tap_delay + 0.0003 * $distance}]
+            set error [expr {abs($estimate - $target) + 0.0001 * $distance}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $net
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        set taken [lsearch -all -inline -not -exact $taken $source]
+        lappend taken $best
+        $tap_input disconnect
+        $tap_input connect $best
+        estimate_parasitics -placement
+    }
+}
+unset_case_analysis [get_ports test_mode]
+
+# ---------------------------------------------------------------------------
+# Macro input hold
+# ---------------------------------------------------------------------------
+
+# The macro inputs hold for up to 1.05 ns after the clock at the slow corner
+# and 0.37 ns at the fast one, more than the taps' lead covers. Each input
+# short of the repair margin gets delay cells beside its pin: the smallest
+# that covers the shortfall at both corners, or the largest and then one
+# more for the rest. Hold repair pads what is left, less than a buffer's
+# delay, with buffers. The delays are the least seen in this layout at
+# about 10 fF.
+set delay_cells [dict create \
+    sg13g2_dlygate4sd1_1 {0.19 0.080} \
+    sg13g2_dlygate4sd2_1 {0.26 0.110} \
+    sg13g2_dlygate4sd3_1 {0.55 0.240}]
+
+proc delay_cell_for {need} {
+    dict for {cell delays} $::delay_cells {
+        if {[lindex $delays 0] >= [lindex $need 0] && [lindex $delays 1] >= [lindex $need 1]} {
+            return $cell
+        }
+    }
+    return sg13g2_dlygate4sd3_1
+}
+
+estimate_parasitics -placement
+set macro_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match "*_CLK" [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -to $macro_inputs -path_delay min -corner $corner \
+                      -group_path_count [llength $macro_inputs] -endpoint_path_count 1] {
+        set hold_slack($corner,[get_full_name [get_property $path endpoint]]) [get_property $path slack]
+    }
+}
+
+set inserted [dict create]
+foreach pin $macro_inputs {
+    set name [get_full_name $pin]
+    set need {}
+    foreach corner {slow fast} {
+        lappend need [expr {[info exists hold_slack($corner,$name)] ?
+                            $::env(HOLD_MARGIN) - $hold_slack($corner,$name) : 0.0}]
+    }
+    set cells {}
+    while {[lindex $need 0] > 0.06 || [lindex $need 1] > 0.03} {
+        set cell [delay_cell_for $need]
+        lappend cells $cell
+        set need [lmap value $need delay [dict get $delay_cells $cell] {expr {$value - $delay}}]
+    }
+    if {[llength $cells] == 0} {
+        continue
+    }
+    set total 0.0
+    foreach cell $cells {
+        set total [expr {$total + [lindex [dict get $delay_cells $cell] 0]}]
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $total + 0.5} {
+        log [format "  no delay cell at %s: setup slack %.3f ns" $name $setup]
+        continue
+    }
+
+    # Beside the pin, just outside the macro's halo
+    set iterm [sta::sta_to_db_pin $pin]
+    set pin_box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set offset [dbu [expr {$::env(MACRO_HALO) + 2.0}]]
+    set sides [list [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}] \
+                    [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}]]
+    switch [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]] {
+        0 { set y [expr {[$macro_box yMin] - $offset}] }
+        1 { set y [expr {[$macro_box yMax] + $offset}] }
+        2 { set x [expr {[$macro_box xMin] - $offset}] }
+        3 { set x [expr {[$macro_box xMax] + $offset}] }
+    }
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [microns $x] [microns $y]]
+        dict incr inserted $cell
+    }
+}
+dict for {cell count} $inserted {
+    log [format "macro input hold: %4d %s" $count $cell]
 }
 
 detailed_placement
