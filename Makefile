@@ -291,15 +291,18 @@ check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 # clock pins hung ahead of the tree at the unchanged limit.
 check-clocks-selftest: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(SCRATCH)/clocks
+	rm -f $(SCRATCH)/clocks/func-slow.rpt
 	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks \
 	    CLOCK_LIMITS="skew 0.01" $(PD_RUN) -log $(LOGS)/clocks_selftest.log \
 	    flow/clock_check.tcl > /dev/null; then \
 	    echo "clock check passed a skew limit of 10 ps"; exit 1; fi
 	grep "FAIL skew" $(SCRATCH)/clocks/func-slow.rpt
-	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks CLOCK_EARLY_SRAMS=1 \
-	    $(PD_RUN) -log $(LOGS)/clocks_selftest_srams.log flow/clock_check.tcl > /dev/null; then \
+	rm -f $(SCRATCH)/clocks/func-slow.rpt
+	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks CLOCK_LIMITS= \
+	    CLOCK_EARLY_SRAMS=1 $(PD_RUN) -log $(LOGS)/clocks_selftest_srams.log \
+	    flow/clock_check.tcl > /dev/null; then \
 	    echo "clock check passed SRAM clock pins ahead of the tree"; exit 1; fi
-	grep "FAIL skew.*clk_core, every sink" $(SCRATCH)/clocks/func-slow.rpt
+	grep "FAIL skew.*clk_core, every sink.*(limit 0.600)" $(SCRATCH)/clocks/func-slow.rpt
 	@echo "selftest passed: the clock check failed on the tightened limit and on early SRAM clocks"
 
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/image.tcl
