@@ -361,6 +361,36 @@ crossings unchanged. The owner confirms the following.
 - The Ethernet delays of section 4.1 counted from the mean arrival of
   clk_core at the block's registers, not from the pin.
 
+The arrivals inside the block are given below, in ns from the ``clk_core``
+pin (``scan_clk`` in the shift mode), from ``make check-clocks`` on the
+routed layout of release 1.1 with sign-off's scaled extraction. Every sink
+of a domain counts in its skew: in the shift mode all registers and SRAM
+clock pins are on scan_clk. The SRAM clock pins lead the core registers'
+median by about 0.3 ns at the slow corner (specification, section 8.6).
+
+======  ======  ==============  ==============  ==============  ==============  =========
+Mode    Corner  clk_core regs   clk_cfg regs    clk_car regs    SRAM clock      Domain
+                min to max      min to max      min to max      pins            skew
+======  ======  ==============  ==============  ==============  ==============  =========
+func    slow    2.045 to 2.352  2.126 to 2.206  2.153 to 2.178  1.860 to 1.920  0.491
+func    fast    0.848 to 0.962  0.874 to 0.915  0.896 to 0.911  0.755 to 0.794  0.207
+shift   slow    2.032 to 2.339  1.986 to 2.066  2.024 to 2.048  1.848 to 1.908  0.491
+shift   fast    0.851 to 0.966  0.825 to 0.866  0.850 to 0.865  0.759 to 0.798  0.207
+======  ======  ==============  ==============  ==============  ==============  =========
+
+The insertion delay is therefore 1.860 ns at least and 2.352 ns at most at
+the slow corner in the functional mode, and 0.755 to 0.962 ns at the fast
+corner. The SRAM pairs arrive as follows in the functional mode.
+
+==================  ===========  ===========
+Macros              Slow (ns)    Fast (ns)
+==================  ===========  ===========
+u_txctx0, u_txctx1  1.920        0.794
+u_rxctx0, u_rxctx1  1.877        0.774
+u_txbuf0, u_txbuf1  1.861        0.755
+u_rob0, u_rob1      1.886        0.773
+==================  ===========  ===========
+
 8.3 Forwarded clocks
 --------------------
 

@@ -41,42 +41,44 @@ F       ``closure_signoff``   sign-off      0.436     0.000    -0.009    --     
 G       ``closure_signoff``   sign-off      0.667     0.000    0.041     --         0      2,045,290     7854228
 H       ``closure_signoff``   sign-off      0.777     0.000    0.048     1         0      2,044,217     2830333
 I       ``closure_signoff``   sign-off      0.777     0.000    0.048     1         0      2,044,217     e7d1193
+J       ``sram_clock``        clock check   --        --       --        --        --     2,044,217     f4903e9
+K       ``sram_clock``        GDS           0.775     0.000    0.037     1                2,049,584     121d83a
+L       ``closure_signoff``   sign-off      0.775     0.000    0.037     1         0      2,049,584     cbb2851
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run H is the current layout: ``make signoff`` from a clean clone of commit
-2830333, which gave ``SIGNOFF PASS`` with every project check passing (record
-``closure_signoff``). Its setup and hold in the table are sign-off's, as are
-those of runs E to G, whose global-route overflow was not kept. Runs F and G
-were whole sign-off runs of earlier layouts on the working build. The
-records ``hold_buffers`` and ``correlation`` give the flow changes between
-run E and run H. The figures below are those of run H, from the flow's
-reports and the project's checks; the clock figures are those of ``make
-check-clocks`` at commit 34be43b, on the extraction scaled as sign-off
-scales it (run H's own check, on the nominal extraction, read 2.441 ns).
+Run L is the current layout and release 1.1: ``make signoff`` from a clean
+clone of commit cbb2851, which gave ``SIGNOFF PASS`` with every project
+check passing (record ``closure_signoff``). Its routed DEF equals that of
+run K, the flow of commit 121d83a in the working build, whose sign-off
+timing was checked on its own (``--only parasitics,timing,clocks``). Run J
+is the corrected clock check on the layout of release 1.0 (run H), which
+fails (record ``sram_clock``). The figures below are those of run L, from
+the flow's reports, sign-off and the project's checks; the clock figures
+are ``make check-clocks`` on the extraction scaled as sign-off scales it.
 
 ==============================================  ==================
-Figure                                          Run H
+Figure                                          Run L
 ==============================================  ==================
-global route overflow, usage                    1 track, 15.8%
+global route overflow, usage                    1 track, 16.0%
 router markers, antenna nets                    0, 0
-setup WNS slow / fast, flow extraction (ns)     0.788 / 2.525
-hold WNS slow / fast, flow extraction (ns)      0.134 / 0.037
-setup / hold slack, sign-off, all corners (ns)  0.777 / 0.048
-worst insertion delay, slow corner (ns)         2.524
-worst skew in a tree, slow corner (ns)          0.311
-SRAM clock lead on the core median, slow (ns)   0.8 to 1.3
-hold buffers                                    339
+setup WNS slow / fast, flow extraction (ns)     0.734 / 2.548
+hold WNS slow / fast, flow extraction (ns)      0.120 / 0.037
+setup / hold slack, sign-off, all corners (ns)  0.775 / 0.037
+worst insertion delay, slow corner (ns)         2.352
+skew in clk_core with the SRAMs, slow (ns)      0.491 (0.307 without)
+SRAM clock lead on the core median, slow (ns)   0.258 to 0.318
+delay cells at the macro pins, hold buffers     271, 354
 power at the workload, IR drop                  63.0 mW, 0.045%
 DRC markers, LVS                                0, clean
 ==============================================  ==================
 
-The SRAM taps are picked from an estimate of the tap buffer and its wire,
-and land 0.8 to 1.3 ns ahead of the core registers rather than at 0.8 ns.
-The clock trunk runs from a buffer at the clk_core pin on Metal5 and Metal4
-at double width and spacing.
+The SRAM taps are tuned against the finished tree by measurement, and the
+macro input hold is met by delay cells beside the macro pins
+(specification, section 8.6). The clock trunk runs from a buffer at the
+clk_core pin on Metal5 and Metal4 at double width and spacing.
 
 3. Commands
 ===========
@@ -87,21 +89,29 @@ first stage whose inputs or settings changed. The checks are run as below.
 ========================================  ==============================================
 Command                                   What it does
 ========================================  ==============================================
-``make check-clocks``                     insertion delay, skew in each tree, crossings
+``make check-clocks``                     insertion delay, skew over every sink of each
+                                          domain (SRAM clock pins included), crossings
                                           and forwarded clocks in both modes at both
                                           corners, on the flow's extraction; fails on
                                           any miss
 ``make check-clocks CLOCK_LIMITS=...``    the same with limits tightened, for example
                                           ``"insertion 2.0 forwarded 0.1"``
-``make check-clocks-selftest``            passes only if a skew limit of 10 ps fails
+``make check-clocks-selftest``            passes only if a skew limit of 10 ps fails,
+                                          and the standard limit fails with the SRAM
+                                          clock pins hung on the core clock mux
 ``make signoff``                          clean rebuild to GDS, the sign-off command
                                           and the project's own checks
 ``make correlate``                        flow timing of sign-off's worst endpoints
 ``make hold-buffers``                     hold buffers by mode and class
 ========================================  ==============================================
 
-The clock check measures every register and SRAM clock pin. The divider
-registers are clocked at the core mux output by design and are listed apart
-from their tree. A crossing is judged on the worst path into each register
-that clk_core and a divided clock share, in functional mode. In shift mode
-no chain leaves its tree, so the tree medians are compared instead.
+The clock check measures every register and SRAM clock pin. A domain's
+skew counts all its sinks: in functional mode clk_core holds the core tree
+and the SRAM clock pins, and in shift mode scan_clk holds every tree and
+the SRAMs. The check prints each domain's spread with and without the SRAM
+clock pins. The divider registers are clocked at the core mux output by
+design and are listed apart, as the roots of the divided clocks. A crossing
+is judged on the worst path into each register that clk_core and a divided
+clock share, in functional mode. In shift mode no chain leaves its tree, so
+the tree medians are compared instead. Until run J the check left the SRAM
+clock pins out of the skew (record ``sram_clock``).

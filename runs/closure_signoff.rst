@@ -160,3 +160,57 @@ commit e7d1193 then took 41 minutes, ended with exit status 0 and ``SIGNOFF
 PASS lag: 30 passed``, and every project check passed. Its routed DEF
 equals run H's, and its clock check gives 2.524 ns of insertion delay at
 the slow corner.
+
+6. Run L
+========
+
+Run L is ``make signoff`` in a clean clone of commit cbb2851, the first with
+the SRAM clocking of record ``sram_clock``, on 8 threads for the layout and
+8 jobs for sign-off. It took 46 minutes and ended with exit status 0:
+
+::
+
+    SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
+
+Every project check passed in the same run:
+
+::
+
+    == check-clocks     PASSED (func and shift, slow and fast)
+                        clk_core, every sink   0.491 ns  (limit 0.600)
+                        scan_clk, every sink   0.491 ns  (limit 0.600)
+    == scan-shift       SCAN SHIFT PASS: 8 chains, 8352 flops, 2564 shifts
+    == xcheck           XCHECK PASS: 29 control outputs known in 10041 samples
+    == crossing-list    CROSSING LIST PASS
+    == liberty-check    PASSED (four views, largest difference 6.2 ps)
+
+Its routed DEF equals that of run K in the working build, and ``rebuilt``
+found the committed Liberty views, built from run K, equal to those built
+in the clone. The main figures are below.
+
+==========================================  =========================
+Figure                                      Run L
+==========================================  =========================
+setup slack, func slow / shift slow (ns)    0.775 / 2.718
+hold slack, func fast / shift fast (ns)     0.037 / 0.045
+synthesized cells                           32,822
+standard cells before the tree / routed     39,224 / 42,368
+delay cells at the macro pins               271
+hold buffers                                354
+standard-cell area (um2)                    846,574
+wire length (m)                             2.76
+power at the workload (mW)                  63.0
+static IR drop                              0.045% (0.55 mV)
+insertion delay, slow corner (ns)           2.352
+skew in clk_core with SRAMs, slow (ns)      0.491 (0.307 registers)
+skew at crossings, slow corner (ns)         0.115 (cfg), 0.075 (car)
+forwarded clocks to their registers (ns)    0.179 at most
+DRC markers, LVS                            0, clean
+mutants caught, all and control             93.3%, 100%
+gate simulation items                       22 of 22
+==========================================  =========================
+
+The worst hold slack is now on SRAM data inputs at the fast corner. The
+sign-off figure ``clock_skew_ns`` reads 1.730 ns (1.869 in run H); it spans
+every clock pin, the four divider registers at the clock centre included,
+which the specification counts as the divided clocks' roots.

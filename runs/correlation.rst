@@ -98,3 +98,30 @@ are of three kinds:
   with 2.9 to 3.4 ns of slack, are not timed by the flow's constraints under
   the scan clock.
 
+
+3. Run L
+========
+
+``make correlate`` on run L, the layout of release 1.1 (record
+``sram_clock``), gives the ranges below, flow minus sign-off in ns.
+
+===========  ==================
+Mode, check  Run L
+===========  ==================
+func setup   -0.079 to +0.013,
+             9 over
+func hold    -0.009 to +0.040,
+             0 over
+shift setup  -0.101 to -0.009,
+             14 over, 3 untimed
+shift hold   +0.016 to +0.040,
+             0 over
+===========  ==================
+
+54 of the 80 endpoints agree within 50 ps, so the check fails. The setup
+misses are of the first kind above, in the compressor's window and FIFO and
+the scheduler's address register, and in shift mode 14 compressor endpoints
+that run H did not have among its worst 20. The deframer's silence counter
+now reads 40 ps better in the flow, inside the limit. The worst hold
+endpoints of the functional mode are SRAM data inputs behind the new delay
+cells, and they agree within 4 ps.
