@@ -728,7 +728,7 @@ Four ways of meeting the macro input hold within the skew target were
 weighed.
 
 - A smaller lead with delay cells at the macro pins, as above, was taken.
-  About 270 inputs get a delay cell (about 4,300 um2), and the macro inputs
+  About 270 inputs get a delay cell (about 4,200 um2), and the macro inputs
   then need few hold buffers.
 - A tighter core tree would leave more room for the lead. Halving the core
   spread of 0.31 ns would allow a lead of about 0.45 ns, which still leaves

@@ -2,9 +2,9 @@
 .. sram_clock.rst - SRAM clock pins within the skew of clk_core
 .. ===========================================================================
 
-=================================================
+====================================================
 Run record: SRAM clock pins within the clk_core skew
-=================================================
+====================================================
 
 The SRAM clock pins are clk_core sinks, and the specification holds every
 domain's skew to 0.6 ns. In release 1.0 the clock check left them out of
@@ -67,7 +67,8 @@ land 0.258 to 0.318 ns ahead of the core median at the slow corner.
 
 The table compares release 1.0 with the layout of runs K and L. Skew and
 insertion figures are ``make check-clocks`` on the flow's extraction scaled
-as sign-off scales it; slack, area and power are sign-off's.
+as sign-off scales it; the SRAM path rows are the flow's timing on its own
+extraction at the slow corner; other slack, area and power are sign-off's.
 
 ================================================  ====================  ====================
 Figure                                            Release 1.0 (H, J)    Runs K and L
@@ -83,6 +84,8 @@ setup slack, func slow / fast (ns)                0.777 / 2.799         0.775 / 
 setup slack, shift slow / fast (ns)               2.357 / 3.359         2.718 / 3.452
 hold slack, func slow / fast (ns)                 0.139 / 0.051         0.112 / 0.037
 hold slack, shift slow / fast (ns)                0.195 / 0.048         0.202 / 0.045
+SRAM read path, worst setup, flow (ns)            1.317                 0.890
+SRAM inputs, worst setup, flow (ns)               2.946                 3.725
 delay cells at the macro pins                     0                     271
 hold buffers                                      339                   354
 standard cells as placed, before the tree         39,224                39,224
