@@ -214,3 +214,30 @@ The worst hold slack is now on SRAM data inputs at the fast corner. The
 sign-off figure ``clock_skew_ns`` reads 1.730 ns (1.869 in run H); it spans
 every clock pin, the four divider registers at the clock centre included,
 which the specification counts as the divided clocks' roots.
+
+7. Release 1.1
+==============
+
+In the clone of run L, after the run, ``make views`` built the hand-off
+views into ``build/views/``, and ``make views-check`` and ``make
+handoff-sdc-check`` passed: every view read back, 589 signal pins in the LEF
+on their planned edges, both netlists, both SPEFs without a driven net
+missing, the four Liberty views, and the hand-off SDC within 0.000 ps of
+the project's constraints on all 589 ports in both modes at both corners.
+``signoff run signoff/lag.toml --release`` then ran with the project's own
+pending rows (``correlate``, ``cells_as_placed``, ``code_drop_8us``,
+``equivalence_24``) in ``signoff/pending``, took 28 minutes, and ended
+with exit status 0:
+
+::
+
+    SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
+
+The release run said nothing of the four rows: neither its log nor its
+``report.json`` names them or the pending list, and its verdict is that of
+its own checks. The rows remain open items of the project, listed in the
+README. Of its own, the run noted for DRC that the kit's extra rules were
+not run for a release of over 10,000 cells and that density was not
+checked, and for LVS and DRC that the SRAM macros are black boxes.
+
+Release 1.1 is commit cbb2851 with the views of that run.
