@@ -411,16 +411,21 @@ foreach pair [lsort [array names pairs]] {
     set first [lindex $pairs($pair) 0]
     set tap [[[[$block findInst [lindex $first 0]] findITerm [lindex $first 1]] getNet] getFirstOutput]
     set tap_input [[$tap getInst] findITerm A]
-    set tap_name [[$tap getInst] getName]
     lassign [[$tap getInst] getLocation] tap_x tap_y
     set tried {}
+    set closest ""
+    set closest_error 1e9
     for {set round 1} {$round <= $::env(SRAM_TAP_ROUNDS)} {incr round} {
         set arrival [sram_pin_arrival $pairs($pair)]
         set source [$tap_input getNet]
         lappend tried [$source getName]
         log [format "  %-8s round %d from %-30s %6.3f ns, %6.3f ns ahead of the core median" \
             $pair $round [$source getName] $arrival [expr {[dict get $medians clk_core] - $arrival}]]
-        if {abs($arrival - $target) <= $::env(SRAM_TAP_TOLERANCE)} {
+        if {abs($arrival - $target) < $closest_error} {
+            set closest $source
+            set closest_error [expr {abs($arrival - $target)}]
+        }
+        if {$closest_error <= $::env(SRAM_TAP_TOLERANCE) || $round == $::env(SRAM_TAP_ROUNDS)} {
             break
         }
 
@@ -454,6 +459,16 @@ foreach pair [lsort [array names pairs]] {
         $tap_input disconnect
         $tap_input connect $best
         estimate_parasitics -placement
+    }
+
+    # Rounds used up: the closest source measured is kept.
+    if {[$tap_input getNet] ne $closest} {
+        set taken [lsearch -all -inline -not -exact $taken [$tap_input getNet]]
+        lappend taken $closest
+        $tap_input disconnect
+        $tap_input connect $closest
+        estimate_parasitics -placement
+        log [format "  %-8s kept %s, %.3f ns off the target" $pair [$closest getName] $closest_error]
     }
 }
 unset_case_analysis [get_ports test_mode]
