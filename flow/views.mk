@@ -127,7 +127,7 @@ handoff-sdc-check: $(HANDOFF_REPORTS) flow/handoff_sdc_check.py
 	    cat $(VIEWS)/handoff_sdc_check.rpt; exit $$status
 
 # A copy of the functional hand-off SDC whose slow-corner Ethernet
-# reference is an SRAM clock pin, which the tree clocks about 0.5 ns early,
+# reference is an SRAM clock pin, which the tree clocks about 0.3 ns early,
 # must fail the check.
 HANDOFF_SELFTEST := $(VIEWS)/selftest/handoff
 

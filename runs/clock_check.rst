@@ -21,6 +21,11 @@ crossing       clock arrivals at the two ends of each clk_core to divided     0.
 forwarded      forwarded clock port against every register on its ports      0.6 ns
 =============  ============================================================  =========
 
+Until run J the skew was taken in each tree without the SRAM clock pins.
+Since then it is the spread over every register and SRAM clock pin of a
+domain, with all trees on scan_clk in the shift mode (record
+``sram_clock``).
+
 The first version judged the crossings on path objects from two searches
 at once, and the first search's objects were gone when they were read, so
 no crossing was found. A second version took the startpoint for a clock

@@ -61,7 +61,9 @@ the routed layout after each step, from the flow's own runs.
   the fast corner, and the taps that put their clock 0.5 ns ahead of the
   registers at the slow corner left only about 0.05 ns at the fast one. The
   taps now lead by 0.8 ns (specification, section 8.6), which costs the
-  SRAM write paths time that they have to spare. 1,975 to 1,426.
+  SRAM write paths time that they have to spare. 1,975 to 1,426. Release 1.1
+  replaced this lead with 0.3 ns and delay cells at the macro pins (record
+  ``sram_clock``).
 - **Repair on global-route parasitics.** Hold repair at global route put 845
   to 982 buffers on 51 to 88 endpoints that needed at most 0.13 ns each,
   and the routed repair on extracted parasitics then had almost nothing
