@@ -211,17 +211,47 @@ proc buffer_chain_to_root {net root} {
     return 1
 }
 
-set candidates {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
-        continue
+proc tap_candidates {root} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
+            ![string match "*_clock_tap*" $name] && [buffer_chain_to_root $net $root]} {
+            lappend nets $net
+        }
     }
-    if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
-        [buffer_chain_to_root $net $core_root_net]} {
-        lappend candidates $net
-    }
+    return $nets
 }
+
+# The tree net whose driver's arrival, plus the tap's delay and 0.3 ps a
+# micron of wire to the tap at x y, comes nearest the target. The distance
+# also counts against a net by the weight given, so that near nets win ties.
+proc nearest_source {candidates exclude target delay x y weight} {
+    set best ""
+    set best_error 1e9
+    foreach net $candidates {
+        if {[lsearch -exact $exclude [$net getName]] >= 0} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
+        set estimate [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise]
+                            + $delay + 0.0003 * $distance}]
+        set error [expr {abs($estimate - $target) + $weight * $distance}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return $best
+}
+
+set candidates [tap_candidates $core_root_net]
 
 set target [expr {[dict get $medians clk_core] - $::env(SRAM_CLOCK_LEAD)}]
 array set pairs {}
@@ -241,25 +271,9 @@ foreach pair [lsort [array names pairs]] {
     set x [expr {$x / [llength $pairs($pair)]}]
     set y [expr {$y / [llength $pairs($pair)]}]
 
-    # Estimate: 0.15 ns in the tap buffer and 0.3 ps a micron of wire
-    set best ""
-    set best_error 1e9
-    foreach net $candidates {
-        if {[lsearch -exact $taken $net] >= 0} {
-            continue
-        }
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
-        set pin [get_pins [$driver getName]/X]
-        set arrival [expr {[get_property $pin arrival_max_rise] + 0.15 + 0.0003 * $distance}]
-        set error [expr {abs($arrival - $target) + 0.0002 * $distance}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
-        }
-    }
-    lappend taken $best
+    # First estimate: 0.15 ns in the tap buffer
+    set best [nearest_source $candidates $taken $target 0.15 $x $y 0.0002]
+    lappend taken [$best getName]
 
     set loads {}
     foreach pin $pairs($pair) {
@@ -383,22 +397,6 @@ proc sram_pin_arrival {pins} {
     return $worst
 }
 
-proc tap_candidates {root} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
-            continue
-        }
-        set name [[$driver getInst] getName]
-        if {[string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] &&
-            ![string match "*_clock_tap*" $name] && [buffer_chain_to_root $net $root]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 detailed_placement
 estimate_parasitics -placement
 set medians [domain_report "before the SRAM taps are tuned, slow corner"]
@@ -412,6 +410,8 @@ foreach pair [lsort [array names pairs]] {
     set tap [[[[$block findInst [lindex $first 0]] findITerm [lindex $first 1]] getNet] getFirstOutput]
     set tap_input [[$tap getInst] findITerm A]
     lassign [[$tap getInst] getLocation] tap_x tap_y
+    set tap_x [microns $tap_x]
+    set tap_y [microns $tap_y]
     set tried {}
     set closest ""
     set closest_error 1e9
@@ -433,29 +433,13 @@ foreach pair [lsort [array names pairs]] {
         set source_driver [[$source getFirstOutput] getInst]
         lassign [$source_driver getLocation] sx sy
         set tap_delay [expr {$arrival - [get_property [get_pins [$source_driver getName]/X] arrival_max_rise]
-                             - 0.0003 * (abs($sx - $tap_x) + abs($sy - $tap_y)) / [$block getDbUnitsPerMicron]}]
-        set best ""
-        set best_error 1e9
-        foreach net $candidates {
-            if {[lsearch -exact $tried [$net getName]] >= 0 || [lsearch -exact $taken $net] >= 0} {
-                continue
-            }
-            set driver [[$net getFirstOutput] getInst]
-            lassign [$driver getLocation] dx dy
-            set distance [expr {(abs($dx - $tap_x) + abs($dy - $tap_y)) / double([$block getDbUnitsPerMicron])}]
-            set estimate [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise]
-                                + $tap_delay + 0.0003 * $distance}]
-            set error [expr {abs($estimate - $target) + 0.0001 * $distance}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $net
-            }
-        }
+                             - 0.0003 * (abs([microns $sx] - $tap_x) + abs([microns $sy] - $tap_y))}]
+        set best [nearest_source $candidates [concat $tried $taken] $target $tap_delay $tap_x $tap_y 0.0001]
         if {$best eq ""} {
             break
         }
-        set taken [lsearch -all -inline -not -exact $taken $source]
-        lappend taken $best
+        set taken [lsearch -all -inline -not -exact $taken [$source getName]]
+        lappend taken [$best getName]
         $tap_input disconnect
         $tap_input connect $best
         estimate_parasitics -placement
@@ -463,8 +447,8 @@ foreach pair [lsort [array names pairs]] {
 
     # Rounds used up: the closest source measured is kept.
     if {[$tap_input getNet] ne $closest} {
-        set taken [lsearch -all -inline -not -exact $taken [$tap_input getNet]]
-        lappend taken $closest
+        set taken [lsearch -all -inline -not -exact $taken [[$tap_input getNet] getName]]
+        lappend taken [$closest getName]
         $tap_input disconnect
         $tap_input connect $closest
         estimate_parasitics -placement
