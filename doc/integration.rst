@@ -363,7 +363,8 @@ crossings unchanged. The owner confirms the following.
 
 The arrivals inside the block are given below, in ns from the ``clk_core``
 pin (``scan_clk`` in the shift mode), from ``make check-clocks`` on the
-routed layout of release 1.1 with sign-off's scaled extraction. Every sink
+routed layout of release 1.1 (run L, commit cbb2851) with sign-off's scaled
+extraction. Every sink
 of a domain counts in its skew: in the shift mode all registers and SRAM
 clock pins are on scan_clk. The SRAM clock pins lead the core registers'
 median by about 0.3 ns at the slow corner (specification, section 8.6).

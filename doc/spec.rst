@@ -720,16 +720,16 @@ of 0.3 ns, 0.05 ns of hold uncertainty and the flow's 0.05 ns repair margin,
 a DIN input can fall short by up to 0.48 ns at the slow corner and 0.2 ns at
 the fast one. One delay cell beside the macro pin covers that: the largest
 (sg13g2_dlygate4sd3_1) gives 0.55 to 0.61 ns at the slow corner and 0.24 to
-0.26 ns at the fast one, and the two smaller ones serve the inputs that are
-short by less. Each input gets the smallest cell, or cells, that covers its
+0.26 ns at the fast one in the placed layout of run K, and the two smaller
+ones serve the inputs that are short by less. Each input gets the smallest cell, or cells, that covers its
 shortfall at both corners, and hold repair pads what is left with buffers.
 
 Four ways of meeting the macro input hold within the skew target were
 weighed.
 
 - A smaller lead with delay cells at the macro pins, as above, was taken.
-  About 270 inputs get a delay cell (about 4,200 um2), and the macro inputs
-  then need few hold buffers.
+  In run L the macro inputs take 271 delay cells (4,239 um2), and 118
+  inputs with shortfalls too small for a delay cell take 163 hold buffers.
 - A tighter core tree would leave more room for the lead. Halving the core
   spread of 0.31 ns would allow a lead of about 0.45 ns, which still leaves
   DIN short by 0.3 ns at the slow corner, so nearly the same inputs would

@@ -65,7 +65,11 @@ land 0.258 to 0.318 ns ahead of the core median at the slow corner.
 3. Before and after
 ===================
 
-The table compares release 1.0 with the layout of runs K and L. Skew and
+The table compares release 1.0 with the layout of runs K and L. In the
+release 1.0 column, the skew and insertion figures are run J's, the SRAM
+path rows the flow's timing of the run H layout at commit 0f77158, and the
+rest run H's. In the other column, the sign-off figures are run L's and the
+flow figures run K's, on an equal layout. Skew and
 insertion figures are ``make check-clocks`` on the flow's extraction scaled
 as sign-off scales it; the SRAM path rows are the flow's timing on its own
 extraction at the slow corner; other slack, area and power are sign-off's.
