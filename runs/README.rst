@@ -75,6 +75,13 @@ power at the workload, IR drop                  63.0 mW, 0.045%
 DRC markers, LVS                                0, clean
 ==============================================  ==================
 
+``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
+compares, written by the sign-off command with ``--record``. They were
+renewed at commit 66c1ade by a run of the checks that make them (size,
+placement, parasitics, slack, routing, bench, power, exceptions and
+constraints) on the run L layout, and equal run L's. Until then they were
+run H's.
+
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
 (specification, section 8.6). The clock trunk runs from a buffer at the
