@@ -48,7 +48,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize -effort high -provable -stages $out_dir/stages
+# Four builds from different seeds, of which the best by the estimate is
+# kept. This gave 32,314 cells against 33,383 from one build, in under two
+# minutes.
+synthesize -effort high -tries 4 -provable -stages $out_dir/stages
 
 report_results                  > $out_dir/results.rpt
 report_cell_usage               > $out_dir/cells_by_module.rpt
