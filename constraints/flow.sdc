@@ -156,7 +156,10 @@ foreach index {0 1 2 3} {
 # Scan ports, clk_core
 # ---------------------------------------------------------------------------
 
-set scan_in  [get_ports {scan_in* scan_en}]
+# scan_en is held at 0 in the functional mode and changes only in shift, so
+# it is timed against scan_clk alone (below). Its buffer tree is built by
+# the scan stitch and kept out of repair.
+set scan_in  [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 
 set_input_delay  {*}$core_ref -max 4.0 $scan_in

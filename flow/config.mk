@@ -101,7 +101,15 @@ export MACRO_M5_PITCH      = 20.0
 export SIGNAL_LAYERS   = Metal2-Metal5
 export PLACE_DENSITY   = 0.60
 export PLACE_SEED      = 1
+# Timing-driven placement would buffer and size as it spreads the cells.
+# With 0 it leaves the netlist alone, and repair after placement buffers
+# each net once.
+export PLACE_KEEP_RESIZE = 0
 export SETUP_MARGIN    = 0.0
+# Constant SRAM pins share a tie cell within this fanout and span (um)
+export TIE_FANOUT      = 8
+export TIE_SPAN        = 150
+export TIE_GAP         = 6
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -111,6 +119,10 @@ export SCAN_CHAINS     = 8
 export SCAN_BUFFER     = sg13g2_buf_4
 export SCAN_FANOUT     = 8
 export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+# Reset nets with more register resets than this get a tree of their own
+export RESET_BUFFER     = sg13g2_buf_4
+export RESET_TREE_LOADS = 64
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -15,6 +15,21 @@ set_timing_derate -late  1.05
 # Repair and legalisation
 # ---------------------------------------------------------------------------
 
+# The one-port SRAM's view gives its read data outputs a capacitance limit
+# of 6.4e-14 pF (0.064 pF in the two-port view), which no net meets. Repair
+# would put a buffer behind each of the 256 outputs that mends nothing, so
+# these short nets to the read registers are kept out of repair.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [list [[$iterm getNet] getName]]
+        }
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

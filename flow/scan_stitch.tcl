@@ -151,69 +151,14 @@ foreach chain $all_chains {
 # scan_en tree
 # ---------------------------------------------------------------------------
 
-# Scan enables are grouped by recursive halving along the longer side, at
-# most SCAN_FANOUT pins a buffer, level by level up to the port.
-proc split_by_location {loads} {
-    if {[llength $loads] <= $::fanout} {
-        return [list $loads]
-    }
-    set xs {}
-    set ys {}
-    foreach load $loads {
-        lappend xs [lindex $load 1]
-        lappend ys [lindex $load 2]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
-                   [split_by_location [lrange $sorted $half end]]]
-}
+source $::env(FLOW_DIR)/fanout_tree.tcl
 
-set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
-set scan_en [$block findNet scan_en]
-set loads {}
+set sce_pins {}
 foreach inst $scan_flops {
-    lappend loads [list [$inst findITerm SCE] {*}[center $inst]]
+    lappend sce_pins [$inst findITerm SCE]
 }
-
-set level 0
-set buffers 0
-while {[llength $loads] > $fanout} {
-    set next {}
-    set group_index 0
-    foreach group [split_by_location $loads] {
-        set name "scan_en_buf_${level}_${group_index}"
-        set net [odb::dbNet_create $block "scan_en_${level}_${group_index}"]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        [$buffer findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr group_index
-        incr buffers
-    }
-    set loads $next
-    incr level
-}
-foreach load $loads {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $scan_en
-}
+lassign [build_fanout_tree [$block findNet scan_en] $sce_pins scan_en \
+    [$db findMaster $::env(SCAN_BUFFER)] $fanout] buffers level
 
 global_connect
 
