@@ -126,6 +126,10 @@ help:
 	@echo "make views-check               the views held to one another"
 	@echo "make handoff-sdc-check         hand-off SDC against the project's constraints"
 	@echo "make crossing-list             crossing list against the committed one"
+	@echo "make clock-table               clock arrival tables against the committed ones"
+	@echo "make clock-table-update        doc/clocks.inc again from the clock reports"
+	@echo "make clock-table-selftest      the table check on a moved arrival and on missing SRAM lines"
+	@echo "make cell-classes              cells added and removed by each stage, by class"
 	@echo "make correlate                 flow timing against the last sign-off run"
 	@echo "make hold-buffers              hold buffers of the routed design by class"
 	@echo "make ci-flow                   flow through global placement with its checks"
@@ -323,7 +327,7 @@ SIGNOFF_OUT     ?= build/signoff/lag
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
-SIGNOFF_OWN_CHECKS ?= check-clocks scan-shift xcheck crossing-list liberty-check
+SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # project's own checks run, and all must pass. The Liberty views are built
@@ -470,4 +474,4 @@ xcheck-selftest:
 # Hand-off
 # ---------------------------------------------------------------------------
 
-include flow/liberty.mk flow/views.mk flow/crossings.mk
+include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk
