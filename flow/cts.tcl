@@ -381,6 +381,60 @@ for {set round 1} {$round <= 12} {incr round} {
     set medians [domain_report "balance round $round"]
 }
 
+# In shift mode the divided trees take scan_clk from the scan delay, which
+# sits ahead of any core tree delay above, so they come early by that much.
+# A divided tree that is early in shift mode gets buffers on its mux's scan
+# input, which the functional mode does not see, until its median lies
+# within one buffer of the core's. Without them the crossings of shift mode
+# took about 650 hold buffers.
+proc shift_report {title} {
+    set_case_analysis 1 [get_ports test_mode]
+    set result {}
+    log $title
+    foreach {clock tree} {scan_clk clk_core scan_cfg clk_cfg scan_car clk_car} {
+        set arrivals {}
+        foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+            set names {}
+            foreach pin_clock [get_property $pin clocks] {
+                lappend names [get_name $pin_clock]
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[lsearch -exact $names $clock] >= 0 && ![[$inst getMaster] isBlock] &&
+                ![string match "u_clkgen.div_*" [$inst getName]] &&
+                [clock_domain [[$inst findITerm CLK] getNet]] eq [string range $tree 4 end]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        dict set result $tree [median $arrivals]
+        log [format "  %-8s registers %5d  min %6.3f  median %6.3f  max %6.3f ns" $tree \
+            [llength $arrivals] [lindex $arrivals 0] [median $arrivals] [lindex $arrivals end]]
+    }
+    unset_case_analysis [get_ports test_mode]
+    return $result
+}
+
+source $::env(FLOW_DIR)/clock_domain.tcl
+set medians [shift_report "shift mode, slow corner"]
+for {set round 1} {$round <= 12} {incr round} {
+    set changed 0
+    foreach tree {clk_cfg clk_car} {
+        if {[dict get $medians $tree] < [dict get $medians clk_core] - $step} {
+            set mux [expr {$tree eq "clk_cfg" ? "u_clkgen.u_cfg_mux.u_mux" : "u_clkgen.u_car_mux.u_mux"}]
+            unset_dont_touch [get_cells $mux]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $mux/A1] \
+                -buffer_name ${tree}_scan_delay -net_name ${tree}_scan_delay
+            set_dont_touch [get_cells $mux]
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+    set medians [shift_report "shift balance round $round"]
+}
+
 # ---------------------------------------------------------------------------
 # SRAM taps against the final tree
 # ---------------------------------------------------------------------------
