@@ -62,13 +62,31 @@ snapshot registers share one clock gate.
 
 The block's size is the count of standard cells as placed, after placement
 and its buffering and before the clock tree and hold repair, as the
-placement report gives it: 39,224, against the estimate of about 31,000.
-Placement adds about 6,400 buffers and inverters to the synthesized
-netlist, most of them by the timing-driven placement's repair of slew,
-capacitance and fanout on the long nets of a 2.4 mm core. Letting that
-repair leave the netlist alone gave 39,310 cells in a trial on the RTL of
-commit 2da93bc (38,685 with it), because detailed
-placement then buffered the same nets.
+placement report gives it: 36,075 in release 1.2 (run M), against the
+estimate of about 31,000. Synthesis gives 32,306 cells. Placement adds the
+cells below, counted by class with ``make cell-classes``, each against the
+floor that the library's limits of 8 loads and 0.3 pF allow.
+
+=====================================  =======  =======  ==================================
+Class                                  Cells    Floor    Held there by
+=====================================  =======  =======  ==================================
+tie cells at SRAM pins                 225      224      1,734 constant macro pins
+tie cells at register resets           660      656      5,266 reset pins held inactive
+scan enable tree                       1,209    1,202    8,520 scan enables
+repair trees, fanout                   2,103    1,573    nets of more than 8 loads
+repair trees, timing                   1,025    none     setup slack
+other (ports, scan outputs, hold)      61       none     port budgets and early hold
+removed buffers and inverters          -1,514
+=====================================  =======  =======  ==================================
+
+The rest of the difference to 31,000 lies in synthesis, whose netlist
+already holds 32,306 cells, and in the 5,266 register reset pins that the
+RTL ties inactive, which need 660 tie cells at the fanout limit. In release
+1.1 placement added 7,907 cells of classes with a floor of 4,507, mostly
+one tie cell a constant SRAM pin (1,734), a scan enable tree at about half
+fanout (1,832) and repair trees rebuilt by the timing-driven placement
+(3,349 for fanout), which gave 39,224 cells (run L). The recovery is
+recorded in the run record of run M.
 
 2. Formats
 ==========

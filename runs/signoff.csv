@@ -6,11 +6,11 @@ lag,core_area_um2,3.94871e+06
 lag,die_area_um2,4.03709e+06
 lag,excepted_endpoints,44
 lag,exceptions,8
-lag,hold_slack_ns,0.036667
+lag,hold_slack_ns,0.030546
 lag,max_delays_ns,4
 lag,period_ns,8.333
-lag,power_mw,63.0113
-lag,setup_slack_ns,0.775287
-lag,synth_cells,32822
+lag,power_mw,63.5694
+lag,setup_slack_ns,0.445258
+lag,synth_cells,32306
 lag,timed_endpoints,37945
-lag,wire_length_um,2.75764e+06
+lag,wire_length_um,2.87297e+06
