@@ -31,3 +31,6 @@ foreach net [$block getNets] {
     incr index
 }
 close $report
+
+# The new buffers join the supplies here, as the scan stitch's did.
+global_connect
