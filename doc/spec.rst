@@ -748,6 +748,10 @@ weighed.
 - A smaller lead with delay cells at the macro pins, as above, was taken.
   In run L the macro inputs take 271 delay cells (4,239 um2), and 118
   inputs with shortfalls too small for a delay cell take 163 hold buffers.
+  In run P (release 1.2) they take 173 delay cells and 203 hold buffers on
+  126 inputs. The cells' delays are a table from run K's layout; before
+  hold repair in run P no macro input was left below zero at either
+  corner, so the table still covers every shortfall.
 - A tighter core tree would leave more room for the lead. Halving the core
   spread of 0.31 ns would allow a lead of about 0.45 ns, which still leaves
   DIN short by 0.3 ns at the slow corner, so nearly the same inputs would

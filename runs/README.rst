@@ -11,7 +11,7 @@ Layout runs
 and judged by the sign-off command and by ``make check-clocks``. Each run
 below was made on the commit given. A plus sign marks layout scripts that
 stood in the working tree on top of it, as they were while the flow was
-being built. Runs D, H and I were made from a clean build folder. Synthesis is
+being built. Runs D, H, I, L and P were made from a clean build folder. Synthesis is
 described in its own record.
 
 1. Runs
@@ -44,43 +44,49 @@ I       ``closure_signoff``   sign-off      0.777     0.000    0.048     1      
 J       ``sram_clock``        clock check   --        --       --        --        --     2,044,217     f4903e9
 K       ``sram_clock``        GDS           0.775     0.000    0.037     1                2,049,584     121d83a
 L       ``closure_signoff``   sign-off      0.775     0.000    0.037     1         0      2,049,584     cbb2851
+M       ``area_recovery``     sign-off      0.281     0.000    0.033     --        0      2,045,837     a3629d3
+N       ``area_recovery``     clock check   0.438     0.000    0.031     --        --     --            a3629d3+
+O       ``area_recovery``     GDS           0.445     0.000    0.031     2                2,040,521     40590ba
+P       ``area_recovery``     sign-off      0.445     0.000    0.031     2         0      2,040,521     60b0fe8
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run L is the current layout and release 1.1: ``make signoff`` from a clean
-clone of commit cbb2851, which gave ``SIGNOFF PASS`` with every project
-check passing (record ``closure_signoff``). Its routed DEF equals that of
-run K, the flow of commit 121d83a in the working build, whose sign-off
-timing was checked on its own (``--only parasitics,timing,clocks``). Run J
-is the corrected clock check on the layout of release 1.0 (run H), which
-fails (record ``sram_clock``). The figures below are those of run L, from
-the flow's reports, sign-off and the project's checks; the clock figures
-are ``make check-clocks`` on the extraction scaled as sign-off scales it.
+Run P is the current layout and release 1.2: ``make signoff`` from a clean
+clone of commit 60b0fe8, which gave ``SIGNOFF PASS`` with every project
+check passing (record ``area_recovery``). Its routed DEF equals that of run
+O, the flow of commit 40590ba in the working build, on which the views, the
+crossing list, the clock tables and the recorded figures were renewed. Run
+M is the first whole run of the new placement, whose clock tree balance
+left the shift-mode crossings 0.41 ns apart, and run N a first fix of that
+which failed the clock check. The figures below are those of run P (run O
+for the flow's own), from the flow's reports, sign-off and the project's
+checks; the clock figures are ``make check-clocks`` on the extraction
+scaled as sign-off scales it.
 
 ==============================================  ==================
-Figure                                          Run L
+Figure                                          Run P
 ==============================================  ==================
-global route overflow, usage                    1 track, 16.0%
+standard cells as placed, routed                36,075, 39,201
+global route overflow                           2 tracks
 router markers, antenna nets                    0, 0
-setup WNS slow / fast, flow extraction (ns)     0.734 / 2.548
-hold WNS slow / fast, flow extraction (ns)      0.120 / 0.037
-setup / hold slack, sign-off, all corners (ns)  0.775 / 0.037
-worst insertion delay, slow corner (ns)         2.352
-skew in clk_core with the SRAMs, slow (ns)      0.491 (0.307 without)
-SRAM clock lead on the core median, slow (ns)   0.258 to 0.318
-delay cells at the macro pins, hold buffers     271, 354
-power at the workload, IR drop                  63.0 mW, 0.045%
+setup WNS slow / fast, flow extraction (ns)     0.469 / 2.909
+hold WNS slow / fast, flow extraction (ns)      0.111 / 0.035
+setup / hold slack, sign-off, all corners (ns)  0.445 / 0.031
+worst insertion delay, slow corner (ns)         2.519
+skew in clk_core with the SRAMs, slow (ns)      0.487 (0.276 without)
+SRAM clock lead on the core median, slow (ns)   0.303 to 0.334
+delay cells at the macro pins, hold buffers     173, 575
+power at the workload, IR drop                  63.6 mW, 0.063%
 DRC markers, LVS                                0, clean
 ==============================================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
 compares, written by the sign-off command with ``--record``. They were
-renewed at commit 66c1ade by a run of the checks that make them (size,
-placement, parasitics, slack, routing, bench, power, exceptions and
-constraints) on the run L layout, and equal run L's. Until then they were
-run H's.
+renewed at commit ac4352e by a run of the checks that make them (size,
+parasitics, slack, routing, power, electrical, clocks) on the run O layout,
+which run P rebuilt.
 
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
@@ -110,6 +116,10 @@ Command                                   What it does
                                           and the project's own checks
 ``make correlate``                        flow timing of sign-off's worst endpoints
 ``make hold-buffers``                     hold buffers by mode and class
+``make cell-classes``                     cells that each stage adds or removes, by
+                                          class, against their floors
+``make clock-table``                      the integration notes' clock tables against
+                                          the clock check's reports
 ========================================  ==============================================
 
 The clock check measures every register and SRAM clock pin. A domain's
