@@ -146,21 +146,32 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Functional arrivals only: test_mode is held at 0 while they are read. The
-# scan clocks on the divided muxes stay defined, so the domain is taken from
-# the functional clock in each pin's list.
-proc register_arrivals {clock_name} {
+# Functional arrivals by default, with test_mode held at 0 by the caller.
+# The scan clocks on the divided muxes stay defined, so the domain is taken
+# from the functional clock in each pin's list. For shift mode a scan clock
+# is named with the tree (core, cfg or car) that the pin's clock net leads
+# back to.
+source $::env(FLOW_DIR)/clock_domain.tcl
+
+proc register_arrivals {clock_name {tree ""}} {
     set arrivals {}
     foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
         set names {}
         foreach clock [get_property $pin clocks] {
             lappend names [get_name $clock]
         }
-        if {[lsearch -all -inline -glob $names clk_*] eq [list $clock_name]} {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![[$inst getMaster] isBlock] && ![string match "u_clkgen.div_*" [$inst getName]]} {
-                lappend arrivals [get_property $pin arrival_max_rise]
-            }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [string match "u_clkgen.div_*" [$inst getName]]} {
+            continue
+        }
+        if {$tree eq ""} {
+            set match [expr {[lsearch -all -inline -glob $names clk_*] eq [list $clock_name]}]
+        } else {
+            set match [expr {[lsearch -exact $names $clock_name] >= 0 &&
+                             [clock_domain [[$inst findITerm CLK] getNet]] eq $tree}]
+        }
+        if {$match} {
+            lappend arrivals [get_property $pin arrival_max_rise]
         }
     }
     return [lsort -real $arrivals]
@@ -170,12 +181,17 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-proc domain_report {title} {
-    set_case_analysis 0 [get_ports test_mode]
+proc domain_report {title {mode func}} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+    set scan_clocks {clk_core scan_clk clk_cfg scan_cfg clk_car scan_car}
     set result {}
     log $title
     foreach clock {clk_core clk_cfg clk_car} {
-        set arrivals [register_arrivals $clock]
+        if {$mode eq "shift"} {
+            set arrivals [register_arrivals [dict get $scan_clocks $clock] [string range $clock 4 end]]
+        } else {
+            set arrivals [register_arrivals $clock]
+        }
         set middle [median $arrivals]
         dict set result $clock $middle
         log [format "  %-8s registers %5d  min %6.3f  median %6.3f  max %6.3f ns" $clock \
@@ -387,35 +403,7 @@ for {set round 1} {$round <= 12} {incr round} {
 # input, which the functional mode does not see, until its median lies
 # within one buffer of the core's. Without them the crossings of shift mode
 # took about 650 hold buffers.
-proc shift_report {title} {
-    set_case_analysis 1 [get_ports test_mode]
-    set result {}
-    log $title
-    foreach {clock tree} {scan_clk clk_core scan_cfg clk_cfg scan_car clk_car} {
-        set arrivals {}
-        foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
-            set names {}
-            foreach pin_clock [get_property $pin clocks] {
-                lappend names [get_name $pin_clock]
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[lsearch -exact $names $clock] >= 0 && ![[$inst getMaster] isBlock] &&
-                ![string match "u_clkgen.div_*" [$inst getName]] &&
-                [clock_domain [[$inst findITerm CLK] getNet]] eq [string range $tree 4 end]} {
-                lappend arrivals [get_property $pin arrival_max_rise]
-            }
-        }
-        set arrivals [lsort -real $arrivals]
-        dict set result $tree [median $arrivals]
-        log [format "  %-8s registers %5d  min %6.3f  median %6.3f  max %6.3f ns" $tree \
-            [llength $arrivals] [lindex $arrivals 0] [median $arrivals] [lindex $arrivals end]]
-    }
-    unset_case_analysis [get_ports test_mode]
-    return $result
-}
-
-source $::env(FLOW_DIR)/clock_domain.tcl
-set medians [shift_report "shift mode, slow corner"]
+set medians [domain_report "shift mode, slow corner" shift]
 for {set round 1} {$round <= 12} {incr round} {
     set changed 0
     foreach tree {clk_cfg clk_car} {
@@ -432,7 +420,7 @@ for {set round 1} {$round <= 12} {incr round} {
         break
     }
     estimate_parasitics -placement
-    set medians [shift_report "shift balance round $round"]
+    set medians [domain_report "shift balance round $round" shift]
 }
 
 # ---------------------------------------------------------------------------

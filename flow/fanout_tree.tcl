@@ -2,6 +2,11 @@
 # fanout_tree.tcl - buffer trees filled to the fanout limit
 # ===========================================================================
 
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Loads are grouped by recursive halving along the longer side, level by
 # level up to the source net. Each cut falls on a multiple of the fanout, so
 # that every buffer but one a level drives exactly that many pins.
@@ -33,9 +38,7 @@ proc build_fanout_tree {source_net iterms prefix master fanout} {
     set block [ord::get_db_block]
     set loads {}
     foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend loads [list $iterm {*}[center [$iterm getInst]]]
     }
 
     set level 0

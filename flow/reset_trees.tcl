@@ -13,12 +13,10 @@ set report [open $::stage_dir/reset_trees.rpt w]
 puts $report [format "%-36s %8s %8s %7s" net pins buffers levels]
 set index 0
 foreach net [$block getNets] {
-    set driver NULL
+    set driver [$net getFirstOutput]
     set reset_pins {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
             lappend reset_pins $iterm
         }
     }

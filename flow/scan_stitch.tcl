@@ -11,6 +11,7 @@ set fanout  $::env(SCAN_FANOUT)
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/clock_domain.tcl
+source $::env(FLOW_DIR)/fanout_tree.tcl
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -43,11 +44,6 @@ for {set given [llength $domains]} {$given < $::env(SCAN_CHAINS)} {incr given} {
         }
     }
     incr chains($longest)
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # A domain is cut into bands of equal flop count from south to north, and
@@ -150,8 +146,6 @@ foreach chain $all_chains {
 # ---------------------------------------------------------------------------
 # scan_en tree
 # ---------------------------------------------------------------------------
-
-source $::env(FLOW_DIR)/fanout_tree.tcl
 
 set sce_pins {}
 foreach inst $scan_flops {

@@ -14,12 +14,7 @@ set tie_span   [dbu $::env(TIE_SPAN)]
 set tie_gap    [dbu $::env(TIE_GAP)]
 
 proc tie_value {net} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return ""
     }
