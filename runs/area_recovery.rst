@@ -124,32 +124,19 @@ a setup margin of 0.1 to 0.3 ns it saved only 43 cells. Trees built like the
 reset trees for the seven reorder nets of about 132 loads did not lower the
 count, as repair buffered elsewhere instead.
 
-What holds the count there, by class, with the floor of each:
-
-=====================================  =======  =======
-Class                                  Cells    Floor
-=====================================  =======  =======
-synthesis netlist                      32,306
-tie cells at register resets           660      656
-tie cells at SRAM pins                 225      224
-scan enable tree                       1,209    1,202
-repair trees, fanout                   2,103    1,573
-repair trees, timing                   1,025
-other (ports, scan outputs, hold)      61
-removed buffers and inverters          -1,514
-as placed                              36,075
-=====================================  =======  =======
+What holds the count there is given by class, with the floor of each, in
+the specification (section 1.1), from this layout.
 
 The fanout trees are the one class above its floor, by 530, on nets of 9 to
 about 170 loads that timing repair sizes and splits (the reorder buffer's
 row nets, decoder outputs). The register resets tied inactive cost 660 tie
-cells because the RTL keeps a reset pin on every register. An RTL change
-that gives the datapath registers with no reset a cell without a reset pin
-is not possible in this library, whose only flops have one; removing those
-resets from the RTL does not change the count, since the pin remains and
-must be tied. Giving such registers a reset from the domain's reset instead
-of a tie would replace 660 tie cells by about 750 buffers of the reset
-trees. Neither is made here.
+cells, because every flop of this library has a reset pin. The RTL change
+that the count suggests, taking the reset off datapath registers that do
+not need it, would move their reset pins from the reset trees (a buffer for
+about seven pins) to tie cells (one for eight), and since the resets are
+asynchronous pins no logic goes with them: about one cell saved in 56
+registers changed, and a little area, as a tie cell is smaller than a
+buffer. It is described here for a later change and not made.
 
 4. Rechecked
 ============
