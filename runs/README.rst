@@ -20,7 +20,9 @@ described in its own record.
 The table lists every layout run that decided something. Setup is the worst
 slack at the slow corner and hold the worst slack at either corner, both
 from the flow's own extraction of the routed design where the run reached
-routing, and on placement or global-route parasitics before that. Overflow
+routing, and on placement or global-route parasitics before that. For runs
+K to P, except N, they are sign-off's, from the sign-off run or from a run
+of its slack check on that layout. Overflow
 is that of global route, in tracks. DRC counts the markers of the kit's
 deck in the sign-off run, where one was made. Area is the standard-cell
 and macro area of the final database without fill.
@@ -86,7 +88,8 @@ DRC markers, LVS                                0, clean
 compares, written by the sign-off command with ``--record``. They were
 renewed at commit ac4352e by a run of the checks that make them (size,
 parasitics, slack, routing, power, electrical, clocks) on the run O layout,
-which run P rebuilt.
+which run P rebuilt. The script tidy of a0b6d1e gives a routed layout
+equal to run P's.
 
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
