@@ -117,41 +117,41 @@ foreach key [lsort [array names pins]] {
 # Buffers and ties left without loads
 # ---------------------------------------------------------------------------
 
+# Each net whose macro pins moved is followed back to its driver. A buffer
+# or tie cell left without loads goes, and then so may the one before it.
 set removed 0
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        set cell [[$inst getMaster] getName]
-        if {![string match "sg13g2_buf_*" $cell] && ![string match "sg13g2_tie*" $cell]} {
-            continue
-        }
-        set loads 0
-        set output NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set output [$iterm getNet]
-                foreach load [$output getITerms] {
-                    if {[$load isInputSignal]} {
-                        incr loads
-                    }
-                }
-                if {[llength [$output getBTerms]] > 0} {
-                    incr loads
-                }
-            }
-        }
-        if {$output ne "NULL" && $loads == 0 && [info exists emptied([$output getName])]} {
-            set input [$inst findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                set emptied([[$input getNet] getName]) 1
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr removed
-            set changed 1
+set queue [array names emptied]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match "sg13g2_buf_*" $cell] && ![string match "sg13g2_tie*" $cell]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
     }
+    if {$loads > 0} {
+        continue
+    }
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend queue [[$input getNet] getName]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
 }
 
 puts "tie cells: $tied macro pins on $created shared tie cells, $removed cells without loads removed"
