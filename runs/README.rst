@@ -88,8 +88,8 @@ DRC markers, LVS                                0, clean
 compares, written by the sign-off command with ``--record``. They were
 renewed at commit ac4352e by a run of the checks that make them (size,
 parasitics, slack, routing, power, electrical, clocks) on the run O layout,
-which run P rebuilt. The script tidy of a0b6d1e gives a routed layout
-equal to run P's.
+which run P rebuilt. The script tidy of a0b6d1e and 610a4a1 gives a
+routed layout equal to run P's.
 
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
