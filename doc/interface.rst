@@ -111,7 +111,9 @@ Offset   Name                  Type  Reset           Fields
 0x00C    ``MIN_CODE``          RW    0x0000_0010     bits 7:0 least effective code that takes
                                                      segments; 0 reads and acts as 1
 0x010    ``TIMEOUT``           RW    0x0000_0474     bits 15:0 timeout in core cycles (1,140 is
-                                                     9.5 us); values below 64 act as 64
+                                                     9.5 us); values below the floor F of
+                                                     ``MIN_CODE`` act as F (592 at the
+                                                     default ``MIN_CODE``, 404 to 5,372)
 0x014    ``REFRESH_PERIOD``    RW    0x0000_2EE0     bits 23:0 core cycles between two refresh
                                                      sweep steps (12,000 is 100 us); 0 stops the
                                                      sweep
@@ -153,8 +155,12 @@ a setting write against a segment cut in the same cycle is free.
 The slave registers its ready signals, so a transaction takes at least three
 clk_cfg cycles. Address bits 1:0 are ignored. A write to a read-only register
 is answered OKAY and changes nothing. SNAPSHOT is written with ``wstrb[0]``.
-``MIN_CODE`` is clamped when written, so a written 0 reads back as 1;
-``TIMEOUT`` reads back as written and the clamp to 64 applies to its use.
+``MIN_CODE`` is clamped when written, so a written 0 reads back as 1.
+``TIMEOUT`` reads back as written, and its use is the larger of ``TIMEOUT``
+and the floor F(``MIN_CODE``) of the specification (section 4.5), which
+the restart hold's renewal needs. A write of ``MIN_CODE`` therefore also
+changes the timeout in use, with the same timing as a write of ``TIMEOUT``.
+Up to release 1.2 the use was clamped only at 64 core cycles.
 
 3. Shared resources
 ===================

@@ -428,6 +428,62 @@ in which acquisition or a restart loads E, rules 1 to 3 are not applied, so
 that loading E stays out of the one-cycle loop; the hold's own drop of heads
 without RESTART, which compares nothing with E, still acts.
 
+Floor of ``TIMEOUT``. The renewal holds only while two flagged heads never
+lie 2 x ``TIMEOUT`` of counted cycles apart as long as the sender's window
+is open. Every use of ``TIMEOUT`` in the block (activity, timers, hold,
+warm-up and the sender's window) therefore takes
+
+    U = max(``TIMEOUT``, F(``MIN_CODE``)),  F(m) = 4 x (64 + Ts(m)) + 16 core cycles,
+
+where Ts(m) is the longest segment time at codes m to 255 (8.3), rounded
+up to whole clk_car cycles. ``TIMEOUT`` still reads back as written. F
+follows from the longest gap between flagged heads at the receiver:
+
+- A carrier at a code C of at least ``MIN_CODE`` sends its next header at
+  most 64 clk_car cycles after the last one, or one word time after the
+  end of its last segment if that is later (3.5). That segment ends at
+  most Ts(C) later, so segment ends lie at most 64 + Ts(m) clk_car cycles
+  apart.
+- When every carrier falls, its last word comes at most that long after
+  the last flagged head, and the receiver counts on for U after it. When a
+  carrier rises again within the window, its first word is a flagged idle
+  header, which restarts the count.
+- A word reaches its head at the resequencer within 12 core cycles (4 for
+  the buffer's write port, 1 to count the segment, up to 3 behind other
+  carriers' head fetches, 3 for the read and 1 to load the head). A
+  flagged head that waits behind an earlier one renews the hold while it
+  waits. The floor allows 16.
+
+The longest gap is thus 4 x (64 + Ts(m)) + U + 16 counted cycles, which
+is below 2 x U exactly when U is above F(m). Ts(m) grows as m falls
+(8.3), so no constant floor serves every ``MIN_CODE``. A floor of F(1) =
+5,372 core cycles would serve them all, but it would also raise the
+default ``TIMEOUT`` of 1,140 (9.5 us) at the default ``MIN_CODE`` of 16,
+and with it the loss timer of 8.5. F by ``MIN_CODE`` is given below.
+
+=============  ==========  ==================  ========================
+``MIN_CODE``   Ts (car)    F (core cycles)     F (us)
+=============  ==========  ==================  ========================
+1              1,275       5,372               44.8
+2              638         2,824               23.5
+4              319         1,548               12.9
+5              255         1,292               10.8
+6              213         1,124               9.4
+8              160         912                 7.6
+16             80          592                 4.9
+32             40          432                 3.6
+64             36          416                 3.5
+255            33          404                 3.4
+=============  ==========  ==================  ========================
+
+At ``MIN_CODE`` 1 to 5 the floor lies above the default ``TIMEOUT``, so
+the block then works with U = F. F is never below 64, which was the only
+clamp up to release 1.2. The floor covers segments sent at the code at
+which they were cut. A code that falls in mid-segment stretches the
+segment (up to 33 x 255 / c clk_car cycles at code c), and a stretch on
+the only carrier that is up during the window can still outlast 2 x U;
+no floor within the register's range covers a fall to a low code.
+
 4.6 Decompressor
 ----------------
 
