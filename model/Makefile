@@ -27,7 +27,14 @@ messages_window_SET      := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  S
 pipeline_FROM            := pipeline
 pipeline_SET             :=
 
-RUNS := messages_loss messages_restart pipeline messages_window
+# TIMEOUT in whole ticks, against a keep-alive interval of one tick and a
+# slow carrier delay of up to one tick.
+messages_long_FROM       := messages
+messages_long_SET        := $(messages_window_SET);s/^  TIMEOUT       : 2;/  TIMEOUT       : 3;/
+messages_even_FROM       := messages
+messages_even_SET        := $(messages_window_SET);s/^  TIMEOUT       : 2;/  TIMEOUT       : 1;/;s/^  SLOW_DELAY    : 1;/  SLOW_DELAY    : 0;/
+
+RUNS := messages_loss messages_restart pipeline messages_window messages_long messages_even
 
 # Each mutant removes one rule and must be caught with the message given.
 mutant_keepalive_FROM    := messages_loss
@@ -66,8 +73,14 @@ mutant_extend_FROM       := messages_window
 mutant_extend_SET        := s/^  HOLD_EXTEND   : true;/  HOLD_EXTEND   : false;/
 mutant_extend_EXPECT     := restart: one far-end restart detected twice
 
+# A TIMEOUT of one tick equals the slow carrier's delay, which the timer and
+# the hold must cover, so this setting is checked as a mutant.
+mutant_tick_FROM         := messages_window
+mutant_tick_SET          := s/^  TIMEOUT       : 2;/  TIMEOUT       : 1;/
+mutant_tick_EXPECT       := loss: a number is skipped
+
 MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
-           mutant_restore mutant_head mutant_pages mutant_extend
+           mutant_restore mutant_head mutant_pages mutant_extend mutant_tick
 
 .PHONY: all mutants clean $(RUNS) $(MUTANTS)
 
