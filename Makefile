@@ -283,14 +283,17 @@ hold-buffers: $(FINAL_DB) flow/hold_buffers.py flow/hold_buffers.tcl $(PD_COMMON
 	    $(PD_RUN) -log $(LOGS)/hold_buffers.log flow/hold_buffers.tcl > /dev/null
 	cat $(BUILD)/hold_buffers/hold_buffers.rpt
 
-check-clocks: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
-	mkdir -p $(BUILD)/clocks
-	rm -f $(BUILD)/clocks/*.rpt
+# The layout checked can be pointed at another one, such as an ECO's.
+CLOCK_DB        ?= $(FINAL_DB)
+
+check-clocks: $(CLOCK_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/*.rpt
 	status=0; for run in $(CLOCK_RUNS); do \
-	    MODE=$${run%-*} CORNER=$${run#*-} STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/clocks \
+	    MODE=$${run%-*} CORNER=$${run#*-} STAGE_IN=$(CLOCK_DB) STAGE_DIR=$(CLOCK_REPORT_DIR) \
 	    CLOCK_LIMITS="$(CLOCK_LIMITS)" \
 	        $(PD_RUN) -log $(LOGS)/clocks_$$run.log flow/clock_check.tcl > /dev/null || status=1; \
-	    cat $(BUILD)/clocks/$$run.rpt || status=1; \
+	    cat $(CLOCK_REPORT_DIR)/$$run.rpt || status=1; \
 	done; exit $$status
 
 # The skew limit cut to 10 ps must make the check fail, and so must the SRAM
@@ -474,4 +477,4 @@ xcheck-selftest:
 # Hand-off
 # ---------------------------------------------------------------------------
 
-include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk
+include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/eco1.mk
