@@ -332,25 +332,32 @@ SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
 SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check
 
-# Everything from synthesis on is rebuilt, then the sign-off command and the
-# project's own checks run, and all must pass. The Liberty views are built
-# from sign-off's extraction before the whole run, which compares them with
-# the committed copies, and the Liberty check reads the same extraction, so
-# that the views are not written twice.
+# Everything from synthesis on is rebuilt, release 1.2's layout and then the
+# first ECO on it. The sign-off command runs on both, and the project's own
+# checks on the ECO's layout, which is the one handed off; all must pass.
+# The Liberty views of each layout are built from sign-off's extraction
+# before its whole run, which compares them with the committed copies, and
+# the Liberty check reads the same extraction, so that the views are not
+# written twice.
 SIGNOFF_PRE     ?= build/signoff/pre
+SIGNOFF_FAILED  := build/signoff/lag.failed
 
 signoff:
 	$(MAKE) clean-flow
+	rm -rf $(ECO1) build/views $(SIGNOFF_FAILED)
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
-	rm -rf build/views
 	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PRE)
 	$(MAKE) liberty LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics
-	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || \
+	    touch $(SIGNOFF_FAILED)
+	$(MAKE) eco1
+	signoff run signoff/lag_eco1.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO1_SIGNOFF_PRE)
+	$(MAKE) liberty $(ECO1_VIEW_VARS)
+	status=0; signoff run signoff/lag_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics || \
-	        { status=1; echo "FAIL $$check"; }; \
-	done; exit $$status
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	if test -f $(SIGNOFF_FAILED); then echo "FAIL sign-off of release 1.2's layout"; status=1; fi; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -16,7 +16,11 @@ that it could show with a failing case. The first review took cases in three
 classes (ordinary operation, limits and mode changes, and budgets); the
 second added five cases on idle gaps, reset crossings, restarts, code drops
 and frame boundaries. A third finding (17) came from reading the layout of
-release 1.0 against the clock targets. Every finding below held. The table gives the failing case, its
+release 1.0 against the clock targets. The change of release 1.3, the
+floor of ``TIMEOUT``'s use (specification, section 4.5), was reviewed in the
+same way with the requirements, the changed sections and the RTL patch as
+input (rows 18 to 26); rows 18 to 21 give the floor as it was reviewed
+(F = 4 x (64 + Ts) + 16) and what changed after. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -155,3 +159,96 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - ``make check-clocks``, every sink of each domain in both modes at both
        corners; sign-off hold slack on macro inputs at the fast and slow
        corners
+   * - 18
+     - Floor at the lowest and highest ``MIN_CODE`` (1, and a written 0,
+       which acts as 1, and 255): Ts of 1,275 and 33 clk_car cycles give F of
+       5,372 and 404 core cycles, and the table and the RTL's function agree
+       with the formula at all 256 codes. A fall of every carrier and a rise
+       in the window give 10,740 counted cycles against 2 x U = 10,744 at 1,
+       and 804 against 808 at 255; a flagged head in the last counted cycle
+       still renews. Holds.
+     - none
+     - none needed; the derivation now says "at least F". F at 255 is 842
+       since row 21.
+     - ``restart_floor`` (the timeout in use read through the window length
+       at several settings); the gap sums are not simulated
+   * - 19
+     - The floor follows this end's ``MIN_CODE``, but the gaps are set by
+       the far end's. Near end at the defaults (U = 1,140), far end at
+       ``MIN_CODE`` 2 with one carrier at code 2: its segments end every
+       2,552 core cycles, above 2 x U = 2,280, so each flagged head starts a
+       second restart and invalidates the context table again.
+     - serious
+     - Both ends of a link must hold the same ``MIN_CODE`` and ``TIMEOUT``
+       (specification 4.5, interface document 2). A count that stops while a
+       flagged segment arrives would remove the dependence; not part of
+       this change, listed open.
+     - not covered
+   * - 20
+     - Code drop on the last flagged segment of the window, both ends at
+       the defaults: a 128-byte segment whose code falls from 255 to 8 after
+       its header takes 4,080 core cycles, later segments of the other
+       carrier carry no RESTART, and the hold ends before it arrives, which
+       then starts a second restart. Any fall to 13 or below fails.
+     - serious
+     - Not fixed by the floor: covering a fall to code 1 needs 33,932 core
+       cycles. The caveat of 4.5 is corrected (any setting, the end of the
+       window) and the case is listed open with the count stop of row 19.
+     - not covered
+   * - 21
+     - Fall to code 0 on the last flagged segment with U at the floor of the
+       default ``MIN_CODE`` (592): the deframer ends the abandoned segment
+       after its silence limit of 320 clk_car cycles, and the truncated head,
+       which carries RESTART, arrives 1,284 counted cycles after the
+       previous flagged head, above 1,184.
+     - serious
+     - F gains a second term, 2 x (64 + Ts(m)) + 648, which covers the
+       silence limit (F is 842 to 5,372, 936 at the default ``MIN_CODE``).
+     - ``restart_floor`` checks the timeout in use; the abandoned segment
+       itself is not simulated
+   * - 22
+     - Write of ``TIMEOUT`` or ``MIN_CODE`` during a restart hold: the hold
+       takes the new U at once while the activity counts and the far end's
+       window keep theirs. Raised from 1,140 to 5,372, new segments are
+       dropped as old for about 25 us; lowered from 4,000 to 1,140 during a
+       fade, the first flagged idle after it starts a second restart.
+     - minor
+     - The interface document forbids either write during a restart hold
+       (``STATUS`` bit 5) or within 2 x U before one.
+     - not covered
+   * - 23
+     - 8 us of skew (960 core cycles) with U between F and 980: at U = 592
+       the missing-number timer skips a late segment after 4.9 us where 8.5
+       needs 8.17 us, and a late carrier's warm-up ends before its first
+       idle arrives. The floor causes none of this, but no document gave the
+       least ``TIMEOUT`` for 8 us of skew, and 8.5 wrongly put the silence
+       limit above the timeout at every setting.
+     - minor
+     - 8.5 states that a ``TIMEOUT`` below 980 does not cover 8 us of skew
+       and that the floor, set for the hold, does not restore it, and that
+       the floor exceeds the silence limit at ``MIN_CODE`` 1 to 5.
+     - ``skew`` at the default ``TIMEOUT``; below 980 not covered
+   * - 24
+     - m_axis held not ready for longer than 2 x U during a restart hold with
+       one carrier up: the carrier's next flagged head is not fetched behind
+       the stalled release, the hold ends, and the head starts a second
+       restart when ``tready`` returns.
+     - minor
+     - Listed open in 4.5; the count stop of row 19 would close it.
+     - not covered
+   * - 25
+     - ``TIMEOUT`` of 65,532 to 65,535: the sender's window of 2 x U + 8 is
+       counted in 17 bits and wraps, so it lasts 0 to 6 core cycles and the
+       far end detects no restart. The fault was already in release 1.2.
+     - minor
+     - The interface document limits ``TIMEOUT`` to 65,531. The counter is
+       not widened in this change.
+     - not covered
+   * - 26
+     - The clamps at 64 cycles in the scheduler and the resequencer can no
+       longer act, since the setting they read is never below 842.
+     - minor
+     - Kept, so that the ECO does not change those units; their logic is
+       redundant, not wrong.
+     - equivalence of the ECO's netlist with the patched RTL (sign-off
+       ``equiv``)

@@ -161,8 +161,8 @@ Reset            Minimum length   What it clears
 
 ``test_mode`` is a static strap and ``scan_en`` changes only in test, so both
 are held by case analysis in each sign-off mode. In the layout constraints
-``scan_en`` is timed against scan_clk (10.0 ns) and against clk_core
-(4.0 ns), and ``test_mode`` is excluded from timing.
+``scan_en`` is timed against scan_clk alone (10.0 ns), since it changes only
+in shift, and ``test_mode`` is excluded from timing (section 13).
 
 6. Crossings
 ============
@@ -400,6 +400,34 @@ and no path from ``test_mode`` is timed. The owner confirms the following.
   The divider registers are scan flops, so scan shift leaves the divider, as
   well as every domain, in an arbitrary state.
 
+8.5 Register settings
+---------------------
+
+Two settings of the register port bound each other, and the chip's software
+should know the rule (interface document, section 2, and specification,
+section 4.5). From release 1.3 the timeout in use is the larger of
+``TIMEOUT`` and a floor set by ``MIN_CODE``, while ``TIMEOUT`` reads back as
+written. The floor is what the restart hold needs. The loss timeout of the
+specification (section 8.5) asks for 9.5 us at 8 us of skew, which the
+default meets at every ``MIN_CODE`` setting. Both ends of a link must be
+set alike, neither setting may change during a restart hold, and
+``TIMEOUT`` must not exceed 65,531 (interface document, section 2).
+
+================  ==============  ==========================================
+Register          Reset           Use
+================  ==============  ==========================================
+``MIN_CODE``      16              least code that takes segments; a written 0
+                                  is stored as 1
+``TIMEOUT``       1,140 (9.5 us)  in use as max(``TIMEOUT``, F(``MIN_CODE``))
+F(1)              --              5,372 core cycles (44.8 us)
+F(4)              --              1,548 core cycles (12.9 us)
+F(8)              --              1,096 core cycles (9.1 us)
+F(16)             --              936 core cycles (7.8 us)
+F(32) to F(255)   --              856 to 842 core cycles (7.1 to 7.0 us)
+================  ==============  ==========================================
+
+Up to release 1.2 the use was clamped only at 64 core cycles.
+
 9. Constraint files
 ===================
 
@@ -558,6 +586,12 @@ drives ``scan_clk`` at 25 MHz or slower, and the shift mode's port budgets
 changes only with every clock stopped (section 8.4), and ``rst_n`` is
 asserted after test before functional traffic. ``make scan-shift`` shifts a
 pattern through every chain of the scan-inserted netlist in simulation.
+
+Both sign-off modes hold ``scan_en`` constant, so sign-off does not time it.
+Its timing for the tester comes from the layout constraints
+(``constraints/flow.sdc``), which time it against scan_clk with an input
+delay of 10.0 ns, and the ECO stage reports it on the final layout
+(``scan_en.rpt``): SCAN_EN_FIGURES.
 
 14. Open items
 ==============

@@ -112,8 +112,9 @@ Offset   Name                  Type  Reset           Fields
                                                      segments; 0 reads and acts as 1
 0x010    ``TIMEOUT``           RW    0x0000_0474     bits 15:0 timeout in core cycles (1,140 is
                                                      9.5 us); values below the floor F of
-                                                     ``MIN_CODE`` act as F (592 at the
-                                                     default ``MIN_CODE``, 404 to 5,372)
+                                                     ``MIN_CODE`` act as F (936 at the
+                                                     default ``MIN_CODE``, 842 to 5,372);
+                                                     at most 65,531
 0x014    ``REFRESH_PERIOD``    RW    0x0000_2EE0     bits 23:0 core cycles between two refresh
                                                      sweep steps (12,000 is 100 us); 0 stops the
                                                      sweep
@@ -160,7 +161,11 @@ is answered OKAY and changes nothing. SNAPSHOT is written with ``wstrb[0]``.
 and the floor F(``MIN_CODE``) of the specification (section 4.5), which
 the restart hold's renewal needs. A write of ``MIN_CODE`` therefore also
 changes the timeout in use, with the same timing as a write of ``TIMEOUT``.
-Up to release 1.2 the use was clamped only at 64 core cycles.
+Both ends of a link must hold the same ``MIN_CODE`` and ``TIMEOUT``, and
+neither may be written during a restart hold (``STATUS`` bit 5) or within
+2 x the timeout in use before one, because the hold takes a new value at
+once while the activity counts and the far end's window keep theirs. Up to
+release 1.2 the use was clamped only at 64 core cycles.
 
 3. Shared resources
 ===================

@@ -433,7 +433,9 @@ lie 2 x ``TIMEOUT`` of counted cycles apart as long as the sender's window
 is open. Every use of ``TIMEOUT`` in the block (activity, timers, hold,
 warm-up and the sender's window) therefore takes
 
-    U = max(``TIMEOUT``, F(``MIN_CODE``)),  F(m) = 4 x (64 + Ts(m)) + 16 core cycles,
+    U = max(``TIMEOUT``, F(``MIN_CODE``)),
+
+    F(m) = max(4 x (64 + Ts(m)) + 16, 2 x (64 + Ts(m)) + 648) core cycles,
 
 where Ts(m) is the longest segment time at codes m to 255 (8.3), rounded
 up to whole clk_car cycles. ``TIMEOUT`` still reads back as written. F
@@ -447,19 +449,26 @@ follows from the longest gap between flagged heads at the receiver:
 - When every carrier falls, its last word comes at most that long after
   the last flagged head, and the receiver counts on for U after it. When a
   carrier rises again within the window, its first word is a flagged idle
-  header, which restarts the count.
-- A word reaches its head at the resequencer within 12 core cycles (4 for
+  header, which restarts the count. This gap is 4 x (64 + Ts(m)) + U + 16
+  counted cycles, below 2 x U when U is at least the first term of F.
+- A carrier whose code falls to 0 abandons its segment (3.4), and the
+  deframer ends the segment 320 clk_car cycles after its last word (4.1).
+  The truncated head still has RESTART, and while another carrier stays
+  active the count runs on until it arrives: 4 x (64 + Ts(m)) + 1,280 +
+  16 counted cycles after the last flagged head, below 2 x U when U is at
+  least the second term.
+- A word reaches its head at the resequencer within 13 core cycles (4 for
   the buffer's write port, 1 to count the segment, up to 3 behind other
-  carriers' head fetches, 3 for the read and 1 to load the head). A
-  flagged head that waits behind an earlier one renews the hold while it
-  waits. The floor allows 16.
+  carriers' head fetches, 3 for the read and 1 to load the head, and 1
+  more when four carriers end segments together). A flagged head that
+  waits behind an earlier one renews the hold while it waits. The floor
+  allows 16.
 
-The longest gap is thus 4 x (64 + Ts(m)) + U + 16 counted cycles, which
-is below 2 x U exactly when U is above F(m). Ts(m) grows as m falls
-(8.3), so no constant floor serves every ``MIN_CODE``. A floor of F(1) =
-5,372 core cycles would serve them all, but it would also raise the
-default ``TIMEOUT`` of 1,140 (9.5 us) at the default ``MIN_CODE`` of 16,
-and with it the loss timer of 8.5. F by ``MIN_CODE`` is given below.
+Ts(m) grows as m falls (8.3), so no constant floor serves every
+``MIN_CODE``. A floor of F(1) = 5,372 core cycles would serve them all,
+but it would also raise the default ``TIMEOUT`` of 1,140 (9.5 us) at the
+default ``MIN_CODE`` of 16, and with it the loss timer of 8.5. F by
+``MIN_CODE`` is given below.
 
 =============  ==========  ==================  ========================
 ``MIN_CODE``   Ts (car)    F (core cycles)     F (us)
@@ -468,21 +477,40 @@ and with it the loss timer of 8.5. F by ``MIN_CODE`` is given below.
 2              638         2,824               23.5
 4              319         1,548               12.9
 5              255         1,292               10.8
-6              213         1,124               9.4
-8              160         912                 7.6
-16             80          592                 4.9
-32             40          432                 3.6
-64             36          416                 3.5
-255            33          404                 3.4
+6              213         1,202               10.0
+7              183         1,142               9.5
+8              160         1,096               9.1
+16             80          936                 7.8
+32             40          856                 7.1
+64             36          848                 7.1
+255            33          842                 7.0
 =============  ==========  ==================  ========================
 
-At ``MIN_CODE`` 1 to 5 the floor lies above the default ``TIMEOUT``, so
-the block then works with U = F. F is never below 64, which was the only
-clamp up to release 1.2. The floor covers segments sent at the code at
-which they were cut. A code that falls in mid-segment stretches the
-segment (up to 33 x 255 / c clk_car cycles at code c), and a stretch on
-the only carrier that is up during the window can still outlast 2 x U;
-no floor within the register's range covers a fall to a low code.
+At ``MIN_CODE`` 1 to 7 the floor lies above the default ``TIMEOUT``, so the
+block then works with U = F. F is never below 842, and the clamp at 64 core
+cycles, the only one up to release 1.2, is covered.
+
+The floor rests on the far end's segments, so both ends of a link must be
+set to the same ``MIN_CODE`` and ``TIMEOUT``. A far end with a lower
+``MIN_CODE`` sends longer segments than the near end's floor allows for.
+A write of either setting takes effect in the hold at once, while the
+activity counts keep the value that they loaded and the sender's window
+keeps its count, so neither setting may change during a restart hold
+(``STATUS`` bit 5) or within 2 x U before it. ``TIMEOUT`` must not exceed
+65,531, because the sender's window of 2 x U + 8 cycles is counted in 17
+bits.
+
+The floor covers segments sent at the code at which they were cut. Three
+cases remain outside it. A code that falls to c, but not to 0, in
+mid-segment stretches the segment to up to 33 x 255 / c clk_car cycles, and
+if the last flagged segment of the window is stretched, the hold can end
+before it arrives, at any setting, including the defaults, for a fall to
+13 or below. Covering a fall to code 1 would need a floor of 33,932 core
+cycles (283 us), far above the loss timer. A m_axis output held not ready
+for longer than 2 x U stalls the head fetch behind a release, with the same
+outcome. A count that stops while a segment with RESTART is arriving would
+close these cases and the dependence on the far end's setting; it is not
+part of this change.
 
 4.6 Decompressor
 ----------------
@@ -748,7 +776,11 @@ segments cut up to two words early (67 ns), plus the deframer and buffer
 latency (about 0.1 us). The default of 9.5 us (1,140 core cycles) leaves 1.3
 us in hand. The keep-alive interval of 64 clk_car cycles (2.1 us) is well
 inside it, so an idle carrier stays active, and the deframer's silence limit
-of 320 clk_car cycles (10.7 us) lies above it.
+of 320 clk_car cycles (10.7 us) lies above it. A ``TIMEOUT`` below 980 core
+cycles (8.17 us) no longer covers 8 us of skew, and the floor of 4.5 (842
+to 5,372 core cycles) does not restore that: it is set for the restart
+hold, not for the skew. At ``MIN_CODE`` 1 to 5 the floor lies above the
+silence limit.
 
 8.6 SRAM paths
 --------------

@@ -22,12 +22,12 @@ index 78d4cb3..0c1fdc3 100644
      // per carrier
 diff --git a/rtl/lag_timeout_floor.v b/rtl/lag_timeout_floor.v
 new file mode 100644
-index 0000000..b7b01d9
+index 0000000..b92fdf7
 --- /dev/null
 +++ b/rtl/lag_timeout_floor.v
-@@ -0,0 +1,50 @@
+@@ -0,0 +1,55 @@
 +// ===========================================================================
-+// lag_timeout_floor.v - least usable TIMEOUT for the MIN_CODE setting
++// lag_timeout_floor.v - floor of TIMEOUT's use by MIN_CODE
 +// ===========================================================================
 +
 +module lag_timeout_floor (
@@ -36,9 +36,11 @@ index 0000000..b7b01d9
 +    output wire [15:0] timeout_used
 +);
 +
-+    // Floor in core cycles: four per clk_car cycle of the keep-alive
-+    // interval and of the longest segment time at or above the code, and
-+    // 16 for the receive path up to the resequencer's head.
++    // Floor in core cycles, the larger of two gaps between flagged heads:
++    // the keep-alive interval and the longest segment time at or above the
++    // code, four core cycles to a clk_car cycle, with 16 for the receive
++    // path; and half of that gap with the deframer's silence limit of 320
++    // clk_car cycles, which ends an abandoned segment.
 +    function [15:0] floor_of;
 +        input integer code;
 +        integer carrier_code;
@@ -56,6 +58,9 @@ index 0000000..b7b01d9
 +                end
 +            end
 +            total    = 4 * (64 + longest) + 16;
++            if (2 * (64 + longest) + 648 > total) begin
++                total = 2 * (64 + longest) + 648;
++            end
 +            floor_of = total[15:0];
 +        end
 +    endfunction

@@ -29,7 +29,9 @@ ECO1_IMAGE         := $(ECO1)/final/$(TOP).png
 # slack of release 1.2.
 ECO1_SETUP_MARGIN  := 0.7
 ECO1_BUFFER        := sg13g2_buf_2
+ECO1_INVERTER      := sg13g2_inv_1
 ECO1_MAX_FANOUT    := 8
+ECO1_REGISTERS     ?= $(BUILD)/synth/registers.tsv
 
 ECO1_SIGNOFF_PRE   ?= build/signoff/eco1_pre
 ECO1_SIGNOFF_OUT   ?= build/signoff/lag_eco1
@@ -37,7 +39,7 @@ ECO1_VIEWS         ?= $(ECO1)/views
 
 ECO1_RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 
-.PHONY: eco1 eco1-source eco1-views eco1-checks
+.PHONY: eco1 eco1-source eco1-views eco1-checks eco1-function
 
 eco1: $(ECO1_SYNTH) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_IMAGE)
 
@@ -83,10 +85,11 @@ $(ECO1_PATCH_NETLIST): $(ECO1_DESIGN) constraints/eco1_patch.sdc tools/synth.tcl
 # Layout
 # ---------------------------------------------------------------------------
 
-$(ECO1_DB) $(ECO1_DEF): $(ECO1_START) $(ECO1_PATCH_NETLIST) flow/eco1.tcl $(ROUTED_REPAIR) $(PD_COMMON) \
-                        | $(ECO1_LOGS)
+$(ECO1_DB) $(ECO1_DEF): $(ECO1_START) $(ECO1_REGISTERS) $(ECO1_PATCH_NETLIST) flow/eco1.tcl $(ROUTED_REPAIR) \
+                        $(PD_COMMON) | $(ECO1_LOGS)
 	STAGE_IN=$(ECO1_START) STAGE_DIR=$(ECO1)/final ECO_NETLIST=$(ECO1_PATCH_NETLIST) \
 	ECO_INSTANCE=$(ECO1_INSTANCE) ECO_BUFFER=$(ECO1_BUFFER) ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	ECO_INVERTER=$(ECO1_INVERTER) ECO_REGISTERS=$(ECO1_REGISTERS) \
 	SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	    $(PD_RUN) -log $(ECO1_LOGS)/eco1.log flow/eco1.tcl > /dev/null
 	head -5 $(ECO1)/final/changes.rpt
@@ -131,3 +134,7 @@ eco1-checks:
 	    echo "== $$check (ECO 1)"; $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) || \
 	        { status=1; echo "FAIL $$check (ECO 1)"; }; \
 	done; exit $$status
+
+# The patched copy's bench, as every landing runs it
+eco1-function: $(ECO1_DESIGN)
+	signoff run signoff/lag_eco1.toml -j 3 --only lock,design,bench --out $(ECO1)/function

@@ -49,12 +49,38 @@ proc register_net {block register bit} {
     error "no register $stem"
 }
 
-set port_nets [dict create]
+set register_nets [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
-    dict set port_nets "timeout\[$bit\]" [register_net $block u_regs.timeout $bit]
+    dict set register_nets "timeout\[$bit\]" [register_net $block u_regs.timeout $bit]
 }
 for {set bit 0} {$bit < 8} {incr bit} {
-    dict set port_nets "min_code\[$bit\]" [register_net $block u_regs.min_code $bit]
+    dict set register_nets "min_code\[$bit\]" [register_net $block u_regs.min_code $bit]
+}
+
+# Synthesis stores a register that resets to 1 inverted, as its register
+# record says, so such a bit enters the patch through an inverter, and its
+# readers, which expect the stored value, get the floored bit inverted.
+set inverted {}
+set file [open $::env(ECO_REGISTERS)]
+foreach line [split [read $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 4] eq "inverted" && [regexp {^u_regs/(timeout|min_code)\[\d+\]$} [lindex $fields 0]]} {
+        lappend inverted [string range [lindex $fields 0] 7 end]
+    }
+}
+close $file
+puts "inverted registers: $inverted"
+
+set inverter_master [[ord::get_db] findMaster $::env(ECO_INVERTER)]
+proc add_inverter {name input} {
+    global block inverter_master new_insts touched_nets
+    set inst [odb::dbInst_create $block $inverter_master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend new_insts $inst
+    lappend touched_nets $input $output
+    return $output
 }
 
 # ---------------------------------------------------------------------------
@@ -176,11 +202,23 @@ proc move_readers {net used} {
 remove_fillers
 global_route -start_incremental
 
+set port_nets [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
     set used [odb::dbNet_create $block "u_regs.set_timeout\\\[$bit\\\]"]
     dict set port_nets "timeout_used\[$bit\]" $used
-    move_readers [dict get $port_nets "timeout\[$bit\]"] $used
-    lappend touched_nets $used [dict get $port_nets "timeout\[$bit\]"]
+    set readers $used
+    if {"timeout\[$bit\]" in $inverted} {
+        set readers [add_inverter "${prefix}stored_timeout_$bit" $used]
+    }
+    move_readers [dict get $register_nets "timeout\[$bit\]"] $readers
+    lappend touched_nets $used [dict get $register_nets "timeout\[$bit\]"]
+}
+dict for {name net} $register_nets {
+    if {$name in $inverted} {
+        set label [string map {[ _ ] {}} $name]
+        set net [add_inverter "${prefix}true_$label" $net]
+    }
+    dict set port_nets $name $net
 }
 puts "moved loads: [llength $moved]"
 foreach load $moved {
@@ -235,8 +273,8 @@ foreach cell $patch_cells {
 dict for {name net} $inner_nets {
     lappend touched_nets $net
 }
-foreach name [dict keys $port_nets min_code*] {
-    lappend touched_nets [dict get $port_nets $name]
+dict for {name net} $register_nets {
+    lappend touched_nets $net
 }
 
 # A register output that the new cells would load beyond the fanout limit
@@ -273,6 +311,18 @@ foreach name [dict keys $port_nets] {
     lappend touched_nets $output
     if {[llength $loads] - [llength $patch_loads] + 1 > $::env(ECO_MAX_FANOUT)} {
         error "$name keeps more than $::env(ECO_MAX_FANOUT) loads"
+    }
+}
+
+dict for {name net} $register_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $::env(ECO_MAX_FANOUT)} {
+        error "register $name drives $loads loads"
     }
 }
 

@@ -25,16 +25,19 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Size of the change
 # ---------------------------------------------------------------------------
 
-# The patch netlist has 151 cells. At most 16 gates that the register
-# block shares with the readers are copied, one a bit, and at most 8
-# register outputs get a fanout buffer, so 175 cells at most are added.
-# No start cell is removed. The nets whose pins change are the 16 new
-# setting nets, the 16 timeout and 8 MIN_CODE register nets, the patch's
-# inner nets and those of the copies and buffers, about 200, and the router
-# may move as many neighbouring wires again to make room for them.
+# The floor module synthesizes to 154 cells. The register record gives six
+# of its register inputs stored inverted (five TIMEOUT bits and one
+# MIN_CODE bit), so 6 inverters feed the patch and 5 more serve the readers
+# of the inverted TIMEOUT bits. At most 16 gates that the register block
+# shares with the readers are copied, one a bit, and at most 8 register
+# outputs get a fanout buffer, so 189 cells at most are added. No start
+# cell is removed. The nets whose pins change are the 16 new setting nets,
+# the 24 register nets, the patch's inner nets and those of the inverters,
+# copies and buffers, about 220, and the router may move as many
+# neighbouring wires again to make room for them.
 [[goal]]
 figure = "cells_added"
-max    = 175
+max    = 189
 
 [[goal]]
 figure = "cells_removed"
