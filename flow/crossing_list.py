@@ -32,7 +32,7 @@ MECHANISMS = [
      "launch clock gate opens only when cfg_phase is 0"),
     (r"^(u_reseq\.(quiet|rx_acquiring|rx_restart_hold)|u_compress\.sweep_count) -> u_regs\.rdata$",
      "status bit without load enable, timed at one core period"),
-    (r"^u_regs\.timeout -> u_reseq\.timeout$", "capture loaded only when cfg_phase is 1"),
+    (r"^u_regs\.(timeout|min_code) -> u_reseq\.timeout$", "capture loaded only when cfg_phase is 1"),
     (r"^u_regs\.snapshot_request -> u_regs\.u_snapshot_gate\.u_gate$", GATE_ENABLE),
     (r"^u_regs\.g_carrier\[\*\]\.(override_reg|weight_reg) -> u_sched\.(source_k|weight_k)$",
      "setting read in every core cycle, carrier k's when car_phase is k"),
