@@ -22,6 +22,7 @@ ECO1_DEF           := $(ECO1)/final/$(TOP).def
 ECO1_NETLIST       := $(ECO1)/final/$(TOP).v
 ECO1_GDS           := $(ECO1)/final/$(TOP).gds
 ECO1_IMAGE         := $(ECO1)/final/$(TOP).png
+ECO1_PICTURE       ?= doc/layout_eco1.png
 
 # Repair of the new logic: the routed repair times with unscaled
 # extraction, which read the floor's paths about 0.29 ns better than the
@@ -39,7 +40,7 @@ ECO1_VIEWS         ?= $(ECO1)/views
 
 ECO1_RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 
-.PHONY: eco1 eco1-source eco1-views eco1-checks eco1-function
+.PHONY: eco1 eco1-source eco1-views eco1-checks eco1-function eco1-picture
 
 eco1: $(ECO1_SYNTH) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_IMAGE)
 
@@ -138,3 +139,8 @@ eco1-checks:
 # The patched copy's bench, as every landing runs it
 eco1-function: $(ECO1_DESIGN)
 	signoff run signoff/lag_eco1.toml -j 3 --only lock,design,bench --out $(ECO1)/function
+
+# Picture of the placement around the new cells, for the record
+eco1-picture: $(ECO1_DEF) flow/eco1_picture.py
+	python3 flow/eco1_picture.py --def $(ECO1_DEF) $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) \
+	    --prefix $(ECO1_INSTANCE). --output $(ECO1_PICTURE)
