@@ -142,6 +142,12 @@ help:
 	@echo "make scan-shift-selftest       the shift test on a netlist with two scan inputs swapped"
 	@echo "make xcheck                    four-state RTL run, control outputs known after reset"
 	@echo "make xcheck-selftest           the four-state run on an RTL copy with one reset removed"
+	@echo "make eco1                      first functional ECO on the routed layout of release 1.2"
+	@echo "make eco1-function             the patched copy's bench, as CI runs it"
+	@echo "make eco1-views                hand-off views of the ECO's layout into build/eco1/views"
+	@echo "make eco1-views-check          the ECO's views and hand-off SDC checked"
+	@echo "make eco1-checks               the project's own checks on the ECO's layout"
+	@echo "make eco1-picture              picture of the placement around the new cells"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -430,12 +436,15 @@ SIM_MODELS      := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
 
-# The netlist is not rebuilt here: run make place_global first.
+# The netlist is not rebuilt here: run make place_global first. Another
+# netlist with the same chains, such as an ECO's, can be given instead.
+SHIFT_NETLIST   ?= $(SCAN_NETLIST)
+
 scan-shift:
-	@test -f $(SCAN_NETLIST) || { echo "no scan netlist $(SCAN_NETLIST): run make place_global"; exit 1; }
+	@test -f $(SHIFT_NETLIST) || { echo "no scan netlist $(SHIFT_NETLIST): run make place_global"; exit 1; }
 	mkdir -p $(SHIFT_DIR)
-	python3 tb/scan_chains.py $(SCAN_REPORT) $(SCAN_NETLIST) > $(SHIFT_DIR)/lengths.f
-	printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SHIFT_DIR)/files.f
+	python3 tb/scan_chains.py $(SCAN_REPORT) $(SHIFT_NETLIST) > $(SHIFT_DIR)/lengths.f
+	printf '%s\n' $(SIM_MODELS) $(SHIFT_NETLIST) tb/scan_shift_tb.sv > $(SHIFT_DIR)/files.f
 	cat $(SHIFT_DIR)/lengths.f >> $(SHIFT_DIR)/files.f
 	status=0; $(call run_simulation,scan_shift_tb,$(SHIFT_DIR)/files.f,$(SHIFT_DIR)/sim.log) || status=$$?; \
 	    grep -E "^(chain|ERROR|SCAN SHIFT| +[0-9])" $(SHIFT_DIR)/sim.log; \
@@ -450,7 +459,7 @@ scan-shift-selftest:
 	@test -f $(SCAN_NETLIST) || { echo "no scan netlist $(SCAN_NETLIST): run make place_global"; exit 1; }
 	rm -rf $(SHIFT_SELFTEST) && mkdir -p $(SHIFT_SELFTEST)
 	python3 tb/scan_break.py $(SCAN_NETLIST) > $(SHIFT_SELFTEST)/$(TOP).swapped.v
-	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SHIFT_SELFTEST)/$(TOP).swapped.v \
+	if $(MAKE) --no-print-directory scan-shift SHIFT_NETLIST=$(SHIFT_SELFTEST)/$(TOP).swapped.v \
 	    SHIFT_DIR=$(SHIFT_SELFTEST)/run > $(SHIFT_SELFTEST)/make.log 2>&1; then \
 	    echo "shift test passed a netlist with two scan inputs swapped"; exit 1; fi
 	grep "FAIL, " $(SHIFT_SELFTEST)/run/sim.log

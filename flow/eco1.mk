@@ -40,7 +40,7 @@ ECO1_VIEWS         ?= $(ECO1)/views
 
 ECO1_RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 
-.PHONY: eco1 eco1-source eco1-views eco1-checks eco1-function eco1-picture
+.PHONY: eco1 eco1-source eco1-views eco1-views-check eco1-checks eco1-function eco1-picture
 
 eco1: $(ECO1_SYNTH) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_IMAGE)
 
@@ -116,25 +116,36 @@ $(ECO1_IMAGE): $(ECO1_DEF) flow/image.tcl
 # Sign-off, views and checks
 # ---------------------------------------------------------------------------
 
-# The views and checks of the ECO's layout, with every input pointed at it
+# The views and checks of the ECO's layout, with every input pointed at it.
+# Each check gets only the variables it reads, because a changed RTL list or
+# netlist name in a check's make call would make the release's stages look
+# out of date and rebuild them.
 ECO1_VIEW_VARS = LIBERTY_DEF=$(ECO1_DEF) LIBERTY_SPEF_DIR=$(ECO1_SIGNOFF_PRE)/parasitics \
                  LIBERTY_WORK=$(ECO1)/liberty LIBERTY_OUT=$(ECO1_VIEWS) LIBERTY_COMMITTED=views/eco1
-ECO1_CHECK_VARS = $(ECO1_VIEW_VARS) CLOCK_DB=$(ECO1_DB) CLOCK_REPORT_DIR=$(ECO1)/clocks \
-                  CLOCK_TABLE_OUT=$(ECO1)/clock_table SCAN_NETLIST=$(ECO1_NETLIST) \
-                  SHIFT_DIR=$(ECO1)/scan/shift XCHECK_DIR=$(ECO1)/scan/xcheck \
-                  RTL_FILES="$(ECO1_RTL_FILES)" CROSSING_DEF=$(ECO1_DEF) \
-                  CROSSING_SPEF_DIR=$(ECO1_SIGNOFF_PRE)/parasitics CROSSING_OUT=$(ECO1)/crossings
+ECO1_CHECK_VARS_check-clocks   = CLOCK_DB=$(ECO1_DB) CLOCK_REPORT_DIR=$(ECO1)/clocks
+ECO1_CHECK_VARS_clock-table    = CLOCK_REPORT_DIR=$(ECO1)/clocks CLOCK_TABLE_OUT=$(ECO1)/clock_table
+ECO1_CHECK_VARS_scan-shift     = SHIFT_NETLIST=$(ECO1_NETLIST) SHIFT_DIR=$(ECO1)/scan/shift
+ECO1_CHECK_VARS_xcheck         = RTL_FILES="$(ECO1_RTL_FILES)" XCHECK_DIR=$(ECO1)/scan/xcheck
+ECO1_CHECK_VARS_crossing-list  = CROSSING_DEF=$(ECO1_DEF) CROSSING_SPEF_DIR=$(ECO1_SIGNOFF_PRE)/parasitics \
+                                 CROSSING_OUT=$(ECO1)/crossings
+ECO1_CHECK_VARS_liberty-check  = $(ECO1_VIEW_VARS)
+
+ECO1_HANDOFF_VARS = $(ECO1_VIEW_VARS) VIEWS=$(ECO1_VIEWS) VIEWS_DEF=$(ECO1_DEF) VIEWS_GDS_IN=$(ECO1_GDS) \
+                    VIEWS_SCAN_IN=$(ECO1_NETLIST) VIEWS_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics \
+                    VIEWS_SPEF_DEF=$(ECO1_SIGNOFF_OUT)/layout/final.def
 
 eco1-views:
-	$(MAKE) views $(ECO1_VIEW_VARS) VIEWS=$(ECO1_VIEWS) VIEWS_DEF=$(ECO1_DEF) VIEWS_GDS_IN=$(ECO1_GDS) \
-	    VIEWS_SCAN_IN=$(ECO1_NETLIST) VIEWS_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics \
-	    VIEWS_SPEF_DEF=$(ECO1_SIGNOFF_OUT)/layout/final.def
+	$(MAKE) views $(ECO1_HANDOFF_VARS)
+
+eco1-views-check:
+	$(MAKE) views-check handoff-sdc-check $(ECO1_HANDOFF_VARS)
 
 eco1-checks:
-	status=0; for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "== $$check (ECO 1)"; $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) || \
-	        { status=1; echo "FAIL $$check (ECO 1)"; }; \
-	done; exit $$status
+	status=0; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "== $(check) (ECO 1)"; \
+	    $(MAKE) --no-print-directory $(check) $(ECO1_CHECK_VARS_$(check)) || \
+	        { status=1; echo "FAIL $(check) (ECO 1)"; };) \
+	exit $$status
 
 # The patched copy's bench, as every landing runs it
 eco1-function: $(ECO1_DESIGN)
