@@ -11,7 +11,10 @@ Layout runs
 and judged by the sign-off command and by ``make check-clocks``. Each run
 below was made on the commit given. A plus sign marks layout scripts that
 stood in the working tree on top of it, as they were while the flow was
-being built. Runs D, H, I, L and P were made from a clean build folder. Synthesis is
+being built. Runs D, H, I, L, P and R were made from a clean build folder.
+Runs Q and R are the first functional ECO (release 1.3), a stage on the
+routed layout of release 1.2; their row gives the ECO's layout, with no
+global route of its own (the changed nets are routed incrementally). Synthesis is
 described in its own record.
 
 1. Runs
@@ -50,22 +53,23 @@ M       ``area_recovery``     sign-off      0.281     0.000    0.033     --     
 N       ``area_recovery``     clock check   0.438     0.000    0.031     --        --     --            a3629d3+
 O       ``area_recovery``     GDS           0.445     0.000    0.031     2                2,040,521     40590ba
 P       ``area_recovery``     sign-off      0.445     0.000    0.031     2         0      2,040,521     60b0fe8
+Q       ``eco1``              ECO sign-off  0.445     0.000    0.031     --        0      2,042,043     8f4ffdd
+R       ``eco1``              sign-off      0.445     0.000    0.031     --        0      2,042,043     35d338e
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run P is the current layout and release 1.2: ``make signoff`` from a clean
-clone of commit 60b0fe8, which gave ``SIGNOFF PASS`` with every project
-check passing (record ``area_recovery``). Its routed DEF equals that of run
-O, the flow of commit 40590ba in the working build, on which the views, the
-crossing list, the clock tables and the recorded figures were renewed. Run
-M is the first whole run of the new placement, whose clock tree balance
-left the shift-mode crossings 0.41 ns apart, and run N a first fix of that
-which failed the clock check. The figures below are those of run P (run O
-for the flow's own), from the flow's reports, sign-off and the project's
-checks; the clock figures are ``make check-clocks`` on the extraction
-scaled as sign-off scales it.
+Run R is the current layout and release 1.3: ``make signoff`` from a clean
+clone of commit 35d338e, which rebuilt release 1.2 with a routed DEF equal
+to run P's, built the ECO on it and signed off both (record ``eco1``). The
+ECO adds 179 cells and moves none, so every figure of run P below holds
+within the rounding given, except the cell count (39,380 routed), the
+standard-cell area (839,033 um2) and the worst setup slack from clk_cfg to
+clk_core (0.63 ns, 2.15 before). The figures of run P follow (run O for the
+flow's own), from the flow's reports, sign-off and the project's checks;
+the clock figures are ``make check-clocks`` on the extraction scaled as
+sign-off scales it.
 
 ==============================================  ==================
 Figure                                          Run P
@@ -85,11 +89,13 @@ DRC markers, LVS                                0, clean
 ==============================================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record``. They were
-renewed at commit ac4352e by a run of the checks that make them (size,
-parasitics, slack, routing, power, electrical, clocks) on the run O layout,
-which run P rebuilt. The script tidy of a0b6d1e and 610a4a1 gives a
-routed layout equal to run P's.
+compares, written by the sign-off command with ``--record``. The rows of
+``lag`` were renewed at commit ac4352e by a run of the checks that make them
+(size, parasitics, slack, routing, power, electrical, clocks) on the run O
+layout, which run P rebuilt; those of ``lag_eco1`` were written from the
+ECO's layout of run Q and committed in 35d338e (bench, size, parasitics, slack, routing, power, electrical, clocks,
+exceptions, placement, constrained). The script tidy of a0b6d1e and 610a4a1
+gives a routed layout equal to run P's.
 
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
