@@ -90,11 +90,12 @@ DRC markers, LVS                                0, clean
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
 compares, written by the sign-off command with ``--record``. The rows of
-``lag`` were renewed at commit ac4352e by a run of the checks that make them
-(size, parasitics, slack, routing, power, electrical, clocks) on the run O
-layout, which run P rebuilt; those of ``lag_eco1`` were written from the
-ECO's layout of run Q and committed in 35d338e (bench, size, parasitics, slack, routing, power, electrical, clocks,
-exceptions, placement, constrained). The script tidy of a0b6d1e and 610a4a1
+``lag`` were renewed once more from release 1.2's layout in run R's clone,
+after the release runs, which changed only the cell area (846,574 to
+837,511 um2, a figure left from release 1.1); those of ``lag_eco1`` were
+written from the ECO's layout of run Q and committed in 35d338e (bench,
+size, parasitics, slack, routing, power, electrical, clocks, exceptions,
+placement, constrained). The script tidy of a0b6d1e and 610a4a1
 gives a routed layout equal to run P's.
 
 The SRAM taps are tuned against the finished tree by measurement, and the

@@ -1,7 +1,7 @@
 name,figure,value
 lag,bench_rx_bits_per_car_cycle,128
 lag,bench_tx_bits_per_car_cycle,128
-lag,cell_area_um2,846574
+lag,cell_area_um2,837511
 lag,core_area_um2,3.94871e+06
 lag,die_area_um2,4.03709e+06
 lag,excepted_endpoints,44
