@@ -254,12 +254,17 @@ GDS_FILES       := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                    $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py | $(LOGS)
+# $(1): routed DEF, $(2): log
+define gds_merge
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GDS_FILES="$(GDS_FILES)" \
 	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map TECH_FILE=$(PLATFORM_DIR)/sg13g2.lyt \
-	    klayout -zz -r flow/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@.new > $(LOGS)/gds.log 2>&1
+	    klayout -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$@.new > $(2) 2>&1
 	mv $@.new $@
-	tail -3 $(LOGS)/gds.log
+	tail -3 $(2)
+endef
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py | $(LOGS)
+	$(call gds_merge,$(FINAL_DEF),$(LOGS)/gds.log)
 
 # Insertion delay and skew in both modes at both corners, on the extracted
 # routed design; any miss fails the target.

@@ -102,11 +102,7 @@ $(ECO1_NETLIST): $(ECO1_DEF) flow/views_netlist.tcl | $(ECO1_LOGS)
 	    $(LAYOUT_RUN) -log $(ECO1_LOGS)/netlist.log flow/views_netlist.tcl > /dev/null
 
 $(ECO1_GDS): $(ECO1_DEF) flow/gds_merge.py | $(ECO1_LOGS)
-	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GDS_FILES="$(GDS_FILES)" \
-	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map TECH_FILE=$(PLATFORM_DIR)/sg13g2.lyt \
-	    klayout -zz -r flow/gds_merge.py -rd def=$(ECO1_DEF) -rd gds=$@.new > $(ECO1_LOGS)/gds.log 2>&1
-	mv $@.new $@
-	tail -3 $(ECO1_LOGS)/gds.log
+	$(call gds_merge,$(ECO1_DEF),$(ECO1_LOGS)/gds.log)
 
 $(ECO1_IMAGE): $(ECO1_DEF) flow/image.tcl
 	STAGE_DEF=$(ECO1_DEF) IMAGE=$@ IMAGE_WIDTH=2400 \

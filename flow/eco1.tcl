@@ -36,25 +36,23 @@ foreach {match master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)
 }
 puts "patch netlist: [llength $patch_cells] cells"
 
-# Register outputs by bit: u_regs.timeout\[3\]$_DFFE_PP0P_ is the flop of
-# timeout[3], with the brackets escaped as the database keeps them
-proc register_net {block register bit} {
-    set stem "$register\\\[$bit\\\]"
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {$name eq $stem || [string first "$stem\$" $name] == 0} {
-            return [[$inst findITerm Q] getNet]
-        }
+# Register outputs by bit, found in one pass: u_regs.timeout\[3\]$_DFFE_PP0P_
+# is the flop of timeout[3], with the brackets escaped as the database
+# keeps them.
+set found [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.(timeout|min_code)\\\[(\d+)\\\](\$|$)} [$inst getName] match register bit]} {
+        dict set found "$register\[$bit\]" [[$inst findITerm Q] getNet]
     }
-    error "no register $stem"
 }
-
 set register_nets [dict create]
-for {set bit 0} {$bit < 16} {incr bit} {
-    dict set register_nets "timeout\[$bit\]" [register_net $block u_regs.timeout $bit]
-}
-for {set bit 0} {$bit < 8} {incr bit} {
-    dict set register_nets "min_code\[$bit\]" [register_net $block u_regs.min_code $bit]
+foreach {register width} {timeout 16 min_code 8} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        if {![dict exists $found "$register\[$bit\]"]} {
+            error "no register u_regs.$register\[$bit\]"
+        }
+        dict set register_nets "$register\[$bit\]" [dict get $found "$register\[$bit\]"]
+    }
 }
 
 # Synthesis stores a register that resets to 1 inverted, as its register
@@ -193,7 +191,6 @@ proc move_readers {net used} {
                 lappend touched_nets [$iterm getNet]
             }
         }
-        set kinds_of [dict create]
         move_readers $output $copy_output
         set kinds_of [dict create]
     }
@@ -309,11 +306,9 @@ foreach name [dict keys $port_nets] {
     [$buffer findITerm X] connect $output
     lappend new_insts $buffer
     lappend touched_nets $output
-    if {[llength $loads] - [llength $patch_loads] + 1 > $::env(ECO_MAX_FANOUT)} {
-        error "$name keeps more than $::env(ECO_MAX_FANOUT) loads"
-    }
 }
 
+# every register output within the limit, with the buffers and inverters
 dict for {name net} $register_nets {
     set loads 0
     foreach iterm [$net getITerms] {
