@@ -89,7 +89,8 @@ against a budget (``constraints/eco1_patch.sdc``), by edits on release
 
 The stage takes under a minute. The picture shows the placement around the
 new cells (red) among the start cells (grey) and fill (dark), 260 x 143 um
-next to the register block (``make eco1-picture``).
+next to the register block (``make eco1-picture``, drawn from the ECO's
+routed DEF of run Q, which equals run R's).
 
 .. image:: ../doc/layout_eco1.png
    :width: 640
@@ -174,7 +175,8 @@ the layout into the integration notes.
 
 Both sign-off modes hold ``scan_en`` at a constant, so only the flow's
 constraints time it, against scan_clk with 10.0 ns of input delay. The ECO
-stage reports it on the final layout (``build/eco1/final/scan_en.rpt``):
+stage reports it on the final layout (``build/eco1/final/scan_en.rpt`` of
+run R):
 
 ==========  ==============  ==============
 Corner      Setup (ns)      Hold (ns)
