@@ -142,12 +142,6 @@ help:
 	@echo "make scan-shift-selftest       the shift test on a netlist with two scan inputs swapped"
 	@echo "make xcheck                    four-state RTL run, control outputs known after reset"
 	@echo "make xcheck-selftest           the four-state run on an RTL copy with one reset removed"
-	@echo "make eco1                      first functional ECO on the routed layout of release 1.2"
-	@echo "make eco1-function             the patched copy's bench, as CI runs it"
-	@echo "make eco1-views                hand-off views of the ECO's layout into build/eco1/views"
-	@echo "make eco1-views-check          the ECO's views and hand-off SDC checked"
-	@echo "make eco1-checks               the project's own checks on the ECO's layout"
-	@echo "make eco1-picture              picture of the placement around the new cells"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -343,32 +337,25 @@ SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
 SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check
 
-# Everything from synthesis on is rebuilt, release 1.2's layout and then the
-# first ECO on it. The sign-off command runs on both, and the project's own
-# checks on the ECO's layout, which is the one handed off; all must pass.
-# The Liberty views of each layout are built from sign-off's extraction
-# before its whole run, which compares them with the committed copies, and
-# the Liberty check reads the same extraction, so that the views are not
-# written twice.
+# Everything from synthesis on is rebuilt, then the sign-off command and the
+# project's own checks run, and all must pass. The Liberty views are built
+# from sign-off's extraction before the whole run, which compares them with
+# the committed copies, and the Liberty check reads the same extraction, so
+# that the views are not written twice.
 SIGNOFF_PRE     ?= build/signoff/pre
-SIGNOFF_FAILED  := build/signoff/lag.failed
 
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(ECO1) build/views $(SIGNOFF_FAILED)
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
+	rm -rf build/views
 	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PRE)
 	$(MAKE) liberty LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics
-	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || \
-	    touch $(SIGNOFF_FAILED)
-	$(MAKE) eco1
-	signoff run signoff/lag_eco1.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO1_SIGNOFF_PRE)
-	$(MAKE) liberty $(ECO1_VIEW_VARS)
-	status=0; signoff run signoff/lag_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) \
+	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	if test -f $(SIGNOFF_FAILED); then echo "FAIL sign-off of release 1.2's layout"; status=1; fi; \
-	exit $$status
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics || \
+	        { status=1; echo "FAIL $$check"; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -498,4 +485,4 @@ xcheck-selftest:
 # Hand-off
 # ---------------------------------------------------------------------------
 
-include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/eco1.mk
+include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk

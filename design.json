@@ -19,6 +19,7 @@
     "rtl/reorder_buf.v",
     "rtl/reseq.v",
     "rtl/hdr_restore.v",
+    "rtl/lag_timeout_floor.v",
     "rtl/lag_top.v"
   ],
   "inc": [],
@@ -39,7 +40,8 @@
     "data": ["tests/cases/lag_checks.hex", "tests/cases/lag_frames.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=vectors", "+test=registers", "+test=resets", "+test=load",
-                 "+test=skew", "+test=codes", "+test=restart", "+test=timeout", "+test=faults", "+test=gaps"]
+                 "+test=skew", "+test=codes", "+test=restart", "+test=timeout", "+test=faults", "+test=gaps",
+                 "+test=restart_floor"]
   },
   "spec": "doc/spec.rst",
   "model": "model/lag_ref.py",

@@ -29,9 +29,6 @@ check() {
     check windows-48 bash tb/run_windows.sh 48
 ) &
 (
-    check eco1-function make eco1-function
-) &
-(
     check flow make ci-flow
     check equivalence make equivalence
     check early signoff run signoff/lag.toml -j 2 --early build/lag/place_global/lag_top.def --out build/ci/early
@@ -47,7 +44,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in function windows-24 windows-48 eco1-function flow equivalence early floorplan floorplan-selftest \
+for name in function windows-24 windows-48 flow equivalence early floorplan floorplan-selftest \
             scan-shift scan-shift-selftest xcheck xcheck-selftest; do
     if [ ! -f "build/ci/$name.result" ]; then
         failed=$((failed + 1))

@@ -211,9 +211,15 @@ module lag_regs (
         end
     end
 
-    // TIMEOUT reads back as written; values below 64 leave here as 64
+    // TIMEOUT reads back as written; its use is raised to the floor of the
+    // MIN_CODE setting, which is never below 64
+    lag_timeout_floor u_timeout_floor (
+        .min_code     (min_code),
+        .timeout      (timeout),
+        .timeout_used (set_timeout)
+    );
+
     assign set_min_code = min_code;
-    assign set_timeout  = (timeout[15:6] == 10'd0) ? 16'd64 : timeout;
     assign set_refresh  = refresh;
 
     // per carrier

@@ -226,6 +226,7 @@ module lag_tb;
 
     int set_min_code;
     int set_timeout;
+    int timeout_floors [256];
     int set_refresh;
     int set_weight   [4];
     int set_override [4];
@@ -258,8 +259,11 @@ module lag_tb;
         return set_min_code == 0 ? 1 : set_min_code;
     endfunction
 
+    // TIMEOUT in use, raised to the floor of MIN_CODE
     function automatic int timeout_effective();
-        return set_timeout < 64 ? 64 : set_timeout;
+        int floor;
+        floor = timeout_floors[min_code_effective()];
+        return set_timeout < floor ? floor : set_timeout;
     endfunction
 
     function automatic int bench_code(input int k);
@@ -267,8 +271,11 @@ module lag_tb;
     endfunction
 
     function automatic void settings_default();
+        int used;
+        used = timeout_effective();
         set_min_code = 16;
-        timeout_moving(1140);
+        set_timeout  = 1140;
+        timeout_moving(used);
         set_refresh  = 12000;
         for (int k = 0; k < 4; k++) begin
             set_weight[k]   = 255;
@@ -1354,10 +1361,11 @@ module lag_tb;
         return item;
     endfunction
 
-    function automatic void far_restart(input int hold_cycles);
+    // the far end's window, 2 x TIMEOUT's use + 8 cycles with a carrier up
+    function automatic void far_restart();
         far_table.clear();
         far_seq = 0;
-        far_restart_until = core_cycle + hold_cycles;
+        far_restart_until = core_cycle + 2 * timeout_effective() + 8;
         far_lossy_until   = core_cycle + 4 * 400;
         for (int i = 0; i < 512; i++)
             far_risk[i] = -2;
@@ -1633,13 +1641,21 @@ module lag_tb;
     // setting writes keep the bench's copy in step
     task automatic write_setting(input int address, input int value);
         logic [1:0] response;
+        int         used;
         settings_moving();
         axil_write(address, value, 4'hF, response);
         if (response != 2'b00)
             fail($sformatf("register port: write to %03x answered %0d", address, response));
+        used = timeout_effective();
         case (address)
-            REG_MIN_CODE: set_min_code = value & 8'hFF;
-            REG_TIMEOUT:  timeout_moving(value & 16'hFFFF);
+            REG_MIN_CODE: begin
+                set_min_code = value & 8'hFF;
+                timeout_moving(used);
+            end
+            REG_TIMEOUT: begin
+                set_timeout = value & 16'hFFFF;
+                timeout_moving(used);
+            end
             REG_REFRESH:  set_refresh  = value & 24'hFFFFFF;
             default: begin
                 if (address >= REG_WEIGHT && address < REG_WEIGHT + 16)
@@ -1651,12 +1667,9 @@ module lag_tb;
         settings_moving();
     endtask
 
-    // windows timed by TIMEOUT stretch or shrink with it
-    function automatic void timeout_moving(input int value);
-        int old_value;
+    // windows timed by TIMEOUT's use stretch or shrink with it, after a write of TIMEOUT or MIN_CODE
+    function automatic void timeout_moving(input int old_value);
         int new_value;
-        old_value = timeout_effective();
-        set_timeout = value;
         new_value = timeout_effective();
         if (sweep_end + 2 * new_value < restart_until)
             restart_until = sweep_end + 2 * new_value;
@@ -1813,6 +1826,8 @@ module lag_tb;
 
     task automatic bench_init();
         errors = 0;
+        for (int code = 0; code < 256; code++)
+            timeout_floors[code] = timeout_floor(code);
         random_state = 32'h2545_F491;
         core_cycle = 0;
         car_cycle  = 0;
@@ -2061,7 +2076,7 @@ module lag_tb;
         bench_init();
         $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
         check_vectors_run();
-        if (test_name == "restart" || test_name == "timeout" || test_name == "faults")
+        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults")
             use_generator();
         if (test_name == "registers")
             check_shift_clocks();
@@ -2075,6 +2090,7 @@ module lag_tb;
             "skew":     test_skew();
             "codes":    test_codes();
             "restart":  test_restart();
+            "restart_floor": test_restart_floor();
             "timeout":  test_timeout();
             "faults":   test_faults();
             "gaps":     test_gaps();

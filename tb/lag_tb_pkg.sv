@@ -85,6 +85,22 @@ package lag_tb_pkg;
         return 8 * (units < 2 ? 2 : units);
     endfunction
 
+    // least TIMEOUT in use at a MIN_CODE, in core cycles
+    function automatic int timeout_floor(input int min_code);
+        int longest;
+        int cycles;
+        longest = 0;
+        for (int code = (min_code < 1 ? 1 : min_code); code <= 255; code++) begin
+            cycles = ((segment_size(code) / 4 + 1) * 255 + code - 1) / code;
+            if (cycles > longest)
+                longest = cycles;
+        end
+        // an abandoned segment, ended by the deframer's silence limit
+        if (2 * (64 + longest) + 648 > 4 * (64 + longest) + 16)
+            return 2 * (64 + longest) + 648;
+        return 4 * (64 + longest) + 16;
+    endfunction
+
     // =======================================================================
     // Headers
     // =======================================================================

@@ -806,7 +806,7 @@
 
         // far-end restart while car0 still carries old segments
         far_traffic(24, 24, 96, 3000);
-        far_restart(2 * 1140);
+        far_restart();
         mark_lossy(core_cycle - 3000, core_cycle);
         scoreboard_lossy();
         // flow Y takes X's index with the same GEN, and its install is lost
@@ -873,7 +873,7 @@
         snapshot();
         read_register(REG_RX_RESTARTS, restarts_before);
         read_register(REG_RX_DROPPED, dropped_before);
-        far_restart(2 * timeout_short + 8);
+        far_restart();
         while (!(rx_word[1].valid && rx_word[1].sof && rx_word[1].data[15]))
             @(posedge clk_car_out[1]) #1;
         $display("%0d ns: restart: first flagged idle on car1", $time);
@@ -928,6 +928,155 @@
     endtask
 
     // =======================================================================
+    // Restart hold and TIMEOUT below the floor of MIN_CODE
+    // =======================================================================
+
+    // Core cycles from a lone idle on car0 to the release that follows once car0 goes
+    // inactive. Car0's idle carries the missing number, so only the end of its activity
+    // lets the resequencer skip that number and release the next one, whole on car1.
+    task automatic activity_length(input int min_code, input int timeout, input int stamp, output longint length);
+        int        used_before;
+        int        missing;
+        longint    start;
+        longint    waited;
+        bytes_t    data;
+        frame_item item;
+
+        used_before = timeout_effective();
+        write_setting(REG_MIN_CODE, min_code);
+        write_setting(REG_TIMEOUT, timeout);
+
+        // every carrier silent and inactive
+        generator_keepalive = 0;
+        wait_core((used_before > timeout_effective() ? used_before : timeout_effective()) + 400);
+
+        missing = far_seq;
+        far_seq = seq_add(far_seq, 1);
+        generator_push(0, 1, header_word(missing, 0, 0, KIND_IDLE, 0, 0), 0);
+        data = far_flow_frame(70, 64, stamp);
+        data[12] = 8'h08;
+        data[13] = 8'h00;
+        item = far_frame(data, 1, FAULT_NONE, 0);
+
+        start  = -1;
+        length = -1;
+        waited = 0;
+        while (length < 0 && waited < timeout_effective() + 4000) begin
+            @(posedge clk_core) #1;
+            waited++;
+            if (start < 0 && rx_valid[0] && rx_sof[0])
+                start = core_cycle;
+            if (start >= 0 && m_axis_tvalid)
+                length = core_cycle - start;
+        end
+        if (length < 0)
+            fail($sformatf("restart_floor: no release after the idle on car0 at MIN_CODE %0d, TIMEOUT %0d", min_code,
+                           timeout));
+    endtask
+
+    task automatic test_restart_floor();
+        bytes_t      single;
+        bytes_t      first_flow;
+        frame_item   item;
+        logic [31:0] data;
+        logic [31:0] restarts_before;
+        logic [31:0] dropped_before;
+        int          timeout_low;
+        int          used;
+        longint      length;
+        longint      latency;
+        int          settings [$];
+
+        set_delays(0, 0, 0, 0);
+        wait_car(400);
+        far_traffic(20, 4, 64, 100);
+        generator_flush();
+        wait_core(2000);
+
+        // below the floor of MIN_CODE 16, once the window of the near-end reset has ended
+        timeout_low = 100;
+        void'($value$plusargs("floor_timeout=%d", timeout_low));
+        write_setting(REG_TIMEOUT, timeout_low);
+        used = timeout_effective();
+        $display("restart_floor: MIN_CODE %0d, TIMEOUT %0d, in use %0d", min_code_effective(), timeout_low, used);
+
+        // far-end restart, car1 alone at MIN_CODE and falling twice in the window
+        for (int k = 0; k < 4; k++)
+            generator_pace[k] = k == 1 ? min_code_effective() : 0;
+        wait_car(300);
+        snapshot();
+        read_register(REG_RX_RESTARTS, restarts_before);
+        read_register(REG_RX_DROPPED, dropped_before);
+        far_restart();
+        while (!(rx_word[1].valid && rx_word[1].sof && rx_word[1].data[15]))
+            @(posedge clk_car_out[1]) #1;
+        generator_pace[1] = 0;
+        wait_core(2 * used);
+        generator_pace[1] = min_code_effective();
+        wait_car(64);
+        generator_pace[1] = 0;
+        wait_core(2 * used);
+        generator_pace[1] = min_code_effective();
+        $display("%0d ns: restart_floor: car1 up again, window open for %0d more core cycles", $time,
+                 far_restart_until - core_cycle);
+
+        // Two flows on one index across the end of the window. Car1 stays at MIN_CODE, so
+        // flagged heads lie a segment time apart and the hold lives on its renewal.
+        first_flow = far_flow_frame(60, 64, 20000);
+        for (int n = 0; n < 8; n++) begin
+            if (n % 4 < 2)
+                single = far_flow_frame(60, 64 + n, 20000 + n);
+            else
+                single = colliding_frame(first_flow, 64 + n, 20000 + n);
+            item = far_frame(single, 1, FAULT_NONE, 0);
+            while (generator_queue[1].size() > 4)
+                @(posedge clk_car_out[1]) #1;
+        end
+        generator_flush();
+        wait_core(4000);
+        drain(40000);
+        snapshot();
+        read_register(REG_RX_RESTARTS, data);
+        $display("restart_floor: RX_RESTARTS %0d after the falls", data - restarts_before);
+        if (data - restarts_before != 1)
+            fail($sformatf("restart_floor: RX_RESTARTS counts %0d for one far-end restart at TIMEOUT %0d",
+                           data - restarts_before, timeout_low));
+        read_register(REG_RX_DROPPED, data);
+        $display("restart_floor: RX_DROPPED %0d after the falls", data - dropped_before);
+        if (data != dropped_before)
+            fail($sformatf("restart_floor: %0d heads dropped after the window", data - dropped_before));
+        for (int k = 0; k < 4; k++)
+            generator_pace[k] = 255;
+        wait_car(300);
+
+        // Activity count at TIMEOUT below and above the floor of each MIN_CODE. The first
+        // setting is above its floor and gives the fixed latency to m_axis, which every
+        // other setting must repeat to the cycle.
+        settings = '{16, 1140, 1, 3000, 1, 5999, 16, 300, 16, 935, 16, 1001, 255, 65, 255, 841, 255, 843, 2, 2000,
+                     5, 1291, 7, 1141, 8, 1095, 32, 855};
+        for (int i = 0; i < settings.size(); i += 2) begin
+            activity_length(settings[i], settings[i + 1], 30000 + i, length);
+            used = timeout_effective();
+            if (i == 0) begin
+                latency = length - used;
+                if (latency < 1 || latency > 200)
+                    fail($sformatf("restart_floor: release %0d cycles after the idle at TIMEOUT %0d", length, used));
+            end
+            $display("restart_floor: MIN_CODE %0d, TIMEOUT %0d: carrier active for %0d cycles, expected %0d",
+                     settings[i], settings[i + 1], length - latency, used);
+            if (length - latency != used)
+                fail($sformatf("restart_floor: MIN_CODE %0d, TIMEOUT %0d used as %0d, expected %0d", settings[i],
+                               settings[i + 1], length - latency, used));
+        end
+        write_setting(REG_MIN_CODE, 16);
+        write_setting(REG_TIMEOUT, 1140);
+        generator_keepalive = 1;
+        wait_core(2000);
+        drain(40000);
+        report_frames("restart_floor");
+    endtask
+
+    // =======================================================================
     // Timeout skip while a segment arrives
     // =======================================================================
 
@@ -945,7 +1094,8 @@
 
         use_generator();
         set_delays(0, 0, 0, 0);
-        timeout_value = 400;
+        // above the floor of MIN_CODE 16, so that each step of the sweep moves the timeout
+        timeout_value = 1000;
         write_setting(REG_TIMEOUT, timeout_value);
         wait_car(400);
         far_traffic(40, 8, 64, 100);
@@ -956,7 +1106,7 @@
         // an offset from that. The sweep crosses the timeout in core-cycle steps.
         trials = 0;
         released = 0;
-        for (offset = 90; offset <= 114; offset++) begin
+        for (offset = 240; offset <= 264; offset++) begin
             write_setting(REG_TIMEOUT, timeout_value + (offset % 4));
             wait_car(100);
 
