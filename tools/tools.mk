@@ -38,11 +38,10 @@ LAYOUT_RUN     = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
 # The router's own options and commands, which the layout scripts take from
-# here: a skew bound and buffers only for the tree builder, the trunk's
-# layers, and routed repair in rounds with extraction.
+# here: a skew bound and buffers only for the tree builder, and the trunk's
+# layers.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 export TRUNK_HOOK    = tools/trunk_layers.tcl
-export ROUTED_REPAIR = tools/routed_repair.tcl
 
 # Clock tree and routing run on their own thread count, also pinned.
 PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(PD_THREADS)
