@@ -61,15 +61,16 @@ PDN_VARS        := RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET STRA
                    MACRO_M5_PITCH MACRO_HALO
 GLOBAL_VARS     := SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SCAN_CHAINS \
                    SCAN_BUFFER SCAN_FANOUT SCAN_OUT_BUFFER RESET_BUFFER RESET_TREE_LOADS \
-                   TIE_FANOUT TIE_SPAN TIE_GAP
+                   TIE_FANOUT TIE_SPAN TIE_GAP SPARE_TABLE SPARE_PITCH SPARE_UNITS \
+                   SPARE_UNIT_WEIGHT SPARE_ROW_WIDTH
 PLACE_VARS      := SIGNAL_LAYERS SETUP_MARGIN
-PD_VARS         := FAST_LIBS RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK ROUTED_REPAIR
+PD_VARS         := FAST_LIBS RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK
 CTS_VARS        := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_DELAY_STEP SRAM_CLOCK_LEAD SRAM_TAP_ROUNDS \
                    SRAM_TAP_TOLERANCE MACRO_HALO HOLD_MARGIN SETUP_MARGIN
 GRT_VARS        := ROUTE_LAYERS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ANTENNA_CELL \
                    ANTENNA_MARGIN HOLD_MARGIN
 ROUTE_VARS      := ROUTE_BOTTOM ROUTE_TOP ROUTE_SEED
-ECO_VARS        := ECO_ROUNDS HOLD_MARGIN SETUP_MARGIN
+ECO_VARS        := ECO_ROUNDS HOLD_MARGIN HOLD_TRIM_MARGIN SETUP_MARGIN
 FINAL_VARS      := FILL_CELLS
 
 define settings_rule
@@ -142,6 +143,10 @@ help:
 	@echo "make scan-shift-selftest       the shift test on a netlist with two scan inputs swapped"
 	@echo "make xcheck                    four-state RTL run, control outputs known after reset"
 	@echo "make xcheck-selftest           the four-state run on an RTL copy with one reset removed"
+	@echo "make check-spares              spare cells of the final layout by kind and reach"
+	@echo "make check-spares-selftest     the spare check on a DEF with spares taken out"
+	@echo "make sketch-synth              trial synthesis of the restart hold sketch, cells by kind"
+	@echo "make sketch-bench              the testbench on the sketch's patched copy"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -182,7 +187,8 @@ place_global: $(GLOBAL_DB)
 
 $(GLOBAL_DB) $(SCAN_NETLIST): $(PDN_DB) flow/place_global.tcl flow/scan_stitch.tcl \
                               flow/tie_cells.tcl flow/fanout_tree.tcl flow/reset_trees.tcl \
-                              flow/clock_domain.tcl $(COMMON) $(SETTINGS)/place_global.txt | $(LOGS)
+                              flow/clock_domain.tcl flow/spare_cells.tcl $(SPARE_TABLE) \
+                              $(COMMON) $(SETTINGS)/place_global.txt | $(LOGS)
 	STAGE_IN=$(PDN_DB) STAGE_DIR=$(BUILD)/place_global SCAN_NETLIST=$(SCAN_NETLIST) \
 	    $(LAYOUT_RUN) -log $(LOGS)/place_global.log flow/place_global.tcl > /dev/null
 
@@ -230,7 +236,7 @@ $(ROUTE_DB): $(GRT_DB) flow/route_detail.tcl $(PD_COMMON) $(SETTINGS)/route.txt 
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(ROUTED_REPAIR) $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
 	STAGE_IN=$(ROUTE_DB) STAGE_DIR=$(BUILD)/eco \
 	    $(PD_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
 	cat $(BUILD)/eco/timing_summary.rpt
@@ -335,7 +341,7 @@ SIGNOFF_OUT     ?= build/signoff/lag
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
-SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check
+SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check check-spares
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # project's own checks run, and all must pass. The Liberty views are built
@@ -485,4 +491,5 @@ xcheck-selftest:
 # Hand-off
 # ---------------------------------------------------------------------------
 
-include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk
+include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
+        flow/sketch.mk

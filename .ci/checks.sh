@@ -19,7 +19,8 @@ check() {
 
 # Three groups side by side, within the machine's 15 cores: the sign-off
 # function checks, the two other header windows, and the flow through
-# global placement with the checks that read its results.
+# global placement with the checks that read its results, the spare cells'
+# among them.
 (
     check function signoff run signoff/lag.toml -j 6 --only lock,design,bench,coverage,mutants \
         --out build/ci/function
@@ -30,6 +31,8 @@ check() {
 ) &
 (
     check flow make ci-flow
+    check spares make check-spares SPARE_DEF=build/lag/place_global/lag_top.def
+    check spares-selftest make check-spares-selftest SPARE_DEF=build/lag/place_global/lag_top.def
     check equivalence make equivalence
     check early signoff run signoff/lag.toml -j 2 --early build/lag/place_global/lag_top.def --out build/ci/early
     check floorplan make check-floorplan
@@ -44,7 +47,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in function windows-24 windows-48 flow equivalence early floorplan floorplan-selftest \
+for name in function windows-24 windows-48 flow spares spares-selftest equivalence early floorplan floorplan-selftest \
             scan-shift scan-shift-selftest xcheck xcheck-selftest; do
     if [ ! -f "build/ci/$name.result" ]; then
         failed=$((failed + 1))

@@ -60,6 +60,20 @@ foreach clock [all_clocks] {
 
 # A forwarded clock port carries a clock, not data. An endpoint that only a
 # set_max_delay reaches has a slack and counts as constrained.
+# A spare flop's clock pin is tied low on purpose (specification, section
+# 7.1); any other register without a clock fails.
+proc spare_clock_tied {name} {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || ![string match "spare_*" [[$iterm getInst] getName]]} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return 0
+    }
+    return [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]
+}
+
 set section ""
 foreach line [split $setup_text \n] {
     if {[regexp {unconstrained endpoints} $line]} {
@@ -75,7 +89,9 @@ foreach line [split $setup_text \n] {
         continue
     }
     if {$section eq "unclocked"} {
-        fail clocks "no clock reaches $name"
+        if {![spare_clock_tied $name]} {
+            fail clocks "no clock reaches $name"
+        }
         continue
     }
     if {$section ne "unconstrained" || $name in $clock_sources} {

@@ -112,6 +112,19 @@ export TIE_SPAN        = 150
 export TIE_GAP         = 6
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Clusters in bins of this pitch (um), one to each bin with logic, sized by
+# the bin's cells, with the cells of the resequencer and the register block
+# weighted eight times (specification, section 7.1)
+export SPARE_TABLE       = flow/spare_cells.tsv
+export SPARE_PITCH       = 200
+export SPARE_UNITS       = u_reseq u_regs
+export SPARE_UNIT_WEIGHT = 7
+export SPARE_ROW_WIDTH   = 30
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
@@ -160,4 +173,6 @@ export ANTENNA_MARGIN   = 30
 # ---------------------------------------------------------------------------
 
 export ECO_ROUNDS       = 3
+# A hold buffer is taken out where hold stays this far above 0 without it
+export HOLD_TRIM_MARGIN = 0.07
 export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

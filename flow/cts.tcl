@@ -92,6 +92,42 @@ set_cts_config -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only \
     {*}$::env(CTS_TOOL_ARGS)
 
+# The divided trees carry their clocks from the clock centre to the carrier
+# column and the register block, 0.5 to 1.2 mm. The tree builder can leave
+# weak buffers on those long upper nets (a buf_4 on 1.2 mm of wire cost the
+# carrier tree about 0.25 ns), and the core tree is then delayed to match,
+# so every buffer above the leaves is sized to the largest one.
+proc size_up_tree {net master} {
+    set sized 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match "clkbuf_*" [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set upper 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [string match "clkbuf_*" [[$load getInst] getName]]} {
+                set upper 1
+            }
+        }
+        if {!$upper} {
+            continue
+        }
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr sized
+        }
+        incr sized [size_up_tree $output $master]
+    }
+    return $sized
+}
+
+set largest [[ord::get_db] findMaster sg13g2_buf_16]
+foreach {clock root} [list clk_cfg $cfg_root_net clk_car $car_root_net] {
+    log [format "%s tree: %d upper buffers sized to sg13g2_buf_16" $clock [size_up_tree $root $largest]]
+}
+
 unset_dont_touch [get_cells u_clkgen.u_scan_dly.u_dly]
 foreach pin $divider_pins {
     [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $core_root_net

@@ -28,23 +28,113 @@ report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, before repai
 # Repair
 # ---------------------------------------------------------------------------
 
-# The router's own repair resizes and buffers, routes what changed and
-# extracts again, round by round; the hook names its command.
-if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
-    source $::env(ROUTED_REPAIR)
-} else {
+# Each round repairs on the extraction scaled as sign-off scales it, with
+# new and changed nets on incremental global route, and then routes and
+# extracts again.
+proc timing_met {} {
+    foreach corner {slow fast} {
+        if {[worst_slack -max -corner $corner] < $::env(SETUP_MARGIN) ||
+            [worst_slack -min -corner $corner] < $::env(HOLD_MARGIN)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc repair_round {name} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental
+    detailed_route {*}$::route_args -output_drc $::stage_dir/${name}_drc.rpt -verbose 0
+    read_extraction $name
+    report_summary $::stage_dir/timing_summary.rpt "routed, extracted, after $name"
+}
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
+    repair_round round$round
+}
+
+# ---------------------------------------------------------------------------
+# Hold buffers without a need
+# ---------------------------------------------------------------------------
+
+# Each hold buffer is taken out in turn, and put back where the hold slack
+# at the pins that it drove falls under the trim margin at either corner.
+# The joined net has no parasitics until it is extracted again, and the
+# margin stands above the repair's for the wires that it will get. On the
+# routed design the repair places many more buffers than the misses need,
+# and this takes out most of them again.
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc trim_round {name} {
+    set block [ord::get_db_block]
+    set hold_buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            lappend hold_buffers [$inst getName]
+        }
+    }
+    set kept    0
+    set removed 0
+    global_route -start_incremental
+    foreach buffer [lsort $hold_buffers] {
+        set inst [$block findInst $buffer]
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getBTerms]] > 0} {
+            incr kept
+            continue
+        }
+        set master [get_name [get_lib_cells -of_objects [get_cells $buffer]]]
+        lassign [$inst getLocation] x y
+        set loads [load_pins $output]
+        remove_buffers [list $buffer]
+        set worst 1e30
+        foreach pin $loads {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst < $::env(HOLD_TRIM_MARGIN)} {
+            insert_buffer -buffer_cell $master -load_pins $loads \
+                -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+            incr kept
+        } else {
+            incr removed
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$::route_args -output_drc $::stage_dir/${name}_drc.rpt -verbose 0
+    read_extraction $name
+    set report [open $::stage_dir/timing_summary.rpt a]
+    puts $report "hold buffers removed without a need: $removed, kept: $kept"
+    close $report
+    report_summary $::stage_dir/timing_summary.rpt "routed, extracted, after $name"
+}
+
+# The buffers are trimmed, and where a hold miss is left after all, one
+# more repair and trim follow.
+trim_round trim1
+if {![timing_met]} {
+    repair_round last
+    trim_round trim2
 }
 
 # Extraction drops the router's patches, so the design is routed once more,
 # which keeps every sound wire, before it is written.
 detailed_route {*}$route_args -output_drc $stage_dir/eco_drc.rpt -verbose 0
 save_stage
-
 read_extraction after
 report_summary $stage_dir/timing_summary.rpt "routed, extracted, after repair"
 report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, after repair" $::env(HOLD_MARGIN)

@@ -14,6 +14,7 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) 
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/reset_trees.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 
 save_stage
 write_verilog $::env(SCAN_NETLIST)
