@@ -28,10 +28,13 @@ report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, before repai
 # Repair
 # ---------------------------------------------------------------------------
 
-# Each round repairs on the extraction scaled as sign-off scales it, with
-# new and changed nets on incremental global route, and then routes and
-# extracts again.
+# Each round repairs slew and timing on the extraction scaled as sign-off
+# scales it, with new and changed nets on incremental global route, and
+# then routes and extracts again.
 proc timing_met {} {
+    if {[sta::max_slew_violation_count] > 0} {
+        return 0
+    }
     foreach corner {slow fast} {
         if {[worst_slack -max -corner $corner] < $::env(SETUP_MARGIN) ||
             [worst_slack -min -corner $corner] < $::env(HOLD_MARGIN)} {
@@ -43,6 +46,7 @@ proc timing_met {} {
 
 proc repair_round {name} {
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
@@ -76,6 +80,33 @@ proc load_pins {net} {
     return $pins
 }
 
+# A buffer also stays where the joined net would exceed the fanout limit or
+# span more than HOLD_TRIM_SPAN, since its slew cannot be seen before the
+# net is extracted again (a trimmed buffer on an SRAM address net left
+# 0.78 ns of slew against 0.60).
+proc joined_too_large {net} {
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    return [expr {$loads > 8 || $span > $::env(HOLD_TRIM_SPAN)}]
+}
+
 proc trim_round {name} {
     set block [ord::get_db_block]
     set hold_buffers {}
@@ -96,6 +127,7 @@ proc trim_round {name} {
         }
         set master [get_name [get_lib_cells -of_objects [get_cells $buffer]]]
         lassign [$inst getLocation] x y
+        set input [[$inst findITerm A] getNet]
         set loads [load_pins $output]
         remove_buffers [list $buffer]
         set worst 1e30
@@ -105,7 +137,7 @@ proc trim_round {name} {
                 set worst $slack
             }
         }
-        if {$worst < $::env(HOLD_TRIM_MARGIN)} {
+        if {$worst < $::env(HOLD_TRIM_MARGIN) || [joined_too_large $input]} {
             insert_buffer -buffer_cell $master -load_pins $loads \
                 -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
             incr kept

@@ -38,6 +38,17 @@ report_checks -path_delay min -group_path_count 5 -corner fast -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 report_design_area > $stage_dir/area.rpt
 
+# scan_en, which both sign-off modes hold constant, timed against scan_clk
+# as the flow's constraints give it
+set report [open $stage_dir/scan_en.rpt w]
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -corner $corner]
+        puts $report [format "%-6s %-4s %8.3f ns" $corner $delay [get_property [lindex $paths 0] slack]]
+    }
+}
+close $report
+
 set report [open $stage_dir/final.rpt w]
 puts $report [format "%-28s %10s" "router markers" $markers]
 puts $report [format "%-28s %10s" "antenna nets" $antennas]

@@ -89,7 +89,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 
 set slews {0.0 0.05 0.1 0.2 0.4 0.8 1.6}
-set loads {0.005 0.01 0.02 0.05 0.1 0.2 0.4}
+# The first load must stand above a port's own wire and pin capacitance,
+# which reached 5.5 fF on a forwarded clock output in release 2.0.
+set loads {0.01 0.02 0.05 0.1 0.2 0.4 0.8}
 set ports [lmap clock $forwarded {get_full_name [get_property $clock sources]}]
 
 # The timer adds the capacitance that the model gives an output pin to the
