@@ -20,7 +20,10 @@ release 1.0 against the clock targets. The change of release 1.3, the
 floor of ``TIMEOUT``'s use (specification, section 4.5), was reviewed in the
 same way with the requirements, the changed sections and the RTL patch as
 input (rows 18 to 26); rows 18 to 21 give the floor as it was reviewed
-(F = 4 x (64 + Ts) + 16) and what changed after. Every finding below held. The table gives the failing case, its
+(F = 4 x (64 + Ts) + 16) and what changed after. The spare cells of
+release 2.0 (specification, section 7.1) were reviewed with the
+requirements, that section, the restart hold sketch and a trial layout
+with spares as input (rows 27 to 33). Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -252,3 +255,71 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        redundant, not wrong.
      - equivalence of the ECO's netlist with the patched RTL (sign-off
        ``equiv``)
+   * - 27
+     - Reach of the trial layout: the port and clock pin buffers beside the
+       keep-out (``clk_core``, ``scan_in``) stand in a bin that held no logic
+       at global placement, 605 to 629 um from the nearest spare of each
+       kind, against 300 um; three repair buffers of a long scan output net
+       at the southeast corner lie 406 to 411 um from a spare.
+     - serious
+     - A bin that holds a port gets a cluster too (79 clusters), and the
+       reach is 450 um, set by those repair buffers; logic cells lie within
+       about 250 um. A cluster in every bin with free rows was not taken,
+       for about 30 more clusters of 14 cells with no logic near them.
+     - ``make check-spares`` on the final layout (run V)
+   * - 28
+     - The first ECO repeated beside the register block: within 300 um of
+       the block's centroid the trial layout had 47 inverters, 37 NAND2, 28
+       NOR2, 24 AOI21 and 18 OAI21 against a need of 51, 41, 31, 28 and 20.
+       The block's eight clusters take a third of the shared cells, and the
+       shared counts had been sized as if they took all.
+     - serious
+     - The shared counts are three times the need above the base: 153
+       inverters, 123 NAND2, 93 NOR2, 84 AOI21 and 60 OAI21, so that the
+       eight clusters hold the need on top of their base.
+     - spare counts by cluster in the placement report; count by kind within
+       300 um of the register block in the run record (run V)
+   * - 29
+     - The count stop mapped onto the spares: no net of the netlist carries
+       the sketch's ``hold_renew``. The hook is the net of the flagged-head
+       term (``_3066_`` in the trial), whose loads include the E loop's
+       ``restart_seen``; moving all its loads would put a 756 um path into
+       the one-cycle loop.
+     - minor
+     - None in this release. The ECO that takes the count stop must move
+       only the hold registers' loads of that net (two in the trial), as the
+       review's mapping did; the rest of the mapping held (10 spares in
+       clusters around the resequencer, about 5 mm of new wire, an estimated
+       2 to 4 ns of slack).
+     - not covered; the next release's ECO
+   * - 30
+     - A spare flip-flop taken into use: its reset must join a reset net,
+       and 1,040 of 1,052 reset nets stand at the fanout limit of 8; the
+       nearest clock leaf net with room can be over 500 um away.
+     - minor
+     - The integration notes count a spare buffer with each flip-flop taken
+       into use, to split a full reset or clock leaf net.
+     - not covered
+   * - 31
+     - The window count's cell figure (one flip-flop and 7 gates) is the
+       difference of two whole syntheses of the count (23 cells added, 16
+       removed), not the cells of an edit.
+     - minor
+     - Section 7.1 says so; the flip-flop figure stands.
+     - ``make sketch-synth``
+   * - 32
+     - Leakage, area, scan, equivalence, clock tree, fill and grid with the
+       spares as tied: every tie net at most 8 loads, no spare input open, no
+       spare flip-flop a clock sink or timing endpoint, every spare in a row
+       with both rails; spares and ties 2.3% of the cell area and 1.2 to 2.5%
+       of the leakage (under 1 uW against 63.6 mW at the workload).
+     - none
+     - Holds.
+     - sign-off ``equiv``, ``structure``, ``grid``, ``electrical``,
+       ``clocks``; ``make scan-shift``; the flow check of unclocked registers
+   * - 33
+     - Section 7.1 as reviewed gave 300 um and 78 clusters, and one spare of
+       each 80-cell kind above the base of two.
+     - minor
+     - Text corrected (450 um, 79 clusters, one above the base).
+     - none needed

@@ -605,7 +605,49 @@ at the slow corner and 23.784 ns at the fast one, and its hold slack 8.582
 and 3.316 ns, so the tester may change ``scan_en`` up to 10.0 ns after a
 scan_clk edge at the pin.
 
-14. Open items
+14. Spare cells
+===============
+
+The layout holds 1,644 spare cells in 79 clusters for metal-only changes,
+one cluster in every 200 um bin of the core that holds logic or a port,
+with more cells in the bins of the resequencer and the register block
+(specification, section 7.1). Each instance is named
+``spare_CLUSTER_KIND_N`` and each of their tie cells ``spare_CLUSTER_tie_N``,
+so that a DEF or netlist query by name lists them, and their kinds are the
+following.
+
+===========  ====================  =======  ==========================================
+Kind         Cell                  Count    Pins tied low
+===========  ====================  =======  ==========================================
+inverter     ``sg13g2_inv_2``      311      A
+NAND2        ``sg13g2_nand2_1``    281      A, B
+NOR2         ``sg13g2_nor2_1``     172      A, B
+AOI21        ``sg13g2_a21oi_1``    163      A1, A2, B1
+OAI21        ``sg13g2_o21ai_1``    139      A1, A2, B1
+AOI22        ``sg13g2_a22oi_1``    98       A1, A2, B1, B2
+NAND2B       ``sg13g2_nand2b_1``   80       A_N, B
+NOR2B        ``sg13g2_nor2b_1``    80       A, B_N
+XNOR2        ``sg13g2_xnor2_1``    80       A, B
+MUX2         ``sg13g2_mux2_1``     80       A0, A1, S
+buffer       ``sg13g2_buf_2``      80       A
+flip-flop    ``sg13g2_dfrbpq_1``   80       D, CLK, RESET_B
+===========  ====================  =======  ==========================================
+
+Every input is tied to a ``sg13g2_tielo`` of the same cluster, at most
+eight pins to a tie cell, and every output is open. A spare is taken into
+use by cutting its inputs from the tie net and joining them and its output
+to the nets of the change; a tie cell left without loads may stay. The
+gates are ``dont_touch`` in the database. A spare flip-flop sees no clock
+and is held in reset. Taken into use, its clock pin joins a leaf net of its
+domain and its reset a net of the domain's synchronized reset. A leaf
+buffer or reset buffer drives at most eight pins (the library's fanout
+limit), and most reset nets are full, so a net with room is chosen or a
+spare buffer splits one. It is not a scan
+flip-flop, so it stays outside the chains of section 13. Every standard
+cell lies within 400 um of a spare of each kind, centre to centre along x
+and y, as ``make check-spares`` measures on the final layout.
+
+15. Open items
 ==============
 
 The block passed sign-off and the project's checks in run P (release 1.2),

@@ -508,9 +508,10 @@ before it arrives, at any setting, including the defaults, for a fall to
 13 or below. Covering a fall to code 1 would need a floor of 33,932 core
 cycles (283 us), far above the loss timer. A m_axis output held not ready
 for longer than 2 x U stalls the head fetch behind a release, with the same
-outcome. A count that stops while a segment with RESTART is arriving would
-close these cases and the dependence on the far end's setting; it is not
-part of this change.
+outcome. A hold count that is renewed while a segment with RESTART is
+arriving or being released would close these cases and the dependence on
+the far end's setting. It is sketched in section 7.1 and is not part of
+the RTL.
 
 4.6 Decompressor
 ----------------
@@ -695,6 +696,92 @@ south edge, clk_core next to the keep-out. Signals use Metal1 to Metal5. The
 grid is Metal1 rails, Metal5 straps (also across every macro's Metal4 supply
 pins) and TopMetal1 straps, which carry the block's supply pins. TopMetal2 is
 left to the chip.
+
+7.1 Spare cells
+---------------
+
+The layout holds spare cells, so that a change of the size met so far can
+be made later with metal and vias alone. After global placement the core is
+cut into bins of 200 um, and every bin that holds logic or a port gets one
+cluster at the placed cell or port nearest the centroid of its logic, 79
+clusters in release 2.0. Ports count because the port and clock pin
+buffers that later stages put beside them can stand in a bin that holds no
+other logic. Each cluster takes the base mix of the table below. The rest of each
+kind's count is shared among the clusters by weight, where the weight of a
+bin is its cell count with the cells of the resequencer (``u_reseq``) and
+the register block (``u_regs``) counted eight times. The eight bins of the
+register block then take a third of the shared cells and the five of the
+resequencer a fifth.
+
+The kinds and their counts are given below. Every standard cell of the
+layout must have a spare of each kind within the reach given, measured from
+cell centre to cell centre along x and y. A logic cell lies within about
+250 um of a cluster; the reach of 450 um is set by the repair buffers on
+long port nets, which can stand in bins without logic (the southeast corner
+beside the reorder buffer, about 410 um from the nearest cluster).
+
+===========  ====================  ===========  =======  ===========
+Kind         Cell                  Per cluster  Count    Reach (um)
+===========  ====================  ===========  =======  ===========
+inverter     ``sg13g2_inv_2``      2            311      450
+NAND2        ``sg13g2_nand2_1``    2            281      450
+NOR2         ``sg13g2_nor2_1``     1            172      450
+AOI21        ``sg13g2_a21oi_1``    1            163      450
+OAI21        ``sg13g2_o21ai_1``    1            139      450
+AOI22        ``sg13g2_a22oi_1``    1            98       450
+NAND2B       ``sg13g2_nand2b_1``   1            80       450
+NOR2B        ``sg13g2_nor2b_1``    1            80       450
+XNOR2        ``sg13g2_xnor2_1``    1            80       450
+MUX2         ``sg13g2_mux2_1``     1            80       450
+buffer       ``sg13g2_buf_2``      1            80       450
+flip-flop    ``sg13g2_dfrbpq_1``   1            80       450
+total                              14           1,644
+===========  ====================  ===========  =======  ===========
+
+The mix is derived from three needs.
+
+- The first functional ECO (release 1.3) added 179 cells of 27 kinds beside
+  the register block, most of them the table of F by ``MIN_CODE``. Built from
+  the kinds above (an AND, OR or three-input gate as two cells, an A21O as
+  an AOI21 and an inverter) it needs about 200, estimated as 51 inverters,
+  41 NAND2, 31 NOR2, 28 AOI21, 20 OAI21, 8 AOI22, 7 NAND2B, 7 NOR2B, 6
+  buffers and 2 XNOR2. The split of its 22 cells of other kinds is not on
+  record, so their share in these figures is an estimate.
+- The hold count of section 4.5, sketched as a trial change of the
+  resequencer (``eco/sketch/count_stop.patch``, ``make sketch-synth``),
+  renews the hold while a carrier receives a segment with RESTART or the
+  release of such a segment waits for m_axis. Its own logic is 8 cells (2
+  AOI22, 2 OAI21, 1 AOI21, 1 NAND2, 1 inverter and 1 MUX4), 10 in the kinds
+  above with the MUX4 as three MUX2, and no flip-flop. A restart window count
+  of 18 bits (design review, row 25) needs one more flip-flop; the
+  syntheses of the 17 and 18-bit counts differ by that flip-flop and 7
+  gates. Neither change needs a clock gate, so none is placed. A spare
+  flip-flop taken into use also needs a spare buffer where its reset or
+  clock leaf net is already at the fanout limit.
+- A general reserve of one cell of every kind, and two inverters and NAND2,
+  in each cluster: 1,106 cells, 3.0% of the placed logic cells. It sets the
+  reach.
+
+The counts above the base are shared by weight, and the eight clusters of
+the register block take a third of them. To hold the first ECO's need on
+top of their base, the shared part is three times that need: 153
+inverters, 123 NAND2, 93 NOR2, 84 AOI21, 60 OAI21 and 19 AOI22, and each
+other kind has one cell above its base. The count stop and the wider window
+count fit in the base of the clusters around the resequencer and the
+scheduler.
+
+Every spare input is tied low through ``sg13g2_tielo`` cells of the
+cluster, at most eight pins each (the library's fanout limit), and every
+output is left unconnected. A flip-flop's clock, data and reset pins are
+tied low, so it loads no clock tree, draws no clock power and holds 0 from
+power-up, which four-state runs and the equivalence check see as a constant.
+It is a plain flip-flop, not a scan flip-flop, so a spare taken into use
+lies outside the scan chains. The gates are ``dont_touch``, so that repair,
+buffering and removal leave them alone; the flip-flops are not, and the
+tree builder passes them by because their clock pins carry no clock. The
+spares are placed by ``flow/spare_cells.tcl`` and measured on the final
+layout by ``make check-spares``, which fails where a count or a reach is
+not met.
 
 8. Budgets
 ==========
