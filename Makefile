@@ -145,6 +145,7 @@ help:
 	@echo "make xcheck-selftest           the four-state run on an RTL copy with one reset removed"
 	@echo "make check-spares              spare cells of the final layout by kind and reach"
 	@echo "make check-spares-selftest     the spare check on a DEF with spares taken out"
+	@echo "make spare-picture             picture of the spare clusters as doc/layout_spares.png"
 	@echo "make sketch-synth              trial synthesis of the restart hold sketch, cells by kind"
 	@echo "make sketch-bench              the testbench on the sketch's patched copy"
 	@echo "make clean-flow                remove the layout build"

@@ -458,10 +458,7 @@ routed layout, and source nothing.
 ==================
 
 The views are built by ``make views`` into ``build/views/`` from the routed
-layout, and are held to one another by ``make views-check``. For release
-1.3 the same views of the ECO's layout are built by ``make eco1-views`` into
-``build/eco1/views/`` and checked by ``make eco1-views-check``; its Liberty
-views are committed in ``views/eco1/``. Each is read
+layout, and are held to one another by ``make views-check``. Each is read
 there by the tool that the chip will read it with, as the table shows.
 
 ==================================  ============================================  ==================
@@ -599,7 +596,7 @@ pattern through every chain of the scan-inserted netlist in simulation.
 Both sign-off modes hold ``scan_en`` constant, so sign-off does not time it.
 Its timing for the tester comes from the layout constraints
 (``constraints/flow.sdc``), which time it against scan_clk with an input
-delay of 10.0 ns, and the ECO stage reports it on the final layout
+delay of 10.0 ns, and the final stage reports it on the final layout
 (``scan_en.rpt``). On the layout of release 1.3 its setup slack is 15.507 ns
 at the slow corner and 23.784 ns at the fast one, and its hold slack 8.582
 and 3.316 ns, so the tester may change ``scan_en`` up to 10.0 ns after a

@@ -10,7 +10,7 @@ SPARE_STAGE          ?= $(notdir $(patsubst %/,%,$(dir $(SPARE_DEF))))
 SPARE_REPORT         ?= $(BUILD)/spares/$(SPARE_STAGE).rpt
 SPARE_LEFS            = $(SC_LEF) $(MACRO_LEFS)
 
-.PHONY: check-spares check-spares-selftest
+.PHONY: check-spares check-spares-selftest spare-picture
 
 check-spares:
 	@test -f $(SPARE_DEF) || { echo "no DEF $(SPARE_DEF): run make final, or set SPARE_DEF"; exit 1; }
@@ -40,3 +40,13 @@ check-spares-selftest:
 	grep "^FAIL $(SPARE_SELFTEST_REACH): .*reach [0-9.]* um over" $(SPARE_SELFTEST)/check.rpt
 	grep "^FAIL $(SPARE_SELFTEST_COUNT): [0-9]* of [0-9]* placed" $(SPARE_SELFTEST)/check.rpt
 	@echo "selftest passed: the check failed on reach and count of the DEF copy"
+
+# Picture of the macros and spare clusters alone, for the documents
+SPARE_PICTURE_DEF    := $(BUILD)/spares/spares.def
+
+spare-picture: flow/spare_def.py flow/image.tcl
+	@test -f $(SPARE_DEF) || { echo "no DEF $(SPARE_DEF): run make final, or set SPARE_DEF"; exit 1; }
+	mkdir -p $(dir $(SPARE_PICTURE_DEF))
+	python3 flow/spare_def.py $(SPARE_DEF) > $(SPARE_PICTURE_DEF)
+	STAGE_DEF=$(SPARE_PICTURE_DEF) IMAGE=doc/layout_spares.png IMAGE_WIDTH=800 \
+	    $(VIEW_RUN) -log $(BUILD)/spares/picture.log flow/image.tcl > /dev/null
