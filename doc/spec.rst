@@ -63,7 +63,12 @@ snapshot registers share one clock gate.
 The block's size is the count of standard cells as placed, after placement
 and its buffering and before the clock tree and hold repair, as the
 placement report gives it: 36,075 in release 1.2 (run M), against the
-estimate of about 31,000. Synthesis gives 32,306 cells. Placement adds the
+estimate of about 31,000. In release 2.0 (run W) the report gives 38,288,
+of which the 1,644 spare cells and their 472 tie cells (section 7.1) are
+counted apart, which leaves 36,172 cells of logic, 97 more than release
+1.2 with the floor module of release 1.3 (154 cells synthesized alone)
+added. For release 1.2 synthesis gives
+32,306 cells, and 32,569 for release 2.0. Placement adds the
 cells below, counted by class with ``make cell-classes``, each against the
 floor that the library's limits of 8 loads and 0.3 pF allow.
 
@@ -762,6 +767,12 @@ The mix is derived from three needs.
   in each cluster: 1,106 cells, 3.0% of the placed logic cells. It sets the
   reach.
 
+In release 2.0 (run V) the 1,644 spares are 4.3% of the 38,288 standard
+cells as placed and 2.1% of the standard-cell area, and with their 472 tie
+cells 5.5% and 2.5% (21,482 um2). They add about 1 uW of leakage at the
+slow corner and nothing at the workload, since no spare toggles, and
+utilization after routing stays 52%.
+
 The counts above the base are shared by weight, and the eight clusters of
 the register block take a third of them. To hold the first ECO's need on
 top of their base, the shared part is three times that need: 153
@@ -926,7 +937,9 @@ weighed.
   In run P (release 1.2) they take 173 delay cells and 203 hold buffers on
   126 inputs. The cells' delays are a table from run K's layout; before
   hold repair in run P no macro input was left below zero at either
-  corner, so the table still covers every shortfall.
+  corner, so the table still covers every shortfall. In run W (release
+  2.0) they take 175 delay cells and 335 hold buffers on 244 inputs; the
+  rise of the hold buffers was not traced to its cause.
 - A tighter core tree would leave more room for the lead. Halving the core
   spread of 0.31 ns would allow a lead of about 0.45 ns, which still leaves
   DIN short by 0.3 ns at the slow corner, so nearly the same inputs would

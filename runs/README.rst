@@ -11,11 +11,13 @@ Layout runs
 and judged by the sign-off command and by ``make check-clocks``. Each run
 below was made on the commit given. A plus sign marks layout scripts that
 stood in the working tree on top of it, as they were while the flow was
-being built. Runs D, H, I, L, P and R were made from a clean build folder.
+being built. Runs D, H, I, L, P, R and W were made from a clean build folder.
 Runs Q and R are the first functional ECO (release 1.3), a stage on the
 routed layout of release 1.2; their row gives the ECO's layout, with no
-global route of its own (the changed nets are routed incrementally). Synthesis is
-described in its own record.
+global route of its own (the changed nets are routed incrementally). Runs S
+to W are release 2.0, the layout with spare cells (record ``release2``);
+run V was made in a clean clone of its commit, from its synthesis.
+Synthesis is described in its own record.
 
 1. Runs
 =======
@@ -55,53 +57,50 @@ O       ``area_recovery``     GDS           0.445     0.000    0.031     2      
 P       ``area_recovery``     sign-off      0.445     0.000    0.031     2         0      2,040,521     60b0fe8
 Q       ``eco1``              ECO sign-off  0.445     0.000    0.031     --        0      2,042,043     8f4ffdd
 R       ``eco1``              sign-off      0.445     0.000    0.031     --        0      2,042,043     35d338e
+S       ``release2``          GDS           0.617     0.000    0.052     1                2,059,474     fcfea39+
+T       ``release2``          GDS           0.578     0.000    0.064     1                2,058,491     fcfea39+
+U       ``release2``          sign-off      0.480     0.000    0.008     3         0      2,061,029     aa90c4a+
+V       ``release2``          sign-off      0.196     0.000    0.015     1                2,062,742     3a09980
+W       ``release2``          sign-off      0.196     0.000    0.015     1         0      2,062,742     514ced7
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run R is the current layout and release 1.3: ``make signoff`` from a clean
-clone of commit 35d338e, which rebuilt release 1.2 with a routed DEF equal
-to run P's, built the ECO on it and signed off both (record ``eco1``). The
-ECO adds 179 cells and moves none, so every figure of run P below holds
-within the rounding given, except the cell count (39,380 routed), the
-standard-cell area (839,033 um2) and the worst setup slack from clk_cfg to
-clk_core (0.63 ns, 2.15 before). The figures of run P follow (run O for the
-flow's own), from the flow's reports, sign-off and the project's checks;
-the clock figures are ``make check-clocks`` on the extraction scaled as
-sign-off scales it.
+Run W is the current layout and release 2.0: ``make signoff`` from a clean
+clone of commit 514ced7, whose routed DEF is equal to run V's (record
+``release2``). The figures below come from the flow's reports, sign-off
+and the project's checks; the clock figures are ``make check-clocks`` on
+the extraction scaled as sign-off scales it.
 
 ==============================================  ==================
-Figure                                          Run P
+Figure                                          Run W
 ==============================================  ==================
-standard cells as placed, routed                36,075, 39,201
-global route overflow                           2 tracks
+standard cells as placed, logic / spares        36,172 / 2,116
+standard cells routed, logic / spares           39,378 / 2,116
+global route overflow                           1 track
 router markers, antenna nets                    0, 0
-setup WNS slow / fast, flow extraction (ns)     0.469 / 2.909
-hold WNS slow / fast, flow extraction (ns)      0.111 / 0.035
-setup / hold slack, sign-off, all corners (ns)  0.445 / 0.031
-worst insertion delay, slow corner (ns)         2.519
-skew in clk_core with the SRAMs, slow (ns)      0.487 (0.276 without)
-SRAM clock lead on the core median, slow (ns)   0.303 to 0.334
-delay cells at the macro pins, hold buffers     173, 575
-power at the workload, IR drop                  63.6 mW, 0.063%
+setup WNS slow / fast, flow extraction (ns)     0.200 / 2.858
+hold WNS slow / fast, flow extraction (ns)      0.140 / 0.052
+setup / hold slack, sign-off, all corners (ns)  0.196 / 0.015
+worst insertion delay, slow corner (ns)         2.469
+skew in clk_core with the SRAMs, slow (ns)      0.538 (0.286 without)
+SRAM clock lead on the core median, slow (ns)   0.268 to 0.377
+hold buffers                                    717
+power at the workload, IR drop                  63.5 mW, 0.046%
 DRC markers, LVS                                0, clean
 ==============================================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record``. The rows of
-``lag`` were renewed once more from release 1.2's layout in run R's clone,
-after the release runs, which changed only the cell area (846,574 to
-837,511 um2, a figure left from release 1.1); those of ``lag_eco1`` were
-written from the ECO's layout of run Q and committed in 35d338e (bench,
-size, parasitics, slack, routing, power, electrical, clocks, exceptions,
-placement, constrained). The script tidy of a0b6d1e and 610a4a1
-gives a routed layout equal to run P's.
+compares, written by the sign-off command with ``--record`` from run V's
+layout (size, placement, routing, power, slack, constrained, bench); the
+rows of the ECO's configuration left with it.
 
 The SRAM taps are tuned against the finished tree by measurement, and the
 macro input hold is met by delay cells beside the macro pins
 (specification, section 8.6). The clock trunk runs from a buffer at the
-clk_core pin on Metal5 and Metal4 at double width and spacing.
+clk_core pin on Metal5 and Metal4 at double width and spacing, and the
+divided trees' buffers above their leaves are ``buf_16``.
 
 3. Commands
 ===========
@@ -126,6 +125,7 @@ Command                                   What it does
                                           and the project's own checks
 ``make correlate``                        flow timing of sign-off's worst endpoints
 ``make hold-buffers``                     hold buffers by mode and class
+``make check-spares``                     spare cells by kind and their reach
 ``make cell-classes``                     cells that each stage adds or removes, by
                                           class, against their floors
 ``make clock-table``                      the integration notes' clock tables against
