@@ -711,10 +711,10 @@ cut into bins of 200 um, and every bin that holds logic or a port gets one
 cluster at the placed cell or port nearest the centroid of its logic, 79
 clusters in release 2.0. Ports count because the port and clock pin
 buffers that later stages put beside them can stand in a bin that holds no
-other logic. Each cluster takes the base mix of the table below. The rest of each
-kind's count is shared among the clusters by weight, where the weight of a
-bin is its cell count with the cells of the resequencer (``u_reseq``) and
-the register block (``u_regs``) counted eight times. The eight bins of the
+other logic. Each cluster takes the base mix of the table below. The rest
+of each kind's count is shared among the clusters by weight, where the
+weight of a bin is its cell count with the cells of the resequencer
+(``u_reseq``) and the register block (``u_regs``) counted eight times. The eight bins of the
 register block then take a third of the shared cells and the five of the
 resequencer a fifth.
 
