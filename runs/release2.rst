@@ -233,9 +233,13 @@ endpoints agree within 50 ps (71 in run P). 29 hold endpoints at the fast
 corner read 50 to 72 ps better in the flow than in sign-off, among them
 the worst (0.074 against 0.015 ns), two compressor setup endpoints 57 and
 65 ps worse, and three reset synchronizer inputs are not timed by the flow
-under the scan clock. The hold difference is new in this layout and its
-cause was not traced; the repair's margin of 50 ps still left sign-off
-hold positive. The hold buffer count was not lowered (section 4), and
+under the scan clock. On the worst endpoint, a path from a divider
+register at the clock root into ``u_reseq.timeout[5]``, sign-off puts the
+capturing leaf at 1.006 ns and the flow at 0.917 ns at the fast corner,
+with the deeper tree buffers about 15% slower in sign-off, and the data 28
+ps later. Why the tree's delays differ by that much, new in this layout,
+was not traced; the repair's margin of 50 ps still left sign-off hold
+positive. The hold buffer count was not lowered (section 4), and
 the rise of SRAM input hold buffers to 335 was not traced. The count stop
 itself, the cases of design review rows 19, 20 and 24, and the window
 count wrap stay open for the next release. ``make cell-classes`` was not
