@@ -82,6 +82,17 @@ proc report_summary {file title} {
     close $report
 }
 
+# Input pins on a net, as the timer names them
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
 # Markers in a report of the router's checker
 proc count_markers {file} {
     set markers 0

@@ -386,16 +386,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # lie within one buffer of each other. This is done after setup repair,
 # which moved the core median by up to 0.2 ns, and before hold repair,
 # which would otherwise pad every crossing for that skew.
-proc root_loads {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
-
 estimate_parasitics -placement
 set medians [domain_report "after setup repair, slow corner"]
 set step $::env(CTS_DELAY_STEP)
@@ -407,7 +397,7 @@ for {set round 1} {$round <= 12} {incr round} {
         set offset [expr {[dict get $medians $clock] - $core}]
         if {$offset < -$step} {
             set root [expr {$clock eq "clk_cfg" ? $cfg_root_net : $car_root_net}]
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [root_loads $root] \
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [load_pins $root] \
                 -buffer_name ${clock}_delay -net_name ${clock}_delay
             set changed 1
         } elseif {$offset > $step} {
@@ -416,7 +406,7 @@ for {set round 1} {$round <= 12} {incr round} {
     }
     if {$core_late} {
         set loads {}
-        foreach pin [root_loads $core_root_net] {
+        foreach pin [load_pins $core_root_net] {
             set name [get_full_name [get_cells -of_objects $pin]]
             if {![string match "u_clkgen.div_*" $name] && $name ne "u_clkgen.u_scan_dly.u_dly"} {
                 lappend loads $pin

@@ -64,22 +64,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
 # Hold buffers without a need
 # ---------------------------------------------------------------------------
 
-# Each hold buffer is taken out in turn, and put back where the hold slack
-# at the pins that it drove falls under the trim margin at either corner.
-# The joined net has no parasitics until it is extracted again, and the
-# margin stands above the repair's for the wires that it will get. On the
-# routed design the repair places many more buffers than the misses need,
-# and this takes out most of them again.
-proc load_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
-
 # A buffer also stays where the joined net would exceed the fanout limit or
 # span more than HOLD_TRIM_SPAN, since its slew cannot be seen before the
 # net is extracted again (a trimmed buffer on an SRAM address net left
@@ -107,6 +91,12 @@ proc joined_too_large {net} {
     return [expr {$loads > 8 || $span > $::env(HOLD_TRIM_SPAN)}]
 }
 
+# Each hold buffer is taken out in turn, and put back where the hold slack
+# at the pins that it drove falls under the trim margin at either corner.
+# The joined net has no parasitics until it is extracted again, and the
+# margin stands above the repair's for the wires that it will get. On the
+# routed design the repair places many more buffers than the misses need,
+# and this takes out most of them again.
 proc trim_round {name} {
     set block [ord::get_db_block]
     set hold_buffers {}

@@ -5,7 +5,6 @@
 # The layout is not rebuilt here: run make final first, or point SPARE_DEF
 # at another DEF with spares, such as the one of global placement.
 SPARE_DEF            ?= $(FINAL_DEF)
-SPARE_TABLE          ?= flow/spare_cells.tsv
 SPARE_STAGE          ?= $(notdir $(patsubst %/,%,$(dir $(SPARE_DEF))))
 SPARE_REPORT         ?= $(BUILD)/spares/$(SPARE_STAGE).rpt
 SPARE_LEFS            = $(SC_LEF) $(MACRO_LEFS)
