@@ -89,7 +89,8 @@ flip-flop    80          80          398.3
 The limit is 450 um for every kind. The check's selftest (a copy without
 the spare flip-flops near the centre and without one inverter) fails on
 both, as it must. The picture below shows the macros and the spare
-clusters alone (``make spare-picture``).
+clusters alone, drawn by ``make spare-picture`` from run V's layout, which
+run W repeats.
 
 .. image:: ../doc/layout_spares.png
    :width: 600
@@ -243,5 +244,8 @@ positive. The hold buffer count was not lowered (section 4), and
 the rise of SRAM input hold buffers to 335 was not traced. The count stop
 itself, the cases of design review rows 19, 20 and 24, and the window
 count wrap stay open for the next release. ``make cell-classes`` was not
-run on this layout. The proc that lists a net's load pins is written
-twice, in the clock tree and routed repair stages.
+run on this layout.
+
+After the release, commit 9037bf0 gave the clock tree and routed repair
+stages one shared procedure for a net's load pins, where each had its own;
+the flow from synthesis then gave a routed DEF equal to run W's.
