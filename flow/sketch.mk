@@ -5,7 +5,7 @@
 SKETCH          := build/sketch
 SKETCH_SOURCE   := $(SKETCH)/source
 SKETCH_STAMP    := $(SKETCH_SOURCE)/patched
-SKETCH_PATCHES  := eco/sketch/count_stop.patch eco/sketch/window_count.patch
+SKETCH_PATCHES  := eco/eco2_rtl.patch eco/sketch/window_count.patch
 SKETCH_SDC      := constraints/sketch.sdc
 SKETCH_LOGS     := $(SKETCH)/logs
 SKETCH_REPORT   := $(SKETCH)/cells.rpt

@@ -1,5 +1,5 @@
 # ===========================================================================
-# count_stop.patch - restart hold renewed while a flagged segment arrives
+# eco2_rtl.patch - count stop of the restart hold
 # ===========================================================================
 
 --- a/rtl/reseq.v
