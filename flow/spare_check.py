@@ -13,6 +13,8 @@ TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 TURNED = ("E", "W", "FE", "FW")
 SHOWN = 4
+TIE_NET = re.compile(r"^spare_\d+_tie_\d+_net$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
 
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(FN|FS|FE|FW|N|S|E|W)\b")
 
@@ -159,14 +161,32 @@ def read_def(path):
         stop("%s declares %d components and holds %d" % (path, declared, len(components) + len(unplaced)))
     if unplaced:
         stop("%s: %d components are not placed: %s" % (path, len(unplaced), listed(unplaced)))
-    return units, die, components
+
+    # Spares on a net other than their cluster's ties are in use.
+    found = re.search(r"^\s*NETS\s+(\d+)\s*;", text, re.M)
+    end = text.find("END NETS", found.end()) if found else -1
+    if end < 0:
+        stop("%s has no NETS section" % path)
+    used = set()
+    for statement in text[found.end():end].split(";"):
+        fields = statement.split()
+        if not fields:
+            continue
+        if fields[0] != "-" or len(fields) < 2:
+            stop("%s: cannot parse net: %s" % (path, " ".join(fields[:8])))
+        if TIE_NET.match(fields[1]):
+            continue
+        for instance in CONNECTION.findall(statement.split("+")[0]):
+            if instance.startswith(SPARE_PREFIX):
+                used.add(instance)
+    return units, die, components, used
 
 
 # ===========================================================================
 # Classes of component
 # ===========================================================================
 
-def classify(components, macros, kinds, units):
+def classify(components, macros, kinds, units, used_names):
     """Spares by kind, other spare_ cells, reached cells and the totals of
     each group. Cells carry their centre in um."""
     missing = sorted({master for _, master, _, _, _ in components if master not in macros})
@@ -179,6 +199,7 @@ def classify(components, macros, kinds, units):
 
     kind_of = {entry["master"]: entry["kind"] for entry in kinds}
     spares = {entry["kind"]: [] for entry in kinds}
+    used = {entry["kind"]: [] for entry in kinds}
     groups = {"spares": [0, 0.0], "ties": [0, 0.0], "others": [0, 0.0], "cells": [0, 0.0]}
     others = []
     cells = []
@@ -200,7 +221,10 @@ def classify(components, macros, kinds, units):
             group = "ties"
         elif master in kind_of:
             group = "spares"
-            spares[kind_of[master]].append(cell)
+            if name in used_names:
+                used[kind_of[master]].append(cell)
+            else:
+                spares[kind_of[master]].append(cell)
         else:
             group = "others"
             others.append(cell)
@@ -209,10 +233,10 @@ def classify(components, macros, kinds, units):
 
     empty = [kind for kind, placed in spares.items() if not placed]
     if empty:
-        stop("no spare of kind %s" % listed(empty))
+        stop("no free spare of kind %s" % listed(empty))
     if not cells:
         stop("no standard cells besides spares, ties, fill and decap")
-    return spares, others, cells, groups
+    return spares, used, others, cells, groups
 
 
 # ===========================================================================
@@ -319,9 +343,9 @@ def main():
 
     kinds = read_table(arguments.table)
     macros = read_lefs(arguments.lefs)
-    units, die, components = read_def(arguments.def_file)
+    units, die, components, used_names = read_def(arguments.def_file)
     die_um = [value / units for value in die]
-    spares, others, cells, groups = classify(components, macros, kinds, units)
+    spares, used, others, cells, groups = classify(components, macros, kinds, units, used_names)
 
     # per kind
     rows = []
@@ -329,10 +353,10 @@ def main():
     failed = 0
     for entry in kinds:
         kind = entry["kind"]
-        placed = len(spares[kind])
+        placed = len(spares[kind]) + len(used[kind])
         distance, cell, spare = worst_reach(spares[kind], cells, die_um)
-        rows.append([kind, entry["master"], str(placed), str(entry["count"]), "%.1f" % distance,
-                     "%.1f" % entry["reach"], cell[2], "(%.2f, %.2f)" % (cell[0], cell[1])])
+        rows.append([kind, entry["master"], str(placed), str(len(used[kind])), str(entry["count"]),
+                     "%.1f" % distance, "%.1f" % entry["reach"], cell[2], "(%.2f, %.2f)" % (cell[0], cell[1])])
         misses = []
         if placed != entry["count"]:
             misses.append("%d of %d placed" % (placed, entry["count"]))
@@ -343,8 +367,8 @@ def main():
             verdicts.append("FAIL %s: %s" % (kind, ", ".join(misses)))
             failed += 1
         else:
-            verdicts.append("PASS %s: %d of %d placed, reach %.1f um within %.1f um" %
-                            (kind, placed, entry["count"], distance, entry["reach"]))
+            verdicts.append("PASS %s: %d of %d placed, %d in use, reach %.1f um within %.1f um" %
+                            (kind, placed, entry["count"], len(used[kind]), distance, entry["reach"]))
     if others:
         verdicts.append("FAIL others: %d spare_ cells of no kind: %s" %
                         (len(others), listed("%s (%s)" % (cell[2], cell[3]) for cell in others)))
@@ -364,11 +388,15 @@ def main():
              "die %.2f x %.2f um, %d standard cells reached, fill and decap excluded" %
              (die_um[2] - die_um[0], die_um[3] - die_um[1], len(cells)),
              ""]
-    lines += table(["kind", "master", "placed", "count", "reach_um", "limit_um",
-                    "worst cell", "at (x, y) um"], rows, right={2, 3, 4, 5})
+    lines += table(["kind", "master", "placed", "in_use", "count", "reach_um", "limit_um",
+                    "worst cell", "at (x, y) um"], rows, right={2, 3, 4, 5, 6})
     lines += [""]
     lines += table(["group", "cells", "area_um2", "cells_share", "area_share"],
                    total_rows, right={1, 2, 3, 4})
+    # spares in use, which the reach leaves out
+    in_use = sorted(cell[2] for kind in used for cell in used[kind])
+    lines += ["", "spares in use: %d" % len(in_use)]
+    lines += ["  %s" % name for name in in_use]
     lines += [""] + verdicts + ["", "SPARE CHECK %s" % ("FAIL" if failed else "PASS")]
     print("\n".join(lines))
     return 1 if failed else 0
