@@ -43,6 +43,10 @@ VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exi
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 export TRUNK_HOOK    = tools/trunk_layers.tcl
 
+# Timer settings of the sessions that time the routed design as sign-off
+# does (flow/eco_timing.tcl)
+export ECO_TIMING_HOOK = tools/timing_hook.tcl
+
 # Clock tree and routing run on their own thread count, also pinned.
 PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(PD_THREADS)
 
