@@ -125,3 +125,192 @@ that run H did not have among its worst 20. The deframer's silence counter
 now reads 40 ps better in the flow, inside the limit. The worst hold
 endpoints of the functional mode are SRAM data inputs behind the new delay
 cells, and they agree within 4 ps.
+
+
+4. Release 2.0, run W
+=====================
+
+``make correlate`` on run W reads 29 hold endpoints at the fast corner (14
+in the functional mode, 15 in shift) 50 to 72 ps better in the flow than in
+sign-off. Every one of them is launched by a register of the clock
+generator's dividers (``u_clkgen.div_count[0:1]``, ``div_car``,
+``div_cfg``), which hang on the core clock mux four stages from the pin,
+and captured at a leaf 13 stages deep. On the worst,
+``u_reseq.timeout[5]``, sign-off puts the capturing leaf at 1.006 ns and
+the flow at 0.917 ns.
+
+4.1 Sessions
+------------
+
+The endpoint was timed on run W's database in sessions that differ from
+sign-off's own, or from the flow's own, in one thing each. Sign-off's
+session is OpenROAD with the fast corner alone, the functional constraints,
+its Liberty copies and its SPEF; its saved script, run again by hand,
+gives the same figures. The flow's session is the router with both
+corners, ``constraints/flow.sdc`` and the flow's scaled SPEF. The flow's
+constraints differ from the functional ones in their clock handling too
+(clk_core stopped at the divided clocks' mux test inputs, the scan clocks
+and their groups), so those rows also cover the clocks. Times are in ns,
+the capture clock at the register's clock pin.
+
+=================================================  =======  =======  =======
+Session                                            Capture  Data     Hold
+                                                   clock    arrival  slack
+=================================================  =======  =======  =======
+sign-off                                           1.0064   0.9504   0.0151
+sign-off, both corners loaded                      1.0064   0.9504   0.0151
+sign-off, flow constraints                         1.0064   0.9504   0.0151
+sign-off, flow's Liberty views                     1.0064   0.9504   0.0151
+sign-off, flow's SPEF                              0.9165   0.9340   0.0874
+flow                                               0.9166   0.9219   0.0744
+flow, fast corner alone                            0.9166   0.9219   0.0744
+flow, functional constraints                       0.9165   0.9225   0.0752
+flow, OpenROAD in place of the router              0.9165   0.9340   0.0874
+flow, sign-off's SPEF                              1.0065   0.9382   0.0022
+flow, extraction with the LEF's via resistance     1.0044   0.9382   0.0038
+=================================================  =======  =======  =======
+
+Only the SPEF moves the capture clock. Loading both corners, the
+constraints and the Liberty views leave it within 0.1 ps, so the
+multi-corner latency mix that the kit's notes warn of for divided clocks
+plays no part here, where both clocks are clk_core.
+
+4.2 Cause
+---------
+
+The two arrivals part from the core clock mux on and drift further apart
+at each level of the tree. The table gives the late arrival at each
+buffer output of the capture path at the fast corner, and the resistance
+from that pin to the next one on the path in each SPEF.
+
+=============================  ======  ========  ======  ========
+Pin                            Flow    Sign-off  Flow    Sign-off
+                               (ns)    (ns)      (ohm)   (ohm)
+=============================  ======  ========  ======  ========
+``u_core_mux.u_mux/X``         0.2368  0.2523    77      222
+``clkbuf_0__2884_/X``          0.4521  0.4652    245     390
+``clkbuf_2_2_0__2884_/X``      0.5453  0.5744    201     346
+``clkbuf_3_5_0__2884_/X``      0.6262  0.6685    170     352
+``clkbuf_4_6_0__2884_/X``      0.7088  0.7625    276     457
+``clkbuf_5_18_0__2884_/X``     0.7954  0.8709    114     296
+``clkbuf_6_30__f__2884_/X``    0.8586  0.9432    54      198
+``clkbuf_leaf_145__2884_/X``   0.9157  1.0028    47      192
+=============================  ======  ========  ======  ========
+
+The capacitance of these nets agrees within 2.1 fF, but sign-off's
+resistance is 1.6 to 4.1 times the flow's. The difference is in the vias. Sign-off
+extracts with each cut at the technology LEF's resistance (20 ohms on Via1
+to Via4, 4 on TopVia1, 2.2 on TopVia2). The flow's stages source the
+platform's RC file when they load the database (``load_stage`` in
+``flow/corners.tcl``), and in the router its ``set_layer_rc -via`` lines
+write a tenth of that into the database's cut layers, which the
+extraction then reads. In a router session:
+
+::
+
+    LEF read:        Cont=22.0 Via1=20.0 Via2=20.0 Via3=20.0 Via4=20.0 TopVia1=4.0 TopVia2=2.2
+    RC file sourced: Cont=22.0 Via1=2.0 Via2=2.0 Via3=2.0 Via4=2.0 TopVia1=0.4 TopVia2=0.22
+
+The final stage's extraction, repeated in that state, gives the flow's SPEF
+exactly but for its date line. With the LEF's values put back first, the
+same extraction gives the tree's nets from the mux down sign-off's
+resistance within 1%, and the capture clock comes to 1.0044 ns. The two
+nets ahead of the mux, from the clock pin's buffer, still read about 30%
+lower than sign-off's; that was not traced. Every leaf of the tree is late by a share of its
+latency, so the error cancels between registers at equal depth and shows
+where a path starts near the root. The worst hold endpoints of run L were
+SRAM data inputs (section 3); in run W they are the divider paths.
+
+The data arrival differs for a second reason. With sign-off's SPEF the
+router still reads ``u_reseq.timeout[5]`` 13 ps worse than sign-off, all
+of it in the last gate (``u_reseq._1327_``, sg13g2_a22oi_1, B1 to Y
+falling), 0.027 ns in the router against 0.039 ns in OpenROAD. By default
+the router times some inputs of a gate as switching together and takes a
+faster conditional arc. With its own setting for timing them one at a
+time, that arc reads 0.0387 ns, and in a router session otherwise like
+sign-off's the 20 functional hold endpoints agree with sign-off within
+1 ps. This errs on the safe side for hold.
+
+4.3 Before and after
+--------------------
+
+The table below gives ``make correlate``'s ranges (flow less sign-off, in
+ns) on run W as it stands, with the flow's extraction redone at the LEF's
+via resistance, and with the router's gate inputs also timed one at a time.
+Everything else is the flow's session.
+
+===========  ===================  ===================  ===================
+Mode, check  Run W                LEF via resistance   and inputs apart
+===========  ===================  ===================  ===================
+func setup   -0.040 to +0.065,    -0.071 to +0.028,    -0.071 to +0.028,
+             2 over               1 over               1 over
+func hold    +0.021 to +0.072,    -0.014 to +0.003,    +0.000 to +0.004,
+             14 over              0 over               0 over
+shift setup  -0.030 to +0.039,    -0.045 to +0.028,    -0.045 to +0.028,
+             0 over, 3 untimed    0 over, 3 untimed    0 over, 3 untimed
+shift hold   -0.001 to +0.072,    -0.014 to +0.003,    -0.009 to +0.005,
+             15 over              0 over               0 over
+===========  ===================  ===================  ===================
+
+The via resistance explains all 29 hold endpoints. After it the largest
+hold difference is 14 ps, with the flow on the safe side, and 5 ps once
+the gate inputs are timed apart. 76 of the 80 endpoints then agree within
+50 ps. The misses left are the three reset synchronizer inputs that the
+flow does not time under the scan clock, and ``u_compress.out_data[25]``,
+whose setup the flow now reads 71 ps slower (40 ps before). That path was
+not traced; the router's extraction still gives more capacitance than
+sign-off's (section 1), and the vias' resistance now adds to it.
+
+4.4 Changes for the next layout
+-------------------------------
+
+Release 2.0's stages stay as they are, so that its layout rebuilds equal.
+The next layout's flow should change the following:
+
+- **Extraction.** Put the LEF's cut resistances back into the database
+  before each ``extract_parasitics`` (routed repair, final stage and the
+  clock check), as ``extract_like_signoff`` in ``flow/eco_timing.tcl``
+  does. Routed hold repair then sees the divider paths as sign-off does,
+  and the clock check measures the tree on sign-off's resistance.
+- **Gate inputs.** Have the router time a gate's inputs one at a time in
+  the routed stages, by its own setting in a hook under ``tools/``.
+- **ECO timing.** Time an ECO's result with ``flow/eco_timing.tcl``, a
+  session for each mode and corner, as section 4.5 shows.
+
+Loading both corners in one session can stay. It moved none of these
+endpoints.
+
+4.5 ECO timing
+--------------
+
+``flow/eco_timing.tcl`` times a routed database in one session for each
+mode and corner, with the mode's constraints and a given SPEF for each
+corner, or with its own extraction at the LEF's via resistance. The table
+below gives its worst slacks on run W next to sign-off's (ns). OpenROAD
+read the routed DEF, and the router the database, with the gate-input
+setting as its hook.
+
+=====  ======  =============  ==============  ==============  ===============  ===============
+Mode   Corner  Check          Sign-off        OpenROAD,       OpenROAD,        Router,
+                                              sign-off SPEF   own extraction   sign-off SPEF
+=====  ======  =============  ==============  ==============  ===============  ===============
+func   slow    setup          0.1960          0.1960          0.1960           0.1947
+func   slow    hold           0.1363          0.1363          0.1363           0.1367
+func   fast    setup          2.8341          2.8341          2.8341           2.8361
+func   fast    hold           0.0151          0.0151          0.0151           0.0159
+shift  slow    setup          2.9838          2.9838          2.9838           2.9838
+shift  slow    hold           0.2295          0.2295          0.2295           0.2055
+shift  fast    setup          3.6511          3.6511          3.6511           3.6512
+shift  fast    hold           0.0151          0.0151          0.0151           0.0159
+=====  ======  =============  ==============  ==============  ===============  ===============
+
+In OpenROAD it gives sign-off's figures to 0.1 ps. In the router it is
+within 2 ps but for one figure. The shift mode's worst hold at the slow
+corner is the output ``s_axil_rdata[23]``, whose port budget counts from a
+reference register. The router takes that reference clock at 2.307 ns
+and OpenROAD at 2.087 ns, so the router reads the output's hold 169 ps
+worse; this was not traced further. With its own extraction in the router
+(not in the table), the functional hold at the slow corner reads 12 ps
+better than sign-off (0.1488 ns), from the router's extraction.
+
+The typical corner, which sign-off also times, was not compared.
