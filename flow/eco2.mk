@@ -37,7 +37,8 @@ ECO2_VIEWS         ?= $(ECO2)/views
 
 ECO2_RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
 
-.PHONY: eco2 eco2-source eco2-views eco2-views-check eco2-checks eco2-function eco2-picture eco2-timing
+.PHONY: eco2 eco2-source eco2-views eco2-views-check eco2-checks eco2-function eco2-picture eco2-timing \
+        eco2-correlate
 
 eco2: $(ECO2_SYNTH) $(ECO2_GDS) $(ECO2_NETLIST) $(ECO2_IMAGE)
 
@@ -84,7 +85,8 @@ $(ECO2_TERM): $(ECO2_TERM_RTL) constraints/eco2_renew.sdc $(SPARE_TABLE) tools/s
 # Layout
 # ---------------------------------------------------------------------------
 
-$(ECO2_DB) $(ECO2_DEF): $(ECO2_START) $(ECO2_TERM) $(SPARE_TABLE) flow/eco2.tcl $(PD_COMMON) | $(ECO2_LOGS)
+$(ECO2_DB) $(ECO2_DEF): $(ECO2_START) $(ECO2_TERM) $(SPARE_TABLE) flow/eco2.tcl flow/eco_timing.tcl \
+                        $(ECO_TIMING_HOOK) $(PD_COMMON) | $(ECO2_LOGS)
 	STAGE_IN=$(ECO2_START) STAGE_DIR=$(ECO2)/final ECO_NETLIST=$(ECO2_TERM) \
 	SPARE_TABLE=$(SPARE_TABLE) ECO_MAX_FANOUT=$(ECO2_MAX_FANOUT) \
 	    $(PD_RUN) -log $(ECO2_LOGS)/eco2.log flow/eco2.tcl > /dev/null
@@ -143,9 +145,8 @@ eco2-function: $(ECO2_DESIGN)
 	signoff run signoff/lag_eco2.toml -j 3 --only lock,design,bench --out $(ECO2)/function
 
 # Setup and hold of the changed paths on sign-off's extraction
-eco2-timing: $(ECO2_DB) flow/eco_timing.tcl | $(ECO2_LOGS)
+eco2-timing: $(ECO2_DB) flow/eco_timing.tcl flow/eco2_timing.tcl $(ECO_TIMING_HOOK) | $(ECO2_LOGS)
 	STAGE_IN=$(ECO2_DB) STAGE_DIR=$(ECO2)/timing SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics \
-	ECO_CHANGES=$(ECO2)/final/changes.tsv \
 	    $(PD_RUN) -log $(ECO2_LOGS)/timing.log flow/eco2_timing.tcl > /dev/null
 	cat $(ECO2)/timing/changed_paths.rpt
 
@@ -153,3 +154,11 @@ eco2-timing: $(ECO2_DB) flow/eco_timing.tcl | $(ECO2_LOGS)
 eco2-picture: $(ECO2_DEF) flow/eco2_picture.py
 	python3 flow/eco2_picture.py --def $(ECO2_DEF) --changes $(ECO2)/final/changes.tsv \
 	    $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) --output $(ECO2_PICTURE)
+
+# Flow timing of the ECO's layout against its sign-off run
+eco2-correlate: $(ECO2_DB) flow/correlate.tcl $(PD_COMMON) | $(ECO2_LOGS)
+	STAGE_IN=$(ECO2_DB) STAGE_DIR=$(ECO2)/correlation SPEF_IN=$(ECO2)/final/$(TOP).spef \
+	SIGNOFF_TIMING=$(ECO2_SIGNOFF_OUT)/timing CORRELATION_PATHS=$(CORRELATION_PATHS) \
+	CORRELATION_LIMIT=$(CORRELATION_LIMIT) \
+	    $(PD_RUN) -log $(ECO2_LOGS)/correlate.log flow/correlate.tcl > /dev/null || status=1; \
+	cat $(ECO2)/correlation/correlation.rpt; exit $${status:-0}

@@ -476,15 +476,21 @@ close $report
 # Timing in the flow
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/$top.spef
+# The platform's RC settings give the vias a tenth of the technology LEF's
+# resistance, which read clock paths up to 90 ps short at the fast corner
+# (flow against sign-off on release 2.0). The ECO is timed on an
+# extraction with the LEF's values, as sign-off extracts.
+source $::env(FLOW_DIR)/eco_timing.tcl
+source $::env(ECO_TIMING_HOOK)
+extract_like_signoff $stage_dir/$top.spef
 read_corner_parasitics $stage_dir/$top.spef
-report_summary $stage_dir/timing_summary.rpt "ECO, extracted"
+report_summary $stage_dir/timing_summary.rpt "ECO, extracted with the LEF's via resistance"
 
 # Paths through the term's output, worst per corner
-report_checks -path_delay max -corner slow -through [get_nets [$renew getName]] -group_path_count 3 \
+set renew_net [get_nets [$renew getName]]
+report_checks -path_delay max -corner slow -through $renew_net -group_path_count 3 \
     -format full_clock_expanded -digits 3 > $stage_dir/changed_paths.rpt
-report_checks -path_delay min -corner fast -through [get_nets [$renew getName]] -group_path_count 3 \
+report_checks -path_delay min -corner fast -through $renew_net -group_path_count 3 \
     -format full_clock_expanded -digits 3 >> $stage_dir/changed_paths.rpt
 
 set report [open $stage_dir/final.rpt w]
@@ -493,9 +499,10 @@ puts $report [format "%-28s %10s" "antenna nets" $antennas]
 foreach corner {slow fast} {
     puts $report [format "%-28s %10.3f ns" "setup WNS, $corner" [worst_slack -max -corner $corner]]
     puts $report [format "%-28s %10.3f ns" "hold WNS, $corner" [worst_slack -min -corner $corner]]
-    set paths [find_timing_paths -path_delay max -corner $corner -through [get_nets [$renew getName]]]
-    puts $report [format "%-28s %10.3f ns" "changed paths setup, $corner" [get_property [lindex $paths 0] slack]]
-    set paths [find_timing_paths -path_delay min -corner $corner -through [get_nets [$renew getName]]]
-    puts $report [format "%-28s %10.3f ns" "changed paths hold, $corner" [get_property [lindex $paths 0] slack]]
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -through $renew_net]
+        puts $report [format "%-28s %10.3f ns" "changed paths $check, $corner" \
+            [get_property [lindex $paths 0] slack]]
+    }
 }
 close $report
