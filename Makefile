@@ -509,4 +509,4 @@ xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
-        flow/sketch.mk flow/eco2.mk
+        flow/sketch.mk flow/eco2.mk flow/floor_table.mk

@@ -10,8 +10,12 @@ ECO2_START         ?= $(FINAL_DB)
 ECO2_PATCHES       := eco/eco2_rtl.patch eco/eco2_tb.patch
 ECO2_SOURCE        := $(ECO2)/source
 ECO2_DESIGN        := $(ECO2)/design.json
-ECO2_PLUSARGS      := +test=restart_far_code +test=restart_code_drop +test=restart_stall
 ECO2_LOGS          := $(ECO2)/logs
+
+# Runs of the restart hold's faults (design review rows 19, 20 and 24)
+ECO2_ROWS          := +test=restart_far_code +test=restart_code_drop +test=restart_stall
+ECO2_ROWS_DIR      := $(ECO2)/rows
+ECO2_OLD_SOURCE    := $(ECO2)/source20
 
 ECO2_SYNTH         := $(ECO2)/synth/$(TOP).v
 ECO2_TERM_RTL      := eco/eco2_renew.v
@@ -38,7 +42,7 @@ ECO2_VIEWS         ?= $(ECO2)/views
 ECO2_RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
 
 .PHONY: eco2 eco2-source eco2-views eco2-views-check eco2-checks eco2-function eco2-picture eco2-timing \
-        eco2-correlate
+        eco2-correlate eco2-rows
 
 eco2: $(ECO2_SYNTH) $(ECO2_GDS) $(ECO2_NETLIST) $(ECO2_IMAGE)
 
@@ -55,8 +59,7 @@ $(ECO2_DESIGN): $(RTL_FILES) $(wildcard tb/*) design.json $(ECO2_PATCHES) flow/e
 	rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE)
 	cp -r rtl tb $(ECO2_SOURCE)/
 	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SOURCE) < $$patch || exit 1; done
-	python3 flow/eco_design.py --design design.json --source $(ECO2_SOURCE) \
-	    $(addprefix --plusarg ,$(ECO2_PLUSARGS)) > $@.new
+	python3 flow/eco_design.py --design design.json --source $(ECO2_SOURCE) > $@.new
 	mv $@.new $@
 
 # ---------------------------------------------------------------------------
@@ -140,9 +143,60 @@ eco2-checks:
 	        { status=1; echo "FAIL $(check) (ECO 2)"; };) \
 	exit $$status
 
-# The patched copy's bench, as every landing runs it
+# The patched copy's bench, as every landing runs it, with the three runs of
+# the restart hold's rows as a second bench of the same top, since the
+# bench takes twelve runs at most
 eco2-function: $(ECO2_DESIGN)
 	signoff run signoff/lag_eco2.toml -j 3 --only lock,design,bench --out $(ECO2)/function
+
+# The three runs of the restart hold's faults must pass on the patched copy
+# and fail on release 2.0's RTL with the same bench, each by counting two
+# restarts where the far end sent one.
+$(ECO2_OLD_SOURCE)/patched: $(RTL_FILES) $(wildcard tb/*) eco/eco2_tb.patch | $(ECO2_LOGS)
+	rm -rf $(ECO2_OLD_SOURCE) && mkdir -p $(ECO2_OLD_SOURCE)
+	cp -r rtl tb $(ECO2_OLD_SOURCE)/
+	patch -p1 -s -d $(ECO2_OLD_SOURCE) < eco/eco2_tb.patch
+	touch $@
+
+# $(1): name, $(2): copy of the RTL
+define eco2_rows_config
+$(ECO2_ROWS_DIR)/$(1).toml: $(ECO2_DESIGN) $(ECO2_OLD_SOURCE)/patched flow/eco_design.py flow/eco2.mk
+	mkdir -p $(ECO2_ROWS_DIR)
+	python3 flow/eco_design.py --design design.json --source $(ECO2_SOURCE) --rtl $(2) \
+	    $(addprefix --run ,$(ECO2_ROWS)) > $(ECO2_ROWS_DIR)/$(1).json
+	printf '%s\n' \
+	    "# ===========================================================================" \
+	    "# $(1).toml - restart hold runs on one RTL copy" \
+	    "# ===========================================================================" \
+	    "" \
+	    'include = "signoff/lag.limits.toml"' \
+	    'design  = "$(ECO2_ROWS_DIR)/$(1).json"' \
+	    "" \
+	    "[[macro]]" \
+	    'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' \
+	    "" \
+	    "[[macro]]" \
+	    'name = "RM_IHPSG13_2P_512x32_c2_bm_bist"' > $$@
+endef
+
+$(eval $(call eco2_rows_config,patched,$(ECO2_SOURCE)))
+$(eval $(call eco2_rows_config,release,$(ECO2_OLD_SOURCE)))
+
+eco2-rows: $(ECO2_ROWS_DIR)/patched.toml $(ECO2_ROWS_DIR)/release.toml
+	status=0; \
+	signoff run $(ECO2_ROWS_DIR)/release.toml --only design,bench -j 3 --out $(ECO2_ROWS_DIR)/release \
+	    > $(ECO2_ROWS_DIR)/release.log 2>&1 & release=$$!; \
+	signoff run $(ECO2_ROWS_DIR)/patched.toml --only design,bench -j 3 --out $(ECO2_ROWS_DIR)/patched \
+	    > $(ECO2_ROWS_DIR)/patched.log 2>&1 || { status=1; echo "FAIL the runs fail on the patched RTL"; }; \
+	grep -E "^(PASS|FAIL) |fail run" $(ECO2_ROWS_DIR)/patched.log; \
+	if wait $$release; then status=1; echo "FAIL the runs pass on release 2.0's RTL"; fi; \
+	grep -E "^(PASS|FAIL) |fail run" $(ECO2_ROWS_DIR)/release.log; \
+	for run in $(subst +test=,,$(ECO2_ROWS)); do \
+	    grep "detected 2 restarts" $(ECO2_ROWS_DIR)/release/bench/run.test=$$run.log || \
+	        { status=1; echo "FAIL $$run does not count two restarts on release 2.0's RTL"; }; \
+	done; \
+	test $$status -eq 0 && echo "restart hold runs: pass on the patched RTL, two restarts each on release 2.0's"; \
+	exit $$status
 
 # Setup and hold of the changed paths on sign-off's extraction
 eco2-timing: $(ECO2_DB) flow/eco_timing.tcl flow/eco2_timing.tcl $(ECO_TIMING_HOOK) | $(ECO2_LOGS)
