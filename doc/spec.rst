@@ -418,33 +418,77 @@ A single stale drop on an idle link therefore does not start acquisition.
 When a head with RESTART set is seen outside the restart hold, the
 resequencer takes E from that head, sends a restart marker to the
 decompressor (which invalidates its whole context table and closes any open
-frame), and starts the restart hold. The hold counts only core cycles in which at least
-one carrier is active. For its first ``TIMEOUT`` every head without RESTART,
-idle heads included, is dropped, which removes the far end's old segments
-from slower carriers. For 3 x ``TIMEOUT`` no further restart is detected,
-which covers the sender's restart window plus the largest skew. A head with
-RESTART seen after the first ``TIMEOUT`` of the hold starts its last 2 x
-``TIMEOUT`` again. The sender's window stops while all its carriers are
-down, but the receiver's count runs on for a ``TIMEOUT`` after their last
-word, so without this a long fall could end the hold inside the window and
-the same restart would be detected twice (*Resequencing and context
-protocol: model check*, finding 5.2). In the cycle
-in which acquisition or a restart loads E, rules 1 to 3 are not applied, so
-that loading E stays out of the one-cycle loop; the hold's own drop of heads
+frame), and starts the restart hold. The hold has three parts of
+``TIMEOUT`` each and counts only core cycles in which at least one carrier is
+active. In its first part every head without RESTART, idle heads included,
+is dropped, which removes the far end's old segments from slower carriers.
+No further restart is detected while the hold lasts, which covers the
+sender's restart window plus the largest skew. In the cycle in which
+acquisition or a restart loads E, rules 1 to 3 are not applied, so that
+loading E stays out of the one-cycle loop. The hold's own drop of heads
 without RESTART, which compares nothing with E, still acts.
 
-Floor of ``TIMEOUT``. The renewal holds only while two flagged heads never
-lie 2 x ``TIMEOUT`` of counted cycles apart as long as the sender's window
-is open. Every use of ``TIMEOUT`` in the block (activity, timers, hold,
-warm-up and the sender's window) therefore takes
+In the last two parts the hold is renewed in every core cycle in which a
+segment with RESTART is at a head, arriving or being released (the count
+stop)::
+
+    hold_renew = hold & (hold_part != 0) & ( |(head_valid & head_restart)
+                                           | |(seg_open & seg_restart)
+                                           | (rel_busy & head_restart[rel_sel]) )
+
+A renewal returns the count to the start of the second part, so the hold
+ends 2 x ``TIMEOUT`` of counted cycles after the last cycle in which the
+term was true. The count restarts instead of pausing because the head of a
+segment that has just ended can still be up to 13 core cycles from the
+resequencer (see the floor below), and a paused count could resume one
+cycle short of its end. The renewal does not depend on carrier activity,
+and it also acts while the resequencer acquires. The three terms are
+needed for these reasons.
+
+- A head with RESTART (``head_valid``, ``head_restart``). The sender's
+  window stops while all its carriers are down, but the receiver's count
+  runs on for a ``TIMEOUT`` after their last word, so without this term a
+  long fall could end the hold inside the window and the same restart
+  would be detected twice (*Resequencing and context protocol: model
+  check*, finding 5.2).
+- A segment with RESTART that a deframer is still receiving, from its
+  accepted header to its last word (``seg_open``, ``seg_restart``). A
+  flagged segment can take longer than 2 x ``TIMEOUT`` on the air, and its
+  head then appears only after the hold has ended. This happens when the
+  far end has a lower ``MIN_CODE`` (a far end at 2 with one carrier at code
+  2 ends a segment every 2,552 core cycles, against 2,280 at the defaults),
+  and when a code falls in mid-segment (a 128-byte segment whose code falls
+  from 255 to 8 after its header takes 4,080 core cycles).
+- A release of a segment with RESTART that is under way or waiting for
+  m_axis (``rel_busy`` with the RESTART bit of the header register of the
+  carrier under release, ``rel_sel``). No head is fetched for that carrier
+  until the release ends, so the header register still holds the released
+  segment's header. With m_axis held not ready for longer than 2 x
+  ``TIMEOUT``, the carrier's next flagged head could otherwise not appear
+  before the hold ends.
+
+Two cases still bound the hold. A flagged segment that never completes,
+such as one abandoned when its carrier's code falls to 0 (3.4), is ended by
+the deframer after its silence limit of 320 clk_car cycles (4.1). Its
+truncated head keeps RESTART and renews the hold until it is dropped, and
+the hold ends 2 x ``TIMEOUT`` of counted cycles later. A release that waits
+for m_axis has no such limit. The hold then lasts as long as m_axis is held
+not ready, plus 2 x ``TIMEOUT`` of counted cycles, and no further far-end
+restart is detected in that time.
+
+Floor of ``TIMEOUT``. The renewal holds only while the cycles in which its
+term is true never lie 2 x ``TIMEOUT`` of counted cycles apart as long as
+the sender's window is open. Every use of ``TIMEOUT`` in the block
+(activity, timers, hold, warm-up and the sender's window) therefore takes
 
     U = max(``TIMEOUT``, F(``MIN_CODE``)),
 
     F(m) = max(4 x (64 + Ts(m)) + 16, 2 x (64 + Ts(m)) + 648) core cycles,
 
 where Ts(m) is the longest segment time at codes m to 255 (8.3), rounded
-up to whole clk_car cycles. ``TIMEOUT`` still reads back as written. F
-follows from the longest gap between flagged heads at the receiver:
+up to whole clk_car cycles. ``TIMEOUT`` still reads back as written. F was
+derived for a hold renewed by flagged heads alone, from the longest gap
+between them at the receiver:
 
 - A carrier at a code C of at least ``MIN_CODE`` sends its next header at
   most 64 clk_car cycles after the last one, or one word time after the
@@ -468,6 +512,16 @@ follows from the longest gap between flagged heads at the receiver:
   more when four carriers end segments together). A flagged head that
   waits behind an earlier one renews the hold while it waits. The floor
   allows 16.
+
+With the count stop, Ts(m) no longer binds in the first two gaps, and the
+second term of F no longer binds at all, because a flagged segment renews
+the hold from its header to its release, through the silence limit
+included. The longest gap is then the keep-alive interval after a header,
+plus the 16 cycles of the last item, that is 4 x 64 + 16 = 272 core cycles
+on a carrier that stays up, and U + 16 counted cycles for a fall of every
+carrier. Both lie below 2 x U for every U above 136. F is kept as it is,
+so the renewal now has margin at every ``MIN_CODE``. The floor's
+dependence on the far end's ``MIN_CODE`` is gone as well.
 
 Ts(m) grows as m falls (8.3), so no constant floor serves every
 ``MIN_CODE``. A floor of F(1) = 5,372 core cycles would serve them all,
@@ -495,28 +549,20 @@ At ``MIN_CODE`` 1 to 7 the floor lies above the default ``TIMEOUT``, so the
 block then works with U = F. F is never below 842, and the clamp at 64 core
 cycles, the only one up to release 1.2, is covered.
 
-The floor rests on the far end's segments, so both ends of a link must be
-set to the same ``MIN_CODE`` and ``TIMEOUT``. A far end with a lower
-``MIN_CODE`` sends longer segments than the near end's floor allows for.
-A write of either setting takes effect in the hold at once, while the
-activity counts keep the value that they loaded and the sender's window
-keeps its count, so neither setting may change during a restart hold
-(``STATUS`` bit 5) or within 2 x U before it. ``TIMEOUT`` must not exceed
-65,531, because the sender's window of 2 x U + 8 cycles is counted in 17
-bits.
+A write of ``TIMEOUT`` or ``MIN_CODE`` takes effect in the hold at once,
+while the activity counts keep the value that they loaded and the sender's
+window keeps its count, so neither setting may change during a restart
+hold (``STATUS`` bit 5) or within 2 x U before it. ``TIMEOUT`` must not
+exceed 65,531, because the sender's window of 2 x U + 8 cycles is counted
+in 17 bits.
 
-The floor covers segments sent at the code at which they were cut. Three
-cases remain outside it. A code that falls to c, but not to 0, in
-mid-segment stretches the segment to up to 33 x 255 / c clk_car cycles, and
-if the last flagged segment of the window is stretched, the hold can end
-before it arrives, at any setting, including the defaults, for a fall to
-13 or below. Covering a fall to code 1 would need a floor of 33,932 core
-cycles (283 us), far above the loss timer. A m_axis output held not ready
-for longer than 2 x U stalls the head fetch behind a release, with the same
-outcome. A hold count that is renewed while a segment with RESTART is
-arriving or being released would close these cases and the dependence on
-the far end's setting. It is sketched in section 7.1 and is not part of
-the RTL.
+Up to release 2.0 the hold was renewed by flagged heads alone. A segment
+stretched by a code fall to 13 or below, a far end with a lower
+``MIN_CODE`` and m_axis held not ready for longer than 2 x U could then
+each end the hold before the last flagged segment reached its head, and
+that segment started a second restart. Release 2.1 adds the other two
+terms of the renewal, made from spare cells by its ECO
+(``eco/eco2_rtl.patch``).
 
 4.6 Decompressor
 ----------------
@@ -752,17 +798,18 @@ The mix is derived from three needs.
   41 NAND2, 31 NOR2, 28 AOI21, 20 OAI21, 8 AOI22, 7 NAND2B, 7 NOR2B, 6
   buffers and 2 XNOR2. The split of its 22 cells of other kinds is not on
   record, so their share in these figures is an estimate.
-- The hold count of section 4.5, sketched as a trial change of the
-  resequencer (``eco/sketch/count_stop.patch``, ``make sketch-synth``),
-  renews the hold while a carrier receives a segment with RESTART or the
-  release of such a segment waits for m_axis. Its own logic is 8 cells (2
-  AOI22, 2 OAI21, 1 AOI21, 1 NAND2, 1 inverter and 1 MUX4), 10 in the kinds
-  above with the MUX4 as three MUX2, and no flip-flop. A restart window count
-  of 18 bits (design review, row 25) needs one more flip-flop; the
-  syntheses of the 17 and 18-bit counts differ by that flip-flop and 7
-  gates. Neither change needs a clock gate, so none is placed. A spare
-  flip-flop taken into use also needs a spare buffer where its reset or
-  clock leaf net is already at the fanout limit.
+- The count stop of section 4.5, the change of release 2.1, is made from
+  these spares by the second ECO (``eco/eco2_rtl.patch``). It renews the
+  hold while a carrier receives a segment with RESTART or the release of
+  such a segment is under way or waits for m_axis. Its own logic is 8
+  cells (2 AOI22, 2 OAI21, 1 AOI21, 1 NAND2, 1 inverter and 1 MUX4), 10 in
+  the kinds above with the MUX4 as three MUX2, and no flip-flop. A restart
+  window count of 18 bits (design review, row 25), still a sketch
+  (``eco/sketch/window_count.patch``, ``make sketch-synth``), needs one
+  more flip-flop. The syntheses of the 17 and 18-bit counts differ by that
+  flip-flop and 7 gates. Neither change needs a clock gate, so none is
+  placed. A spare flip-flop taken into use also needs a spare buffer where
+  its reset or clock leaf net is already at the fanout limit.
 - A general reserve of one cell of every kind, and two inverters and NAND2,
   in each cluster: 1,106 cells, 3.0% of the placed logic cells. It sets the
   reach.

@@ -34,7 +34,13 @@ messages_long_SET        := $(messages_window_SET);s/^  TIMEOUT       : 2;/  TIM
 messages_even_FROM       := messages
 messages_even_SET        := $(messages_window_SET);s/^  TIMEOUT       : 2;/  TIMEOUT       : 1;/;s/^  SLOW_DELAY    : 1;/  SLOW_DELAY    : 0;/
 
-RUNS := messages_loss messages_restart pipeline messages_window messages_long messages_even
+# A flagged segment that stretches past 2 x TIMEOUT, with the far end's
+# carriers free to fall. Stretches start only after the far-end restart,
+# and one flow on one generation keeps the run inside the limit.
+messages_stretch_FROM    := messages
+messages_stretch_SET     := s/^  LOSSES        : 1;/  LOSSES        : 0;/;s/^  FLOWS         : 2;/  FLOWS         : 1;/;s/^  GENS          : 2;/  GENS          : 1;/;s/^  SWEEP         : true;/  SWEEP         : false;/;s/^  STRETCH_MAX   : 2;/  STRETCH_MAX   : 6;/;s/^  STRETCH_EPOCH : 0;/  STRETCH_EPOCH : 1;/
+
+RUNS := messages_loss messages_restart pipeline messages_window messages_long messages_even messages_stretch
 
 # Each mutant removes one rule and must be caught with the message given.
 mutant_keepalive_FROM    := messages_loss
@@ -73,6 +79,18 @@ mutant_extend_FROM       := messages_window
 mutant_extend_SET        := s/^  HOLD_EXTEND   : true;/  HOLD_EXTEND   : false;/
 mutant_extend_EXPECT     := restart: one far-end restart detected twice
 
+mutant_fetch_FROM        := messages_stretch
+mutant_fetch_SET         := s/^  FETCH_WAIT    : true;/  FETCH_WAIT    : false;/
+mutant_fetch_EXPECT      := loss: a number is skipped
+
+mutant_stop_FROM         := messages_stretch
+mutant_stop_SET          := s/^  COUNT_STOP    : true;/  COUNT_STOP    : false;/
+mutant_stop_EXPECT       := restart: one far-end restart detected twice
+
+mutant_stop_up_FROM      := messages_stretch
+mutant_stop_up_SET       := $(mutant_stop_SET);s/^  KEEP_UP       : false;/  KEEP_UP       : true;/
+mutant_stop_up_EXPECT    := restart: one far-end restart detected twice
+
 # A TIMEOUT of one tick equals the slow carrier's delay, which the timer and
 # the hold must cover, so this setting is checked as a mutant.
 mutant_tick_FROM         := messages_window
@@ -80,7 +98,8 @@ mutant_tick_SET          := s/^  TIMEOUT       : 2;/  TIMEOUT       : 1;/
 mutant_tick_EXPECT       := loss: a number is skipped
 
 MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
-           mutant_restore mutant_head mutant_pages mutant_extend mutant_tick
+           mutant_restore mutant_head mutant_pages mutant_extend mutant_tick \
+           mutant_fetch mutant_stop mutant_stop_up
 
 .PHONY: all mutants clean $(RUNS) $(MUTANTS)
 

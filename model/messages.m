@@ -26,6 +26,7 @@ const
   LOSSES        : 1;
   NEAR_RESETS   : 0;
   STRETCH       : true;
+  STRETCH_EPOCH : 0;
   SWEEP         : true;
 
   -- rules of the specification
@@ -39,9 +40,11 @@ const
   FULL_WAIT     : true;
   WINDOW_UP     : true;
   HOLD_EXTEND   : true;
+  COUNT_STOP    : true;
 
   -- proposed rules, see results.rst
   BACKSTOP_FLUSH: false;
+  FETCH_WAIT    : true;
 
   -- environment
   KEEP_UP       : false;
@@ -373,6 +376,16 @@ begin
   return false;
 end;
 
+function flagged_arriving(r : rx_t) : boolean;
+begin
+  for c : carrier_t do
+    if r.stream[c].open then
+      if r.stream[c].entry[r.stream[c].count - 1].segment.restart then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function later_head(r : rx_t; c : carrier_t) : boolean;
 begin
   return has_head(r, c) & later(r.stream[c].entry[0].segment.seq, r.expected);
@@ -426,7 +439,20 @@ var done : boolean;
 var passed : boolean;
 var some_active : boolean;
 var cleared : boolean;
+var dropped_here : array [carrier_t] of boolean;
+var fetching : boolean;
 begin
+  -- A head with RESTART after the first TIMEOUT starts the last two parts
+  -- again, so the hold ends 2 x TIMEOUT after the last flagged head. With
+  -- the count stop a flagged segment that is still arriving does the same.
+  -- The renewal also acts while acquiring, as in the RTL, because a
+  -- backstop acquisition can fall inside the hold and wait there for the
+  -- flagged segment to complete.
+  if HOLD_EXTEND & r.hold > 0 & r.hold < 2 * TIMEOUT
+     & (any_head(r, true) | (COUNT_STOP & flagged_arriving(r))) then
+    r.hold := 2 * TIMEOUT;
+  endif;
+
   if r.acquiring then
     if any_head(r, false) then
       r.expected := oldest_head(r, false);
@@ -452,16 +478,11 @@ begin
     return;
   endif;
 
-  -- A head with RESTART after the first TIMEOUT starts the last two parts
-  -- again, so the hold ends 2 x TIMEOUT after the last flagged head.
-  if HOLD_EXTEND & r.hold > 0 & r.hold < 2 * TIMEOUT & any_head(r, true) then
-    r.hold := 2 * TIMEOUT;
-  endif;
-
   -- rule 1, drop
   cleared := false;
   for c : carrier_t do
     head[c] := has_head(r, c);
+    dropped_here[c] := false;
     if head[c] then
       s := r.stream[c].entry[0].segment;
       if DROP_OLD & r.hold > 2 * TIMEOUT & !s.restart then
@@ -469,17 +490,20 @@ begin
           "restart: hold drops a segment numbered after the restart";
         pop(r, c);
         head[c] := false;
+        dropped_here[c] := true;
         cleared := true;
         if s.kind != IDLE then r.dropped := true; endif;
       elsif s.kind = IDLE then
         if !later(s.seq, r.expected) then
           pop(r, c);
           head[c] := false;
+          dropped_here[c] := true;
           cleared := true;
         endif;
       elsif DROP_BEHIND & behind(s.seq, r.expected) then
         pop(r, c);
         head[c] := false;
+        dropped_here[c] := true;
         cleared := true;
         r.dropped := true;
       endif;
@@ -516,9 +540,20 @@ begin
       endif;
     endif;
   endfor;
-  if (passed & some_active) | r.timer = TIMEOUT
+  -- Rule 3a waits while a carrier whose head was dropped in this cycle
+  -- still holds segments, since its next head may be E even when that
+  -- carrier has fallen silent.
+  fetching := false;
+  for c : carrier_t do
+    if FETCH_WAIT & dropped_here[c] & r.stream[c].count > 0 then fetching := true; endif;
+  endfor;
+  if (passed & some_active & !fetching) | r.timer = TIMEOUT
      | (used(r) >= POOL & (!FULL_WAIT | !cleared)) then
-    assert !alive(r.expected) "loss: a number is skipped while its segment is on its way";
+    -- Before the far end's restart is seen, E is an old number, and the
+    -- restart loads E again from the flagged heads, so a new segment that
+    -- happens to carry the same number is not lost by this skip.
+    assert r.epoch != tx.epoch | !alive(r.expected)
+      "loss: a number is skipped while its segment is on its way";
     advance(r);
     r.timer := 0;
   endif;
@@ -627,7 +662,7 @@ ruleset c : carrier_t; f : flow_t; o : outcome_t do
     & channel[c].count < CHANNEL_DEPTH - 1
     & (!OVERDUE_PAUSE | !any_overdue())
     & ((o != LOST & o != CUT) | tx.losses < LOSSES)
-    & (o != STRETCHED | STRETCH & c = SLOW)
+    & (o != STRETCHED | STRETCH & c = SLOW & tx.epoch >= STRETCH_EPOCH)
   ==>
   var s : segment_t;
   var m : message_t;
@@ -905,8 +940,10 @@ begin
   endif;
 
   -- receiver timers
+  -- A stretched segment brings words between its header and its end, and
+  -- words of a segment discarded for want of a page count as heard too.
   for c : carrier_t do
-    if rx.stream[c].open then
+    if rx.stream[c].open | rx.stream[c].orphan then
       rx.stream[c].silence := 0;
     elsif rx.stream[c].silence <= TIMEOUT then
       rx.stream[c].silence := rx.stream[c].silence + 1;
