@@ -161,11 +161,25 @@ is answered OKAY and changes nothing. SNAPSHOT is written with ``wstrb[0]``.
 and the floor F(``MIN_CODE``) of the specification (section 4.5), which
 the restart hold's renewal needs. A write of ``MIN_CODE`` therefore also
 changes the timeout in use, with the same timing as a write of ``TIMEOUT``.
-Both ends of a link must hold the same ``MIN_CODE`` and ``TIMEOUT``, and
-neither may be written during a restart hold (``STATUS`` bit 5) or within
-2 x the timeout in use before one, because the hold takes a new value at
-once while the activity counts and the far end's window keep theirs. Up to
-release 1.2 the use was clamped only at 64 core cycles.
+Neither ``MIN_CODE`` nor ``TIMEOUT`` may be written during a restart hold
+(``STATUS`` bit 5) or within 2 x the timeout in use before one, because the
+hold takes a new value at once while the activity counts and the far end's
+window keep theirs. Up to release 1.2 the use was clamped only at 64 core
+cycles.
+
+Since release 2.1 the restart hold is renewed while a segment with RESTART
+arrives or waits for its release (specification, section 4.5), so it no
+longer depends on the far end's ``MIN_CODE``. With the near end at the
+defaults and a far end at ``MIN_CODE`` 2 sending on one carrier at code 2,
+one far-end restart is counted once in ``RX_RESTARTS``. It is also
+counted once after a code fall from 255 to 8 on the last flagged segment
+of the far end's window, and with ``m_axis_tready`` held low for 2,680 core
+cycles during the hold. Other uses of the timeout, such as the carriers' activity, were not
+run with unequal settings, so both ends of a link should still hold the
+same ``MIN_CODE`` and ``TIMEOUT``. ``STATUS`` bit 5 now stays set while a
+segment with RESTART arrives, and for as long as ``m_axis_tready`` holds
+back the release of such a segment, and 2 x the timeout in use after that.
+No further far-end restart is detected while it is set.
 
 3. Shared resources
 ===================
