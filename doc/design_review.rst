@@ -23,7 +23,11 @@ input (rows 18 to 26); rows 18 to 21 give the floor as it was reviewed
 (F = 4 x (64 + Ts) + 16) and what changed after. The spare cells of
 release 2.0 (specification, section 7.1) were reviewed with the
 requirements, that section, the restart hold sketch and a trial layout
-with spares as input (rows 27 to 33). Every finding below held. The table gives the failing case, its
+with spares as input (rows 27 to 33). The count stop of release 2.1, a
+metal-only ECO made of spare cells, was reviewed with the requirements,
+the changed sections (4.5 and 7.1), the RTL patch and the mapping onto the
+spares as input (rows 34 to 41). Rows 42 and 43 come from the protocol
+model's run of the count stop. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -185,8 +189,9 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - Both ends of a link must hold the same ``MIN_CODE`` and ``TIMEOUT``
        (specification 4.5, interface document 2). A count that stops while a
        flagged segment arrives would remove the dependence; not part of
-       this change, listed open.
-     - not covered
+       this change, listed open. Closed in release 2.1 by the count stop.
+     - ``restart_far_code`` of the second ECO's bench (``make eco2-rows``):
+       two restarts on release 2.0's RTL, one on the patched RTL
    * - 20
      - Code drop on the last flagged segment of the window, both ends at
        the defaults: a 128-byte segment whose code falls from 255 to 8 after
@@ -197,7 +202,10 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - Not fixed by the floor: covering a fall to code 1 needs 33,932 core
        cycles. The caveat of 4.5 is corrected (any setting, the end of the
        window) and the case is listed open with the count stop of row 19.
-     - not covered
+       Closed in release 2.1 by the count stop.
+     - ``restart_code_drop`` of the second ECO's bench (``make
+       eco2-rows``): two restarts on release 2.0's RTL, one on the patched
+       RTL
    * - 21
      - Fall to code 0 on the last flagged segment with U at the floor of the
        default ``MIN_CODE`` (592): the deframer ends the abandoned segment
@@ -237,8 +245,10 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        the stalled release, the hold ends, and the head starts a second
        restart when ``tready`` returns.
      - minor
-     - Listed open in 4.5; the count stop of row 19 would close it.
-     - not covered
+     - Listed open in 4.5; the count stop of row 19 would close it. Closed
+       in release 2.1 by the count stop's release term.
+     - ``restart_stall`` of the second ECO's bench (``make eco2-rows``):
+       two restarts on release 2.0's RTL, one on the patched RTL
    * - 25
      - ``TIMEOUT`` of 65,532 to 65,535: the sender's window of 2 x U + 8 is
        counted in 17 bits and wraps, so it lasts 0 to 6 core cycles and the
@@ -323,3 +333,182 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - minor
      - Text corrected (450 um, 79 clusters, one above the base).
      - none needed
+   * - 34
+     - Rows 19, 20 and 24 under the count stop, near end at the defaults
+       (U = 1,140, 2 x U = 2,280). Far end at ``MIN_CODE`` 2 on one carrier
+       at code 2: a segment of 16 bytes takes 2,552 core cycles, and the
+       term is true from each accepted header to the last word (about 2,040
+       cycles), then on the head (at most 13 cycles later) and through the
+       release. The uncovered gap before the next header is one word time,
+       about 510 cycles. A fall from 255 to 8 after the header stretches the
+       last flagged segment to 4,080 cycles with a word every 128 cycles, so
+       ``seg_open`` never drops and the hold ends 2,280 counted cycles after
+       its release. With ``m_axis`` not ready for 2,680 cycles and one
+       carrier up, ``rel_busy`` stays set with ``rel_sel`` on the flagged
+       segment, whose header register is not reloaded, so the hold stays in
+       its second part. Exactly one restart is detected in each case. Holds.
+     - none
+     - none needed
+     - ``restart_far_code``, ``restart_code_drop``, ``restart_stall``
+       (patched testbench, ``make eco2-rows``)
+   * - 35
+     - A flagged segment abandoned by a fall to code 0 in mid-segment. The
+       deframer ends it 320 clk_car cycles (1,280 core cycles) after its
+       last word, and ``seg_open`` with RESTART renews the hold in every one
+       of them. The truncated header keeps RESTART and reaches its head
+       within 13 cycles, where it renews until it is dropped, and the hold
+       ends 2,280 counted cycles after the drop. With that carrier alone,
+       activity lapses 1,140 cycles after the last word, the count stops
+       and the renewal still acts. When a carrier returns, a flagged idle
+       renews the hold if the far end's window is still open, and otherwise
+       the rest of the count runs out. The hold always ends, and no second
+       restart follows. Holds.
+     - none
+     - none needed
+     - not covered (the abandoned segment is not simulated)
+   * - 36
+     - ``m_axis`` held not ready for longer than the far end's window during
+       a hold, one carrier up. The hold lasts the whole stall plus 2 x U.
+       Nothing deadlocks, because the hold gates neither the release, the
+       output queue nor the buffer, and the release resumes with ``tready``.
+       A second genuine far-end restart inside the stall is never detected.
+       Its flagged heads renew the hold while they are dropped as behind E,
+       and E is recovered by acquisition after at least one ``TIMEOUT`` of
+       stale drops, which keeps the RX context table. The far end installs
+       every flow again with GEN 1. An install lost among those drops leaves
+       the old entry at its index, so when that entry also holds GEN 1 for
+       another flow, the later compressed frames are restored with the old
+       flow's header instead of being counted in ``RX_CTX_MISS``. In
+       release 2.0 the hold ended 2 x U into the stall, and the flagged
+       head was detected as a restart once ``tready`` returned.
+     - minor
+     - Section 4.5 and interface document 2 now state what follows a
+       missed restart. The RTL is not changed in this metal-only ECO.
+       Invalidating the RX table on an acquisition that starts within a
+       hold would close it, and is left to a later release, unreviewed.
+       Listed open (``restart_hold_limits``).
+     - ``restart_stall`` covers 2,680 cycles and one restart. A longer
+       stall and a second restart are not covered.
+   * - 37
+     - A write of ``TIMEOUT`` or ``MIN_CODE`` during a hold. The count stop
+       leaves row 22 as it was. If U is lowered from 4,000 to 1,140 during
+       a fade of every carrier, the activity counts keep the 4,000 that they
+       loaded, and the hold ends 2,280 counted cycles after the last flagged
+       head while the far end's window is frozen. The first flagged idle
+       after the fade then starts a second restart. Raising U lengthens the
+       first part, in which unflagged heads are dropped. The rule of
+       interface document 2 still covers both. Note that ``STATUS`` bit 5
+       can now stay set for a whole ``m_axis`` stall, so a host that waits
+       for it before writing may wait that long. Holds as row 22.
+     - none
+     - none needed (row 22 stands)
+     - not covered
+   * - 38
+     - Resets and shift mode during a hold. ``rst_core_n`` and ``rst_n``
+       clear ``hold``, ``in_seg`` and ``rel_busy``. The header registers
+       without reset are masked by ``seg_open``, ``rel_busy`` and ``hold``,
+       so the term is 0 and never unknown after reset. ``rst_car_n`` ends an
+       open segment through its ``word_up`` check, and the truncated flagged
+       head renews the hold until it is dropped. Shift mode adds no hazard,
+       because the change adds no flip-flop and no scan cell. A fault
+       remains with ``rst_cfg_n``. It returns ``TIMEOUT`` and ``MIN_CODE``
+       to their defaults, which is a write during the hold that the rule
+       does not mention. Both ends run at ``TIMEOUT`` 4,000 and every
+       carrier fades in the second part of the hold. A cfg reset 100
+       cycles into the fade sets U to 1,140, the hold ends 2,280 counted
+       cycles after the last flagged head (about 1,700 cycles before the
+       activity counts lapse), and a carrier that returns inside the frozen
+       window starts a second restart. The fault is present from release
+       1.3 on and does not come from the count stop.
+     - minor
+     - Section 5.3 and interface document 2 now count a cfg reset during a
+       hold, or within 2 x U before one, as a write of both settings, after
+       which the ends differ until the settings are written again. Listed
+       open (``restart_hold_limits``).
+     - ``resets`` (each reset alone, default settings). The cfg reset
+       during a hold is not covered.
+   * - 39
+     - Clock domain of every input of the term. ``in_seg`` is on
+       clk_core. ``seg_hdr[15]`` is on the deframer's gated core clock
+       (header gate). ``rel_busy`` and ``rel_sel`` are in ``u_reorder`` on
+       clk_core. ``head_restart`` is on the gated core clock of each head
+       register, and ``hold`` and ``hold_part`` are on clk_core. None lies
+       outside clk_core, and the carrier crossing stays at the deframer's
+       word capture, so the crossing list needs no new entry. Holds.
+     - none
+     - none needed
+     - sign-off ``crossings``
+   * - 40
+     - Row 29's hook in the release netlist. ``_3066_`` is the NAND2 of
+       ``_4537_`` and ``_4538_``, that is ``|(head_valid & head_restart)``,
+       with three loads. ``u_reseq._1052_`` (A) reaches only ``hold``,
+       ``hold_count`` and ``hold_part`` through 49 gates, and
+       ``u_reseq._1733_`` (C) reaches only ``hold_part[0]``. Both moved.
+       ``_4540_`` (B), a NAND2B with ``hold`` on A_N, is ``restart_seen``
+       and keeps ``_3066_``. It also reaches ``hold_part[0]``, but its
+       output is 1 whenever ``hold`` is 1. With ``hold`` at 0 the term
+       equals ``_3066_``, so the mapped logic is the patch's at both loads
+       and outside the hold. The 12 cells equal the term's RTL on all 2^19
+       input values (a swapped pin gives 187,168 mismatches). The E loop
+       gets no new logic. Its ``restart_seen`` input nets do gain branches,
+       ``_3066_`` one pin about 33 um away and the four ``head_restart``
+       nets one pin each (up to 213 um from 22 to 51 um of wire). Release
+       2.0 had 3.19 ns of slow-corner setup slack through ``_4540_``, so
+       these branches cannot close it. Holds.
+     - none
+     - none needed
+     - sign-off ``equiv`` of the ECO's netlist with the patched RTL's
+       synthesis. The slack through ``_4540_`` is from the release netlist
+       and extraction; the ECO's reports give the worst setup of the
+       layout, 0.195 ns in the flow and 0.196 ns in sign-off.
+   * - 41
+     - Mapping and documents. The highest fanout after the change is 8 on
+       ``rel_sel[0]`` (5 loads and 3 new), at the limit, so no split is
+       needed. The spares come from clusters 19 (6 cells), 5 (2), 14, 53,
+       54 and 15, with about 5.0 mm of new wire. The longest branches are
+       ``eco2_08`` (about 500 um) and the four ``seg_hdr[15]`` nets (320 to
+       400 um). The changed paths keep 1.80 ns of setup (slow) and 0.42 ns
+       of hold (fast) in the flow, and 1.856 ns and 0.257 ns at the hold
+       registers on sign-off's extraction. Two statements in the documents
+       are wrong. Section 7.1 gives the term as 8 cells, or 10 in the spare
+       kinds with three MUX2, 2 AOI22 and 2 OAI21, but the mapping uses 12
+       (5 AOI22, 2 inverters, and one each of NAND2, AOI21, NOR2B, OAI21
+       and NAND2B, with no MUX2). One AOI22 (``spare_5_aoi22_1``) also lies
+       above its cluster's base. Section 4.5 puts the longest uncovered gap
+       at 4 x 64 + 16 = 272 cycles, which leaves out the word time after a
+       segment. With a far-end carrier at code 1, the next header needs 255
+       clk_car cycles of credit, so the gap after a released flagged segment
+       is up to about 1,036 cycles. That is still below 2 x U of at least
+       1,684, but the bound "U above 136" should read "U above 518".
+     - minor
+     - Sections 7.1 (cell count and kinds) and 4.5 (gap and bound)
+       corrected. The behaviour is unchanged.
+     - the ECO's change record (cells by spare). The gap is not covered.
+   * - 42
+     - Late restart detection behind old segments (protocol model, results
+       5.9). With one carrier up, an old segment later than a lost old
+       number holds the carrier's head, and the restart is seen only after
+       the timer skips that number, up to one ``TIMEOUT`` later. The first
+       part of the hold can then outlast the sender's window, and the first
+       unflagged segment of the new numbering is dropped in it: one install
+       or frame is lost, and compressed frames of that flow miss until its
+       next install.
+     - minor
+     - None in this release. The count stop plays no part in it, and the
+       case needs a lost old number just before the far-end restart with a
+       single carrier up. Not checked against the RTL.
+     - ``messages_stretch`` with stretches before the restart (protocol
+       model); RTL not covered
+   * - 43
+     - Rule 3a in the cycle of a drop (protocol model, results 5.10). A
+       carrier that has turned inactive holds E behind a head that rule 1
+       drops in the same cycle, and rule 3a skips E on another carrier's
+       later head although E is in the buffer. The resequencer holds skips
+       while a head is being fetched, but in the cycle of the drop the old
+       head is still valid, so that hold starts one cycle late.
+     - minor
+     - None in this release. The model closes it with a wait that rule 3a
+       may lack in the RTL (``FETCH_WAIT``); the gap is read from the
+       resequencer's skip term and was not shown in simulation. The case
+       needs a carrier silent for ``TIMEOUT`` with a segment queued.
+     - ``mutant_fetch`` of the protocol model; RTL not covered

@@ -179,7 +179,12 @@ run with unequal settings, so both ends of a link should still hold the
 same ``MIN_CODE`` and ``TIMEOUT``. ``STATUS`` bit 5 now stays set while a
 segment with RESTART arrives, and for as long as ``m_axis_tready`` holds
 back the release of such a segment, and 2 x the timeout in use after that.
-No further far-end restart is detected while it is set.
+No further far-end restart is detected while it is set. A second far-end
+restart during a long ``m_axis`` stall is therefore not seen: the context
+table is kept, and compressed frames whose install was lost can be
+restored with a stale header instead of being counted in ``RX_CTX_MISS``.
+A cfg reset returns both settings to their defaults, so it counts as a
+write of both under the rule above.
 
 3. Shared resources
 ===================

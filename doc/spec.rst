@@ -474,7 +474,14 @@ truncated head keeps RESTART and renews the hold until it is dropped, and
 the hold ends 2 x ``TIMEOUT`` of counted cycles later. A release that waits
 for m_axis has no such limit. The hold then lasts as long as m_axis is held
 not ready, plus 2 x ``TIMEOUT`` of counted cycles, and no further far-end
-restart is detected in that time.
+restart is detected in that time. A second far-end restart within such a
+stall is therefore missed. Its flagged heads renew the hold while they are
+dropped as behind E, and E is recovered only by acquisition (4.4), which
+keeps the RX context table. The far end installs its flows again with GEN
+1, and where one of those installs is lost and the old entry at its index
+also holds GEN 1, later compressed frames of that index are restored with
+the old entry's header instead of being counted in ``RX_CTX_MISS``
+(design review, row 36).
 
 Floor of ``TIMEOUT``. The renewal holds only while the cycles in which its
 term is true never lie 2 x ``TIMEOUT`` of counted cycles apart as long as
@@ -516,10 +523,12 @@ between them at the receiver:
 With the count stop, Ts(m) no longer binds in the first two gaps, and the
 second term of F no longer binds at all, because a flagged segment renews
 the hold from its header to its release, through the silence limit
-included. The longest gap is then the keep-alive interval after a header,
-plus the 16 cycles of the last item, that is 4 x 64 + 16 = 272 core cycles
-on a carrier that stays up, and U + 16 counted cycles for a fall of every
-carrier. Both lie below 2 x U for every U above 136. F is kept as it is,
+included. The longest gap is then the one between the release of a
+flagged segment and the next flagged header on a carrier that stays up.
+At code 1 that header waits one word time of 255 clk_car cycles for its
+credit, about 1,036 core cycles with the last item's 16. A fall of every
+carrier leaves U + 16 counted cycles. Both lie below 2 x U for every U
+above 518, and U is never below 842. F is kept as it is,
 so the renewal now has margin at every ``MIN_CODE``. The floor's
 dependence on the far end's ``MIN_CODE`` is gone as well.
 
@@ -670,7 +679,10 @@ A core reset alone:
   with ``tlast``, which closes that frame with a bad FCS.
 
 A cfg reset alone returns every setting to its default and leaves the
-counters running. A car reset alone stops all four carriers: segments in
+counters running. During a restart hold, or within 2 x U before one, it
+acts as a write of ``TIMEOUT`` and ``MIN_CODE`` (4.5), which the interface
+document forbids then, and the two ends of the link differ until the
+settings are written again (design review, row 38). A car reset alone stops all four carriers: segments in
 flight are abandoned and truncated at the far end, and each carrier then
 warms up (3.5).
 
@@ -801,9 +813,11 @@ The mix is derived from three needs.
 - The count stop of section 4.5, the change of release 2.1, is made from
   these spares by the second ECO (``eco/eco2_rtl.patch``). It renews the
   hold while a carrier receives a segment with RESTART or the release of
-  such a segment is under way or waits for m_axis. Its own logic is 8
-  cells (2 AOI22, 2 OAI21, 1 AOI21, 1 NAND2, 1 inverter and 1 MUX4), 10 in
-  the kinds above with the MUX4 as three MUX2, and no flip-flop. A restart
+  such a segment is under way or waits for m_axis. Its term, synthesized
+  alone in the spare kinds, is 12 cells (5 AOI22, 2 inverters, and one
+  each of NAND2, AOI21, NOR2B, OAI21 and NAND2B) and no flip-flop. The
+  trial synthesis of the sketch had given 8 cells with a MUX4, which the
+  spare kinds do not hold. A restart
   window count of 18 bits (design review, row 25), still a sketch
   (``eco/sketch/window_count.patch``, ``make sketch-synth``), needs one
   more flip-flop. The syntheses of the 17 and 18-bit counts differ by that
