@@ -639,15 +639,65 @@ buffer or reset buffer drives at most eight pins (the library's fanout
 limit), and most reset nets are full, so a net with room is chosen or a
 spare buffer splits one. It is not a scan
 flip-flop, so it stays outside the chains of section 13. Every standard
-cell lies within 400 um of a spare of each kind, centre to centre along x
-and y, as ``make check-spares`` measures on the final layout.
+cell lies within 450 um of a free spare of each kind, centre to centre
+along x and y, as ``make check-spares`` measures on the final layout.
 
-15. Open items
+Release 2.1 takes 12 spares into use for the count stop (section 15), so
+the layout of release 2.1 holds the spares left below. The worst reach of
+the free spares is unchanged, 386.7 to 410.7 um by kind.
+
+===========  =======  ====  ======
+Kind         Placed   Used  Left
+===========  =======  ====  ======
+inverter     311      2     309
+NAND2        281      1     280
+NOR2         172      0     172
+AOI21        163      1     162
+OAI21        139      1     138
+AOI22        98       5     93
+NAND2B       80       1     79
+NOR2B        80       1     79
+XNOR2        80       0     80
+MUX2         80       0     80
+buffer       80       0     80
+flip-flop    80       0     80
+===========  =======  ====  ======
+
+The spares in use are ``spare_19_inverter_0``, ``spare_19_inverter_4``,
+``spare_19_aoi22_0``, ``spare_19_nor2b_0``, ``spare_19_oai21_0`` and
+``spare_19_nand2b_0`` beside the resequencer, ``spare_5_aoi22_0`` and
+``spare_5_aoi22_1``, ``spare_14_aoi22_1`` and ``spare_54_aoi22_0`` beside
+the deframers, ``spare_53_nand2_0`` and ``spare_15_aoi21_0``. Their names
+are kept, and a DEF or netlist query tells them from free spares by their
+inputs, which are no longer on a tie net.
+
+15. Release 2.1
+===============
+
+Release 2.1 is release 2.0's layout with one metal-only change, the count
+stop of the restart hold (specification, section 4.5). For the chip it
+changes the following.
+
+- **Function.** One far-end restart is detected once where release 2.0
+  could detect it twice: a far end at a lower ``MIN_CODE``, a code fall
+  on the last flagged segment of the far end's window, and m_axis held not
+  ready during a hold (interface document, section 2). ``STATUS`` bit 5
+  can now stay set for as long as m_axis holds back a flagged release.
+- **Layout.** Cells, their places, the fill, the pins and the clock tree
+  are those of release 2.0; 12 spare cells are connected and 45 nets are
+  routed again on Metal1 to Metal5. The LEF abstract is unchanged.
+- **Views.** The GDS, the final netlist, the SPEF and the Liberty views
+  are new (``views/eco2``). The timing of the ports, the clock tables of
+  section 2 and the crossing list of section 6 are unchanged, since every
+  net that the change reads is on clk_core.
+- **Registers and ports.** Unchanged.
+
+16. Open items
 ==============
 
 The block passed sign-off and the project's checks in run W (release
-2.0). The items below stay open; the README lists them with their figures
-too.
+2.0) and in run Y (release 2.1). The items below stay open; the README
+lists them with their figures too.
 
 - The block holds 36,172 standard cells of logic as placed, and 2,116
   spare cells and ties, against the estimate of about 31,000
@@ -656,12 +706,9 @@ too.
   carrier costs one sequence number, counted in ``RX_SKIPPED`` (section 8.4
   of the specification). Whether that is acceptable is for the chip's
   requirements.
-- The floor of ``TIMEOUT``'s use (section 8.5) does not cover a code that
-  falls in mid-segment on the last flagged segment of the far end's window,
-  a far end set to a lower ``MIN_CODE``, or m_axis held not ready for more
-  than 2 x the timeout during a hold; each can still have one far-end
-  restart detected twice. A second far-end restart during an extended hold
-  is not detected. The change that would close the first three is sketched
-  for a metal-only ECO on the spares (section 14).
+- A second far-end restart during a long m_axis stall in a restart hold
+  is not detected, and the context table is then kept (specification,
+  section 4.5). A cfg reset during a hold acts as a write of ``TIMEOUT``
+  and ``MIN_CODE`` (specification, section 5.3).
 - The register and carrier ports' timing against the forwarded clocks is not
   in the Liberty views and must be added by the chip (section 11).

@@ -16,7 +16,11 @@ Runs Q and R are the first functional ECO (release 1.3), a stage on the
 routed layout of release 1.2; their row gives the ECO's layout, with no
 global route of its own (the changed nets are routed incrementally). Runs S
 to W are release 2.0, the layout with spare cells (record ``release2``);
-run V was made in a clean clone of its commit, from its synthesis.
+run V was made in a clean clone of its commit, from its synthesis. Runs X
+and Y are the second ECO (release 2.1, record ``eco2``), a metal-only
+stage on run W's routed database that connects spare cells; run X was
+made on a copy of run W's build, run Y is ``make signoff`` from a clean
+clone.
 Synthesis is described in its own record.
 
 1. Runs
@@ -62,6 +66,7 @@ T       ``release2``          GDS           0.578     0.000    0.064     1      
 U       ``release2``          sign-off      0.480     0.000    0.008     3         0      2,061,029     aa90c4a+
 V       ``release2``          sign-off      0.196     0.000    0.015     1                2,062,742     3a09980
 W       ``release2``          sign-off      0.196     0.000    0.015     1         0      2,062,742     514ced7
+X       ``eco2``              ECO sign-off  0.196     0.000    0.015     --        0      2,062,742     938063c
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
