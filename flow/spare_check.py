@@ -162,7 +162,13 @@ def read_def(path):
     if unplaced:
         stop("%s: %d components are not placed: %s" % (path, len(unplaced), listed(unplaced)))
 
-    # Spares on a net other than their cluster's ties are in use.
+    return units, die, components
+
+
+def read_used(path):
+    """Names of the spares that a net other than their cluster's ties
+    joins, which are in use."""
+    text = read_text(path)
     found = re.search(r"^\s*NETS\s+(\d+)\s*;", text, re.M)
     end = text.find("END NETS", found.end()) if found else -1
     if end < 0:
@@ -179,14 +185,14 @@ def read_def(path):
         for instance in CONNECTION.findall(statement.split("+")[0]):
             if instance.startswith(SPARE_PREFIX):
                 used.add(instance)
-    return units, die, components, used
+    return used
 
 
 # ===========================================================================
 # Classes of component
 # ===========================================================================
 
-def classify(components, macros, kinds, units, used_names):
+def classify(components, macros, kinds, units):
     """Spares by kind, other spare_ cells, reached cells and the totals of
     each group. Cells carry their centre in um."""
     missing = sorted({master for _, master, _, _, _ in components if master not in macros})
@@ -199,7 +205,6 @@ def classify(components, macros, kinds, units, used_names):
 
     kind_of = {entry["master"]: entry["kind"] for entry in kinds}
     spares = {entry["kind"]: [] for entry in kinds}
-    used = {entry["kind"]: [] for entry in kinds}
     groups = {"spares": [0, 0.0], "ties": [0, 0.0], "others": [0, 0.0], "cells": [0, 0.0]}
     others = []
     cells = []
@@ -221,10 +226,7 @@ def classify(components, macros, kinds, units, used_names):
             group = "ties"
         elif master in kind_of:
             group = "spares"
-            if name in used_names:
-                used[kind_of[master]].append(cell)
-            else:
-                spares[kind_of[master]].append(cell)
+            spares[kind_of[master]].append(cell)
         else:
             group = "others"
             others.append(cell)
@@ -233,10 +235,10 @@ def classify(components, macros, kinds, units, used_names):
 
     empty = [kind for kind, placed in spares.items() if not placed]
     if empty:
-        stop("no free spare of kind %s" % listed(empty))
+        stop("no spare of kind %s" % listed(empty))
     if not cells:
         stop("no standard cells besides spares, ties, fill and decap")
-    return spares, used, others, cells, groups
+    return spares, others, cells, groups
 
 
 # ===========================================================================
@@ -343,9 +345,20 @@ def main():
 
     kinds = read_table(arguments.table)
     macros = read_lefs(arguments.lefs)
-    units, die, components, used_names = read_def(arguments.def_file)
+    units, die, components = read_def(arguments.def_file)
     die_um = [value / units for value in die]
-    spares, used, others, cells, groups = classify(components, macros, kinds, units, used_names)
+    placed_spares, others, cells, groups = classify(components, macros, kinds, units)
+
+    # Spares in use are counted apart, and the reach is that of free spares.
+    used_names = read_used(arguments.def_file)
+    spares = {}
+    used = {}
+    for kind, cells_of_kind in placed_spares.items():
+        spares[kind] = [cell for cell in cells_of_kind if cell[2] not in used_names]
+        used[kind] = [cell for cell in cells_of_kind if cell[2] in used_names]
+    empty = [kind for kind, free in spares.items() if not free]
+    if empty:
+        stop("no free spare of kind %s" % listed(empty))
 
     # per kind
     rows = []
