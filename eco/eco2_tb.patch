@@ -55,29 +55,31 @@
          generator_keepalive = 0;
          frames_delivered = 0;
          frames_cut = 0;
-@@ -2076,7 +2091,8 @@
+@@ -2076,7 +2091,9 @@
          bench_init();
          $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
          check_vectors_run();
 -        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults")
 +        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults"
-+            || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall")
++            || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
++            || test_name == "restart_again")
              use_generator();
          if (test_name == "registers")
              check_shift_clocks();
-@@ -2091,6 +2107,9 @@
+@@ -2091,6 +2108,10 @@
              "codes":    test_codes();
              "restart":  test_restart();
              "restart_floor": test_restart_floor();
 +            "restart_far_code": test_restart_far_code();
 +            "restart_code_drop": test_restart_code_drop();
 +            "restart_stall": test_restart_stall();
++            "restart_again": test_restart_again();
              "timeout":  test_timeout();
              "faults":   test_faults();
              "gaps":     test_gaps();
 --- a/tb/lag_tb_tests.svh
 +++ b/tb/lag_tb_tests.svh
-@@ -1077,6 +1077,228 @@
+@@ -1077,6 +1077,318 @@
      endtask
  
      // =======================================================================
@@ -300,6 +302,96 @@
 +        for (int k = 0; k < 4; k++)
 +            generator_pace[k] = 255;
 +        report_frames("restart_stall");
++    endtask
++
++    // =======================================================================
++    // Three far-end restarts in turn, each detected
++    // =======================================================================
++
++    // far-end frames of 64 bytes dealt over the carriers until the given core cycle
++    task automatic far_traffic_until(input longint stop_cycle, input int flows, input int stamp);
++        frame_item item;
++        int        n;
++
++        n = 0;
++        while (core_cycle < stop_cycle) begin
++            item = far_frame(far_flow_frame(n % flows, 64, stamp + n), -1, FAULT_NONE, 0);
++            n++;
++            while (generator_queue[0].size() + generator_queue[1].size() + generator_queue[2].size()
++                   + generator_queue[3].size() > 64)
++                @(posedge clk_car_out[0]) #1;
++        end
++    endtask
++
++    task automatic restart_again_count(input int restart, input logic [31:0] restarts_before);
++        logic [31:0] data;
++        snapshot();
++        read_register(REG_RX_RESTARTS, data);
++        $display("%0d ns: restart_again: RX_RESTARTS %0d after far-end restart %0d", $time, data - restarts_before,
++                 restart);
++    endtask
++
++    // Both ends at the defaults, car0 and car1 at code 255. Plain segments keep arriving
++    // from the first restart until well after its hold ends, and the second restart
++    // follows them within a few hundred core cycles. Its frames go on car1 alone, so the
++    // last release of its window is a flagged segment on car1. Car1 then falls to 0 and
++    // fetches no further head, while car0 stays active with idle segments. The third
++    // restart comes 3 x U + 600 core cycles after the second window ends.
++    task automatic test_restart_again();
++        frame_item   item;
++        logic [31:0] restarts_before;
++        logic [31:0] data;
++
++        restart_hold_setup(255, 255, 0, 0);
++        $display("restart_again: MIN_CODE %0d, TIMEOUT %0d, in use %0d at both ends", min_code_effective(),
++                 set_timeout, timeout_effective());
++        snapshot();
++        read_register(REG_RX_RESTARTS, restarts_before);
++
++        // first restart, plain traffic on to 5 x U after it
++        far_restart();
++        $display("%0d ns: restart_again: far-end restart 1", $time);
++        far_traffic_until(core_cycle + 5 * timeout_effective(), 4, 43000);
++        generator_flush();
++        $display("%0d ns: restart_again: traffic stops", $time);
++        wait_core(300);
++        restart_again_count(1, restarts_before);
++
++        // second restart, its frames on car1
++        far_restart();
++        $display("%0d ns: restart_again: far-end restart 2", $time);
++        wait_core(1700);
++        for (int n = 0; n < 4; n++)
++            item = far_frame(far_flow_frame(90 + n, 64, 44000 + n), 1, FAULT_NONE, 0);
++        while (generator_queue[1].size() > 0)
++            @(posedge clk_car_out[1]) #1;
++        generator_pace[1] = 0;
++        $display("%0d ns: restart_again: car1 falls to 0 after its last segment, window open for %0d more core cycles",
++                 $time, far_restart_until - core_cycle);
++        while (far_restart_now())
++            @(posedge clk_core) #1;
++        wait_core(3 * timeout_effective() + 600);
++        restart_again_count(2, restarts_before);
++
++        // third restart, its frames on car0
++        far_restart();
++        $display("%0d ns: restart_again: far-end restart 3", $time);
++        wait_core(1700);
++        for (int n = 0; n < 4; n++)
++            item = far_frame(far_flow_frame(90 + n, 64, 45000 + n), 0, FAULT_NONE, 0);
++        generator_flush();
++        wait_core(2 * timeout_effective() + 1000);
++        drain(40000);
++        restart_again_count(3, restarts_before);
++
++        snapshot();
++        read_register(REG_RX_RESTARTS, data);
++        if (data - restarts_before != 3)
++            fail($sformatf("restart_again: the near end detected %0d restarts (RX_RESTARTS) where the far end sent three",
++                           data - restarts_before));
++        for (int k = 0; k < 4; k++)
++            generator_pace[k] = 255;
++        report_frames("restart_again");
 +    endtask
 +
 +    // =======================================================================

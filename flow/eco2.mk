@@ -12,8 +12,10 @@ ECO2_SOURCE        := $(ECO2)/source
 ECO2_DESIGN        := $(ECO2)/design.json
 ECO2_LOGS          := $(ECO2)/logs
 
-# Runs of the restart hold's faults (design review rows 19, 20 and 24)
+# Runs of the restart hold's faults (design review rows 19, 20 and 24),
+# and a run of three restarts that the term's mutants fail
 ECO2_ROWS          := +test=restart_far_code +test=restart_code_drop +test=restart_stall
+ECO2_AGAIN         := +test=restart_again
 ECO2_ROWS_DIR      := $(ECO2)/rows
 ECO2_OLD_SOURCE    := $(ECO2)/source20
 
@@ -151,19 +153,20 @@ eco2-function: $(ECO2_DESIGN)
 
 # The three runs of the restart hold's faults must pass on the patched copy
 # and fail on release 2.0's RTL with the same bench, each by counting two
-# restarts where the far end sent one.
+# restarts where the far end sent one. The run of three restarts must pass
+# on the patched copy.
 $(ECO2_OLD_SOURCE)/patched: $(RTL_FILES) $(wildcard tb/*) eco/eco2_tb.patch | $(ECO2_LOGS)
 	rm -rf $(ECO2_OLD_SOURCE) && mkdir -p $(ECO2_OLD_SOURCE)
 	cp -r rtl tb $(ECO2_OLD_SOURCE)/
 	patch -p1 -s -d $(ECO2_OLD_SOURCE) < eco/eco2_tb.patch
 	touch $@
 
-# $(1): name, $(2): copy of the RTL
+# $(1): name, $(2): copy of the RTL, $(3): runs
 define eco2_rows_config
 $(ECO2_ROWS_DIR)/$(1).toml: $(ECO2_DESIGN) $(ECO2_OLD_SOURCE)/patched flow/eco_design.py flow/eco2.mk
 	mkdir -p $(ECO2_ROWS_DIR)
 	python3 flow/eco_design.py --design design.json --source $(ECO2_SOURCE) --rtl $(2) \
-	    $(addprefix --run ,$(ECO2_ROWS)) > $(ECO2_ROWS_DIR)/$(1).json
+	    $(addprefix --run ,$(3)) > $(ECO2_ROWS_DIR)/$(1).json
 	printf '%s\n' \
 	    "# ===========================================================================" \
 	    "# $(1).toml - restart hold runs on one RTL copy" \
@@ -179,8 +182,8 @@ $(ECO2_ROWS_DIR)/$(1).toml: $(ECO2_DESIGN) $(ECO2_OLD_SOURCE)/patched flow/eco_d
 	    'name = "RM_IHPSG13_2P_512x32_c2_bm_bist"' > $$@
 endef
 
-$(eval $(call eco2_rows_config,patched,$(ECO2_SOURCE)))
-$(eval $(call eco2_rows_config,release,$(ECO2_OLD_SOURCE)))
+$(eval $(call eco2_rows_config,patched,$(ECO2_SOURCE),$(ECO2_ROWS) $(ECO2_AGAIN)))
+$(eval $(call eco2_rows_config,release,$(ECO2_OLD_SOURCE),$(ECO2_ROWS)))
 
 eco2-rows: $(ECO2_ROWS_DIR)/patched.toml $(ECO2_ROWS_DIR)/release.toml
 	status=0; \
@@ -195,7 +198,7 @@ eco2-rows: $(ECO2_ROWS_DIR)/patched.toml $(ECO2_ROWS_DIR)/release.toml
 	    grep "detected 2 restarts" $(ECO2_ROWS_DIR)/release/bench/run.test=$$run.log || \
 	        { status=1; echo "FAIL $$run does not count two restarts on release 2.0's RTL"; }; \
 	done; \
-	test $$status -eq 0 && echo "restart hold runs: pass on the patched RTL, two restarts each on release 2.0's"; \
+	test $$status -eq 0 && echo "restart hold runs: pass on the patched RTL, two restarts for one on release 2.0's"; \
 	exit $$status
 
 # Setup and hold of the changed paths on sign-off's extraction
