@@ -62,11 +62,11 @@
 -        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults")
 +        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults"
 +            || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
-+            || test_name == "restart_again")
++            || test_name == "restart_again" || test_name == "restart_old")
              use_generator();
          if (test_name == "registers")
              check_shift_clocks();
-@@ -2091,6 +2108,10 @@
+@@ -2091,6 +2108,11 @@
              "codes":    test_codes();
              "restart":  test_restart();
              "restart_floor": test_restart_floor();
@@ -74,12 +74,13 @@
 +            "restart_code_drop": test_restart_code_drop();
 +            "restart_stall": test_restart_stall();
 +            "restart_again": test_restart_again();
++            "restart_old": test_restart_old();
              "timeout":  test_timeout();
              "faults":   test_faults();
              "gaps":     test_gaps();
 --- a/tb/lag_tb_tests.svh
 +++ b/tb/lag_tb_tests.svh
-@@ -1077,6 +1077,318 @@
+@@ -1077,6 +1077,404 @@
      endtask
  
      // =======================================================================
@@ -392,6 +393,92 @@
 +        for (int k = 0; k < 4; k++)
 +            generator_pace[k] = 255;
 +        report_frames("restart_again");
++    endtask
++
++    // =======================================================================
++    // Old segments of a slow carrier in the hold's first part
++    // =======================================================================
++
++    // Both ends at the defaults, car0 480 core cycles behind car1. A first restart sends
++    // four frames, so the numbering is small again. Once its hold has ended, four
++    // unflagged frames (numbers 4 to 7) go on car0 and the far end restarts at once, with
++    // its new frames on car1. The old segments arrive in the second hold's first part and
++    // must be dropped there. Because they look later than E, a first part that ends early
++    // lets car0's old segments be released in place of the new ones of the same numbers.
++    task automatic test_restart_old();
++        frame_item   item;
++        frame_item   fresh[$];
++        logic [31:0] restarts_before;
++        logic [31:0] dropped_before;
++        logic [31:0] data;
++        int          lost;
++
++        restart_hold_setup(255, 255, 0, 0);
++        set_delays(120, 0, 0, 0);
++        wait_car(400);
++        $display("restart_old: MIN_CODE %0d, TIMEOUT %0d, in use %0d at both ends, car0 delayed 120 clk_car cycles",
++                 min_code_effective(), set_timeout, timeout_effective());
++        snapshot();
++        read_register(REG_RX_RESTARTS, restarts_before);
++
++        // first restart, a short burst on car1
++        far_restart();
++        $display("%0d ns: restart_old: far-end restart 1", $time);
++        for (int n = 0; n < 4; n++)
++            item = far_frame(far_plain_frame(100 + n, 64, 46000 + n), 1, FAULT_NONE, 0);
++        while (far_restart_now())
++            @(posedge clk_core) #1;
++        wait_core(2 * timeout_effective() + 1000);
++        snapshot();
++        read_register(REG_RX_DROPPED, dropped_before);
++
++        // unflagged frames on car0, then the second restart
++        for (int n = 0; n < 4; n++) begin
++            item = far_frame(far_plain_frame(104 + n, 64, 46100 + n), 0, FAULT_NONE, 0);
++            item.may_drop = 1;
++        end
++        far_restart();
++        $display("%0d ns: restart_old: far-end restart 2, old numbers 4 to 7 on car0", $time);
++        for (int n = 0; n < 2; n++) begin
++            item = far_frame(far_plain_frame(108 + n, 64, 46200 + n), 1, FAULT_NONE, 0);
++            fresh.push_back(item);
++        end
++
++        // the rest of the new numbering once the old heads are at car0
++        wait_core(700);
++        for (int n = 2; n < 10; n++) begin
++            item = far_frame(far_plain_frame(108 + n, 64, 46200 + n), 1, FAULT_NONE, 0);
++            fresh.push_back(item);
++        end
++        while (core_cycle < far_lossy_until + 100)
++            @(posedge clk_core) #1;
++        for (int n = 10; n < 18; n++) begin
++            item = far_frame(far_plain_frame(108 + n % 4, 64, 46200 + n), -1, FAULT_NONE, 0);
++            fresh.push_back(item);
++        end
++        generator_flush();
++        wait_core(2 * timeout_effective() + 1000);
++        drain(40000);
++
++        // every new frame out
++        lost = 0;
++        foreach (fresh[i])
++            if (!fresh[i].delivered) begin
++                lost++;
++                fail($sformatf("restart_old: frame %0d of the second restart (number %0d) not delivered",
++                               fresh[i].uid, i));
++            end
++        snapshot();
++        read_register(REG_RX_DROPPED, data);
++        $display("restart_old: RX_DROPPED %0d in the second hold, %0d new frames lost", data - dropped_before, lost);
++        read_register(REG_RX_RESTARTS, data);
++        $display("restart_old: RX_RESTARTS %0d for two far-end restarts", data - restarts_before);
++        if (data - restarts_before != 2)
++            fail($sformatf("restart_old: the near end detected %0d restarts (RX_RESTARTS) where the far end sent two",
++                           data - restarts_before));
++        for (int k = 0; k < 4; k++)
++            generator_pace[k] = 255;
++        report_frames("restart_old");
 +    endtask
 +
 +    // =======================================================================

@@ -13,9 +13,10 @@ ECO2_DESIGN        := $(ECO2)/design.json
 ECO2_LOGS          := $(ECO2)/logs
 
 # Runs of the restart hold's faults (design review rows 19, 20 and 24),
-# and a run of three restarts that the term's mutants fail
+# and the runs of three restarts and of old segments in the hold's first
+# part, which the term's mutants fail
 ECO2_ROWS          := +test=restart_far_code +test=restart_code_drop +test=restart_stall
-ECO2_AGAIN         := +test=restart_again
+ECO2_AGAIN         := +test=restart_again +test=restart_old
 ECO2_ROWS_DIR      := $(ECO2)/rows
 ECO2_OLD_SOURCE    := $(ECO2)/source20
 
@@ -153,8 +154,8 @@ eco2-function: $(ECO2_DESIGN)
 
 # The three runs of the restart hold's faults must pass on the patched copy
 # and fail on release 2.0's RTL with the same bench, each by counting two
-# restarts where the far end sent one. The run of three restarts must pass
-# on the patched copy.
+# restarts where the far end sent one. The runs of three restarts and of
+# old segments must pass on the patched copy.
 $(ECO2_OLD_SOURCE)/patched: $(RTL_FILES) $(wildcard tb/*) eco/eco2_tb.patch | $(ECO2_LOGS)
 	rm -rf $(ECO2_OLD_SOURCE) && mkdir -p $(ECO2_OLD_SOURCE)
 	cp -r rtl tb $(ECO2_OLD_SOURCE)/

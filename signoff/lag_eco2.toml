@@ -14,14 +14,15 @@ gds   = "build/eco2/final/lag_top.gds"
 
 # The bench of the patched copy holds the release's twelve runs, the most
 # that one bench takes. The three runs of the restart hold's faults (design
-# review rows 19, 20 and 24) and the run of three restarts are a second
-# bench of the same top and files.
+# review rows 19, 20 and 24), the run of three restarts and the run of old
+# segments in the hold's first part are a second bench of the same top and
+# files.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["build/eco2/source/tb/lag_tb_pkg.sv", "build/eco2/source/tb/lag_tb.sv"]
 inc      = ["build/eco2/source/tb"]
 plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_stall",
-            "+test=restart_again"]
+            "+test=restart_again", "+test=restart_old"]
 
 # ---------------------------------------------------------------------------
 # Frozen layout
