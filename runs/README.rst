@@ -67,14 +67,18 @@ U       ``release2``          sign-off      0.480     0.000    0.008     3      
 V       ``release2``          sign-off      0.196     0.000    0.015     1                2,062,742     3a09980
 W       ``release2``          sign-off      0.196     0.000    0.015     1         0      2,062,742     514ced7
 X       ``eco2``              ECO sign-off  0.196     0.000    0.015     --        0      2,062,742     938063c
+Y       ``eco2``              sign-off      0.196     0.000    0.015     --        0      2,062,742     86ef0ec
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run W is the current layout and release 2.0: ``make signoff`` from a clean
-clone of commit 514ced7, whose routed DEF is equal to run V's (record
-``release2``). The figures below come from the flow's reports, sign-off
+Run Y is the current layout and release 2.1: ``make signoff`` from a
+clean clone of commit 86ef0ec rebuilt run W's layout (release 2.0) and the
+second ECO on it, which connects 12 spare cells and routes 45 nets again
+and leaves every figure below as in run W (record ``eco2``). Run W is
+``make signoff`` from a clean clone of commit 514ced7, whose routed DEF is
+equal to run V's (record ``release2``). The figures below come from the flow's reports, sign-off
 and the project's checks; the clock figures are ``make check-clocks`` on
 the extraction scaled as sign-off scales it.
 

@@ -211,13 +211,21 @@ release term only (arriving term removed)   caught, ``restart_far_code`` and    
 ``|seg_open`` (RESTART not read)            survived                            caught, 1 / 1 / 2
 ``head_restart[rel_sel]`` (``rel_busy``     survived                            caught, 1 / 2 / 2
 not read)
-renewal also in the hold's first part       survived                            survived
+renewal also in the hold's first part       survived                            survived; caught
+                                                                                by ``restart_old``
 ==========================================  ==================================  ==================
 
 The counts are ``RX_RESTARTS`` after each of the three restarts; the
 patched RTL gives 1 / 2 / 3. ``restart_again`` takes 0.51 s (199 us
-simulated). It is in the second bench and in ``make eco2-rows`` on the
-patched copy; on release 2.0's RTL it is not required to fail.
+simulated). The third mutant, which lets a flagged segment end the hold's
+first part early, survived it too, and ``restart_old`` was added: car0
+is delayed by 480 core cycles and carries four unflagged old frames,
+numbered later than the new expected number, into the first part of a
+second restart's hold. The patched RTL drops them (``RX_DROPPED`` 4) and
+delivers all 18 new frames; the mutant delivers old frames 5 to 7 in place
+of new ones and loses five new frames. It takes 0.38 s (155 us simulated).
+Both runs are in the second bench and in ``make eco2-rows`` on the
+patched copy; on release 2.0's RTL they are not required to fail.
 
 The patched copy's whole bench passes (12 runs, 128 bits per clk_car
 cycle each way), and ``make floor-table`` checks all 256 ``MIN_CODE``
@@ -230,7 +238,7 @@ stop (``model/results.rst``, 5.8).
 ===================
 
 The table compares run W (release 2.0) with run X, the ECO on run W's
-database. Timing is sign-off's, the clock figures ``make check-clocks`` on
+database, whose routed DEF run Y repeats exactly. Timing is sign-off's, the clock figures ``make check-clocks`` on
 the extraction scaled as sign-off scales it.
 
 =============================================  ==============  ==============
@@ -252,3 +260,66 @@ static IR drop, worse rail                     0.046%          0.046%
 DRC markers, LVS                               0, clean        0, clean
 wire length (m)                                2.962           2.967
 =============================================  ==============  ==============
+
+8. Release 2.1
+==============
+
+Run Y is ``make signoff`` from a clean clone of commit 86ef0ec, started
+13:57 and ended 15:05 UTC (68 minutes). It rebuilt release 2.0 from
+``rtl/``, whose routed DEF equals run W's, and the ECO on it, whose routed
+DEF equals run X's. Both sign-off runs and every check of the project on
+the ECO's layout passed in the same run:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 137 s
+    PASS  lvs          11 of 11 items passed, 1438 s
+    PASS  slack        39 of 39 items passed, 1569 s
+    PASS  equiv        6 of 6 items passed, 2429 s
+    PASS  gatesim      24 of 24 items passed, 3052 s
+    PASS  mutants      2 of 2 items passed, 3191 s
+    PASS  drc          3 of 3 items passed, 3197 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lag_eco2: 31 passed; not applicable: lock, levels, faults
+    PASS skew       clk_core, every sink                 0.538 ns  (limit 0.600)
+    CLOCK TABLE PASS
+    SCAN SHIFT PASS: 8 chains, 8352 flops, 2564 shifts
+    XCHECK PASS: 29 control outputs known in 10041 samples over 5020 core cycles
+    CROSSING LIST PASS
+    largest difference -7.5 ps, setup s_axis_tdata[41]
+    spares in use: 12
+    SPARE CHECK PASS
+    SIGNOFF PASS lag: 30 passed; not applicable: lock, frozen, levels, faults
+
+The release's sign-off ran beside the ECO's work on 7 jobs each. In the
+same clone, ``make eco2-views`` and ``make eco2-views-check`` passed
+(``handoff-sdc-check: PASS (tolerance 1 ps)``; the ECO's LEF abstract
+equals release 2.0's), and ``signoff run signoff/lag_eco2.toml --release``
+gave ``SIGNOFF PASS lag_eco2: 31 passed`` in 25 minutes, with the
+project's nine own pending rows in place; the release run did not
+mention them. Sign-off's ``equiv`` proved all 8,352 registers'
+next states and 257 outputs equal to the patched RTL's synthesis, its
+mutants caught 28 of 30 and 20 of 20, coverage reached 100% of lines and
+99.4% of branches, and the gate-level runs passed 24 of 24.
+
+9. Not done
+===========
+
+- The spare check's count of spares in use has no selftest of its own;
+  its selftest removes spares, as for release 2.0, and a copy with spares
+  marked in use was not made. A clean clone's CI caught the first version
+  of that count breaking the selftest's shared reader (fixed in 66bbc6a).
+- The protocol models do not express the release term (the message model
+  releases in one step, the pipeline model has no renewal), so row 24
+  rests on the bench and the argument of section 4.5.
+- The abandoned segment at code 0, a stall longer than 2,680 core cycles,
+  a second far-end restart within a stall and a cfg reset during a hold
+  are not simulated (design review rows 35 to 38).
+- The three restart hold runs, ``restart_again`` and ``restart_old`` are
+  outside sign-off's bench check and gate-level runs, since a bench takes
+  twelve runs at most; coverage, mutants and ``make eco2-rows`` run them.
+- ``make correlate`` still fails on the ECO's layout (34 endpoints over
+  50 ps), since the ECO keeps release 2.0's stages and their extraction.
+- The E loop's slack after the ECO is not reported on its own; the
+  layout's worst setup, 0.196 ns in sign-off, lies elsewhere, and the
+  review put 3.19 ns through ``restart_seen``'s gate on release 2.0.
