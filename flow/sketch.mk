@@ -59,7 +59,7 @@ $(eval $(call sketch_synthesis,sched_after,link_sched,$(addprefix $(SKETCH_SOURC
 
 # The changes' own logic alone: the count stop's renewal term, and the
 # window count at 17 and 18 bits
-$(eval $(call sketch_synthesis,renewal,hold_renew_delta,eco/sketch/hold_renew_delta.v,eco/sketch/hold_renew_delta.v))
+$(eval $(call sketch_synthesis,renewal,eco2_renew,eco/eco2_renew.v,eco/eco2_renew.v))
 $(eval $(call sketch_synthesis,window17,window17,eco/sketch/window17.v,eco/sketch/window17.v))
 $(eval $(call sketch_synthesis,window18,window18,eco/sketch/window18.v,eco/sketch/window18.v))
 
@@ -69,14 +69,14 @@ SKETCH_PAIRS    := reseq:reseq_before/reseq.v:reseq_after/reseq.v \
                    car_deframer:deframer_before/car_deframer.v:deframer_after/car_deframer.v \
                    link_sched:sched_before/link_sched.v:sched_after/link_sched.v
 SKETCH_NETLISTS := $(foreach pair,$(SKETCH_PAIRS),$(addprefix $(SKETCH)/,$(wordlist 2,3,$(subst :, ,$(pair))))) \
-                   $(SKETCH)/renewal/hold_renew_delta.v $(SKETCH)/window17/window17.v $(SKETCH)/window18/window18.v
+                   $(SKETCH)/renewal/eco2_renew.v $(SKETCH)/window17/window17.v $(SKETCH)/window18/window18.v
 
 sketch-synth: $(SKETCH_NETLISTS) flow/sketch_cells.py
 	python3 flow/sketch_cells.py $(addprefix --lib ,$(SYNTH_LIBS)) \
 	    $(foreach pair,$(SKETCH_PAIRS),--pair $(firstword $(subst :, ,$(pair))) \
 	    $(addprefix $(SKETCH)/,$(wordlist 2,3,$(subst :, ,$(pair))))) \
 	    --pair window_count $(SKETCH)/window17/window17.v $(SKETCH)/window18/window18.v \
-	    --added count_stop_logic $(SKETCH)/renewal/hold_renew_delta.v > $(SKETCH_REPORT).new
+	    --added count_stop_logic $(SKETCH)/renewal/eco2_renew.v > $(SKETCH_REPORT).new
 	mv $(SKETCH_REPORT).new $(SKETCH_REPORT)
 	cat $(SKETCH_REPORT)
 
