@@ -48,6 +48,11 @@ equal to the patched RTL's own synthesis.
 2. Mapping
 ==========
 
+Sections 2 to 5 and 7 give run X: the ECO stage and the sign-off of
+``signoff/lag_eco2.toml`` on a copy of run W's build at commit 938063c.
+Run Y, from a clean clone of 86ef0ec, gave the same routed DEF, record of
+changes and flow report, byte for byte.
+
 The table lists the term's cells as synthesis mapped them, the spare each
 became and its place, and the nets they join. Register outputs are named
 by their register; the release netlist's names of those nets are in the
@@ -166,7 +171,12 @@ stages up to release 2.0 keep their extraction; the record
 6. Tests
 ========
 
-The three directed runs of the testbench patch, at the settings of rows
+The restart counts below come from ``make eco2-rows`` in CI from a clean
+clone of 86ef0ec (18 of 18 passed). The hand mutants of the term were run
+with sign-off's bench on copies of the patched RTL in run X's build
+folder: the two halves of the term with the patch of 938063c, the other
+mutants with those of 234fda1 (``restart_again``) and 86ef0ec
+(``restart_old``). The three directed runs of the testbench patch, at the settings of rows
 19, 20 and 24, count ``RX_RESTARTS`` around one far-end restart. Sign-off
 takes at most twelve runs in a bench and release 2.0's has twelve, so the
 three are a second bench of the same top in ``signoff/lag_eco2.toml``
@@ -312,12 +322,20 @@ mutants caught 28 of 30 and 20 of 20, coverage reached 100% of lines and
 - The protocol models do not express the release term (the message model
   releases in one step, the pipeline model has no renewal), so row 24
   rests on the bench and the argument of section 4.5.
+- By reasoning only, not simulated: the release term reads only the
+  released segment's flag, so a flagged segment queued behind a stalled
+  unflagged release on the same carrier does not renew the hold; it needs
+  an old segment arriving late in the hold and a stall over 3 x U. And a
+  far carrier at code 1 sends a word every 1,020 core cycles, so a near
+  end whose timeout in use is below that sees it turn inactive between
+  words, which is why equal settings at both ends stay advised.
 - The abandoned segment at code 0, a stall longer than 2,680 core cycles,
   a second far-end restart within a stall and a cfg reset during a hold
   are not simulated (design review rows 35 to 38).
 - The three restart hold runs, ``restart_again`` and ``restart_old`` are
   outside sign-off's bench check and gate-level runs, since a bench takes
-  twelve runs at most; coverage, mutants and ``make eco2-rows`` run them.
+  twelve runs at most; coverage, mutants and ``make eco2-rows`` run them
+  (``bench_run_limit`` in ``signoff/pending``, added after run Y).
 - ``make correlate`` still fails on the ECO's layout (34 endpoints over
   50 ps), since the ECO keeps release 2.0's stages and their extraction.
 - The E loop's slack after the ECO is not reported on its own; the
