@@ -34,37 +34,36 @@ puts "term netlist: [llength $term_cells] cells"
 # Functional nets
 # ---------------------------------------------------------------------------
 
-# Register outputs by the RTL's register names, with the brackets escaped
-# as the database keeps them: g_deframer[2].u_deframer.in_seg is
-# "g_deframer\[2\].u_deframer.in_seg$_DFFE_PP0P_".
-proc register_net {pattern} {
+# Register outputs by the RTL's register names. The database keeps a
+# register as its name with the brackets escaped and a suffix after "$":
+# g_deframer[2].u_deframer.in_seg is "g_deframer\[2\].u_deframer.in_seg$_DFFE_PP0P_".
+proc register_net {name} {
+    set prefix "[string map {[ \\[ ] \\]} $name]\$"
     set found {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isSequential] && [regexp "^${pattern}\\\$" [$inst getName]]} {
+        if {[[$inst getMaster] isSequential] && [string first $prefix [$inst getName]] == 0} {
             lappend found [[$inst findITerm Q] getNet]
         }
     }
     if {[llength $found] != 1} {
-        error "eco2.tcl: [llength $found] registers match $pattern"
+        error "eco2.tcl: [llength $found] registers named $name"
     }
     return [lindex $found 0]
 }
 
 set port_nets [dict create]
 for {set car 0} {$car < 4} {incr car} {
-    set deframer "g_deframer\\\\\\\[$car\\\\\\\]\\.u_deframer"
-    dict set port_nets "seg_open\[$car\]"     [register_net "${deframer}\\.in_seg"]
-    dict set port_nets "seg_restart\[$car\]"  [register_net "${deframer}\\.seg_hdr\\\\\\\[15\\\\\\\]"]
-    dict set port_nets "head_restart\[$car\]" \
-        [register_net "u_reseq\\.g_head\\\\\\\[$car\\\\\\\]\\.header\\\\\\\[8\\\\\\\]"]
-    lappend head_valid [register_net "u_reseq\\.head_valid\\\\\\\[$car\\\\\\\]"]
+    dict set port_nets "seg_open\[$car\]"     [register_net "g_deframer\[$car\].u_deframer.in_seg"]
+    dict set port_nets "seg_restart\[$car\]"  [register_net "g_deframer\[$car\].u_deframer.seg_hdr\[15\]"]
+    dict set port_nets "head_restart\[$car\]" [register_net "u_reseq.g_head\[$car\].header\[8\]"]
+    lappend head_valid [register_net "u_reseq.head_valid\[$car\]"]
 }
-dict set port_nets rel_busy       [register_net {u_reorder\.rel_busy}]
-dict set port_nets "rel_sel\[0\]" [register_net "u_reorder\\.rel_sel\\\\\\\[0\\\\\\\]"]
-dict set port_nets "rel_sel\[1\]" [register_net "u_reorder\\.rel_sel\\\\\\\[1\\\\\\\]"]
-dict set port_nets hold           [register_net {u_reseq\.hold}]
-dict set port_nets "hold_part\[0\]" [register_net "u_reseq\\.hold_part\\\\\\\[0\\\\\\\]"]
-dict set port_nets "hold_part\[1\]" [register_net "u_reseq\\.hold_part\\\\\\\[1\\\\\\\]"]
+dict set port_nets rel_busy         [register_net u_reorder.rel_busy]
+dict set port_nets "rel_sel\[0\]"   [register_net "u_reorder.rel_sel\[0\]"]
+dict set port_nets "rel_sel\[1\]"   [register_net "u_reorder.rel_sel\[1\]"]
+dict set port_nets hold             [register_net u_reseq.hold]
+dict set port_nets "hold_part\[0\]" [register_net "u_reseq.hold_part\[0\]"]
+dict set port_nets "hold_part\[1\]" [register_net "u_reseq.hold_part\[1\]"]
 
 # The flagged-head term |(head_valid & head_restart) has no name of its
 # own. It is the net whose logic reads all eight of those register outputs

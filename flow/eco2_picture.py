@@ -8,25 +8,14 @@ import re
 import struct
 import zlib
 
+import spare_check
+
 COLOURS = {"back": (20, 20, 28), "macro": (55, 75, 150), "spare": (110, 110, 120),
            "term": (230, 60, 50), "port": (240, 170, 40), "used": (255, 255, 255)}
 
 
 def stop(text):
     raise SystemExit("eco2_picture.py: " + text)
-
-
-def macro_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_changes(path):
@@ -46,21 +35,10 @@ def read_changes(path):
     return used, term_nets, port_nets
 
 
-def read_def(path, nets_wanted):
-    """Units, die, components and the wire segments of the wanted nets."""
-    text = open(path).read()
+def read_wires(path, nets_wanted):
+    """Wire segments in um of the wanted nets of a routed DEF."""
+    text = spare_check.read_text(path)
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(
-        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-
-    start = text.index("\nCOMPONENTS")
-    end = text.index("END COMPONENTS", start)
-    components = []
-    for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
-                             text[start:end]):
-        components.append((match.group(1), match.group(2), int(match.group(3)) / units,
-                           int(match.group(4)) / units, match.group(5)))
-
     start = text.index("\nNETS")
     end = text.index("END NETS", start)
     segments = {}
@@ -84,7 +62,7 @@ def read_def(path, nets_wanted):
     missing = sorted(nets_wanted - set(segments))
     if missing:
         stop("no routing found for %s" % ", ".join(missing[:4]))
-    return die, components, segments
+    return segments
 
 
 def write_png(path, width, height, pixels):
@@ -110,8 +88,12 @@ def main():
     args = parser.parse_args()
 
     used, term_nets, port_nets = read_changes(args.changes)
-    sizes = macro_sizes(args.lef)
-    die, components, segments = read_def(args.def_path, term_nets | port_nets)
+    macros = spare_check.read_lefs(args.lef)
+    units, die, placed = spare_check.read_def(args.def_path)
+    die = [value / units for value in die]
+    components = [(name, master, x / units, y / units, orientation)
+                  for name, master, x, y, orientation in placed]
+    segments = read_wires(args.def_path, term_nets | port_nets)
 
     scale = args.width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale) + 1
@@ -128,8 +110,8 @@ def main():
 
     # macros, then every spare as a dot
     for name, master, x, y, orientation in components:
-        if master.startswith("RM_") and master in sizes:
-            width, depth = sizes[master]
+        if master.startswith("RM_") and master in macros:
+            width, depth = macros[master]["width"], macros[master]["height"]
             if orientation in ("E", "W", "FE", "FW"):
                 width, depth = depth, width
             box(x, y, x + width, y + depth, COLOURS["macro"])

@@ -9,11 +9,6 @@ file mkdir $stage_dir
 
 # The changed paths end at the hold registers, whose D inputs the count
 # stop's term reaches through the two loads that it took over.
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
 read_db $::env(STAGE_IN)
 set ends {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import functools
 import math
 import re
 import sys
@@ -23,6 +24,8 @@ def stop(text):
     sys.exit("spare_check.py: " + text)
 
 
+# Kept, because a DEF is parsed for its components and again for its nets.
+@functools.lru_cache(maxsize=2)
 def read_text(path):
     try:
         with open(path) as handle:
