@@ -146,15 +146,7 @@ help:
 	@echo "make check-spares              spare cells of the final layout by kind and reach"
 	@echo "make check-spares-selftest     the spare check on a DEF with spares taken out"
 	@echo "make spare-picture             picture of the spare clusters as doc/layout_spares.png"
-	@echo "make sketch-synth              trial synthesis of the restart hold sketch, cells by kind"
-	@echo "make sketch-bench              the testbench on the sketch's patched copy"
-	@echo "make eco2                      second ECO, the count stop from spares, on release 2.0's layout"
-	@echo "make eco2-function             the patched copy's bench, as CI runs it"
-	@echo "make eco2-timing               changed paths of the ECO on sign-off's extraction"
-	@echo "make eco2-views                hand-off views of the ECO's layout into build/eco2/views"
-	@echo "make eco2-views-check          the ECO's views and hand-off SDC checked"
-	@echo "make eco2-checks               the project's own checks on the ECO's layout"
-	@echo "make eco2-picture              picture of the used spares and their wires"
+	@echo "make restart-rows              the extra bench's restart runs with sign-off's bench"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -347,38 +339,29 @@ routed-picture: $(FINAL_DEF) flow/image.tcl
 
 SIGNOFF_OUT     ?= build/signoff/lag
 SIGNOFF_JOBS    ?= 8
-SIGNOFF_SIDE_JOBS ?= 7
 SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
 SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check check-spares
 
-# Everything from synthesis on is rebuilt, then the second ECO on it, and
-# the sign-off command runs on both layouts, with the project's own checks
-# on the ECO's; all must pass. The Liberty views of each layout are built
-# from sign-off's extraction before its whole run, which compares them with
+# Everything from synthesis on is rebuilt, then the sign-off command and the
+# project's own checks run, and all must pass. The Liberty views are built
+# from sign-off's extraction before the whole run, which compares them with
 # the committed copies, and the Liberty check reads the same extraction, so
-# that the views are not written twice. The release's sign-off runs beside
-# the ECO's work, each on part of the cores.
+# that the views are not written twice.
 SIGNOFF_PRE     ?= build/signoff/pre
-SIGNOFF_LOG     ?= build/signoff/lag.log
 
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(ECO2) build/views $(SIGNOFF_LOG)
 	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
+	rm -rf build/views
 	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PRE)
 	$(MAKE) liberty LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics
-	status=0; \
-	signoff run signoff/lag.toml -j $(SIGNOFF_SIDE_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
-	$(MAKE) eco2 && \
-	signoff run signoff/lag_eco2.toml -j $(SIGNOFF_SIDE_JOBS) --only parasitics --out $(ECO2_SIGNOFF_PRE) && \
-	$(MAKE) liberty $(ECO2_VIEW_VARS) || status=1; \
-	test $$status -ne 0 || signoff run signoff/lag_eco2.toml -j $(SIGNOFF_SIDE_JOBS) \
-	    --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	test $$status -ne 0 || $(MAKE) --no-print-directory eco2-checks || status=1; \
-	wait $$release || { status=1; echo "FAIL sign-off of release 2.0's layout"; }; \
-	cat $(SIGNOFF_LOG); exit $$status
+	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics || \
+	        { status=1; echo "FAIL $$check"; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -509,4 +492,4 @@ xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
-        flow/sketch.mk flow/eco2.mk flow/floor_table.mk
+        flow/floor_table.mk flow/restart_rows.mk

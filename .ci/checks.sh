@@ -19,9 +19,8 @@ check() {
 
 # Four groups side by side, within the machine's 15 cores: the sign-off
 # function checks, the two other header windows with the floor table, the
-# second ECO's patched bench with its restart hold runs, and the flow
-# through global placement with the checks that read its results, the
-# spare cells' among them.
+# extra bench's restart runs, and the flow through global placement with
+# the checks that read its results, the spare cells' among them.
 (
     check function signoff run signoff/lag.toml -j 6 --only lock,design,bench,coverage,mutants \
         --out build/ci/function
@@ -33,8 +32,7 @@ check() {
     check floor-table-selftest make floor-table-selftest
 ) &
 (
-    check eco2-function make eco2-function
-    check eco2-rows make eco2-rows
+    check restart-rows make restart-rows
 ) &
 (
     check flow make ci-flow
@@ -54,7 +52,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in function windows-24 windows-48 floor-table floor-table-selftest eco2-function eco2-rows flow spares spares-selftest equivalence early floorplan floorplan-selftest \
+for name in function windows-24 windows-48 floor-table floor-table-selftest restart-rows flow spares spares-selftest equivalence early floorplan floorplan-selftest \
             scan-shift scan-shift-selftest xcheck xcheck-selftest; do
     if [ ! -f "build/ci/$name.result" ]; then
         failed=$((failed + 1))

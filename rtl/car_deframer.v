@@ -33,6 +33,7 @@ module car_deframer #(
     output wire        word_seen,
     output wire        seg_open,
     output wire [11:0] seg_seq,
+    output wire        seg_restart,
     output wire        seg_bad
 );
 
@@ -338,9 +339,10 @@ module car_deframer #(
     // Resequencer status
     // =======================================================================
 
-    assign word_seen = word_in;
-    assign seg_open  = in_seg;
-    assign seg_seq   = seg_hdr[31:20];
-    assign seg_bad   = end_trunc | hdr_reject | bad_late;
+    assign word_seen   = word_in;
+    assign seg_open    = in_seg;
+    assign seg_seq     = seg_hdr[31:20];
+    assign seg_restart = seg_hdr[15];
+    assign seg_bad     = end_trunc | hdr_reject | bad_late;
 
 endmodule

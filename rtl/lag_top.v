@@ -590,6 +590,7 @@ module lag_top #(
     wire [3:0]   rx_word_seen;
     wire [3:0]   rx_seg_open;
     wire [47:0]  rx_seg_seq;
+    wire [3:0]   rx_seg_restart;
     wire [3:0]   rx_seg_bad;
 
     // reorder buffer and resequencer
@@ -598,6 +599,7 @@ module lag_top #(
     wire [4:0]   rx_rel_words;
     wire         rx_rel_credit;
     wire         rx_rel_busy;
+    wire [1:0]   rx_rel_sel;
     wire         rx_rel_issue;
     wire [3:0]   rx_drop;
     wire [19:0]  rx_drop_words;
@@ -611,29 +613,30 @@ module lag_top #(
             car_deframer #(
                 .SLOT (k)
             ) u_deframer (
-                .clk_car   (clk_car_g),
-                .rst_car_n (rst_car_sn),
-                .clk       (clk_core_g),
-                .rst_n     (rst_core_sn),
-                .scan_en   (scan_en),
-                .car_phase (car_phase),
-                .rx_data   (car_rx_data[32 * k +: 32]),
-                .rx_valid  (car_rx_valid[k]),
-                .rx_sof    (car_rx_sof[k]),
-                .buf_resv  (rx_resv[k]),
-                .buf_pay   (rx_pay[k]),
-                .buf_fill  (rx_fill[k]),
-                .buf_space (rx_space[k]),
-                .pay_pend  (rx_pay_pend[k]),
-                .pay_data  (rx_pay_data[64 * k +: 64]),
-                .pay_ack   (rx_pay_ack[k]),
-                .fill_pend (rx_fill_pend[k]),
-                .fill_data (rx_fill_data[38 * k +: 38]),
-                .fill_ack  (rx_fill_ack[k]),
-                .word_seen (rx_word_seen[k]),
-                .seg_open  (rx_seg_open[k]),
-                .seg_seq   (rx_seg_seq[12 * k +: 12]),
-                .seg_bad   (rx_seg_bad[k])
+                .clk_car     (clk_car_g),
+                .rst_car_n   (rst_car_sn),
+                .clk         (clk_core_g),
+                .rst_n       (rst_core_sn),
+                .scan_en     (scan_en),
+                .car_phase   (car_phase),
+                .rx_data     (car_rx_data[32 * k +: 32]),
+                .rx_valid    (car_rx_valid[k]),
+                .rx_sof      (car_rx_sof[k]),
+                .buf_resv    (rx_resv[k]),
+                .buf_pay     (rx_pay[k]),
+                .buf_fill    (rx_fill[k]),
+                .buf_space   (rx_space[k]),
+                .pay_pend    (rx_pay_pend[k]),
+                .pay_data    (rx_pay_data[64 * k +: 64]),
+                .pay_ack     (rx_pay_ack[k]),
+                .fill_pend   (rx_fill_pend[k]),
+                .fill_data   (rx_fill_data[38 * k +: 38]),
+                .fill_ack    (rx_fill_ack[k]),
+                .word_seen   (rx_word_seen[k]),
+                .seg_open    (rx_seg_open[k]),
+                .seg_seq     (rx_seg_seq[12 * k +: 12]),
+                .seg_restart (rx_seg_restart[k]),
+                .seg_bad     (rx_seg_bad[k])
             );
         end
     endgenerate
@@ -657,6 +660,7 @@ module lag_top #(
         .rel_words    (rx_rel_words),
         .rel_credit   (rx_rel_credit),
         .rel_busy     (rx_rel_busy),
+        .rel_sel      (rx_rel_sel),
         .rel_issue    (rx_rel_issue),
         .drop         (rx_drop),
         .drop_words   (rx_drop_words),
@@ -680,6 +684,7 @@ module lag_top #(
         .word_seen       (rx_word_seen),
         .seg_open        (rx_seg_open),
         .seg_seq         (rx_seg_seq),
+        .seg_restart     (rx_seg_restart),
         .seg_bad         (rx_seg_bad),
         .rob_rd_data     (rob_rd_data),
         .head_load       (rx_head_load),
@@ -687,6 +692,7 @@ module lag_top #(
         .queued          (rx_queued),
         .rel_issue       (rx_rel_issue),
         .rel_busy        (rx_rel_busy),
+        .rel_sel         (rx_rel_sel),
         .free_low        (rx_free_low),
         .rel_start       (rx_rel_start),
         .rel_car         (rx_rel_car),

@@ -25,6 +25,7 @@ module reorder_buf (
     input  wire [4:0]   rel_words,
     input  wire         rel_credit,
     output reg          rel_busy,
+    output reg  [1:0]   rel_sel,
     output wire         rel_issue,
     input  wire [3:0]   drop,
     input  wire [19:0]  drop_words,
@@ -254,7 +255,6 @@ module reorder_buf (
     reg [3:0]  head_busy;
     reg [35:0] seg_count;
     reg [19:0] skip_left;
-    reg [1:0]  rel_sel;
     reg [4:0]  rel_left;
 
     // operation of the cycle: head fetch, release word or skip

@@ -13,6 +13,7 @@ module reseq (
     input  wire [3:0]   word_seen,
     input  wire [3:0]   seg_open,
     input  wire [47:0]  seg_seq,
+    input  wire [3:0]   seg_restart,
     input  wire [3:0]   seg_bad,
 
     // reorder buffer
@@ -22,6 +23,7 @@ module reseq (
     input  wire [3:0]   queued,
     input  wire         rel_issue,
     input  wire         rel_busy,
+    input  wire [1:0]   rel_sel,
     input  wire         free_low,
     output wire         rel_start,
     output reg  [1:0]   rel_car,
@@ -130,13 +132,20 @@ module reseq (
     wire [3:0] active;
 
     wire       hold_drop;
+    wire       flagged_due;
     wire       hold_renew;
     wire [3:0] old;
     wire       restart_seen;
     wire       normal;
 
+    // A flagged segment that is still arriving, or whose release waits on
+    // m_axis, renews the hold as its head does. A count that only paused
+    // could resume one cycle short of its end while the head is still up to
+    // 13 cycles away. No head is fetched for the carrier under release, so
+    // its header register still holds the released segment's RESTART.
+    assign flagged_due  = |(seg_open & seg_restart) | (rel_busy & head_restart[rel_sel]);
     assign hold_drop    = hold & (hold_part == 2'd0);
-    assign hold_renew   = hold & (hold_part != 2'd0) & |(head_valid & head_restart);
+    assign hold_renew   = hold & (hold_part != 2'd0) & (|(head_valid & head_restart) | flagged_due);
     assign old          = head_valid & ~head_restart & {4{hold_drop}};
     assign restart_seen = ~hold & |(head_valid & head_restart);
     assign normal       = ~acquiring & ~restart_seen;

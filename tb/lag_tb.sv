@@ -1238,6 +1238,9 @@ module lag_tb;
     int           far_next_carrier;
     int           far_bad_sent;
     longint       far_lossy_until;
+    // the far end's MIN_CODE, 0 for the near end's; only the generator's restart
+    // window follows it (its length, and which carriers count as up)
+    int           far_min_code;
 
     localparam int FAULT_NONE         = 0;
     localparam int FAULT_FLIP         = 1;
@@ -1361,11 +1364,22 @@ module lag_tb;
         return item;
     endfunction
 
+    function automatic int far_min_code_effective();
+        return far_min_code > 0 ? far_min_code : min_code_effective();
+    endfunction
+
+    // TIMEOUT's use at the far end, the same TIMEOUT raised to the floor of its MIN_CODE
+    function automatic int far_timeout_effective();
+        int floor;
+        floor = timeout_floors[far_min_code_effective()];
+        return set_timeout < floor ? floor : set_timeout;
+    endfunction
+
     // the far end's window, 2 x TIMEOUT's use + 8 cycles with a carrier up
     function automatic void far_restart();
         far_table.clear();
         far_seq = 0;
-        far_restart_until = core_cycle + 2 * timeout_effective() + 8;
+        far_restart_until = core_cycle + 2 * far_timeout_effective() + 8;
         far_lossy_until   = core_cycle + 4 * 400;
         for (int i = 0; i < 512; i++)
             far_risk[i] = -2;
@@ -1373,7 +1387,7 @@ module lag_tb;
 
     function automatic bit far_carrier_up();
         for (int k = 0; k < 4; k++)
-            if (line_from_generator[k] && generator_pace[k] >= min_code_effective())
+            if (line_from_generator[k] && generator_pace[k] >= far_min_code_effective())
                 return 1;
         return 0;
     endfunction
@@ -1899,6 +1913,7 @@ module lag_tb;
         far_next_carrier = 0;
         far_bad_sent = 0;
         far_lossy_until = 0;
+        far_min_code = 0;
         generator_keepalive = 0;
         frames_delivered = 0;
         frames_cut = 0;
@@ -2076,7 +2091,9 @@ module lag_tb;
         bench_init();
         $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
         check_vectors_run();
-        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults")
+        if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults"
+            || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
+            || test_name == "restart_again" || test_name == "restart_old")
             use_generator();
         if (test_name == "registers")
             check_shift_clocks();
@@ -2091,6 +2108,11 @@ module lag_tb;
             "codes":    test_codes();
             "restart":  test_restart();
             "restart_floor": test_restart_floor();
+            "restart_far_code": test_restart_far_code();
+            "restart_code_drop": test_restart_code_drop();
+            "restart_stall": test_restart_stall();
+            "restart_again": test_restart_again();
+            "restart_old": test_restart_old();
             "timeout":  test_timeout();
             "faults":   test_faults();
             "gaps":     test_gaps();
