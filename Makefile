@@ -52,7 +52,7 @@ ROUTED_IMAGE    := $(BUILD)/final/$(TOP).png
 # when they change, so that make restarts from the first stage concerned.
 SETTINGS        := $(BUILD)/settings
 SYNTH_VARS      := TOP RTL_FILES FLOW_SDC SLOW_LIBS TECH_LEF SC_LEF MACRO_LEFS DONT_USE THREADS
-LAYOUT_VARS     := TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS RC_FILE DONT_USE THREADS FLOW_SDC
+LAYOUT_VARS     := TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS PLATFORM_RC_FILE RC_FILE DONT_USE THREADS FLOW_SDC
 FLOORPLAN_VARS  := UTILIZATION ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH \
                    KEEPOUT_HEIGHT MACRO_CHANNEL WEST_MARGIN EAST_MARGIN TOP_MARGIN \
                    BOTTOM_MARGIN MACRO_HALO CLOCK_CENTRE PIN_LAYER_HOR PIN_LAYER_VER SCAN_TWINS
@@ -96,8 +96,8 @@ $(eval $(call settings_rule,final,$(FINAL_VARS)))
 .PHONY: FORCE
 FORCE:
 
-COMMON          := flow/common.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
-PD_COMMON       := flow/corners.tcl flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
+COMMON          := flow/common.tcl flow/rc.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
+PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
 .PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \

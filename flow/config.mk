@@ -24,7 +24,9 @@ export SLOW_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                        $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
+# Wire parasitics of the platform, via resistance of the technology LEF
+export PLATFORM_RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export RC_FILE       = flow/rc.tcl
 export RCX_RULES     = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # The rules are nominal. Sign-off takes their capacitance 12% up at the slow
 # corner and 12% down at the fast one, and so does the flow.

@@ -1,0 +1,299 @@
+.. ===========================================================================
+.. release_notes.rst - releases 1.0 to 2.1 of the block
+.. ===========================================================================
+
+=====================================
+Release notes, releases 1.0 to 2.1
+=====================================
+
+Section 1 is the status of the block as the README gave it at release 2.1,
+and section 2 the open items of that release, both unchanged. The make
+targets that they name belong to the commit of each release; some of them
+left the build when release 2.1's change was folded into the RTL, and a
+release is rebuilt from its own commit (``git checkout 86ef0ec`` and
+``make signoff`` for release 2.1).
+
+1. Status at release 2.1
+========================
+
+The block is **signed off** at release 2.1, commit 86ef0ec. ``make
+signoff`` from a clean clone of that commit (run Y) rebuilt release 2.0
+and the second ECO on it, and gave ``SIGNOFF PASS lag: 30 passed`` and
+``SIGNOFF PASS lag_eco2: 31 passed``; every check of the project
+passed on the ECO's layout in the same run: the clock checks in both modes
+at both corners, the clock tables, the scan shift through all eight
+chains, the four-state run, the crossing list, the Liberty views against
+flat timing and the spare cells' count and reach. It took 68
+minutes. In its clone, ``make eco2-views`` and ``make eco2-views-check``
+passed, and ``signoff run signoff/lag_eco2.toml --release`` gave
+``SIGNOFF PASS lag_eco2: 31 passed`` in 25 minutes, with the
+project's nine own pending rows in place; the release run did not
+mention them (record ``runs/eco2.rst``).
+
+Release 2.1 changes one behaviour, the restart hold (specification,
+section 4.5; interface document, section 2). The hold is now also renewed
+while a segment with RESTART is arriving or its release is under way or
+waits for m_axis (the count stop), so one far-end restart is detected once
+where release 2.0 could detect it twice: a far end at a lower
+``MIN_CODE``, a code fall on the last flagged segment of the far end's
+window, and m_axis held not ready during a hold (design review, rows 19,
+20 and 24). The change is a metal-only ECO on release 2.0's routed
+database (``flow/eco2.tcl``): 12 spare cells in six clusters are connected
+and 45 nets routed again, and no cell is added, removed, moved or resized,
+as sign-off's ``frozen`` check confirms (``signoff/lag_eco2.toml``). The
+RTL and testbench of release 2.0 stay in ``rtl/`` and ``tb/``; the change
+is ``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch``, applied to a copy.
+Three directed runs fail on release 2.0's RTL with two restarts and pass
+on the patched RTL with one (``make eco2-rows``), and two more
+(``restart_again``, ``restart_old``) catch hand mutants of the new term
+that the other runs let pass. Timing, clocks, IR drop
+and power are those of release 2.0 within 1 ps and 0.01 mW. The cause of
+the flow's hold correlation miss was found on release 2.0's database: the
+flow's extraction gives the vias a tenth of the technology LEF's
+resistance (``runs/correlation.rst``, section 4); the ECO stage times as
+sign-off extracts.
+
+**Release 2.0** is commit 514ced7 (run W): ``make signoff`` from a clean
+clone gave ``SIGNOFF PASS lag: 30 passed`` with every check of the project
+in 48 minutes, and in its clone the views, their checks and ``signoff run
+signoff/lag.toml --release`` (``SIGNOFF PASS lag: 30 passed``, 23 minutes)
+passed, with the project's nine own pending rows in place (record
+``runs/release2.rst``). CI from a clean clone of 514ced7 passed, 14 of 14,
+in 14 minutes beside run W. ``make signoff`` at release 2.1 still rebuilds
+release 2.0's layout from ``rtl/`` and signs it off first.
+
+Release 2.0 lays the block out again from release 1.3's function, with
+spare cells for metal-only ECOs. The RTL and testbench hold release 1.3's
+change (the ``TIMEOUT`` floor and the run ``restart_floor``), so the ECO
+stage has left the build. 1,644 spare cells of twelve kinds stand in 79
+clusters, one in every 200 um bin that holds logic or a port, with more
+around the resequencer and the register block; every standard cell has a
+spare of each kind within 450 um (specification, section 7.1; integration
+notes, section 14). Their mix covers a repeat of the first ECO beside the
+register block, the sketched count stop that would close the open restart
+hold cases (10 cells, ``eco/sketch``), and a reserve of 3% of the placed
+logic. The routed repair now times on the flow's own scaled extraction and
+a trim takes back the hold buffers that it places beyond need, and the divided clock
+trees' upper buffers are sized up. The spares cost 2.5% of the cell area
+and about 1 uW of leakage; the worst setup slack falls from 0.445 to
+0.196 ns and the power at the workload is 63.50 mW against 63.57.
+
+**Release 1.3** is commit 35d338e, and ``make signoff`` from that commit
+rebuilds it (release 1.2's layout and the ECO on it). In the clone of run R, ``make
+eco1-views`` and ``make eco1-views-check`` (the views' checks and the
+hand-off SDC check) passed, and ``signoff run signoff/lag_eco1.toml
+--release`` gave ``SIGNOFF PASS lag_eco1: 31 passed`` in 45 minutes, with
+the project's eight own pending rows in place; the release run did not
+mention them (record ``runs/eco1.rst``, section 6).
+
+Release 1.3 changes one behaviour: the use of ``TIMEOUT`` is raised to a
+floor set by ``MIN_CODE``, F = 842 to 5,372 core cycles (936 at the default
+``MIN_CODE``), which the restart hold's renewal needs (specification,
+section 4.5; interface document, section 2). ``TIMEOUT`` reads back as
+written, and the default of 1,140 stays in use from ``MIN_CODE`` 8 up. The
+RTL and testbench of release 1.2 stay in ``rtl/`` and ``tb/``; the change is
+two patches in ``eco/``, applied to a copy, and a scripted ECO stage on the
+routed database of release 1.2 (``flow/eco1.tcl``). It adds 179 cells,
+removes and moves none, reroutes 314 nets and keeps ports, pins, outline,
+clock tree and placement, as sign-off's ``frozen`` check confirms; the
+layout is judged by its own configuration, ``signoff/lag_eco1.toml``, with
+the block's limits. Timing, clocks, IR drop and power are within 1% of
+release 1.2, and the worst setup slack stays 0.445 ns. A new testbench run,
+``restart_floor``, fails on release 1.2's RTL and passes on the patched
+RTL. The ECO's review found cases that the floor does not cover; they are
+listed below.
+
+**Release 1.2** is commit 60b0fe8. ``make signoff`` from a clean clone of
+it (run P) gave ``SIGNOFF PASS lag: 30 passed``, and every check of the
+project passed in the same run, in 48 minutes; CI from a clean clone of
+60b0fe8 passed, 12 of 12, in 11 minutes. In the clone of run P, ``make views``,
+``make views-check`` and ``make handoff-sdc-check`` passed, and
+``signoff run signoff/lag.toml --release`` gave
+``SIGNOFF PASS lag: 30 passed`` in 22 minutes, with the project's five own
+pending rows in place; the release run did not mention them (record
+``runs/area_recovery.rst``, section 6). Later commits record these runs and
+tidy the placement and clock tree scripts (a0b6d1e, 610a4a1), after which
+the flow from synthesis gives a scan netlist and routed layout equal to run
+P's.
+
+Release 1.2 recovers area on the frozen RTL with flow changes only (record
+``runs/area_recovery.rst``). Standard cells as placed fall from 39,224 to
+36,075 and in the routed layout from 42,368 to 39,201, and the standard-cell
+area by 1.1%. Synthesis keeps the best of four seeded builds, constant SRAM
+pins share tie cells, the scan enable tree and the large reset trees are
+built once at the fanout limit and kept out of repair, placement leaves the
+netlist to repair after it, and the divided clock trees are balanced in
+shift mode as well. The aim of 36,000 cells as placed is missed by 75, and
+power at the workload is 0.56 mW (0.9%) above release 1.1, where no rise
+was aimed at. Sign-off setup slack is 0.445 ns, against 0.775 ns in
+release 1.1. ``make cell-classes`` accounts for the cells by class, and the
+integration notes' clock tables are generated (``doc/clocks.inc``).
+
+**Release 1.1** is commit cbb2851 (run L), signed off in the same way in
+46 minutes. In the clone of run L, ``make views``
+and the views' own checks passed, and ``signoff run signoff/lag.toml
+--release`` gave ``SIGNOFF PASS lag: 30 passed`` with the project's four
+own pending rows in place; the release run did not mention them (record
+``runs/closure_signoff.rst``, section 7). Commits after it tidied the tap
+tuning of the clock tree script (b7ec785, 91fe5a9) with a routed layout
+equal to run L's.
+
+Release 1.1 changes the clocking of the SRAMs: their clock pins lead the
+core registers by 0.3 ns instead of 0.8 to 1.4 ns, so that the clk_core
+domain keeps within its 0.6 ns skew with the SRAM clock pins counted, and
+271 delay cells at the macro pins take over the input hold that the lead
+covered before (record ``runs/sram_clock.rst``). The Liberty views, the
+crossing list and the integration notes' clock figures follow the new
+layout.
+
+**Release 1.0** is commit 2830333 (run H, repeated as run I at e7d1193).
+Its sign-off run and release run passed, but it **missed the skew target**:
+the project's clock check then left the SRAM clock pins out of the skew,
+and the table of this file gave the registers' spread as the domain's.
+Counted with them, its clk_core domain spans 1.503 ns at the slow corner in
+both modes against 0.6 ns (run J, the corrected check on that layout).
+
+The RTL was frozen at commit f648d39. Two changes followed, each with its
+reason in the commit message: the CRC-7 of the segment header in one module
+(8fb870a, proven equal to the frozen RTL), and the restart hold's renewal
+with an assertion of the overdue pause in the scheduler (6701f43, from the
+protocol model's finding 5.2). Releases 1.1 and 1.2 change no RTL, and
+release 1.3 kept ``rtl/`` as released, with its change as a patch;
+release 2.0 holds that change in ``rtl/`` and ``tb/``.
+
+The targets of the specification are compared below with the measured
+results of run Y, ``make signoff`` from a clean clone of commit 86ef0ec
+(release 2.1, the ECO's layout, record ``runs/eco2.rst``), unless the row
+names another run. The clock figures are those of run Y's ``make
+check-clocks`` on the ECO's layout, on the flow's extraction scaled as
+sign-off scales it; the Sinks column says what each counts.
+
+===================================  ==========================  ========================  ============================
+Target                               Specification               Measured                  Run, sinks counted
+===================================  ==========================  ========================  ============================
+Throughput, TX and RX                128 bits per clk_car cycle  128 and 128               run Y, patched bench
+Throughput, 24 and 48-byte windows   128 bits per clk_car cycle  128 and 128 at both       CI at 47fd6eb
+TX lookup, beat 2 to first word      at most 7 core cycles       6                         transmit unit bench, 1f6b172
+Cells as placed                      about 31,000                36,172 of logic and       run W (32,569 synthesized)
+                                                                 2,116 spares and ties
+                                                                 before the tree
+Utilization at floorplan             52%                         52.2%                     run W
+Setup slack, both modes and corners  at least 0                  +0.196 ns                 run Y
+Hold slack, both modes and corners   at least 0                  +0.015 ns                 run Y
+Insertion delay, slow corner         at most 2.7 ns              2.469 ns                  run Y, every register and
+                                                                                           SRAM clock pin
+Skew within a domain                 at most 0.6 ns              0.538 ns (clk_core and    run Y, every register and
+                                                                 scan_clk, slow corner;    SRAM clock pin of the
+                                                                 0.199 fast)               domain, both modes
+Skew, clk_core to divided clocks     at most 0.6 ns              0.187 ns                  run Y, the two registers of
+                                                                                           each crossing path
+Forwarded clocks to their registers  at most 0.6 ns              0.220 ns                  run Y, the port registers
+                                                                                           of each forwarded clock
+Static IR drop per rail              at most 3%                  0.046%                    run Y
+DRC and LVS                          clean                       0 markers, clean          run Y
+Spare cells, count and reach         section 7.1, 450 um         all 12 kinds, 411 um,     run Y, every standard cell
+                                                                 12 in use
+Restart hold, rows 19, 20 and 24     one restart each            1, 1 and 1 (2, 2 and 2    CI at 86ef0ec, make
+                                                                 on release 2.0)           eco2-rows
+Mutants caught, all and control      26 of 30, 14 of 20          28 of 30, 20 of 20        run Y
+Gate-level simulation                every run passes            24 of 24 items            run Y
+Liberty views against flat timing    within 20 ps                within 7.5 ps             run Y, liberty-check
+===================================  ==========================  ========================  ============================
+
+In release 1.0 the same clock check, counting the SRAM clock pins, reads
+1.503 ns of skew (0.311 ns for the registers alone) and 2.524 ns of
+insertion delay (run J).
+
+2. Open items at release 2.1
+============================
+
+
+The items below are open. None fails a check of sign-off or of
+``make signoff``. Those that miss a target or a check of the project's own
+stand in ``signoff/pending`` with their figures, under keys of the
+project's own (``correlate``, ``cells_as_placed``, ``code_drop_8us``,
+``equivalence_24``, ``skew_divider_roots``, ``power_workload``,
+``sram_lead_budget``, ``restart_hold_limits``, ``window_count_wrap`` and,
+added after run Y, ``bench_run_limit``).
+
+- **Flow timing against sign-off.** ``make correlate`` times sign-off's 20
+  worst setup and hold endpoints of each mode in the flow's session: 46 of
+  80 agree within 50 ps on release 2.0 (run W) and on the ECO's layout, so
+  it fails. The cause was found on run W's database: the flow's stages
+  give every via a tenth of the technology LEF's resistance, which reads
+  the clock tree's deep leaves up to 90 ps early at the fast corner. With
+  the LEF's values 76 of 80 agree and hold within 14 ps
+  (``runs/correlation.rst``, section 4). Release 2.0's stages are kept so
+  that its layout rebuilds equal; the ECO stage times as sign-off extracts,
+  and the next layout should change the stages (``correlate``).
+- **Size.** 36,172 standard cells of logic as placed before the clock tree,
+  and 2,116 spare cells and ties on top, against the estimate of about
+  31,000 (specification, section 1.1; ``runs/area_recovery.rst`` for the
+  classes of release 1.2).
+- **Power.** 63.50 mW at the workload, 0.49 mW above release 1.1, where
+  release 1.2 aimed at no rise.
+- **SRAM lead.** The TX frame store pair leads the core median by 0.377 ns
+  after routing and the TX context pair by 0.334 ns, 47 and 4 ps over the
+  0.33 ns that the budget of specification section 8.6 leaves; the domain
+  skew is 0.538 ns against 0.6 ns.
+- **Hold buffers.** The trim that follows the routed repair takes out the
+  buffers that the repair places beyond need (about 800 a round), but keeps
+  every buffer on a net longer than 150 um, where the joined net's slew
+  cannot be seen before extraction. The layout holds 717 hold buffers,
+  against 663 in release 1.3; those where no hold path is left fell from
+  230 (run P) to 69 (``make hold-buffers``, ``runs/release2.rst``,
+  section 4). SRAM inputs take 335 of them, against 203 in run P; that
+  rise was not traced to its cause.
+- **Code-drop residual.** At 8 us of skew and full load a code drop in
+  mid-segment on the late carrier costs one number, counted in
+  ``RX_SKIPPED``; at 6.9 us a drop to code 1 cost one, at 6 us none
+  (specification, section 8.4; testbench load run). This is a question for
+  the requirements.
+- **Overdue pause.** The exact rule at the segment cut is an assertion in
+  the scheduler's RTL, on the scheduler's own view of the gearboxes' overdue
+  flags, because the sign-off command forbids a testbench that reaches into
+  the design. The testbench checks segment starts at the ports, two word
+  times wide.
+- **Restart hold.** Release 2.1 closes design review rows 19, 20 and 24.
+  What remains: a second far-end restart during an m_axis stall that holds
+  a flagged release is not detected, and the context table is kept (row
+  36); a cfg reset during a hold acts as a write of ``TIMEOUT`` and
+  ``MIN_CODE`` (row 38); two receiver cases found by the protocol model, a
+  late restart detection behind old segments and a rule 3a skip in the
+  cycle of a drop, are not checked against the RTL (rows 42 and 43,
+  ``model/results.rst`` 5.9 and 5.10). By reasoning, a flagged segment
+  queued behind a stalled unflagged release does not renew the hold; not
+  simulated. The abandoned segment at code 0 is argued, not simulated
+  (``restart_hold_limits``).
+- **Bench of the ECO.** Sign-off takes at most twelve runs in a bench, and
+  the release's bench has twelve, so the ECO's five runs are a second
+  bench that coverage and mutants count but the bench check and the
+  gate-level runs do not. ``make eco2-rows`` runs them with sign-off's
+  bench in CI and stands in for that check (``bench_run_limit``, a limit
+  of the sign-off command). The bench sets a segment's RESTART
+  when the segment is queued, allows frames to be lost within 1,600 cycles
+  of a restart without a scoreboard error, sees a restart only through
+  ``RX_RESTARTS``, and does not model the far end's warm-up, keep-alive or
+  overdue pause. Sign-off's mutant draw held no mutant of the new term;
+  four hand mutants of it are listed in ``runs/eco2.rst``.
+- **Window count.** A ``TIMEOUT`` of 65,532 to 65,535 wraps the sender's
+  restart window count, so the far end detects no restart; the interface
+  document limits ``TIMEOUT`` to 65,531 and the RTL is not changed
+  (``window_count_wrap``).
+- **Two surviving mutants** have written reasons, as neither can change an
+  output (``runs/closure_signoff.rst``).
+- **Equivalence at a 24-byte window** ended without an answer; the block is
+  built at 32 bytes (``runs/synth_window.rst``).
+- **Divider registers.** The four registers of the clock divider
+  (``u_clkgen.div_*``) are clocked at the clock centre, 0.568 ns from the
+  pin at the slow corner, 1.62 to 1.90 ns ahead of the core registers. The
+  specification counts them as the roots of the divided clocks, inside
+  those clocks' insertion delay, and not as clk_core sinks; the clock check
+  lists them apart. Counted as sinks they would give clk_core a spread of
+  1.901 ns, so the reading stands in ``signoff/pending``
+  (``skew_divider_roots``).
+- **Spare reach.** Logic cells lie within about 250 um of a cluster, but
+  the reach of 450 um is set by repair buffers of a long scan output net in
+  a bin without logic (411 um). A spare flip-flop taken into use needs a
+  spare buffer where its reset or clock leaf net is at the fanout limit
+  (design review, rows 27 to 30).
