@@ -43,6 +43,12 @@ VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exi
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 export TRUNK_HOOK    = tools/trunk_layers.tcl
 
+# Hold repair pads only the ends that miss the margin. By default the
+# router's repair also keeps slack in hand at ends that meet it, which put
+# 1,171 buffers on the routed design for 78 ends that missed (96 with the
+# option).
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Timer settings of the sessions that time the routed design as sign-off
 # does (flow/eco_timing.tcl)
 export ECO_TIMING_HOOK = tools/timing_hook.tcl
