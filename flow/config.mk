@@ -175,8 +175,4 @@ export ANTENNA_MARGIN   = 30
 # ---------------------------------------------------------------------------
 
 export ECO_ROUNDS       = 3
-# A hold buffer is taken out where hold stays this far above 0 without it
-export HOLD_TRIM_MARGIN = 0.07
-# and where the joined net would span more than this (um)
-export HOLD_TRIM_SPAN   = 150
 export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -366,8 +366,12 @@ foreach name {u_clkgen.div_cfg u_clkgen.div_car} {
             lappend loads $pin
         }
     }
+    # The buffer stands beside the register, so that the clock net to the
+    # mux stays short. Placed among its loads it left 150 um of wire on the
+    # register's output, and 0.55 ns from clock to output.
     if {[llength $loads] > 0} {
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+        lassign [[sta::sta_to_db_inst $flop] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -location [list [microns $x] [microns $y]] \
             -buffer_name [string map {u_clkgen. ""} $name]_data -net_name [string map {u_clkgen. ""} $name]_data
     }
 }
@@ -382,17 +386,18 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # The divided trees start a clock-to-output and a mux later than the core
-# tree. Whichever side is early gets buffers at its root until the medians
-# lie within one buffer of each other. This is done after setup repair,
-# which moved the core median by up to 0.2 ns, and before hold repair,
-# which would otherwise pad every crossing for that skew.
+# tree. A divided tree that is early gets buffers at its root until its
+# median lies within one buffer of the core's. This is done after setup
+# repair, which moved the core median by up to 0.2 ns, and before hold
+# repair, which would otherwise pad every crossing for that skew. The core
+# tree is never delayed: four buffers at its root cost about 0.4 ns of
+# insertion delay and 0.4 mW, and a divided tree that is late is reported.
 estimate_parasitics -placement
 set medians [domain_report "after setup repair, slow corner"]
 set step $::env(CTS_DELAY_STEP)
 for {set round 1} {$round <= 12} {incr round} {
     set core [dict get $medians clk_core]
     set changed 0
-    set core_late 0
     foreach clock {clk_cfg clk_car} {
         set offset [expr {[dict get $medians $clock] - $core}]
         if {$offset < -$step} {
@@ -401,20 +406,8 @@ for {set round 1} {$round <= 12} {incr round} {
                 -buffer_name ${clock}_delay -net_name ${clock}_delay
             set changed 1
         } elseif {$offset > $step} {
-            set core_late 1
+            log [format "  %s median %.3f ns after the core's" $clock $offset]
         }
-    }
-    if {$core_late} {
-        set loads {}
-        foreach pin [load_pins $core_root_net] {
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {![string match "u_clkgen.div_*" $name] && $name ne "u_clkgen.u_scan_dly.u_dly"} {
-                lappend loads $pin
-            }
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -buffer_name clk_core_delay -net_name clk_core_delay
-        set changed 1
     }
     if {!$changed} {
         break
@@ -631,7 +624,7 @@ estimate_parasitics -placement
 
 file delete $stage_dir/hold_classes.rpt
 report_hold_classes $stage_dir/hold_classes.rpt "clock tree stage, before hold repair" $::env(HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 report_hold_classes $stage_dir/hold_classes.rpt "clock tree stage, after hold repair" $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

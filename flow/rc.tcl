@@ -32,9 +32,6 @@ if {![dict exists $rc_cuts Via1]} {
 }
 
 dict for {layer ohms} $rc_cuts {
-    if {$layer eq "Cont"} {
-        continue
-    }
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
