@@ -35,6 +35,17 @@ while {[gets $list line] >= 0} {
             }
         }
     }
+    # A buffer that pads a gate's input is classed by the paths through it
+    if {$worst eq ""} {
+        foreach corner {slow fast} {
+            foreach path_end [find_timing_paths -path_delay min -corner $corner -through $pin \
+                                  -group_path_count 10 -endpoint_path_count 1] {
+                if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+                    set worst $path_end
+                }
+            }
+        }
+    }
     if {$worst eq ""} {
         incr unclassed $count
         continue
