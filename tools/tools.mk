@@ -62,17 +62,18 @@ PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit 
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level down.
-EQ_DIR         = $(realpath $(BUILD))/equivalence
+EQ_DIR        ?= $(realpath $(BUILD))/equivalence
 EQ_CLOCKS      = clk_core, scan_clk
 EQ_RESET_CYCLES = 16
 
-# $(1): gate netlist, $(2): log
+# $(1): gate netlist, $(2): log, $(3): RTL of the reference if not the
+# design's, $(4): job lines added
 define run_equivalence
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) --remove-port scan_out \
 	    $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(2) 2>&1
+	    -o $(EQ_DIR)/in/ref.v $(or $(3),$(RTL_FILES)) > $(2) 2>&1
 	python3 tools/drop_ports.py scan_out < $(1) > $(EQ_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
@@ -93,10 +94,14 @@ define run_equivalence
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1800" \
-	    "report_json: report.json" \
+	    "report_json: report.json" $(4) \
 	    > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml >> $(abspath $(2)) 2>&1
 endef
+
+# A clock gate of the library read as the load enable of its registers, for
+# the proof of the gated RTL against the RTL without gates
+EQ_GATES_AS_ENABLES = "clock_gates: as_enables"
 
 comma := ,
 empty :=
