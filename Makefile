@@ -100,7 +100,7 @@ FORCE:
 COMMON          := flow/common.tcl flow/rc.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
 PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
-.PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence \
+.PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
         cts route_global route eco final gds check-clocks check-clocks-selftest \
         routed-picture signoff
@@ -136,6 +136,7 @@ help:
 	@echo "make hold-buffers              hold buffers of the routed design by class"
 	@echo "make ci-flow                   flow through global placement with its checks"
 	@echo "make equivalence               last netlist of ci-flow against the RTL"
+	@echo "make gating-equivalence        synthesized netlist against the RTL before the clock gates"
 	@echo "make check-floorplan           placed design against the floorplan and scan targets"
 	@echo "make check-floorplan-selftest  the floorplan check on a DEF with a pin on the wrong side"
 	@echo "make ci                        the checks of every landing"
@@ -148,6 +149,7 @@ help:
 	@echo "make check-spares-selftest     the spare check on a DEF with spares taken out"
 	@echo "make spare-picture             picture of the spare clusters as doc/layout_spares.png"
 	@echo "make restart-rows              the extra bench's restart runs with sign-off's bench"
+	@echo "make register-table            register groups by load enable, duty at the workload and idle"
 	@echo "make clean-flow                remove the layout build"
 
 $(LOGS):
@@ -383,6 +385,25 @@ $(EQ_REPORT): $(SCAN_NETLIST) $(CI_REPORT) tools/tools.mk
 	mv $@.new $@
 	tail -5 $@
 
+# The gated RTL against the RTL before the clock gates (release 2.1's
+# function, the folded commit), with each clock gate of the netlist read as
+# the load enable of its registers
+GATING_BASE       := 01a7ba8
+GATING_BASE_DIR   := $(BUILD)/gating_base
+GATING_EQ_REPORT  := $(BUILD)/gating_equivalence.log
+
+$(GATING_BASE_DIR)/design.json:
+	rm -rf $(GATING_BASE_DIR) && mkdir -p $(GATING_BASE_DIR)
+	git archive $(GATING_BASE) rtl design.json | tar -x -C $(GATING_BASE_DIR)
+
+gating-equivalence: EQ_DIR = $(realpath $(BUILD))/gating_equivalence
+gating-equivalence: $(SYNTH_NETLIST) $(GATING_BASE_DIR)/design.json tools/tools.mk
+	$(call run_equivalence,$(SYNTH_NETLIST),$(GATING_EQ_REPORT).new,$(addprefix $(GATING_BASE_DIR)/,\
+	    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATING_BASE_DIR)/design.json"))["files"]))')),\
+	    $(EQ_GATES_AS_ENABLES)) || { tail -20 $(GATING_EQ_REPORT).new; exit 1; }
+	mv $(GATING_EQ_REPORT).new $(GATING_EQ_REPORT)
+	tail -5 $(GATING_EQ_REPORT)
+
 FLOORPLAN_DEF   := $(BUILD)/floorplan/$(TOP).def
 GLOBAL_DEF      := $(BUILD)/place_global/$(TOP).def
 
@@ -493,4 +514,4 @@ xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
-        flow/floor_table.mk flow/restart_rows.mk
+        flow/floor_table.mk flow/restart_rows.mk flow/power.mk

@@ -6,6 +6,7 @@ module car_gearbox (
     // core side
     input  wire        clk_core,
     input  wire        rst_core_n,
+    input  wire        scan_en,
     input  wire [1:0]  car_phase,
     output wire        seg_req,
     input  wire        seg_give,

@@ -7,6 +7,7 @@ module hdr_compress #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         rst_por_n,
     input  wire [23:0]  set_refresh,
 

@@ -5,6 +5,7 @@
 module hdr_restore (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         rst_por_n,
 
     // released segments

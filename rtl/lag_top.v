@@ -424,6 +424,7 @@ module lag_top #(
     ) u_compress (
         .clk           (clk_core_g),
         .rst_n         (rst_core_sn),
+        .scan_en       (scan_en),
         .rst_por_n     (rst_por_sn),
         .set_refresh   (set_refresh),
         .s_axis_tdata  (s_axis_tdata),
@@ -453,6 +454,7 @@ module lag_top #(
     tx_store u_store (
         .clk              (clk_core_g),
         .rst_n            (rst_core_sn),
+        .scan_en          (scan_en),
         .in_valid         (tx_out_valid),
         .in_data          (tx_out_data),
         .in_bytes         (tx_out_bytes),
@@ -482,6 +484,7 @@ module lag_top #(
     link_sched u_sched (
         .clk           (clk_core_g),
         .rst_n         (rst_core_sn),
+        .scan_en       (scan_en),
         .car_phase     (car_phase),
         .set_min_code  (set_min_code),
         .set_timeout   (set_timeout),
@@ -523,6 +526,7 @@ module lag_top #(
             car_gearbox u_gearbox (
                 .clk_core     (clk_core_g),
                 .rst_core_n   (rst_core_sn),
+                .scan_en      (scan_en),
                 .car_phase    (car_phase),
                 .seg_req      (tx_seg_req[k]),
                 .seg_give     (tx_seg_give[k]),
@@ -724,6 +728,7 @@ module lag_top #(
     hdr_restore u_restore (
         .clk            (clk_core_g),
         .rst_n          (rst_core_sn),
+        .scan_en        (scan_en),
         .rst_por_n      (rst_por_sn),
         .rs_valid       (rs_valid),
         .rs_ready       (rs_ready),

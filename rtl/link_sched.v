@@ -5,6 +5,7 @@
 module link_sched (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [1:0]  car_phase,
 
     // settings

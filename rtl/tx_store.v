@@ -5,6 +5,7 @@
 module tx_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // compressed frames
     input  wire        in_valid,
