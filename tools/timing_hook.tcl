@@ -1,8 +1,8 @@
 # ===========================================================================
-# timing_hook.tcl - router timing settings for sign-off-like sessions
+# timing_hook.tcl - router timing settings of the layout sessions
 # ===========================================================================
 
 # The router's delay calculation takes a faster conditional arc where a
 # gate's inputs may switch together. Sign-off times each input alone, so
-# sessions that must agree with it turn that off.
+# the flow turns that off.
 set_joint_inputs 0

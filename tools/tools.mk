@@ -49,9 +49,9 @@ export TRUNK_HOOK    = tools/trunk_layers.tcl
 # option).
 export HOLD_REPAIR_ARGS = -hold_missed_only
 
-# Timer settings of the sessions that time the routed design as sign-off
-# does (flow/eco_timing.tcl)
-export ECO_TIMING_HOOK = tools/timing_hook.tcl
+# Timer settings of every layout session, so that the flow times gates as
+# sign-off does
+export TIMING_HOOK = tools/timing_hook.tcl
 
 # Clock tree and routing run on their own thread count, also pinned.
 PD_RUN         = THREADS=$(PD_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(PD_THREADS)
