@@ -42,6 +42,9 @@ FINAL_DB        := $(BUILD)/final/$(TOP).odb
 FINAL_DEF       := $(BUILD)/final/$(TOP).def
 FINAL_GDS       := $(BUILD)/final/$(TOP).gds
 CLOCK_REPORT    := $(BUILD)/final/clocks.rpt
+PARASITICS_DIR  := $(BUILD)/parasitics
+PARASITICS      := $(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C,$(PARASITICS_DIR)/$(corner).spef)
+FINAL_REPORT    := $(BUILD)/final/final.rpt
 ROUTED_IMAGE    := $(BUILD)/final/$(TOP).png
 
 # ---------------------------------------------------------------------------
@@ -65,7 +68,7 @@ GLOBAL_VARS     := SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SCAN
                    SPARE_UNIT_WEIGHT SPARE_ROW_WIDTH
 PLACE_VARS      := SIGNAL_LAYERS SETUP_MARGIN
 PD_VARS         := FAST_LIBS RCX_RULES RC_SCALE_SLOW RC_SCALE_FAST PD_THREADS CTS_TOOL_ARGS TRUNK_HOOK \
-                   HOLD_REPAIR_ARGS
+                   HOLD_REPAIR_ARGS TIMING_HOOK
 CTS_VARS        := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_DELAY_STEP SRAM_CLOCK_LEAD SRAM_TAP_ROUNDS \
                    SRAM_TAP_TOLERANCE MACRO_HALO HOLD_MARGIN SETUP_MARGIN
 GRT_VARS        := ROUTE_LAYERS GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ANTENNA_CELL \
@@ -97,13 +100,13 @@ $(eval $(call settings_rule,final,$(FINAL_VARS)))
 .PHONY: FORCE
 FORCE:
 
-COMMON          := flow/common.tcl flow/rc.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
-PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
+COMMON          := flow/common.tcl flow/rc.tcl flow/lef_cuts.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
+PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/lef_cuts.tcl $(TIMING_HOOK) flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
 .PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
         cts route_global route eco final gds check-clocks check-clocks-selftest \
-        routed-picture signoff
+        routed-picture signoff parasitics-same parasitics-same-selftest
 
 help:
 	@echo "make synth                     synthesis to $(SYNTH_NETLIST), with cells by unit"
@@ -133,6 +136,7 @@ help:
 	@echo "make clock-table-selftest      the table check on a moved arrival and on missing SRAM lines"
 	@echo "make cell-classes              cells added and removed by each stage, by class"
 	@echo "make correlate                 flow timing against the last sign-off run"
+	@echo "make parasitics-same           the flow's SPEF of each corner against sign-off's"
 	@echo "make hold-buffers              hold buffers of the routed design by class"
 	@echo "make ci-flow                   flow through global placement with its checks"
 	@echo "make equivalence               last netlist of ci-flow against the RTL"
@@ -244,11 +248,32 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(PD_COMMON) $(SETTINGS)/eco.txt | $(LOGS)
 	    $(PD_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
 	cat $(BUILD)/eco/timing_summary.rpt
 
-final: $(FINAL_DEF)
+final: $(FINAL_REPORT)
 
 $(FINAL_DEF) $(FINAL_DB): $(ECO_DB) flow/final.tcl $(PD_COMMON) $(SETTINGS)/final.txt | $(LOGS)
 	STAGE_IN=$(ECO_DB) STAGE_DIR=$(BUILD)/final \
 	    $(PD_RUN) -log $(LOGS)/final.log flow/final.tcl > /dev/null
+	cat $(BUILD)/final/layout.rpt
+
+# The routed DEF's one extraction, as sign-off makes it: a nominal SPEF,
+# and a copy for each corner with the capacitance unit scaled. Sign-off's
+# run on the same DEF must give the same files (make signoff compares
+# them).
+$(PARASITICS): $(FINAL_DEF) flow/extract.tcl flow/lef_cuts.tcl | $(LOGS)
+	rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$(PARASITICS_DIR)/nominal.spef \
+	    $(VIEW_RUN) -log $(LOGS)/extract.log flow/extract.tcl > /dev/null
+	for corner in typ_1p20V_25C:1 slow_1p08V_125C:$(RC_SCALE_SLOW) fast_1p32V_m40C:$(RC_SCALE_FAST); do \
+	    sed -e "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(PARASITICS_DIR)/nominal.spef \
+	        > $(PARASITICS_DIR)/$${corner%:*}.spef || exit 1; \
+	    grep -q -m1 "^\*C_UNIT $${corner#*:} PF$$" $(PARASITICS_DIR)/$${corner%:*}.spef || \
+	        { echo "no capacitance unit to scale in the SPEF"; exit 1; }; \
+	done
+	rm $(PARASITICS_DIR)/nominal.spef
+
+$(FINAL_REPORT): $(FINAL_DB) $(PARASITICS) flow/final_timing.tcl $(PD_COMMON) | $(LOGS)
+	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/final PARASITICS_DIR=$(PARASITICS_DIR) \
+	    $(PD_RUN) -log $(LOGS)/final_timing.log flow/final_timing.tcl > /dev/null
 	cat $(BUILD)/final/final.rpt
 
 gds: $(FINAL_GDS)
@@ -280,8 +305,8 @@ CORRELATION_LIMIT ?= 0.05
 SIGNOFF_TIMING    ?= $(SIGNOFF_OUT)/timing
 
 .PHONY: correlate
-correlate: $(FINAL_DB) flow/correlate.tcl $(PD_COMMON) | $(LOGS)
-	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/correlation SPEF_IN=$(BUILD)/final/$(TOP).spef \
+correlate: $(FINAL_DB) $(PARASITICS) flow/correlate.tcl $(PD_COMMON) | $(LOGS)
+	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/correlation PARASITICS_DIR=$(PARASITICS_DIR) \
 	SIGNOFF_TIMING=$(SIGNOFF_TIMING) CORRELATION_PATHS=$(CORRELATION_PATHS) \
 	CORRELATION_LIMIT=$(CORRELATION_LIMIT) \
 	    $(PD_RUN) -log $(LOGS)/correlate.log flow/correlate.tcl > /dev/null || status=1; \
@@ -289,40 +314,41 @@ correlate: $(FINAL_DB) flow/correlate.tcl $(PD_COMMON) | $(LOGS)
 
 # Hold buffers of the routed design by mode and path class
 .PHONY: hold-buffers
-hold-buffers: $(FINAL_DB) flow/hold_buffers.py flow/hold_buffers.tcl $(PD_COMMON) | $(LOGS)
+hold-buffers: $(FINAL_DB) $(PARASITICS) flow/hold_buffers.py flow/hold_buffers.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(BUILD)/hold_buffers
 	python3 flow/hold_buffers.py $(FINAL_DEF) > $(BUILD)/hold_buffers/pins.tsv
-	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/hold_buffers SPEF_IN=$(BUILD)/final/$(TOP).spef \
+	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/hold_buffers PARASITICS_DIR=$(PARASITICS_DIR) \
 	HOLD_LIST=$(BUILD)/hold_buffers/pins.tsv \
 	    $(PD_RUN) -log $(LOGS)/hold_buffers.log flow/hold_buffers.tcl > /dev/null
 	cat $(BUILD)/hold_buffers/hold_buffers.rpt
 
 # The layout checked can be pointed at another one, such as an ECO's.
 CLOCK_DB        ?= $(FINAL_DB)
+CLOCK_PARASITICS ?= $(PARASITICS)
 
-check-clocks: $(CLOCK_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
+check-clocks: $(CLOCK_DB) $(CLOCK_PARASITICS) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(CLOCK_REPORT_DIR)
 	rm -f $(CLOCK_REPORT_DIR)/*.rpt
 	status=0; for run in $(CLOCK_RUNS); do \
 	    MODE=$${run%-*} CORNER=$${run#*-} STAGE_IN=$(CLOCK_DB) STAGE_DIR=$(CLOCK_REPORT_DIR) \
-	    CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	    PARASITICS_DIR=$(dir $(firstword $(CLOCK_PARASITICS))) CLOCK_LIMITS="$(CLOCK_LIMITS)" \
 	        $(PD_RUN) -log $(LOGS)/clocks_$$run.log flow/clock_check.tcl > /dev/null || status=1; \
 	    cat $(CLOCK_REPORT_DIR)/$$run.rpt || status=1; \
 	done; exit $$status
 
 # The skew limit cut to 10 ps must make the check fail, and so must the SRAM
 # clock pins hung ahead of the tree at the unchanged limit.
-check-clocks-selftest: $(FINAL_DB) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
+check-clocks-selftest: $(FINAL_DB) $(PARASITICS) flow/clock_check.tcl $(PD_COMMON) | $(LOGS)
 	mkdir -p $(SCRATCH)/clocks
 	rm -f $(SCRATCH)/clocks/func-slow.rpt
-	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks \
+	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks PARASITICS_DIR=$(PARASITICS_DIR) \
 	    CLOCK_LIMITS="skew 0.01" $(PD_RUN) -log $(LOGS)/clocks_selftest.log \
 	    flow/clock_check.tcl > /dev/null; then \
 	    echo "clock check passed a skew limit of 10 ps"; exit 1; fi
 	grep "FAIL skew" $(SCRATCH)/clocks/func-slow.rpt
 	rm -f $(SCRATCH)/clocks/func-slow.rpt
-	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks CLOCK_LIMITS= \
-	    CLOCK_EARLY_SRAMS=1 $(PD_RUN) -log $(LOGS)/clocks_selftest_srams.log \
+	if MODE=func CORNER=slow STAGE_IN=$(FINAL_DB) STAGE_DIR=$(SCRATCH)/clocks PARASITICS_DIR=$(PARASITICS_DIR) \
+	    CLOCK_LIMITS= CLOCK_EARLY_SRAMS=1 $(PD_RUN) -log $(LOGS)/clocks_selftest_srams.log \
 	    flow/clock_check.tcl > /dev/null; then \
 	    echo "clock check passed SRAM clock pins ahead of the tree"; exit 1; fi
 	grep "FAIL skew.*clk_core, every sink.*(limit 0.600)" $(SCRATCH)/clocks/func-slow.rpt
@@ -348,23 +374,46 @@ SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list l
 
 # Everything from synthesis on is rebuilt, then the sign-off command and the
 # project's own checks run, and all must pass. The Liberty views are built
-# from sign-off's extraction before the whole run, which compares them with
-# the committed copies, and the Liberty check reads the same extraction, so
-# that the views are not written twice.
-SIGNOFF_PRE     ?= build/signoff/pre
-
+# before the run, which compares them with the committed copies, from the
+# flow's one extraction of the routed DEF; sign-off extracts the same DEF
+# once more in its run, and the two must give the same SPEF.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) $(FINAL_GDS) $(ROUTED_IMAGE)
+	$(MAKE) $(FINAL_GDS) $(FINAL_REPORT) $(PARASITICS) $(ROUTED_IMAGE)
 	rm -rf build/views
-	signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PRE)
-	$(MAKE) liberty LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics
+	$(MAKE) liberty LIBERTY_SPEF_DIR=$(PARASITICS_DIR)
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(SIGNOFF_PRE)/parasitics || \
+	for check in parasitics-same $(SIGNOFF_OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(PARASITICS_DIR) || \
 	        { status=1; echo "FAIL $$check"; }; \
 	done; exit $$status
+
+# The flow's SPEF of each corner against sign-off's of the same DEF, all but
+# the lines that name the program and the date
+PARASITICS_OTHER ?= $(SIGNOFF_OUT)/parasitics
+SPEF_HEADER      := ^\*(DATE|VENDOR|PROGRAM|VERSION) 
+
+parasitics-same: $(PARASITICS)
+	mkdir -p $(SCRATCH)
+	status=0; for file in $(notdir $(PARASITICS)); do \
+	    test -f $(PARASITICS_OTHER)/$$file || { echo "FAIL no $(PARASITICS_OTHER)/$$file"; status=1; continue; }; \
+	    grep -Ev '$(SPEF_HEADER)' $(PARASITICS_DIR)/$$file > $(SCRATCH)/spef.flow; \
+	    grep -Ev '$(SPEF_HEADER)' $(PARASITICS_OTHER)/$$file > $(SCRATCH)/spef.other; \
+	    if cmp -s $(SCRATCH)/spef.flow $(SCRATCH)/spef.other; then \
+	        echo "PASS $$file equal"; else echo "FAIL $$file differs"; status=1; fi; \
+	done; rm -f $(SCRATCH)/spef.flow $(SCRATCH)/spef.other; exit $$status
+
+# A copy of sign-off's SPEFs with one capacitance raised must fail
+parasitics-same-selftest: $(PARASITICS)
+	rm -rf $(SCRATCH)/parasitics && mkdir -p $(SCRATCH)/parasitics
+	cp $(PARASITICS) $(SCRATCH)/parasitics/
+	sed -i '0,/^\*CAP/{n; s/^\([0-9]* [^ ]*\) \([0-9.e+-]*\)$$/\1 1.0/}' $(SCRATCH)/parasitics/slow_1p08V_125C.spef
+	if $(MAKE) --no-print-directory parasitics-same PARASITICS_OTHER=$(SCRATCH)/parasitics \
+	    > $(SCRATCH)/parasitics/check.log 2>&1; then \
+	    echo "check passed a SPEF with a changed capacitance"; exit 1; fi
+	grep "FAIL slow_1p08V_125C.spef differs" $(SCRATCH)/parasitics/check.log
+	@echo "selftest passed: the comparison failed on the changed SPEF"
 
 # ---------------------------------------------------------------------------
 # Checks

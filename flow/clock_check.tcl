@@ -25,9 +25,7 @@ read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/$mode-$corner.spef
-read_spef [scaled_spef $stage_dir/$mode-$corner.spef $corner]
+read_spef $::env(PARASITICS_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
 
 # Selftest only: the SRAM clock pins are hung on the core clock mux, ahead
 # of the whole tree after extraction, so that the skew of clk_core must

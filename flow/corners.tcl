@@ -21,6 +21,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 set_thread_count $::env(THREADS)
+source $::env(TIMING_HOOK)
 
 # ---------------------------------------------------------------------------
 # Paths of the stage
@@ -60,6 +61,13 @@ proc save_stage {} {
 
 # Extracted parasitics at each corner, scaled as sign-off scales them
 source $::env(FLOW_DIR)/one_corner.tcl
+
+# The routed DEF's parasitics at each corner, as flow/extract.tcl writes them
+proc read_routed_parasitics {folder} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_spef -corner $corner $folder/$name.spef
+    }
+}
 
 proc read_corner_parasitics {spef} {
     foreach corner {slow fast} {

@@ -2,12 +2,12 @@
 # correlate.tcl - routed timing of the flow against sign-off
 # ===========================================================================
 
-# The flow's own session: both corners, the flow's constraints and its
-# extraction scaled per corner. Each of sign-off's worst endpoints is timed
+# The flow's own session: both corners, the flow's constraints and the
+# routed DEF's extraction scaled per corner. Each of sign-off's worst endpoints is timed
 # here by the paths of its own mode's clocks.
 source $::env(FLOW_DIR)/corners.tcl
 load_stage $::env(STAGE_IN)
-read_corner_parasitics $::env(SPEF_IN)
+read_routed_parasitics $::env(PARASITICS_DIR)
 
 set count  $::env(CORRELATION_PATHS)
 set limit  $::env(CORRELATION_LIMIT)

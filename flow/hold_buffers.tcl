@@ -7,7 +7,7 @@
 # mode whatever clock its worst path has, since the flow leaves scan_en free.
 source $::env(FLOW_DIR)/corners.tcl
 load_stage $::env(STAGE_IN)
-read_corner_parasitics $::env(SPEF_IN)
+read_routed_parasitics $::env(PARASITICS_DIR)
 
 set classes {shift_in_tree shift_across_roots functional_in_domain functional_crossing ports sram}
 foreach mode {func shift} {

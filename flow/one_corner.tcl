@@ -14,6 +14,7 @@ proc read_corner_views {corner} {
         read_liberty $lib
     }
     set_thread_count $::env(THREADS)
+    source $::env(TIMING_HOOK)
 }
 
 # A copy of a nominal SPEF with its capacitance unit scaled as sign-off
