@@ -52,7 +52,12 @@ foreach mode {func shift} {
             set flow_slack ""
             foreach path_end [find_timing_paths -path_delay $side -corner $corner -to [get_pins $pin] \
                                   -group_path_count 10 -endpoint_path_count 1] {
-                if {![mode_clock $mode [get_name [get_property $path_end endpoint_clock]]]} {
+                # A path from an unclocked input under a maximum delay that
+                # ignores clock latency (the resets into their synchronizers)
+                # has the same slack under either mode's capture clock, and
+                # the flow's one session may time it against clk_core alone.
+                set launch [get_property $path_end startpoint_clock]
+                if {$launch ne "" && ![mode_clock $mode [get_name [get_property $path_end endpoint_clock]]]} {
                     continue
                 }
                 set slack [get_property $path_end slack]
