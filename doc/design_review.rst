@@ -27,7 +27,15 @@ with spares as input (rows 27 to 33). The count stop of release 2.1, a
 metal-only ECO made of spare cells, was reviewed with the requirements,
 the changed sections (4.5 and 7.1), the RTL patch and the mapping onto the
 spares as input (rows 34 to 41). Rows 42 and 43 come from the protocol
-model's run of the count stop. Every finding below held. The table gives the failing case, its
+model's run of the count stop. The clock gates of release 3.0
+(specification, section 9) were reviewed with the requirements, the
+specification and the register table as input. The review worked twelve
+cases through the plan (resets and the first cycle after them, enable
+timing, gates in the divided domains, shift mode, the gearbox holding
+registers and counter reads, the resequencer's loop, the TX lookup, the
+restart hold, the SRAM input registers, the power figures and the gated
+counters) and found the faults of rows 44 to 49; the other cases showed
+none. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -512,3 +520,64 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        resequencer's skip term and was not shown in simulation. The case
        needs a carrier silent for ``TIMEOUT`` with a segment queued.
      - ``mutant_fetch`` of the protocol model; RTL not covered
+   * - 44
+     - Utilization of the fixed outline. The gates take the enable logic out
+       of about 3,500 flops, some 54,000 um2 less 110 gates of 31 um2, 1.4
+       points of the core less the keep-out, so the scan-inserted netlist
+       falls from 52.2% to about 50.8%, outside the floorplan check's band
+       of one point around 52%.
+     - serious
+     - The outline was sized at 52% at RTL freeze and stays fixed, and no
+       logic is added to reach a size. The specification (7, 9.4) states
+       the fall, and the floorplan check holds the frozen core and a
+       utilization of at most 53%. Keeping the band would have meant
+       gating about 1,500 fewer flops, 5 to 6 mW of the estimate.
+     - floorplan check in CI (``frozen_core``, ``utilization``); gated
+       synthesis area by unit (record ``release3``)
+   * - 45
+     - The savings by unit did not follow from the formula of 9.2: two units
+       claimed more than the formula gives at zero duty, because the
+       per-flop figure was taken from measured internal power, data
+       switching included.
+     - minor
+     - The table of 9.3 is recomputed with the formula and the measured
+       duties of the banks as built (17.9 mW), and the aim needs 35% of it.
+     - sign-off power of the routed layout by group, against run W (record
+       ``release3``)
+   * - 46
+     - The formula is not an upper bound: the leaf share of a flop clocked
+       every cycle is nearer 1.9 uW than 1.2, and the buffers below each
+       gate, which switch while it is open, are left out.
+     - minor
+     - 9.2 calls the formula an estimate and names both errors; the saving
+       is measured on the routed layout.
+     - sign-off power of the routed layout (record ``release3``)
+   * - 47
+     - A gate's clock leads its flops by one to three cells, not one: only
+       banks of eight flops or fewer hang directly on the gate, and the 512
+       flops of ``entry_valid`` sit two buffer levels below it.
+     - minor
+     - 9.2 gives the lead by bank size and the enable time it leaves (4.5 ns
+       at least); no enable was found with more logic than that.
+     - sign-off's clock gating checks in both modes at both corners
+       (``slack``)
+   * - 48
+     - The rule as written selects 107 banks: it also takes the deframers'
+       silence counters and three resequencer banks whose enables come from
+       the one-cycle loop, which the plan left out without saying why.
+     - minor
+     - 9.2 states the exclusions: banks whose enable is computed from head
+       select or E, and the deframers' silence counters with the rest of
+       that unit.
+     - ``make register-table`` on the gated RTL against the gates in the RTL
+   * - 49
+     - The plan did not say that its RTL carries release 2.1's count stop,
+       which up to release 2.1 existed only as the ECO's patch. Built from
+       release 2.0's RTL, a flagged segment whose code falls after its
+       header outlasts the hold and starts a second restart.
+     - minor
+     - 9.3 states that release 3.0 starts from release 2.1's RTL with the
+       patch folded in; ``rtl/`` and ``tb/`` hold it.
+     - ``restart_far_code``, ``restart_code_drop``, ``restart_stall``,
+       ``restart_again`` and ``restart_old`` on the gated RTL (``make
+       restart-rows``; coverage and mutants count them)

@@ -727,7 +727,8 @@ outline was set from the area of the scan-inserted netlist at RTL freeze and
 is now fixed: a core of 2,435.04 x 1,621.62 um inside margins of at least 10
 um (rounded up to the site and row grid), a die of
 2,455.2 x 1,644.3 um. The floorplan report gives the utilization at this
-outline, and the floorplan check holds it to 52% within one point.
+outline. The floorplan check holds the frozen core and a utilization of at
+most 53%, since a later netlist may fill the fixed outline less (9.4).
 
 The keep-out at the southwest corner is a fifth of the width by a quarter of
 the height (about 470 x 390 um). It has no rows, no cells and routing
@@ -1042,3 +1043,136 @@ so that all trees start there.
 The static drop on each rail is at most 3% of the supply at the workload's
 power, with the feed points where the chip's TopMetal2 straps would cross
 the block's TopMetal1 straps.
+
+9. Power
+========
+
+Power is measured by sign-off's power analysis of the routed layout at the
+typical corner, with the activity of the testbench's workload run (full
+load, 64-byte frames over 256 flows). Release 2.1 draws 63.51 mW: 13.1 mW
+in the clock network, 27.8 mW in registers, 3.4 mW in logic and 19.2 mW in
+the SRAM macros. Release 3.0 aims at 57.2 mW or less, 10% below, on the
+same corner and run. The registers and their clock are the part that
+gating reaches.
+
+9.1 Register groups
+-------------------
+
+Every flop belongs to one group: the flops of one unit that load on one
+enable. ``make register-table`` derives the groups from the elaborated RTL
+and measures each enable's duty, the share of its clock's rising edges at
+which it is asserted, in the workload run and in an idle stretch (the gaps
+run from carriers up to its first frame, 2,449 core cycles). Before gating,
+the 8,352 flops fall into 501 groups. The table below sums them by unit.
+
+==============  =====  ===========  ==========  ============  ========
+Unit            Flops  With enable  Gated then  Workload (%)  Idle (%)
+==============  =====  ===========  ==========  ============  ========
+u_compress       1054          983           0          13.6       7.1
+u_store           413          389           0           8.2       5.8
+u_sched           375          291           0          36.5      45.6
+g_gearbox[k]    4x337        4x317           0          30.1       9.9
+g_deframer[k]   4x230        4x194       4x166          25.8      20.6
+u_reorder        1386         1118         896          20.4      19.4
+u_reseq           646          595         428          23.1      21.0
+u_restore         886          880           0          13.4       0.9
+u_regs            929          541         468          41.8      41.8
+others            395            0           0         100.0     100.0
+total            8352         6841        2456          27.4      21.4
+==============  =====  ===========  ==========  ============  ========
+
+The duty of a group without an enable counts as 100%. The mean duty is
+weighted by flops.
+
+9.2 Clock gate rule
+-------------------
+
+A flop clocked every cycle draws about 4.0 uW at 120 MHz in its clock pin
+alone, the internal power of the body FIFO's flops in release 2.0, whose
+data changes in under 3% of cycles (run W). Its share of the clock
+network's leaf wires and buffers is taken as 1.2 uW, from the network's
+13.1 mW over 8,432 sinks less the upper tree. A clock gate (sg13g2_slgcp_1)
+draws 1.8 uW with its enable mostly off, the median of release 2.0's 168
+gates, and adds about 0.7 uW of clock pin load to the tree above it, so
+P_gate is 2.5 uW. A bank of N flops at duty d then saves about
+
+    S = N x (4.0 + 1.2) x (1 - d) - 2.5 uW
+
+and pays for its gate from N = 2.5 / (5.2 x (1 - d)) flops, under one flop
+for any duty up to 50%. The formula is an estimate, not a bound. The leaf
+share of a flop that is clocked every cycle is nearer 1.9 uW once the
+sinks that are already gated or run at the divided clocks are weighed by
+their rate, and the formula leaves out the buffers below each gate, which
+switch while it is open. Power alone thus sets no useful floor, and the
+rule is set by what the sum leaves out. A bank is gated when it has at
+least 8 flops, one leaf cluster of the tree (fanout 8), and its workload
+duty is at most 45%, where a bank of 8 still saves about 20 uW. Clocks of
+60 and 30 MHz count at half and a quarter.
+
+A gate with eight flops or fewer drives them directly. Behind a gate of 9
+to 64 flops the tree builder puts one level of buffers, and behind the
+512 flops of ``entry_valid`` two, so the gate's clock edge leads its flops
+by one to three cells. A gate's latch must hold its enable before that
+earlier edge: with 0.25 ns of uncertainty, 0.37 ns from clock to output,
+0.35 ns of latch setup and 5% OCV on 2.7 ns of insertion, an enable has
+7.09 - 0.95 x lead ns for its logic, 4.5 ns at the very least. At the fast
+corner the earlier gate clock adds the same lead to the enable's hold.
+Sign-off times both as clock gating checks.
+
+Three kinds of bank are left ungated although the rule would take them.
+Banks whose enable is computed from the resequencer's head select or its
+expected number E (the missing-number timer, ``stale_count``, ``rel_rest``
+and ``rel_sos``) stay as they are, because a gate would hang an enable with
+an earlier capture edge on the one-cycle loop of 4.3, and the restart hold
+count of 4.5 stays with them. The carrier sides of the gearboxes run at
+30 MHz and would save under 0.1 mW in all. The deframers keep the gates of
+release 1.0; their silence counters (four banks, 39 flops, about 0.14 mW)
+are left out with them. The reorder buffer's page table, the resequencer's
+heads and queue, the register block's settings and the counter snapshots
+were gated before.
+
+9.3 Gated banks
+---------------
+
+Release 3.0's RTL is release 2.1's, with the count stop of 4.5 folded in
+from the second ECO's patch, and the gates below added to it. Every gate is
+a ``lag_clk_gate`` instance in the RTL, one per bank, whose test enable is
+``scan_en``, so that every register shifts in shift mode. Each enable is
+computed in the clock domain of its bank, and the registers keep their
+asynchronous resets. A bank's registers keep their names, written in
+slices from the gated blocks where one vector spans several banks, so that
+the gated RTL is proved equal to the ungated one with each gate read as the
+load enable of its flops (``make gating-equivalence``). The 110 gates, and
+the saving that the formula of 9.2 gives with the measured duties, are
+summed by unit below.
+
+==================  =====  =====  ===========
+Unit                Gates  Flops  Saving (mW)
+==================  =====  =====  ===========
+u_compress             19    955         4.57
+u_restore              10    869         3.93
+g_gearbox[k]         4x5  4x194         3.69
+u_store                18    385         1.91
+u_sched                13    287         1.19
+u_reorder              16    148         0.68
+u_regs, clk_cfg         3     70         0.18
+u_regs, counters       11    352         1.77
+total                 110   3842        17.91
+==================  =====  =====  ===========
+
+The counters of the register block load every cycle, because each adds its
+event input. Each now has a gate that opens on a non-zero event, so that it
+adds the same value in the same cycles and the snapshot reads the same
+counts. The aim of 57.2 mW needs 6.3 mW, 35% of the estimate.
+
+9.4 Area
+--------
+
+The library has no flop with a load enable, so synthesis puts an enable
+term in front of every flop that has one. The gates take that logic out of
+3,842 flops: the gated netlist holds about 6,500 fewer cells and about
+51,000 um2 less cell area than the ungated one, and 110 gates of 31 um2
+each. The outline was sized at 52% utilization from the scan-inserted
+netlist at RTL freeze and stays fixed, so the gated netlist fills it to
+about 50.8%. No logic is added to reach a size, and the floorplan check
+holds the frozen core and a utilization of at most 53%.

@@ -106,16 +106,41 @@ module car_gearbox (
         end
     end
 
-    always @(posedge clk_core) begin
-        if (seg_give) begin
-            pend_fields <= give_fields;
-        end
+    wire pend_fields_clk;
+
+    lag_clk_gate u_pend_fields_gate (
+        .clk         (clk_core),
+        .enable      (seg_give),
+        .test_enable (scan_en),
+        .gclk        (pend_fields_clk)
+    );
+
+    always @(posedge pend_fields_clk) begin
+        pend_fields <= give_fields;
     end
 
     // store reads
+    wire read_ptr_clk;
+
+    lag_clk_gate u_read_ptr_gate (
+        .clk         (clk_core),
+        .enable      ((seg_give | rd_grant) & ~flush),
+        .test_enable (scan_en),
+        .gclk        (read_ptr_clk)
+    );
+
+    always @(posedge read_ptr_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            read_ptr <= 9'd0;
+        end else if (seg_give) begin
+            read_ptr <= give_addr;
+        end else begin
+            read_ptr <= read_ptr + 9'd1;
+        end
+    end
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            read_ptr    <= 9'd0;
             read_left   <= 5'd0;
             read_busy   <= 1'b0;
             stage_valid <= 1'b0;
@@ -125,10 +150,8 @@ module car_gearbox (
             stage_valid <= 1'b0;
         end else begin
             if (seg_give) begin
-                read_ptr  <= give_addr;
                 read_left <= give_words;
             end else if (rd_grant) begin
-                read_ptr  <= read_ptr + 9'd1;
                 read_left <= read_left - 5'd1;
             end
 
@@ -146,10 +169,17 @@ module car_gearbox (
         end
     end
 
-    always @(posedge clk_core) begin
-        if (rd_valid) begin
-            stage <= rd_data;
-        end
+    wire stage_clk;
+
+    lag_clk_gate u_stage_gate (
+        .clk         (clk_core),
+        .enable      (rd_valid),
+        .test_enable (scan_en),
+        .gclk        (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage <= rd_data;
     end
 
     // registers read by the carrier side. core_run resets with the toggles,
@@ -183,13 +213,31 @@ module car_gearbox (
         .crc    (pend_crc)
     );
 
-    always @(posedge clk_core) begin
-        if (load_head) begin
-            head_hdr <= {pend_fields, pend_crc};
-        end
-        if (load_hold) begin
-            hold <= stage;
-        end
+    wire head_hdr_clk;
+    wire hold_clk;
+
+    lag_clk_gate u_head_hdr_gate (
+        .clk         (clk_core),
+        .enable      (load_head),
+        .test_enable (scan_en),
+        .gclk        (head_hdr_clk)
+    );
+
+    // hold is read on the clk_car side. Its gate takes load_hold as it
+    // stands, so the load keeps its phase 0 cycle across the boundary.
+    lag_clk_gate u_hold_gate (
+        .clk         (clk_core),
+        .enable      (load_hold),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge head_hdr_clk) begin
+        head_hdr <= {pend_fields, pend_crc};
+    end
+
+    always @(posedge hold_clk) begin
+        hold <= stage;
     end
 
     always @(posedge clk_core or negedge rst_core_n) begin

@@ -112,7 +112,7 @@ module hdr_compress #(
     assign in_frame_next = accept ? ~s_axis_tlast : in_frame;
     assign open_next     = first ? ~s_axis_tlast : ((follow & s_axis_tlast) ? 1'b0 : open);
     assign dropping_next = (follow & s_axis_tlast) ? 1'b0 : (oversize | dropping);
-    assign count_next    = first ? 8'd1 : ((follow & ~dropping) ? beat_count + 8'd1 : beat_count);
+    assign count_next    = first ? 8'd1 : beat_count + 8'd1;
 
     // kept across a core reset to find the tail of a cut frame
     always @(posedge clk or negedge rst_por_n) begin
@@ -126,18 +126,34 @@ module hdr_compress #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open          <= 1'b0;
-            beat_count    <= 8'd0;
             dropping      <= 1'b0;
             tag_in        <= 1'b0;
             ev_tx_dropped <= 1'b0;
         end else begin
             open          <= open_next;
-            beat_count    <= count_next;
             dropping      <= dropping_next;
             ev_tx_dropped <= (orphan & s_axis_tlast) | oversize;
             if (first) begin
                 tag_in <= ~tag_in;
             end
+        end
+    end
+
+    // beat count, on kept beats
+    wire beat_count_clk;
+
+    lag_clk_gate u_beat_count_gate (
+        .clk         (clk),
+        .enable      (keep_beat),
+        .test_enable (scan_en),
+        .gclk        (beat_count_clk)
+    );
+
+    always @(posedge beat_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_count <= 8'd0;
+        end else begin
+            beat_count <= count_next;
         end
     end
 
@@ -162,34 +178,53 @@ module hdr_compress #(
 
     assign full_next = (win_full & ~win_free) | win_set;
 
-    always @(posedge clk) begin
-        for (j = 0; j < WINDOW; j = j + 1) begin
-            if (win_set[j]) begin
-                win_data[j]  <= beat_data;
-                win_bytes[j] <= beat_bytes;
-            end
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_full <= {WINDOW{1'b0}};
-            win_last <= {WINDOW{1'b0}};
-            win_tag  <= 3'd0;
         end else begin
             win_full <= full_next;
-            for (j = 0; j < WINDOW; j = j + 1) begin
-                if (win_set[j]) begin
-                    win_last[j] <= s_axis_tlast;
+        end
+    end
+
+    // Window slots, one clock gate each. Each slot writes its own element of
+    // the arrays, so the flops keep their array names in the netlist.
+    genvar slot;
+    generate
+        for (slot = 0; slot < WINDOW; slot = slot + 1) begin : g_window
+            wire window_clk;
+
+            lag_clk_gate u_window_gate (
+                .clk         (clk),
+                .enable      (win_set[slot]),
+                .test_enable (scan_en),
+                .gclk        (window_clk)
+            );
+
+            always @(posedge window_clk) begin
+                win_data[slot]  <= beat_data;
+                win_bytes[slot] <= beat_bytes;
+            end
+
+            always @(posedge window_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    win_last[slot] <= 1'b0;
+                end else begin
+                    win_last[slot] <= s_axis_tlast;
                 end
             end
-            for (j = 0; j < 3; j = j + 1) begin
-                if (win_set[j]) begin
-                    win_tag[j] <= beat_tag;
+
+            // frame tags on the three header slots
+            if (slot < 3) begin : g_tag
+                always @(posedge window_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        win_tag[slot] <= 1'b0;
+                    end else begin
+                        win_tag[slot] <= beat_tag;
+                    end
                 end
             end
         end
-    end
+    endgenerate
 
     reg  [63:0]       fifo_data  [0:DEPTH-1];
     reg  [2:0]        fifo_bytes [0:DEPTH-1];
@@ -203,26 +238,44 @@ module hdr_compress #(
 
     assign fifo_count_next = fifo_count + {3'd0, to_fifo} - {3'd0, fifo_pop};
 
-    // an oversized frame ends with a marker in place of beat 192
-    always @(posedge clk) begin
-        if (to_fifo) begin
-            fifo_data[fifo_wr]  <= beat_data;
-            fifo_bytes[fifo_wr] <= beat_bytes;
+    // FIFO slots, one clock gate each
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_fifo
+            wire fifo_clk;
+
+            lag_clk_gate u_fifo_gate (
+                .clk         (clk),
+                .enable      (to_fifo & (fifo_wr == slot)),
+                .test_enable (scan_en),
+                .gclk        (fifo_clk)
+            );
+
+            always @(posedge fifo_clk) begin
+                fifo_data[slot]  <= beat_data;
+                fifo_bytes[slot] <= beat_bytes;
+            end
+
+            // an oversized frame ends with a marker in place of beat 192
+            always @(posedge fifo_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    fifo_last[slot]  <= 1'b0;
+                    fifo_abort[slot] <= 1'b0;
+                end else begin
+                    fifo_last[slot]  <= beat_last;
+                    fifo_abort[slot] <= oversize;
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_last  <= {DEPTH{1'b0}};
-            fifo_abort <= {DEPTH{1'b0}};
             fifo_wr    <= 3'd0;
             fifo_rd    <= 3'd0;
             fifo_count <= 4'd0;
         end else begin
             if (to_fifo) begin
-                fifo_last[fifo_wr]  <= beat_last;
-                fifo_abort[fifo_wr] <= oversize;
-                fifo_wr             <= fifo_wr + 3'd1;
+                fifo_wr <= fifo_wr + 3'd1;
             end
             if (fifo_pop) begin
                 fifo_rd <= fifo_rd + 3'd1;
@@ -432,7 +485,6 @@ module hdr_compress #(
             look1        <= 1'b0;
             look2        <= 1'b0;
             look3        <= 1'b0;
-            look_index   <= 9'd0;
             rec_valid    <= 1'b0;
             rec_kind     <= 2'd0;
             rec_gen      <= 3'd0;
@@ -442,9 +494,6 @@ module hdr_compress #(
             look1 <= decide_look;
             look2 <= look1;
             look3 <= look2;
-            if (decide_look) begin
-                look_index <= hash;
-            end
             if (decide_plain | decide_look) begin
                 decide_tag <= ~decide_tag;
             end
@@ -465,6 +514,23 @@ module hdr_compress #(
         end
     end
 
+    wire look_index_clk;
+
+    lag_clk_gate u_look_index_gate (
+        .clk         (clk),
+        .enable      (decide_look),
+        .test_enable (scan_en),
+        .gclk        (look_index_clk)
+    );
+
+    always @(posedge look_index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            look_index <= 9'd0;
+        end else begin
+            look_index <= hash;
+        end
+    end
+
     // =======================================================================
     // Context table port
     // =======================================================================
@@ -480,6 +546,7 @@ module hdr_compress #(
     wire         install;
     wire         revoke_go;
     wire         refresh_go;
+    wire         table_load;
 
     // a discarded install frame takes its entry back, so the far end never
     // sees a compressed frame of a context that it did not receive
@@ -492,42 +559,63 @@ module hdr_compress #(
         if (!rst_n) begin
             table_en      <= 1'b0;
             table_we      <= 1'b0;
-            table_addr    <= 9'd0;
             table_full    <= 1'b0;
             table_install <= 1'b0;
         end else if (sweeping) begin
             table_en      <= 1'b1;
             table_we      <= 1'b1;
-            table_addr    <= sweep_count[8:0];
             table_full    <= 1'b1;
             table_install <= 1'b0;
         end else if (decide_look) begin
             table_en      <= 1'b1;
             table_we      <= 1'b0;
-            table_addr    <= hash;
             table_install <= 1'b0;
         end else if (install) begin
             table_en      <= 1'b1;
             table_we      <= 1'b1;
-            table_addr    <= look_index;
             table_full    <= 1'b1;
             table_install <= 1'b1;
         end else if (revoke_go) begin
             table_en      <= 1'b1;
             table_we      <= 1'b1;
-            table_addr    <= look_index;
             table_full    <= 1'b0;
             table_install <= 1'b0;
         end else if (refresh_go) begin
             table_en      <= 1'b1;
             table_we      <= 1'b1;
-            table_addr    <= refresh_index;
             table_full    <= 1'b0;
             table_install <= 1'b0;
         end else begin
             table_en      <= 1'b0;
             table_we      <= 1'b0;
             table_install <= 1'b0;
+        end
+    end
+
+    // The tag compare in install arrives late from the context table, so the
+    // gate opens on look3 and a hit holds the address through D.
+    assign table_load = sweeping | decide_look | look3 | revoke_go | refresh_go;
+
+    wire table_addr_clk;
+
+    lag_clk_gate u_table_addr_gate (
+        .clk         (clk),
+        .enable      (table_load),
+        .test_enable (scan_en),
+        .gclk        (table_addr_clk)
+    );
+
+    always @(posedge table_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_addr <= 9'd0;
+        end else if (sweeping) begin
+            table_addr <= sweep_count[8:0];
+        end else if (decide_look) begin
+            table_addr <= hash;
+        end else if (install | revoke_go) begin
+            table_addr <= look_index;
+        end else if (refresh_go) begin
+            table_addr <= refresh_index;
         end
     end
 
@@ -538,10 +626,19 @@ module hdr_compress #(
     assign txctx_wdata = table_install ? {1'b1, rec_gen, entry_key} : 128'd0;
     assign txctx_bmask = {1'b1, {127{table_full}}};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire sweep_clk;
+
+    lag_clk_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweeping),
+        .test_enable (scan_en),
+        .gclk        (sweep_clk)
+    );
+
+    always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_count <= 10'd0;
-        end else if (sweeping) begin
+        end else begin
             sweep_count <= sweep_count + 10'd1;
         end
     end
@@ -560,11 +657,9 @@ module hdr_compress #(
         if (!rst_n) begin
             refresh_count <= 24'd0;
             refresh_pend  <= 1'b0;
-            refresh_index <= 9'd0;
         end else begin
             if (refresh_go) begin
-                refresh_pend  <= 1'b0;
-                refresh_index <= refresh_index + 9'd1;
+                refresh_pend <= 1'b0;
             end
             if (set_refresh == 24'd0) begin
                 refresh_count <= 24'd0;
@@ -574,6 +669,23 @@ module hdr_compress #(
             end else begin
                 refresh_count <= refresh_count + 24'd1;
             end
+        end
+    end
+
+    wire refresh_index_clk;
+
+    lag_clk_gate u_refresh_index_gate (
+        .clk         (clk),
+        .enable      (refresh_go),
+        .test_enable (scan_en),
+        .gclk        (refresh_index_clk)
+    );
+
+    always @(posedge refresh_index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_index <= 9'd0;
+        end else begin
+            refresh_index <= refresh_index + 9'd1;
         end
     end
 
@@ -650,25 +762,17 @@ module hdr_compress #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            em_busy        <= 1'b0;
             em_body        <= 1'b0;
             em_extra       <= 1'b0;
-            em_kind        <= 2'd0;
             em_slot        <= {SLOT_BITS{1'b0}};
-            em_carry       <= 16'd0;
             em_extra_bytes <= 3'd0;
         end else if (go_extra) begin
-            em_busy  <= 1'b0;
             em_body  <= 1'b0;
             em_extra <= 1'b0;
         end else if (go_beat) begin
-            em_kind  <= kind;
-            em_carry <= src_data[63:48];
             if (ends) begin
-                em_busy <= 1'b0;
                 em_body <= 1'b0;
             end else begin
-                em_busy <= 1'b1;
                 if (src_last) begin
                     em_extra       <= 1'b1;
                     em_extra_bytes <= src_bytes - 3'd6;
@@ -681,6 +785,44 @@ module hdr_compress #(
                     end
                 end
             end
+        end
+    end
+
+    // output beat and busy
+    wire emit_clk;
+
+    lag_clk_gate u_emit_gate (
+        .clk         (clk),
+        .enable      (go_beat | go_extra),
+        .test_enable (scan_en),
+        .gclk        (emit_clk)
+    );
+
+    always @(posedge emit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            em_busy <= 1'b0;
+        end else begin
+            em_busy <= ~go_extra & ~ends;
+        end
+    end
+
+    // go_beat already excludes go_extra
+    wire carry_clk;
+
+    lag_clk_gate u_carry_gate (
+        .clk         (clk),
+        .enable      (go_beat),
+        .test_enable (scan_en),
+        .gclk        (carry_clk)
+    );
+
+    always @(posedge carry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            em_kind  <= 2'd0;
+            em_carry <= 16'd0;
+        end else begin
+            em_kind  <= kind;
+            em_carry <= src_data[63:48];
         end
     end
 
@@ -712,10 +854,10 @@ module hdr_compress #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge emit_clk) begin
         if (go_extra) begin
             out_data <= {48'd0, em_carry};
-        end else if (go_beat) begin
+        end else begin
             out_data <= beat_out;
         end
     end

@@ -112,11 +112,13 @@ module hdr_restore (
     wire lookup_done;
     wire lookup_hit;
     wire lookup_retry;
+    wire sa_write;
     wire install_write;
 
     assign lookup_done   = (state == ST_LOOKUP) & (lookup_wait == 2'd2);
     assign lookup_hit    = lookup_valid & (rxctx_rdata[126:124] == entry[126:124]);
     assign lookup_retry  = lookup_done & lookup_hit & ~out_ready;
+    assign sa_write      = open_append & frame_install & (header_word == 2'd1);
     assign install_write = open_append & frame_install & (header_word == 2'd2);
 
     assign rxctx_wdata = {1'b0, entry};
@@ -124,15 +126,11 @@ module hdr_restore (
     // table port
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rxctx_en   <= 1'b0;
-            rxctx_we   <= 1'b0;
-            rxctx_addr <= 9'd0;
+            rxctx_en <= 1'b0;
+            rxctx_we <= 1'b0;
         end else begin
             rxctx_en <= (start & (rs_kind == KIND_COMPRESSED)) | install_write | lookup_retry;
             rxctx_we <= install_write;
-            if (start) begin
-                rxctx_addr <= {rs_data[0], rs_data[15:8]};
-            end
         end
     end
 
@@ -147,36 +145,115 @@ module hdr_restore (
     end
 
     // entry validity
-    always @(posedge clk or negedge rst_n) begin
+    wire entry_valid_clk;
+
+    lag_clk_gate u_entry_valid_gate (
+        .clk         (clk),
+        .enable      (restart | install_write),
+        .test_enable (scan_en),
+        .gclk        (entry_valid_clk)
+    );
+
+    always @(posedge entry_valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= {512{1'b0}};
         end else if (restart) begin
             entry_valid <= {512{1'b0}};
-        end else if (install_write) begin
+        end else begin
             entry_valid[rxctx_addr] <= 1'b1;
         end
     end
 
-    // entry fields, in table byte order
-    always @(posedge clk) begin
-        if (start) begin
-            id_prio        <= rs_data[7:4];
-            entry[126:124] <= rs_data[3:1];
-            entry[95:48]   <= {rs_data[23:16], rs_data[31:24], rs_data[39:32],
-                               rs_data[47:40], rs_data[55:48], rs_data[63:56]};
+    // Slices of entry and hold_data are written from blocks on different
+    // gated clocks, which lint reports as multiple drivers. The vectors stay
+    // whole so that their register names match the ungated RTL, which the
+    // gating proof needs.
+
+    // first word fields
+    wire first_word_clk;
+
+    lag_clk_gate u_first_word_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gclk        (first_word_clk)
+    );
+
+    always @(posedge first_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rxctx_addr <= 9'd0;
+            frame_kind <= 2'd0;
+        end else begin
+            rxctx_addr <= {rs_data[0], rs_data[15:8]};
+            frame_kind <= rs_kind;
         end
-        if (install_write) begin
-            entry[123:112] <= {rs_data[3:0], rs_data[15:8]};
-            entry[111:96]  <= {rs_data[23:16], rs_data[31:24]};
-        end else if (lookup_done) begin
-            entry[123:112] <= rxctx_rdata[123:112];
-        end
-        if (open_append & frame_install & (header_word == 2'd1)) begin
-            entry[47:0] <= {rs_data[7:0], rs_data[15:8], rs_data[23:16],
-                            rs_data[31:24], rs_data[39:32], rs_data[47:40]};
-        end else if (lookup_done) begin
+    end
+
+    always @(posedge first_word_clk) begin
+        id_prio        <= rs_data[7:4];
+        entry[126:124] <= rs_data[3:1];
+        entry[95:48]   <= {rs_data[23:16], rs_data[31:24], rs_data[39:32],
+                           rs_data[47:40], rs_data[55:48], rs_data[63:56]};
+    end
+
+    // SA, installed or looked up
+    wire entry_sa_low_clk;
+    wire entry_sa_high_clk;
+
+    lag_clk_gate u_entry_sa_low_gate (
+        .clk         (clk),
+        .enable      (lookup_done | sa_write),
+        .test_enable (scan_en),
+        .gclk        (entry_sa_low_clk)
+    );
+
+    lag_clk_gate u_entry_sa_high_gate (
+        .clk         (clk),
+        .enable      (sa_write),
+        .test_enable (scan_en),
+        .gclk        (entry_sa_high_clk)
+    );
+
+    always @(posedge entry_sa_low_clk) begin
+        if (sa_write) begin
+            entry[31:0] <= {rs_data[23:16], rs_data[31:24], rs_data[39:32], rs_data[47:40]};
+        end else begin
             entry[31:0] <= rxctx_rdata[31:0];
         end
+    end
+
+    always @(posedge entry_sa_high_clk) begin
+        entry[47:32] <= {rs_data[7:0], rs_data[15:8]};
+    end
+
+    // VID and EtherType
+    wire entry_vid_clk;
+    wire entry_type_clk;
+
+    lag_clk_gate u_entry_vid_gate (
+        .clk         (clk),
+        .enable      (lookup_done | install_write),
+        .test_enable (scan_en),
+        .gclk        (entry_vid_clk)
+    );
+
+    lag_clk_gate u_entry_type_gate (
+        .clk         (clk),
+        .enable      (install_write),
+        .test_enable (scan_en),
+        .gclk        (entry_type_clk)
+    );
+
+    always @(posedge entry_vid_clk) begin
+        if (install_write) begin
+            entry[123:112] <= {rs_data[3:0], rs_data[15:8]};
+        end else begin
+            entry[123:112] <= rxctx_rdata[123:112];
+        end
+    end
+
+    always @(posedge entry_type_clk) begin
+        entry[111:96] <= {rs_data[23:16], rs_data[31:24]};
     end
 
     // =======================================================================
@@ -277,15 +354,11 @@ module hdr_restore (
         if (!rst_n) begin
             state       <= ST_IDLE;
             lookup_wait <= 2'd0;
-            frame_kind  <= 2'd0;
             header_word <= 2'd0;
             hold_valid  <= 1'b0;
-            hold_final  <= 1'b0;
         end else if (start) begin
-            frame_kind  <= rs_kind;
             header_word <= 2'd1;
             hold_valid  <= 1'b1;
-            hold_final  <= word_final;
             lookup_wait <= 2'd0;
             if (rs_kind == KIND_COMPRESSED) begin
                 state <= ST_LOOKUP;
@@ -304,7 +377,6 @@ module hdr_restore (
             if (frame_install & shift_short) begin
                 hold_valid <= 1'b0;
             end
-            hold_final <= word_final;
             if (word_final) begin
                 state <= ST_IDLE;
             end
@@ -334,11 +406,40 @@ module hdr_restore (
     end
 
     // held word, EtherType patched in after a hit
-    always @(posedge clk) begin
+    wire hold_clk;
+    wire hold_low_clk;
+
+    lag_clk_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (start | open_append),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    lag_clk_gate u_hold_low_gate (
+        .clk         (clk),
+        .enable      (start | open_append | header0_push),
+        .test_enable (scan_en),
+        .gclk        (hold_low_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_final <= 1'b0;
+        end else begin
+            hold_final <= word_final;
+        end
+    end
+
+    always @(posedge hold_clk) begin
+        hold_data[63:16] <= rs_data[63:16];
+        hold_bytes       <= rs_bytes;
+    end
+
+    always @(posedge hold_low_clk) begin
         if (start | open_append) begin
-            hold_data  <= rs_data;
-            hold_bytes <= rs_bytes;
-        end else if (header0_push) begin
+            hold_data[15:0] <= rs_data[15:0];
+        end else begin
             hold_data[15:0] <= {rxctx_rdata[103:96], rxctx_rdata[111:104]};
         end
     end
@@ -352,29 +453,48 @@ module hdr_restore (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
-            out_data    <= 64'd0;
-            out_keep    <= 8'd0;
-            out_last    <= 1'b0;
             spare_valid <= 1'b0;
         end else if (!out_valid || m_axis_tready) begin
             out_valid   <= spare_valid | out_push;
             spare_valid <= 1'b0;
-            if (spare_valid | out_push) begin
-                out_data <= spare_valid ? spare_data : beat_data;
-                out_keep <= spare_valid ? spare_keep : beat_keep;
-                out_last <= spare_valid ? spare_last : beat_last;
-            end
         end else if (out_push) begin
             spare_valid <= 1'b1;
         end
     end
 
-    always @(posedge clk) begin
-        if (out_push) begin
-            spare_data <= beat_data;
-            spare_keep <= beat_keep;
-            spare_last <= beat_last;
+    wire out_clk;
+    wire spare_clk;
+
+    lag_clk_gate u_out_gate (
+        .clk         (clk),
+        .enable      ((~out_valid | m_axis_tready) & (spare_valid | out_push)),
+        .test_enable (scan_en),
+        .gclk        (out_clk)
+    );
+
+    lag_clk_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (out_push),
+        .test_enable (scan_en),
+        .gclk        (spare_clk)
+    );
+
+    always @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data <= 64'd0;
+            out_keep <= 8'd0;
+            out_last <= 1'b0;
+        end else begin
+            out_data <= spare_valid ? spare_data : beat_data;
+            out_keep <= spare_valid ? spare_keep : beat_keep;
+            out_last <= spare_valid ? spare_last : beat_last;
         end
+    end
+
+    always @(posedge spare_clk) begin
+        spare_data <= beat_data;
+        spare_keep <= beat_keep;
+        spare_last <= beat_last;
     end
 
     assign m_axis_tdata  = out_data;

@@ -91,23 +91,42 @@ module lag_regs (
         if (!rst_cfg_n) begin
             write_accept <= 1'b0;
             read_accept  <= 1'b0;
-            word_addr    <= 10'd0;
         end else begin
             write_accept <= write_request;
             read_accept  <= read_request;
-            if (write_request) begin
-                word_addr <= s_axil_awaddr[11:2];
-            end else if (read_request) begin
-                word_addr <= s_axil_araddr[11:2];
-            end
         end
     end
 
-    always @(posedge clk_cfg) begin
-        if (write_request) begin
-            wdata <= s_axil_wdata[23:0];
-            wstrb <= s_axil_wstrb[2:0];
+    wire word_addr_clk;
+    wire wdata_clk;
+
+    lag_clk_gate u_word_addr_gate (
+        .clk         (clk_cfg),
+        .enable      (write_request | read_request),
+        .test_enable (scan_en),
+        .gclk        (word_addr_clk)
+    );
+
+    lag_clk_gate u_wdata_gate (
+        .clk         (clk_cfg),
+        .enable      (write_request),
+        .test_enable (scan_en),
+        .gclk        (wdata_clk)
+    );
+
+    always @(posedge word_addr_clk or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
+            word_addr <= 10'd0;
+        end else if (write_request) begin
+            word_addr <= s_axil_awaddr[11:2];
+        end else begin
+            word_addr <= s_axil_araddr[11:2];
         end
+    end
+
+    always @(posedge wdata_clk) begin
+        wdata <= s_axil_wdata[23:0];
+        wstrb <= s_axil_wstrb[2:0];
     end
 
     // responses
@@ -116,8 +135,6 @@ module lag_regs (
             bvalid <= 1'b0;
             berror <= 1'b0;
             rvalid <= 1'b0;
-            rerror <= 1'b0;
-            rdata  <= 32'd0;
         end else begin
             if (write_accept) begin
                 bvalid <= 1'b1;
@@ -127,11 +144,28 @@ module lag_regs (
             end
             if (read_accept) begin
                 rvalid <= 1'b1;
-                rerror <= ~mapped;
-                rdata  <= read_value;
             end else if (s_axil_rready) begin
                 rvalid <= 1'b0;
             end
+        end
+    end
+
+    wire rdata_clk;
+
+    lag_clk_gate u_rdata_gate (
+        .clk         (clk_cfg),
+        .enable      (read_accept),
+        .test_enable (scan_en),
+        .gclk        (rdata_clk)
+    );
+
+    always @(posedge rdata_clk or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
+            rerror <= 1'b0;
+            rdata  <= 32'd0;
+        end else begin
+            rerror <= ~mapped;
+            rdata  <= read_value;
         end
     end
 
@@ -334,10 +368,19 @@ module lag_regs (
     genvar n;
     generate
         for (n = 0; n < COUNTERS; n = n + 1) begin : g_counter
+            wire       count_clk;
             reg [31:0] count_reg;
             reg [31:0] snapshot_reg;
 
-            always @(posedge clk_core or negedge rst_core_n) begin
+            // clocked only in a cycle that adds to the count
+            lag_clk_gate u_count_gate (
+                .clk         (clk_core),
+                .enable      (|events[3*n+2:3*n]),
+                .test_enable (scan_en),
+                .gclk        (count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_core_n) begin
                 if (!rst_core_n) begin
                     count_reg <= 32'd0;
                 end else begin

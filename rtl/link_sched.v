@@ -85,8 +85,16 @@ module link_sched (
     reg         car_up;
     reg         car_up_last;
     reg         sampled;
+    wire        sample_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    lag_clk_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (phase_sample),
+        .test_enable (scan_en),
+        .gclk        (sample_clk)
+    );
+
+    always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             cap_core     <= 32'd0;
             overdue_core <= 4'd0;
@@ -94,7 +102,7 @@ module link_sched (
             sent_event   <= 4'd0;
             car_up       <= 1'b0;
             sampled      <= 1'b0;
-        end else if (phase_sample) begin
+        end else begin
             cap_core     <= gb_cap;
             overdue_core <= gb_overdue;
             sent_core    <= gb_sent;
@@ -121,8 +129,13 @@ module link_sched (
     // Effective codes
     // =======================================================================
 
-    // one multiplier, operands of carrier k taken in phase k
+    // One gated block below writes each byte. The vector stays whole to
+    // keep the register names of the ungated RTL.
+    /* verilator lint_off MULTIDRIVEN */
     reg  [31:0] code_next;
+    /* verilator lint_on MULTIDRIVEN */
+
+    // one multiplier, operands of carrier k taken in phase k
     reg  [7:0]  source_k;
     reg  [8:0]  weight_k;
     reg  [1:0]  index_k;
@@ -140,22 +153,40 @@ module link_sched (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            source_k  <= 8'd0;
-            weight_k  <= 9'd0;
-            index_k   <= 2'd0;
-            code_next <= 32'd0;
+            source_k <= 8'd0;
+            weight_k <= 9'd0;
+            index_k  <= 2'd0;
         end else begin
             source_k <= override_k[8] ? override_k[7:0] : cap_core[8 * car_phase +: 8];
             weight_k <= {1'b0, set_weight[8 * car_phase +: 8]} + 9'd1;
             index_k  <= car_phase;
-            case (index_k)
-                2'd0:    code_next[7:0]   <= scaled_k;
-                2'd1:    code_next[15:8]  <= scaled_k;
-                2'd2:    code_next[23:16] <= scaled_k;
-                default: code_next[31:24] <= scaled_k;
-            endcase
         end
     end
+
+    // product of carrier k, one clock gate a byte
+    genvar car;
+    generate
+        for (car = 0; car < 4; car = car + 1) begin : g_code
+            localparam [1:0] CARRIER = car;
+
+            wire code_clk;
+
+            lag_clk_gate u_code_gate (
+                .clk         (clk),
+                .enable      (index_k == CARRIER),
+                .test_enable (scan_en),
+                .gclk        (code_clk)
+            );
+
+            always @(posedge code_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    code_next[8 * car +: 8] <= 8'd0;
+                end else begin
+                    code_next[8 * car +: 8] <= scaled_k;
+                end
+            end
+        end
+    endgenerate
 
     reg  [3:0]  ok_next;
 
@@ -174,12 +205,21 @@ module link_sched (
         .crc    (idle_crc)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    wire car_settings_clk;
+
+    lag_clk_gate u_car_settings_gate (
+        .clk         (clk),
+        .enable      (phase_load),
+        .test_enable (scan_en),
+        .gclk        (car_settings_clk)
+    );
+
+    always @(posedge car_settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             car_code <= 32'd0;
             car_ok   <= 4'd0;
             idle_hdr <= 32'd0;
-        end else if (phase_load) begin
+        end else begin
             car_code <= code_next;
             car_ok   <= ok_next;
             idle_hdr <= {idle_fields, idle_crc};
@@ -198,10 +238,10 @@ module link_sched (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge car_settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             size_words <= 20'd0;
-        end else if (phase_load) begin
+        end else begin
             size_words <= size_next;
         end
     end
@@ -211,9 +251,14 @@ module link_sched (
     // =======================================================================
 
     reg         started;
+    reg  [16:0] restart_count;
+
+    // one gated block a carrier, as code_next
+    /* verilator lint_off MULTIDRIVEN */
     reg  [63:0] warm_count;
     reg  [3:0]  warm;
-    reg  [16:0] restart_count;
+    /* verilator lint_on MULTIDRIVEN */
+
     wire [3:0]  ok_rise;
     wire        car_rise;
     wire        restart;
@@ -223,33 +268,61 @@ module link_sched (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            started    <= 1'b0;
-            warm_count <= 64'd0;
-            warm       <= 4'd0;
+            started <= 1'b0;
         end else begin
             started <= 1'b1;
-            for (k = 0; k < 4; k = k + 1) begin
-                if (!started | car_rise | ok_rise[k]) begin
-                    warm_count[16 * k +: 16] <= timeout;
-                    warm[k]                  <= 1'b1;
-                end else if (warm_count[16 * k +: 16] != 16'd0) begin
-                    warm_count[16 * k +: 16] <= warm_count[16 * k +: 16] - 16'd1;
-                    warm[k]                  <= (warm_count[16 * k +: 16] != 16'd1);
+        end
+    end
+
+    // warm-up of carrier k, gate open while its count runs
+    generate
+        for (car = 0; car < 4; car = car + 1) begin : g_warm
+            wire warm_clk;
+            wire warm_start;
+
+            assign warm_start = ~started | car_rise | ok_rise[car];
+
+            lag_clk_gate u_warm_gate (
+                .clk         (clk),
+                .enable      (warm_start | (warm_count[16 * car +: 16] != 16'd0)),
+                .test_enable (scan_en),
+                .gclk        (warm_clk)
+            );
+
+            always @(posedge warm_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    warm_count[16 * car +: 16] <= 16'd0;
+                    warm[car]                  <= 1'b0;
+                end else if (warm_start) begin
+                    warm_count[16 * car +: 16] <= timeout;
+                    warm[car]                  <= 1'b1;
+                end else begin
+                    warm_count[16 * car +: 16] <= warm_count[16 * car +: 16] - 16'd1;
+                    warm[car]                  <= (warm_count[16 * car +: 16] != 16'd1);
                 end
             end
         end
-    end
+    endgenerate
 
     // Opened 8 cycles before the sweep ends, so that a header already on
     // its way out when the window starts still carries RESTART. Cycles with
     // every carrier below the minimum code are not counted, because no
     // segment could carry the flag to the far end then.
-    always @(posedge clk or negedge rst_n) begin
+    wire restart_clk;
+
+    lag_clk_gate u_restart_gate (
+        .clk         (clk),
+        .enable      (sweep_ending | (restart & |car_ok)),
+        .test_enable (scan_en),
+        .gclk        (restart_clk)
+    );
+
+    always @(posedge restart_clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_count <= 17'd0;
         end else if (sweep_ending) begin
             restart_count <= {timeout, 1'b0} + 17'd8;
-        end else if ((restart_count != 17'd0) & |car_ok) begin
+        end else begin
             restart_count <= restart_count - 17'd1;
         end
     end
@@ -330,34 +403,59 @@ module link_sched (
     assign give_words  = piece_words;
     assign desc_pop    = load;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire cut_clk;
+    wire frame_clk;
+
+    lag_clk_gate u_cut_gate (
+        .clk         (clk),
+        .enable      (do_cut),
+        .test_enable (scan_en),
+        .gclk        (cut_clk)
+    );
+
+    always @(posedge cut_clk or negedge rst_n) begin
         if (!rst_n) begin
             seq      <= 12'd0;
             cut_last <= 2'd3;
-        end else if (do_cut) begin
+        end else begin
             seq      <= seq + 12'd1;
             cut_last <= pick;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The enable is load | do_cut without the piece_last compare, because
+    // a load while loaded is set comes only with do_cut.
+    lag_clk_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (do_cut | (desc_valid & ~loaded)),
+        .test_enable (scan_en),
+        .gclk        (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             loaded  <= 1'b0;
             first_q <= 1'b0;
-            kind_q  <= 2'd0;
             rest_q  <= 11'd0;
             addr_q  <= 9'd0;
         end else if (load) begin
             loaded  <= 1'b1;
             first_q <= 1'b1;
-            kind_q  <= desc_kind;
             rest_q  <= desc_len;
             addr_q  <= desc_start;
-        end else if (do_cut) begin
+        end else begin
             loaded  <= ~piece_last;
             first_q <= 1'b0;
             rest_q  <= rest_q - piece_len;
             addr_q  <= addr_q + {4'd0, piece_words};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kind_q <= 2'd0;
+        end else if (load) begin
+            kind_q <= desc_kind;
         end
     end
 

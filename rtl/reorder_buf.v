@@ -172,20 +172,51 @@ module reorder_buf (
         end
     end
 
-    // slot addresses of the words in flight
-    always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (df_resv[k]) begin
-                hdr_addr[9*k +: 9] <= slot_addr[9*k +: 9];
+    // Slot addresses of the words in flight, one clock gate each. These
+    // vectors and the read pointers stay whole so that their register names
+    // match the ungated RTL, which the gating proof needs. Lint reports
+    // their slices on different gated clocks as multiple drivers.
+    genvar car;
+    generate
+        for (car = 0; car < 4; car = car + 1) begin : g_slot
+            wire hdr_addr_clk;
+            wire pay_addr_clk;
+            wire fill_addr_clk;
+
+            lag_clk_gate u_hdr_addr_gate (
+                .clk         (clk),
+                .enable      (df_resv[car]),
+                .test_enable (scan_en),
+                .gclk        (hdr_addr_clk)
+            );
+
+            lag_clk_gate u_pay_addr_gate (
+                .clk         (clk),
+                .enable      (df_pay[car]),
+                .test_enable (scan_en),
+                .gclk        (pay_addr_clk)
+            );
+
+            lag_clk_gate u_fill_addr_gate (
+                .clk         (clk),
+                .enable      (df_fill[car]),
+                .test_enable (scan_en),
+                .gclk        (fill_addr_clk)
+            );
+
+            always @(posedge hdr_addr_clk) begin
+                hdr_addr[9*car +: 9] <= slot_addr[9*car +: 9];
             end
-            if (df_pay[k]) begin
-                pay_addr[9*k +: 9] <= slot_addr[9*k +: 9];
+
+            always @(posedge pay_addr_clk) begin
+                pay_addr[9*car +: 9] <= slot_addr[9*car +: 9];
             end
-            if (df_fill[k]) begin
-                fill_addr[9*k +: 9] <= hdr_addr[9*k +: 9];
+
+            always @(posedge fill_addr_clk) begin
+                fill_addr[9*car +: 9] <= hdr_addr[9*car +: 9];
             end
         end
-    end
+    endgenerate
 
     // =======================================================================
     // Write arbitration
@@ -323,13 +354,36 @@ module reorder_buf (
     assign free_now  = op_valid & op_wrap;
     assign free_page = op_page;
 
+    // read pointers, one clock gate a carrier
+    generate
+        for (car = 0; car < 4; car = car + 1) begin : g_pointer
+            localparam [6:0] FIRST_PAGE = car;
+
+            wire read_pointer_clk;
+
+            lag_clk_gate u_read_pointer_gate (
+                .clk         (clk),
+                .enable      (op_valid & (op_car == car)),
+                .test_enable (scan_en),
+                .gclk        (read_pointer_clk)
+            );
+
+            always @(posedge read_pointer_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    rd_page[7*car +: 7] <= FIRST_PAGE;
+                    rd_off[2*car +: 2]  <= 2'd0;
+                    rd_wrap[car]        <= 1'b0;
+                end else begin
+                    rd_page[7*car +: 7] <= cur_page;
+                    rd_off[2*car +: 2]  <= end_off[1:0];
+                    rd_wrap[car]        <= end_off[2];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                rd_page[7*k +: 7] <= k[6:0];
-            end
-            rd_off    <= 8'd0;
-            rd_wrap   <= 4'd0;
             head_busy <= 4'd0;
             seg_count <= 36'd0;
             skip_left <= 20'd0;
@@ -338,12 +392,7 @@ module reorder_buf (
             rel_left  <= 5'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1) begin
-                // pointers
-                if (op_valid & (op_car == k[1:0])) begin
-                    rd_page[7*k +: 7] <= cur_page;
-                    rd_off[2*k +: 2]  <= end_off[1:0];
-                    rd_wrap[k]        <= end_off[2];
-                end
+                // skips
                 if (skip_go & ~op_read & (op_car == k[1:0])) begin
                     skip_left[5*k +: 5] <= op_skip - {2'd0, step};
                 end
@@ -383,7 +432,6 @@ module reorder_buf (
     assign rel_issue = rel_go;
 
     // a head is held or on its way
-    genvar car;
     generate
         for (car = 0; car < 4; car = car + 1) begin : g_queued
             assign queued[car] = head_busy[car] | (seg_count[9*car +: 9] != 9'd0);

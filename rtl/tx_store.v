@@ -50,6 +50,7 @@ module tx_store (
     reg  [8:0]  write_ptr;
     reg  [8:0]  frame_ptr;
     reg  [10:0] byte_count;
+    reg  [3:0]  desc_wr;
     wire        commit;
     wire        abort;
     wire [10:0] frame_len;
@@ -63,22 +64,49 @@ module tx_store (
     assign txbuf_wr_data = in_data;
 
     // an oversized frame is rolled back to its first word
-    always @(posedge clk or negedge rst_n) begin
+    wire write_clk;
+
+    lag_clk_gate u_write_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr  <= 9'd0;
-            frame_ptr  <= 9'd0;
             byte_count <= 11'd0;
         end else if (abort) begin
             write_ptr  <= frame_ptr;
             byte_count <= 11'd0;
-        end else if (in_valid) begin
+        end else begin
             write_ptr <= write_ptr + 9'd1;
             if (in_last) begin
-                frame_ptr  <= write_ptr + 9'd1;
                 byte_count <= 11'd0;
             end else begin
                 byte_count <= frame_len;
             end
+        end
+    end
+
+    // frame start and descriptor slot
+    wire commit_clk;
+
+    lag_clk_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (commit),
+        .test_enable (scan_en),
+        .gclk        (commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_ptr <= 9'd0;
+            desc_wr   <= 4'd0;
+        end else begin
+            frame_ptr <= write_ptr + 9'd1;
+            desc_wr   <= desc_wr + 4'd1;
         end
     end
 
@@ -99,26 +127,37 @@ module tx_store (
     // =======================================================================
 
     reg  [21:0] desc_mem [0:15];
-    reg  [3:0]  desc_wr;
     reg  [3:0]  desc_rd;
     reg  [4:0]  desc_count;
     wire [21:0] desc_head;
 
-    always @(posedge clk) begin
-        if (commit) begin
-            desc_mem[desc_wr] <= {in_kind, frame_len, frame_ptr};
+    // Descriptor entries, one clock gate each. The array stays whole so that
+    // its register names match the ungated RTL, which the gating proof
+    // needs. Lint reports its writers on different gated clocks as multiple
+    // drivers.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : g_desc
+            wire desc_mem_clk;
+
+            lag_clk_gate u_desc_mem_gate (
+                .clk         (clk),
+                .enable      (commit & (desc_wr == slot)),
+                .test_enable (scan_en),
+                .gclk        (desc_mem_clk)
+            );
+
+            always @(posedge desc_mem_clk) begin
+                desc_mem[slot] <= {in_kind, frame_len, frame_ptr};
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_wr    <= 4'd0;
             desc_rd    <= 4'd0;
             desc_count <= 5'd0;
         end else begin
-            if (commit) begin
-                desc_wr <= desc_wr + 4'd1;
-            end
             if (desc_pop) begin
                 desc_rd <= desc_rd + 4'd1;
             end
