@@ -449,7 +449,7 @@ gating-equivalence: EQ_DIR = $(realpath $(BUILD))/gating_equivalence
 gating-equivalence: $(SYNTH_NETLIST) $(GATING_BASE_DIR)/design.json tools/tools.mk
 	$(call run_equivalence,$(SYNTH_NETLIST),$(GATING_EQ_REPORT).new,$(addprefix $(GATING_BASE_DIR)/,\
 	    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATING_BASE_DIR)/design.json"))["files"]))')),\
-	    $(EQ_GATES_AS_ENABLES)) || { tail -20 $(GATING_EQ_REPORT).new; exit 1; }
+	    $(EQ_GATES_AS_ENABLES)) || { tail -20 $(abspath $(GATING_EQ_REPORT)).new; exit 1; }
 	mv $(GATING_EQ_REPORT).new $(GATING_EQ_REPORT)
 	tail -5 $(GATING_EQ_REPORT)
 
@@ -461,7 +461,7 @@ check-floorplan: $(GLOBAL_DB)
 	CHECK_STAGE=placed DEF=$(GLOBAL_DEF) $(VIEW_RUN) flow/check_floorplan.tcl
 
 # A copy of the placed DEF with one Ethernet pin moved to the east edge must
-# fail the check.
+# fail the check, and so must the floorplan held to another frozen core.
 check-floorplan-selftest: $(GLOBAL_DB)
 	mkdir -p $(SCRATCH)/selftest
 	DEF=$(GLOBAL_DEF) BAD_DEF=$(SCRATCH)/selftest/pin_east.def \
@@ -470,7 +470,11 @@ check-floorplan-selftest: $(GLOBAL_DB)
 	    $(VIEW_RUN) flow/check_floorplan.tcl > $(SCRATCH)/selftest/check.log 2>&1; then \
 	    echo "check passed a DEF with s_axis_tvalid on the east edge"; exit 1; fi
 	grep "FAIL pins: s_axis_tvalid" $(SCRATCH)/selftest/check.log
-	@echo "selftest passed: the check failed on the bad DEF"
+	if CHECK_STAGE=floorplan DEF=$(FLOORPLAN_DEF) CORE_WIDTH=2400.00 \
+	    $(VIEW_RUN) flow/check_floorplan.tcl > $(SCRATCH)/selftest/core.log 2>&1; then \
+	    echo "check passed a floorplan against another frozen core"; exit 1; fi
+	grep "FAIL frozen_core" $(SCRATCH)/selftest/core.log
+	@echo "selftest passed: the check failed on the bad DEF and on another frozen core"
 
 # ---------------------------------------------------------------------------
 # Others

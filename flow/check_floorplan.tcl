@@ -53,6 +53,12 @@ set aspect [expr {$core_width / $core_height}]
 check outline [expr {abs($aspect - $::env(ASPECT)) <= $aspect_tolerance}] \
     [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 
+# The core frozen with the RTL
+check frozen_core [expr {abs($core_width - $::env(CORE_WIDTH)) < 0.01 &&
+                         abs($core_height - $::env(CORE_HEIGHT)) < 0.01}] \
+    [format "core %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height \
+        $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+
 set keepout NULL
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -132,7 +138,10 @@ if {$stage eq "floorplan"} {
     }
     set free [expr {$core_width * $core_height - $keepout_width * $keepout_height}]
     set utilization [expr {($cell_area + $macro_area) / $free}]
-    check utilization [expr {abs($utilization - $::env(UTILIZATION)) <= $utilization_tolerance}] \
+    # The outline was sized at 52% when the RTL was frozen and stays as it
+    # is. A later netlist may fill it less (release 3.0's clock gates took
+    # out about 51,000 um2 of enable logic), never more than one point over.
+    check utilization [expr {$utilization - $::env(UTILIZATION) <= $utilization_tolerance}] \
         [format "%.2f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
             [expr {100 * $utilization}] $cell_area $macro_area $free]
 }

@@ -146,12 +146,15 @@ export RESET_TREE_LOADS = 64
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.3
 export CTS_DELAY_STEP   = 0.075
-# The SRAM clock pins lead the core median by 0.3 ns at the slow corner,
+# The SRAM clock pins lead the core median by 0.22 ns at the slow corner,
 # which with the core tree's spread keeps the clk_core domain inside its
 # 0.6 ns (specification, section 8.7). The taps are tuned against the
-# finished tree in up to six rounds, to within 30 ps. The flow's hold agrees
+# finished tree in up to six rounds, to within 30 ps, on placement
+# parasitics; after routing the lead grew by up to 0.08 ns in release 3.0's
+# first layout (0.382 ns for a target of 0.3), so the target stands that far
+# below the 0.33 ns that specification 8.6 allows. The flow's hold agrees
 # with sign-off's within about 20 ps, so repair aims at 50 ps.
-export SRAM_CLOCK_LEAD    = 0.3
+export SRAM_CLOCK_LEAD    = 0.22
 export SRAM_TAP_ROUNDS    = 6
 export SRAM_TAP_TOLERANCE = 0.03
 export HOLD_MARGIN      = 0.05
