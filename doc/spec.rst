@@ -811,20 +811,20 @@ The mix is derived from three needs.
   41 NAND2, 31 NOR2, 28 AOI21, 20 OAI21, 8 AOI22, 7 NAND2B, 7 NOR2B, 6
   buffers and 2 XNOR2. The split of its 22 cells of other kinds is not on
   record, so their share in these figures is an estimate.
-- The count stop of section 4.5, the change of release 2.1, is made from
-  these spares by the second ECO (``eco/eco2_rtl.patch``). It renews the
-  hold while a carrier receives a segment with RESTART or the release of
-  such a segment is under way or waits for m_axis. Its term, synthesized
-  alone in the spare kinds, is 12 cells (5 AOI22, 2 inverters, and one
-  each of NAND2, AOI21, NOR2B, OAI21 and NAND2B) and no flip-flop. The
-  trial synthesis of the sketch had given 8 cells with a MUX4, which the
-  spare kinds do not hold. A restart
-  window count of 18 bits (design review, row 25), still a sketch
-  (``eco/sketch/window_count.patch``, ``make sketch-synth``), needs one
-  more flip-flop. The syntheses of the 17 and 18-bit counts differ by that
-  flip-flop and 7 gates. Neither change needs a clock gate, so none is
-  placed. A spare flip-flop taken into use also needs a spare buffer where
-  its reset or clock leaf net is already at the fanout limit.
+- The count stop of section 4.5 was made from these spares by release
+  2.1's metal-only ECO: its term, synthesized alone in the spare kinds, was
+  12 cells (5 AOI22, 2 inverters, and one each of NAND2, AOI21, NOR2B, OAI21
+  and NAND2B) and no flip-flop. Release 3.0 holds it in the RTL, so that
+  need is gone and its cells return to the base. A restart window count of
+  18 bits (design review, row 25), sketched for release 2.1, needs one more
+  flip-flop and about 7 gates. Neither needs a clock gate. A spare
+  flip-flop taken into use also needs a spare buffer where its reset or
+  clock leaf net is already at the fanout limit.
+- No spare clock gate is kept. A gate whose enable is wrong is mended by
+  spare logic in front of its enable pin, and a bank is taken off its gate
+  by holding the enable high from a spare cell. A new gated bank would
+  change the data logic of its registers, which no metal-only change can
+  do.
 - A general reserve of one cell of every kind, and two inverters and NAND2,
   in each cluster: 1,106 cells, 3.0% of the placed logic cells. It sets the
   reach.
@@ -834,6 +834,12 @@ cells as placed and 2.1% of the standard-cell area, and with their 472 tie
 cells 5.5% and 2.5% (21,482 um2). They add about 1 uW of leakage at the
 slow corner and nothing at the workload, since no spare toggles, and
 utilization after routing stays 52%.
+
+In release 3.0's first routed layout the 1,644 spares and their 474 tie
+cells are 6.0% of the 35,118 standard cells after routing and 2.6% of their
+area, and every kind lies within 385 um of every cell. The mix is kept: the
+gated netlist has fewer cells, but the clusters and their reach follow the
+bins that hold logic, which are the same.
 
 The counts above the base are shared by weight, and the eight clusters of
 the register block take a third of them. To hold the first ECO's need on

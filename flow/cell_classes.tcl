@@ -440,6 +440,13 @@ proc unclaimed {kinds} {
     return $names
 }
 
+# Spare cells and their tie cells, placed for metal-only changes
+foreach name [array names ::added] {
+    if {[string match spare_* $name]} {
+        claim $name spare
+    }
+}
+
 foreach name [unclaimed {fill decap antenna delay logic}] {
     claim $name $kind($name)
 }
@@ -479,7 +486,7 @@ set tie_count {}
 set kept_serving {}
 foreach inst $insts {
     set name [$inst getName]
-    if {$kind($name) ne "tie"} {
+    if {$kind($name) ne "tie" || [string match spare_* $name]} {
         continue
     }
     set macro ""
@@ -839,6 +846,7 @@ foreach name [array names added] {
 # class's work, or '-' where the limits ask for none and the cells serve
 # timing alone.
 set classes {
+    spare       "spare cells and their tie cells"
     tie_sram    "tie cells, SRAM pins"
     tie_other   "tie cells, other pins"
     constant    "buffers and inverters on constants"
