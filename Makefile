@@ -106,7 +106,7 @@ PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/lef_cuts.tcl $(TIMING_HOOK)
 .PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
         cts route_global route eco final gds check-clocks check-clocks-selftest \
-        routed-picture signoff parasitics-same parasitics-same-selftest
+        routed-picture gate-picture signoff parasitics-same parasitics-same-selftest
 
 help:
 	@echo "make synth                     synthesis to $(SYNTH_NETLIST), with cells by unit"
@@ -124,6 +124,7 @@ help:
 	@echo "make check-clocks              insertion delay and skew, both modes, both corners"
 	@echo "make check-clocks-selftest     the clock check against a tightened skew limit"
 	@echo "make routed-picture            small picture of the routed layout as doc/layout_routed.png"
+	@echo "make gate-picture              the routed layout with its clock gates as doc/layout_gates.png"
 	@echo "make signoff                   clean rebuild to GDS, sign-off and the project's own checks"
 	@echo "make liberty                   timing views of the block into build/views"
 	@echo "make liberty-check             the views against flat timing of the routed design"
@@ -357,6 +358,11 @@ check-clocks-selftest: $(FINAL_DB) $(PARASITICS) flow/clock_check.tcl $(PD_COMMO
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/image.tcl
 	STAGE_DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=2400 \
 	    $(VIEW_RUN) -log $(LOGS)/routed_image.log flow/image.tcl > /dev/null
+
+# The routed layout with every clock gate marked, coloured by unit
+gate-picture: $(FINAL_DEF) flow/gate_picture.py flow/spare_check.py
+	python3 flow/gate_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) \
+	    --output doc/layout_gates.png
 
 routed-picture: $(FINAL_DEF) flow/image.tcl
 	STAGE_DEF=$(FINAL_DEF) IMAGE=doc/layout_routed.png IMAGE_WIDTH=640 \

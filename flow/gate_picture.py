@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# gate_picture.py - routed layout with its clock gates, as a PNG
+# ===========================================================================
+
+import argparse
+import struct
+import zlib
+
+import spare_check
+
+BACK = (20, 20, 28)
+MACRO = (55, 75, 150)
+CELL = (70, 70, 78)
+KEEPOUT = (40, 80, 90)
+
+# gate colour by unit, the first match of the instance name
+UNITS = [
+    ("u_compress.", (240, 80, 60)),
+    ("u_restore.", (250, 200, 40)),
+    ("g_gearbox[", (80, 220, 90)),
+    ("u_store.", (240, 140, 220)),
+    ("u_sched.", (90, 200, 250)),
+    ("u_reorder.", (255, 255, 255)),
+    ("u_regs.", (200, 120, 255)),
+    ("g_deframer[", (160, 160, 60)),
+    ("u_reseq.", (250, 150, 70)),
+]
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as file:
+        file.write(b"\x89PNG\r\n\x1a\n")
+        file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        file.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--gate", default="sg13g2_slgcp_1", help="master of the clock gates")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=800)
+    args = parser.parse_args()
+
+    macros = spare_check.read_lefs(args.lef)
+    units, die, placed = spare_check.read_def(args.def_path)
+    die = [value / units for value in die]
+    scale = args.width / (die[2] - die[0])
+    height = int((die[3] - die[1]) * scale) + 1
+    pixels = bytearray(bytes(BACK) * (args.width * height))
+
+    def box(x0, y0, x1, y1, colour):
+        left = max(0, int((x0 - die[0]) * scale))
+        right = min(args.width - 1, int((x1 - die[0]) * scale))
+        low = max(0, int((die[3] - y1) * scale))
+        high = min(height - 1, int((die[3] - y0) * scale))
+        for y in range(low, high + 1):
+            for x in range(left, right + 1):
+                pixels[(y * args.width + x) * 3:(y * args.width + x) * 3 + 3] = bytes(colour)
+
+    # cells as dots, macros over them
+    for name, master, x, y, orientation in placed:
+        if not master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
+            box(x / units, y / units, x / units + 1.0, y / units + 1.0, CELL)
+    for name, master, x, y, orientation in placed:
+        if master.startswith("RM_") and master in macros:
+            width, depth = macros[master]["width"], macros[master]["height"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, depth = depth, width
+            box(x / units, y / units, x / units + width, y / units + depth, MACRO)
+
+    # every clock gate, enlarged to be seen
+    counts = {}
+    for name, master, x, y, orientation in placed:
+        if master != args.gate:
+            continue
+        name = name.replace("\\", "")
+        colour = next((colour for prefix, colour in UNITS if name.startswith(prefix)), None)
+        if colour is None:
+            raise SystemExit("gate_picture.py: clock gate %s of no known unit" % name)
+        box(x / units - 6.0, y / units - 6.0, x / units + 12.0, y / units + 12.0, colour)
+        unit = next(prefix for prefix, colour in UNITS if name.startswith(prefix))
+        counts[unit] = counts.get(unit, 0) + 1
+    if not counts:
+        raise SystemExit("gate_picture.py: no %s in %s" % (args.gate, args.def_path))
+
+    write_png(args.output, args.width, height, pixels)
+    print("gate_picture.py: %d clock gates (%s), %s" % (
+        sum(counts.values()), ", ".join("%s %d" % (unit.rstrip(".["), count)
+                                         for unit, count in sorted(counts.items())), args.output))
+
+
+if __name__ == "__main__":
+    main()
