@@ -189,12 +189,29 @@ close $netlist
 # Insertion delay
 # ---------------------------------------------------------------------------
 
-# Underated, as a clock tree builder reads it from the model.
+# Underated, as a clock tree builder reads it from the model. The model's
+# clock tree paths run from the clock pin to every register that it clocks,
+# the divided clocks' registers included, so their latencies count too.
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
-with_output_to_variable text [list report_clock_latency -clock [get_name $master] -digits 4]
-if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late]} {
-    error "liberty_flat.tcl: no latency of [get_name $master] in\n$text"
+set early ""
+set late  ""
+foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    if {$clock ne $master && (![get_property $clock is_generated] ||
+                              [llength [get_ports -quiet [get_full_name $source]]] > 0)} {
+        continue
+    }
+    with_output_to_variable text [list report_clock_latency -clock [get_name $clock] -digits 4]
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> clock_early clock_late]} {
+        error "liberty_flat.tcl: no latency of [get_name $clock] in\n$text"
+    }
+    if {$early eq "" || $clock_early < $early} {
+        set early $clock_early
+    }
+    if {$late eq "" || $clock_late > $late} {
+        set late $clock_late
+    }
 }
 puts $figures [join [list insertion [get_name $master] $early $late] "\t"]
 
