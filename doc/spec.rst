@@ -968,8 +968,15 @@ Latest core register above the core median  0.18
 Taps off their target after routing         0.04
 Flow against sign-off extraction            0.05
 Left for the lead                           0.33
-Lead L chosen                               0.30
+Lead L chosen                               0.22
 ==========================================  ==========
+
+Up to release 2.1 the lead chosen was 0.30 ns. In release 3.0's first
+gated layout the taps, tuned on placement parasitics, stood up to 0.08 ns
+further ahead after routing than that row allows (0.382 ns), with the
+gates' subtrees in the core tree, so the lead is now 0.22 ns, which keeps
+the routed lead within 0.33 ns with that drift (0.158 to 0.235 ns in run
+Z4).
 
 The lead is taken after the core tree is finished, that is after setup
 repair and the balance of the divided trees, and each macro pair's tap is
@@ -987,7 +994,7 @@ logic in between. The write and address paths have over 3 ns to spare.
 
 Input hold at the slow corner is up to 1.05 ns on DIN and 0.85 ns on ADDR,
 and 0.37 ns on DIN at the fast corner, against a register clock-to-output of
-about 0.37 ns at the slow corner and 0.15 ns at the fast one. With the lead
+about 0.37 ns at the slow corner and 0.15 ns at the fast one. With a lead
 of 0.3 ns, 0.05 ns of hold uncertainty and the flow's 0.05 ns repair margin,
 a DIN input can fall short by up to 0.48 ns at the slow corner and 0.2 ns at
 the fast one. One delay cell beside the macro pin covers that: the largest
@@ -995,6 +1002,9 @@ the fast one. One delay cell beside the macro pin covers that: the largest
 0.26 ns at the fast one in the placed layout of run K, and the two smaller
 ones serve the inputs that are short by less. Each input gets the smallest cell, or cells, that covers its
 shortfall at both corners, and hold repair pads what is left with buffers.
+At the lead of 0.22 ns each input falls short by 0.08 ns more, which the
+same cells and more hold buffers cover (199 delay cells and 401 buffers at
+the SRAM inputs in release 3.0, record ``release3``).
 
 Four ways of meeting the macro input hold within the skew target were
 weighed.
