@@ -198,8 +198,8 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        (specification 4.5, interface document 2). A count that stops while a
        flagged segment arrives would remove the dependence; not part of
        this change, listed open. Closed in release 2.1 by the count stop.
-     - ``restart_far_code`` of the second ECO's bench (``make eco2-rows``):
-       two restarts on release 2.0's RTL, one on the patched RTL
+     - ``restart_far_code`` (``make restart-rows``): one restart; two on
+       release 2.0's RTL (record ``eco2``)
    * - 20
      - Code drop on the last flagged segment of the window, both ends at
        the defaults: a 128-byte segment whose code falls from 255 to 8 after
@@ -211,9 +211,8 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        cycles. The caveat of 4.5 is corrected (any setting, the end of the
        window) and the case is listed open with the count stop of row 19.
        Closed in release 2.1 by the count stop.
-     - ``restart_code_drop`` of the second ECO's bench (``make
-       eco2-rows``): two restarts on release 2.0's RTL, one on the patched
-       RTL
+     - ``restart_code_drop`` (``make restart-rows``): one restart; two on
+       release 2.0's RTL (record ``eco2``)
    * - 21
      - Fall to code 0 on the last flagged segment with U at the floor of the
        default ``MIN_CODE`` (592): the deframer ends the abandoned segment
@@ -255,8 +254,8 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - minor
      - Listed open in 4.5; the count stop of row 19 would close it. Closed
        in release 2.1 by the count stop's release term.
-     - ``restart_stall`` of the second ECO's bench (``make eco2-rows``):
-       two restarts on release 2.0's RTL, one on the patched RTL
+     - ``restart_stall`` (``make restart-rows``): one restart; two on
+       release 2.0's RTL (record ``eco2``)
    * - 25
      - ``TIMEOUT`` of 65,532 to 65,535: the sender's window of 2 x U + 8 is
        counted in 17 bits and wraps, so it lasts 0 to 6 core cycles and the
@@ -324,7 +323,8 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        removed), not the cells of an edit.
      - minor
      - Section 7.1 says so; the flip-flop figure stands.
-     - ``make sketch-synth``
+     - the sketch's synthesis in release 2.1 (record ``eco2``); the sketch
+       left the build with the fold of release 3.0
    * - 32
      - Leakage, area, scan, equivalence, clock tree, fill and grid with the
        spares as tied: every tie net at most 8 loads, no spare input open, no
@@ -358,7 +358,7 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - none
      - none needed
      - ``restart_far_code``, ``restart_code_drop``, ``restart_stall``
-       (patched testbench, ``make eco2-rows``)
+       (``make restart-rows``)
    * - 35
      - A flagged segment abandoned by a fall to code 0 in mid-segment. The
        deframer ends it 320 clk_car cycles (1,280 core cycles) after its

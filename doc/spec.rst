@@ -570,8 +570,8 @@ stretched by a code fall to 13 or below, a far end with a lower
 ``MIN_CODE`` and m_axis held not ready for longer than 2 x U could then
 each end the hold before the last flagged segment reached its head, and
 that segment started a second restart. Release 2.1 adds the other two
-terms of the renewal, made from spare cells by its ECO
-(``eco/eco2_rtl.patch``).
+terms of the renewal, made from spare cells by its ECO, and release 3.0
+holds them in its RTL.
 
 4.6 Decompressor
 ----------------
