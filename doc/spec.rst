@@ -1167,7 +1167,7 @@ Unit                Gates  Flops  Saving (mW)
 ==================  =====  =====  ===========
 u_compress             19    955         4.57
 u_restore              10    869         3.93
-g_gearbox[k]         4x5  4x194         3.69
+g_gearbox[k]          4x5  4x194         3.69
 u_store                18    385         1.91
 u_sched                13    287         1.19
 u_reorder              16    148         0.68

@@ -20,7 +20,13 @@ run V was made in a clean clone of its commit, from its synthesis. Runs X
 and Y are the second ECO (release 2.1, record ``eco2``), a metal-only
 stage on run W's routed database that connects spare cells; run X was
 made on a copy of run W's build, run Y is ``make signoff`` from a clean
-clone.
+clone. Runs Z1 to Z6 are release 3.0 (record ``release3``): Z1 the folded
+RTL through placement on release 2.1's flow, Z2 the folded RTL on the
+mended flow, whose setup and hold are sign-off's slack check, Z3 and Z4 the
+gated RTL (Z3 failed the clock check on its SRAM lead; Z4 was signed off in
+one build folder with the views of d5acd3f), and Z5 and Z6 ``make signoff``
+from clean clones (Z5 failed the project's Liberty check, section 8 of the
+record; Z6 is the release).
 Synthesis is described in its own record.
 
 1. Runs
@@ -68,48 +74,53 @@ V       ``release2``          sign-off      0.196     0.000    0.015     1      
 W       ``release2``          sign-off      0.196     0.000    0.015     1         0      2,062,742     514ced7
 X       ``eco2``              ECO sign-off  0.196     0.000    0.015     --        0      2,062,742     938063c
 Y       ``eco2``              sign-off      0.196     0.000    0.015     --        0      2,062,742     86ef0ec
+Z1      ``release3``          placement     0.850     0.000    --        --        --     2,016,910     01a7ba8
+Z2      ``release3``          slack check   0.515     0.000    0.029     --        --     --            2d4f9c6
+Z3      ``release3``          clock check   0.496     0.000    0.046     --        --     --            2d4f9c6+
+Z4      ``release3``          sign-off      0.913     0.000    0.045     2         0      2,020,608     e3ab083+
+Z5      ``release3``          sign-off      0.913     0.000    0.045     2         0      2,020,608     4743394
+Z6      ``release3``          sign-off      0.913     0.000    0.045     2         0      2,020,608     288a840
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run Y is the current layout and release 2.1: ``make signoff`` from a
-clean clone of commit 86ef0ec rebuilt run W's layout (release 2.0) and the
-second ECO on it, which connects 12 spare cells and routes 45 nets again
-and leaves every figure below as in run W (record ``eco2``). Run W is
-``make signoff`` from a clean clone of commit 514ced7, whose routed DEF is
-equal to run V's (record ``release2``). The figures below come from the flow's reports, sign-off
-and the project's checks; the clock figures are ``make check-clocks`` on
-the extraction scaled as sign-off scales it.
+Run Z4 is the layout of release 3.0, the gated RTL on the mended flow
+(record ``release3``); run Z6 is ``make signoff`` from a clean clone of commit 288a840.
+The figures below come from the flow's reports, sign-off and the project's
+checks; the clock figures are ``make check-clocks`` on the flow's
+extraction, which equals sign-off's, and run W's are given beside them.
 
-==============================================  ==================
-Figure                                          Run W
-==============================================  ==================
-standard cells as placed, logic / spares        36,172 / 2,116
-standard cells routed, logic / spares           39,378 / 2,116
-global route overflow                           1 track
-router markers, antenna nets                    0, 0
-setup WNS slow / fast, flow extraction (ns)     0.200 / 2.858
-hold WNS slow / fast, flow extraction (ns)      0.140 / 0.052
-setup / hold slack, sign-off, all corners (ns)  0.196 / 0.015
-worst insertion delay, slow corner (ns)         2.469
-skew in clk_core with the SRAMs, slow (ns)      0.538 (0.286 without)
-SRAM clock lead on the core median, slow (ns)   0.268 to 0.377
-hold buffers                                    717
-power at the workload, IR drop                  63.5 mW, 0.046%
-DRC markers, LVS                                0, clean
-==============================================  ==================
+==============================================  ==================  ==================
+Figure                                          Run Z4              Run W
+==============================================  ==================  ==================
+standard cells as placed, logic / spares        29,611 / 2,118      36,172 / 2,116
+standard cells routed, logic / spares           33,000 / 2,118      39,378 / 2,116
+clock gates                                     278                 168
+global route overflow                           2 tracks            1 track
+router markers, antenna nets                    0, 0                0, 0
+setup WNS slow / fast, flow extraction (ns)     0.910 / 2.792       0.200 / 2.858
+hold WNS slow / fast, flow extraction (ns)      0.114 / 0.045       0.140 / 0.052
+setup / hold slack, sign-off, all corners (ns)  0.913 / 0.045       0.196 / 0.015
+worst insertion delay, slow corner (ns)         2.445               2.469
+skew in clk_core with the SRAMs, slow (ns)      0.390 (0.255        0.538 (0.286
+                                                without)            without)
+SRAM clock lead on the core median, slow (ns)   0.158 to 0.235      0.268 to 0.377
+hold buffers, SRAM delay cells                  838, 199            717, 175
+power at the workload, IR drop                  42.7 mW, 0.045%     63.5 mW, 0.046%
+DRC markers, LVS                                0, clean            0, clean
+==============================================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record`` from run V's
-layout (size, placement, routing, power, slack, constrained, bench); the
-rows of the ECO's configuration left with it.
+compares, written by the sign-off command with ``--record`` from run Z4's
+layout.
 
-The SRAM taps are tuned against the finished tree by measurement, and the
-macro input hold is met by delay cells beside the macro pins
-(specification, section 8.6). The clock trunk runs from a buffer at the
-clk_core pin on Metal5 and Metal4 at double width and spacing, and the
-divided trees' buffers above their leaves are ``buf_16``.
+The SRAM taps are tuned against the finished tree by measurement, to a
+lead of 0.22 ns, and the macro input hold is met by delay cells beside the
+macro pins (specification, section 8.6). The clock trunk runs from a buffer
+at the clk_core pin on Metal5 and Metal4 at double width and spacing, the
+divided trees' buffers above their leaves are ``buf_16``, and the core tree
+carries no delay buffers at its root.
 
 3. Commands
 ===========
@@ -139,6 +150,13 @@ Command                                   What it does
                                           class, against their floors
 ``make clock-table``                      the integration notes' clock tables against
                                           the clock check's reports
+``make parasitics-same``                  the flow's SPEF of each corner against
+                                          sign-off's of the same DEF
+``make register-table``                   register groups by load enable, with their
+                                          duty at the workload and idle
+``make gating-equivalence``               the gated netlist against the RTL before the
+                                          clock gates, gates read as load enables
+``make gate-picture``                     the routed layout with its clock gates
 ========================================  ==============================================
 
 The clock check measures every register and SRAM clock pin. A domain's
