@@ -61,11 +61,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
 }
 
 # Extraction drops the router's patches, so the design is routed once more,
-# which keeps every sound wire, before it is written.
+# which keeps every sound wire, before it is written. The reports below read
+# the last extraction; the routed DEF is extracted once more after fill.
 detailed_route {*}$route_args -output_drc $stage_dir/eco_drc.rpt -verbose 0
 save_stage
-read_extraction after
-report_summary $stage_dir/timing_summary.rpt "routed, extracted, after repair"
 report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, after repair" $::env(HOLD_MARGIN)
 set report [open $stage_dir/timing_summary.rpt a]
 puts $report "router markers after repair: [count_markers $stage_dir/eco_drc.rpt]"

@@ -26,24 +26,19 @@ while {[gets $list line] >= 0} {
     } else {
         set pin [get_ports -quiet $name]
     }
-    set worst ""
-    foreach corner {slow fast} {
-        foreach path_end [find_timing_paths -path_delay min -corner $corner -to $pin \
-                              -group_path_count 10 -endpoint_path_count 1] {
-            if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
-                set worst $path_end
-            }
-        }
-    }
     # A buffer that pads a gate's input is classed by the paths through it
-    if {$worst eq ""} {
+    set worst ""
+    foreach side {-to -through} {
         foreach corner {slow fast} {
-            foreach path_end [find_timing_paths -path_delay min -corner $corner -through $pin \
+            foreach path_end [find_timing_paths -path_delay min -corner $corner $side $pin \
                                   -group_path_count 10 -endpoint_path_count 1] {
                 if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
                     set worst $path_end
                 }
             }
+        }
+        if {$worst ne ""} {
+            break
         }
     }
     if {$worst eq ""} {

@@ -64,15 +64,12 @@ def generic(text):
 
 def netlist_flops(path):
     flops = {}
-    delays = Counter()
     pattern = re.compile(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(")
     for line in open(path):
         found = pattern.match(line)
         if not found:
             continue
         cell, instance = found.groups()
-        if cell.startswith("sg13g2_dlygate"):
-            delays[unit_of(instance)] += 1
         if not re.match(r"sg13g2_s?df", cell):
             continue
         named = re.match(r"(.+)\$_(DFFE?)_\w+_$", instance)
@@ -80,7 +77,7 @@ def netlist_flops(path):
             fail("flop %s of synthesis has no register name" % instance)
             continue
         flops[named.group(1)] = named.group(2)
-    return flops, delays
+    return flops
 
 
 def unit_report(path):
@@ -189,7 +186,7 @@ def main():
     elaboration = json.load(open(args.groups))
     groups = {group["index"]: group for group in elaboration["groups"]}
     resolved = elaboration["resolved"]
-    flops, delays = netlist_flops(args.netlist)
+    flops = netlist_flops(args.netlist)
 
     # each flop of synthesis to its enable class
     placed = {}
@@ -303,26 +300,21 @@ def main():
     for unit in set(units) | set(netlist_units):
         if units[unit]["flops"] != netlist_units[unit]:
             fail("unit %s: %d flops in the table, %d in synthesis" % (unit, units[unit]["flops"], netlist_units[unit]))
-    report_notes = []
     if args.units:
         reported = unit_report(args.units)
         for unit, count in sorted(reported.items()):
-            if unit == "total" or count == netlist_units[unit]:
-                continue
-            if delays[unit] and count == netlist_units[unit] + delays[unit]:
-                report_notes.append("The unit report counts %d delay cell of %s as a flop" % (delays[unit], unit))
-            else:
+            if unit != "total" and count != netlist_units[unit]:
                 fail("unit %s: %d flops in the unit report, %d in the netlist" % (unit, count, netlist_units[unit]))
-        if reported.get("total") is not None and reported["total"] != total + sum(delays.values()):
+        if reported.get("total") is not None and reported["total"] != total:
             fail("unit report total %d, table %d" % (reported["total"], total))
 
     write_tsv(args.tsv, rows)
     enable_counts = (sum(1 for kind in flops.values() if kind == "DFFE"),
                      sum(1 for target in placed.values() if "flop" in groups[target]["kind"]))
-    write_rst(args.rst, rows, units, idle, args, len(flops), constant_flops, merged, elaborated_only, report_notes,
+    write_rst(args.rst, rows, units, idle, args, len(flops), constant_flops, merged, elaborated_only,
               enable_counts, differ)
 
-    summary(rows, total, constant_flops, merged, elaborated_only, report_notes, idle)
+    summary(rows, total, constant_flops, merged, elaborated_only, idle)
     print("load enable in synthesis %d, in the elaboration %d, different on %d flops" %
           (enable_counts[0], enable_counts[1], len(differ)))
     if problems:
@@ -363,7 +355,7 @@ def rst_table(header, lines):
     return text
 
 
-def write_rst(path, rows, units, idle, args, flop_count, constant_flops, merged, elaborated_only, notes,
+def write_rst(path, rows, units, idle, args, flop_count, constant_flops, merged, elaborated_only,
               enable_counts, differ):
     start, end = idle["idle"] or (0.0, 0.0)
     text = [
@@ -424,7 +416,6 @@ def write_rst(path, rows, units, idle, args, flop_count, constant_flops, merged,
                      "gate alone have none in either), and they differ on %d flops%s." %
                      (enable_counts[0], enable_counts[1], len(differ),
                       " (%s)" % ", ".join(differ) if differ and len(differ) <= 8 else ""))
-    sentences += [note + "." for note in notes]
     text += ["", "3. Counts", "=========", ""] + textwrap.wrap(" ".join(sentences), 78)
     with open(path, "w") as stream:
         stream.write("\n".join(text) + "\n")
@@ -434,13 +425,11 @@ def names_of(flops):
     return ", ".join(sorted(set(generic(split_bit(name)[0]) for name in flops)))
 
 
-def summary(rows, total, constant_flops, merged, elaborated_only, notes, idle):
+def summary(rows, total, constant_flops, merged, elaborated_only, idle):
     print("%d groups, %d flops, %d constant and %d merged in the elaboration" %
           (len(rows), total, len(constant_flops), len(merged)))
     for name in elaborated_only:
         print("elaboration only: %s" % name)
-    for note in notes:
-        print(note)
     if idle["idle"]:
         print("idle window %.1f ns to %.1f ns" % idle["idle"])
 

@@ -68,7 +68,8 @@ def main():
         unit = unit_of(instance)
         cells[unit] += 1
         area[unit] += areas.get(master, 0.0)
-        if re.match(r"sg13g2_(s?df|dl)", master):
+        # flip-flops and latches, not the delay cells (sg13g2_dlygate*)
+        if re.match(r"sg13g2_(s?df|dl[hl])", master):
             flops[unit] += 1
 
     total_cells = sum(cells.values())
