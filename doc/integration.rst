@@ -607,7 +607,7 @@ ns after a scan_clk edge at the pin.
 14. Spare cells
 ===============
 
-The layout holds 1,644 spare cells in 80 clusters for metal-only changes,
+The layout holds 1,644 spare cells in 75 clusters for metal-only changes,
 one cluster in every 200 um bin of the core that holds logic or a port,
 with more cells in the bins of the resequencer and the register block
 (specification, section 7.1). Each instance is named

@@ -835,11 +835,13 @@ cells 5.5% and 2.5% (21,482 um2). They add about 1 uW of leakage at the
 slow corner and nothing at the workload, since no spare toggles, and
 utilization after routing stays 52%.
 
-In release 3.0's first routed layout the 1,644 spares and their 474 tie
-cells are 6.0% of the 35,118 standard cells after routing and 2.6% of their
-area, and every kind lies within 385 um of every cell. The mix is kept: the
-gated netlist has fewer cells, but the clusters and their reach follow the
-bins that hold logic, which are the same.
+In release 3.0's routed layout (run Z6) the 1,644 spares and their 474
+tie cells stand in 75 clusters, one in each 200 um bin that holds logic or
+a port (79 in release 2.0, whose larger netlist reached four more bins),
+and are 6.0% of the 35,118 standard cells after routing and 2.6% of their
+area; every kind lies within 385 um of every cell. The mix is kept, since
+its three needs are unchanged but for the count stop, whose cells return
+to the base.
 
 The counts above the base are shared by weight, and the eight clusters of
 the register block take a third of them. To hold the first ECO's need on
