@@ -573,4 +573,4 @@ xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
-        flow/floor_table.mk flow/restart_rows.mk flow/power.mk
+        flow/floor_table.mk flow/restart_rows.mk flow/power.mk flow/eco3.mk

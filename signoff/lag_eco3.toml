@@ -1,0 +1,42 @@
+# ===========================================================================
+# lag_eco3.toml - sign-off of the third ECO, the restart hold mended
+# ===========================================================================
+
+include = ["signoff/lag_eco3.limits.toml", "signoff/lag_common.toml", "signoff/lag_eco3_frozen.toml"]
+design  = "build/eco3/design.json"
+
+# The reference is the patched RTL's own synthesis, and the bench is the
+# patched copy that design.json names.
+[files]
+synth = "build/eco3/synth/lag_top.v"
+def   = "build/eco3/final/lag_top.def"
+gds   = "build/eco3/final/lag_top.gds"
+
+# ---------------------------------------------------------------------------
+# Restart runs
+# ---------------------------------------------------------------------------
+
+# The release's five restart runs and the ECO's own runs, a second bench
+# of the same top and files, since the bench takes twelve runs at most
+[[extra_bench]]
+top      = "lag_tb"
+files    = ["build/eco3/source/tb/lag_tb_pkg.sv", "build/eco3/source/tb/lag_tb.sv"]
+inc      = ["build/eco3/source/tb"]
+plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_stall",
+            "+test=restart_again", "+test=restart_old"]
+
+# ---------------------------------------------------------------------------
+# Size of the change
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1344
+
+[[goal]]
+figure = "cells_removed"
+max    = 672
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2016
