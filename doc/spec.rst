@@ -1102,6 +1102,30 @@ total            8352         6841        2456          27.4      21.4
 The duty of a group without an enable counts as 100%. The mean duty is
 weighted by flops.
 
+In release 3.0's gated RTL the same 8,352 flops fall into 506 groups.
+7,194 load on an enable and 6,298 sit behind a clock gate, 3,842 more than
+before, which are the flops of the 110 gates of 9.3. The elaboration maps
+each array that the RTL writes element by element from gated blocks
+(``fifo_data``, ``fifo_bytes``, ``win_data``, ``win_bytes`` and
+``desc_mem``) into one register per element on its write port's clock. A
+gated flop's duty is its gate's enable. The units then sum as follows.
+
+==============  =====  ===========  =====  ============  ========
+Unit            Flops  With enable  Gated  Workload (%)  Idle (%)
+==============  =====  ===========  =====  ============  ========
+u_compress       1054          984    955          13.2       7.0
+u_store           413          389    385           8.2       5.8
+u_sched           375          291    287          36.5      45.6
+g_gearbox[k]    4x337        4x317  4x194          30.1       9.9
+g_deframer[k]   4x230        4x194  4x166          25.8      20.6
+u_reorder        1386         1118   1044          20.4      19.4
+u_reseq           646          595    428          23.1      21.0
+u_restore         886          880    869          13.4       0.9
+u_regs            929          893    890           4.6       3.9
+others            395            0      0         100.0     100.0
+total            8352         7194   6298          23.3      17.2
+==============  =====  ===========  =====  ============  ========
+
 9.2 Clock gate rule
 -------------------
 

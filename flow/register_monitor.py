@@ -54,6 +54,88 @@ module = design.top_module()
 blackboxes = {name.str(): mod for name, mod in design.modules_.items() if mod.get_blackbox_attribute()}
 
 # ---------------------------------------------------------------------------
+# Arrays written on several clocks
+# ---------------------------------------------------------------------------
+
+# memory_map leaves an array whose write ports run on different clocks, as
+# the arrays with one clock gate per element do, so its flops would have no
+# register. Each element that one port writes at a fixed address becomes a
+# register of its own on that port's clock, named as memory_map and
+# synthesis name it (fifo_data[3]), and each read port a mux of them.
+
+
+def memory_fail(memory, text):
+    raise SystemExit("array %s: %s" % (memory[1:], text))
+
+
+def slice_of(cell, name, number, width):
+    return cell.getPort(port(name)).extract(number * width, width)
+
+
+for cell in [cell for cell in module.cells_.values() if cell.type.str() == "$mem_v2"]:
+    memory = cell.getParam(port("MEMID")).decode_string()
+    width = cell.getParam(port("WIDTH")).as_int()
+    first = cell.getParam(port("OFFSET")).as_int()
+    size = cell.getParam(port("SIZE")).as_int()
+    address_bits = cell.getParam(port("ABITS")).as_int()
+    if not cell.getParam(port("WR_CLK_ENABLE")).is_fully_ones() or \
+            not cell.getParam(port("WR_CLK_POLARITY")).is_fully_ones():
+        memory_fail(memory, "a write port is not on a rising clock edge")
+    if cell.getParam(port("RD_CLK_ENABLE")).as_bool():
+        memory_fail(memory, "a read port is clocked")
+    if first != 0:
+        memory_fail(memory, "the elements start at %d, not 0" % first)
+
+    # element registers
+    writers = {}
+    for number in range(cell.getParam(port("WR_PORTS")).as_int()):
+        address = slice_of(cell, "WR_ADDR", number, address_bits)
+        if not address.is_fully_const():
+            memory_fail(memory, "write port %d has a variable address" % number)
+        if address.as_int() in writers:
+            memory_fail(memory, "element %d has more than one write port" % address.as_int())
+        writers[address.as_int()] = number
+    if sorted(writers) != list(range(size)):
+        memory_fail(memory, "not every element has a write port of its own")
+
+    elements = {}
+    for address, number in sorted(writers.items()):
+        name = ys.IdString("%s[%d]" % (memory, address))
+        if module.wire(name) is not None:
+            memory_fail(memory, "a net is already named %s" % name.str()[1:])
+        elements[address] = ys.SigSpec(module.addWire(name, width))
+        clock = slice_of(cell, "WR_CLK", number, 1)
+        data = slice_of(cell, "WR_DATA", number, width)
+        enable = slice_of(cell, "WR_EN", number, width)
+        flop_name = ys.IdString("$register_element%s[%d]" % (memory, address))
+        if enable.is_fully_ones():
+            flop = module.addDff(flop_name, clock, data, elements[address])
+        elif enable == enable.extract(0, 1).repeat(width):
+            flop = module.addDffe(flop_name, clock, enable.extract(0, 1), data, elements[address])
+        else:
+            memory_fail(memory, "write port %d enables part of an element" % number)
+        flop.set_src_attribute(cell.get_src_attribute())
+
+    # read ports
+    for number in range(cell.getParam(port("RD_PORTS")).as_int()):
+        address = slice_of(cell, "RD_ADDR", number, address_bits)
+        data = slice_of(cell, "RD_DATA", number, width)
+        if address.is_fully_const():
+            module.connect(data, elements[address.as_int()])
+            continue
+        select_bits = address_bits
+        while address.extract(select_bits - 1, 1).as_bit().data == ys.State.S0:
+            select_bits -= 1
+        if (1 << (select_bits - 1)) >= size:
+            memory_fail(memory, "read port %d has address bits beyond its elements" % number)
+        words = ys.SigSpec()
+        for word in range(1 << select_bits):
+            words.append(elements.get(word, ys.SigSpec(ys.State.Sx, width)))
+        module.addBmux(ys.IdString("$register_read%s[%d]" % (memory, number)), words,
+                       address.extract(0, select_bits), data)
+    module.remove(cell)
+
+# ---------------------------------------------------------------------------
 # Net aliases
 # ---------------------------------------------------------------------------
 
