@@ -260,17 +260,22 @@ $(FINAL_DEF) $(FINAL_DB): $(ECO_DB) flow/final.tcl $(PD_COMMON) $(SETTINGS)/fina
 # and a copy for each corner with the capacitance unit scaled. Sign-off's
 # run on the same DEF must give the same files (make signoff compares
 # them).
-$(PARASITICS): $(FINAL_DEF) flow/extract.tcl flow/lef_cuts.tcl | $(LOGS)
-	rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)
-	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$(PARASITICS_DIR)/nominal.spef \
-	    $(VIEW_RUN) -log $(LOGS)/extract.log flow/extract.tcl > /dev/null
+# $(1): routed DEF, $(2): folder, $(3): log
+define extract_parasitics
+	rm -rf $(2) && mkdir -p $(2)
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2)/nominal.spef \
+	    $(VIEW_RUN) -log $(3) flow/extract.tcl > /dev/null
 	for corner in typ_1p20V_25C:1 slow_1p08V_125C:$(RC_SCALE_SLOW) fast_1p32V_m40C:$(RC_SCALE_FAST); do \
-	    sed -e "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(PARASITICS_DIR)/nominal.spef \
-	        > $(PARASITICS_DIR)/$${corner%:*}.spef || exit 1; \
-	    grep -q -m1 "^\*C_UNIT $${corner#*:} PF$$" $(PARASITICS_DIR)/$${corner%:*}.spef || \
+	    sed -e "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(2)/nominal.spef \
+	        > $(2)/$${corner%:*}.spef || exit 1; \
+	    grep -q -m1 "^\*C_UNIT $${corner#*:} PF$$" $(2)/$${corner%:*}.spef || \
 	        { echo "no capacitance unit to scale in the SPEF"; exit 1; }; \
 	done
-	rm $(PARASITICS_DIR)/nominal.spef
+	rm $(2)/nominal.spef
+endef
+
+$(PARASITICS): $(FINAL_DEF) flow/extract.tcl flow/lef_cuts.tcl | $(LOGS)
+	$(call extract_parasitics,$(FINAL_DEF),$(PARASITICS_DIR),$(LOGS)/extract.log)
 
 $(FINAL_REPORT): $(FINAL_DB) $(PARASITICS) flow/final_timing.tcl $(PD_COMMON) | $(LOGS)
 	STAGE_IN=$(FINAL_DB) STAGE_DIR=$(BUILD)/final PARASITICS_DIR=$(PARASITICS_DIR) \
@@ -505,7 +510,7 @@ clean-flow:
 SIM_DIR         := build/scan
 SHIFT_DIR       ?= $(SIM_DIR)/shift
 XCHECK_DIR      ?= $(SIM_DIR)/xcheck
-SCAN_REPORT     := $(BUILD)/place_global/scan_chains.rpt
+SCAN_REPORT     ?= $(BUILD)/place_global/scan_chains.rpt
 SIM_MODELS      := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

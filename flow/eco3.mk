@@ -67,7 +67,6 @@ $(ECO3_SYNTH): $(ECO3_DESIGN) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 # Logic of the patched netlist that the release lacks, found by register
 # name, structure and simulation against the release's synthesis. The
 # patch changes the resequencer only.
-ECO3_SCOPE         := u_reseq.
 # The resequencer's registers lie on or beside its loop of head select and
 # E advance, so the logic into them takes new cells near its neighbours
 # rather than spares up to the reach away.
@@ -79,7 +78,7 @@ eco3-plan: $(ECO3_PLAN)
 $(ECO3_PLAN): $(ECO3_SYNTH) $(SYNTH_NETLIST) flow/eco_plan.py flow/eco3.mk | $(ECO3_LOGS)
 	mkdir -p $(dir $@)
 	python3 flow/eco_plan.py --release $(SYNTH_NETLIST) --patched $(ECO3_SYNTH) \
-	    $(addprefix --liberty ,$(ECO3_LIBERTY)) $(addprefix --scope ,$(ECO3_SCOPE)) \
+	    $(addprefix --liberty ,$(ECO3_LIBERTY)) \
 	    $(addprefix --critical ,$(ECO3_CRITICAL)) --plan $@.new \
 	    | tee $(dir $@)/plan.rpt
 	mv $@.new $@
@@ -102,6 +101,7 @@ ECO3_REPORT        := $(ECO3)/final/final.rpt
 
 $(ECO3_DB) $(ECO3_DEF): $(ECO3_START) $(PARASITICS) $(ECO3_PLAN) $(SPARE_TABLE) flow/eco3.tcl flow/eco3.mk \
                         $(PD_COMMON) | $(ECO3_LOGS)
+	rm -rf $(ECO3)/final
 	STAGE_IN=$(ECO3_START) STAGE_DIR=$(ECO3)/final ECO_PLAN=$(ECO3_PLAN) PARASITICS_DIR=$(PARASITICS_DIR) \
 	ECO_SPARE_REACH=$(ECO3_SPARE_REACH) ECO_MAX_FANOUT=$(ECO3_MAX_FANOUT) \
 	ECO_ROUNDS=$(ECO3_ROUNDS) SETUP_MARGIN=$(ECO3_SETUP_MARGIN) \
@@ -110,8 +110,7 @@ $(ECO3_DB) $(ECO3_DEF): $(ECO3_START) $(PARASITICS) $(ECO3_PLAN) $(SPARE_TABLE) 
 
 # The ECO's DEF extracted once, as for the release
 $(ECO3_SPEF): $(ECO3_DEF) flow/extract.tcl flow/lef_cuts.tcl | $(ECO3_LOGS)
-	$(MAKE) --no-print-directory $(PARASITICS) FINAL_DEF=$(ECO3_DEF) PARASITICS_DIR=$(ECO3_PARASITICS) \
-	    LOGS=$(ECO3_LOGS)
+	$(call extract_parasitics,$(ECO3_DEF),$(ECO3_PARASITICS),$(ECO3_LOGS)/extract.log)
 
 $(ECO3_REPORT): $(ECO3_DB) $(ECO3_SPEF) flow/final_timing.tcl $(PD_COMMON) | $(ECO3_LOGS)
 	STAGE_IN=$(ECO3_DB) STAGE_DIR=$(ECO3)/final PARASITICS_DIR=$(ECO3_PARASITICS) \
@@ -136,3 +135,66 @@ eco3-frozen: $(ECO3_DEF) flow/eco_frozen.py
 	python3 flow/eco_frozen.py --changes $(ECO3)/final/changes.tsv --start $(FINAL_DEF) \
 	    --reason "functional ECO of release 3.0: patched logic on new and spare cells, dead logic removed, no start cell moved" \
 	    > signoff/lag_eco3_frozen.toml
+
+# ---------------------------------------------------------------------------
+# Sign-off, views and checks
+# ---------------------------------------------------------------------------
+
+ECO3_SIGNOFF_OUT   ?= build/signoff/lag_eco3
+ECO3_VIEWS         ?= $(ECO3)/views
+
+.PHONY: eco3-signoff eco3-views eco3-views-check eco3-checks eco3-gate-runs eco3-picture
+
+# The views and checks of the ECO's layout, with every input pointed at it.
+# Each check gets only the variables it reads, because a changed RTL list or
+# netlist name in a check's make call would make the release's stages look
+# out of date and rebuild them.
+ECO3_VIEW_VARS = LIBERTY_DEF=$(ECO3_DEF) LIBERTY_SPEF_DIR=$(ECO3_PARASITICS) \
+                 LIBERTY_WORK=$(ECO3)/liberty LIBERTY_OUT=$(ECO3_VIEWS) LIBERTY_COMMITTED=views/eco3
+ECO3_CHECK_VARS_check-clocks   = CLOCK_DB=$(ECO3_DB) CLOCK_PARASITICS="$(ECO3_SPEF)" CLOCK_REPORT_DIR=$(ECO3)/clocks
+ECO3_CHECK_VARS_clock-table    = CLOCK_REPORT_DIR=$(ECO3)/clocks CLOCK_TABLE_OUT=$(ECO3)/clock_table
+ECO3_CHECK_VARS_scan-shift     = SHIFT_NETLIST=$(ECO3_NETLIST) SCAN_REPORT=$(ECO3)/final/scan_chains.rpt \
+                                 SHIFT_DIR=$(ECO3)/scan/shift
+ECO3_CHECK_VARS_xcheck         = RTL_FILES="$(ECO3_RTL_FILES)" XCHECK_DIR=$(ECO3)/scan/xcheck
+ECO3_CHECK_VARS_crossing-list  = CROSSING_DEF=$(ECO3_DEF) CROSSING_SPEF_DIR=$(ECO3_PARASITICS) \
+                                 CROSSING_OUT=$(ECO3)/crossings
+ECO3_CHECK_VARS_liberty-check  = $(ECO3_VIEW_VARS)
+ECO3_CHECK_VARS_check-spares   = SPARE_DEF=$(ECO3_DEF) SPARE_REPORT=$(ECO3)/spares/final.rpt
+
+ECO3_HANDOFF_VARS = $(ECO3_VIEW_VARS) VIEWS=$(ECO3_VIEWS) VIEWS_DEF=$(ECO3_DEF) VIEWS_GDS_IN=$(ECO3_GDS) \
+                    VIEWS_SCAN_IN=$(ECO3_NETLIST) VIEWS_SPEF_DIR=$(ECO3_SIGNOFF_OUT)/parasitics \
+                    VIEWS_SPEF_DEF=$(ECO3_SIGNOFF_OUT)/layout/final.def
+
+eco3-signoff:
+	signoff run signoff/lag_eco3.toml -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+eco3-views:
+	$(MAKE) views $(ECO3_HANDOFF_VARS)
+
+eco3-views-check:
+	$(MAKE) views-check handoff-sdc-check $(ECO3_HANDOFF_VARS)
+
+eco3-checks:
+	status=0; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "== $(check) (ECO 3)"; \
+	    $(MAKE) --no-print-directory $(check) $(ECO3_CHECK_VARS_$(check)) || \
+	        { status=1; echo "FAIL $(check) (ECO 3)"; };) \
+	echo "== eco3-gate-runs"; $(MAKE) --no-print-directory eco3-gate-runs || { status=1; echo "FAIL eco3-gate-runs"; }; \
+	exit $$status
+
+# The extra bench's runs, which sign-off's gate-level check leaves out
+# since its bench takes twelve runs, on the ECO's final netlist with the
+# simulator's cell models; any run without BENCH PASS fails.
+ECO3_GATE_DIR      := $(ECO3)/gate_runs
+ECO3_GATE_RUNS      = $(shell python3 -c 'import tomllib; print(" ".join(arg.split("=")[1] for arg in tomllib.load(open("signoff/lag_eco3.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+
+eco3-gate-runs: $(ECO3_NETLIST) $(ECO3_DESIGN)
+	rm -rf $(ECO3_GATE_DIR) && mkdir -p $(ECO3_GATE_DIR)
+	printf '%s\n' $(SIM_MODELS) $(ECO3_NETLIST) +incdir+$(ECO3_SOURCE)/tb \
+	    $(ECO3_SOURCE)/tb/lag_tb_pkg.sv $(ECO3_SOURCE)/tb/lag_tb.sv +period_ns=8.333 > $(ECO3_GATE_DIR)/files.f
+	status=0; for run in $(ECO3_GATE_RUNS); do \
+	    sed "s/^+period_ns/+test=$$run\n+period_ns/" $(ECO3_GATE_DIR)/files.f > $(ECO3_GATE_DIR)/$$run.f; \
+	    result=0; $(call run_simulation,lag_tb,$(ECO3_GATE_DIR)/$$run.f,$(ECO3_GATE_DIR)/$$run.log) || result=$$?; \
+	    if test $$result -eq 0 && grep -q "^BENCH PASS" $(ECO3_GATE_DIR)/$$run.log; then \
+	        echo "PASS $$run"; else echo "FAIL $$run (exit $$result)"; tail -n 3 $(ECO3_GATE_DIR)/$$run.log; status=1; fi; \
+	done; exit $$status

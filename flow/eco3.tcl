@@ -32,7 +32,7 @@ proc report_loop {file title} {
 }
 file delete $stage_dir/loop.rpt
 report_loop $stage_dir/loop.rpt "release, extracted"
-report_summary $stage_dir/timing_summary.rpt "release, extracted"
+report_summary $stage_dir/eco_summary.rpt "release, extracted"
 
 # Cells of the release, locked around each placement so that only the
 # ECO's cells move
@@ -548,7 +548,7 @@ proc read_extraction {name} {
     read_corner_parasitics $::stage_dir/$name.spef
 }
 read_extraction patched
-report_summary $stage_dir/timing_summary.rpt "patched, routed, extracted"
+report_summary $stage_dir/eco_summary.rpt "patched, routed, extracted"
 report_loop $stage_dir/loop.rpt "patched, routed, extracted"
 
 # ---------------------------------------------------------------------------
@@ -588,7 +588,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
     global_route -end_incremental
     detailed_route {*}$route_args -output_drc $stage_dir/round${round}_drc.rpt -verbose 0
     read_extraction round$round
-    report_summary $stage_dir/timing_summary.rpt "routed, extracted, after round $round"
+    report_summary $stage_dir/eco_summary.rpt "routed, extracted, after round $round"
     report_loop $stage_dir/loop.rpt "routed, extracted, after round $round"
 }
 
@@ -615,6 +615,11 @@ drt::check_drc -output_file $stage_dir/final_drc.rpt
 set markers  [count_markers $stage_dir/final_drc.rpt]
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 save_stage
+
+set report [open $stage_dir/layout.rpt w]
+puts $report [format "%-28s %10s" "router markers" $markers]
+puts $report [format "%-28s %10s" "antenna nets" $antennas]
+close $report
 
 # ---------------------------------------------------------------------------
 # Record of the change

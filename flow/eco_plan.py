@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -112,6 +113,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.keys = {}
         self.values = {}
+        self.supports = {}
 
     def kind(self, name):
         master = self.cells[name][0]
@@ -183,10 +185,18 @@ class Netlist:
 
 # Exact comparison of two cones over every value of their leaves, where the
 # leaves are few enough
-EXHAUSTIVE = 20
+EXHAUSTIVE = 12
 
 
 def support(netlist, net, limit):
+    cache = netlist.supports.setdefault(limit, {})
+    if net in cache:
+        return cache[net]
+    cache[net] = support_of(netlist, net, limit)
+    return cache[net]
+
+
+def support_of(netlist, net, limit):
     leaves = set()
     seen = set()
     stack = [netlist.source(net)]
@@ -255,6 +265,122 @@ def proven_equal(first, first_net, second, second_net):
     return cone_value(first, first_net, leaf_values, width) == cone_value(second, second_net, leaf_values, width)
 
 
+# Liberty function as an SMT-LIB term over its pin names
+def smt_term(text, pins):
+    tokens = re.findall(r"\w+|[!*+^()&|]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def atom():
+        token = take()
+        if token == "!":
+            return "(not %s)" % atom()
+        if token == "(":
+            inner = either()
+            take()
+            return inner
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return pins[token]
+
+    def both():
+        term = atom()
+        while peek() in ("*", "&"):
+            take()
+            term = "(and %s %s)" % (term, atom())
+        return term
+
+    def differ():
+        term = both()
+        while peek() == "^":
+            take()
+            term = "(xor %s %s)" % (term, both())
+        return term
+
+    def either():
+        term = differ()
+        while peek() in ("+", "|"):
+            take()
+            term = "(or %s %s)" % (term, differ())
+        return term
+
+    return either()
+
+
+# Exact comparison of two cones by a solver, kept open across queries so
+# that every net is defined once: the nets differ for some value of the
+# leaves unless the solver shows that they cannot. A time-out or an unknown
+# answer counts as a difference.
+SOLVER_SECONDS = 20
+
+
+class Solver:
+    def __init__(self, texts):
+        self.texts = texts
+        self.defined = set()
+        self.process = subprocess.Popen(["z3", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True, bufsize=1)
+        self.send("(set-option :timeout %d)" % (SOLVER_SECONDS * 1000))
+
+    def send(self, line):
+        self.process.stdin.write(line + "\n")
+
+    def define(self, netlist, net, prefix):
+        stack = [netlist.source(net)]
+        while stack:
+            top = stack[-1]
+            name = "|%s %s|" % (prefix, top)
+            if name in self.defined:
+                stack.pop()
+                continue
+            key = netlist.keys[top]
+            if not isinstance(key, int):
+                if key[0] == "tie":
+                    term = "true" if "hi" in key[1] else "false"
+                else:
+                    leaf = "|leaf %s|" % "/".join(str(part) for part in key)
+                    if leaf not in self.defined:
+                        self.send("(declare-const %s Bool)" % leaf)
+                        self.defined.add(leaf)
+                    term = leaf
+                self.send("(define-fun %s () Bool %s)" % (name, term))
+                self.defined.add(name)
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[top]
+            master, pins = netlist.cells[cell]
+            sources = [netlist.source(pins[input_pin]) for input_pin in netlist.input_pins(cell)]
+            missing = [source for source in sources if "|%s %s|" % (prefix, source) not in self.defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            names = dict((input_pin, "|%s %s|" % (prefix, source))
+                         for input_pin, source in zip(netlist.input_pins(cell), sources))
+            self.send("(define-fun %s () Bool %s)" % (name, smt_term(self.texts[(master, pin)], names)))
+            self.defined.add(name)
+            stack.pop()
+        return "|%s %s|" % (prefix, netlist.source(net))
+
+    def equal(self, first, first_net, second, second_net):
+        first_name = self.define(first, first_net, id(first))
+        second_name = self.define(second, second_net, id(second))
+        self.send("(push 1)")
+        self.send("(assert (not (= %s %s)))" % (first_name, second_name))
+        self.send("(check-sat)")
+        self.send("(pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            sys.exit("eco_plan: the solver answered %r" % answer)
+        return answer == "unsat"
+
+
 def trusted(value):
     ones = bin(value).count("1")
     return ENTROPY <= ones <= PATTERNS - ENTROPY
@@ -266,14 +392,16 @@ def main():
     parser.add_argument("--patched", required=True, help="patched synthesis netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--scope", action="append", default=[],
-                        help="instance prefix of a module that the patch changes")
     parser.add_argument("--critical", action="append", default=[],
                         help="register name prefix whose input logic is marked timing-critical")
     args = parser.parse_args()
 
     outputs, texts = liberty_cells(args.liberty)
     functions = dict((key, python_function(text)) for key, text in texts.items())
+    for (master, pin), text in texts.items():
+        if not re.fullmatch(r"[\w\s()!*+^]+", text):
+            sys.exit("eco_plan: cannot read the function %r of %s" % (text, master))
+    solver = Solver(texts)
     release = Netlist(args.release, outputs, functions)
     patched = Netlist(args.patched, outputs, functions)
 
@@ -283,16 +411,13 @@ def main():
         if release.kind(name) == "leaf":
             release_by_register[register_name(name)] = name
     by_key = {}
-    by_value = {}
-    by_low_value = {}
+    by_value = defaultdict(list)
     for net in sorted(release.driver):
         source = release.source(net)
         key, value = release.evaluate(source)
         by_key.setdefault(key, source)
-        if trusted(value):
-            by_value.setdefault(value, source)
-        elif source not in by_low_value.get(value, []):
-            by_low_value.setdefault(value, []).append(source)
+        if source not in by_value[value]:
+            by_value[value].append(source)
 
     def release_reference(net):
         if net in release.driver:
@@ -301,8 +426,20 @@ def main():
         return "port:%s" % net
 
     # A patched net is found in the release by equal structure, or by an
-    # equal simulation value that is not nearly constant. Anything else is
+    # equal simulation value that an exact comparison then confirms (every
+    # value of a small cone's leaves, or the solver). Anything else is
     # copied from the patched netlist, which is always correct.
+    def equal(first, first_net, second, second_net):
+        if proven_equal(first, first_net, second, second_net):
+            matches["proof"] += 1
+            return True
+        if support(first, first_net, EXHAUSTIVE) is not None and support(second, second_net, EXHAUSTIVE) is not None:
+            return False
+        matches["solver calls"] += 1
+        if solver.equal(first, first_net, second, second_net):
+            matches["solver"] += 1
+            return True
+        return False
     new_cells = {}
     new_order = []
     matches = defaultdict(int)
@@ -321,14 +458,9 @@ def main():
             return "pin:%s/%s" % (release_by_register[key[1]], key[2])
         if isinstance(key, tuple) and key[0] == "port":
             return "port:%s" % key[1]
-        if trusted(value) and value in by_value:
-            matches["value"] += 1
-            return release_reference(by_value[value])
-        if not trusted(value):
-            for candidate in by_low_value.get(value, [])[:8]:
-                if proven_equal(patched, net, release, candidate):
-                    matches["proof"] += 1
-                    return release_reference(candidate)
+        for candidate in by_value.get(value, [])[:4]:
+            if equal(patched, net, release, candidate):
+                return release_reference(candidate)
         if net not in patched.driver:
             sys.exit("eco_plan: no source for patched net %s" % net)
         name, pin = patched.driver[net]
@@ -344,18 +476,6 @@ def main():
             new_order.append(name)
         return "new:%s/%s" % (name, pin)
 
-    # Endpoints whose logic changed, and new registers. Every expression
-    # that the patch changes reads a register of the changed modules, so an
-    # endpoint outside them whose logic reads none of their registers in
-    # either netlist keeps its function; sign-off's equivalence proof of the
-    # final netlist covers this argument.
-    def in_scope(leaves):
-        return any(leaf[0] == "leaf" and leaf[1].startswith(tuple(args.scope)) for leaf in leaves)
-
-    def outside(netlist, net):
-        leaves = support(netlist, net, 100000)
-        return not in_scope(leaves) and all(leaf[0] != "leaf" or leaf[1] in release_by_register for leaf in leaves)
-
     def changed(name, release_net, patched_net):
         release_key, release_value = release.evaluate(release_net)
         patched_key, patched_value = patched.evaluate(patched_net)
@@ -363,13 +483,7 @@ def main():
             return False
         if release_value != patched_value:
             return True
-        if trusted(patched_value) or proven_equal(release, release_net, patched, patched_net):
-            return False
-        if args.scope and not name.startswith(tuple(args.scope)):
-            if outside(release, release_net) and outside(patched, patched_net):
-                matches["outside"] += 1
-                return False
-        return True
+        return not equal(release, release_net, patched, patched_net)
 
     connections = []
     new_leaves = []

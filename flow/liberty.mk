@@ -9,7 +9,7 @@ LIBERTY_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
 LIBERTY_WORK      ?= build/liberty
 LIBERTY_THREADS   ?= 2
 LIBERTY_OUT       ?= build/views
-LIBERTY_COMMITTED := views
+LIBERTY_COMMITTED ?= views
 
 LIBERTY_MODES     := func shift
 LIBERTY_CORNERS   := slow fast
