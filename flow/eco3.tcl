@@ -237,6 +237,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A spare is taken only while its cluster keeps another free spare of its
+# kind, so that every kind stays within reach of every cell for the next
+# change.
+proc cluster_of {inst} {
+    regexp {^spare_(\d+)_} [$inst getName] match cluster
+    return $cluster
+}
+
+proc cluster_count {master cluster} {
+    set count 0
+    foreach inst [dict get $::free $master] {
+        if {[cluster_of $inst] == $cluster} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set reach [dbu $::env(ECO_SPARE_REACH)]
 proc take_spare {master x y} {
     if {![dict exists $::free $master]} {
@@ -247,7 +265,8 @@ proc take_spare {master x y} {
     foreach inst [dict get $::free $master] {
         lassign [centre $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance <= $::reach && ($best eq "" || $distance < $best_distance)} {
+        if {$distance <= $::reach && ($best eq "" || $distance < $best_distance)
+            && [cluster_count $master [cluster_of $inst]] >= 2} {
             set best $inst
             set best_distance $distance
         }
@@ -317,7 +336,8 @@ place_new
 
 # A new load of a release signal goes on the nearest net of the signal's
 # buffer tree that has room below the fanout limit; a clock pin only on a
-# leaf net of the tree that already clocks scan registers.
+# leaf net of the tree (no buffer below it) that already clocks scan
+# registers, so that the tree's upper nets keep their loads and wires.
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -329,6 +349,11 @@ proc load_count {net} {
 }
 
 proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
             && [[$iterm getInst] findITerm SCD] ne "NULL"} {

@@ -40,3 +40,12 @@ max    = 672
 [[goal]]
 figure = "nets_rerouted"
 max    = 2016
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# Liberty views of the ECO's layout, as make eco3-views writes them
+[[rebuilt]]
+committed = "views/eco3/lag_top_*.lib"
+built     = "build/eco3/views/lag_top_*.lib"
