@@ -161,30 +161,39 @@ is answered OKAY and changes nothing. SNAPSHOT is written with ``wstrb[0]``.
 and the floor F(``MIN_CODE``) of the specification (section 4.5), which
 the restart hold's renewal needs. A write of ``MIN_CODE`` therefore also
 changes the timeout in use, with the same timing as a write of ``TIMEOUT``.
-Neither ``MIN_CODE`` nor ``TIMEOUT`` may be written during a restart hold
-(``STATUS`` bit 5) or within 2 x the timeout in use before one, because the
-hold takes a new value at once while the activity counts and the far end's
-window keep theirs. Up to release 1.2 the use was clamped only at 64 core
-cycles.
+The resequencer takes a new timeout in use, from a write of ``TIMEOUT`` or
+``MIN_CODE`` or from a cfg reset's defaults, only while no restart hold is
+under way (``STATUS`` bit 5 clear). During a hold its timers, activity
+counts and hold keep the value in use when the hold began, and the new
+value applies from the first core cycle after the hold. The scheduler's
+restart window takes it at once. Up to release 1.2 the use was clamped
+only at 64 core cycles.
 
-Since release 2.1 the restart hold is renewed while a segment with RESTART
-arrives or waits for its release (specification, section 4.5), so it no
-longer depends on the far end's ``MIN_CODE``. With the near end at the
-defaults and a far end at ``MIN_CODE`` 2 sending on one carrier at code 2,
-one far-end restart is counted once in ``RX_RESTARTS``. It is also
-counted once after a code fall from 255 to 8 on the last flagged segment
-of the far end's window, and with ``m_axis_tready`` held low for 2,680 core
-cycles during the hold. Other uses of the timeout, such as the carriers' activity, were not
-run with unequal settings, so both ends of a link should still hold the
-same ``MIN_CODE`` and ``TIMEOUT``. ``STATUS`` bit 5 now stays set while a
-segment with RESTART arrives, and for as long as ``m_axis_tready`` holds
-back the release of such a segment, and 2 x the timeout in use after that.
-No further far-end restart is detected while it is set. A second far-end
-restart during a long ``m_axis`` stall is therefore not seen: the context
-table is kept, and compressed frames whose install was lost can be
-restored with a stale header instead of being counted in ``RX_CTX_MISS``.
-A cfg reset returns both settings to their defaults, so it counts as a
-write of both under the rule above.
+The restart hold is renewed while a segment with RESTART arrives, waits in
+the buffer or waits for its release (specification, section 4.5), so it
+does not depend on the far end's ``MIN_CODE``. Other uses of the timeout,
+such as the carriers' activity, were not run with unequal settings, so
+both ends of a link should hold the same ``MIN_CODE`` and ``TIMEOUT``.
+``STATUS`` bit 5 stays set while a segment with RESTART arrives or is
+queued, for as long as ``m_axis_tready`` holds back the release of such a
+segment, and 2 x the timeout in use after that. The outcome at the ports in
+each case is as follows.
+
+- One far-end restart is counted once in ``RX_RESTARTS``, also with the far
+  end at ``MIN_CODE`` 2, a code fall on its last flagged segment, a flagged
+  segment abandoned at code 0, or ``m_axis_tready`` held low during the
+  hold.
+- A second far-end restart, also inside an ``m_axis`` stall, is counted
+  once more when its flagged segments follow unflagged ones on a carrier.
+  The RX context table is then invalidated, so a compressed frame whose
+  install was lost is counted in ``RX_CTX_MISS`` and never delivered with
+  another flow's header.
+- A restart seen late, behind an old segment that waits for a lost number,
+  loses no segment of the new numbering.
+- A cfg reset during a hold does not end the hold early, and a carrier that
+  returns inside the far end's window starts no second restart.
+- No number is skipped while the segment with that number is the next one
+  of a carrier whose head is being dropped.
 
 3. Shared resources
 ===================

@@ -382,8 +382,10 @@ following rules apply, in this order:
    a. every active carrier has a head later than E, and at least one
       carrier is active;
    b. the missing-number timer reaches ``TIMEOUT``;
-   c. the reorder buffer has fewer than 6 free pages, and no head was
-      dropped in this cycle (the next segment of that stream may be E).
+   c. the reorder buffer has fewer than 6 free pages.
+
+   No number is skipped in a cycle in which a head is dropped, because the
+   next segment of that stream may be E and is not yet being read.
 
 The missing-number timer counts core cycles while E is missing, at least one
 head is later than E, and no carrier is receiving the segment numbered E.
@@ -393,8 +395,11 @@ A carrier is active while it has brought a word, accepted or discarded,
 within the last ``TIMEOUT`` core cycles. A carrier with no head has not passed E. A carrier never reorders
 its own segments, so once its head is later than E it will not bring E.
 
-No number is skipped by rule 3a while a carrier's next head is still being
-read from the buffer, since that head may be E. A truncated head equal to E
+No number is skipped while a carrier's next head is still being read from
+the buffer, since that head may be E. Up to release 3.0 only rule 3c held
+back in the cycle of a drop, and rule 3a could skip E on another carrier's
+later head while an inactive carrier's next segment, E, waited behind the
+dropped head (design review, row 43). A truncated head equal to E
 is dropped with a skip marker, so that the frame it belongs to is ended.
 
 Head select and the advance of E form a loop that is closed in one core
@@ -421,19 +426,40 @@ decompressor (which invalidates its whole context table and closes any open
 frame), and starts the restart hold. The hold has three parts of
 ``TIMEOUT`` each and counts only core cycles in which at least one carrier is
 active. In its first part every head without RESTART, idle heads included,
-is dropped, which removes the far end's old segments from slower carriers.
-No further restart is detected while the hold lasts, which covers the
-sender's restart window plus the largest skew. In the cycle in which
+is dropped on a carrier that has not yet shown a head with RESTART in this
+hold, which removes the far end's old segments from slower carriers. In the cycle in which
 acquisition or a restart loads E, rules 1 to 3 are not applied, so that
 loading E stays out of the one-cycle loop. The hold's own drop of heads
 without RESTART, which compares nothing with E, still acts.
 
+Each carrier brings the far end's segments in the order in which they
+were cut: old segments, then the flagged segments of the restart window,
+then unflagged ones of the new numbering. The resequencer keeps two bits
+for each carrier, cleared when a hold starts and while none is under way:
+``flag_seen``, set when a head with RESTART is seen in the hold, and
+``plain_seen``, set when a head without RESTART follows it. The hold uses
+them as follows.
+
+- A head without RESTART on a carrier with ``flag_seen`` is new numbering
+  and is never dropped by the first part. A restart seen late, behind an
+  old segment that waits for a lost number, can make the first part
+  outlast the sender's window (design review, row 42), and up to release
+  3.0 the first unflagged segment of the new numbering was then dropped.
+- A head with RESTART on a carrier with ``plain_seen`` belongs to a further
+  far-end restart. It is detected as any restart: E is taken from it, the
+  restart marker invalidates the RX context table, ``RX_RESTARTS`` counts
+  and the hold starts again. Other restarts are not detected while the hold
+  lasts, which covers the sender's restart window plus the largest skew.
+  Up to release 3.0 a second restart inside a long ``m_axis`` stall was
+  never detected (design review, row 36).
+
 In the last two parts the hold is renewed in every core cycle in which a
-segment with RESTART is at a head, arriving or being released (the count
-stop)::
+segment with RESTART is at a head, arriving, waiting in the buffer or being
+released (the count stop)::
 
     hold_renew = hold & (hold_part != 0) & ( |(head_valid & head_restart)
                                            | |(seg_open & seg_restart)
+                                           | |flag_pending
                                            | (rel_busy & head_restart[rel_sel]) )
 
 A renewal returns the count to the start of the second part, so the hold
@@ -459,6 +485,13 @@ needed for these reasons.
   2 ends a segment every 2,552 core cycles, against 2,280 at the defaults),
   and when a code falls in mid-segment (a 128-byte segment whose code falls
   from 255 to 8 after its header takes 4,080 core cycles).
+- A segment with RESTART that has arrived and waits in the buffer for its
+  head (``flag_pending``, one bit for each carrier). The bit is set while
+  such a segment is received and cleared when a head with RESTART is
+  loaded for the carrier, or when the carrier has nothing queued, which
+  also ends it for a segment that the buffer dropped whole. Without it, a
+  flagged segment queued behind a stalled release of an unflagged one on
+  the same carrier could outlast the hold and start a second restart.
 - A release of a segment with RESTART that is under way or waiting for
   m_axis (``rel_busy`` with the RESTART bit of the header register of the
   carrier under release, ``rel_sel``). No head is fetched for that carrier
@@ -473,15 +506,14 @@ the deframer after its silence limit of 320 clk_car cycles (4.1). Its
 truncated head keeps RESTART and renews the hold until it is dropped, and
 the hold ends 2 x ``TIMEOUT`` of counted cycles later. A release that waits
 for m_axis has no such limit. The hold then lasts as long as m_axis is held
-not ready, plus 2 x ``TIMEOUT`` of counted cycles, and no further far-end
-restart is detected in that time. A second far-end restart within such a
-stall is therefore missed. Its flagged heads renew the hold while they are
-dropped as behind E, and E is recovered only by acquisition (4.4), which
-keeps the RX context table. The far end installs its flows again with GEN
-1, and where one of those installs is lost and the old entry at its index
-also holds GEN 1, later compressed frames of that index are restored with
-the old entry's header instead of being counted in ``RX_CTX_MISS``
-(design review, row 36).
+not ready, plus 2 x ``TIMEOUT`` of counted cycles. A second far-end restart
+within such a stall is detected by the carrier order above once its first
+flagged head follows an unflagged one on a carrier, and the context table
+is invalidated then. A second restart whose flagged segments arrive only
+on carriers that showed no flagged head in the current hold is not
+detected by that rule. Its flagged heads renew the hold while they are
+dropped as behind E, and E is recovered by acquisition (4.4), which keeps
+the table.
 
 Floor of ``TIMEOUT``. The renewal holds only while the cycles in which its
 term is true never lie 2 x ``TIMEOUT`` of counted cycles apart as long as
@@ -558,12 +590,15 @@ At ``MIN_CODE`` 1 to 7 the floor lies above the default ``TIMEOUT``, so the
 block then works with U = F. F is never below 842, and the clamp at 64 core
 cycles, the only one up to release 1.2, is covered.
 
-A write of ``TIMEOUT`` or ``MIN_CODE`` takes effect in the hold at once,
-while the activity counts keep the value that they loaded and the sender's
-window keeps its count, so neither setting may change during a restart
-hold (``STATUS`` bit 5) or within 2 x U before it. ``TIMEOUT`` must not
-exceed 65,531, because the sender's window of 2 x U + 8 cycles is counted
-in 17 bits.
+The resequencer takes a new U, from a write of ``TIMEOUT`` or ``MIN_CODE``
+or from a cfg reset's defaults, only while no hold is under way. During a
+hold the hold's count, the timers and the activity counts keep the U in
+use when the hold began, which the far end's window was counted with, and
+the new value takes effect in the first cycle after the hold ends. Up to
+release 3.0 a cfg reset during a hold let the hold end inside the far
+end's frozen window (design review, row 38). The sender's window takes a
+new U at once. ``TIMEOUT`` must not exceed 65,531, because the sender's
+window of 2 x U + 8 cycles is counted in 17 bits.
 
 Up to release 2.0 the hold was renewed by flagged heads alone. A segment
 stretched by a code fall to 13 or below, a far end with a lower
@@ -571,7 +606,8 @@ stretched by a code fall to 13 or below, a far end with a lower
 each end the hold before the last flagged segment reached its head, and
 that segment started a second restart. Release 2.1 adds the other two
 terms of the renewal, made from spare cells by its ECO, and release 3.0
-holds them in its RTL.
+holds them in its RTL. Release 3.1 adds the carrier order, the queued
+term and the held U, made by its ECO on release 3.0's layout.
 
 4.6 Decompressor
 ----------------
@@ -679,10 +715,11 @@ A core reset alone:
   with ``tlast``, which closes that frame with a bad FCS.
 
 A cfg reset alone returns every setting to its default and leaves the
-counters running. During a restart hold, or within 2 x U before one, it
-acts as a write of ``TIMEOUT`` and ``MIN_CODE`` (4.5), which the interface
-document forbids then, and the two ends of the link differ until the
-settings are written again (design review, row 38). A car reset alone stops all four carriers: segments in
+counters running. During a restart hold the resequencer keeps the timeout
+in use until the hold ends (4.5), so the hold is not cut short, and takes
+the default then. The two ends of the link differ until the settings are
+written again. A core reset during a hold ends it with the rest of the
+resequencer's state, and the carrier bits of 4.5 start clear. A car reset alone stops all four carriers: segments in
 flight are abandoned and truncated at the far end, and each carrier then
 warms up (3.5).
 

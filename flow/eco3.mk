@@ -198,3 +198,8 @@ eco3-gate-runs: $(ECO3_NETLIST) $(ECO3_DESIGN)
 	    if test $$result -eq 0 && grep -q "^BENCH PASS" $(ECO3_GATE_DIR)/$$run.log; then \
 	        echo "PASS $$run"; else echo "FAIL $$run (exit $$result)"; tail -n 3 $(ECO3_GATE_DIR)/$$run.log; status=1; fi; \
 	done; exit $$status
+
+# Picture of the ECO layout with its changed cells, for the record
+eco3-picture: $(ECO3_DEF) flow/eco3_picture.py flow/gate_picture.py
+	python3 flow/eco3_picture.py --def $(ECO3_DEF) --start $(FINAL_DEF) --changes $(ECO3)/final/changes.tsv \
+	    $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS)) --output $(ECO3_PICTURE)

@@ -5,6 +5,7 @@
 
 import argparse
 import struct
+import subprocess
 import zlib
 
 import spare_check
@@ -14,7 +15,8 @@ MACRO = (55, 75, 150)
 CELL = (70, 70, 78)
 KEEPOUT = (40, 80, 90)
 
-# gate colour by unit, the first match of the instance name
+# gate colour by unit, the first match of the instance name, with the
+# unit's name in the legend
 UNITS = [
     ("u_compress.", (240, 80, 60)),
     ("u_restore.", (250, 200, 40)),
@@ -39,6 +41,25 @@ def write_png(path, width, height, pixels):
         file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         file.write(chunk(b"IEND", b""))
+
+
+# Legend strip below a picture, written by ImageMagick: a swatch and a
+# label for each entry, in rows of five
+def add_legend(path, width, height, entries):
+    row_height = 20
+    rows = (len(entries) + 4) // 5
+    column_width = width // 5
+    command = ["convert", path, "-background", "#%02x%02x%02x" % BACK, "-gravity", "south",
+               "-splice", "0x%d" % (rows * row_height + 6), "-gravity", "northwest",
+               "-font", "DejaVu-Sans", "-pointsize", "12"]
+    for index, (colour, label) in enumerate(entries):
+        left = 6 + (index % 5) * column_width
+        top = height + 5 + (index // 5) * row_height
+        command += ["-fill", "rgb(%d,%d,%d)" % colour, "-draw",
+                    "rectangle %d,%d %d,%d" % (left, top + 3, left + 11, top + 14),
+                    "-fill", "white", "-annotate", "+%d+%d" % (left + 16, top + 1), label]
+    command.append(path)
+    subprocess.run(command, check=True)
 
 
 def main():
@@ -93,6 +114,9 @@ def main():
         raise SystemExit("gate_picture.py: no %s in %s" % (args.gate, args.def_path))
 
     write_png(args.output, args.width, height, pixels)
+
+    add_legend(args.output, args.width, height,
+               [(colour, "%s %d" % (prefix.rstrip(".["), counts[prefix])) for prefix, colour in UNITS if prefix in counts])
     print("gate_picture.py: %d clock gates (%s), %s" % (
         sum(counts.values()), ", ".join("%s %d" % (unit.rstrip(".["), count)
                                          for unit, count in sorted(counts.items())), args.output))
