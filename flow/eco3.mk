@@ -75,7 +75,15 @@ ECO3_LIBERTY        = $(filter %.lib,$(SLOW_LIBS))
 
 eco3-plan: $(ECO3_PLAN)
 
-$(ECO3_PLAN): $(ECO3_SYNTH) $(SYNTH_NETLIST) flow/eco_plan.py flow/eco3.mk | $(ECO3_LOGS)
+# Settings of the plan and the stage, rewritten only when they change
+ECO3_SETTINGS      := $(ECO3)/settings.txt
+ECO3_VARS          := ECO3_CRITICAL ECO3_SPARE_REACH ECO3_MAX_FANOUT ECO3_ROUNDS ECO3_SETUP_MARGIN
+
+$(ECO3_SETTINGS): FORCE | $(ECO3_LOGS)
+	@printf '%s\n' $(foreach name,$(ECO3_VARS),'$(name)=$($(name))') > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO3_PLAN): $(ECO3_SYNTH) $(SYNTH_NETLIST) flow/eco_plan.py $(ECO3_SETTINGS) | $(ECO3_LOGS)
 	mkdir -p $(dir $@)
 	python3 flow/eco_plan.py --release $(SYNTH_NETLIST) --patched $(ECO3_SYNTH) \
 	    $(addprefix --liberty ,$(ECO3_LIBERTY)) \
@@ -99,7 +107,7 @@ ECO3_PARASITICS    := $(ECO3)/parasitics
 ECO3_SPEF          := $(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C,$(ECO3_PARASITICS)/$(corner).spef)
 ECO3_REPORT        := $(ECO3)/final/final.rpt
 
-$(ECO3_DB) $(ECO3_DEF): $(ECO3_START) $(PARASITICS) $(ECO3_PLAN) $(SPARE_TABLE) flow/eco3.tcl flow/eco3.mk \
+$(ECO3_DB) $(ECO3_DEF): $(ECO3_START) $(PARASITICS) $(ECO3_PLAN) $(SPARE_TABLE) flow/eco3.tcl $(ECO3_SETTINGS) \
                         $(PD_COMMON) | $(ECO3_LOGS)
 	rm -rf $(ECO3)/final
 	STAGE_IN=$(ECO3_START) STAGE_DIR=$(ECO3)/final ECO_PLAN=$(ECO3_PLAN) PARASITICS_DIR=$(PARASITICS_DIR) \
