@@ -383,22 +383,30 @@ SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
 SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check check-spares
 
-# Everything from synthesis on is rebuilt, then the sign-off command and the
-# project's own checks run, and all must pass. The Liberty views are built
-# before the run, which compares them with the committed copies, from the
-# flow's one extraction of the routed DEF; sign-off extracts the same DEF
-# once more in its run, and the two must give the same SPEF.
+# Everything from synthesis on is rebuilt, release 3.0 and then the ECO on
+# its routed database, and the sign-off command runs on both. The project's
+# own checks run on the ECO's layout, which is the release handed on. The
+# Liberty views are built before each run, which compares them with the
+# committed copies, from the flow's one extraction of the routed DEF;
+# sign-off extracts the same DEF once more in its run, and the two must give
+# the same SPEF.
 signoff:
 	$(MAKE) clean-flow
+	rm -rf $(ECO3)
 	$(MAKE) $(FINAL_GDS) $(FINAL_REPORT) $(PARASITICS) $(ROUTED_IMAGE)
 	rm -rf build/views
 	$(MAKE) liberty LIBERTY_SPEF_DIR=$(PARASITICS_DIR)
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
-	for check in parasitics-same $(SIGNOFF_OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check LIBERTY_SPEF_DIR=$(PARASITICS_DIR) || \
-	        { status=1; echo "FAIL $$check"; }; \
-	done; exit $$status
+	echo "== parasitics-same"; $(MAKE) --no-print-directory parasitics-same || { status=1; echo "FAIL parasitics-same"; }; \
+	$(MAKE) --no-print-directory eco3 $(ECO3_REPORT) $(ECO3_SPEF) || exit 1; \
+	$(MAKE) --no-print-directory liberty $(ECO3_VIEW_VARS) || exit 1; \
+	signoff run signoff/lag_eco3.toml -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	echo "== parasitics-same (ECO 3)"; $(MAKE) --no-print-directory parasitics-same \
+	    PARASITICS_DIR=$(ECO3_PARASITICS) PARASITICS_OTHER=$(ECO3_SIGNOFF_OUT)/parasitics || \
+	    { status=1; echo "FAIL parasitics-same (ECO 3)"; }; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	exit $$status
 
 # The flow's SPEF of each corner against sign-off's of the same DEF, all but
 # the lines that name the program and the date

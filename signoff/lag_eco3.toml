@@ -29,17 +29,23 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
 # Size of the change
 # ---------------------------------------------------------------------------
 
+# Set from the plan before the layout run: 705 patched gates and 12
+# registers, 717 cells. Each may bring one repair buffer; the cells
+# removed are at most as many as the patch adds, since each removed gate
+# drove logic that the patch replaces; and each patch cell changes the
+# pins of at most four nets, its output and its inputs, with the
+# neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 1344
+max    = 1434
 
 [[goal]]
 figure = "cells_removed"
-max    = 672
+max    = 717
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2016
+max    = 2868
 
 # ---------------------------------------------------------------------------
 # Views
