@@ -14,18 +14,3 @@ lag,setup_slack_ns,0.912676
 lag,synth_cells,25985
 lag,timed_endpoints,38137
 lag,wire_length_um,2.71136e+06
-lag_eco2,bench_rx_bits_per_car_cycle,128
-lag_eco2,bench_tx_bits_per_car_cycle,128
-lag_eco2,cell_area_um2,859732
-lag_eco2,core_area_um2,3.94871e+06
-lag_eco2,die_area_um2,4.03709e+06
-lag_eco2,excepted_endpoints,44
-lag_eco2,exceptions,8
-lag_eco2,hold_slack_ns,0.015064
-lag_eco2,max_delays_ns,4
-lag_eco2,period_ns,8.333
-lag_eco2,power_mw,63.507
-lag_eco2,setup_slack_ns,0.196024
-lag_eco2,synth_cells,32509
-lag_eco2,timed_endpoints,37945
-lag_eco2,wire_length_um,2.9666e+06
