@@ -83,11 +83,11 @@ $(ECO3_SETTINGS): FORCE | $(ECO3_LOGS)
 	@printf '%s\n' $(foreach name,$(ECO3_VARS),'$(name)=$($(name))') > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(ECO3_PLAN): $(ECO3_SYNTH) $(SYNTH_NETLIST) flow/eco_plan.py $(ECO3_SETTINGS) | $(ECO3_LOGS)
+$(ECO3_PLAN): $(ECO3_SYNTH) $(SYNTH_NETLIST) $(FINAL_DEF) flow/eco_plan.py flow/spare_check.py $(ECO3_SETTINGS) | $(ECO3_LOGS)
 	mkdir -p $(dir $@)
 	python3 flow/eco_plan.py --release $(SYNTH_NETLIST) --patched $(ECO3_SYNTH) \
 	    $(addprefix --liberty ,$(ECO3_LIBERTY)) \
-	    $(addprefix --critical ,$(ECO3_CRITICAL)) --plan $@.new \
+	    $(addprefix --critical ,$(ECO3_CRITICAL)) --layout $(FINAL_DEF) --plan $@.new \
 	    | tee $(dir $@)/plan.rpt
 	mv $@.new $@
 

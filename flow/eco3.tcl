@@ -152,7 +152,7 @@ foreach cell $new_cells {
         if {[regexp {^new:(.*)/\w+$} $ref match other]} {
             dict lappend neighbours $name $other
             dict lappend neighbours $other $name
-        } else {
+        } elseif {![string match tie:* $ref]} {
             set point [net_point [release_net $ref]]
             if {$point ne ""} {
                 dict lappend anchors $name $point
@@ -349,6 +349,9 @@ proc load_count {net} {
 }
 
 proc clocks_registers {net} {
+    if {[string match eco3_clkbuf_*_net [$net getName]]} {
+        return 1
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
             return 0
@@ -366,6 +369,8 @@ proc clocks_registers {net} {
 proc attach_net {net x y {clock 0}} {
     set best ""
     set best_cost 0
+    set branch ""
+    set branch_cost 0
     set queue [list [list $net 0]]
     set seen [dict create]
     while {[llength $queue] > 0} {
@@ -376,33 +381,62 @@ proc attach_net {net x y {clock 0}} {
         }
         dict set seen [$candidate getName] 1
         set point [net_point $candidate]
-        if {$point ne "" && [load_count $candidate] < $::env(ECO_MAX_FANOUT)
-            && (!$clock || [clocks_registers $candidate])} {
+        set room [expr {$point ne "" && [load_count $candidate] < $::env(ECO_MAX_FANOUT)}]
+        if {$room} {
             lassign $point net_x net_y
-            set cost [expr {abs($net_x - $x) + abs($net_y - $y) + $depth * [dbu 40]}]
+            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        }
+        if {$room && (!$clock || ([clocks_registers $candidate] && $distance <= $::clock_reach))} {
+            set cost [expr {$distance + $depth * [dbu 40]}]
             if {$best eq "" || $cost < $best_cost} {
                 set best $candidate
                 set best_cost $cost
             }
         }
+        set leaf_buffer ""
         foreach iterm [$candidate getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend queue [list $output [expr {$depth + 1}]]
+                    if {[clocks_registers $output]} {
+                        set leaf_buffer $inst
+                    }
                 }
             }
         }
-    }
-    if {$best eq ""} {
-        if {$clock} {
-            error "eco3.tcl: no clock leaf of [$net getName] has room for another register"
+        if {$clock && $room && $leaf_buffer ne "" && ($branch eq "" || $distance < $branch_cost)} {
+            set branch [list $candidate $leaf_buffer]
+            set branch_cost $distance
         }
+    }
+    if {$best ne ""} {
+        return $best
+    }
+    if {!$clock} {
         return $net
     }
-    return $best
+
+    # No leaf within reach has room: a new leaf buffer, of its siblings'
+    # master, goes on the nearest net that drives leaf buffers.
+    if {$branch eq ""} {
+        error "eco3.tcl: no branch of [$net getName] has room for another leaf buffer"
+    }
+    lassign $branch parent sibling
+    set buffer [odb::dbInst_create $::block [$sibling getMaster] [format "eco3_clkbuf_%02d" [llength $::clock_buffers]]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $::block "[$buffer getName]_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    lappend ::clock_buffers [$buffer getName]
+    lappend ::touched $parent $leaf
+    return $leaf
 }
+set clock_reach [dbu 100]
+set clock_buffers {}
 
 set new_nets [dict create]
 proc new_net {ref} {
@@ -416,9 +450,26 @@ proc new_net {ref} {
     return [dict get $::new_nets $ref]
 }
 
+# A constant input gets a tie cell of its own beside the pin
+proc tie_net {iterm value} {
+    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set pin [expr {$value ? "L_HI" : "L_LO"}]
+    set tie [odb::dbInst_create $::block [$::db findMaster $master] [format "eco3_tie_%02d" [llength $::ties]]]
+    lassign [centre [$iterm getInst]] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block "[$tie getName]_net"]
+    [$tie findITerm $pin] connect $net
+    lappend ::ties [$tie getName]
+    return $net
+}
+set ties {}
+
 proc connect_pin {iterm ref {clock 0}} {
     if {[string match new:* $ref]} {
         set net [new_net $ref]
+    } elseif {[regexp {^tie:([01])$} $ref match value]} {
+        set net [tie_net $iterm $value]
     } else {
         lassign [centre [$iterm getInst]] x y
         set net [attach_net [release_net $ref] $x $y $clock]
@@ -458,7 +509,8 @@ foreach line $change_lines {
 }
 
 # Scan: each new register goes into a chain ahead of the nearest register
-# on its clock leaf, and takes the scan enable from the nearest branch.
+# on its clock leaf (or, on a new leaf, on the leaves beside it), and takes
+# the scan enable from the nearest branch.
 set scan_en [[$block findBTerm scan_en] getNet]
 set stitched {}
 foreach cell $leaves {
@@ -466,9 +518,19 @@ foreach cell $leaves {
     set inst [dict get $instance_of $name]
     lassign [centre $inst] x y
     set leaf [[$inst findITerm CLK] getNet]
+    set leaf_nets [list $leaf]
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] && [string match eco3_clkbuf_* [[$iterm getInst] getName]]} {
+            foreach sibling [[[[$iterm getInst] findITerm A] getNet] getITerms] {
+                if {[$sibling isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$sibling getInst] getMaster] getName]]} {
+                    lappend leaf_nets [[[$sibling getInst] findITerm X] getNet]
+                }
+            }
+        }
+    }
     set next ""
     set next_distance 0
-    foreach iterm [$leaf getITerms] {
+    foreach iterm [concat {*}[lmap net $leaf_nets {$net getITerms}]] {
         set other [$iterm getInst]
         if {$other eq $inst || [dict exists $instance_of [$other getName]] || [$other findITerm SCD] eq "NULL"} {
             continue
@@ -495,6 +557,9 @@ foreach cell $leaves {
     connect_pin [$inst findITerm SCE] port:scan_en
     lappend stitched [list $name [$next getName]]
 }
+
+# Tie cells and anything else new since the first placement
+place_new
 
 # ---------------------------------------------------------------------------
 # Dead logic

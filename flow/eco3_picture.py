@@ -12,7 +12,7 @@ MACRO = (55, 75, 150)
 CELL = (70, 70, 78)
 KINDS = [
     ("removed", (150, 60, 60), "removed"),
-    ("new", (90, 200, 250), "repair buffers"),
+    ("new", (90, 200, 250), "buffers and ties"),
     ("added", (250, 200, 40), "new gates"),
     ("spare", (255, 255, 255), "spare gates"),
     ("register", (80, 220, 90), "new registers"),

@@ -16,6 +16,7 @@ def main():
 
     removed = []
     registers = []
+    clock_buffers = []
     for line in open(args.changes):
         if line.startswith("#"):
             continue
@@ -24,6 +25,8 @@ def main():
             removed.append(fields[1])
         elif fields[0] == "register":
             registers.append(fields[1])
+        elif fields[0] == "new" and fields[1].startswith("eco3_clkbuf_"):
+            clock_buffers.append(fields[1])
     if not registers and not removed:
         sys.exit("eco_frozen: no change in %s" % args.changes)
 
@@ -39,10 +42,11 @@ def main():
     print('reason = "%s"' % args.reason)
     print()
     print("# %d release cells whose outputs no longer reach a load once the patched" % len(removed))
-    print("# logic drives their endpoints, removed as dead, and %d new registers" % len(registers))
-    print("# on leaf nets of the core clock tree")
+    print("# logic drives their endpoints, removed as dead; %d new registers on" % len(registers))
+    print("# leaf nets of the core clock tree; and %d new leaf buffers of that tree" % len(clock_buffers))
+    print("# where no leaf within reach had room below the fanout limit")
     print("except = [")
-    print(names(sorted(removed) + sorted(registers)))
+    print(names(sorted(removed) + sorted(registers) + sorted(clock_buffers)))
     print("]")
 
 

@@ -11,6 +11,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+import spare_check
+
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 MACRO = re.compile(r"RM_IHPSG13_")
@@ -392,6 +394,7 @@ def main():
     parser.add_argument("--patched", required=True, help="patched synthesis netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--layout", required=True, help="routed DEF of the release, whose cells the plan may use")
     parser.add_argument("--critical", action="append", default=[],
                         help="register name prefix whose input logic is marked timing-critical")
     args = parser.parse_args()
@@ -411,9 +414,16 @@ def main():
         if release.kind(name) == "leaf":
             release_by_register[register_name(name)] = name
     by_key = {}
+    # Only nets whose driving cell is still in the routed release can be
+    # reused; placement and repair removed some of the synthesis' cells.
+    units, die, placed = spare_check.read_def(args.layout)
+    in_layout = set(name.replace("\\", "") for name, master, x, y, orientation in placed)
+
     by_value = defaultdict(list)
     for net in sorted(release.driver):
         source = release.source(net)
+        if source in release.driver and release.driver[source][0] not in in_layout:
+            continue
         key, value = release.evaluate(source)
         by_key.setdefault(key, source)
         if source not in by_value[value]:

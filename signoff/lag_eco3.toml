@@ -29,23 +29,23 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
 # Size of the change
 # ---------------------------------------------------------------------------
 
-# Set from the plan before the layout run: 705 patched gates and 12
-# registers, 717 cells. Each may bring one repair buffer; the cells
-# removed are at most as many as the patch adds, since each removed gate
-# drove logic that the patch replaces; and each patch cell changes the
-# pins of at most four nets, its output and its inputs, with the
+# Set from the plan before the layout run: 922 patched gates and 64
+# registers, 986 cells. Each may bring one repair or clock buffer; the
+# cells removed are at most as many as the patch adds, since each removed
+# gate drove logic that the patch replaces; and each patch cell changes
+# the pins of at most four nets, its output and its inputs, with the
 # neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 1434
+max    = 1972
 
 [[goal]]
 figure = "cells_removed"
-max    = 717
+max    = 986
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2868
+max    = 3944
 
 # ---------------------------------------------------------------------------
 # Views
