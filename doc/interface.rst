@@ -165,7 +165,9 @@ The resequencer takes a new timeout in use, from a write of ``TIMEOUT`` or
 ``MIN_CODE`` or from a cfg reset's defaults, only while no restart hold is
 under way (``STATUS`` bit 5 clear). During a hold its timers, activity
 counts and hold keep the value in use when the hold began, and the new
-value applies from the first core cycle after the hold. The scheduler's
+value applies within two core cycles after the hold. A write just before a
+hold still reaches it, so the settings should be written while no restart
+is expected. The scheduler's
 restart window takes it at once. Up to release 1.2 the use was clamped
 only at 64 core cycles.
 
@@ -183,8 +185,9 @@ each case is as follows.
   end at ``MIN_CODE`` 2, a code fall on its last flagged segment, a flagged
   segment abandoned at code 0, or ``m_axis_tready`` held low during the
   hold.
-- A second far-end restart, also inside an ``m_axis`` stall, is counted
-  once more when its flagged segments follow unflagged ones on a carrier.
+- A second far-end restart, also inside an ``m_axis`` stall and with
+  segments dropped for want of buffer space, is counted once more when its
+  window reaches a carrier that carried the first window.
   The RX context table is then invalidated, so a compressed frame whose
   install was lost is counted in ``RX_CTX_MISS`` and never delivered with
   another flow's header.

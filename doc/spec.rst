@@ -349,7 +349,8 @@ Bits      Content
 31:0      the segment header word as received
 36:32     payload words used in the buffer, 0 to 16
 37        TRUNCATED
-63:38     zero
+38        window mark, the first kept segment of a restart window (4.5)
+63:39     zero
 ========  ===========================================================
 
 A segment is complete once its header word is written. Writes from the four
@@ -434,24 +435,30 @@ without RESTART, which compares nothing with E, still acts.
 
 Each carrier brings the far end's segments in the order in which they
 were cut: old segments, then the flagged segments of the restart window,
-then unflagged ones of the new numbering. The resequencer keeps two bits
-for each carrier, cleared when a hold starts and while none is under way:
-``flag_seen``, set when a head with RESTART is seen in the hold, and
-``plain_seen``, set when a head without RESTART follows it. The hold uses
-them as follows.
+then unflagged ones of the new numbering. Each deframer marks the start of
+a window: when a header with RESTART follows one without on its carrier,
+the first segment of it that the buffer keeps carries a window mark (bit 38
+of its header word in the buffer). A segment that the buffer drops whole
+for want of space passes the mark on to the next one that it keeps, so the
+start of a window is seen even when its first segments are lost. The
+resequencer keeps one bit for each carrier, ``flag_seen``, set when a head
+with RESTART is seen in the hold and cleared when a hold starts and while
+none is under way. The hold uses it as follows.
 
 - A head without RESTART on a carrier with ``flag_seen`` is new numbering
   and is never dropped by the first part. A restart seen late, behind an
   old segment that waits for a lost number, can make the first part
   outlast the sender's window (design review, row 42), and up to release
   3.0 the first unflagged segment of the new numbering was then dropped.
-- A head with RESTART on a carrier with ``plain_seen`` belongs to a further
-  far-end restart. It is detected as any restart: E is taken from it, the
-  restart marker invalidates the RX context table, ``RX_RESTARTS`` counts
-  and the hold starts again. Other restarts are not detected while the hold
-  lasts, which covers the sender's restart window plus the largest skew.
-  Up to release 3.0 a second restart inside a long ``m_axis`` stall was
-  never detected (design review, row 36).
+- A head with a window mark on a carrier with ``flag_seen`` belongs to a
+  further far-end restart, whether or not it has RESTART itself (a window
+  whose flagged segments were all dropped leaves its mark on the first
+  plain one). It is detected in that head's first cycle, as any restart: E
+  is taken from it, the restart marker invalidates the RX context table,
+  ``RX_RESTARTS`` counts and the hold starts again. Other restarts are not
+  detected while the hold lasts, which covers the sender's restart window
+  plus the largest skew. Up to release 3.0 a second restart inside a long
+  ``m_axis`` stall was never detected (design review, row 36).
 
 In the last two parts the hold is renewed in every core cycle in which a
 segment with RESTART is at a head, arriving, waiting in the buffer or being
@@ -486,12 +493,12 @@ needed for these reasons.
   and when a code falls in mid-segment (a 128-byte segment whose code falls
   from 255 to 8 after its header takes 4,080 core cycles).
 - A segment with RESTART that has arrived and waits in the buffer for its
-  head (``flag_pending``, one bit for each carrier). The bit is set while
-  such a segment is received and cleared when a head with RESTART is
-  loaded for the carrier, or when the carrier has nothing queued, which
-  also ends it for a segment that the buffer dropped whole. Without it, a
-  flagged segment queued behind a stalled release of an unflagged one on
-  the same carrier could outlast the hold and start a second restart.
+  head (``flag_wait``, a count of 9 bits for each carrier). The count
+  rises when such a data segment ends at the deframer, truncated ones
+  included, and falls when a data head with RESTART is loaded for the
+  carrier. Without it, a flagged segment queued behind a stalled release
+  of an unflagged one on the same carrier could outlast the hold and start
+  a second restart.
 - A release of a segment with RESTART that is under way or waiting for
   m_axis (``rel_busy`` with the RESTART bit of the header register of the
   carrier under release, ``rel_sel``). No head is fetched for that carrier
@@ -507,13 +514,20 @@ truncated head keeps RESTART and renews the hold until it is dropped, and
 the hold ends 2 x ``TIMEOUT`` of counted cycles later. A release that waits
 for m_axis has no such limit. The hold then lasts as long as m_axis is held
 not ready, plus 2 x ``TIMEOUT`` of counted cycles. A second far-end restart
-within such a stall is detected by the carrier order above once its first
-flagged head follows an unflagged one on a carrier, and the context table
-is invalidated then. A second restart whose flagged segments arrive only
-on carriers that showed no flagged head in the current hold is not
-detected by that rule. Its flagged heads renew the hold while they are
-dropped as behind E, and E is recovered by acquisition (4.4), which keeps
-the table.
+within such a stall is detected by its window mark once the stall ends,
+and the context table is invalidated then.
+
+Three cases remain open. A second restart whose window marks reach only
+carriers that showed no flagged head in the current hold is not detected:
+its flagged heads renew the hold while they are dropped as behind E, and E
+is recovered by acquisition (4.4), which keeps the table. Two far-end
+restarts closer together than the carriers' skew are each detected once
+on the fast carrier and again on the slow one. An old segment that reaches
+its carrier's head only after the first part has ended, because a release
+on that carrier waited on m_axis for longer than ``TIMEOUT``, is not
+dropped as old; its number is later than E in the new numbering, so rule
+3a can skip new numbers behind it and it is released into the new
+numbering when E reaches it.
 
 Floor of ``TIMEOUT``. The renewal holds only while the cycles in which its
 term is true never lie 2 x ``TIMEOUT`` of counted cycles apart as long as
@@ -594,7 +608,11 @@ The resequencer takes a new U, from a write of ``TIMEOUT`` or ``MIN_CODE``
 or from a cfg reset's defaults, only while no hold is under way. During a
 hold the hold's count, the timers and the activity counts keep the U in
 use when the hold began, which the far end's window was counted with, and
-the new value takes effect in the first cycle after the hold ends. Up to
+the new value takes effect within two core cycles after the hold ends (at
+the next clk_cfg edge). A write, or a cfg reset, within about one
+``TIMEOUT`` before a hold still reaches the hold while the activity counts
+keep the old value, as before, so both settings should be written only
+while the link is up and no restart is expected. Up to
 release 3.0 a cfg reset during a hold let the hold end inside the far
 end's frozen window (design review, row 38). The sender's window takes a
 new U at once. ``TIMEOUT`` must not exceed 65,531, because the sender's
@@ -606,8 +624,8 @@ stretched by a code fall to 13 or below, a far end with a lower
 each end the hold before the last flagged segment reached its head, and
 that segment started a second restart. Release 2.1 adds the other two
 terms of the renewal, made from spare cells by its ECO, and release 3.0
-holds them in its RTL. Release 3.1 adds the carrier order, the queued
-term and the held U, made by its ECO on release 3.0's layout.
+holds them in its RTL. Release 3.1 adds the window marks, the queued
+count and the held U, made by its ECO on release 3.0's layout.
 
 4.6 Decompressor
 ----------------
