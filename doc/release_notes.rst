@@ -1,19 +1,121 @@
 .. ===========================================================================
-.. release_notes.rst - releases 1.0 to 2.1 of the block
+.. release_notes.rst - releases 1.0 to 3.0 of the block
 .. ===========================================================================
 
 =====================================
-Release notes, releases 1.0 to 2.1
+Release notes, releases 1.0 to 3.0
 =====================================
 
-Section 1 is the status of the block as the README gave it at release 2.1,
-and section 2 the open items of that release, both unchanged. The make
-targets that they name belong to the commit of each release; some of them
-left the build when release 2.1's change was folded into the RTL, and a
-release is rebuilt from its own commit (``git checkout 86ef0ec`` and
-``make signoff`` for release 2.1).
+Sections 1 and 2 are the status and open items of the block as the README
+gave them at release 3.0, and sections 3 and 4 those of release 2.1,
+unchanged but for the numbers of these sections. The make targets and records that they name belong to the
+commit of each release, and a release is rebuilt from its own commit
+(``git checkout 288a840`` and ``make signoff`` for release 3.0, ``git
+checkout 86ef0ec`` for release 2.1).
 
-1. Status at release 2.1
+1. Status at release 3.0
+========================
+
+The block is **signed off** at release 3.0, commit 288a840. ``make
+signoff`` from a clean clone of that commit (run Z6) rebuilt the layout
+to GDS and gave ``SIGNOFF PASS lag: 30 passed``, and every check of the
+project passed in the same run: sign-off's SPEF equal to the flow's, the
+clock checks in both modes at both corners, the clock tables, the scan
+shift through all eight chains, the four-state run, the crossing list,
+the Liberty views against flat timing and the spare cells' count and
+reach. It took 50 minutes. In a second clean clone of the same
+commit, which gave the same routed DEF, ``make views``, ``make
+views-check`` and ``make handoff-sdc-check`` passed, and ``signoff run
+signoff/lag.toml --release`` gave ``SIGNOFF PASS lag: 30 passed``, with
+the project's own rows in ``tb/pending`` (record ``runs/release3.rst``,
+section 8). CI from a clean clone of 75bdc88, the release's record, with
+an empty HOME, passed 17 of 17 in 23 minutes.
+
+Release 3.0 lays the block out again from release 2.1's function, whose
+count stop is now in ``rtl/`` and ``tb/``. 110 register banks whose load
+enables are mostly idle are clocked through clock gates (specification,
+section 9), proved equal to release 2.1's RTL with each gate read as a
+load enable, and the power at the workload falls from 63.5 to 42.7 mW. The
+flow now extracts with the technology LEF's via resistance, so its timing
+agrees with sign-off's (``make correlate``: 80 of 80 within 8 ps), its
+hold repair pads only the ends that miss, the divided clock trees no
+longer delay the core tree, and ``make signoff`` extracts the layout once
+for the views and once in sign-off, which must give the same SPEF (record
+``runs/release3.rst``). Release 2.1 (commit 86ef0ec, run Y) is rebuilt
+from its own commit; releases 1.0 to 2.1 are described in the release
+notes (``doc/release_notes.rst``).
+
+The targets of the specification are compared below with the measured
+results of run Z6, ``make signoff`` from a clean clone of commit 288a840,
+unless the row names another run. The clock figures are those of ``make
+check-clocks`` on the flow's extraction, which equals sign-off's.
+
+===================================  ==========================  ========================  ============================
+Target                               Specification               Measured                  Run, sinks counted
+===================================  ==========================  ========================  ============================
+Throughput, TX and RX                128 bits per clk_car cycle  128 and 128               run Z6
+Throughput, 24 and 48-byte windows   128 bits per clk_car cycle  128 and 128 at both       CI at 75bdc88
+TX lookup, beat 2 to first word      at most 7 core cycles       6                         transmit unit bench, 1f6b172;
+                                                                                           gated RTL proved equal
+Cells as placed                      about 31,000                29,611 of logic and       run Z6 (25,985 synthesized)
+                                                                 2,118 spares and ties
+Utilization at floorplan             52%, outline fixed          50.8% (outline kept)      run Z6
+Setup slack, both modes and corners  at least 0                  +0.913 ns                 run Z6
+Hold slack, both modes and corners   at least 0                  +0.045 ns                 run Z6
+Clock gating checks                  at least 0                  met                       run Z6, sign-off slack
+Insertion delay, slow corner         at most 2.7 ns              2.445 ns                  run Z6, every register and
+                                                                                           SRAM clock pin
+Skew within a domain                 at most 0.6 ns              0.390 ns (clk_core,       run Z6, every register and
+                                                                 slow corner; 0.424 ns     SRAM clock pin of the
+                                                                 scan_clk)                 domain, both modes
+SRAM clock lead on the core median   at most 0.33 ns             0.158 to 0.235 ns         run Z6
+Skew, clk_core to divided clocks     at most 0.6 ns              0.358 ns                  run Z6, the two registers of
+                                                                                           each crossing path
+Forwarded clocks to their registers  at most 0.6 ns              0.219 ns                  run Z6, the port registers
+                                                                                           of each forwarded clock
+Static IR drop per rail              at most 3%                  0.045%                    run Z6
+DRC and LVS                          clean                       0 markers, clean          run Z6
+Power at the workload                at most 57.2 mW (10%        42.7 mW                   run Z6
+                                     below release 2.1)
+Spare cells, count and reach         section 7.1, 450 um         all 12 kinds, 385 um      run Z6, every standard cell
+Restart hold, rows 19, 20 and 24     one restart each            1, 1 and 1                CI at 75bdc88, make
+                                                                                           restart-rows
+Mutants caught, all and control      26 of 30, 14 of 20          27 of 30, 18 of 20        run Z6
+Gate-level simulation                every run passes            24 of 24 items            run Z6
+Liberty views against flat timing    within 20 ps                within 5.8 ps             run Z6, liberty-check
+===================================  ==========================  ========================  ============================
+
+2. Open items at release 3.0
+============================
+
+The items below are open. None fails a check of sign-off or of ``make
+signoff``. Those that miss a target, or stand apart from it, are listed in
+``tb/pending`` with their figures, under keys of the project's own.
+
+- **Utilization** (``utilization_floorplan``). The clock gates took about
+  51,000 um2 of enable logic out of the outline that was sized at 52% when
+  the RTL was frozen, which the netlist now fills to 50.8%. The outline is
+  kept and no logic is added to reach a size (design review, row 44).
+- **Hold cells** (``hold_cells``). 838 hold buffers and 199 SRAM input
+  delay cells, against release 1.1's 618 together: the SRAM inputs, whose
+  clock lead is now 0.22 ns, and the input ports in shift mode, whose
+  registers behind gates see a later clock (``runs/release3.rst``,
+  section 6).
+- **Restart runs outside the bench check** (``bench_run_limit``).
+  Sign-off's bench takes at most twelve runs, so the five restart runs are
+  an extra bench that coverage and mutants count and ``make restart-rows``
+  runs in CI; the gate-level runs leave them out.
+- **Surviving mutants.** Five of the gated RTL's draw survive within the
+  limits, each with its reason (``runs/release3.rst``, section 7); one
+  marks a gap of the locked bench (a header with a sound CRC and a length
+  over 128 is never sent).
+- **Restart hold** (``restart_hold_limits``), **window count**
+  (``window_count_wrap``), **code-drop residual** (``code_drop_8us``),
+  **equivalence at a 24-byte window** (``equivalence_24``) and the
+  **divider registers** (``skew_divider_roots``) stand as in release 2.1
+  (section 4).
+
+3. Status at release 2.1
 ========================
 
 The block is **signed off** at release 2.1, commit 86ef0ec. ``make
@@ -204,7 +306,7 @@ In release 1.0 the same clock check, counting the SRAM clock pins, reads
 1.503 ns of skew (0.311 ns for the registers alone) and 2.524 ns of
 insertion delay (run J).
 
-2. Open items at release 2.1
+4. Open items at release 2.1
 ============================
 
 
