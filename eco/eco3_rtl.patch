@@ -86,7 +86,7 @@
      assign seg_open    = in_seg;
      assign seg_seq     = seg_hdr[31:20];
      assign seg_restart = seg_hdr[15];
-+    assign seg_flag_done = seg_end & seg_hdr[15];
++    assign seg_flag_done = (seg_end | idle_go) & seg_hdr[15];
      assign seg_bad     = end_trunc | hdr_reject | bad_late;
  
  endmodule
@@ -249,7 +249,7 @@
      wire       hold_drop;
      wire       flagged_due;
      wire       hold_renew;
-@@ -138,16 +148,31 @@
+@@ -138,16 +148,36 @@
      wire       restart_seen;
      wire       normal;
  
@@ -278,18 +278,23 @@
 -    assign restart_seen = ~hold & |(head_valid & head_restart);
 +
 +    // A carrier brings its old segments, then the flagged ones of a restart
-+    // window, then plain ones again. Once a carrier has shown a flagged
-+    // head in the hold, its plain heads are new numbering and are kept, and
-+    // a head that starts another window (marked by its deframer) is a
-+    // further restart, detected inside the hold as well, in the first cycle
-+    // of that head alone, since the head itself sets flag_seen.
-+    assign old          = head_valid & ~head_restart & ~flag_seen & {4{hold_drop}};
++    // window, then plain ones again, and its deframer marks the first kept
++    // segment of each window. Once a carrier has shown a flagged or marked
++    // head in the hold, its plain heads are new numbering and are kept. A
++    // marked head starts a restart outside the hold, also when the window's
++    // flagged segments were all lost, and a further one inside it on a
++    // carrier that has shown its window; it counts in its first cycle
++    // alone, since the head itself sets flag_seen.
++    wire [3:0] window_new;
++
++    assign window_new   = head_valid & head_fresh & head_window;
++    assign old          = head_valid & ~head_restart & ~head_window & ~flag_seen & {4{hold_drop}};
 +    assign restart_seen = |(head_valid & head_restart & ~{4{hold}})
-+                        | |(head_valid & head_fresh & head_window & flag_seen & {4{hold}});
++                        | |(window_new & (~{4{hold}} | flag_seen));
      assign normal       = ~acquiring & ~restart_seen;
  
      // rule 1, drop
-@@ -179,8 +204,8 @@
+@@ -179,8 +209,8 @@
  
      assign fetching = |(queued & ~head_valid);
  
@@ -300,7 +305,7 @@
      wire [3:0] passed;
      wire       missing;
      wire       all_passed;
-@@ -191,7 +216,7 @@
+@@ -191,7 +221,7 @@
      assign missing    = ~|at_expected;
      assign all_passed = |active & ~|(active & ~passed);
      assign expired    = (timer >= timeout);
@@ -309,7 +314,7 @@
  
      always @(*) begin
          rel_car = 2'd0;
-@@ -276,6 +301,9 @@
+@@ -276,6 +306,9 @@
              stale_count  <= 17'd0;
              skip_pend    <= 1'b0;
              restart_pend <= 1'b0;
@@ -319,30 +324,32 @@
          end else begin
              // E
              if (acquire_first | acquire_older) begin
-@@ -322,6 +350,22 @@
+@@ -322,6 +355,24 @@
                  end
              end
  
-+            // carriers that have shown a flagged head in this hold
++            // carriers that have shown their window in this hold
 +            head_fresh <= head_load;
-+            if (~hold | restart_seen) begin
++            if (restart_seen) begin
++                flag_seen <= window_new;
++            end else if (~hold) begin
 +                flag_seen <= 4'd0;
 +            end else begin
-+                flag_seen <= flag_seen | (head_valid & head_restart);
++                flag_seen <= flag_seen | (head_valid & (head_restart | head_window));
 +            end
 +
-+            // Flagged data segments kept in the buffer and not yet loaded as
-+            // heads, counted from their end at the deframer; idle segments
-+            // never open and are not counted.
++            // Flagged segments kept in the buffer and not yet loaded as
++            // heads, idle ones included, counted from their end at the
++            // deframer
 +            for (k = 0; k < 4; k = k + 1) begin
 +                flag_wait[9*k +: 9] <= flag_wait[9*k +: 9] + {8'd0, seg_flag_done[k]}
-+                                     - {8'd0, head_load[k] & rob_rd_data[15] & (rob_rd_data[17:16] != 2'd3)};
++                                     - {8'd0, head_load[k] & rob_rd_data[15]};
 +            end
 +
              // missing-number timer
              if (expected_load) begin
                  timer <= 16'd0;
-@@ -380,6 +424,7 @@
+@@ -380,6 +431,7 @@
          for (car = 0; car < 4; car = car + 1) begin : g_head
              wire       head_clk;
              reg [30:0] header;
@@ -350,7 +357,7 @@
  
              lag_clk_gate u_head_gate (
                  .clk         (clk),
-@@ -392,6 +437,16 @@
+@@ -392,6 +444,16 @@
                  header <= {rob_rd_data[37:32], rob_rd_data[31:7]};
              end
  

@@ -29,23 +29,23 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
 # Size of the change
 # ---------------------------------------------------------------------------
 
-# Set from the plan before the layout run: 922 patched gates and 64
-# registers, 986 cells. Each may bring one repair or clock buffer; the
+# Set from the plan before the layout run: 972 patched gates and 64
+# registers, 1,036 cells. Each may bring one repair or clock buffer; the
 # cells removed are at most as many as the patch adds, since each removed
 # gate drove logic that the patch replaces; and each patch cell changes
 # the pins of at most four nets, its output and its inputs, with the
 # neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 1972
+max    = 2072
 
 [[goal]]
 figure = "cells_removed"
-max    = 986
+max    = 1036
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3944
+max    = 4144
 
 # ---------------------------------------------------------------------------
 # Views
