@@ -442,19 +442,24 @@ of its header word in the buffer). A segment that the buffer drops whole
 for want of space passes the mark on to the next one that it keeps, so the
 start of a window is seen even when its first segments are lost. The
 resequencer keeps one bit for each carrier, ``flag_seen``, set when a head
-with RESTART is seen in the hold and cleared when a hold starts and while
-none is under way. The hold uses it as follows.
+with RESTART or with a window mark is seen in the hold, and cleared while
+no hold is under way. When a restart is detected it holds only the carrier
+of the marked head that started it. The marks and the bit are used as
+follows.
 
-- A head without RESTART on a carrier with ``flag_seen`` is new numbering
-  and is never dropped by the first part. A restart seen late, behind an
+- A fresh head with a window mark starts a restart outside the hold, as a
+  head with RESTART does, also when it has no RESTART itself: a window
+  whose flagged segments the buffer dropped whole leaves its mark on the
+  first plain segment of the new numbering. Up to release 3.0 such a
+  restart was not detected at all.
+- A head without RESTART on a carrier with ``flag_seen``, or with a window
+  mark, is new numbering and is never dropped by the first part. A restart seen late, behind an
   old segment that waits for a lost number, can make the first part
   outlast the sender's window (design review, row 42), and up to release
   3.0 the first unflagged segment of the new numbering was then dropped.
 - A head with a window mark on a carrier with ``flag_seen`` belongs to a
-  further far-end restart, whether or not it has RESTART itself (a window
-  whose flagged segments were all dropped leaves its mark on the first
-  plain one). It is detected in that head's first cycle, as any restart: E
-  is taken from it, the restart marker invalidates the RX context table,
+  further far-end restart, whether or not it has RESTART itself. It is
+  detected in that head's first cycle, as any restart: E is taken from it, the restart marker invalidates the RX context table,
   ``RX_RESTARTS`` counts and the hold starts again. Other restarts are not
   detected while the hold lasts, which covers the sender's restart window
   plus the largest skew. Up to release 3.0 a second restart inside a long
@@ -494,9 +499,8 @@ needed for these reasons.
   from 255 to 8 after its header takes 4,080 core cycles).
 - A segment with RESTART that has arrived and waits in the buffer for its
   head (``flag_wait``, a count of 9 bits for each carrier). The count
-  rises when such a data segment ends at the deframer, truncated ones
-  included, and falls when a data head with RESTART is loaded for the
-  carrier. Without it, a flagged segment queued behind a stalled release
+  rises when such a segment ends at the deframer, idle and truncated ones
+  included, and falls when a head with RESTART is loaded for the carrier. Without it, a flagged segment queued behind a stalled release
   of an unflagged one on the same carrier could outlast the hold and start
   a second restart.
 - A release of a segment with RESTART that is under way or waiting for
@@ -517,12 +521,16 @@ not ready, plus 2 x ``TIMEOUT`` of counted cycles. A second far-end restart
 within such a stall is detected by its window mark once the stall ends,
 and the context table is invalidated then.
 
-Three cases remain open. A second restart whose window marks reach only
-carriers that showed no flagged head in the current hold is not detected:
-its flagged heads renew the hold while they are dropped as behind E, and E
-is recovered by acquisition (4.4), which keeps the table. Two far-end
-restarts closer together than the carriers' skew are each detected once
-on the fast carrier and again on the slow one. An old segment that reaches
+Four cases remain open. A second restart whose window marks reach only
+carriers that showed no window in the current hold is not detected: its
+flagged heads renew the hold while they are dropped as behind E, and E is
+recovered by acquisition (4.4), which keeps the table. A carrier that is
+down from inside the first window to inside the second, with no plain
+header between, brings no mark for the second, and the same follows. Two
+far-end restarts closer together than the carriers' skew are each
+detected once on the fast carrier and again on the slow one, and segments
+of the first numbering that the slow carrier brings after the second
+detection are released into the second numbering. An old segment that reaches
 its carrier's head only after the first part has ended, because a release
 on that carrier waited on m_axis for longer than ``TIMEOUT``, is not
 dropped as old; its number is later than E in the new numbering, so rule
