@@ -54,8 +54,10 @@ $(ECO3_DESIGN): $(RTL_FILES) $(wildcard tb/*) design.json $(ECO3_PATCHES) flow/e
 # final netlist equal to it.
 eco3-synth: $(ECO3_SYNTH)
 
+# It depends on the RTL patch alone, so that a change of the bench does not
+# resynthesize and lay out the ECO again.
 $(ECO3_SYNTH): RTL_FILES = $(ECO3_RTL_FILES)
-$(ECO3_SYNTH): $(ECO3_DESIGN) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(ECO3_SYNTH): $(RTL_FILES) $(ECO3_RTL_PATCH) $(FLOW_SDC) tools/synth.tcl tools/tools.mk | $(ECO3_DESIGN)
 	rm -rf $(ECO3)/synth && mkdir -p $(ECO3)/synth
 	$(call run_synthesis,$(ECO3)/synth,$(ECO3_LOGS)/synth.log)
 	head -4 $(ECO3)/synth/results.rpt
@@ -194,17 +196,19 @@ eco3-checks:
 # since its bench takes twelve runs, on the ECO's final netlist with the
 # simulator's cell models; any run without BENCH PASS fails.
 ECO3_GATE_DIR      := $(ECO3)/gate_runs
-ECO3_GATE_RUNS      = $(shell python3 -c 'import tomllib; print(" ".join(arg.split("=")[1] for arg in tomllib.load(open("signoff/lag_eco3.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+ECO3_GATE_RUNS      = $(shell python3 -c 'import tomllib; print(" ".join(",".join(entry.split()) for entry in tomllib.load(open("signoff/lag_eco3.toml", "rb"))["extra_bench"][0]["plusargs"]))')
 
 eco3-gate-runs: $(ECO3_NETLIST) $(ECO3_DESIGN)
 	rm -rf $(ECO3_GATE_DIR) && mkdir -p $(ECO3_GATE_DIR)
 	printf '%s\n' $(SIM_MODELS) $(ECO3_NETLIST) +incdir+$(ECO3_SOURCE)/tb \
 	    $(ECO3_SOURCE)/tb/lag_tb_pkg.sv $(ECO3_SOURCE)/tb/lag_tb.sv +period_ns=8.333 > $(ECO3_GATE_DIR)/files.f
 	status=0; for run in $(ECO3_GATE_RUNS); do \
-	    sed "s/^+period_ns/+test=$$run\n+period_ns/" $(ECO3_GATE_DIR)/files.f > $(ECO3_GATE_DIR)/$$run.f; \
-	    result=0; $(call run_simulation,lag_tb,$(ECO3_GATE_DIR)/$$run.f,$(ECO3_GATE_DIR)/$$run.log) || result=$$?; \
-	    if test $$result -eq 0 && grep -q "^BENCH PASS" $(ECO3_GATE_DIR)/$$run.log; then \
-	        echo "PASS $$run"; else echo "FAIL $$run (exit $$result)"; tail -n 3 $(ECO3_GATE_DIR)/$$run.log; status=1; fi; \
+	    name=$$(echo $$run | tr -d '+' | tr '=,' '__'); \
+	    { grep -v '^+period_ns' $(ECO3_GATE_DIR)/files.f; echo $$run | tr ',' '\n'; echo +period_ns=8.333; } \
+	        > $(ECO3_GATE_DIR)/$$name.f; \
+	    result=0; $(call run_simulation,lag_tb,$(ECO3_GATE_DIR)/$$name.f,$(ECO3_GATE_DIR)/$$name.log) || result=$$?; \
+	    if test $$result -eq 0 && grep -q "^BENCH PASS" $(ECO3_GATE_DIR)/$$name.log; then \
+	        echo "PASS $$run"; else echo "FAIL $$run (exit $$result)"; tail -n 3 $(ECO3_GATE_DIR)/$$name.log; status=1; fi; \
 	done; exit $$status
 
 # Picture of the ECO layout with its changed cells, for the record

@@ -317,18 +317,26 @@ foreach cell $gates {
     incr index
 }
 
-# New registers are scan flops, stitched below
+# New registers are scan flops, stitched below. Their names escape the
+# brackets as the release's registers do, so that the netlist and SPEF
+# writers keep each name whole.
 foreach cell $leaves {
     lassign $cell name master pins
     lassign [dict get $position $name] x y
     set scan_master [regsub {^sg13g2_dfrbpq_} $master sg13g2_sdfrbpq_]
-    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict set instance_of $name $inst
-    lappend change_lines [list register $name $scan_master $name [microns $x] [microns $y]]
+    lappend change_lines [list register $name $scan_master [$inst getName] [microns $x] [microns $y]]
 }
 place_new
+
+# cells of the patch by their names in the database
+set new_names [dict create]
+dict for {name inst} $instance_of {
+    dict set new_names [$inst getName] 1
+}
 
 # ---------------------------------------------------------------------------
 # Connections
@@ -532,7 +540,7 @@ foreach cell $leaves {
     set next_distance 0
     foreach iterm [concat {*}[lmap net $leaf_nets {$net getITerms}]] {
         set other [$iterm getInst]
-        if {$other eq $inst || [dict exists $instance_of [$other getName]] || [$other findITerm SCD] eq "NULL"} {
+        if {$other eq $inst || [dict exists $new_names [$other getName]] || [$other findITerm SCD] eq "NULL"} {
             continue
         }
         lassign [centre $other] other_x other_y
@@ -550,7 +558,7 @@ foreach cell $leaves {
     $scan_input disconnect
     [$inst findITerm SCD] connect $chain_net
     if {[[$inst findITerm Q] getNet] eq "NULL"} {
-        [$inst findITerm Q] connect [odb::dbNet_create $block "${name}_scan"]
+        [$inst findITerm Q] connect [odb::dbNet_create $block [format "eco3_scan_%02d" [llength $stitched]]]
     }
     $scan_input connect [[$inst findITerm Q] getNet]
     lappend touched $chain_net [[$inst findITerm Q] getNet]
@@ -570,7 +578,7 @@ place_new
 proc removable {inst} {
     set master [$inst getMaster]
     if {[$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]
-        || [$inst isFixed] || [dict exists $::instance_of [$inst getName]]} {
+        || [$inst isFixed] || [dict exists $::new_names [$inst getName]]} {
         return 0
     }
     foreach iterm [$inst getITerms] {

@@ -24,7 +24,7 @@ def main():
         if fields[0] == "removed":
             removed.append(fields[1])
         elif fields[0] == "register":
-            registers.append(fields[1])
+            registers.append(fields[3])
         elif fields[0] == "new" and fields[1].startswith("eco3_clkbuf_"):
             clock_buffers.append(fields[1])
     if not registers and not removed:

@@ -17,13 +17,18 @@ gds   = "build/eco3/final/lag_top.gds"
 # ---------------------------------------------------------------------------
 
 # The release's five restart runs and the ECO's own runs, a second bench
-# of the same top and files, since the bench takes twelve runs at most
+# of the same top and files, since the bench takes twelve runs at most.
+# The ECO's runs are those of design review rows 36, 38, 42 and 43, the
+# flagged segment queued behind a stalled release (data and idle), and the
+# flagged segment abandoned at code 0.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["build/eco3/source/tb/lag_tb_pkg.sv", "build/eco3/source/tb/lag_tb.sv"]
 inc      = ["build/eco3/source/tb"]
 plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_stall",
-            "+test=restart_again", "+test=restart_old"]
+            "+test=restart_again", "+test=restart_old",
+            "+test=restart_second", "+test=restart_cfg_reset", "+test=restart_late", "+test=skip_in_drop",
+            "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon"]
 
 # ---------------------------------------------------------------------------
 # Size of the change
