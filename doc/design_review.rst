@@ -35,7 +35,14 @@ timing, gates in the divided domains, shift mode, the gearbox holding
 registers and counter reads, the resequencer's loop, the TX lookup, the
 restart hold, the SRAM input registers, the power figures and the gated
 counters) and found the faults of rows 44 to 49; the other cases showed
-none. Every finding below held. The table gives the failing case, its
+none. The change of release 3.1, the restart hold mended by an ECO on
+release 3.0 (specification, sections 4.2, 4.5 and 5.3, and interface
+document, section 2), was reviewed twice by reviewers who had the
+requirements, the changed sections and the RTL patch. The first worked
+the six cases of rows 36, 38, 42 and 43 and the queued and abandoned
+segments, each domain's reset, shift mode, writes of the settings during a
+hold and the loop of head select and E advance; the patch was changed for
+its findings and reviewed again (rows 50 to 60). Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -581,3 +588,128 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - ``restart_far_code``, ``restart_code_drop``, ``restart_stall``,
        ``restart_again`` and ``restart_old`` on the gated RTL (``make
        restart-rows``; coverage and mutants count them)
+   * - 50
+     - Row 36 after the first patch of release 3.1, which took a flagged
+       head after a plain one on the same carrier as a further restart. One
+       carrier at TIMEOUT 4,000, the first restart seen at t = 0, m_axis
+       stalled from t = 1,000 with a flagged segment under release. The
+       buffer is full at about t = 5,100 and drops every later segment
+       whole: the first window's plain segments, the second restart's sweep
+       idles and its first flagged segments. After the stall the carrier's
+       heads are the first window's flagged segments followed directly by
+       the second's, so no plain head lies between and the second restart
+       is not detected; its segments are released into the first
+       numbering against the first context table.
+     - serious
+     - Each deframer marks the first kept segment of a restart window (a
+       header with RESTART after one without), and passes the mark on past
+       segments that the buffer drops whole; the mark travels in bit 38 of
+       the buffer's header word. A marked head on a carrier that has shown
+       its window in the hold is a further restart (specification, 4.2 and
+       4.5).
+     - ``restart_second``
+   * - 51
+     - The first patch's queued renewal bit was cleared when the carrier had
+       nothing queued. A flagged segment that ends at t = 100 on a carrier
+       whose release of an old segment waits on m_axis is counted in the
+       buffer only about 5 cycles later, so the bit cleared at t = 101 and
+       was not set again; the hold ended near t = 4,570 and the flagged head
+       started a second restart at t = 8,000.
+     - serious
+     - A 9-bit count for each carrier of flagged segments kept in the
+       buffer, raised at the segment's end at the deframer and lowered when
+       its head loads (4.5).
+     - ``restart_queued``
+   * - 52
+     - Flagged idle segments were not counted. A carrier that carries only
+       flagged idles in the window, queued behind its stalled release of an
+       old segment, let the hold end at t = 2,384; the first idle loaded
+       after the stall at t = 6,375 started a second restart.
+     - serious
+     - Flagged segments of every kind are counted (4.5).
+     - not covered by a directed run; shown in the reviewer's simulation of
+       the receive path
+   * - 53
+     - A restart whose whole window is dropped for want of buffer space while
+       no hold is under way. The mark lands on the first plain segment of
+       the new numbering, which is dropped as behind E with those after it;
+       acquisition then takes E with a skip marker only, and the context
+       table is kept. Release 3.0 behaves the same.
+     - serious
+     - A fresh marked head starts a restart outside the hold as a flagged
+       head does (4.5).
+     - not covered by a directed run
+   * - 54
+     - A restart detected on a marked plain head cleared ``flag_seen``, so
+       the first part dropped that head and the next 54 heads of the new
+       numbering as old.
+     - minor
+     - The restart leaves ``flag_seen`` set for the carrier of the marked
+       head, and a marked head is never old (4.5).
+     - not covered by a directed run
+   * - 55
+     - Row 42 (late restart behind an old segment), row 43 (rule 3a in the
+       cycle of a drop) and row 38 (cfg reset 100 cycles into a fade at
+       TIMEOUT 4,000): worked through the patch, each holds; the patched
+       resequencer alone released 0 to 3, released 10 and counted one
+       restart where release 3.0 dropped 2 and 3, skipped 10 and counted
+       two.
+     - none
+     - none needed
+     - ``restart_late``, ``skip_in_drop``, ``restart_cfg_reset``
+   * - 56
+     - A flagged segment abandoned at code 0 during the hold: the flagged
+       count rises as the deframer ends it and the truncated head loads
+       within the hold. Holds.
+     - none
+     - none needed
+     - ``restart_abandon``
+   * - 57
+     - An old segment under release when the hold starts, with m_axis held
+       for more than 3 x TIMEOUT and old 1002 queued behind it: 1002 reaches
+       its head only after the first part, is not dropped as old and is
+       later than E in the new numbering, so rule 3a skips new numbers
+       queued behind it and 1002 is released into the new numbering.
+       Release 3.0 behaves the same.
+     - serious
+     - Not mended in release 3.1; the first part would need a count of its
+       own for a carrier under release. Listed open
+       (``restart_hold_limits``, specification 4.5).
+     - ``restart_queued`` (stall and queued flagged segment); the late old
+       segment's skips are not checked
+   * - 58
+     - Two far-end restarts closer together than the carriers' skew: each is
+       detected on the fast carrier and again on the slow one (three
+       restarts counted for two), and the slow carrier's segments of the
+       first numbering are released into the second. A carrier down from
+       inside the first window to inside the second brings no mark for the
+       second.
+     - serious
+     - Not mended; the sender would have to mark each window on every
+       carrier. Listed open (``restart_hold_limits``, specification 4.5).
+     - not covered
+   * - 59
+     - A write of TIMEOUT or MIN_CODE during a hold (rows 22 and 37) is now
+       held until the hold ends, and applies within two core cycles after
+       it, not in the first cycle as the first text said. A write, or a cfg
+       reset, in the 13 to 580 cycles before a hold still reaches it while
+       the activity counts keep the old value, so the hold can end inside a
+       frozen window.
+     - minor
+     - Text corrected (4.5, interface document 2); writes are to be made
+       while no restart is expected.
+     - ``restart_cfg_reset`` (write during the hold); the write before a
+       hold is not covered
+   * - 60
+     - Each domain's reset during a hold and the first cycle after it, shift
+       mode, and the loop of head select and E advance: the core reset
+       clears the new registers, the cfg reset's default waits for the end
+       of the hold, a car reset truncates the open segment as before; the new
+       registers are scan flops on the core clock; every new term in the
+       loop is a register, and moving the drop term within rule 3 adds no
+       depth. Holds.
+     - none
+     - none needed
+     - ``resets``; scan shift of the ECO netlist; E loop slack 2.102 ns
+       before and 1.541 ns after the ECO at the slow corner (flow, on the
+       extraction that sign-off reads)
