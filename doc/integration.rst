@@ -416,8 +416,11 @@ section 4.5). From release 1.3 the timeout in use is the larger of
 written. The floor is what the restart hold needs. The loss timeout of the
 specification (section 8.5) asks for 9.5 us at 8 us of skew, which the
 default meets at every ``MIN_CODE`` setting. Both ends of a link must be
-set alike, neither setting may change during a restart hold, and
-``TIMEOUT`` must not exceed 65,531 (interface document, section 2).
+set alike, and ``TIMEOUT`` must not exceed 65,531 (interface document,
+section 2). From release 3.1 a write during a restart hold, or a cfg
+reset's defaults, reach the resequencer only when the hold has ended; the
+settings should still be written while no far-end restart is expected,
+because a write in the cycles just before a hold reaches it.
 
 ================  ==============  ==========================================
 Register          Reset           Use
@@ -647,6 +650,9 @@ cell lies within 450 um of a free spare of each kind, centre to centre
 along x and y, as ``make check-spares`` measures on the final layout.
 
 No spare is in use in release 3.0, and the worst reach is 385 um. Release
+3.1 takes 164 spares in 23 clusters into use for the ECO's gates, each
+only while its cluster keeps another of its kind, and the worst reach of
+the free spares stays at 385 um. Release
 2.1 took 12 spares of its own layout into use for the count stop, which
 release 3.0 holds in its RTL (release notes).
 
@@ -672,7 +678,37 @@ changes the following.
   new; the LEF's pins and obstructions follow the new routing.
 - **Registers and ports.** Unchanged.
 
-16. Open items
+16. Release 3.1
+===============
+
+Release 3.1 mends the restart hold by a functional ECO on release 3.0's
+routed database (specification, sections 4.2, 4.5 and 5.3). For the chip
+it changes the following.
+
+- **Function.** Seen at the ports (interface document, section 2): a
+  second far-end restart, also inside an m_axis stall and with segments
+  dropped for want of buffer space, is counted in ``RX_RESTARTS`` and
+  invalidates the RX context table, so a compressed frame whose install
+  was lost is counted in ``RX_CTX_MISS`` and never delivered with another
+  flow's header; a restart seen late behind an old segment loses no
+  segment of the new numbering; a cfg reset or a settings write during a
+  hold no longer ends it early; no number is skipped while its segment is
+  the next one of a carrier whose head is being dropped; and a flagged
+  segment, data or idle, queued behind a stalled release keeps the hold.
+  ``STATUS`` bit 5 can stay set for the whole of such a stall.
+- **Registers and ports.** Unchanged. The register map, reset values and
+  port list are those of release 3.0.
+- **Clocks.** 64 new registers hang on 11 new leaf buffers of the core
+  tree, on branches beside the existing leaves, because no leaf within
+  100 um of them had room below the fanout limit. The clock tables of
+  section 2 and the crossing list of section 6 are renewed from the ECO's
+  layout (the capture of ``TIMEOUT`` into the resequencer now passes its
+  hold enable).
+- **Layout.** Outline, pins, macros, grid and every start cell's place are
+  those of release 3.0; the GDS, netlists, SPEF and Liberty views are
+  new (``views/eco3``), and the LEF's pins are unchanged.
+
+17. Open items
 ==============
 
 The items below stay open; the README lists them with their figures too.
@@ -681,9 +717,12 @@ The items below stay open; the README lists them with their figures too.
   carrier costs one sequence number, counted in ``RX_SKIPPED`` (section 8.4
   of the specification). Whether that is acceptable is for the chip's
   requirements.
-- A second far-end restart during a long m_axis stall in a restart hold
-  is not detected, and the context table is then kept (specification,
-  section 4.5). A cfg reset during a hold acts as a write of ``TIMEOUT``
-  and ``MIN_CODE`` (specification, section 5.3).
+- Four restart-hold cases remain (specification, section 4.5): an old
+  segment that reaches its head after the hold's first part, behind a
+  release held by m_axis for longer than ``TIMEOUT``, is released into the
+  new numbering; two far-end restarts closer together than the carriers'
+  skew count three restarts; and a second restart whose window reaches
+  only carriers that carried none of the first, or a carrier that is down
+  from inside one window to inside the next, is not detected.
 - The register and carrier ports' timing against the forwarded clocks is not
   in the Liberty views and must be added by the chip (section 11).
