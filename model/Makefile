@@ -101,7 +101,59 @@ MUTANTS := mutant_keepalive mutant_full mutant_hold mutant_old mutant_window \
            mutant_restore mutant_head mutant_pages mutant_extend mutant_tick \
            mutant_fetch mutant_stop mutant_stop_up
 
-.PHONY: all mutants clean $(RUNS) $(MUTANTS)
+# ---------------------------------------------------------------------------
+# Restart order
+# ---------------------------------------------------------------------------
+
+# Receiver rules of section 8 of the model check: carrier order in the
+# restart hold, renewal by a queued flagged segment, and no skip in a cycle
+# that drops a head.
+ORDER_SET := s/^  RESTART_ORDER : false;/  RESTART_ORDER : true;/;s/^  QUEUED_RENEW  : false;/  QUEUED_RENEW  : true;/;s/^  DROP_WAIT     : false;/  DROP_WAIT     : true;/;s/^  DROP_WAIT    : false;/  DROP_WAIT    : true;/
+
+ORDER_BASE := messages_loss messages_restart pipeline messages_window messages_long messages_even
+
+$(foreach r,$(ORDER_BASE),$(eval $(r)_order_FROM := $($(r)_FROM))$(eval $(r)_order_SET := $($(r)_SET);$(ORDER_SET)))
+
+# The stretch runs pass five minutes with the rules, so they keep one case
+# of the first number after the far-end restart, at E. Stretches before the
+# restart are the case of finding 5.9 and are cut to the first numbering.
+# The fetch wait removed is the case of 5.10.
+AT_SET := s/^  RESTART_CASE  : 2;/  RESTART_CASE  : 0;/
+
+messages_stretch_order_FROM := messages
+messages_stretch_order_SET  := $(messages_stretch_SET);$(ORDER_SET);$(AT_SET)
+messages_early_order_FROM   := messages
+messages_early_order_SET    := $(subst ;s/^  STRETCH_EPOCH : 0;/  STRETCH_EPOCH : 1;/,,$(messages_stretch_SET));s/^  STRETCH_UNTIL : EPOCHS;/  STRETCH_UNTIL : 0;/;$(ORDER_SET);$(AT_SET)
+messages_fetch_order_FROM   := messages
+messages_fetch_order_SET    := $(messages_stretch_order_SET);$(mutant_fetch_SET)
+
+# A second far-end restart once the first window has closed, with the
+# idle segments of the table sweep before each window, and the same when
+# every carrier has sent a flagged segment in the first window and an
+# unflagged one after it.
+messages_second_order_FROM  := messages
+messages_second_order_SET   := $(messages_window_SET);s/^  EPOCHS        : 1;/  EPOCHS        : 2;/;s/^  RESET_SWEEP   : false;/  RESET_SWEEP   : true;/;$(ORDER_SET)
+messages_ordered_order_FROM := messages
+messages_ordered_order_SET  := $(messages_second_order_SET);s/^  ORDER_SENT    : false;/  ORDER_SENT    : true;/
+
+ORDER_RUNS := $(addsuffix _order,$(ORDER_BASE)) messages_stretch_order messages_early_order \
+              messages_fetch_order messages_second_order messages_ordered_order
+
+mutant_order_FROM        := messages_early_order
+mutant_order_SET         := s/^  RESTART_ORDER : true;/  RESTART_ORDER : false;/
+mutant_order_EXPECT      := restart: hold drops
+
+mutant_drop_FROM         := messages_fetch_order
+mutant_drop_SET          := s/^  DROP_WAIT     : true;/  DROP_WAIT     : false;/
+mutant_drop_EXPECT       := loss: a number is skipped
+
+mutant_second_FROM       := messages_ordered_order
+mutant_second_SET        := s/^  RESTART_ORDER : true;/  RESTART_ORDER : false;/
+mutant_second_EXPECT     := ownership: |data: |order: |loss: a number
+
+ORDER_MUTANTS := mutant_order mutant_drop mutant_second
+
+.PHONY: all mutants order clean $(RUNS) $(MUTANTS) $(ORDER_RUNS) $(ORDER_MUTANTS)
 
 all: $(RUNS)
 
@@ -117,8 +169,8 @@ $(BUILD)/$(1).m: $(2).m Makefile | $(BUILD)
 	sed -e '$(3)' $$< > $$@
 endef
 
-$(foreach r,$(RUNS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
-$(foreach m,$(MUTANTS),$(eval $(call run_source,$(m),$($($(m)_FROM)_FROM),$($($(m)_FROM)_SET);$($(m)_SET))))
+$(foreach r,$(RUNS) $(ORDER_RUNS),$(eval $(call run_source,$(r),$($(r)_FROM),$($(r)_SET))))
+$(foreach m,$(MUTANTS) $(ORDER_MUTANTS),$(eval $(call run_source,$(m),$($($(m)_FROM)_FROM),$($($(m)_FROM)_SET);$($(m)_SET))))
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<
@@ -131,19 +183,21 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 # ---------------------------------------------------------------------------
 
 # A run fails on any error, and on running past the limit.
-$(RUNS): %: $(BUILD)/%.bin
+$(RUNS) $(ORDER_RUNS): %: $(BUILD)/%.bin
 	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; echo "exit $$?" >> $(BUILD)/$@.log
 	@grep -a -E "No error found|error\(s\) found|states, " $(BUILD)/$@.log | sed 's/^[[:space:]]*/$@: /'
 	@grep -a -q "No error found" $(BUILD)/$@.log
 
 # A mutant fails unless the model reports the expected error.
-$(MUTANTS): %: $(BUILD)/%.bin
+$(MUTANTS) $(ORDER_MUTANTS): %: $(BUILD)/%.bin
 	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; true
 	@grep -a -E "error\(s\) found|states, " $(BUILD)/$@.log | sed 's/^[[:space:]]*/$@: /'
 	@grep -a -E "$($@_EXPECT)" $(BUILD)/$@.log | head -1 | sed 's/^[[:space:]]*/$@: /'
 	@grep -a -q -E "$($@_EXPECT)" $(BUILD)/$@.log
 
 mutants: $(MUTANTS)
+
+order: $(ORDER_RUNS) $(ORDER_MUTANTS)
 
 
 clean:

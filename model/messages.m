@@ -27,7 +27,9 @@ const
   NEAR_RESETS   : 0;
   STRETCH       : true;
   STRETCH_EPOCH : 0;
+  STRETCH_UNTIL : EPOCHS;
   SWEEP         : true;
+  RESTART_CASE  : 2;
 
   -- rules of the specification
   KEEPALIVE     : true;
@@ -45,9 +47,14 @@ const
   -- proposed rules, see results.rst
   BACKSTOP_FLUSH: false;
   FETCH_WAIT    : true;
+  RESTART_ORDER : false;
+  QUEUED_RENEW  : false;
+  DROP_WAIT     : false;
 
   -- environment
   KEEP_UP       : false;
+  ORDER_SENT    : false;
+  RESET_SWEEP   : false;
 
 type
   seq_t      : 0..SEQ_SPACE-1;
@@ -119,11 +126,13 @@ type
     busy  : boolean;
     air   : 0..STRETCH_MAX;
     sent  : boolean;
+    order : 0..2;
   end;
 
   tx_t : record
     next    : ghost_t;
     epoch   : epoch_t;
+    sweep   : boolean;
     window  : 0..2*TIMEOUT;
     losses  : 0..LOSSES;
     table   : array [index_t] of tx_entry_t;
@@ -136,6 +145,8 @@ type
     timer     : 0..TIMEOUT;
     behind    : 0..TIMEOUT;
     hold      : tick_t;
+    flag_seen : array [carrier_t] of boolean;
+    plain_seen: array [carrier_t] of boolean;
     dropped   : boolean;
     released  : boolean;
     resets    : 0..NEAR_RESETS;
@@ -218,6 +229,18 @@ begin
     send(c, tail_message(true));
     tx.carrier[c].busy := false;
     tx.carrier[c].air := 0;
+  endif;
+end;
+
+-- flagged segments of a window, then unflagged ones
+procedure note_order(c : carrier_t; restart : boolean);
+begin
+  if ORDER_SENT then
+    if restart then
+      tx.carrier[c].order := 1;
+    elsif tx.carrier[c].order = 1 then
+      tx.carrier[c].order := 2;
+    endif;
   endif;
 end;
 
@@ -386,6 +409,41 @@ begin
   return false;
 end;
 
+function flagged_queued(r : rx_t) : boolean;
+begin
+  for c : carrier_t do
+    for i : 1..POOL-1 do
+      if i < r.stream[c].count then
+        if r.stream[c].entry[i].complete & r.stream[c].entry[i].segment.restart then return true; endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- A flagged head starts a restart outside the hold, and inside it on a
+-- carrier that has shown a flagged head and then an unflagged one.
+function restart_due(r : rx_t) : boolean;
+begin
+  for c : carrier_t do
+    if has_head(r, c) then
+      if r.stream[c].entry[0].segment.restart
+         & (r.hold = 0 | (RESTART_ORDER & r.plain_seen[c])) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure clear_order(var r : rx_t);
+begin
+  for c : carrier_t do
+    r.flag_seen[c] := false;
+    r.plain_seen[c] := false;
+  endfor;
+end;
+
 function later_head(r : rx_t; c : carrier_t) : boolean;
 begin
   return has_head(r, c) & later(r.stream[c].entry[0].segment.seq, r.expected);
@@ -444,13 +502,30 @@ var fetching : boolean;
 begin
   -- A head with RESTART after the first TIMEOUT starts the last two parts
   -- again, so the hold ends 2 x TIMEOUT after the last flagged head. With
-  -- the count stop a flagged segment that is still arriving does the same.
+  -- the count stop a flagged segment that is still arriving does the same,
+  -- and with QUEUED_RENEW one that waits behind another segment.
   -- The renewal also acts while acquiring, as in the RTL, because a
   -- backstop acquisition can fall inside the hold and wait there for the
   -- flagged segment to complete.
   if HOLD_EXTEND & r.hold > 0 & r.hold < 2 * TIMEOUT
-     & (any_head(r, true) | (COUNT_STOP & flagged_arriving(r))) then
+     & (any_head(r, true) | (COUNT_STOP & flagged_arriving(r))
+        | (QUEUED_RENEW & flagged_queued(r))) then
     r.hold := 2 * TIMEOUT;
+  endif;
+
+  -- Restart order by carrier. With one far-end restart no flagged head can
+  -- follow an unflagged one on a carrier, so plain_seen, and the flags past
+  -- the hold's first part, are kept only with two. This saves states.
+  if RESTART_ORDER & r.hold > 0 & (EPOCHS > 1 | r.hold > 2 * TIMEOUT) then
+    for c : carrier_t do
+      if has_head(r, c) then
+        if r.stream[c].entry[0].segment.restart then
+          r.flag_seen[c] := true;
+        elsif r.flag_seen[c] & EPOCHS > 1 then
+          r.plain_seen[c] := true;
+        endif;
+      endif;
+    endfor;
   endif;
 
   if r.acquiring then
@@ -465,13 +540,14 @@ begin
     return;
   endif;
 
-  if r.hold = 0 & any_head(r, true) then
+  if restart_due(r) then
     r.expected := oldest_head(r, true);
     r.ghost := ghost_of(r, r.expected, true);
     r.epoch := epoch_of(r, r.expected, true);
     assert r.epoch > r.seen "restart: one far-end restart detected twice";
     r.seen := r.epoch;
     invalidate_table(r);
+    clear_order(r);
     r.timer := 0;
     r.behind := 0;
     if RESTART_HOLD then r.hold := 3 * TIMEOUT; endif;
@@ -485,7 +561,7 @@ begin
     dropped_here[c] := false;
     if head[c] then
       s := r.stream[c].entry[0].segment;
-      if DROP_OLD & r.hold > 2 * TIMEOUT & !s.restart then
+      if DROP_OLD & r.hold > 2 * TIMEOUT & !s.restart & !r.flag_seen[c] then
         assert s.kind = IDLE | s.truncated | s.epoch != tx.epoch
           "restart: hold drops a segment numbered after the restart";
         pop(r, c);
@@ -547,8 +623,11 @@ begin
   for c : carrier_t do
     if FETCH_WAIT & dropped_here[c] & r.stream[c].count > 0 then fetching := true; endif;
   endfor;
-  if (passed & some_active & !fetching) | r.timer = TIMEOUT
-     | (used(r) >= POOL & (!FULL_WAIT | !cleared)) then
+
+  -- no skip in a drop cycle
+  if !(DROP_WAIT & cleared)
+     & ((passed & some_active & !fetching) | r.timer = TIMEOUT
+        | (used(r) >= POOL & (!FULL_WAIT | !cleared))) then
     -- Before the far end's restart is seen, E is an old number, and the
     -- restart loads E again from the flagged heads, so a new segment that
     -- happens to carry the same number is not lost by this skip.
@@ -612,6 +691,7 @@ begin
   undefine tx;
   tx.next := 0;
   tx.epoch := 0;
+  tx.sweep := false;
   tx.window := 0;
   tx.losses := 0;
   for i : index_t do
@@ -624,6 +704,7 @@ begin
     tx.carrier[c].busy := false;
     tx.carrier[c].air := 0;
     tx.carrier[c].sent := false;
+    tx.carrier[c].order := 0;
   endfor;
 
   undefine channel;
@@ -637,6 +718,7 @@ begin
   rx.timer := 0;
   rx.behind := 0;
   rx.hold := 0;
+  clear_order(rx);
   rx.dropped := false;
   rx.released := false;
   rx.resets := 0;
@@ -662,7 +744,7 @@ ruleset c : carrier_t; f : flow_t; o : outcome_t do
     & channel[c].count < CHANNEL_DEPTH - 1
     & (!OVERDUE_PAUSE | !any_overdue())
     & ((o != LOST & o != CUT) | tx.losses < LOSSES)
-    & (o != STRETCHED | STRETCH & c = SLOW & tx.epoch >= STRETCH_EPOCH)
+    & (o != STRETCHED | STRETCH & c = SLOW & tx.epoch >= STRETCH_EPOCH & tx.epoch <= STRETCH_UNTIL)
   ==>
   var s : segment_t;
   var m : message_t;
@@ -672,7 +754,7 @@ ruleset c : carrier_t; f : flow_t; o : outcome_t do
     s.seq := tx.next % SEQ_SPACE;
     s.ghost := tx.next;
     s.epoch := tx.epoch;
-    s.restart := tx.window > 0;
+    s.restart := tx.window > 0 & !tx.sweep;
     s.truncated := false;
     s.flow := f;
     s.index := i;
@@ -687,6 +769,7 @@ ruleset c : carrier_t; f : flow_t; o : outcome_t do
     s.gen := tx.table[i].gen;
     tx.next := (tx.next + 1) % GHOST_SPACE;
     tx.carrier[c].sent := true;
+    note_order(c, s.restart);
 
     m.segment := s;
     m.truncated := false;
@@ -728,10 +811,11 @@ ruleset c : carrier_t do
     m.segment.ghost := tx.next;
     m.segment.epoch := tx.epoch;
     m.segment.kind := IDLE;
-    m.segment.restart := tx.window > 0;
+    m.segment.restart := tx.window > 0 & !tx.sweep;
     m.segment.truncated := false;
     send(c, m);
     tx.carrier[c].sent := true;
+    note_order(c, m.segment.restart);
   endrule;
 
   rule "stretched segment ends"
@@ -780,14 +864,24 @@ endruleset;
 
 -- The first number after the restart is relative to E here, because of the
 -- shift. Two cases stand for the rest: at E, where old and new numbers meet,
--- and just behind it, where every new number looks behind.
+-- and just behind it, where every new number looks behind. RESTART_CASE 0
+-- or 1 keeps one of them, 2 both.
+-- A further reset comes only once the window of the last one has closed,
+-- and with ORDER_SENT only once every carrier has sent a flagged segment in
+-- it and an unflagged one after it. With RESET_SWEEP the first tick after a
+-- reset is the context table sweep, whose idle segments carry RESTART clear,
+-- and the window counts from its end.
 ruleset choice : 0..1 do
 rule "far-end core reset"
-  !stopped & tx.epoch < EPOCHS & (!KEEP_UP | tx.carrier[FAST].state != DOWN) & channel[FAST].count < CHANNEL_DEPTH & channel[SLOW].count < CHANNEL_DEPTH
+  !stopped & tx.epoch < EPOCHS & tx.window = 0
+  & (RESTART_CASE = 2 | choice = RESTART_CASE)
+  & (!ORDER_SENT | tx.epoch = 0 | forall c : carrier_t do tx.carrier[c].order = 2 endforall)
+  & (!KEEP_UP | tx.carrier[FAST].state != DOWN) & channel[FAST].count < CHANNEL_DEPTH & channel[SLOW].count < CHANNEL_DEPTH
 ==>
 begin
   tx.epoch := tx.epoch + 1;
   if choice = 0 then tx.next := 0; else tx.next := GHOST_SPACE - 2; endif;
+  tx.sweep := RESET_SWEEP;
   tx.window := 2 * TIMEOUT;
   for i : index_t do
     tx.table[i].valid := false;
@@ -797,6 +891,7 @@ begin
   for c : carrier_t do
     abandon(c);
     if tx.carrier[c].state != DOWN then enter_warmup(c); endif;
+    tx.carrier[c].order := 0;
   endfor;
 end;
 endruleset;
@@ -827,9 +922,13 @@ ruleset c : carrier_t do
         rx.stream[c].entry[rx.stream[c].count - 1].segment.truncated := true;
         rx.stream[c].open := false;
       endif;
-      -- a newer idle replaces a trailing idle, which says less
+      -- A newer idle replaces a trailing idle, which says less. With the
+      -- restart order it must also match its RESTART, since the RTL stores
+      -- every idle and the flagged one would otherwise never be a head.
       if m.segment.kind = IDLE & rx.stream[c].count > 0 then
-        if rx.stream[c].entry[rx.stream[c].count - 1].segment.kind = IDLE then
+        if rx.stream[c].entry[rx.stream[c].count - 1].segment.kind = IDLE
+           & (!RESTART_ORDER
+              | rx.stream[c].entry[rx.stream[c].count - 1].segment.restart = m.segment.restart) then
           pop_last(rx, c);
         endif;
       endif;
@@ -882,6 +981,7 @@ begin
   rx.timer := 0;
   rx.behind := 0;
   rx.hold := 0;
+  clear_order(rx);
   rx.dropped := false;
   rx.released := false;
   rx.seen := 0;
@@ -935,7 +1035,9 @@ begin
       endif;
     endif;
   endfor;
-  if tx.window > 0 & (!WINDOW_UP | exists c : carrier_t do tx.carrier[c].state != DOWN endexists) then
+  if tx.sweep then
+    tx.sweep := false;
+  elsif tx.window > 0 & (!WINDOW_UP | exists c : carrier_t do tx.carrier[c].state != DOWN endexists) then
     tx.window := tx.window - 1;
   endif;
 
@@ -955,6 +1057,7 @@ begin
   if rx.hold > 0
      & (!HOLD_ACTIVE | exists c : carrier_t do active(rx, c) endexists) then
     rx.hold := rx.hold - 1;
+    if rx.hold = 0 | (EPOCHS = 1 & rx.hold = 2 * TIMEOUT) then clear_order(rx); endif;
   endif;
 
   if !rx.acquiring then

@@ -23,6 +23,9 @@ const
   RESTART_HOLD : true;
   FREE_DROPPED : true;
 
+  -- proposed rule
+  DROP_WAIT    : false;
+
   -- arrivals offered to the buffer
   WITH_IDLE    : false;
   WITH_RESTART : false;
@@ -237,6 +240,7 @@ ruleset w : carrier_t; a : action_t do
   var moved : boolean;
   var stale : array [carrier_t] of boolean;
   var loaded : boolean;
+  var cleared : boolean;
   var passed : boolean;
   var some_active : boolean;
   var port_busy : boolean;
@@ -285,15 +289,19 @@ ruleset w : carrier_t; a : action_t do
 
     else
       -- rule 1, drop
+      cleared := false;
       for c : carrier_t do
         if stream[c].has_head then
           s := stream[c].head;
           if hold > HOLD - HOLD_DROP & !s.restart then
             consume(c, true);
+            cleared := true;
           elsif s.idle & !later(s.seq, expected) then
             consume(c, true);
+            cleared := true;
           elsif !s.idle & DROP_BEHIND & behind(s.seq, expected) then
             consume(c, true);
+            cleared := true;
           endif;
         endif;
       endfor;
@@ -310,7 +318,7 @@ ruleset w : carrier_t; a : action_t do
       endfor;
 
       -- rule 3, skip
-      if !moved then
+      if !moved & !(DROP_WAIT & cleared) then
         passed := true;
         some_active := false;
         for c : carrier_t do
