@@ -1,8 +1,6 @@
-diff --git a/tb/lag_tb.sv b/tb/lag_tb.sv
-index 5dd11c0..3095d74 100644
 --- a/tb/lag_tb.sv
 +++ b/tb/lag_tb.sv
-@@ -2093,7 +2093,9 @@ module lag_tb;
+@@ -2093,7 +2093,11 @@
          check_vectors_run();
          if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults"
              || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
@@ -10,10 +8,12 @@ index 5dd11c0..3095d74 100644
 +            || test_name == "restart_again" || test_name == "restart_old" || test_name == "restart_second"
 +            || test_name == "restart_cfg_reset" || test_name == "restart_late" || test_name == "skip_in_drop"
 +            || test_name == "restart_queued" || test_name == "restart_abandon")
++            use_generator();
++        if (test_name == "deframer_length")
              use_generator();
          if (test_name == "registers")
              check_shift_clocks();
-@@ -2113,6 +2115,12 @@ module lag_tb;
+@@ -2113,9 +2117,16 @@
              "restart_stall": test_restart_stall();
              "restart_again": test_restart_again();
              "restart_old": test_restart_old();
@@ -26,15 +26,16 @@ index 5dd11c0..3095d74 100644
              "timeout":  test_timeout();
              "faults":   test_faults();
              "gaps":     test_gaps();
-diff --git a/tb/lag_tb_tests.svh b/tb/lag_tb_tests.svh
-index 3aa5376..8eee6f3 100644
++            "deframer_length": test_deframer_length();
+             default:    fail($sformatf("unknown test %s", test_name));
+         endcase
+         finish_run();
 --- a/tb/lag_tb_tests.svh
 +++ b/tb/lag_tb_tests.svh
-@@ -1474,6 +1474,559 @@
-         report_frames("restart_old");
+@@ -1475,6 +1475,559 @@
      endtask
  
-+    // =======================================================================
+     // =======================================================================
 +    // Receive counters around a restart
 +    // =======================================================================
 +
@@ -587,6 +588,88 @@ index 3aa5376..8eee6f3 100644
 +        report_frames("restart_abandon");
 +    endtask
 +
-     // =======================================================================
++    // =======================================================================
      // Timeout skip while a segment arrives
      // =======================================================================
+ 
+@@ -1707,3 +2260,80 @@
+             fail($sformatf("gaps: %0d numbers skipped after idle gaps at the far end", data));
+         report_frames("gaps");
+     endtask
++
++    // =======================================================================
++    // Headers with a good CHECK and LENGTH over 128
++    // =======================================================================
++
++    // The header carries the next number but takes none, so the far end's
++    // numbering goes on as if it had not been sent. Its payload words follow
++    // as LENGTH asks, so that a deframer that took the header would find a
++    // whole segment.
++    function automatic void far_long_header(input int k, input int kind, input int length);
++        generator_push(k, 1, header_word(far_seq, 1, 1, kind, far_restart_now(), length), 0);
++        for (int w = 0; w < (length + 3) / 4; w++)
++            generator_push(k, 0, {8'hA5, length[7:0], w[15:0]}, 0);
++        far_bad_sent++;
++    endfunction
++
++    task automatic test_deframer_length();
++        int          lengths [6];
++        int          k;
++        int          bad_before;
++        int          delivered;
++        frame_item   item;
++        frame_item   around[$];
++        logic [31:0] bad [2];
++        logic [31:0] skipped [2];
++        logic [31:0] dropped [2];
++
++        use_generator();
++        set_delays(0, 7, 13, 21);
++        lengths = '{129, 136, 160, 200, 252, 255};
++        wait_car(400);
++        far_traffic(12, 8, 200, 100);
++        generator_flush();
++        wait_core(2000);
++        snapshot();
++        read_register(REG_RX_BAD, bad[0]);
++        read_register(REG_RX_SKIPPED, skipped[0]);
++        read_register(REG_RX_DROPPED, dropped[0]);
++        bad_before = far_bad_sent;
++
++        // each long header between two frames on its own carrier
++        for (int n = 0; n < 6; n++) begin
++            k = n % 4;
++            item = far_frame(far_flow_frame(n, 200, 3000 + n), k, FAULT_NONE, 0);
++            around.push_back(item);
++            far_long_header(k, n % 3, lengths[n]);
++            item = far_frame(far_flow_frame(n + 8, 200, 3100 + n), k, FAULT_NONE, 0);
++            around.push_back(item);
++            far_traffic(6, 8, 200, 3200 + 20 * n);
++        end
++        generator_flush();
++        wait_core(4000);
++        drain(40000);
++
++        // rejected and counted, and nothing else lost
++        snapshot();
++        read_register(REG_RX_BAD, bad[1]);
++        read_register(REG_RX_SKIPPED, skipped[1]);
++        read_register(REG_RX_DROPPED, dropped[1]);
++        delivered = 0;
++        foreach (around[i])
++            if (around[i].delivered)
++                delivered++;
++        $display("deframer_length: %0d headers of LENGTH 129 to 255, RX_BAD +%0d, RX_SKIPPED +%0d, RX_DROPPED +%0d, %0d of %0d frames beside them delivered",
++                 far_bad_sent - bad_before, bad[1] - bad[0], skipped[1] - skipped[0], dropped[1] - dropped[0],
++                 delivered, around.size());
++        if (bad[1] - bad[0] != far_bad_sent - bad_before)
++            fail($sformatf("deframer_length: RX_BAD counts %0d for %0d headers with LENGTH over 128",
++                           bad[1] - bad[0], far_bad_sent - bad_before));
++        if (skipped[1] != skipped[0] || dropped[1] != dropped[0])
++            fail($sformatf("deframer_length: RX_SKIPPED +%0d and RX_DROPPED +%0d, where the numbering has no gap",
++                           skipped[1] - skipped[0], dropped[1] - dropped[0]));
++        if (delivered != around.size())
++            fail($sformatf("deframer_length: %0d of the %0d frames beside the long headers not delivered",
++                           around.size() - delivered, around.size()));
++        report_frames("deframer_length");
++    endtask

@@ -20,7 +20,8 @@ gds   = "build/eco3/final/lag_top.gds"
 # of the same top and files, since the bench takes twelve runs at most.
 # The ECO's runs are those of design review rows 36, 38, 42 and 43, the
 # flagged segment queued behind a stalled release (data and idle), and the
-# flagged segment abandoned at code 0.
+# flagged segment abandoned at code 0; and the headers with a sound check
+# and a length over 128, which the release's bench never sent.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["build/eco3/source/tb/lag_tb_pkg.sv", "build/eco3/source/tb/lag_tb.sv"]
@@ -28,7 +29,8 @@ inc      = ["build/eco3/source/tb"]
 plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_stall",
             "+test=restart_again", "+test=restart_old",
             "+test=restart_second", "+test=restart_cfg_reset", "+test=restart_late", "+test=skip_in_drop",
-            "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon"]
+            "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon",
+            "+test=deframer_length"]
 
 # ---------------------------------------------------------------------------
 # Size of the change
