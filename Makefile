@@ -103,7 +103,7 @@ FORCE:
 COMMON          := flow/common.tcl flow/rc.tcl flow/lef_cuts.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
 PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/lef_cuts.tcl $(TIMING_HOOK) flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
-.PHONY: help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
+.PHONY: gearbox-proof help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
         cts route_global route eco final gds check-clocks check-clocks-selftest \
         routed-picture gate-picture signoff parasitics-same parasitics-same-selftest
@@ -504,6 +504,15 @@ ci:
 
 model:
 	$(MAKE) -C model
+
+# The gearbox holding register is never empty when its carrier asks: a
+# k-induction proof, and the same model with the store read one core cycle
+# late, which must fail. Outside CI; the proof takes about 20 minutes.
+gearbox-proof:
+	cd model/gearbox_feed && rm -rf gearbox_feed_prove gearbox_feed_late && \
+	    sby -f gearbox_feed.sby prove > prove.log 2>&1 && grep -q "DONE (PASS" prove.log && \
+	    { sby -f gearbox_feed.sby late > late.log 2>&1; grep -q "DONE (FAIL" late.log; } && \
+	    echo "gearbox proof: PASS, and the late store read fails as it must"
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place_global \
