@@ -120,8 +120,8 @@ the final netlist equal to the patched synthesis.
     eco_plan: 972 new gates (601 critical), 64 new registers, 142 changed endpoints, 0 registers gone
     eco_plan: nets found in the release by proof 4491, solver 3837, solver calls 5110, structure 683
 
-Synthesis of a whole flat netlist maps the same logic differently from run
-to run of ABC, so structure alone matched little; the first plan (run E1)
+Synthesis of a whole flat netlist maps unchanged logic differently once
+any part changes, so structure alone matched little; the first plan (run E1)
 matched by simulation value without proof, and sign-off's equivalence
 check failed on 46 registers whose logic differed from the release's only
 in rare patterns. The changed endpoints are 142 register inputs: the
