@@ -295,6 +295,12 @@ flops), the four-state run, the Liberty views within 5.8 ps of flat
 timing, the spare cells' count and reach (385 um), and 13 of 13 extra runs
 on the final netlist.
 
+In the build folder of E4, ``make eco3-views`` wrote the hand-off views of
+the ECO's layout in 77 s, and ``make eco3-views-check`` passed: every view
+read to its end, the LEF's 589 pins on their planned edges and layers,
+both SPEF with every driven net, the four Liberty views, and the hand-off
+SDC within 1 ps of the flow's timing.
+
 The mutant draw follows the patched RTL. Six survive within the bars (26
 of 30 and 18 of 20): 1, 2 and 26 as in release 3.0, 108 (``hold_full``,
 proved unreachable, section 5), and two new ones that want better tests:
