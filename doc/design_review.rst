@@ -627,8 +627,8 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        after the stall at t = 6,375 started a second restart.
      - serious
      - Flagged segments of every kind are counted (4.5).
-     - not covered by a directed run; shown in the reviewer's simulation of
-       the receive path
+     - ``restart_queued`` with ``+queued=idle`` (three restarts on release
+       3.0, one on the patched RTL)
    * - 53
      - A restart whose whole window is dropped for want of buffer space while
        no hold is under way. The mark lands on the first plain segment of
