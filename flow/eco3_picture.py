@@ -8,8 +8,6 @@ import argparse
 import gate_picture
 import spare_check
 
-MACRO = (55, 75, 150)
-CELL = (70, 70, 78)
 KINDS = [
     ("removed", (150, 60, 60), "removed"),
     ("new", (90, 200, 250), "buffers and ties"),
@@ -44,32 +42,9 @@ def main():
     if not kind_of:
         raise SystemExit("eco3_picture.py: no change in %s" % args.changes)
 
-    macros = spare_check.read_lefs(args.lef)
-    units, die, placed = spare_check.read_def(args.def_path)
+    canvas = gate_picture.Canvas(args.def_path, args.lef, args.width)
+    units, placed, box = canvas.units, canvas.placed, canvas.box
     start_units, start_die, start_placed = spare_check.read_def(args.start)
-    die = [value / units for value in die]
-    scale = args.width / (die[2] - die[0])
-    height = int((die[3] - die[1]) * scale) + 1
-    pixels = bytearray(bytes(gate_picture.BACK) * (args.width * height))
-
-    def box(x0, y0, x1, y1, colour):
-        left = max(0, int((x0 - die[0]) * scale))
-        right = min(args.width - 1, int((x1 - die[0]) * scale))
-        low = max(0, int((die[3] - y1) * scale))
-        high = min(height - 1, int((die[3] - y0) * scale))
-        for y in range(low, high + 1):
-            for x in range(left, right + 1):
-                pixels[(y * args.width + x) * 3:(y * args.width + x) * 3 + 3] = bytes(colour)
-
-    for name, master, x, y, orientation in placed:
-        if not master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
-            box(x / units, y / units, x / units + 1.0, y / units + 1.0, CELL)
-    for name, master, x, y, orientation in placed:
-        if master.startswith("RM_") and master in macros:
-            width, depth = macros[master]["width"], macros[master]["height"]
-            if orientation in ("E", "W", "FE", "FW"):
-                width, depth = depth, width
-            box(x / units, y / units, x / units + width, y / units + depth, MACRO)
 
     # changed cells, enlarged to be seen, in the order of the legend
     counts = dict((kind, 0) for kind, colour, label in KINDS)
@@ -83,8 +58,8 @@ def main():
     if not any(counts.values()):
         raise SystemExit("eco3_picture.py: no changed cell found in %s" % args.def_path)
 
-    gate_picture.write_png(args.output, args.width, height, pixels)
-    gate_picture.add_legend(args.output, args.width, height,
+    gate_picture.write_png(args.output, args.width, canvas.height, canvas.pixels)
+    gate_picture.add_legend(args.output, args.width, canvas.height,
                             [(colour, "%s %d" % (label, counts[kind])) for kind, colour, label in KINDS])
     print("eco3_picture.py: " + ", ".join("%s %d" % (kind, counts[kind]) for kind, colour, label in KINDS))
 

@@ -43,6 +43,38 @@ def write_png(path, width, height, pixels):
         file.write(chunk(b"IEND", b""))
 
 
+# The routed layout drawn small: cells as dots and macros over them, with
+# a box() to draw further shapes in um
+class Canvas:
+    def __init__(self, def_path, lefs, width):
+        macros = spare_check.read_lefs(lefs)
+        self.units, die, self.placed = spare_check.read_def(def_path)
+        self.die = [value / self.units for value in die]
+        self.width = width
+        self.scale = width / (self.die[2] - self.die[0])
+        self.height = int((self.die[3] - self.die[1]) * self.scale) + 1
+        self.pixels = bytearray(bytes(BACK) * (width * self.height))
+        units = self.units
+        for name, master, x, y, orientation in self.placed:
+            if not master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
+                self.box(x / units, y / units, x / units + 1.0, y / units + 1.0, CELL)
+        for name, master, x, y, orientation in self.placed:
+            if master.startswith("RM_") and master in macros:
+                width, depth = macros[master]["width"], macros[master]["height"]
+                if orientation in ("E", "W", "FE", "FW"):
+                    width, depth = depth, width
+                self.box(x / units, y / units, x / units + width, y / units + depth, MACRO)
+
+    def box(self, x0, y0, x1, y1, colour):
+        left = max(0, int((x0 - self.die[0]) * self.scale))
+        right = min(self.width - 1, int((x1 - self.die[0]) * self.scale))
+        low = max(0, int((self.die[3] - y1) * self.scale))
+        high = min(self.height - 1, int((self.die[3] - y0) * self.scale))
+        for y in range(low, high + 1):
+            for x in range(left, right + 1):
+                self.pixels[(y * self.width + x) * 3:(y * self.width + x) * 3 + 3] = bytes(colour)
+
+
 # Legend strip below a picture, written by ImageMagick: a swatch and a
 # label for each entry, in rows of five
 def add_legend(path, width, height, entries):
@@ -58,7 +90,8 @@ def add_legend(path, width, height, entries):
         command += ["-fill", "rgb(%d,%d,%d)" % colour, "-draw",
                     "rectangle %d,%d %d,%d" % (left, top + 3, left + 11, top + 14),
                     "-fill", "white", "-annotate", "+%d+%d" % (left + 16, top + 1), label]
-    command.append(path)
+    # no date or time chunks, so that the same layout gives the same file
+    command += ["-define", "png:exclude-chunks=date,time", path]
     subprocess.run(command, check=True)
 
 
@@ -71,32 +104,8 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
-    macros = spare_check.read_lefs(args.lef)
-    units, die, placed = spare_check.read_def(args.def_path)
-    die = [value / units for value in die]
-    scale = args.width / (die[2] - die[0])
-    height = int((die[3] - die[1]) * scale) + 1
-    pixels = bytearray(bytes(BACK) * (args.width * height))
-
-    def box(x0, y0, x1, y1, colour):
-        left = max(0, int((x0 - die[0]) * scale))
-        right = min(args.width - 1, int((x1 - die[0]) * scale))
-        low = max(0, int((die[3] - y1) * scale))
-        high = min(height - 1, int((die[3] - y0) * scale))
-        for y in range(low, high + 1):
-            for x in range(left, right + 1):
-                pixels[(y * args.width + x) * 3:(y * args.width + x) * 3 + 3] = bytes(colour)
-
-    # cells as dots, macros over them
-    for name, master, x, y, orientation in placed:
-        if not master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
-            box(x / units, y / units, x / units + 1.0, y / units + 1.0, CELL)
-    for name, master, x, y, orientation in placed:
-        if master.startswith("RM_") and master in macros:
-            width, depth = macros[master]["width"], macros[master]["height"]
-            if orientation in ("E", "W", "FE", "FW"):
-                width, depth = depth, width
-            box(x / units, y / units, x / units + width, y / units + depth, MACRO)
+    canvas = Canvas(args.def_path, args.lef, args.width)
+    units, placed, box = canvas.units, canvas.placed, canvas.box
 
     # every clock gate, enlarged to be seen
     counts = {}
@@ -113,9 +122,9 @@ def main():
     if not counts:
         raise SystemExit("gate_picture.py: no %s in %s" % (args.gate, args.def_path))
 
-    write_png(args.output, args.width, height, pixels)
+    write_png(args.output, args.width, canvas.height, canvas.pixels)
 
-    add_legend(args.output, args.width, height,
+    add_legend(args.output, args.width, canvas.height,
                [(colour, "%s %d" % (prefix.rstrip(".["), counts[prefix])) for prefix, colour in UNITS if prefix in counts])
     print("gate_picture.py: %d clock gates (%s), %s" % (
         sum(counts.values()), ", ".join("%s %d" % (unit.rstrip(".["), count)
