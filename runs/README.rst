@@ -20,11 +20,10 @@ run V was made in a clean clone of its commit, from its synthesis. Runs X
 and Y are the second ECO (release 2.1, record ``eco2``), a metal-only
 stage on run W's routed database that connects spare cells; run X was
 made on a copy of run W's build, run Y is ``make signoff`` from a clean
-clone. Runs E1 to E5 are the third ECO (release 3.1, record ``eco3``), a
+clone. Runs E1 to E4 are the third ECO (release 3.1, record ``eco3``), a
 functional stage on run Z6's routed database with new cells and spares:
 E1 failed sign-off's equivalence check, E2 the clock check and E3 the
-power check, and E4 (build folder) and E5 (clean clone on a copy of that
-build, with ``--record``) are the released layout. Runs Z1 to Z6 are
+power check, and E4 is the layout of release 3.1. Runs Z1 to Z6 are
 release 3.0 (record ``release3``): Z1 the folded
 RTL through placement on release 2.1's flow, Z2 the folded RTL on the
 mended flow, whose setup and hold are sign-off's slack check, Z3 and Z4 the
@@ -89,7 +88,6 @@ E1      ``eco3``              equivalence   0.187     0.000    0.051     --     
 E2      ``eco3``              clock check   0.472     0.000    0.045     --        0      --            4aac7ef
 E3      ``eco3``              sign-off      0.216     0.000    0.043     --        0      --            04e8df5
 E4      ``eco3``              sign-off      0.212     0.000    0.043     --        0      2,030,670     24862aa
-E5      ``eco3``              sign-off      0.212     0.000    0.043     --        0      2,030,670     7b00c90
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout

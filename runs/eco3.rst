@@ -11,12 +11,12 @@ feed it, as a functional ECO on the routed database of release 3.0 (run
 Z6, commit 288a840). ``rtl/`` and ``tb/`` stay as released and are held in
 the lock; the change is ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``,
 which ``flow/eco3.mk`` applies to a copy in ``build/eco3/source``. The runs
-below are E1 to E5, on top of release 3.0's layout: E1 to E4 in one
-build folder, E5 in a clean clone on a copy of E4's build. E1 (the first
-plan, section 3) failed sign-off's ``equiv``; E2 failed the clock check
-with two new registers on the tree's root, mended by taking leaf nets only;
-E3 failed sign-off's power check, whose SPEF reader could not match new
-registers named with plain brackets; E4 and E5 are the released layout.
+below are E1 to E4, on top of release 3.0's layout in one build folder.
+E1 (the first plan, section 3) failed sign-off's ``equiv``; E2 failed the
+clock check with two new registers on the tree's root, mended by taking
+leaf nets only; E3 failed sign-off's power check, whose SPEF reader could
+not match new registers named with plain brackets; E4 is the layout of
+release 3.1.
 
 1. The change
 =============
@@ -240,7 +240,7 @@ round of repair left 1.541 ns of the loop's 2.102 ns.
   it with the project's checks (13 of 13 pass).
 - **Run record.** The retired second ECO's rows left ``runs/signoff.csv``,
   which holds the rows of ``lag`` (run Z4's ``--record``, the release's
-  layout) and of ``lag_eco3`` (section 7).
+  layout); the ``lag_eco3`` rows are still to be written (section 7).
 - **Worst paths.** Section 7.
 - **Gate picture.** ``doc/layout_gates.png`` has a legend of the units'
   colours and gate counts, written below the layout.
@@ -260,15 +260,12 @@ models hold neither the buffer's whole drops nor the marks, and ``TIMEOUT``
 is a constant in them, so the released rule and the held timeout are not
 model-checked.
 
-7. Sign-off (runs E4 and E5)
-============================
+7. Sign-off (run E4)
+====================
 
 Run E4 is ``make eco3-signoff`` on the ECO's layout in the build folder,
-at commit 24862aa with the testbench patch without ``deframer_length``;
-run E5 repeats it in a clean clone of commit 7b00c90 on a copy of the same
-build, with the full testbench patch and ``--record``, which wrote the
-``lag_eco3`` rows of ``runs/signoff.csv``. In E4 every check passed but
-``record``, which had no row yet:
+at commit 24862aa, with the testbench patch before ``deframer_length`` was
+added. Every check passed but ``record``, which had no row yet:
 
     PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
@@ -370,9 +367,11 @@ data (0.045 ns) to the compressor's window into the TX context SRAM
 
 - The release run, ``make signoff`` from a clean checkout of the final
   commit with ``make eco3-views``, their checks and ``signoff run
-  signoff/lag_eco3.toml --release`` in the same checkout, has not been run;
-  the figures above come from one build folder and a clean clone on a copy
-  of it.
+  signoff/lag_eco3.toml --release`` in the same checkout, has not been run,
+  nor ``make signoff`` end to end with the ECO; the figures above come from
+  one build folder. ``runs/signoff.csv`` has no ``lag_eco3`` row, so
+  sign-off's record check of the ECO fails until a run with ``--record``
+  writes it.
 - Four restart-hold cases remain (design review, rows 57 to 59;
   ``restart_hold_limits``), one of them the protocol model's
   ``messages_second_order``, a listed miss.
