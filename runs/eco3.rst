@@ -35,8 +35,9 @@ m_axis stall is never detected    of each restart window, also past segments  ``
                                   a restart
 cfg reset during a hold acts as   the resequencer keeps its timeout through   ``reseq``
 a settings write (38)             the hold
-restart seen late loses one       the first part keeps plain heads of a       ``reseq``
-segment of the new numbering (42) carrier that has shown its window
+restart seen late loses a         the first part keeps plain heads of a       ``reseq``
+segment of the new numbering      carrier that has shown its window
+(42)
 rule 3a skips E in the cycle of   no number is skipped in a cycle that drops  ``reseq``
 a drop (43)                       a head
 flagged segment queued behind a   a count for each carrier of flagged         ``car_deframer``, ``reseq``
