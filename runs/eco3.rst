@@ -116,7 +116,7 @@ patterns confirmed exactly, by every value of a cone's leaves up to 12 of
 them, or by the solver on both cones. Only nets whose driving cell is still
 in the routed release are taken. Whatever is not found is copied from the
 patched netlist, which is always correct; sign-off's ``equiv`` then proves
-the final netlist equal to the patched synthesis.
+the final netlist equal to the patched synthesis. Its report::
 
     eco_plan: 972 new gates (601 critical), 64 new registers, 142 changed endpoints, 0 registers gone
     eco_plan: nets found in the release by proof 4491, solver 3837, solver calls 5110, structure 683
@@ -189,7 +189,7 @@ goals were set from the plan's 1,036 cells before the run.
 
 The loop of head select and E advance (``u_reseq.expected`` to
 ``u_reseq.expected``) at the slow corner, on the flow's extraction, which
-equals sign-off's:
+equals sign-off's::
 
     release, extracted
       slow  E loop setup slack    2.102 ns, u_reseq.expected[2]$_DFFE_PP0P_/Q to u_reseq.expected[11]$_DFFE_PP0P_/D
@@ -266,7 +266,7 @@ model-checked.
 
 Run E4 is ``make eco3-signoff`` on the ECO's layout in the build folder,
 at commit 24862aa, with the testbench patch before ``deframer_length`` was
-added. Every check passed but ``record``, which had no row yet:
+added. Every check passed but ``record``, which had no row yet::
 
     PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
@@ -284,7 +284,10 @@ added. Every check passed but ``record``, which had no row yet:
     figures: ... power_mw=43.395 ... setup_slack_ns=0.21205 hold_slack_ns=0.04295 ...
     SIGNOFF FAIL lag_eco3 (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
-7b00c90_LINES
+A second run with the full testbench patch and ``--record``, which
+writes the ``lag_eco3`` rows of ``runs/signoff.csv``, was started in a
+clean clone of commit 7b00c90 on a copy of E4's build and did not finish
+within the session (it had passed lock to equivalence, 11 checks).
 
 Every project check passed on the ECO's layout (``make eco3-checks``):
 clocks in both modes at both corners, the clock tables and the crossing
@@ -344,7 +347,7 @@ registers and 11 leaf buffers) and 0.32 mW in registers. The E4 sign-off
 ran beside other work on the machine.
 
 The worst path of each mode at each corner, before and after, as
-sign-off's timing reports give them (slack in ns):
+sign-off's timing reports give them (slack in ns)::
 
     mode  corner check  Z6       E4       worst path after the ECO
     func  slow   setup  0.913    0.212    u_reorder.skip_left[3] -> u_reorder.skip_left[17]
