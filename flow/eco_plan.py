@@ -25,8 +25,6 @@ PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 SHARED = PATTERNS // 4
 SHARED_MASK = (1 << SHARED) - 1
-# A signature with fewer ones or zeros than this is not trusted to match
-ENTROPY = PATTERNS // 64
 
 
 def liberty_cells(paths):
@@ -54,10 +52,11 @@ def liberty_cells(paths):
 
 
 def python_function(text):
-    # Liberty's !, * and + as Python's bitwise operators on pattern words
-    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
-    if not re.fullmatch(r"[\w\s()~&|^]+", expression):
+    # Liberty's !, * and + as Python's bitwise operators on pattern words;
+    # the solver's terms read the same few operators
+    if not re.fullmatch(r"[\w\s()!*+^]+", text):
         sys.exit("eco_plan: cannot read the function %r" % text)
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     return compile(expression, text, "eval")
 
 
@@ -269,7 +268,7 @@ def proven_equal(first, first_net, second, second_net):
 
 # Liberty function as an SMT-LIB term over its pin names
 def smt_term(text, pins):
-    tokens = re.findall(r"\w+|[!*+^()&|]", text)
+    tokens = re.findall(r"\w+|[!*+^()]", text)
     position = [0]
 
     def peek():
@@ -293,7 +292,7 @@ def smt_term(text, pins):
 
     def both():
         term = atom()
-        while peek() in ("*", "&"):
+        while peek() == "*":
             take()
             term = "(and %s %s)" % (term, atom())
         return term
@@ -307,7 +306,7 @@ def smt_term(text, pins):
 
     def either():
         term = differ()
-        while peek() in ("+", "|"):
+        while peek() == "+":
             take()
             term = "(or %s %s)" % (term, differ())
         return term
@@ -383,11 +382,6 @@ class Solver:
         return answer == "unsat"
 
 
-def trusted(value):
-    ones = bin(value).count("1")
-    return ENTROPY <= ones <= PATTERNS - ENTROPY
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True, help="release synthesis netlist")
@@ -401,9 +395,6 @@ def main():
 
     outputs, texts = liberty_cells(args.liberty)
     functions = dict((key, python_function(text)) for key, text in texts.items())
-    for (master, pin), text in texts.items():
-        if not re.fullmatch(r"[\w\s()!*+^]+", text):
-            sys.exit("eco_plan: cannot read the function %r of %s" % (text, master))
     solver = Solver(texts)
     release = Netlist(args.release, outputs, functions)
     patched = Netlist(args.patched, outputs, functions)
@@ -486,7 +477,7 @@ def main():
             new_order.append(name)
         return "new:%s/%s" % (name, pin)
 
-    def changed(name, release_net, patched_net):
+    def changed(release_net, patched_net):
         release_key, release_value = release.evaluate(release_net)
         patched_key, patched_value = patched.evaluate(patched_net)
         if release_key == patched_key:
@@ -508,10 +499,10 @@ def main():
             continue
         release_pins = release.cells[release_name][1]
         for pin in patched.input_pins(name):
-            if pin not in release_pins or changed(name, release_pins[pin], pins[pin]):
+            if pin not in release_pins or changed(release_pins[pin], pins[pin]):
                 connections.append((release_name, pin, realize(pins[pin])))
     for port in sorted(patched.outputs):
-        if changed(port, port, port):
+        if changed(port, port):
             connections.append(("port", port, realize(port)))
 
     # Release registers that the patched netlist no longer has
