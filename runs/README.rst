@@ -93,8 +93,11 @@ E4      ``eco3``              sign-off      0.212     0.000    0.043     --     
 2. Current layout
 =================
 
+Run E4 is the layout of release 3.1, the third ECO on release 3.0's routed
+database; its figures against run Z6 are in record ``eco3``, section 8.
 Run Z4 is the layout of release 3.0, the gated RTL on the mended flow
-(record ``release3``); run Z6 is ``make signoff`` from a clean clone of commit 288a840.
+(record ``release3``); run Z6 is ``make signoff`` from a clean clone of
+commit 288a840. The table below is release 3.0's.
 The figures below come from the flow's reports, sign-off and the project's
 checks; the clock figures are ``make check-clocks`` on the flow's
 extraction, which equals sign-off's, and run W's are given beside them.

@@ -72,9 +72,12 @@ Six directed runs of ``eco/eco3_tb.patch``, written from the specification
 by an engineer who had not written the RTL change, check the outcome at
 the ports (frames in order with the headers as sent, through the
 scoreboard, and the counters after a snapshot), not the fault's signature.
-Each was run on release 3.0's RTL and on the patched RTL; on the patched
-RTL they also pass with the rest of the bench, and on the ECO's final
-netlist (section 6).
+Each was run with sign-off's bench on scratch copies of the repository,
+once with release 3.0's RTL and once with the patched RTL of commit
+04e8df5 (the released patch), where they also pass with the rest of the
+bench; the idle form of ``restart_queued`` was run in the simulator on the
+same copies. On the ECO's final netlist of run E4 all thirteen extra runs
+pass (``make eco3-gate-runs`` at commit 7128bb5, 31 s).
 
 ========================  ==============================================  ====================================  ========
 Run                       Settings                                        Release 3.0                           Patched
@@ -238,7 +241,8 @@ round of repair left 1.541 ns of the loop's 2.102 ns.
 - **Extra runs at gate level.** ``make eco3-gate-runs`` runs the thirteen
   runs of the ECO's extra bench on the ECO's final netlist with the
   simulator and fails on any run without BENCH PASS; ``make signoff`` runs
-  it with the project's checks (13 of 13 pass).
+  it with the project's checks (13 of 13 pass on E4's netlist, at commit
+  7128bb5).
 - **Run record.** The retired second ECO's rows left ``runs/signoff.csv``,
   which holds the rows of ``lag`` (run Z4's ``--record``, the release's
   layout); the ``lag_eco3`` rows are still to be written (section 7).
