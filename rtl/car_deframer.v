@@ -26,7 +26,7 @@ module car_deframer #(
     output wire [63:0] pay_data,
     input  wire        pay_ack,
     output reg         fill_pend,
-    output wire [37:0] fill_data,
+    output wire [38:0] fill_data,
     input  wire        fill_ack,
 
     // resequencer
@@ -34,6 +34,7 @@ module car_deframer #(
     output wire        seg_open,
     output wire [11:0] seg_seq,
     output wire        seg_restart,
+    output wire        seg_flag_done,
     output wire        seg_bad
 );
 
@@ -143,6 +144,9 @@ module car_deframer #(
     reg [5:0]  need;
     reg [4:0]  used;
     reg [31:0] seg_hdr;
+    reg        seg_mark;
+    reg        last_flag;
+    reg        mark_due;
     reg        idle_wait;
     reg [8:0]  silence;
     reg        bad_late;
@@ -249,6 +253,28 @@ module car_deframer #(
         end
     end
 
+    // A header with RESTART after one without starts a restart window on
+    // this carrier. The start is marked on the first segment that the
+    // buffer keeps, so that a window whose first segments were dropped
+    // whole for want of space is still seen at the resequencer.
+    wire hdr_accept;
+    wire window_start;
+
+    assign hdr_accept   = hdr_in & hdr_ok;
+    assign window_start = word_data[15] & ~last_flag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_flag <= 1'b0;
+            mark_due  <= 1'b0;
+            seg_mark  <= 1'b0;
+        end else if (hdr_accept) begin
+            last_flag <= word_data[15];
+            mark_due  <= buf_space ? 1'b0 : (mark_due | window_start);
+            seg_mark  <= buf_space ? (mark_due | window_start) : seg_mark;
+        end
+    end
+
     wire hdr_clk;
 
     lag_clk_gate u_hdr_gate (
@@ -320,6 +346,7 @@ module car_deframer #(
 
     // header word with its buffer count and truncation flag
     reg  [37:0] fill_word;
+    reg         fill_mark;
     wire        fill_clk;
 
     lag_clk_gate u_fill_gate (
@@ -333,7 +360,16 @@ module car_deframer #(
         fill_word <= idle_go ? {6'd0, seg_hdr} : {end_trunc, end_used, seg_hdr};
     end
 
-    assign fill_data = fill_word;
+    // the window mark beside the gated header word, a bank too small to gate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_mark <= 1'b0;
+        end else if (buf_fill) begin
+            fill_mark <= seg_mark;
+        end
+    end
+
+    assign fill_data = {fill_mark, fill_word};
 
     // =======================================================================
     // Resequencer status
@@ -343,6 +379,7 @@ module car_deframer #(
     assign seg_open    = in_seg;
     assign seg_seq     = seg_hdr[31:20];
     assign seg_restart = seg_hdr[15];
+    assign seg_flag_done = (seg_end | idle_go) & seg_hdr[15];
     assign seg_bad     = end_trunc | hdr_reject | bad_late;
 
 endmodule

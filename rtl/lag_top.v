@@ -587,7 +587,7 @@ module lag_top #(
     wire [255:0] rx_pay_data;
     wire [3:0]   rx_pay_ack;
     wire [3:0]   rx_fill_pend;
-    wire [151:0] rx_fill_data;
+    wire [155:0] rx_fill_data;
     wire [3:0]   rx_fill_ack;
 
     // deframers to resequencer
@@ -595,6 +595,7 @@ module lag_top #(
     wire [3:0]   rx_seg_open;
     wire [47:0]  rx_seg_seq;
     wire [3:0]   rx_seg_restart;
+    wire [3:0]   rx_seg_flag_done;
     wire [3:0]   rx_seg_bad;
 
     // reorder buffer and resequencer
@@ -617,30 +618,31 @@ module lag_top #(
             car_deframer #(
                 .SLOT (k)
             ) u_deframer (
-                .clk_car     (clk_car_g),
-                .rst_car_n   (rst_car_sn),
-                .clk         (clk_core_g),
-                .rst_n       (rst_core_sn),
-                .scan_en     (scan_en),
-                .car_phase   (car_phase),
-                .rx_data     (car_rx_data[32 * k +: 32]),
-                .rx_valid    (car_rx_valid[k]),
-                .rx_sof      (car_rx_sof[k]),
-                .buf_resv    (rx_resv[k]),
-                .buf_pay     (rx_pay[k]),
-                .buf_fill    (rx_fill[k]),
-                .buf_space   (rx_space[k]),
-                .pay_pend    (rx_pay_pend[k]),
-                .pay_data    (rx_pay_data[64 * k +: 64]),
-                .pay_ack     (rx_pay_ack[k]),
-                .fill_pend   (rx_fill_pend[k]),
-                .fill_data   (rx_fill_data[38 * k +: 38]),
-                .fill_ack    (rx_fill_ack[k]),
-                .word_seen   (rx_word_seen[k]),
-                .seg_open    (rx_seg_open[k]),
-                .seg_seq     (rx_seg_seq[12 * k +: 12]),
-                .seg_restart (rx_seg_restart[k]),
-                .seg_bad     (rx_seg_bad[k])
+                .clk_car       (clk_car_g),
+                .rst_car_n     (rst_car_sn),
+                .clk           (clk_core_g),
+                .rst_n         (rst_core_sn),
+                .scan_en       (scan_en),
+                .car_phase     (car_phase),
+                .rx_data       (car_rx_data[32 * k +: 32]),
+                .rx_valid      (car_rx_valid[k]),
+                .rx_sof        (car_rx_sof[k]),
+                .buf_resv      (rx_resv[k]),
+                .buf_pay       (rx_pay[k]),
+                .buf_fill      (rx_fill[k]),
+                .buf_space     (rx_space[k]),
+                .pay_pend      (rx_pay_pend[k]),
+                .pay_data      (rx_pay_data[64 * k +: 64]),
+                .pay_ack       (rx_pay_ack[k]),
+                .fill_pend     (rx_fill_pend[k]),
+                .fill_data     (rx_fill_data[39 * k +: 39]),
+                .fill_ack      (rx_fill_ack[k]),
+                .word_seen     (rx_word_seen[k]),
+                .seg_open      (rx_seg_open[k]),
+                .seg_seq       (rx_seg_seq[12 * k +: 12]),
+                .seg_restart   (rx_seg_restart[k]),
+                .seg_flag_done (rx_seg_flag_done[k]),
+                .seg_bad       (rx_seg_bad[k])
             );
         end
     endgenerate
@@ -689,6 +691,7 @@ module lag_top #(
         .seg_open        (rx_seg_open),
         .seg_seq         (rx_seg_seq),
         .seg_restart     (rx_seg_restart),
+        .seg_flag_done   (rx_seg_flag_done),
         .seg_bad         (rx_seg_bad),
         .rob_rd_data     (rob_rd_data),
         .head_load       (rx_head_load),

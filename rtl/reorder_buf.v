@@ -16,7 +16,7 @@ module reorder_buf (
     input  wire [255:0] df_pay_data,
     output wire [3:0]   df_pay_ack,
     input  wire [3:0]   df_fill_pend,
-    input  wire [151:0] df_fill_data,
+    input  wire [155:0] df_fill_data,
     output wire [3:0]   df_fill_ack,
 
     // resequencer
@@ -269,7 +269,7 @@ module reorder_buf (
             rob_wr_data <= df_pay_data[64*grant_car +: 64];
         end else begin
             rob_wr_addr <= fill_addr[9*grant_car +: 9];
-            rob_wr_data <= {26'd0, df_fill_data[38*grant_car +: 38]};
+            rob_wr_data <= {25'd0, df_fill_data[39*grant_car +: 39]};
         end
     end
 

@@ -14,6 +14,7 @@ module reseq (
     input  wire [3:0]   seg_open,
     input  wire [47:0]  seg_seq,
     input  wire [3:0]   seg_restart,
+    input  wire [3:0]   seg_flag_done,
     input  wire [3:0]   seg_bad,
 
     // reorder buffer
@@ -72,11 +73,16 @@ module reseq (
 
     reg [15:0] timeout;
 
-    // sampled in the core cycle that ends at the next clk_cfg edge
+    // Sampled in the core cycle that ends at the next clk_cfg edge. A new
+    // value, a cfg reset's default included, waits for the restart hold to
+    // end, because the hold and the activity counts must keep the value
+    // that the far end's window was counted with.
+    reg hold;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             timeout <= 16'd1140;
-        end else if (cfg_phase) begin
+        end else if (cfg_phase & ~hold) begin
             timeout <= (set_timeout < 16'd64) ? 16'd64 : set_timeout;
         end
     end
@@ -91,6 +97,7 @@ module reseq (
     wire [3:0]  head_last;
     wire [7:0]  head_kind;
     wire [3:0]  head_restart;
+    wire [3:0]  head_window;
     wire [31:0] head_length;
     wire [19:0] head_used;
     wire [3:0]  head_trunc;
@@ -120,7 +127,6 @@ module reseq (
     reg        acquiring;
     reg        candidate;
     reg  [1:0] refine;
-    reg        hold;
     reg [1:0]  hold_part;
     reg [15:0] hold_count;
     reg [15:0] timer;
@@ -131,6 +137,10 @@ module reseq (
     wire       mark_go;
     wire [3:0] active;
 
+    reg  [3:0] flag_seen;
+    reg  [3:0] head_fresh;
+    reg  [35:0] flag_wait;
+    reg  [3:0] waiting;
     wire       hold_drop;
     wire       flagged_due;
     wire       hold_renew;
@@ -138,16 +148,36 @@ module reseq (
     wire       restart_seen;
     wire       normal;
 
-    // A flagged segment that is still arriving, or whose release waits on
-    // m_axis, renews the hold as its head does. A count that only paused
-    // could resume one cycle short of its end while the head is still up to
-    // 13 cycles away. No head is fetched for the carrier under release, so
-    // its header register still holds the released segment's RESTART.
-    assign flagged_due  = |(seg_open & seg_restart) | (rel_busy & head_restart[rel_sel]);
+    // A flagged segment that is still arriving, waits in the buffer, or
+    // whose release waits on m_axis, renews the hold as its head does. A
+    // count that only paused could resume one cycle short of its end while
+    // the head is still up to 13 cycles away. No head is fetched for the
+    // carrier under release, so its header register still holds the
+    // released segment's RESTART.
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            waiting[k] = (flag_wait[9*k +: 9] != 9'd0);
+        end
+    end
+
+    assign flagged_due  = |(seg_open & seg_restart) | |waiting | (rel_busy & head_restart[rel_sel]);
     assign hold_drop    = hold & (hold_part == 2'd0);
     assign hold_renew   = hold & (hold_part != 2'd0) & (|(head_valid & head_restart) | flagged_due);
-    assign old          = head_valid & ~head_restart & {4{hold_drop}};
-    assign restart_seen = ~hold & |(head_valid & head_restart);
+
+    // A carrier brings its old segments, then the flagged ones of a restart
+    // window, then plain ones again, and its deframer marks the first kept
+    // segment of each window. Once a carrier has shown a flagged or marked
+    // head in the hold, its plain heads are new numbering and are kept. A
+    // marked head starts a restart outside the hold, also when the window's
+    // flagged segments were all lost, and a further one inside it on a
+    // carrier that has shown its window; it counts in its first cycle
+    // alone, since the head itself sets flag_seen.
+    wire [3:0] window_new;
+
+    assign window_new   = head_valid & head_fresh & head_window;
+    assign old          = head_valid & ~head_restart & ~head_window & ~flag_seen & {4{hold_drop}};
+    assign restart_seen = |(head_valid & head_restart & ~{4{hold}})
+                        | |(window_new & (~{4{hold}} | flag_seen));
     assign normal       = ~acquiring & ~restart_seen;
 
     // rule 1, drop
@@ -179,8 +209,8 @@ module reseq (
 
     assign fetching = |(queued & ~head_valid);
 
-    // A full buffer skips nothing in a cycle that drops a head, because the
-    // next segment of that stream may be E.
+    // Nothing is skipped in a cycle that drops a head, because the next
+    // segment of that stream may be E and is not yet being read.
     wire [3:0] passed;
     wire       missing;
     wire       all_passed;
@@ -191,7 +221,7 @@ module reseq (
     assign missing    = ~|at_expected;
     assign all_passed = |active & ~|(active & ~passed);
     assign expired    = (timer >= timeout);
-    assign skip       = normal & missing & ~fetching & (all_passed | expired | (free_low & ~|gone));
+    assign skip       = normal & missing & ~fetching & ~|gone & (all_passed | expired | free_low);
 
     always @(*) begin
         rel_car = 2'd0;
@@ -276,6 +306,9 @@ module reseq (
             stale_count  <= 17'd0;
             skip_pend    <= 1'b0;
             restart_pend <= 1'b0;
+            flag_seen    <= 4'd0;
+            head_fresh   <= 4'd0;
+            flag_wait    <= 36'd0;
         end else begin
             // E
             if (acquire_first | acquire_older) begin
@@ -320,6 +353,24 @@ module reseq (
                 end else begin
                     hold_count <= hold_count + 16'd1;
                 end
+            end
+
+            // carriers that have shown their window in this hold
+            head_fresh <= head_load;
+            if (restart_seen) begin
+                flag_seen <= window_new;
+            end else if (~hold) begin
+                flag_seen <= 4'd0;
+            end else begin
+                flag_seen <= flag_seen | (head_valid & (head_restart | head_window));
+            end
+
+            // Flagged segments kept in the buffer and not yet loaded as
+            // heads, idle ones included, counted from their end at the
+            // deframer
+            for (k = 0; k < 4; k = k + 1) begin
+                flag_wait[9*k +: 9] <= flag_wait[9*k +: 9] + {8'd0, seg_flag_done[k]}
+                                     - {8'd0, head_load[k] & rob_rd_data[15]};
             end
 
             // missing-number timer
@@ -380,6 +431,7 @@ module reseq (
         for (car = 0; car < 4; car = car + 1) begin : g_head
             wire       head_clk;
             reg [30:0] header;
+            reg        window;
 
             lag_clk_gate u_head_gate (
                 .clk         (clk),
@@ -392,6 +444,16 @@ module reseq (
                 header <= {rob_rd_data[37:32], rob_rd_data[31:7]};
             end
 
+            // window mark, a bank too small to gate
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    window <= 1'b0;
+                end else if (head_load[car]) begin
+                    window <= rob_rd_data[38];
+                end
+            end
+
+            assign head_window[car]         = window;
             assign head_trunc[car]          = header[30];
             assign head_used[5*car +: 5]    = header[29:25];
             assign head_seq[12*car +: 12]   = header[24:13];

@@ -15,15 +15,21 @@ gds   = "build/lag/final/lag_top.gds"
 # ---------------------------------------------------------------------------
 
 # The bench takes twelve runs at most, and the release's bench has twelve.
-# The runs of the restart hold's faults (design review rows 19, 20 and 24),
-# of three restarts and of old segments in the hold's first part are a
-# second bench of the same top and files, which coverage and mutants count.
+# The restart runs are a second bench of the same top and files, which
+# coverage and mutants count: the restart hold's faults (design review rows
+# 19, 20 and 24), three restarts, old segments in the hold's first part,
+# rows 36, 38, 42 and 43, the flagged segment queued behind a stalled
+# release (data and idle), the flagged segment abandoned at code 0, and the
+# headers with a sound check and a length over 128.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["tb/lag_tb_pkg.sv", "tb/lag_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_stall",
-            "+test=restart_again", "+test=restart_old"]
+            "+test=restart_again", "+test=restart_old",
+            "+test=restart_second", "+test=restart_cfg_reset", "+test=restart_late", "+test=skip_in_drop",
+            "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon",
+            "+test=deframer_length"]
 
 # ---------------------------------------------------------------------------
 # Views

@@ -2093,7 +2093,11 @@ module lag_tb;
         check_vectors_run();
         if (test_name == "restart" || test_name == "restart_floor" || test_name == "timeout" || test_name == "faults"
             || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
-            || test_name == "restart_again" || test_name == "restart_old")
+            || test_name == "restart_again" || test_name == "restart_old" || test_name == "restart_second"
+            || test_name == "restart_cfg_reset" || test_name == "restart_late" || test_name == "skip_in_drop"
+            || test_name == "restart_queued" || test_name == "restart_abandon")
+            use_generator();
+        if (test_name == "deframer_length")
             use_generator();
         if (test_name == "registers")
             check_shift_clocks();
@@ -2113,9 +2117,16 @@ module lag_tb;
             "restart_stall": test_restart_stall();
             "restart_again": test_restart_again();
             "restart_old": test_restart_old();
+            "restart_second": test_restart_second();
+            "restart_cfg_reset": test_restart_cfg_reset();
+            "restart_late": test_restart_late();
+            "skip_in_drop": test_skip_in_drop();
+            "restart_queued": test_restart_queued();
+            "restart_abandon": test_restart_abandon();
             "timeout":  test_timeout();
             "faults":   test_faults();
             "gaps":     test_gaps();
+            "deframer_length": test_deframer_length();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
