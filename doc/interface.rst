@@ -107,7 +107,9 @@ Offset   Name                  Type  Reset           Fields
                                                      reads 0)
 0x008    ``STATUS``            RO    --              bits 3:0 carrier k active at the receiver;
                                                      bit 4 acquiring; bit 5 restart hold;
-                                                     bit 6 TX table sweep in progress
+                                                     bit 6 TX table being cleared after a core
+                                                     reset (specification, section 5.3), not
+                                                     set by the refresh sweep
 0x00C    ``MIN_CODE``          RW    0x0000_0010     bits 7:0 least effective code that takes
                                                      segments; 0 reads and acts as 1
 0x010    ``TIMEOUT``           RW    0x0000_0474     bits 15:0 timeout in core cycles (1,140 is
@@ -132,8 +134,8 @@ Offset   Name                  Type  Reset           Fields
 0x110    ``TX_SEGMENTS``       RO    0               segments sent, idle ones excluded
 0x114    ``RX_FRAMES``         RO    0               frames sent on m_axis, cut ones included
 0x118    ``RX_SKIPPED``        RO    0               missing numbers skipped
-0x11C    ``RX_DROPPED``        RO    0               heads dropped as behind or as old after a
-                                                     restart
+0x11C    ``RX_DROPPED``        RO    0               data heads dropped as behind or as old
+                                                     after a restart, idle heads not counted
 0x120    ``RX_BAD``            RO    0               segments with a bad header, and truncated
                                                      segments
 0x124    ``RX_CTX_MISS``       RO    0               compressed frames without a valid context
@@ -147,8 +149,10 @@ cycle is not in the copy and is not lost. A snapshot requested while the core
 domain is in reset copies zeros.
 
 Settings are read by the core domain directly. A write to ``WEIGHTk``,
-``OVERRIDEk`` or ``MIN_CODE`` during traffic takes effect for segment cuts and
-pacing within two clk_car cycles; a segment already cut keeps its length. A
+``OVERRIDEk`` or ``MIN_CODE`` during traffic applies to segment cuts and
+pacing, and a segment already cut keeps its length. A carrier's last word at
+the old value leaves at most three clk_car cycles after the write is
+accepted, and at most five clk_car cycles after a change of ``cark_cap``. A
 write to ``TIMEOUT`` takes effect for each carrier's activity count at that
 carrier's next word, and for the timers at their next comparison. The order of
 a setting write against a segment cut in the same cycle is free.

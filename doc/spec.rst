@@ -223,11 +223,16 @@ when no other access holds the table.
 A refresh sweep clears VALID (and keeps GEN) of one entry every
 ``REFRESH_PERIOD`` core cycles, walking the table in index order, so that an
 install that is lost on the air is repaired within 512 refresh periods. The
-sweep writes only in a cycle in which no lookup is in flight.
+sweep writes only in a cycle in which no lookup is in flight. A step that
+finds a lookup in flight waits for a free cycle, and a step that falls due
+while one waits is merged with it. The bound of 512 periods therefore holds
+only while every step finds a free cycle within its period.
 
 Frames of 1 to 1,536 bytes are carried. A frame longer than 1,536 bytes is
-discarded whole and counted in ``TX_DROPPED``. A frame shorter than 18 bytes
-is sent plain.
+discarded whole and counted in ``TX_DROPPED``. If its lookup installed an
+entry, the discard clears VALID of that entry and keeps its GEN, and the next
+frame of the flow installs again. A frame shorter than 18 bytes is sent
+plain.
 
 3.2 Frame store
 ---------------
@@ -238,7 +243,8 @@ reads). Each frame starts on a word boundary. A descriptor FIFO of 16 entries
 holds the start address, length in bytes and KIND of each complete frame. A
 frame becomes available for cutting only when it is complete in the store.
 ``s_axis_tready`` falls when the store has fewer than 200 free words or the
-descriptor FIFO is full.
+descriptor FIFO is full. The compressor holds one frame more, and ``s_axis``
+therefore takes up to 17 frames while no carrier sends.
 
 3.3 Segment cutting and late binding
 ------------------------------------
@@ -293,12 +299,14 @@ segment may take its next one, which adds nothing to that lead.
 --------------------------
 
 A carrier with C_k at least ``MIN_CODE`` that has sent no header word for 64
-clk_car cycles sends an idle segment. A carrier enters warm-up when C_k rises
-to ``MIN_CODE`` or above from below it, and when the core or car domain
-leaves reset. In warm-up it sends only idle segments (every 64 clk_car
-cycles) for ``TIMEOUT`` core cycles, and then takes segments as usual. The
-receiver therefore marks a returning carrier active before its first real
-segment can be overtaken by a later number on a faster carrier.
+clk_car cycles sends an idle segment. A carrier enters warm-up when C_k comes
+to ``MIN_CODE`` or above from below it, because C_k rises or ``MIN_CODE`` is
+lowered, and when the core or car domain leaves reset. In warm-up it sends
+only idle segments (every 64 clk_car cycles) for ``TIMEOUT`` core cycles,
+and then takes segments as usual. The receiver therefore marks a returning
+carrier active before its first real segment can be overtaken by a later
+number on a faster carrier. The first segment leaves within 12 clk_car cycles
+after warm-up ends, plus the wait for credit (3.4).
 
 3.6 Sequence numbers and restart
 --------------------------------
@@ -973,6 +981,13 @@ backlog is
 Each carrier can hold two partial pages (one being written, one being read),
 which wastes at most 4 x 2 x 3 = 24 words, and the buffer-full rule keeps 6
 pages (24 words) in hand. The total of 503 words fits the 512-word pool.
+
+These figures hold while the skew plus the late carrier's segment time (8.3)
+is at most 9.1 us. At a ``MIN_CODE`` of 4 or below, a carrier's segment time
+alone exceeds that, and at full load numbers can be lost. The figures also
+assume that ``m_axis`` takes a beat in every core cycle. A slower MAC, or a
+stall, uses the buffer's margin and can lose segments for want of buffer
+space.
 
 A code drop in mid-segment on the late carrier is bounded by the sender's
 overdue pause (3.4), but segments that the other carriers had started before
