@@ -256,9 +256,11 @@ Each carrier *k* has an effective code
 where code_k is ``OVERRIDE_k.CODE`` when ``OVERRIDE_k.EN`` is set and
 ``cark_cap`` otherwise. With the default weight of 255, C_k equals the code.
 
-A carrier whose gearbox will need a new segment within two words asks the
-scheduler for one. The scheduler then cuts the next piece of the oldest frame
-in the store, gives it the next sequence number and hands it to that carrier.
+A carrier whose gearbox will need a new segment within two words, and whose
+last segment's header has left, asks the scheduler for one. The scheduler
+then cuts the next piece of the oldest frame in the store, gives it the next
+sequence number and hands it to that carrier. A gearbox therefore holds at
+most one numbered segment whose header has not left.
 The payload of a segment for carrier *k* is at most
 
     S(C_k) = 8 x max(2, floor((C_k + 1) / 16)) bytes,
@@ -275,21 +277,43 @@ A carrier takes no new segment when any of the following holds:
 - it is in its warm-up time (3.5);
 - another carrier's segment is overdue (3.4).
 
+A segment given back by a carrier whose code fell to 0 (3.4) keeps its
+number and goes, ahead of any new cut, to the next carrier that asks and
+meets all of the following, so that the numbers on each carrier still rise
+and no idle header has promised a later one (2.6):
+
+- it is not the carrier that gave the segment back;
+- it has taken no segment since the given-back one was cut;
+- it was handed a segment within the last 60 clk_car cycles;
+- the segment has the length that the carrier would cut, or is the last of
+  its frame and no longer.
+
+A given-back segment that no carrier can take any more, because every other
+carrier has taken a later segment, is dropped and its store words are
+released. At full load the segment is normally taken within one segment
+time. At light load, where carriers send idle headers, it is dropped.
+
 3.4 Pacing and code changes
 ---------------------------
 
 Each gearbox adds C_k to a credit accumulator every clk_car cycle and may send
 a word when the credit is at least 255, which it then spends. Credit is held
-at 255 while there is nothing to send. A carrier with code C therefore sends
-at most C words in every 255 clk_car cycles, and one word every cycle at 255.
+at 255 while there is nothing to send, starts at 0 when the car or core
+domain leaves reset, and is kept through an abandon. A carrier with code C
+therefore sends at most C words in every 255 clk_car cycles, and one word
+every cycle at 255.
 
 When C_k falls to 0, the gearbox abandons its segment: no further word of it
 is sent and its store space is released. The far end drops the truncated
-segment (4.2).
+segment (4.2). A segment that the carrier holds but whose header has not
+left is given back to the scheduler with its number (3.3). A car reset
+abandons both, since the reset hides whether a loaded header has left.
 
 A segment is overdue when it has been on the air 9 clk_car cycles longer
-than a shadow pacer, running at the code in force when its header went out,
-takes to send it. This follows a code drop in mid-segment. While a
+than a shadow pacer, running at the carrier's code when the segment was
+handed to it, takes to send it. For a new segment that is the code it was
+cut for. This follows a code drop in mid-segment, or between the cut and
+the header. While a
 segment is overdue, no other carrier takes a new segment, so that the lead of
 the other carriers over the stretched segment, and with it the receiver's
 reorder buffer, stays within its budget (8.4). The carrier of the overdue
@@ -314,9 +338,9 @@ after warm-up ends, plus the wait for credit (3.4).
 Numbering starts at 0 after a core reset. Every segment and idle segment cut
 within the restart window has RESTART set. The window opens 8 core cycles
 before the end of the context table sweep that follows a core reset and lasts
-2 x ``TIMEOUT`` + 8 core cycles in which at least one carrier has C_k at
-least ``MIN_CODE``, so that it cannot pass unseen while every carrier is
-down. Idle segments sent during the sweep itself carry RESTART clear.
+2 x ``TIMEOUT`` + 8 core cycles in which the carrier sides are out of reset
+and at least one carrier has C_k at least ``MIN_CODE``, so that it cannot
+pass unseen while every carrier is down. Idle segments sent during the sweep itself carry RESTART clear.
 
 4. Receive path
 ===============
@@ -329,7 +353,10 @@ to the core domain. A word with ``sof`` starts a segment. The header is
 accepted when its CHECK is right, LENGTH is 1 to 128 for KIND 0 to 2 and 0
 for KIND 3. A rejected header, and every word up to the next ``sof``, is
 discarded and counted in ``RX_BAD``. Words without ``sof`` outside a segment
-are discarded.
+are discarded. An idle header without RESTART that equals the last header
+that the buffer kept on its carrier, itself an idle one, is discarded
+without being counted, because it tells the resequencer nothing new. The
+keep-alives of a long pause therefore take one buffer word on each carrier.
 
 A segment is truncated when a ``sof`` arrives before all its payload words,
 when its carrier brings no word for 320 clk_car cycles, or when the reorder
@@ -434,12 +461,12 @@ resequencer takes E from that head, sends a restart marker to the
 decompressor (which invalidates its whole context table and closes any open
 frame), and starts the restart hold. The hold has three parts of
 ``TIMEOUT`` each and counts only core cycles in which at least one carrier is
-active. In its first part every head without RESTART, idle heads included,
-is dropped on a carrier that has not yet shown a head with RESTART in this
-hold, which removes the far end's old segments from slower carriers. In the cycle in which
+active. In its first part every head that is not new numbering (below),
+idle heads included, is dropped as old, which removes the far end's old
+segments from slower carriers. In the cycle in which
 acquisition or a restart loads E, rules 1 to 3 are not applied, so that
-loading E stays out of the one-cycle loop. The hold's own drop of heads
-without RESTART, which compares nothing with E, still acts.
+loading E stays out of the one-cycle loop. The hold's own drop of old
+heads, which compares nothing with E, still acts.
 
 Each carrier brings the far end's segments in the order in which they
 were cut: old segments, then the flagged segments of the restart window,
@@ -449,29 +476,34 @@ the first segment of it that the buffer keeps carries a window mark (bit 38
 of its header word in the buffer). A segment that the buffer drops whole
 for want of space passes the mark on to the next one that it keeps, so the
 start of a window is seen even when its first segments are lost. The
-resequencer keeps one bit for each carrier, ``flag_seen``, set when a head
-with RESTART or with a window mark is seen in the hold, and cleared while
-no hold is under way. When a restart is detected it holds only the carrier
-of the marked head that started it. The marks and the bit are used as
-follows.
+resequencer keeps a count of 2 bits for each carrier, ``window_lag``: the
+restarts detected in the current hold whose window mark that carrier has
+not yet shown. A restart detected outside the hold sets it to 0 on the
+carriers whose heads started it and to 1 on the others. A further restart
+adds 1, up to 3, on every carrier but the one whose mark started it, and a
+fresh marked head takes 1 off a count above 0. The marks and the count are
+used as follows.
 
 - A fresh head with a window mark starts a restart outside the hold, as a
   head with RESTART does, also when it has no RESTART itself: a window
   whose flagged segments the buffer dropped whole leaves its mark on the
-  first plain segment of the new numbering. Up to release 3.0 such a
-  restart was not detected at all.
-- A head without RESTART on a carrier with ``flag_seen``, or with a window
-  mark, is new numbering and is never dropped by the first part. A restart seen late, behind an
-  old segment that waits for a lost number, can make the first part
-  outlast the sender's window (design review, row 42), and up to release
-  3.0 the first unflagged segment of the new numbering was then dropped.
-- A head with a window mark on a carrier with ``flag_seen`` belongs to a
-  further far-end restart, whether or not it has RESTART itself. It is
-  detected in that head's first cycle, as any restart: E is taken from it, the restart marker invalidates the RX context table,
-  ``RX_RESTARTS`` counts and the hold starts again. Other restarts are not
-  detected while the hold lasts, which covers the sender's restart window
-  plus the largest skew. Up to release 3.0 a second restart inside a long
-  ``m_axis`` stall was never detected (design review, row 36).
+  first plain segment of the new numbering.
+- A head is new numbering when its carrier's count is 0, or when the count
+  is 1 and the head carries a window mark. In the first part every other
+  head is dropped as old, with or without RESTART. After a further restart
+  that includes the flagged segments of the earlier window still queued
+  behind a stalled release, and those that a carrier slower than the time
+  between the two restarts brings after the second was detected. A restart
+  seen late, behind an old segment that waits for a lost number, can make
+  the first part outlast the sender's window (design review, row 42), and
+  the new numbering is then kept.
+- A fresh head with a window mark on a carrier whose count is 0 belongs to
+  a further far-end restart, whether or not it has RESTART itself. It is
+  detected in that head's first cycle, as any restart: E is acquired among
+  the heads that are new numbering, the restart marker invalidates the RX
+  context table, ``RX_RESTARTS`` counts and the hold starts again. Other
+  restarts are not detected while the hold lasts, which covers the
+  sender's restart window plus the largest skew.
 
 In the last two parts the hold is renewed in every core cycle in which a
 segment with RESTART is at a head, arriving, waiting in the buffer or being
@@ -529,16 +561,13 @@ not ready, plus 2 x ``TIMEOUT`` of counted cycles. A second far-end restart
 within such a stall is detected by its window mark once the stall ends,
 and the context table is invalidated then.
 
-Four cases remain open. A second restart whose window marks reach only
-carriers that showed no window in the current hold is not detected: its
-flagged heads renew the hold while they are dropped as behind E, and E is
-recovered by acquisition (4.4), which keeps the table. A carrier that is
-down from inside the first window to inside the second, with no plain
-header between, brings no mark for the second, and the same follows. Two
-far-end restarts closer together than the carriers' skew are each
-detected once on the fast carrier and again on the slow one, and segments
-of the first numbering that the slow carrier brings after the second
-detection are released into the second numbering. An old segment that reaches
+Three cases remain open. A second restart whose window marks reach only
+carriers that have not shown the first window's mark is not detected: the
+mark is taken for the first window's, the second window's flagged heads
+renew the hold while they are dropped as behind E, and E is recovered by
+acquisition (4.4), which keeps the table. A carrier that is down from
+inside the first window to inside the second, with no plain header
+between, brings no mark for the second, and the same follows. An old segment that reaches
 its carrier's head only after the first part has ended, because a release
 on that carrier waited on m_axis for longer than ``TIMEOUT``, is not
 dropped as old; its number is later than E in the new numbering, so rule
@@ -994,9 +1023,9 @@ overdue pause (3.4), but segments that the other carriers had started before
 the pause run to their end, and after the stretched segment ends they run
 ahead by the skew again. Their lead is then the skew plus two segment times
 plus 8 clk_car cycles, about 521 words at 8 us of skew and full load. A
-stretch that lasts many keep-alive intervals adds the idle segments that the
-other carriers store meanwhile, and a drop to 0 abandons the segment (3.4),
-whose number is then lost at any skew. At 8 us of skew and full load, a drop
+stretch adds one stored idle segment on each other carrier, since repeated
+keep-alives are not stored (4.1), and a drop to 0 abandons the segment
+(3.4), whose number is then lost at any skew. At 8 us of skew and full load, a drop
 of the late carrier's code in mid-segment therefore costs at most one number,
 that of the late segment. It is lost at every drop to 0, and at a drop to a
 code low enough to stretch the segment far past the pause (in the testbench,

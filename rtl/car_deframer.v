@@ -147,6 +147,7 @@ module car_deframer #(
     reg        seg_mark;
     reg        last_flag;
     reg        mark_due;
+    reg        kept_idle;
     reg        idle_wait;
     reg [8:0]  silence;
     reg        bad_late;
@@ -185,14 +186,19 @@ module car_deframer #(
     assign seg_end    = end_ok | end_trunc;
     assign end_used   = used + {4'd0, end_ok};
 
-    // new headers
+    // New headers. An idle header without RESTART equal to the last header
+    // kept, itself an idle one, tells the resequencer nothing new and is
+    // not stored, so that the keep-alives of a long pause take one buffer
+    // word a carrier. Flagged ones are all kept for the restart hold.
     wire new_data;
     wire new_idle;
+    wire same_idle;
     wire hdr_reject;
 
+    assign same_idle  = hdr_in & hdr_ok & hdr_idle & ~word_data[15] & kept_idle & (word_data[31:15] == seg_hdr[31:15]);
     assign new_data   = hdr_in & hdr_ok & ~hdr_idle & buf_space;
-    assign new_idle   = hdr_in & hdr_ok & hdr_idle & buf_space;
-    assign hdr_reject = hdr_in & ~(new_data | new_idle);
+    assign new_idle   = hdr_in & hdr_ok & hdr_idle & buf_space & ~same_idle;
+    assign hdr_reject = hdr_in & ~(new_data | new_idle | same_idle);
 
     // An idle header is written one cycle or more after its slot is
     // reserved, because the header word of a segment cut short by it may
@@ -260,7 +266,7 @@ module car_deframer #(
     wire hdr_accept;
     wire window_start;
 
-    assign hdr_accept   = hdr_in & hdr_ok;
+    assign hdr_accept   = hdr_in & hdr_ok & ~same_idle;
     assign window_start = word_data[15] & ~last_flag;
 
     always @(posedge clk or negedge rst_n) begin
@@ -268,7 +274,9 @@ module car_deframer #(
             last_flag <= 1'b0;
             mark_due  <= 1'b0;
             seg_mark  <= 1'b0;
+            kept_idle <= 1'b0;
         end else if (hdr_accept) begin
+            kept_idle <= new_idle;
             last_flag <= word_data[15];
             mark_due  <= buf_space ? 1'b0 : (mark_due | window_start);
             seg_mark  <= buf_space ? (mark_due | window_start) : seg_mark;

@@ -13,6 +13,12 @@ module car_gearbox (
     input  wire [24:0] give_fields,
     input  wire [8:0]  give_addr,
     input  wire [4:0]  give_words,
+    output wire        back_valid,
+    output wire [24:0] back_fields,
+    output wire [8:0]  back_addr,
+    output wire [4:0]  back_words,
+    input  wire        back_take,
+    input  wire        back_drop,
     output wire        rd_req,
     output wire [8:0]  rd_addr,
     input  wire        rd_grant,
@@ -44,6 +50,10 @@ module car_gearbox (
 
     reg         pend_valid;
     reg  [24:0] pend_fields;
+    reg  [8:0]  pend_addr;
+    reg  [4:0]  pend_words;
+    reg  [7:0]  pend_code;
+    reg         back_held;
     reg  [8:0]  read_ptr;
     reg  [4:0]  read_left;
     reg         read_busy;
@@ -52,6 +62,7 @@ module car_gearbox (
 
     // loaded only when car_phase is 0, read by the carrier side
     reg  [31:0] head_hdr;
+    reg  [7:0]  head_code;
     reg         head_toggle;
     reg  [63:0] hold;
     reg         hold_toggle;
@@ -72,6 +83,8 @@ module car_gearbox (
     wire        hold_free;
     wire        load_head;
     wire        load_hold;
+    wire        head_unsent;
+    wire        give_back;
 
     // abandon on code 0 or carrier reset
     assign flush = (code == 8'd0) | car_down;
@@ -84,14 +97,31 @@ module car_gearbox (
     assign load_head = phase_load & ~flush & pend_valid & head_free;
     assign load_hold = phase_load & ~flush & stage_valid & hold_free;
 
-    // next segment wanted once the last store word of this one is in hold
-    assign seg_req = ~flush & ~pend_valid & (read_left == 5'd0) & ~read_busy & ~stage_valid;
+    // Next segment wanted once the last store word of this one is in hold
+    // and its header has left, so that at most one numbered segment waits
+    // here at any time.
+    assign seg_req = ~flush & ~pend_valid & head_free & (read_left == 5'd0) & ~read_busy & ~stage_valid;
 
     assign rd_req  = ~flush & (read_left != 5'd0) & ~read_busy & ~stage_valid;
     assign rd_addr = read_ptr;
 
-    assign unread_valid = (read_left != 5'd0);
-    assign unread_addr  = read_ptr;
+    // A numbered segment whose header has not left is given back to the
+    // scheduler when the carrier falls to code 0. A loaded header is taken
+    // back at the first phase 0 of the fall, when the last header that the
+    // carrier side could have sent is known and it has stopped sending. A
+    // carrier reset hides whether a loaded header left, and the segments
+    // would leave only after the warm-up, so none is given back then.
+    assign head_unsent = ~head_free;
+    assign give_back   = (code == 8'd0) & ~car_down & (pend_valid | (phase_load & head_unsent));
+
+    assign back_valid  = back_held;
+    assign back_fields = pend_fields;
+    assign back_addr   = pend_addr;
+    assign back_words  = pend_words;
+
+    // the store keeps the words of a segment that may still be given back
+    assign unread_valid = (read_left != 5'd0) | pend_valid | head_unsent | back_held;
+    assign unread_addr  = (pend_valid | head_unsent | back_held) ? pend_addr : read_ptr;
 
     // segment given by the scheduler
     always @(posedge clk_core or negedge rst_core_n) begin
@@ -117,6 +147,19 @@ module car_gearbox (
 
     always @(posedge pend_fields_clk) begin
         pend_fields <= give_fields;
+        pend_addr   <= give_addr;
+        pend_words  <= give_words;
+        pend_code   <= code;
+    end
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            back_held <= 1'b0;
+        end else if (give_back) begin
+            back_held <= 1'b1;
+        end else if (back_take | back_drop | car_down) begin
+            back_held <= 1'b0;
+        end
     end
 
     // store reads
@@ -197,7 +240,7 @@ module car_gearbox (
             if (phase_load) begin
                 core_run <= 1'b1;
             end
-            if (load_head) begin
+            if (load_head | (phase_load & give_back & ~pend_valid)) begin
                 head_toggle <= ~head_toggle;
             end
             if (load_hold) begin
@@ -233,7 +276,8 @@ module car_gearbox (
     );
 
     always @(posedge head_hdr_clk) begin
-        head_hdr <= {pend_fields, pend_crc};
+        head_hdr  <= {pend_fields, pend_crc};
+        head_code <= pend_code;
     end
 
     always @(posedge hold_clk) begin
@@ -310,15 +354,13 @@ module car_gearbox (
         end
     end
 
-    // pacing
+    // pacing, credit kept through an abandon as when there is nothing to send
     always @(posedge clk_car or negedge rst_car_n) begin
         if (!rst_car_n) begin
-            credit <= 9'd255;
-        end else if (abandon) begin
-            credit <= 9'd255;
-        end else if (send) begin
+            credit <= 9'd0;
+        end else if (send & ~abandon) begin
             credit <= credit_sum[8:0] - 9'd255;
-        end else if (have_word) begin
+        end else if (have_word & ~abandon) begin
             credit <= credit_sum[8:0];
         end else if (credit_sum >= 10'd255) begin
             credit <= 9'd255;
@@ -340,7 +382,9 @@ module car_gearbox (
             tx_valid    <= 1'b0;
             tx_sof      <= 1'b0;
         end else if (abandon) begin
-            head_ack    <= head_toggle;
+            if (!core_run) begin
+                head_ack <= head_toggle;
+            end
             hold_ack    <= hold_toggle;
             in_segment  <= 1'b0;
             spare_valid <= 1'b0;
@@ -391,8 +435,7 @@ module car_gearbox (
         end
     end
 
-    // time on air against the code when the header went out, which is the
-    // code the segment was sized for unless it changed in the last words
+    // time on air against the code that the segment was cut for
     always @(posedge clk_car or negedge rst_car_n) begin
         if (!rst_car_n) begin
             segment_code  <= 8'd0;
@@ -404,7 +447,7 @@ module car_gearbox (
             slack   <= 4'd0;
             overdue <= 1'b0;
         end else if (send_head) begin
-            segment_code  <= code;
+            segment_code  <= head_code;
             shadow_credit <= 9'd0;
             shadow_left   <= head_words;
             slack         <= 4'd0;

@@ -404,6 +404,12 @@ module lag_top #(
     wire [24:0]  tx_give_fields;
     wire [8:0]   tx_give_addr;
     wire [4:0]   tx_give_words;
+    wire [3:0]   tx_back_valid;
+    wire [99:0]  tx_back_fields;
+    wire [35:0]  tx_back_addr;
+    wire [19:0]  tx_back_words;
+    wire [3:0]   tx_back_take;
+    wire [3:0]   tx_back_drop;
     wire [3:0]   tx_rd_req;
     wire [35:0]  tx_rd_addr;
     wire [3:0]   tx_rd_grant;
@@ -505,6 +511,12 @@ module lag_top #(
         .give_fields   (tx_give_fields),
         .give_addr     (tx_give_addr),
         .give_words    (tx_give_words),
+        .back_valid    (tx_back_valid),
+        .back_fields   (tx_back_fields),
+        .back_addr     (tx_back_addr),
+        .back_words    (tx_back_words),
+        .back_take     (tx_back_take),
+        .back_drop     (tx_back_drop),
         .rd_req        (tx_rd_req),
         .rd_addr       (tx_rd_addr),
         .rd_grant      (tx_rd_grant),
@@ -533,6 +545,12 @@ module lag_top #(
                 .give_fields  (tx_give_fields),
                 .give_addr    (tx_give_addr),
                 .give_words   (tx_give_words),
+                .back_valid   (tx_back_valid[k]),
+                .back_fields  (tx_back_fields[25 * k +: 25]),
+                .back_addr    (tx_back_addr[9 * k +: 9]),
+                .back_words   (tx_back_words[5 * k +: 5]),
+                .back_take    (tx_back_take[k]),
+                .back_drop    (tx_back_drop[k]),
                 .rd_req       (tx_rd_req[k]),
                 .rd_addr      (tx_rd_addr[9 * k +: 9]),
                 .rd_grant     (tx_rd_grant[k]),

@@ -35,6 +35,14 @@ module link_sched (
     output wire [8:0]  give_addr,
     output wire [4:0]  give_words,
 
+    // segments given back by a carrier that fell before their header left
+    input  wire [3:0]  back_valid,
+    input  wire [99:0] back_fields,
+    input  wire [35:0] back_addr,
+    input  wire [19:0] back_words,
+    output wire [3:0]  back_take,
+    output wire [3:0]  back_drop,
+
     // store reads
     input  wire [3:0]  rd_req,
     input  wire [35:0] rd_addr,
@@ -306,13 +314,14 @@ module link_sched (
 
     // Opened 8 cycles before the sweep ends, so that a header already on
     // its way out when the window starts still carries RESTART. Cycles with
-    // every carrier below the minimum code are not counted, because no
-    // segment could carry the flag to the far end then.
+    // every carrier below the minimum code, or with the carrier sides in
+    // reset, are not counted, because no segment could carry the flag to
+    // the far end then.
     wire restart_clk;
 
     lag_clk_gate u_restart_gate (
         .clk         (clk),
-        .enable      (sweep_ending | (restart & |car_ok)),
+        .enable      (sweep_ending | (restart & car_up & |car_ok)),
         .test_enable (scan_en),
         .gclk        (restart_clk)
     );
@@ -351,6 +360,7 @@ module link_sched (
     wire [10:0] piece_len;
     wire [4:0]  piece_words;
     wire        do_cut;
+    wire        do_back;
 
     // no carrier takes a segment while another one is overdue
     always @(*) begin
@@ -372,10 +382,65 @@ module link_sched (
         end
     end
 
+    // A segment given back keeps its number. It may go only to another
+    // carrier that has taken no segment since it was cut, so that each
+    // carrier's numbers still rise, and that was given a segment within
+    // the last 60 clk_car cycles, so that it cannot have sent an idle
+    // header with a later number since (3.5). It must also be of the size
+    // that the carrier would cut. It goes before any new cut. One that no
+    // carrier can take any more is dropped, which releases its store words.
+    reg  [15:0] newer;
+    reg  [23:0] since_give;
+    reg  [3:0]  back_ok;
+    reg  [3:0]  back_passed;
+    reg  [1:0]  back_from;
+    reg         back_any;
+    reg  [7:0]  back_len;
+    reg  [7:0]  pick_size;
+    reg         back_fits;
+
+    always @(*) begin
+        pick_size = {size_words[5 * pick +: 5], 3'd0};
+        for (k = 0; k < 4; k = k + 1) begin
+            back_len       = back_fields[25 * k +: 8];
+            back_fits      = back_fields[25 * k + 11] ? (back_len <= pick_size) : (back_len == pick_size);
+            back_ok[k]     = back_valid[k] & (k[1:0] != pick) & ~newer[4 * k + pick] & ~back_valid[pick]
+                           & (since_give[6 * pick +: 6] < 6'd60) & back_fits;
+            back_passed[k] = back_valid[k] & ((newer[4 * k +: 4] | (4'd1 << k)) == 4'hf);
+        end
+        back_from = 2'd0;
+        back_any  = 1'b0;
+        for (k = 3; k >= 0; k = k - 1) begin
+            if (back_ok[k]) begin
+                back_from = k[1:0];
+                back_any  = 1'b1;
+            end
+        end
+    end
+
+    assign do_back   = pick_any & back_any;
+    assign back_take = {4{do_back}} & (4'd1 << back_from);
+    assign back_drop = (back_passed | (back_valid & seg_give)) & ~back_take;
+
+    // clk_car cycles since each carrier was last given a segment
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            since_give <= {4{6'd63}};
+        end else begin
+            for (k = 0; k < 4; k = k + 1) begin
+                if (seg_give[k]) begin
+                    since_give[6 * k +: 6] <= 6'd0;
+                end else if (phase_load & (since_give[6 * k +: 6] != 6'd63)) begin
+                    since_give[6 * k +: 6] <= since_give[6 * k +: 6] + 6'd1;
+                end
+            end
+        end
+    end
+
     // the frame being cut is taken off the descriptor FIFO into registers
     wire        load;
 
-    assign do_cut = pick_any & loaded;
+    assign do_cut = pick_any & loaded & ~back_any;
     assign load   = desc_valid & (~loaded | (do_cut & piece_last));
 
     assign pick_words  = size_words[5 * pick +: 5];
@@ -384,7 +449,7 @@ module link_sched (
     assign piece_len   = piece_last ? rest_q : pick_bytes;
     assign piece_words = piece_last ? rest_q[7:3] + {4'd0, (rest_q[2:0] != 3'd0)} : pick_words;
 
-    assign seg_give    = {4{do_cut}} & (4'd1 << pick);
+    assign seg_give    = {4{do_cut | do_back}} & (4'd1 << pick);
 
     // Overdue pause at the cut, checked in simulation: no carrier is given a
     // segment while another carrier's segment is overdue. The cut is not
@@ -398,9 +463,10 @@ module link_sched (
             end
         end
     end
-    assign give_fields = {seq, first_q, piece_last, kind_q, restart, piece_len[7:0]};
-    assign give_addr   = addr_q;
-    assign give_words  = piece_words;
+    assign give_fields = do_back ? back_fields[25 * back_from +: 25]
+                                 : {seq, first_q, piece_last, kind_q, restart, piece_len[7:0]};
+    assign give_addr   = do_back ? back_addr[9 * back_from +: 9] : addr_q;
+    assign give_words  = do_back ? back_words[5 * back_from +: 5] : piece_words;
     assign desc_pop    = load;
 
     wire cut_clk;
@@ -408,18 +474,30 @@ module link_sched (
 
     lag_clk_gate u_cut_gate (
         .clk         (clk),
-        .enable      (do_cut),
+        .enable      (do_cut | do_back),
         .test_enable (scan_en),
         .gclk        (cut_clk)
     );
 
+    // A carrier that takes a given-back segment may hold a number below
+    // others already given, so its own row is set whole.
     always @(posedge cut_clk or negedge rst_n) begin
         if (!rst_n) begin
             seq      <= 12'd0;
             cut_last <= 2'd3;
+            newer    <= 16'd0;
         end else begin
-            seq      <= seq + 12'd1;
+            if (do_cut) begin
+                seq <= seq + 12'd1;
+            end
             cut_last <= pick;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (k[1:0] == pick) begin
+                    newer[4 * k +: 4] <= do_back ? 4'hf : 4'h0;
+                end else begin
+                    newer[4 * k + pick] <= 1'b1;
+                end
+            end
         end
     end
 

@@ -137,7 +137,9 @@ module reseq (
     wire       mark_go;
     wire [3:0] active;
 
-    reg  [3:0] flag_seen;
+    reg  [7:0] window_lag;
+    reg  [3:0] lag_none;
+    reg  [3:0] lag_one;
     reg  [3:0] head_fresh;
     reg  [35:0] flag_wait;
     reg  [3:0] waiting;
@@ -166,18 +168,28 @@ module reseq (
 
     // A carrier brings its old segments, then the flagged ones of a restart
     // window, then plain ones again, and its deframer marks the first kept
-    // segment of each window. Once a carrier has shown a flagged or marked
-    // head in the hold, its plain heads are new numbering and are kept. A
-    // marked head starts a restart outside the hold, also when the window's
-    // flagged segments were all lost, and a further one inside it on a
-    // carrier that has shown its window; it counts in its first cycle
-    // alone, since the head itself sets flag_seen.
+    // segment of each window. window_lag counts, for each carrier, the
+    // restarts of this hold whose window mark it has not yet shown. Its
+    // heads are new numbering once it has shown them all, or when the head
+    // carries the last one's mark; the first part drops the others as old,
+    // flagged or not. A marked head starts a restart outside the hold, and
+    // a further one inside it on a carrier that has shown every window of
+    // the hold; it counts in its first cycle alone.
     wire [3:0] window_new;
+    wire [3:0] current;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            lag_none[k] = (window_lag[2*k +: 2] == 2'd0);
+            lag_one[k]  = (window_lag[2*k +: 2] == 2'd1);
+        end
+    end
 
     assign window_new   = head_valid & head_fresh & head_window;
-    assign old          = head_valid & ~head_restart & ~head_window & ~flag_seen & {4{hold_drop}};
+    assign current      = lag_none | (lag_one & head_window);
+    assign old          = head_valid & ~current & {4{hold_drop}};
     assign restart_seen = |(head_valid & head_restart & ~{4{hold}})
-                        | |(window_new & (~{4{hold}} | flag_seen));
+                        | |(window_new & (~{4{hold}} | lag_none));
     assign normal       = ~acquiring & ~restart_seen;
 
     // rule 1, drop
@@ -306,7 +318,7 @@ module reseq (
             stale_count  <= 17'd0;
             skip_pend    <= 1'b0;
             restart_pend <= 1'b0;
-            flag_seen    <= 4'd0;
+            window_lag   <= 8'd0;
             head_fresh   <= 4'd0;
             flag_wait    <= 36'd0;
         end else begin
@@ -355,14 +367,16 @@ module reseq (
                 end
             end
 
-            // carriers that have shown their window in this hold
+            // windows of this hold that each carrier has yet to show
             head_fresh <= head_load;
-            if (restart_seen) begin
-                flag_seen <= window_new;
-            end else if (~hold) begin
-                flag_seen <= 4'd0;
-            end else begin
-                flag_seen <= flag_seen | (head_valid & (head_restart | head_window));
+            for (k = 0; k < 4; k = k + 1) begin
+                if (restart_seen & ~hold) begin
+                    window_lag[2*k +: 2] <= (window_new[k] | (head_valid[k] & head_restart[k])) ? 2'd0 : 2'd1;
+                end else if (restart_seen & ~window_new[k] & (window_lag[2*k +: 2] != 2'd3)) begin
+                    window_lag[2*k +: 2] <= window_lag[2*k +: 2] + 2'd1;
+                end else if (~restart_seen & window_new[k] & ~lag_none[k]) begin
+                    window_lag[2*k +: 2] <= window_lag[2*k +: 2] - 2'd1;
+                end
             end
 
             // Flagged segments kept in the buffer and not yet loaded as
