@@ -17,6 +17,7 @@ foreach {name value} $::env(CLOCK_LIMITS) {
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/one_corner.tcl
+source $::env(FLOW_DIR)/clock_domain.tcl
 read_corner_views $corner
 
 set stage_dir $::env(STAGE_DIR)
@@ -126,7 +127,7 @@ foreach pin $clock_pins {
     set tree_of($full_name) $tree
     if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend srams [list $full_name $value]
-    } elseif {[string match "u_clkgen.div_*" [[$iterm getInst] getName]]} {
+    } elseif {[divided_root [[$iterm getInst] getName]]} {
         lappend generator [list $full_name $value]
     } elseif {$tree ne "none"} {
         lappend arrivals($tree) $value
@@ -164,8 +165,9 @@ puts $report ""
 
 # A domain holds every register and SRAM clock pin of its clock: in func
 # the core tree with the SRAMs, the cfg tree and the car tree; in shift all
-# of them, on scan_clk. The divider registers are the roots of the divided
-# clocks and are counted in their insertion delay, not as sinks.
+# of them, on scan_clk. The registers of the divided clocks (div_cfg and
+# div_car) are their roots and are counted in their insertion delay, not as
+# sinks. The divider's count is a core sink.
 if {$mode eq "func"} {
     set domains [dict create clk_core {core} clk_cfg {cfg} clk_car {car}]
 } else {

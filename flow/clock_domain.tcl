@@ -38,3 +38,9 @@ proc clock_domain {net} {
     set ::domain_of_net($net) $domain
     return $domain
 }
+
+# The registers that make the divided clocks are their roots, not sinks of
+# the core tree.
+proc divided_root {inst_name} {
+    return [regexp {^u_clkgen\.div_(cfg|car)\M} $inst_name]
+}

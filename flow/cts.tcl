@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_domain.tcl
 load_stage $::env(STAGE_IN) 0
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
@@ -47,8 +48,9 @@ set car_root_net  [output_net u_clkgen.u_car_mux.u_mux X]
 # Early sinks
 # ---------------------------------------------------------------------------
 
-# The divider and the scan delay stay on the core mux output. Balanced with
-# the core registers they would add a whole core tree to the divided clocks.
+# The divided clock registers and the scan delay stay on the core mux output.
+# Balanced with the core registers they would add a whole core tree to the
+# divided clocks. The divider's count is an ordinary core register.
 # The SRAM clock pins are hung on the tree later, a little early.
 set divider_pins {}
 set sram_pins {}
@@ -57,7 +59,7 @@ foreach iterm [$core_root_net getITerms] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
         lappend sram_pins [list $name [[$iterm getMTerm] getName]]
-    } elseif {[string match "u_clkgen.div_*" $name] || $name eq "u_clkgen.u_scan_dly.u_dly"} {
+    } elseif {[divided_root $name] || $name eq "u_clkgen.u_scan_dly.u_dly"} {
         lappend divider_pins [list $name [[$iterm getMTerm] getName]]
     } else {
         continue
@@ -187,8 +189,6 @@ estimate_parasitics -placement
 # from the functional clock in each pin's list. For shift mode a scan clock
 # is named with the tree (core, cfg or car) that the pin's clock net leads
 # back to.
-source $::env(FLOW_DIR)/clock_domain.tcl
-
 proc register_arrivals {clock_name {tree ""}} {
     set arrivals {}
     foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
@@ -197,7 +197,7 @@ proc register_arrivals {clock_name {tree ""}} {
             lappend names [get_name $clock]
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock] || [string match "u_clkgen.div_*" [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] || [divided_root [$inst getName]]} {
             continue
         }
         if {$tree eq ""} {
