@@ -101,7 +101,7 @@ $(eval $(call settings_rule,final,$(FINAL_VARS)))
 FORCE:
 
 COMMON          := flow/common.tcl flow/rc.tcl flow/lef_cuts.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt
-PD_COMMON       := flow/corners.tcl flow/rc.tcl flow/lef_cuts.tcl $(TIMING_HOOK) flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
+PD_COMMON       := flow/corners.tcl flow/clock_domain.tcl flow/rc.tcl flow/lef_cuts.tcl $(TIMING_HOOK) flow/one_corner.tcl $(FLOW_SDC) $(SETTINGS)/layout.txt $(SETTINGS)/pd.txt
 
 .PHONY: gearbox-proof help synth floorplan pdn place_global place picture ci-flow equivalence gating-equivalence \
         check-floorplan check-floorplan-selftest ci model clean-flow \
@@ -153,7 +153,8 @@ help:
 	@echo "make check-spares              spare cells of the final layout by kind and reach"
 	@echo "make check-spares-selftest     the spare check on a DEF with spares taken out"
 	@echo "make spare-picture             picture of the spare clusters as doc/layout_spares.png"
-	@echo "make restart-rows              the extra bench's restart runs with sign-off's bench"
+	@echo "make restart-rows              the extra bench's runs with sign-off's bench check"
+	@echo "make gate-runs                 the extra bench's runs on the routed netlist"
 	@echo "make register-table            register groups by load enable, duty at the workload and idle"
 	@echo "make clean-flow                remove the layout build"
 
@@ -383,29 +384,22 @@ SIGNOFF_ARGS    ?=
 # The project's own checks, each of which fails make signoff on a miss
 SIGNOFF_OWN_CHECKS ?= check-clocks clock-table scan-shift xcheck crossing-list liberty-check check-spares
 
-# Everything from synthesis on is rebuilt, release 3.0 and then the ECO on
-# its routed database, and the sign-off command runs on both. The project's
-# own checks run on the ECO's layout, which is the release handed on. The
-# Liberty views are built before each run, which compares them with the
-# committed copies, from the flow's one extraction of the routed DEF;
-# sign-off extracts the same DEF once more in its run, and the two must give
-# the same SPEF.
+# Everything from synthesis on is rebuilt, and the sign-off command and the
+# project's own checks run on the routed layout, with the extra bench on its
+# netlist. The Liberty views are built before the run, which compares them
+# with the committed copies, from the flow's one extraction of the routed
+# DEF; sign-off extracts the same DEF once more in its run, and the two must
+# give the same SPEF.
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(ECO3)
 	$(MAKE) $(FINAL_GDS) $(FINAL_REPORT) $(PARASITICS) $(ROUTED_IMAGE)
 	rm -rf build/views
 	$(MAKE) liberty LIBERTY_SPEF_DIR=$(PARASITICS_DIR)
 	status=0; signoff run signoff/lag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	echo "== parasitics-same"; $(MAKE) --no-print-directory parasitics-same || { status=1; echo "FAIL parasitics-same"; }; \
-	$(MAKE) --no-print-directory eco3 $(ECO3_REPORT) $(ECO3_SPEF) || exit 1; \
-	$(MAKE) --no-print-directory liberty $(ECO3_VIEW_VARS) || exit 1; \
-	signoff run signoff/lag_eco3.toml -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	echo "== parasitics-same (ECO 3)"; $(MAKE) --no-print-directory parasitics-same \
-	    PARASITICS_DIR=$(ECO3_PARASITICS) PARASITICS_OTHER=$(ECO3_SIGNOFF_OUT)/parasitics || \
-	    { status=1; echo "FAIL parasitics-same (ECO 3)"; }; \
-	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS) gate-runs,echo "== $(check)"; \
+	    $(MAKE) --no-print-directory $(check) || { status=1; echo "FAIL $(check)"; };) \
 	exit $$status
 
 # The flow's SPEF of each corner against sign-off's of the same DEF, all but
@@ -595,4 +589,4 @@ xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 include flow/liberty.mk flow/views.mk flow/crossings.mk flow/clocks.mk flow/cells.mk flow/spares.mk \
-        flow/floor_table.mk flow/restart_rows.mk flow/power.mk flow/eco3.mk
+        flow/floor_table.mk flow/restart_rows.mk flow/power.mk flow/gate_runs.mk

@@ -1,30 +1,38 @@
 # ===========================================================================
-# restart_rows.mk - the restart runs of the extra bench
+# restart_rows.mk - the extra bench with the bench check
 # ===========================================================================
 
-# Sign-off's bench check runs the twelve runs of design.json only. The runs
-# of the restart hold (design review rows 19, 20 and 24, three restarts and
-# old segments) stand in the configuration's extra bench, and run here with
-# the same bench check, from a design description that holds them alone.
+# Sign-off's bench check runs the twelve runs of design.json only. The
+# runs of the configuration's extra bench run here with the same bench
+# check, twelve at a time, from design descriptions that hold them alone.
 RESTART_ROWS_DIR := build/restart_rows
 
-.PHONY: restart-rows
+.PHONY: restart-rows restart-rows-group
 
 restart-rows: design.json signoff/lag.toml flow/bench_design.py
 	rm -rf $(RESTART_ROWS_DIR) && mkdir -p $(RESTART_ROWS_DIR)
-	python3 flow/bench_design.py --design design.json --config signoff/lag.toml \
-	    > $(RESTART_ROWS_DIR)/design.json
+	groups=$$(python3 flow/bench_design.py --design design.json --config signoff/lag.toml --groups) || exit 1; \
+	status=0; group=0; while [ $$group -lt $$groups ]; do \
+	    $(MAKE) --no-print-directory restart-rows-group GROUP=$$group || status=1; \
+	    group=$$((group + 1)); \
+	done; exit $$status
+
+restart-rows-group:
+	mkdir -p $(RESTART_ROWS_DIR)/$(GROUP)
+	python3 flow/bench_design.py --design design.json --config signoff/lag.toml --group $(GROUP) \
+	    > $(RESTART_ROWS_DIR)/$(GROUP)/design.json
 	printf '%s\n' \
 	    "# ===========================================================================" \
 	    "# restart_rows.toml - restart runs of the extra bench" \
 	    "# ===========================================================================" \
 	    "" \
 	    'include = "signoff/lag.limits.toml"' \
-	    'design  = "$(RESTART_ROWS_DIR)/design.json"' \
+	    'design  = "$(RESTART_ROWS_DIR)/$(GROUP)/design.json"' \
 	    "" \
 	    "[[macro]]" \
 	    'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' \
 	    "" \
 	    "[[macro]]" \
-	    'name = "RM_IHPSG13_2P_512x32_c2_bm_bist"' > $(RESTART_ROWS_DIR)/restart_rows.toml
-	signoff run $(RESTART_ROWS_DIR)/restart_rows.toml --only design,bench -j 5 --out $(RESTART_ROWS_DIR)/run
+	    'name = "RM_IHPSG13_2P_512x32_c2_bm_bist"' > $(RESTART_ROWS_DIR)/$(GROUP)/restart_rows.toml
+	signoff run $(RESTART_ROWS_DIR)/$(GROUP)/restart_rows.toml --only design,bench -j 5 \
+	    --out $(RESTART_ROWS_DIR)/$(GROUP)/run
