@@ -705,10 +705,39 @@ it changes the following.
   layout (the capture of ``TIMEOUT`` into the resequencer now passes its
   hold enable).
 - **Layout.** Outline, pins, macros, grid and every start cell's place are
-  those of release 3.0; the GDS, netlists, SPEF and Liberty views are
-  new (``views/eco3``), and the LEF's pins are unchanged.
+  those of release 3.0; the GDS, netlists, SPEF and Liberty views were
+  new, and the LEF's pins unchanged.
 
-17. Open items
+17. Release 4.0
+===============
+
+Release 4.0 is a new layout of release 3.1's function, whose restart hold
+is now in the RTL, with seven faults at the ports mended (specification,
+sections 3.3 to 3.6, 4.1 and 4.5). For the chip it changes the following.
+
+- **Function.** Seen at the carrier ports: the first word after a core or
+  car reset waits for its credit, so no carrier sends more than C words in
+  255 clk_car cycles across a reset; a code fall between a segment's cut
+  and its header starts the overdue pause; at a fall to code 0 the segment
+  already numbered for that carrier and not yet begun is sent by another
+  carrier, so at full load a fall costs one number; and the sender's restart window runs
+  only while the carrier sides are out of reset, also with codes from
+  ``OVERRIDEk``. Seen at the receiver: repeated idle keep-alives take no
+  buffer space, so a drop to code 1 at 6 us of skew loses nothing with
+  install frames; a second far-end restart inside an m_axis stall is
+  counted once and invalidates the RX context table once; and two far-end
+  restarts closer together than the carriers' skew count two restarts.
+- **Registers and ports.** Unchanged. The register map, reset values and
+  port list are those of release 3.0.
+- **Clocks.** The divider's phase count (``u_clkgen.div_count``) is an
+  ordinary sink of the balanced core tree; only ``div_cfg`` and
+  ``div_car``, the roots of the divided clocks, are clocked early. The
+  clock tables of section 2 and the crossing list of section 6 are renewed.
+- **Layout.** The outline, pins, macro places and grid are those of
+  release 2.0. Cells, routing and every view (GDS, LEF, Liberty, netlists,
+  SPEF) are new.
+
+18. Open items
 ==============
 
 The items below stay open; the README lists them with their figures too.
@@ -717,12 +746,11 @@ The items below stay open; the README lists them with their figures too.
   carrier costs one sequence number, counted in ``RX_SKIPPED`` (section 8.4
   of the specification). Whether that is acceptable is for the chip's
   requirements.
-- Four restart-hold cases remain (specification, section 4.5): an old
+- Three restart-hold cases remain (specification, section 4.5): an old
   segment that reaches its head after the hold's first part, behind a
   release held by m_axis for longer than ``TIMEOUT``, is released into the
-  new numbering; two far-end restarts closer together than the carriers'
-  skew count three restarts; and a second restart whose window reaches
-  only carriers that carried none of the first, or a carrier that is down
-  from inside one window to inside the next, is not detected.
+  new numbering; and a second restart whose window reaches only carriers
+  that have not shown the first, or a carrier that is down from inside one
+  window to inside the next, is not detected.
 - The register and carrier ports' timing against the forwarded clocks is not
   in the Liberty views and must be added by the chip (section 11).

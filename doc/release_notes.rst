@@ -1,19 +1,134 @@
 .. ===========================================================================
-.. release_notes.rst - releases 1.0 to 3.0 of the block
+.. release_notes.rst - releases 1.0 to 3.1 of the block
 .. ===========================================================================
 
 =====================================
-Release notes, releases 1.0 to 3.0
+Release notes, releases 1.0 to 3.1
 =====================================
 
 Sections 1 and 2 are the status and open items of the block as the README
-gave them at release 3.0, and sections 3 and 4 those of release 2.1,
-unchanged but for the numbers of these sections. The make targets and records that they name belong to the
+gave them at release 3.1, sections 3 and 4 those of release 3.0, and
+sections 5 and 6 those of release 2.1, unchanged but for the numbers of
+these sections. The make targets and records that they name belong to the
 commit of each release, and a release is rebuilt from its own commit
-(``git checkout 288a840`` and ``make signoff`` for release 3.0, ``git
-checkout 86ef0ec`` for release 2.1).
+(``git checkout 21e28f0`` and ``make signoff`` for release 3.1, ``git
+checkout 288a840`` for release 3.0, ``git checkout 86ef0ec`` for release
+2.1). Release 3.1 was never signed off.
 
-1. Status at release 3.0
+1. Status at release 3.1
+========================
+
+Release 3.1 is release 3.0 with the restart hold mended (specification,
+section 4.5; interface document, section 2) by a functional ECO on release
+3.0's routed database: a second far-end restart, also inside a long
+``m_axis`` stall, is detected and invalidates the RX context table; a cfg
+reset during a hold no longer ends it early; a restart seen late loses no
+segment of the new numbering; no number is skipped in the cycle that
+drops a head; and flagged segments queued behind a stalled release keep
+the hold. ``rtl/`` and ``tb/`` hold release 3.0 as locked; the change is
+``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``, and ``make`` rebuilds
+release 3.0 and then the ECO on it (``flow/eco3.mk``, record
+``runs/eco3.rst``). Release 3.0 is described in the release notes
+(``doc/release_notes.rst``, sections 3 and 4) and is rebuilt from commit
+288a840.
+
+Release 3.1 is **not yet signed off**: the release run, ``make signoff``
+from a clean checkout of the final commit with the views and ``signoff run
+signoff/lag_eco3.toml --release`` after it, has not been made. In the
+build folder, sign-off of the ECO's layout (run E4, commit 24862aa) gave
+31 passed and failed only ``record``, which had no row for the new
+configuration yet; every check of the project passed on that layout, and
+its views and their checks passed. A run with the full testbench patch and
+``--record``, which writes that row, was started in a clean clone of
+commit 7b00c90 and did not finish within the session; ``runs/signoff.csv``
+has no ``lag_eco3`` row yet (``tb/pending``, ``lag_eco3:record``). Release
+3.0 (commit 288a840, run Z6) is signed off.
+
+The targets of the specification are compared below with the measured
+results of run E4, the ECO's layout, in the build folder at commit
+24862aa, unless the row names another run. The clock figures are
+those of ``make check-clocks`` on the flow's extraction, which equals
+sign-off's.
+
+===================================  ==========================  ========================  ============================
+Target                               Specification               Measured                  Run, sinks counted
+===================================  ==========================  ========================  ============================
+Throughput, TX and RX                128 bits per clk_car cycle  128 and 128               run E4
+Throughput, 24 and 48-byte windows   128 bits per clk_car cycle  128 and 128 at both       CI at 75bdc88 (release 3.0)
+TX lookup, beat 2 to first word      at most 7 core cycles       6                         transmit unit bench, 1f6b172;
+                                                                                           unchanged by the ECO
+Cells as placed                      about 31,000                35,768 with 2,118         run E4 (26,254 synthesized)
+                                                                 spares and ties
+Utilization at floorplan             52%, outline fixed          50.8% (outline kept)      run Z6 (release 3.0)
+Setup slack, both modes and corners  at least 0                  +0.212 ns                 run E4
+Hold slack, both modes and corners   at least 0                  +0.043 ns                 run E4
+Clock gating checks                  at least 0                  met                       run E4, sign-off slack
+Insertion delay, slow corner         at most 2.7 ns              2.468 ns                  run E4, every register and
+                                                                                           SRAM clock pin
+Skew within a domain                 at most 0.6 ns              0.378 ns (clk_core,       run E4, every register and
+                                                                 slow corner; 0.414 ns     SRAM clock pin of the
+                                                                 scan_clk)                 domain, both modes
+SRAM clock lead on the core median   at most 0.33 ns             0.170 to 0.236 ns         run E4
+Skew, clk_core to divided clocks     at most 0.6 ns              0.347 ns                  run E4, the two registers of
+                                                                                           each crossing path
+Forwarded clocks to their registers  at most 0.6 ns              0.219 ns                  run E4, the port registers
+                                                                                           of each forwarded clock
+Static IR drop per rail              at most 3%                  0.045%                    run E4
+DRC and LVS                          clean                       0 markers, clean          run E4
+Power at the workload                at most 57.2 mW (10%        43.4 mW                   run E4
+                                     below release 2.1)
+Spare cells, count and reach         section 7.1, 450 um         all 12 kinds, 385 um      run E4, every standard cell
+                                                                 (164 in use)
+Restart hold, rows 36, 38, 42, 43    outcome of the              passes; 5 of 6 runs fail  runs of eco3_tb.patch at RTL
+and the queued segment               specification               on release 3.0            (7b00c90, scratch copies)
+                                                                                           and on E4's netlist (make
+                                                                                           eco3-gate-runs, 7128bb5)
+Mutants caught, all and control      26 of 30, 14 of 20          26 of 30, 18 of 20        run E4
+Gate-level simulation                every run passes            24 of 24 items, and 13    run E4; make eco3-gate-runs
+                                                                 of 13 extra runs          on E4's netlist at 7128bb5
+Liberty views against flat timing    within 20 ps                within 5.8 ps             run E4, liberty-check
+E loop of head select and E advance  positive slack              +1.541 ns (2.102 before)  run E4, flow extraction
+===================================  ==========================  ========================  ============================
+
+2. Open items at release 3.1
+============================
+
+The items below are open. None fails a check of sign-off or of ``make
+signoff``. Those that miss a target, or stand apart from it, are listed in
+``tb/pending`` with their figures, under keys of the project's own.
+
+- **Release run.** ``make signoff`` from a clean checkout of the final
+  commit, with the views and ``signoff run signoff/lag_eco3.toml
+  --release`` after it, has not been run for release 3.1; the figures
+  below come from runs in one build folder.
+- **Restart hold** (``restart_hold_limits``). Four cases remain after
+  release 3.1 (specification, section 4.5; design review, rows 57 to 59):
+  an old segment reaching its head after the hold's first part behind a
+  release held by ``m_axis``, two far-end restarts closer than the
+  carriers' skew, a second window that reaches only carriers without the
+  first or a carrier down from one window into the next, and a settings
+  write just before a hold.
+- **Surviving mutants.** Two new survivors of the patched RTL's draw,
+  within the bars, want better tests: 27 (carrier 0's window mark stuck at
+  0 in the detection) and 99 (a deframer's ``mark_due`` loaded in every
+  cycle); ``runs/eco3.rst``, section 7.
+- **Protocol model.** ``make -C model order`` fails on
+  ``messages_second_order``, the open restart-hold case of a carrier
+  without the first window, a listed miss (model results, section 8.3).
+- **Restart runs outside the bench check** (``bench_run_limit``).
+  Sign-off's bench takes at most twelve runs, so the twelve restart runs
+  are an extra bench that coverage and mutants count; ``make
+  eco3-gate-runs`` runs them on the ECO's final netlist in ``make
+  signoff``, and ``make restart-rows`` runs release 3.0's five in CI.
+- **Utilization** (``utilization_floorplan``) and **hold cells**
+  (``hold_cells``) stand as in release 3.0 (release notes, section 4).
+- **Window count** (``window_count_wrap``), **code-drop residual**
+  (``code_drop_8us``), **equivalence at a 24-byte window**
+  (``equivalence_24``) and the **divider registers**
+  (``skew_divider_roots``) stand as in release 2.1 (release notes,
+  section 6).
+
+3. Status at release 3.0
 ========================
 
 The block is **signed off** at release 3.0, commit 288a840. ``make
@@ -85,7 +200,7 @@ Gate-level simulation                every run passes            24 of 24 items 
 Liberty views against flat timing    within 20 ps                within 5.8 ps             run Z6, liberty-check
 ===================================  ==========================  ========================  ============================
 
-2. Open items at release 3.0
+4. Open items at release 3.0
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -113,9 +228,9 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   (``window_count_wrap``), **code-drop residual** (``code_drop_8us``),
   **equivalence at a 24-byte window** (``equivalence_24``) and the
   **divider registers** (``skew_divider_roots``) stand as in release 2.1
-  (section 4).
+  (section 6).
 
-3. Status at release 2.1
+5. Status at release 2.1
 ========================
 
 The block is **signed off** at release 2.1, commit 86ef0ec. ``make
@@ -306,7 +421,7 @@ In release 1.0 the same clock check, counting the SRAM clock pins, reads
 1.503 ns of skew (0.311 ns for the registers alone) and 2.524 ns of
 insertion delay (run J).
 
-4. Open items at release 2.1
+6. Open items at release 2.1
 ============================
 
 

@@ -288,18 +288,22 @@ and no idle header has promised a later one (2.6):
 - the segment has the length that the carrier would cut, or is the last of
   its frame and no longer.
 
-A given-back segment that no carrier can take any more, because every other
-carrier has taken a later segment, is dropped and its store words are
-released. At full load the segment is normally taken within one segment
-time. At light load, where carriers send idle headers, it is dropped.
+A given-back segment that no carrier can take any more, because each other
+carrier has taken a later segment or has gone 60 clk_car cycles without
+one, is dropped and its store words are released, so it is held for at
+most about 60 clk_car cycles. At full load and codes above 13 it is
+normally taken within one segment time. At light load, where carriers send
+idle headers, and at lower codes it is dropped. A segment is given back
+once at most: if the carrier that took it also falls before its header
+leaves, it is dropped.
 
 3.4 Pacing and code changes
 ---------------------------
 
 Each gearbox adds C_k to a credit accumulator every clk_car cycle and may send
 a word when the credit is at least 255, which it then spends. Credit is held
-at 255 while there is nothing to send, starts at 0 when the car or core
-domain leaves reset, and is kept through an abandon. A carrier with code C
+at 255 while there is nothing to send, starts at 0 when the car domain
+leaves reset, and is kept through a core reset and an abandon. A carrier with code C
 therefore sends at most C words in every 255 clk_car cycles, and one word
 every cycle at 255.
 
@@ -481,8 +485,12 @@ restarts detected in the current hold whose window mark that carrier has
 not yet shown. A restart detected outside the hold sets it to 0 on the
 carriers whose heads started it and to 1 on the others. A further restart
 adds 1, up to 3, on every carrier but the one whose mark started it, and a
-fresh marked head takes 1 off a count above 0. The marks and the count are
-used as follows.
+fresh marked head takes 1 off a count above 0. When the first part ends,
+the count of a carrier that has nothing queued, arriving or under release
+is cleared, because such a carrier was down through the window and brings
+no mark for it. A carrier that falls four windows behind in one hold takes
+its fourth mark for a further restart. The marks and the count are used as
+follows.
 
 - A fresh head with a window mark starts a restart outside the hold, as a
   head with RESTART does, also when it has no RESTART itself: a window
@@ -1023,8 +1031,8 @@ overdue pause (3.4), but segments that the other carriers had started before
 the pause run to their end, and after the stretched segment ends they run
 ahead by the skew again. Their lead is then the skew plus two segment times
 plus 8 clk_car cycles, about 521 words at 8 us of skew and full load. A
-stretch adds one stored idle segment on each other carrier, since repeated
-keep-alives are not stored (4.1), and a drop to 0 abandons the segment
+stretch adds one or two stored idle segments on each other carrier, since
+repeated keep-alives are not stored (4.1), and a drop to 0 abandons the segment
 (3.4), whose number is then lost at any skew. At 8 us of skew and full load, a drop
 of the late carrier's code in mid-segment therefore costs at most one number,
 that of the late segment. It is lost at every drop to 0, and at a drop to a

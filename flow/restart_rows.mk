@@ -4,7 +4,8 @@
 
 # Sign-off's bench check runs the twelve runs of design.json only. The
 # runs of the configuration's extra bench run here with the same bench
-# check, twelve at a time, from design descriptions that hold them alone.
+# check, twelve at a time side by side, from design descriptions that hold
+# them alone.
 RESTART_ROWS_DIR := build/restart_rows
 
 .PHONY: restart-rows restart-rows-group
@@ -12,10 +13,12 @@ RESTART_ROWS_DIR := build/restart_rows
 restart-rows: design.json signoff/lag.toml flow/bench_design.py
 	rm -rf $(RESTART_ROWS_DIR) && mkdir -p $(RESTART_ROWS_DIR)
 	groups=$$(python3 flow/bench_design.py --design design.json --config signoff/lag.toml --groups) || exit 1; \
-	status=0; group=0; while [ $$group -lt $$groups ]; do \
-	    $(MAKE) --no-print-directory restart-rows-group GROUP=$$group || status=1; \
-	    group=$$((group + 1)); \
-	done; exit $$status
+	pids=""; group=0; while [ $$group -lt $$groups ]; do \
+	    $(MAKE) --no-print-directory restart-rows-group GROUP=$$group > $(RESTART_ROWS_DIR)/group$$group.log 2>&1 & \
+	    pids="$$pids $$!"; group=$$((group + 1)); \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(RESTART_ROWS_DIR)/group*.log; exit $$status
 
 restart-rows-group:
 	mkdir -p $(RESTART_ROWS_DIR)/$(GROUP)

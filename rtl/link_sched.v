@@ -388,9 +388,12 @@ module link_sched (
     // the last 60 clk_car cycles, so that it cannot have sent an idle
     // header with a later number since (3.5). It must also be of the size
     // that the carrier would cut. It goes before any new cut. One that no
-    // carrier can take any more is dropped, which releases its store words.
+    // carrier can take any more, since each has taken a later segment or
+    // gone 60 cycles without one, is dropped, which releases its store
+    // words within about 60 clk_car cycles.
     reg  [15:0] newer;
     reg  [23:0] since_give;
+    reg  [3:0]  stale_give;
     reg  [3:0]  back_ok;
     reg  [3:0]  back_passed;
     reg  [1:0]  back_from;
@@ -402,11 +405,14 @@ module link_sched (
     always @(*) begin
         pick_size = {size_words[5 * pick +: 5], 3'd0};
         for (k = 0; k < 4; k = k + 1) begin
+            stale_give[k] = (since_give[6 * k +: 6] >= 6'd60);
+        end
+        for (k = 0; k < 4; k = k + 1) begin
             back_len       = back_fields[25 * k +: 8];
             back_fits      = back_fields[25 * k + 11] ? (back_len <= pick_size) : (back_len == pick_size);
             back_ok[k]     = back_valid[k] & (k[1:0] != pick) & ~newer[4 * k + pick] & ~back_valid[pick]
-                           & (since_give[6 * pick +: 6] < 6'd60) & back_fits;
-            back_passed[k] = back_valid[k] & ((newer[4 * k +: 4] | (4'd1 << k)) == 4'hf);
+                           & ~stale_give[pick] & back_fits;
+            back_passed[k] = back_valid[k] & ((newer[4 * k +: 4] | stale_give | (4'd1 << k)) == 4'hf);
         end
         back_from = 2'd0;
         back_any  = 1'b0;

@@ -177,6 +177,8 @@ module reseq (
     // the hold; it counts in its first cycle alone.
     wire [3:0] window_new;
     wire [3:0] current;
+    wire       first_part_end;
+    wire [3:0] stream_idle;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
@@ -184,6 +186,12 @@ module reseq (
             lag_one[k]  = (window_lag[2*k +: 2] == 2'd1);
         end
     end
+
+    // A carrier that brings nothing when the first part ends was down
+    // through the window, so its count is cleared, or its later windows
+    // would all be dropped as old.
+    assign first_part_end = hold & (hold_part == 2'd0) & |active & (hold_count + 16'd1 >= timeout) & ~restart_seen;
+    assign stream_idle    = ~queued & ~head_valid & ~seg_open & ~({4{rel_busy}} & (4'd1 << rel_sel));
 
     assign window_new   = head_valid & head_fresh & head_window;
     assign current      = lag_none | (lag_one & head_window);
@@ -376,6 +384,8 @@ module reseq (
                     window_lag[2*k +: 2] <= window_lag[2*k +: 2] + 2'd1;
                 end else if (~restart_seen & window_new[k] & ~lag_none[k]) begin
                     window_lag[2*k +: 2] <= window_lag[2*k +: 2] - 2'd1;
+                end else if (first_part_end & stream_idle[k]) begin
+                    window_lag[2*k +: 2] <= 2'd0;
                 end
             end
 
