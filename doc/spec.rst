@@ -1044,9 +1044,10 @@ by a drop to 0 is also counted in ``RX_BAD``. The frame that held the number
 is lost, or ends early with ``tlast`` if an earlier segment of it was
 released. Every other frame is delivered whole and in order, and none twice.
 Without a code drop the block holds 8 us of skew at full load without loss.
-Through a code drop the pause alone would hold 6.9 us, but the stored idle
-segments lower that figure: a drop to code 1 cost one number at 6.9 us and
-none at 6 us.
+Through a code drop the pause alone would hold 6.9 us. A drop to code 1
+lost no number at 6 us of skew with install frames (three drops, testbench
+run ``code_drop_install``) and none at 8 us with 81-byte frames (one drop,
+run ``load``).
 
 8.5 Timeout
 -----------

@@ -19,8 +19,9 @@ gds   = "build/lag/final/lag_top.gds"
 # coverage and mutants count: the restart hold's faults (design review rows
 # 19, 20 and 24), three restarts, old segments in the hold's first part,
 # rows 36, 38, 42 and 43, the flagged segment queued behind a stalled
-# release (data and idle), the flagged segment abandoned at code 0, and the
-# headers with a sound check and a length over 128.
+# release (data and idle), the flagged segment abandoned at code 0, the
+# headers with a sound check and a length over 128, and the port defects
+# of release 3.1.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["tb/lag_tb_pkg.sv", "tb/lag_tb.sv"]
@@ -29,7 +30,7 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
             "+test=restart_again", "+test=restart_old",
             "+test=restart_second", "+test=restart_cfg_reset", "+test=restart_late", "+test=skip_in_drop",
             "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon",
-            "+test=deframer_length"]
+            "+test=deframer_length", "+test=code_drop_install"]
 
 # ---------------------------------------------------------------------------
 # Views

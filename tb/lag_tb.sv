@@ -2109,6 +2109,7 @@ module lag_tb;
             "resets":   test_resets();
             "load":     test_load();
             "skew":     test_skew();
+            "code_drop_install": test_code_drop_install();
             "codes":    test_codes();
             "restart":  test_restart();
             "restart_floor": test_restart_floor();

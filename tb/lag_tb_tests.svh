@@ -603,6 +603,69 @@
     endtask
 
     // =======================================================================
+    // Code drop at 6 us of skew with install frames
+    // =======================================================================
+
+    // Every frame is a new flow, and goes out as one 66-byte install segment.
+    // Car0 is 180 clk_car cycles late. Its code falls to 1 on the edge after
+    // one of its headers and returns to 255 when that segment ends, about
+    // 2,810 cycles later. None of the three drops may cost a number.
+    task automatic test_code_drop_install();
+        logic [31:0] skipped [2];
+        logic [31:0] dropped [2];
+        segment_item segment;
+        longint      start;
+        longint      stretch;
+
+        set_delays(180, 0, 0, 0);
+        write_setting(REG_MIN_CODE, 1);
+        write_setting(REG_REFRESH, 0);
+        source_auto       = 1;
+        source_unique     = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(4 * timeout_effective() + 4000);
+
+        for (int drop = 0; drop < 3; drop++) begin
+            snapshot();
+            read_register(REG_RX_SKIPPED, skipped[0]);
+            read_register(REG_RX_DROPPED, dropped[0]);
+
+            // code 1 from the edge after a header
+            wait_core(random_below(400));
+            start = car_cycle;
+            do
+                wait_car(1);
+            while ((tx_segment[0] == null || tx_segment[0].payload.size() > 0) && car_cycle - start < 1000);
+            segment = tx_segment[0];
+            if (segment == null || segment.payload.size() > 0 || segment.kind != KIND_INSTALL || segment.length != 66) begin
+                fail("install drop: no 66-byte install segment on car0 to drop the code in");
+                break;
+            end
+            set_cap(0, 1);
+            start = car_cycle;
+            while (tx_segment[0] == segment && car_cycle - start < 20000)
+                wait_car(1);
+            cap[0] = 8'd255;
+            stretch = car_cycle - start;
+            wait_core(4000);
+
+            snapshot();
+            read_register(REG_RX_SKIPPED, skipped[1]);
+            read_register(REG_RX_DROPPED, dropped[1]);
+            $display("install drop %0d: segment %0d at code 1 for %0d clk_car cycles, RX_SKIPPED +%0d, RX_DROPPED +%0d",
+                     drop, segment.seq, stretch, skipped[1] - skipped[0], dropped[1] - dropped[0]);
+            if (skipped[1] != skipped[0] || dropped[1] != dropped[0])
+                fail($sformatf("install drop %0d: number %0d lost at a drop to code 1 on the carrier 6 us late (RX_SKIPPED +%0d, RX_DROPPED +%0d), where the reorder budget of specification 8.4 allows none",
+                               drop, segment.seq, skipped[1] - skipped[0], dropped[1] - dropped[0]));
+        end
+
+        drain(60000);
+        report_frames("install drop");
+        check_counters_clean(0);
+    endtask
+
+    // =======================================================================
     // Skew with maximum-length segments
     // =======================================================================
 
