@@ -30,7 +30,9 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
             "+test=restart_again", "+test=restart_old",
             "+test=restart_second", "+test=restart_cfg_reset", "+test=restart_late", "+test=skip_in_drop",
             "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon",
-            "+test=deframer_length", "+test=code_drop_install"]
+            "+test=deframer_length", "+test=credit_after_reset", "+test=code_fall_cut",
+            "+test=code_zero_pending", "+test=restart_stall_second", "+test=restart_car_reset",
+            "+test=code_drop_install", "+test=restart_close"]
 
 # ---------------------------------------------------------------------------
 # Views

@@ -316,6 +316,7 @@ module lag_tb;
     int        frames_closed;
     int        tails_discarded;
     bit        frame_done_uid[int];
+    int        frames_lost_uid[$];
 
     function automatic void scoreboard_push(input frame_item item);
         expected_queue.push_back(item);
@@ -349,9 +350,11 @@ module lag_tb;
                 void'(output_pending.pop_front());
                 void'(output_pending_cut.pop_front());
                 frames_cut++;
+                frames_lost_uid.push_back(head.uid);
             end else if (head.may_drop) begin
                 void'(expected_queue.pop_front());
                 frames_dropped++;
+                frames_lost_uid.push_back(head.uid);
             end else begin
                 found = 0;
                 foreach (expected_queue[i])
@@ -398,6 +401,7 @@ module lag_tb;
     int        source_length_max;
     int        source_flows;
     int        source_flow_base;
+    int        source_flow_list[$];
     bit        source_unique;
     bit        source_tagged;
     int        source_sent;
@@ -422,7 +426,9 @@ module lag_tb;
         longint sa;
         bytes_t data;
         length = source_length_min + random_below(source_length_max - source_length_min + 1);
-        if (source_unique) begin
+        if (source_flow_list.size() > 0) begin
+            flow = source_flow_list[random_below(source_flow_list.size())];
+        end else if (source_unique) begin
             flow = 4096 + frame_uid;
         end else begin
             flow = source_flow_base + random_below(source_flows);
@@ -856,6 +862,11 @@ module lag_tb;
                 for (int i = 1; i < 4 && i < tx_expect.size(); i++) begin
                     if (!first_payload_fits(tx_expect[0], segment.payload) && first_payload_fits(tx_expect[i], segment.payload)) begin
                         repeat (i) begin
+                            // its install, if it was one, is unknown at both ends
+                            if (eligible(tx_expect[0].data)) begin
+                                tx_table_known[frame_index(tx_expect[0].data)]  = 0;
+                                rx_context_risk[frame_index(tx_expect[0].data)] = -2;
+                            end
                             tx_expect[0].may_drop = 1;
                             if (tx_to_scoreboard)
                                 scoreboard_push(tx_expect[0]);
@@ -870,7 +881,8 @@ module lag_tb;
             tx_carried = {};
             tx_kind    = segment.kind;
             tx_damaged = 0;
-            tx_have_first = 1;
+            // a first segment abandoned before two payload bytes leaves the ID unknown
+            tx_have_first = !segment.abandoned || segment.payload.size() >= 2;
             tx_frame_segments = {};
             tx_frame_headers  = {};
         end else if (tx_frame == null) begin
@@ -1010,7 +1022,8 @@ module lag_tb;
         // rule at the cut is an assertion in the scheduler.
         for (int other = 0; other < 4; other++)
             if (other != k && tx_segment[other] != null && now > quiet_until)
-                if (car_cycle > tx_segment[other].due_car + 6 + 2 * 255 / (code_min(k) > 0 ? code_min(k) : 1))
+                if (!tx_segment[other].ended
+                    && car_cycle > tx_segment[other].due_car + 6 + 2 * 255 / (code_min(k) > 0 ? code_min(k) : 1))
                     fail($sformatf("TX car%0d: segment %0d started while car%0d's segment %0d is %0d cycles overdue", k, seq,
                                    other, tx_segment[other].seq, car_cycle - tx_segment[other].due_car));
 
@@ -1426,6 +1439,52 @@ module lag_tb;
     endfunction
 
     // =======================================================================
+    // Words per 255 clk_car cycles
+    // =======================================================================
+
+    bit     rate_window_on;
+    bit     rate_window_word [4][512];
+    int     rate_window_code [4][512];
+    int     rate_window_count [4];
+    longint rate_window_quiet [4];
+
+    // A window is judged 8 cycles after it ends, against the highest code
+    // within 8 cycles of it, because the block takes a cap change a few
+    // cycles after the pin and a register write a little before the bench's
+    // copy. Unlike the bucket check, it also holds across resets.
+    function automatic void rate_window_step(input int k);
+        int    now;
+        int    last;
+        int    highest;
+        string cycles;
+
+        now = int'(car_cycle % 512);
+        rate_window_word[k][now] = tx_valid[k];
+        rate_window_code[k][now] = code_history[k][0];
+        last = (now + 512 - 8) % 512;
+        rate_window_count[k] += rate_window_word[k][last];
+        rate_window_count[k] -= rate_window_word[k][(last + 512 - 255) % 512];
+        if (!rate_window_on || car_cycle < 512 || car_cycle < rate_window_quiet[k])
+            return;
+        if (rate_window_count[k] <= rate_window_code[k][last])
+            return;
+
+        highest = 0;
+        for (int i = 0; i < 255 + 16; i++)
+            if (rate_window_code[k][(now + 512 - i) % 512] > highest)
+                highest = rate_window_code[k][(now + 512 - i) % 512];
+        if (rate_window_count[k] <= highest)
+            return;
+        cycles = "";
+        for (int i = 254; i >= 0; i--)
+            if (rate_window_word[k][(last + 512 - i) % 512])
+                cycles = {cycles, $sformatf(" %0d", car_cycle - 8 - i)};
+        fail($sformatf("TX car%0d: %0d words within 255 clk_car cycles at code %0d, at cycles%s", k,
+                       rate_window_count[k], highest, cycles));
+        rate_window_quiet[k] = car_cycle + 255;
+    endfunction
+
+    // =======================================================================
     // Carrier process
     // =======================================================================
 
@@ -1482,6 +1541,8 @@ module lag_tb;
                 tx_bucket[k] = 0;
             end
         end
+
+        rate_window_step(k);
 
         // keep-alive
         if (tx_segment[k] == null && code_now[k] >= min_code_effective() && car_cycle - code_changed_car[k] > 300
@@ -1895,6 +1956,12 @@ module lag_tb;
             tx_segments_on[k] = 0;
             tx_silent_car[k] = 0;
             tx_bucket[k] = 2 * 255;
+            rate_window_count[k] = 0;
+            rate_window_quiet[k] = 0;
+            for (int i = 0; i < 512; i++) begin
+                rate_window_word[k][i] = 0;
+                rate_window_code[k][i] = 255;
+            end
             generator_pace[k] = 255;
             generator_credit[k] = 0;
             generator_reserved[k] = -1;
@@ -1921,6 +1988,7 @@ module lag_tb;
         frames_out = 0;
         frames_closed = 0;
         tails_discarded = 0;
+        frames_lost_uid = {};
         source_frame = null;
         source_beat = 0;
         source_gap_percent = 0;
@@ -1929,6 +1997,7 @@ module lag_tb;
         source_length_max = 64;
         source_flows = 256;
         source_flow_base = 0;
+        source_flow_list = {};
         source_unique = 0;
         source_tagged = 1;
         source_sent = 0;
@@ -1971,6 +2040,7 @@ module lag_tb;
         link_flip_done = 0;
         keepalive_slack = inject == "keepalive" ? -40 : 8;
         rate_free_until = 0;
+        rate_window_on = 0;
         overdue_segments = 0;
         vectors_compared = 0;
         vector_seq_base = 0;
@@ -2028,6 +2098,7 @@ module lag_tb;
         end
         scoreboard_match();
         while (expected_queue.size() > 0 && expected_queue[0].may_drop) begin
+            frames_lost_uid.push_back(expected_queue[0].uid);
             void'(expected_queue.pop_front());
             frames_dropped++;
         end
@@ -2095,7 +2166,8 @@ module lag_tb;
             || test_name == "restart_far_code" || test_name == "restart_code_drop" || test_name == "restart_stall"
             || test_name == "restart_again" || test_name == "restart_old" || test_name == "restart_second"
             || test_name == "restart_cfg_reset" || test_name == "restart_late" || test_name == "skip_in_drop"
-            || test_name == "restart_queued" || test_name == "restart_abandon")
+            || test_name == "restart_queued" || test_name == "restart_abandon" || test_name == "restart_stall_second"
+            || test_name == "restart_close")
             use_generator();
         if (test_name == "deframer_length")
             use_generator();
@@ -2124,10 +2196,16 @@ module lag_tb;
             "skip_in_drop": test_skip_in_drop();
             "restart_queued": test_restart_queued();
             "restart_abandon": test_restart_abandon();
+            "restart_stall_second": test_restart_stall_second();
+            "restart_car_reset": test_restart_car_reset();
+            "restart_close": test_restart_close();
             "timeout":  test_timeout();
             "faults":   test_faults();
             "gaps":     test_gaps();
             "deframer_length": test_deframer_length();
+            "credit_after_reset": test_credit_after_reset();
+            "code_fall_cut": test_code_fall_cut();
+            "code_zero_pending": test_code_zero_pending();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

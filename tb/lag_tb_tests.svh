@@ -2091,6 +2091,343 @@
     endtask
 
     // =======================================================================
+    // Second far-end restart inside a stall that overflows the buffer
+    // =======================================================================
+
+    // Far-end core reset. The sweep's idles carry RESTART clear, so each carrier gets one
+    // ahead of the window and marks the window. The sweep's 512 cycles are left out, so that
+    // two windows can lie closer together than the skew.
+    function automatic void far_core_reset();
+        far_restart_until = core_cycle;
+        for (int k = 0; k < 4; k++)
+            if (line_from_generator[k] && generator_pace[k] > 0)
+                generator_push(k, 1, header_word(0, 0, 0, KIND_IDLE, 0, 0), 0);
+        far_restart();
+    endfunction
+
+    task automatic wait_hold(input bit level, input longint limit, input string name);
+        logic [31:0] status;
+        longint      start;
+
+        start = core_cycle;
+        read_register(REG_STATUS, status);
+        while (status[5] != level && core_cycle - start < limit)
+            read_register(REG_STATUS, status);
+        if (status[5] != level)
+            fail($sformatf("%s: STATUS bit 5 (restart hold) still %0d after %0d core cycles", name, status[5], limit));
+    endtask
+
+    // Both ends at the defaults, four carriers at 255 without skew, six compressed flows. In
+    // each round the far end restarts, m_axis is held from the start of the hold while 60
+    // frames of 300 to 1,536 bytes overflow the buffer, the far end restarts again 3,000 to
+    // 9,000 cycles after the first restart, and m_axis is released 4,000 to 12,000 cycles
+    // after the second. The flows then go on, and a flow whose install of the second
+    // numbering was lost is installed again, as the far end's refresh sweep would do.
+    task automatic test_restart_stall_second();
+        frame_item   item;
+        frame_item   installs [int];
+        rx_counts_t  counts_before;
+        rx_counts_t  counts_middle;
+        rx_counts_t  counts_stall;
+        rx_counts_t  counts_after;
+        int          rounds;
+        int          gap;
+        int          stall;
+        int          reinstalled;
+        bit          second_numbering;
+        longint      first_restart;
+        longint      second_restart;
+        longint      stall_end;
+
+        if (!$value$plusargs("rounds=%d", rounds))
+            rounds = 6;
+        restart_hold_setup(255, 255, 255, 255);
+        $display("restart_stall_second: MIN_CODE %0d, TIMEOUT %0d, in use %0d at both ends, %0d rounds",
+                 min_code_effective(), set_timeout, timeout_effective(), rounds);
+
+        for (int round = 0; round < rounds; round++) begin
+            gap   = 3000 + random_below(5900);
+            stall = 4000 + random_below(8001);
+            installs.delete();
+            second_numbering = 0;
+            read_rx_counts(counts_before);
+
+            // first restart behind traffic
+            far_traffic(12, 6, 300, 60000 + 1000 * round);
+            far_core_reset();
+            first_restart = core_cycle;
+            scoreboard_lossy();
+            wait_hold(1, 4000, "restart_stall_second");
+            sink_ready_percent = 0;
+            far_lossy_until = 64'h7FFF_FFFF_FFFF;
+
+            // stall, 60 frames, second restart
+            fork
+                begin
+                    for (int n = 0; n < 60; n++) begin
+                        item = far_frame(far_flow_frame(random_below(6), 300 + random_below(1237),
+                                                        61000 + 1000 * round + n), -1, FAULT_NONE, 0);
+                        if (second_numbering && item.kind == KIND_INSTALL)
+                            installs[item.ident & 16'h1FF] = item;
+                        while (generator_queue[0].size() + generator_queue[1].size() + generator_queue[2].size()
+                               + generator_queue[3].size() > 64)
+                            @(posedge clk_car_out[0]) #1;
+                    end
+                end
+                begin
+                    while (core_cycle < first_restart + gap)
+                        @(posedge clk_core) #1;
+                    read_rx_counts(counts_middle);
+                    far_core_reset();
+                    far_lossy_until = 64'h7FFF_FFFF_FFFF;
+                    second_restart = core_cycle;
+                    second_numbering = 1;
+                    while (core_cycle < second_restart + stall)
+                        @(posedge clk_core) #1;
+                    sink_ready_percent = 100;
+                    stall_end = core_cycle;
+                    // Frames cut in the first 2,000 cycles after the stall can still meet a full buffer.
+                    far_lossy_until = stall_end + 2000;
+                end
+            join
+            generator_flush();
+            while (core_cycle < far_lossy_until)
+                @(posedge clk_core) #1;
+            read_rx_counts(counts_stall);
+            $display("%0d ns: restart_stall_second: round %0d, second restart %0d cycles after the first, stall ended %0d cycles after it, RX_BAD +%0d",
+                     $time, round, second_restart - first_restart, stall_end - second_restart,
+                     counts_stall.bad - counts_before.bad);
+            if (counts_stall.bad == counts_before.bad)
+                fail($sformatf("restart_stall_second: round %0d, the stall dropped no segment (RX_BAD +0)", round));
+
+            // lost installs made again
+            reinstalled = 0;
+            foreach (installs[index]) begin
+                if (installs[index].delivered) begin
+                    far_risk[index] = -1;
+                end else begin
+                    far_table.valid[index] = 0;
+                    reinstalled++;
+                end
+            end
+            for (int n = 0; n < 18; n++) begin
+                item = far_frame(far_flow_frame(n % 6, 64 + random_below(237), 62000 + 1000 * round + n), -1,
+                                 FAULT_NONE, 0);
+                while (generator_queue[0].size() + generator_queue[1].size() + generator_queue[2].size()
+                       + generator_queue[3].size() > 64)
+                    @(posedge clk_car_out[0]) #1;
+            end
+            generator_flush();
+            wait_core(2000);
+            drain(40000);
+            read_rx_counts(counts_after);
+            $display("restart_stall_second: round %0d, %0d of %0d installs of the second numbering lost and made again",
+                     round, reinstalled, installs.size());
+
+            // restart counts and table misses
+            $display("restart_stall_second: round %0d, RX_RESTARTS +%0d for the first restart, +%0d for the second, RX_CTX_MISS +%0d after the stall",
+                     round, counts_middle.restarts - counts_before.restarts, counts_after.restarts - counts_middle.restarts,
+                     counts_after.context_miss - counts_stall.context_miss);
+            if (counts_middle.restarts - counts_before.restarts != 1)
+                fail($sformatf("restart_stall_second: round %0d, the first far-end restart counted %0d times in RX_RESTARTS, expected once",
+                               round, counts_middle.restarts - counts_before.restarts));
+            if (counts_after.restarts - counts_middle.restarts != 1)
+                fail($sformatf("restart_stall_second: round %0d, the second far-end restart, inside the m_axis stall with segments dropped, counted %0d times in RX_RESTARTS, expected once more",
+                               round, counts_after.restarts - counts_middle.restarts));
+            if (counts_after.context_miss != counts_stall.context_miss)
+                fail($sformatf("restart_stall_second: round %0d, RX_CTX_MISS +%0d for flows installed after the second restart",
+                               round, counts_after.context_miss - counts_stall.context_miss));
+
+            wait_hold(0, 40000, "restart_stall_second");
+            wait_core(1000);
+        end
+        report_frames("restart_stall_second");
+    endtask
+
+    // =======================================================================
+    // Restart window across a carrier reset
+    // =======================================================================
+
+    // Carriers looped back with OVERRIDE0 to 3 at 0x1FF, so every effective code stays 255
+    // while the carrier domain is in reset. The core domain is reset for 16 to 24 cycles
+    // inside the carrier reset, which goes on for 512 + 2 x U + 8 and another 500 to 3,500
+    // cycles after it.
+    task automatic test_restart_car_reset();
+        logic [31:0] restarts;
+        longint      released;
+        longint      window_end;
+        longint      now;
+        int          used;
+        int          core_length;
+        int          car_length;
+        int          headers [4];
+        int          flagged [4];
+
+        set_delays(0, 0, 0, 0);
+        for (int k = 0; k < 4; k++)
+            write_setting(REG_OVERRIDE + 4 * k, 32'h1FF);
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 300;
+        source_flows      = 16;
+        wait_core(timeout_effective() + 2000);
+        drain(40000);
+        used        = timeout_effective();
+        core_length = 16 + random_below(9);
+        car_length  = 512 + 2 * used + 8 + 500 + random_below(3001);
+        $display("restart_car_reset: TIMEOUT in use %0d, core reset %0d cycles, carrier reset %0d cycles after it",
+                 used, core_length, car_length);
+
+        // core reset inside a carrier reset
+        quiet_until = core_cycle + 64000;
+        rst_car_n = 1'b0;
+        repeat (12) @(posedge clk_core) #1;
+        link_check_reset = 1;
+        wait_core(40);
+        rst_core_n = 1'b0;
+        repeat (3) @(posedge clk_core) #1;
+        sink_check_reset = 1;
+        repeat (core_length - 3) @(posedge clk_core) #1;
+        rst_core_n = 1'b1;
+        repeat (2) @(posedge clk_core) #1;
+        sink_check_reset = 0;
+        core_reset_seen(0, 0);
+        wait_core(car_length - 2);
+        rst_car_n = 1'b1;
+        released = core_cycle;
+        repeat (2) @(posedge clk_core) #1;
+        link_check_reset = 0;
+        for (int k = 0; k < 4; k++)
+            warm_until[k] = core_cycle + 8 + used;
+        quiet_until = core_cycle + 2 * used + 2000;
+
+        // The window is checked here, per carrier, and kept out of the monitor's own
+        // check, whose window began before the carriers could send.
+        window_end        = released + 2 * used + 8;
+        restart_until     = restart_from;
+        restart_off_after = window_end + 64;
+
+        // headers at the carrier ports
+        source_auto = 1;
+        for (int k = 0; k < 4; k++) begin
+            headers[k] = 0;
+            flagged[k] = 0;
+        end
+        while (core_cycle < window_end + 400) begin
+            @(posedge clk_car_out[0]) #1;
+            now = core_cycle;
+            for (int k = 0; k < 4; k++)
+                if (tx_valid[k] && tx_sof[k] && now > released + 16 && now < window_end - 16) begin
+                    headers[k]++;
+                    if (tx_data[k][15])
+                        flagged[k]++;
+                end
+        end
+        drain(40000);
+
+        for (int k = 0; k < 4; k++) begin
+            $display("restart_car_reset: car%0d, %0d of %0d headers in the window after the carrier reset carry RESTART",
+                     k, flagged[k], headers[k]);
+            if (headers[k] == 0)
+                fail($sformatf("restart_car_reset: car%0d sent no header in the %0d cycles after the carrier reset", k,
+                               window_end - released));
+            else if (flagged[k] != headers[k])
+                fail($sformatf("restart_car_reset: car%0d, %0d of %0d headers after the carrier reset without RESTART, so the restart window of 2 x TIMEOUT + 8 cycles ran out while every carrier was in reset",
+                               k, headers[k] - flagged[k], headers[k]));
+        end
+        snapshot();
+        read_register(REG_RX_RESTARTS, restarts);
+        $display("restart_car_reset: RX_RESTARTS %0d after the core reset", restarts);
+        if (restarts != 1)
+            fail($sformatf("restart_car_reset: the receiver counted %0d restarts (RX_RESTARTS) after its own core reset, expected 1",
+                           restarts));
+        report_frames("restart_car_reset");
+    endtask
+
+    // =======================================================================
+    // Two far-end restarts closer together than the skew
+    // =======================================================================
+
+    // Both ends at the defaults, four carriers at 255, car0 240 clk_car cycles late. In each
+    // trial the far end restarts twice, 250 to 900 cycles apart, with 64-byte frames dealt
+    // over every carrier in between. Plain frames of the second numbering follow once the far
+    // end's warm-up is over, dealt over all four carriers, and each must come out whole and
+    // in order.
+    task automatic test_restart_close();
+        frame_item  item;
+        frame_item  fresh[$];
+        rx_counts_t counts_before;
+        rx_counts_t counts_after;
+        int         spacing;
+        int         lost;
+        int         first;
+        longint     first_restart;
+        longint     second_restart;
+
+        set_delays(240, 0, 0, 0);
+        wait_car(400);
+        far_traffic(20, 4, 64, 100);
+        generator_flush();
+        wait_core(2 * timeout_effective() + 1000);
+        drain(40000);
+        $display("restart_close: MIN_CODE %0d, TIMEOUT %0d, in use %0d at both ends, car0 delayed 240 clk_car cycles",
+                 min_code_effective(), set_timeout, timeout_effective());
+
+        for (int trial = 0; trial < 3; trial++) begin
+            spacing = 250 + 217 * trial + random_below(217);
+            read_rx_counts(counts_before);
+
+            // two restarts, traffic between
+            far_core_reset();
+            first_restart = core_cycle;
+            far_traffic_until(first_restart + spacing, 4, 70000 + 1000 * trial);
+            while (core_cycle < first_restart + spacing)
+                @(posedge clk_core) #1;
+            far_core_reset();
+            second_restart = core_cycle;
+            $display("%0d ns: restart_close: trial %0d, far-end restarts %0d cycles apart", $time, trial,
+                     second_restart - first_restart);
+
+            // second numbering after warm-up
+            while (core_cycle < far_lossy_until + 100)
+                @(posedge clk_core) #1;
+            fresh = {};
+            for (int n = 0; n < 40; n++) begin
+                item = far_frame(far_plain_frame(180 + n % 4, 64, 71000 + 1000 * trial + n), -1, FAULT_NONE, 0);
+                fresh.push_back(item);
+                while (generator_queue[0].size() + generator_queue[1].size() + generator_queue[2].size()
+                       + generator_queue[3].size() > 64)
+                    @(posedge clk_car_out[0]) #1;
+            end
+            generator_flush();
+            wait_core(2 * timeout_effective() + 1000);
+            drain(20000);
+
+            // counts and frames
+            read_rx_counts(counts_after);
+            lost  = 0;
+            first = -1;
+            foreach (fresh[i])
+                if (!fresh[i].delivered) begin
+                    lost++;
+                    if (first < 0)
+                        first = i;
+                end
+            $display("restart_close: trial %0d, RX_RESTARTS +%0d, %0d of %0d frames after the second restart lost", trial,
+                     counts_after.restarts - counts_before.restarts, lost, fresh.size());
+            if (counts_after.restarts - counts_before.restarts != 2)
+                fail($sformatf("restart_close: trial %0d, two far-end restarts %0d cycles apart counted %0d times in RX_RESTARTS, expected 2",
+                               trial, second_restart - first_restart, counts_after.restarts - counts_before.restarts));
+            if (lost > 0)
+                fail($sformatf("restart_close: trial %0d, %0d of %0d frames sent after the second restart not delivered whole and in order, the first frame %0d (number %0d)",
+                               trial, lost, fresh.size(), fresh[first].uid, first));
+            wait_hold(0, 40000, "restart_close");
+            wait_core(1000);
+        end
+        report_frames("restart_close");
+    endtask
+
+    // =======================================================================
     // Timeout skip while a segment arrives
     // =======================================================================
 
@@ -2399,4 +2736,320 @@
             fail($sformatf("deframer_length: %0d of the %0d frames beside the long headers not delivered",
                            around.size() - delivered, around.size()));
         report_frames("deframer_length");
+    endtask
+
+    // =======================================================================
+    // Credit across a reset at code 4
+    // =======================================================================
+
+    // segment on carrier k of this length, with bytes sent so far and its last word in the last cycle
+    function automatic bit segment_at(input int k, input int length, input int bytes_sent);
+        segment_item segment;
+        segment = tx_segment[k];
+        if (segment == null)
+            return 0;
+        return segment.length == length && segment.payload.size() == bytes_sent && tx_silent_car[k] + 1 == car_cycle;
+    endfunction
+
+    // the carrier whose 16-byte segment sent its third payload word in the last cycle
+    task automatic wait_third_word(output int carrier);
+        int waited;
+        carrier = -1;
+        waited  = 0;
+        while (carrier < 0 && waited < 40000) begin
+            @(posedge clk_car_out[0]) #1;
+            waited++;
+            for (int k = 0; k < 4; k++)
+                if (carrier < 0 && segment_at(k, 16, 12))
+                    carrier = k;
+        end
+        if (carrier < 0)
+            fail("credit_after_reset: no 16-byte segment reached its third payload word");
+    endtask
+
+    // next word on the carrier after the reset, against its third payload word
+    task automatic next_word_after(input int k, input longint third, input string what);
+        int waited;
+        waited = 0;
+        while (tx_silent_car[k] <= third + 8 && waited < 2000) begin
+            wait_car(1);
+            waited++;
+        end
+        if (tx_silent_car[k] <= third + 8)
+            fail($sformatf("credit_after_reset: car%0d sent nothing in 2000 cycles after the %s", k, what));
+        else
+            $display("credit_after_reset: %s, car%0d sent its next word %0d cycles after its third payload word",
+                     what, k, tx_silent_car[k] - third);
+    endtask
+
+    task automatic test_credit_after_reset();
+        int     k;
+        longint third;
+
+        set_delays(0, 0, 0, 0);
+        write_setting(REG_MIN_CODE, 1);
+        write_setting(REG_REFRESH, 0);
+        set_caps(4, 4, 4, 4);
+        rate_window_on    = 1;
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 200;
+        source_flows      = 16;
+        wait_core(timeout_effective() + 2000);
+
+        // core reset after the third payload word
+        wait_third_word(k);
+        third = tx_silent_car[k];
+        pulse_rst_core_n(0);
+        next_word_after(k, third, "core reset");
+        wait_core(512 + timeout_effective() + 2000);
+
+        // carrier reset at the same point
+        wait_third_word(k);
+        third = tx_silent_car[k];
+        pulse_rst_car_n(0);
+        next_word_after(k, third, "carrier reset");
+
+        // The numbers cut before the carrier reset are lost. At MIN_CODE 1
+        // the warm-up is 5,372 cycles, so their gap is named after the
+        // reset's own lossy window ends, and the window is stretched.
+        mark_lossy(core_cycle, core_cycle + 2 * timeout_effective() + 2000);
+        wait_car(16);
+        set_caps(255, 255, 255, 255);
+        wait_core(timeout_effective() + 2000);
+        drain(60000);
+        report_frames("credit_after_reset");
+    endtask
+
+    // =======================================================================
+    // Code fall after a full-size cut on the late carrier
+    // =======================================================================
+
+    // Car0 is 2.5 us late. Its code falls to 9 while it sends the last words
+    // of a 128-byte segment, after the next one was cut at 128 bytes, so that
+    // segment takes about 930 cycles on the air. The overdue pause must hold
+    // the other carriers, and no frame may be lost.
+    task automatic code_fall_cut_once(input bit by_override, input int words_left, output bit full_cut);
+        logic [31:0] skipped [2];
+        logic [31:0] dropped [2];
+        int          waited;
+        int          taken;
+        longint      start;
+        segment_item current;
+        segment_item stretched;
+        string       what;
+
+        full_cut = 0;
+        what = by_override ? "OVERRIDE0 write" : "car0_cap change";
+        snapshot();
+        read_register(REG_RX_SKIPPED, skipped[0]);
+        read_register(REG_RX_DROPPED, dropped[0]);
+
+        // fall near the end of a full segment
+        waited = 0;
+        do begin
+            @(posedge clk_car_out[0]) #1;
+            waited++;
+        end while (!segment_at(0, 128, 128 - 4 * words_left) && waited < 20000);
+        if (waited >= 20000) begin
+            fail("code_fall_cut: no 128-byte segment on car0");
+            return;
+        end
+        current = tx_segment[0];
+        if (by_override)
+            write_setting(REG_OVERRIDE + 0, 32'h100 | 9);
+        else
+            cap[0] = 8'd9;
+
+        // next segment on car0, cut before the fall
+        waited = 0;
+        while ((tx_segment[0] == current || tx_segment[0] == null) && waited < 4000) begin
+            wait_car(1);
+            waited++;
+        end
+        stretched = tx_segment[0];
+        if (stretched == null || stretched == current) begin
+            fail($sformatf("code_fall_cut: no segment on car0 after the %s", what));
+            return;
+        end
+        if (stretched.length <= segment_size(9))
+            fail($sformatf("code_fall_cut: segment %0d after the %s is %0d bytes, so the fall came before its cut",
+                           stretched.seq, what, stretched.length));
+        full_cut = stretched.length == 128;
+        start = car_cycle;
+        taken = tx_segments_seen;
+        waited = 0;
+        while (tx_segment[0] == stretched && waited < 4000) begin
+            wait_car(1);
+            waited++;
+        end
+        $display("code_fall_cut: %s %0d words before the end, segment %0d of %0d bytes on the air for %0d cycles, %0d segments taken meanwhile",
+                 what, words_left, stretched.seq, stretched.length, car_cycle - start, tx_segments_seen - taken - 1);
+
+        // back to 255
+        if (by_override)
+            write_setting(REG_OVERRIDE + 0, 0);
+        else
+            set_cap(0, 255);
+        wait_core(2 * timeout_effective() + 4000);
+
+        snapshot();
+        read_register(REG_RX_SKIPPED, skipped[1]);
+        read_register(REG_RX_DROPPED, dropped[1]);
+        $display("code_fall_cut: RX_SKIPPED +%0d, RX_DROPPED +%0d", skipped[1] - skipped[0], dropped[1] - dropped[0]);
+        if (skipped[1] != skipped[0] || dropped[1] != dropped[0])
+            fail($sformatf("code_fall_cut: RX_SKIPPED +%0d and RX_DROPPED +%0d after the %s, where the overdue pause must keep every number",
+                           skipped[1] - skipped[0], dropped[1] - dropped[0], what));
+    endtask
+
+    // The next segment can be the short end of a frame, and the fall is then
+    // made again on a later segment.
+    task automatic code_fall_cut_full(input bit by_override, input int words_left);
+        bit full_cut;
+        for (int attempt = 0; attempt < 4; attempt++) begin
+            code_fall_cut_once(by_override, words_left, full_cut);
+            if (full_cut)
+                return;
+        end
+        fail("code_fall_cut: no fall met a segment cut at 128 bytes");
+    endtask
+
+    task automatic test_code_fall_cut();
+        set_delays(75, 0, 0, 0);
+        write_setting(REG_MIN_CODE, 8);
+        rate_window_on    = 1;
+        source_auto       = 1;
+        source_length_min = 1400;
+        source_length_max = 1500;
+        source_flows      = 16;
+        wait_core(timeout_effective() + 4000);
+
+        code_fall_cut_full(1, 4);
+        code_fall_cut_full(0, 5);
+        drain(60000);
+        report_frames("code_fall_cut");
+    endtask
+
+    // =======================================================================
+    // Code 0 with the next segment already cut
+    // =======================================================================
+
+    // frame of a flow, with the addresses and VID of the automatic source
+    function automatic bytes_t source_flow_frame(input int flow, input int length);
+        return make_tagged(64'h0000_0200_0010_0000 + flow, 64'h0000_0200_0020_0000 + flow * 3, 0, 16 + (flow % 4000),
+                           16'h0800, length, frame_uid + 1);
+    endfunction
+
+    // 256 flows on distinct table indices, each installed once
+    task automatic install_distinct_flows();
+        bit     used [512];
+        bytes_t data;
+        int     index;
+
+        source_flow_list = {};
+        for (int flow = 0; source_flow_list.size() < 256 && flow < 4000; flow++) begin
+            data  = source_flow_frame(flow, 64);
+            index = frame_index(data);
+            if (!used[index]) begin
+                used[index] = 1;
+                source_flow_list.push_back(flow);
+                source_queue.push_back(new_frame(data));
+            end
+        end
+        drain(40000);
+    endtask
+
+    // the carrier whose 48-byte segment has words_left payload words to go
+    task automatic wait_words_left(input int k, input int words_left, output segment_item segment);
+        int waited;
+        waited = 0;
+        do begin
+            @(posedge clk_car_out[0]) #1;
+            waited++;
+        end while (!segment_at(k, 48, 48 - 4 * words_left) && waited < 20000);
+        segment = tx_segment[k];
+        if (waited >= 20000) begin
+            fail($sformatf("code_zero_pending: no 48-byte segment on car%0d", k));
+            segment = null;
+        end
+    endtask
+
+    // Full load of one-segment frames. A carrier falls to code 0 with its
+    // segment 6 or 5 words from the end, when the next one may already be
+    // cut for it, and comes back 300 cycles later. Each fall may cost the
+    // number and frame of the segment on the air, and nothing else.
+    task automatic test_code_zero_pending();
+        logic [31:0] skipped [2];
+        segment_item on_air [$];
+        int          on_air_fall [$];
+        int          lost_in_fall [8];
+        segment_item segment;
+        int          fall_of_frame;
+        int          k;
+        int          words_left;
+
+        set_delays(0, 0, 0, 0);
+        write_setting(REG_REFRESH, 0);
+        rate_window_on = 1;
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(3000);
+
+        for (int fall = 0; fall < 8; fall++) begin
+            k          = fall % 4;
+            words_left = fall < 4 ? 6 : 5;
+            snapshot();
+            read_register(REG_RX_SKIPPED, skipped[0]);
+
+            wait_words_left(k, words_left, segment);
+            if (segment == null)
+                return;
+            cap[k] = 8'd0;
+
+            // The code reaches the gearbox a few cycles later, so the segment
+            // it abandons can be the next one when this one ends first.
+            on_air.push_back(segment);
+            on_air_fall.push_back(fall);
+            repeat (300) begin
+                wait_car(1);
+                if (tx_segment[k] != null && tx_segment[k] != on_air[on_air.size() - 1]) begin
+                    on_air.push_back(tx_segment[k]);
+                    on_air_fall.push_back(fall);
+                end
+            end
+            set_cap(k, 255);
+            wait_core(timeout_effective() + 3000);
+
+            snapshot();
+            read_register(REG_RX_SKIPPED, skipped[1]);
+            $display("code_zero_pending: car%0d to 0 with %0d words left in segment %0d, RX_SKIPPED +%0d", k,
+                     words_left, segment.seq, skipped[1] - skipped[0]);
+            if (skipped[1] - skipped[0] > 1)
+                fail($sformatf("code_zero_pending: car%0d to 0 in segment %0d cost %0d numbers, at most that segment's may be lost",
+                               k, segment.seq, skipped[1] - skipped[0]));
+        end
+        drain(60000);
+
+        // one frame a fall at most, and only one that was on the air
+        lost_in_fall = '{default: 0};
+        foreach (frames_lost_uid[i]) begin
+            fall_of_frame = -1;
+            foreach (on_air[j])
+                if (segment_frame.exists(on_air[j].uid))
+                    if (segment_frame[on_air[j].uid] == frames_lost_uid[i])
+                        fall_of_frame = on_air_fall[j];
+            if (fall_of_frame < 0) begin
+                fail($sformatf("code_zero_pending: frame %0d lost, but it had no segment on the air at a fall",
+                               frames_lost_uid[i]));
+            end else begin
+                lost_in_fall[fall_of_frame]++;
+                if (lost_in_fall[fall_of_frame] == 2)
+                    fail($sformatf("code_zero_pending: fall %0d lost more than one frame", fall_of_frame));
+            end
+        end
+        report_frames("code_zero_pending");
     endtask
