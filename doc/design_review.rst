@@ -42,7 +42,15 @@ requirements, the changed sections and the RTL patch. The first worked
 the six cases of rows 36, 38, 42 and 43 and the queued and abandoned
 segments, each domain's reset, shift mode, writes of the settings during a
 hold and the loop of head select and E advance; the patch was changed for
-its findings and reviewed again (rows 50 to 60). Every finding below held. The table gives the failing case, its
+its findings and reviewed again (rows 50 to 60). The mends of release
+4.0 (specification, sections 3.3 to 3.6, 4.1, 4.5 and 8.4), which give a
+segment numbered for a carrier that falls to code 0 back to the scheduler,
+filter repeated keep-alives and count the windows that each carrier has
+yet to show, were reviewed by a reviewer who had the requirements, the
+specification and the RTL change. The review worked the races between the
+gearbox's two clock sides at a fall, the order of numbers on each carrier,
+the store release, the idle filter against the restart hold, and the
+restart cases of section 4.5 in simulation, and found rows 61 to 67. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -713,3 +721,56 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - ``resets``; scan shift of the ECO netlist; E loop slack 2.102 ns
        before and 1.541 ns after the ECO at the slow corner (flow, on the
        extraction that sign-off reads)
+   * - 61
+     - A segment given back after a fall to code 0 that no other carrier
+       cuts at its size (caps 128/255/0/0, 1,522-byte frames, a fall of
+       300 clk_car cycles) is held until the other carriers take later
+       segments, which carriers at code 0 never do: the store release
+       stops, ``s_axis_tready`` stays low and no carrier sends payload
+       again.
+     - serious
+     - Mended: the segment is dropped once each other carrier has taken a
+       later segment or gone 60 clk_car cycles without one (3.3).
+     - ``code_zero_store``
+   * - 62
+     - A carrier down at the far end through a whole restart window keeps a
+       window count of 1; a second restart in the same hold raises it to 2,
+       so its mark of the second window and all its new numbering in the
+       first part are dropped as old (0 of 12 frames delivered).
+     - serious
+     - Mended: when the first part ends, the count of a carrier with
+       nothing queued, arriving or under release is cleared (4.5).
+     - ``restart_down_window``
+   * - 63
+     - The text said the credit starts at 0 when the core domain leaves
+       reset; the RTL resets it with the car domain only, and a core reset
+       holds it, since the code is 0 then.
+     - note
+     - Text corrected (3.4).
+     - ``credit_after_reset`` (core and car reset)
+   * - 64
+     - A given-back segment whose second carrier also falls before its
+       header leaves is dropped, not given back again.
+     - note
+     - Text states it (3.3).
+     - not covered
+   * - 65
+     - At codes of about 13 or below a given-back segment is always
+       dropped, since the other carriers ask more than 60 clk_car cycles
+       apart; the text promised it would normally be taken.
+     - note
+     - Text corrected (3.3).
+     - not covered
+   * - 66
+     - During a stretch at code 7 or below, the overdue carrier takes its
+       next segment more than 64 cycles before the stretched one ends, so
+       each other carrier stores a second idle header.
+     - note
+     - Text corrected (8.4: one or two stored idles).
+     - ``code_drop_install`` (at code 1)
+   * - 67
+     - A carrier four windows behind in one hold saturates its count at 3,
+       and its fourth mark is taken for a further restart.
+     - minor
+     - Text states it (4.5); not mended.
+     - not covered
