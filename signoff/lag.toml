@@ -32,7 +32,8 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
             "+test=restart_queued", "+test=restart_queued +queued=idle", "+test=restart_abandon",
             "+test=deframer_length", "+test=credit_after_reset", "+test=code_fall_cut",
             "+test=code_zero_pending", "+test=restart_stall_second", "+test=restart_car_reset",
-            "+test=code_drop_install", "+test=restart_close"]
+            "+test=code_drop_install", "+test=restart_close", "+test=code_zero_store",
+            "+test=restart_down_window"]
 
 # ---------------------------------------------------------------------------
 # Views

@@ -2167,7 +2167,7 @@ module lag_tb;
             || test_name == "restart_again" || test_name == "restart_old" || test_name == "restart_second"
             || test_name == "restart_cfg_reset" || test_name == "restart_late" || test_name == "skip_in_drop"
             || test_name == "restart_queued" || test_name == "restart_abandon" || test_name == "restart_stall_second"
-            || test_name == "restart_close")
+            || test_name == "restart_close" || test_name == "restart_down_window")
             use_generator();
         if (test_name == "deframer_length")
             use_generator();
@@ -2183,6 +2183,7 @@ module lag_tb;
             "skew":     test_skew();
             "code_drop_install": test_code_drop_install();
             "codes":    test_codes();
+            "code_zero_store": test_code_zero_store();
             "restart":  test_restart();
             "restart_floor": test_restart_floor();
             "restart_far_code": test_restart_far_code();
@@ -2196,6 +2197,7 @@ module lag_tb;
             "skip_in_drop": test_skip_in_drop();
             "restart_queued": test_restart_queued();
             "restart_abandon": test_restart_abandon();
+            "restart_down_window": test_restart_down_window();
             "restart_stall_second": test_restart_stall_second();
             "restart_car_reset": test_restart_car_reset();
             "restart_close": test_restart_close();

@@ -2428,6 +2428,125 @@
     endtask
 
     // =======================================================================
+    // Carrier down through a far-end window
+    // =======================================================================
+
+    // Both ends at TIMEOUT 3,000, car0 and car1 at 255. Car1 is down at the far end for the
+    // whole first window and comes up after it, so it brings no mark for that window. The far
+    // end restarts again 600 cycles after the first window, inside the near end's hold, and
+    // 12 plain frames follow on car1 from 1,700 cycles after the second restart. The line of
+    // one carrier is delayed by 100 clk_car cycles, more than a keep-alive period, so that the
+    // other carrier's first flagged header of the second window arrives first: car1 is late in
+    // the first phase and car0 in the second.
+    task automatic down_window_phase(input int late);
+        frame_item   item;
+        frame_item   fresh[$];
+        rx_counts_t  counts_before;
+        rx_counts_t  counts_after;
+        logic [31:0] status;
+        longint      window_end;
+        longint      second;
+        longint      mark_seen [2];
+        int          delivered;
+        int          waited;
+        string       name;
+
+        name = $sformatf("restart_down_window, car%0d late", late);
+        set_delays(late == 0 ? 100 : 0, late == 1 ? 100 : 0, 0, 0);
+        wait_car(400);
+        read_rx_counts(counts_before);
+
+        // first restart with car1 down
+        generator_pace[1] = 0;
+        wait_core(500);
+        far_restart();
+        $display("%0d ns: %s: far-end restart 1, car1 down", $time, name);
+        wait_core(1700);
+        for (int n = 0; n < 4; n++) begin
+            item = far_frame(far_plain_frame(180 + n, 64, 53000 + 1000 * late + n), 0, FAULT_NONE, 0);
+            fresh.push_back(item);
+        end
+        while (far_restart_now())
+            @(posedge clk_core) #1;
+        generator_pace[1] = 255;
+        window_end = core_cycle;
+
+        // second restart inside the first hold
+        while (core_cycle < window_end + 560)
+            @(posedge clk_core) #1;
+        read_register(REG_STATUS, status);
+        if (!status[5])
+            fail($sformatf("%s: STATUS %08x shows no restart hold before the second restart", name, status));
+        while (core_cycle < window_end + 600)
+            @(posedge clk_core) #1;
+        far_restart();
+        second = core_cycle;
+        $display("%0d ns: %s: far-end restart 2, %0d cycles after the first window", $time, name, second - window_end);
+
+        // first flagged header of the second window at each carrier's RX port
+        mark_seen = '{-1, -1};
+        while (core_cycle < second + 1700) begin
+            @(posedge clk_core) #1;
+            for (int k = 0; k < 2; k++)
+                if (mark_seen[k] < 0 && rx_valid[k] && rx_sof[k] && rx_data[k][15])
+                    mark_seen[k] = core_cycle - second;
+        end
+        $display("%s: first flagged header of window 2 on car0 after %0d cycles, on car1 after %0d", name,
+                 mark_seen[0], mark_seen[1]);
+        if (mark_seen[0] < 0 || mark_seen[1] < 0 || mark_seen[late] < mark_seen[1 - late])
+            fail($sformatf("%s: the flagged headers of window 2 did not arrive with car%0d last", name, late));
+
+        // plain frames of the second numbering on car1
+        for (int n = 0; n < 12; n++) begin
+            item = far_frame(far_plain_frame(190 + n, 64, 53100 + 1000 * late + n), 1, FAULT_NONE, 0);
+            fresh.push_back(item);
+            wait_core(80);
+        end
+        generator_flush();
+        wait_core(2 * timeout_effective() + 1000);
+        drain(40000);
+
+        delivered = 0;
+        for (int i = 4; i < fresh.size(); i++)
+            if (fresh[i].delivered)
+                delivered++;
+        for (int i = 0; i < 4; i++)
+            if (!fresh[i].delivered)
+                fail($sformatf("%s: frame %0d of the first window not delivered", name, fresh[i].uid));
+        if (delivered != 12)
+            fail($sformatf("%s: %0d of 12 frames of the second restart on car1 delivered; a carrier that was down through the first window must have its window count cleared when the hold's first part ends, so that its heads of the second window are new numbering",
+                           name, delivered));
+        read_rx_counts(counts_after);
+        $display("%s: %0d of 12 frames of the second restart delivered", name, delivered);
+        rise_expect(name, "RX_RESTARTS", counts_before.restarts, counts_after.restarts, 2);
+        rise_expect(name, "RX_DROPPED", counts_before.dropped, counts_after.dropped, 0);
+        rise_expect(name, "RX_SKIPPED", counts_before.skipped, counts_after.skipped, 0);
+
+        // hold over before the next phase
+        waited = 0;
+        read_register(REG_STATUS, status);
+        while (status[5] && waited < 40000) begin
+            wait_core(500);
+            waited += 500;
+            read_register(REG_STATUS, status);
+        end
+        if (status[5])
+            fail($sformatf("%s: the restart hold never ended", name));
+    endtask
+
+    task automatic test_restart_down_window();
+        write_setting(REG_TIMEOUT, 3000);
+        restart_hold_setup(255, 255, 0, 0);
+        $display("restart_down_window: MIN_CODE %0d, TIMEOUT %0d, in use %0d at both ends", min_code_effective(),
+                 set_timeout, timeout_effective());
+        down_window_phase(1);
+        down_window_phase(0);
+        for (int k = 0; k < 4; k++)
+            generator_pace[k] = 255;
+        report_frames("restart_down_window");
+    endtask
+
+    // =======================================================================
     // Timeout skip while a segment arrives
     // =======================================================================
 
@@ -3052,4 +3171,172 @@
             end
         end
         report_frames("code_zero_pending");
+    endtask
+
+    // =======================================================================
+    // Given-back segment that no carrier can take
+    // =======================================================================
+
+    // payload words per 1,000 clk_car cycles of a carrier at a code, with a full store
+    function automatic int payload_rate(input int code);
+        int words;
+        words = segment_size(code) / 4;
+        return (1000 * code * words) / (255 * (words + 1));
+    endfunction
+
+    // payload words on each carrier, and the longest s_axis_tready low, in clk_car cycles
+    task automatic count_payload(input int cycles, inout int words [4], inout longint ready_low,
+                                 inout longint ready_longest);
+        repeat (cycles) begin
+            @(posedge clk_car_out[0]) #1;
+            for (int k = 0; k < 4; k++)
+                if (tx_valid[k] && !tx_sof[k])
+                    words[k]++;
+            ready_low = s_axis_tready ? 0 : ready_low + 1;
+            if (ready_low > ready_longest)
+                ready_longest = ready_low;
+        end
+    endtask
+
+    // Frames of 1,522 bytes at full load. Car0 falls to code 0 when left words of a segment
+    // that is not the last of its frame remain, and comes back 300 clk_car cycles later. The
+    // fall is timed so that car0's next segment is already cut but its header has not left.
+    // The other carriers cut longer segments or sit at code 0, so none can take that segment
+    // back, and it must be dropped and its store words released.
+    task automatic code_zero_fall(input int c0, input int c1, input int c2, input int c3, input int left,
+                                  output bit stalled);
+        int          codes [4];
+        int          words [4];
+        int          rate;
+        int          up_codes;
+        int          ready_bound;
+        int          seq_before;
+        int          seen_before;
+        int          abandoned_before;
+        int          lost_before;
+        int          never_sent;
+        int          abandoned;
+        int          lost;
+        int          waited;
+        longint      ready_low;
+        longint      ready_longest;
+        longint      steady_longest;
+        longint      fall;
+        rx_counts_t  counts_before;
+        rx_counts_t  counts_after;
+        segment_item segment;
+        string       name;
+
+        name    = $sformatf("code_zero_store %0d/%0d/%0d/%0d", c0, c1, c2, c3);
+        codes   = '{c0, c1, c2, c3};
+        stalled = 0;
+        set_caps(c0, c1, c2, c3);
+        source_auto       = 1;
+        source_length_min = 1522;
+        source_length_max = 1522;
+        source_flows      = 16;
+        wait_core(timeout_effective() + 6000);
+
+        // full load before the fall
+        words          = '{0, 0, 0, 0};
+        ready_low      = 0;
+        steady_longest = 0;
+        count_payload(1000, words, ready_low, steady_longest);
+        read_rx_counts(counts_before);
+        seq_before       = tx_highest;
+        seen_before      = tx_segments_seen;
+        abandoned_before = tx_abandoned;
+        lost_before      = frames_cut + frames_dropped;
+
+        // fall near the end of a segment
+        waited = 0;
+        do begin
+            @(posedge clk_car_out[0]) #1;
+            segment = tx_segment[0];
+            waited++;
+        end while (!(segment != null && !segment.last && segment.length == segment_size(c0)
+                     && segment.payload.size() >= segment.length - 4 * left) && waited < 20000);
+        if (waited >= 20000) begin
+            fail($sformatf("%s: no segment of %0d bytes on car0", name, segment_size(c0)));
+            stalled = 1;
+            return;
+        end
+        // the numbers of the fall may be lost
+        fall = core_cycle;
+        mark_lossy(fall - 400, fall + 2400);
+        cap[0] = 8'd0;
+        $display("%0d ns: %s: car0 to code 0 with %0d bytes of segment %0d left", $time, name,
+                 segment.length - segment.payload.size(), segment.seq);
+
+        // s_axis_tready must rise once the carriers that stay up have sent the 200 store
+        // words of its threshold, with their headers, and the given-back segment has waited
+        // its 60 clk_car cycles
+        up_codes = c1 + c2 + c3;
+        ready_bound = 2 * 200 * 255 * 17 / (16 * up_codes) + 64;
+
+        // payload per 1,000 clk_car cycles from the fall on
+        ready_low     = 0;
+        ready_longest = 0;
+        for (int window = 0; window < 5 && !stalled; window++) begin
+            words = '{0, 0, 0, 0};
+            if (window == 0) begin
+                count_payload(300, words, ready_low, ready_longest);
+                cap[0] = c0[7:0];
+                count_payload(700, words, ready_low, ready_longest);
+            end else begin
+                count_payload(1000, words, ready_low, ready_longest);
+            end
+            $display("%s: window %0d, payload words %0d %0d %0d %0d", name, window, words[0], words[1], words[2],
+                     words[3]);
+            // car0 is back from its warm-up before the second window
+            for (int k = 0; k < 4; k++) begin
+                rate = payload_rate(codes[k]);
+                if ((k > 0 || window > 0) && words[k] < rate * 9 / 10)
+                    fail($sformatf("%s: car%0d sent %0d payload words in window %0d, below 90%% of its %0d; a given-back segment that no carrier can take must be dropped, and the carriers that are up keep sending",
+                                   name, k, words[k], window, rate));
+            end
+            if (window > 0 && words[0] + words[1] + words[2] + words[3] == 0) begin
+                fail($sformatf("%s: no payload word on any carrier for 1,000 clk_car cycles after car0 came back",
+                               name));
+                stalled = 1;
+            end
+        end
+        $display("%s: s_axis_tready low for %0d clk_car cycles at most, %0d before the fall, bound %0d", name,
+                 ready_longest, steady_longest, ready_bound);
+        if (ready_longest > ready_bound)
+            fail($sformatf("%s: s_axis_tready low for %0d clk_car cycles after the fall, over %0d; the store words of a given-back segment that no carrier can take must be released within about 60 clk_car cycles",
+                           name, ready_longest, ready_bound));
+        if (stalled)
+            return;
+
+        // loss of the fall
+        drain(80000);
+        read_rx_counts(counts_after);
+        never_sent = ((tx_highest - seq_before) & 12'hFFF) - (tx_segments_seen - seen_before);
+        abandoned  = tx_abandoned - abandoned_before;
+        lost       = frames_cut + frames_dropped - lost_before;
+        $display("%s: %0d numbers never sent, %0d segments abandoned, %0d frames lost, RX_SKIPPED +%0d, RX_DROPPED +%0d",
+                 name, never_sent, abandoned, lost, counts_after.skipped - counts_before.skipped,
+                 counts_after.dropped - counts_before.dropped);
+        if (never_sent > 1)
+            fail($sformatf("%s: %0d numbers never sent after one fall to code 0; a segment is given back once at most",
+                           name, never_sent));
+        if (lost > 1)
+            fail($sformatf("%s: %0d frames lost after one fall to code 0 in mid-frame", name, lost));
+        if (counts_after.skipped - counts_before.skipped > never_sent + abandoned)
+            fail($sformatf("%s: RX_SKIPPED rose by %0d, over the %0d numbers never sent and %0d abandoned", name,
+                           counts_after.skipped - counts_before.skipped, never_sent, abandoned));
+        rise_expect(name, "RX_BAD", counts_before.bad, counts_after.bad, abandoned);
+    endtask
+
+    // Two cases of a given-back segment that no carrier can take. At code 128 the fall comes
+    // three words before the end of a segment. At 255 it comes four words before, because a
+    // code change takes up to five clk_car cycles to act.
+    task automatic test_code_zero_store();
+        bit stalled;
+        set_delays(0, 0, 0, 0);
+        code_zero_fall(128, 255, 0, 0, 3, stalled);
+        if (!stalled)
+            code_zero_fall(255, 200, 200, 0, 4, stalled);
+        report_frames("code_zero_store");
     endtask
