@@ -391,7 +391,7 @@ module link_sched (
     // carrier can take any more, since each has taken a later segment or
     // gone 60 cycles without one, is dropped, which releases its store
     // words within about 60 clk_car cycles.
-    reg  [15:0] newer;
+    reg  [11:0] newer;
     reg  [23:0] since_give;
     reg  [3:0]  stale_give;
     reg  [3:0]  back_ok;
@@ -402,6 +402,29 @@ module link_sched (
     reg  [7:0]  pick_size;
     reg         back_fits;
 
+    // bit of newer for a carrier that gave a segment back and another one
+    function [3:0] pair;
+        input [1:0] owner;
+        input [1:0] other;
+        begin
+            pair = 4'd3 * {2'd0, owner} + ((other < owner) ? {2'd0, other} : {2'd0, other} - 4'd1);
+        end
+    endfunction
+
+    // the three bits of a carrier's vector that belong to the others
+    function [2:0] others;
+        input [3:0] bits;
+        input [1:0] owner;
+        begin
+            case (owner)
+                2'd0:    others = bits[3:1];
+                2'd1:    others = {bits[3:2], bits[0]};
+                2'd2:    others = {bits[3], bits[1:0]};
+                default: others = bits[2:0];
+            endcase
+        end
+    endfunction
+
     always @(*) begin
         pick_size = {size_words[5 * pick +: 5], 3'd0};
         for (k = 0; k < 4; k = k + 1) begin
@@ -410,9 +433,9 @@ module link_sched (
         for (k = 0; k < 4; k = k + 1) begin
             back_len       = back_fields[25 * k +: 8];
             back_fits      = back_fields[25 * k + 11] ? (back_len <= pick_size) : (back_len == pick_size);
-            back_ok[k]     = back_valid[k] & (k[1:0] != pick) & ~newer[4 * k + pick] & ~back_valid[pick]
+            back_ok[k]     = back_valid[k] & (k[1:0] != pick) & ~newer[pair(k[1:0], pick)] & ~back_valid[pick]
                            & ~stale_give[pick] & back_fits;
-            back_passed[k] = back_valid[k] & ((newer[4 * k +: 4] | stale_give | (4'd1 << k)) == 4'hf);
+            back_passed[k] = back_valid[k] & (&(newer[3 * k +: 3] | others(stale_give, k[1:0])));
         end
         back_from = 2'd0;
         back_any  = 1'b0;
@@ -491,7 +514,7 @@ module link_sched (
         if (!rst_n) begin
             seq      <= 12'd0;
             cut_last <= 2'd3;
-            newer    <= 16'd0;
+            newer    <= 12'd0;
         end else begin
             if (do_cut) begin
                 seq <= seq + 12'd1;
@@ -499,9 +522,9 @@ module link_sched (
             cut_last <= pick;
             for (k = 0; k < 4; k = k + 1) begin
                 if (k[1:0] == pick) begin
-                    newer[4 * k +: 4] <= do_back ? 4'hf : 4'h0;
+                    newer[3 * k +: 3] <= {3{do_back}};
                 end else begin
-                    newer[4 * k + pick] <= 1'b1;
+                    newer[pair(k[1:0], pick)] <= 1'b1;
                 end
             end
         end
