@@ -1242,6 +1242,11 @@ others            395            0      0         100.0     100.0
 total            8352         7194   6298          23.3      17.2
 ==============  =====  ===========  =====  ============  ========
 
+Release 4.0's RTL has 8,584 flops in synthesis, the 232 more in the
+gearboxes, the scheduler, the deframers and the resequencer. The table
+has not been measured on it, because ``make register-table`` does not
+match its elaboration of the scheduler and the gearboxes with synthesis.
+
 9.2 Clock gate rule
 -------------------
 
