@@ -392,6 +392,7 @@ module link_sched (
     // gone 60 cycles without one, is dropped, which releases its store
     // words within about 60 clk_car cycles.
     reg  [11:0] newer;
+    reg  [11:0] newer_next;
     reg  [23:0] since_give;
     reg  [3:0]  stale_give;
     reg  [3:0]  back_ok;
@@ -451,6 +452,19 @@ module link_sched (
     assign back_take = {4{do_back}} & (4'd1 << back_from);
     assign back_drop = (back_passed | (back_valid & seg_give)) & ~back_take;
 
+    // A carrier that takes a given-back segment may hold a number below
+    // others already given, so its own row is set whole.
+    always @(*) begin
+        newer_next = newer;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (k[1:0] == pick) begin
+                newer_next[3 * k +: 3] = {3{do_back}};
+            end else begin
+                newer_next[pair(k[1:0], pick)] = 1'b1;
+            end
+        end
+    end
+
     // clk_car cycles since each carrier was last given a segment
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -508,8 +522,6 @@ module link_sched (
         .gclk        (cut_clk)
     );
 
-    // A carrier that takes a given-back segment may hold a number below
-    // others already given, so its own row is set whole.
     always @(posedge cut_clk or negedge rst_n) begin
         if (!rst_n) begin
             seq      <= 12'd0;
@@ -520,13 +532,7 @@ module link_sched (
                 seq <= seq + 12'd1;
             end
             cut_last <= pick;
-            for (k = 0; k < 4; k = k + 1) begin
-                if (k[1:0] == pick) begin
-                    newer[3 * k +: 3] <= {3{do_back}};
-                end else begin
-                    newer[pair(k[1:0], pick)] <= 1'b1;
-                end
-            end
+            newer    <= newer_next;
         end
     end
 
