@@ -38,7 +38,8 @@ for window in $windows; do
     # build
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-INITIALDLY -DFUNCTIONAL \
-            --x-initial unique --x-assign unique -O1 -j 2 --Mdir "$work/obj" --top-module lag_tb -o bench -Itb \
+            --x-initial unique --x-assign unique -O1 -j 8 --output-split 20000 --output-split-cfuncs 2000 \
+            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" --top-module lag_tb -o bench -Itb \
             "${models[@]}" "${rtl_files[@]/#/$work/}" "${bench_files[@]}" > "$work/build.log" 2>&1; then
         echo "window $window: build failed, see $work/build.log"
         grep -m 3 "%Error" "$work/build.log" || true
