@@ -30,7 +30,17 @@ mended flow, whose setup and hold are sign-off's slack check, Z3 and Z4 the
 gated RTL (Z3 failed the clock check on its SRAM lead; Z4 was signed off in
 one build folder with the views of d5acd3f), and Z5 and Z6 ``make signoff``
 from clean clones (Z5 failed the project's Liberty check, section 8 of the
-record; Z6 is the release).
+record; Z6 is the release). Runs R1 to R5 are release 4.0 (record
+``release4``), a new layout of release 3.1's function with the port
+defects mended: R1 release 3.1's RTL with the divider's count on the core
+tree, R2 and R4 the mended RTL in one build folder (R2 before the
+review's last RTL change, R4 after it), R3 ``make signoff`` from a clean
+clone of 92160c2, which failed sign-off's ``rebuilt`` check on views of
+R2's layout and was stopped, R5 ``make signoff`` from a clean clone of
+aa23d9e, which failed only sign-off's mutant check (its bench did not
+build), R6 the mended scheduler in the build folder, and R7 ``make
+signoff`` from a clean clone of cc99fa6, the release run, which had not
+finished when this table was written.
 Synthesis is described in its own record.
 
 1. Runs
@@ -88,43 +98,49 @@ E1      ``eco3``              equivalence   0.187     0.000    0.051     --     
 E2      ``eco3``              clock check   0.472     0.000    0.045     --        0      --            4aac7ef
 E3      ``eco3``              sign-off      0.216     0.000    0.043     --        0      --            04e8df5
 E4      ``eco3``              sign-off      0.212     0.000    0.043     --        0      2,030,670     24862aa
+R1      ``release4``          GDS           0.714     0.000    0.050     --                --            f6ad27b+
+R2      ``release4``          GDS           0.501     0.000    0.051     --                --            6135cb8
+R3      ``release4``          sign-off      --        --       --        --        --     --            92160c2
+R4      ``release4``          GDS           0.504     0.000    0.050     5                 2,044,400     92160c2
+R5      ``release4``          sign-off      0.504     0.000    0.050     5         0      2,044,400     aa23d9e
+R6      ``release4``          GDS           0.743     0.000    0.051     5                 2,043,847     24d2fe8
+R7      ``release4``          sign-off      --        --       --        --        --     --            cc99fa6
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run E4 is the layout of release 3.1, the third ECO on release 3.0's routed
-database; its figures against run Z6 are in record ``eco3``, section 8.
-Run Z4 is the layout of release 3.0, the gated RTL on the mended flow
-(record ``release3``); run Z6 is ``make signoff`` from a clean clone of
-commit 288a840. The table below is release 3.0's.
-The figures below come from the flow's reports, sign-off and the project's
-checks; the clock figures are ``make check-clocks`` on the flow's
-extraction, which equals sign-off's, and run W's are given beside them.
+Run R6 is the layout of release 4.0 in the build folder (record
+``release4``); run R7, ``make signoff`` from a clean clone of cc99fa6,
+rebuilt the same routed DEF. The figures below come from the flow's
+reports and the project's checks on R6, and from sign-off on R5, the
+layout of aa23d9e, whose scheduler differs from R6's in one record; the
+clock figures are ``make check-clocks`` on the flow's extraction, which
+equals sign-off's, and run Z4's (release 3.0) are given beside them.
 
 ==============================================  ==================  ==================
-Figure                                          Run Z4              Run W
+Figure                                          Run R6              Run Z4
 ==============================================  ==================  ==================
-standard cells as placed, logic / spares        29,611 / 2,118      36,172 / 2,116
-standard cells routed, logic / spares           33,000 / 2,118      39,378 / 2,116
-clock gates                                     278                 168
-global route overflow                           2 tracks            1 track
+standard cells as placed, logic / spares        31,067 / 2,113      29,611 / 2,118
+clock gates                                     278                 278
+global route overflow                           5 tracks            2 tracks
 router markers, antenna nets                    0, 0                0, 0
-setup WNS slow / fast, flow extraction (ns)     0.910 / 2.792       0.200 / 2.858
-hold WNS slow / fast, flow extraction (ns)      0.114 / 0.045       0.140 / 0.052
-setup / hold slack, sign-off, all corners (ns)  0.913 / 0.045       0.196 / 0.015
-worst insertion delay, slow corner (ns)         2.445               2.469
-skew in clk_core with the SRAMs, slow (ns)      0.390 (0.255        0.538 (0.286
-                                                without)            without)
-SRAM clock lead on the core median, slow (ns)   0.158 to 0.235      0.268 to 0.377
-hold buffers, SRAM delay cells                  838, 199            717, 175
-power at the workload, IR drop                  42.7 mW, 0.045%     63.5 mW, 0.046%
-DRC markers, LVS                                0, clean            0, clean
+setup WNS slow / fast, flow extraction (ns)     0.760 / 2.921       0.910 / 2.792
+hold WNS slow / fast, flow extraction (ns)      0.094 / 0.045       0.114 / 0.045
+setup / hold slack, sign-off, all corners (ns)  0.577 / 0.046 (R5)  0.913 / 0.045
+worst insertion delay, slow corner (ns)         2.495               2.445
+skew in clk_core with the SRAMs, slow (ns)      0.435 (with         0.390 (without
+                                                div_count)          div_count)
+SRAM clock lead on the core median, slow (ns)   0.130 to 0.281      0.158 to 0.235
+hold buffers, delay cells                       668, 223            838, 199
+power at the workload, IR drop                  43.9 mW, 0.044%     42.7 mW, 0.045%
+                                                (R5)
+DRC markers, LVS                                0, clean (R5)       0, clean
 ==============================================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
 compares, written by the sign-off command with ``--record`` from run Z4's
-layout.
+layout; run R5's ``--record`` went to its clone only.
 
 The SRAM taps are tuned against the finished tree by measurement, to a
 lead of 0.22 ns, and the macro input hold is met by delay cells beside the

@@ -1,0 +1,222 @@
+.. ===========================================================================
+.. release4.rst - release 4.0: port defects of release 3.1 mended
+.. ===========================================================================
+
+=========================================================
+Release 4.0: port defects mended on a new layout
+=========================================================
+
+Release 4.0 lays the block out again from release 3.1's function. The
+restart hold that release 3.1 made by an ECO on release 3.0's database is
+folded into ``rtl/`` and ``tb/`` (the ECO's two patches, applied exactly),
+seven faults that release 3.1 showed at its ports are mended in the RTL,
+the divider's phase count moves onto the balanced core tree, and CI checks
+the RTL that is delivered. The runs below are R1 to R3: R1 and R2 in one
+build folder, R3 ``make signoff`` from a clean clone. The ECO's scripts,
+patches and configuration (``flow/eco3.mk``, ``flow/eco3.tcl``,
+``flow/eco_plan.py``, ``eco/``, ``signoff/lag_eco3*.toml``) stay in the
+tree outside the build and CI; they run at commit 21e28f0.
+
+1. Fold and a first layout (run R1)
+===================================
+
+``rtl/`` and ``tb/`` took ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``
+at commit f6ad27b, and the ECO's eight runs joined the extra bench of
+``signoff/lag.toml``. With the divider's count on the balanced core tree
+(section 5), release 3.1's RTL went from synthesis to GDS in one build
+folder (run R1) with a setup slack of 0.714 ns and a hold slack of 0.050 ns
+(flow extraction, slow and fast corner), and ``make check-clocks`` passed
+with a clk_core spread of 0.462 ns that counts ``div_count``.
+
+2. The seven faults
+===================
+
+Each fault was driven at the ports by a run that an engineer who had not
+written the RTL wrote from the specification. Every run below fails on
+release 3.1's RTL (commit f6ad27b) and passes on the mended RTL; the first
+lines of each failure are given.
+
+**Credit after a reset** (``credit_after_reset``). The gearbox set its
+credit to 255 on an abandon and at reset, so the first word after a core
+or car reset left at once: ``TX car0: 5 words within 255 clk_car cycles at
+code 4, at cycles 1930 1994 2057 2121 2130``. The credit now starts at 0
+after a car reset and is kept, C_k added and capped at 255, through an
+abandon and a core reset (specification, section 3.4). The next word
+follows after 70 and 80 cycles.
+
+**A fall between the cut and the header** (``code_fall_cut``). The shadow
+pacer of the overdue rule took the code when the header left, so a segment
+cut at 255 whose header left after a fall to 9 was never overdue, the
+other carriers took 20 to 26 segments, and the frame came out cut
+(``RX_SKIPPED +1 and RX_DROPPED +1 after the OVERRIDE0 write``). The code is
+now taken when the segment is handed to the gearbox and passed with the
+header (``head_code``), so the pause acts; 0 to 3 segments are taken
+during each stretch and nothing is lost.
+
+**A fall to code 0** (``code_zero_pending``). The flush discarded the
+numbered segment already handed to the gearbox with the one on the air:
+``car3 to 0 in segment 1600 cost 2 numbers``, in 5 of 8 falls. Such a
+segment is now given back to the scheduler with its number and goes,
+before any new cut, to another carrier that has taken nothing since it was
+cut, was served within 60 clk_car cycles (so that it has sent no idle
+header with a later number) and cuts segments of its size; otherwise it is
+dropped within about 60 cycles and its store words released. A gearbox
+asks for a segment only once its last header has left, so it holds one
+such segment at most. A car reset still abandons both, since its reset
+hides whether a loaded header left (specification, section 3.3).
+
+**A second restart inside an m_axis stall** (``restart_stall_second``).
+After a detection in the hold, E was acquired from a flagged head of the
+earlier window queued behind the stall, and the window's mark on that
+carrier was counted again: ``the second far-end restart ... counted 2
+times in RX_RESTARTS``, in 3 of 6 rounds. The resequencer's bit
+``flag_seen`` is replaced by a count of 2 bits a carrier, ``window_lag``,
+of the restarts of the hold whose window mark the carrier has not shown;
+heads of an earlier window are dropped as old, flagged or not
+(specification, section 4.5).
+
+**The window during a car reset** (``restart_car_reset``). The sender
+counted its restart window while any carrier had C_k at least
+``MIN_CODE``, which ``OVERRIDEk`` keeps during a car reset, so the window
+ran out unseen: ``car0, 14 of 14 headers after the carrier reset without
+RESTART``. It now counts only while the carrier sides are up
+(specification, section 3.6).
+
+**A drop to code 1 at 6 us with install frames** (``code_drop_install``).
+The other carriers' keep-alives stored during the stretch took about 33
+pages, and the buffer-full rule skipped the late number: ``number 1372
+lost at a drop to code 1 on the carrier 6 us late``, at every one of 30
+drops. The deframer now discards an idle header without RESTART that
+equals the last header kept, itself an idle one, so a pause stores one or
+two idles a carrier (specification, sections 4.1 and 8.4). The three drops
+of the run lose nothing, and the load run's drop to code 1 at 8 us lost
+none.
+
+**Two restarts closer than the skew** (``restart_close``). The slow
+carrier's first-window mark set ``flag_seen`` after the second detection,
+its old segments were released into the second numbering, and its
+second-window mark counted a third restart: ``two far-end restarts 392
+cycles apart counted 3 times``, with 15 of 40 frames lost. With
+``window_lag`` the first-window mark of a carrier two windows behind is
+old, and the second brings it level; two restarts are counted and every
+frame is delivered.
+
+3. Review of the mends
+======================
+
+The mends were reviewed by a reviewer who had the requirements, the
+specification and the RTL change (design review, rows 61 to 67). Two
+faults were shown and mended, each with a run that fails on the RTL before
+the review's mend: a given-back segment that no carrier cut at its size
+was held until the other carriers took later segments, which carriers at
+code 0 never do, so the store stopped and ``s_axis`` stayed blocked for
+good (``code_zero_store``: ``no payload word on any carrier for 1,000
+clk_car cycles after car0 came back``); and a carrier down through a whole
+window kept a count of 1, so after a second restart its new numbering was
+dropped as old (``restart_down_window``: ``0 of 12 frames of the second
+restart on car1 delivered``). The other five findings changed the text.
+
+4. CI and the extra bench
+=========================
+
+CI's function checks now run ``signoff/lag.toml`` on the delivered RTL,
+with coverage and mutants over the bench and its extra bench of 23 runs,
+and ``make restart-rows`` runs all 23 with sign-off's bench check in two
+groups of at most twelve, side by side, because the bench check still
+takes twelve runs at most (``bench_run_limit``, tried again: "13 runs (at
+most 12)"). ``make signoff`` builds and signs off the one layout and runs
+the project's own checks on it, with the extra bench on the routed netlist
+(``make gate-runs``).
+
+5. The divider's count on the core tree
+=======================================
+
+``flow/cts.tcl`` took every ``u_clkgen.div_*`` register off the balanced
+core tree, and ``flow/clock_check.tcl`` left them out of the clk_core
+skew, but only ``div_cfg`` and ``div_car`` are roots of the divided
+clocks; ``div_count`` drives the phase of every crossing's load enable.
+``div_count`` is now a core sink on the balanced tree and counted in the
+domain's skew (procedure ``divided_root`` in ``flow/clock_domain.tcl``),
+and the ``skew_divider_roots`` row of ``tb/pending`` is gone.
+
+6. Register table and a stopped run
+===================================
+
+``make register-table`` passes on release 3.1's RTL and fails on release
+4.0's: its elaboration of the scheduler and the gearboxes does not match
+synthesis (``u_sched.size_words``, ``rest_q``, ``newer`` and the
+gearboxes' ``pend_words`` unmatched, and enables unknown in the workload
+run). A first form of the scheduler's record of later takers wrote four
+flops that nothing read (a carrier with itself), which synthesis removed;
+it now holds the twelve pairs of different carriers. The table itself was
+not mended, and specification 9.1 keeps release 3.0's figures.
+
+Run R3, ``make signoff`` from a clean clone of 92160c2, failed sign-off's
+``rebuilt`` check at once: the committed Liberty views were those of run
+R2's layout, whose RTL differed by that record. It was stopped; the views,
+clock tables, crossing list and pictures were then made again from run R4,
+the same RTL in the build folder (commit aa23d9e).
+
+7. Mutant bench and the release run (runs R5 to R7)
+===================================================
+
+Run R5, ``make signoff`` from a clean clone of aa23d9e with ``--record``,
+passed every check but one, and every check of the project:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 2654 s
+   PASS  lvs          11 of 11 items passed, 3007 s
+   PASS  drc          3 of 3 items passed, 6310 s
+   PASS  gatesim      24 of 24 items passed, 7982 s
+   ERROR mutants      0 of 1 items passed, 127 s
+           error run: the bench does not build: %Error-BLKANDNBLK: .../mutants/mutated.v:4652:13:
+           Unsupported: Blocking and non-blocking assignments to potentially overlapping bits of
+           same packed variable: 'dut._04511_'
+   SIGNOFF FAIL lag (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen,
+   levels, faults, record
+
+The netlist that the mutant check writes held the scheduler's ``pick``
+twice, as a wire and as a register, because the record of later takers
+called a function inside a clocked block. Its next value is now formed in
+a combinational block (commit 24d2fe8), and the synthesized netlist
+changes (26,827 cells against 26,885). Run R6 is that RTL in the build
+folder, from which the views, clock tables, crossing list and pictures
+were made again, and run R7 is ``make signoff`` from a clean clone.
+
+8. Figures before and after
+===========================
+
+The table compares release 3.1's layout (run E4, the ECO on release 3.0)
+with release 4.0's (run R6 in the build folder, and sign-off on run R5,
+the layout of aa23d9e, where R6 has no sign-off run of its own yet).
+
+==============================================  ==================  ==================
+Figure                                          Run E4              Run R6 (R5)
+==============================================  ==================  ==================
+cells synthesized                               26,254              26,827
+standard cells as placed                        35,768              33,180
+setup / hold slack, sign-off (ns)               0.212 / 0.043       (0.577 / 0.046)
+clk_core spread, slow corner (ns)               0.378 without       0.435 with
+                                                div_count           div_count
+worst insertion delay, slow corner (ns)         2.468               2.495
+SRAM clock lead on the core median (ns)         0.170 to 0.236      0.130 to 0.281
+skew, clk_core to divided clocks (ns)           0.347               0.132
+forwarded clocks to their registers (ns)        0.219               0.194
+hold buffers                                    --                  668
+power at the workload (mW)                      43.4                (43.9)
+IR drop, DRC, LVS                               0.045%, 0, clean    (0.044%, 0, clean)
+==============================================  ==================  ==================
+
+9. Not checked
+==============
+
+The mutant check has not run to its end on release 4.0's RTL, and the
+release run R7 had not finished when this record was written. The code-0
+write by ``OVERRIDEk`` at code 25 (one of the cases of the fall to code 0)
+has no run of its own, nor resets longer than their minimum in
+``credit_after_reset``. The protocol model does not hold the mends.
+``make register-table`` fails on the new RTL (section 6). The ``registers``
+run fails in the simulator's four-state mode before the first reset, on
+release 3.1's RTL as well; sign-off runs it in two states, where it passes.
