@@ -17,12 +17,14 @@ check() {
     echo "$status $((SECONDS - started))" > "build/ci/$name.result"
 }
 
-# Four groups side by side, within the machine's 15 cores: the sign-off
-# function checks, the two other header windows with the floor table, the
-# extra bench's restart runs, and the flow through global placement with
-# the checks that read its results, the spare cells' among them.
+# Four groups side by side: the sign-off function checks, the two other
+# header windows with the floor table, the extra bench's runs, and the flow
+# through global placement with the checks that read its results, the
+# spare cells' among them. The function checks get most of the machine's
+# 15 cores, because each of their testbench builds takes about 45 minutes
+# on one core and they must run side by side to end within the hour.
 (
-    check function signoff run signoff/lag.toml -j 6 --only lock,design,bench,coverage,mutants \
+    check function signoff run signoff/lag.toml -j 14 --only lock,design,bench,coverage,mutants \
         --out build/ci/function
 ) &
 (
