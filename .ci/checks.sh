@@ -22,7 +22,7 @@ check() {
 # through global placement with the checks that read its results, the
 # spare cells' among them. The function checks get most of the machine's
 # 15 cores, because each of their testbench builds takes about 45 minutes
-# on one core and they must run side by side to end within the hour.
+# on one core, and at 6 cores they ran two at a time.
 (
     check function signoff run signoff/lag.toml -j 14 --only lock,design,bench,coverage,mutants \
         --out build/ci/function
