@@ -212,8 +212,14 @@ IR drop, DRC, LVS                               0.045%, 0, clean    (0.044%, 0, 
 9. Not checked
 ==============
 
-The mutant check has not run to its end on release 4.0's RTL, and the
-release run R7 had not finished when this record was written. The code-0
+A CI probe of 24d2fe8 from a clean clone, with an empty HOME, ran the
+function checks to their end: bench 16 of 16, coverage 3 of 3 (lines
+99.5% and branches 98.6% by the design's bench alone), and mutants 2 of 2
+at the bars, 26 of 30 and 18 of 20, with the survivors ``u_store``'s
+``ev_tx_compressed``, ``u_sched``'s ``read_pipe`` and ``warm`` never reset,
+which want better tests. It took 155 minutes; its 48-byte window build was
+stopped by hand and passes with the shortened build. The release run R7
+had not finished when this record was written. The code-0
 write by ``OVERRIDEk`` at code 25 (one of the cases of the fall to code 0)
 has no run of its own, nor resets longer than their minimum in
 ``credit_after_reset``. The protocol model does not hold the mends.
