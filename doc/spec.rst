@@ -1035,9 +1035,10 @@ stretch adds one or two stored idle segments on each other carrier, since
 repeated keep-alives are not stored (4.1), and a drop to 0 abandons the segment
 (3.4), whose number is then lost at any skew. At 8 us of skew and full load, a drop
 of the late carrier's code in mid-segment therefore costs at most one number,
-that of the late segment. It is lost at every drop to 0, and at a drop to a
-code low enough to stretch the segment far past the pause (in the testbench,
-1 to 4 with 64-byte frames and 8 with 1,522-byte frames). The buffer-full
+that of the late segment, where the segment already numbered for that
+carrier is taken by another (3.3); where it is dropped, its number is lost
+too. The late number is lost at every drop to 0, and can be lost at a drop
+to a code low enough to stretch the segment far past the pause. The buffer-full
 rule skips it and ``RX_SKIPPED`` counts 1. When the late segment completes it
 is dropped as behind E and ``RX_DROPPED`` counts 1, and a segment cut short
 by a drop to 0 is also counted in ``RX_BAD``. The frame that held the number
