@@ -209,6 +209,32 @@ power at the workload (mW)                      43.4                (43.9)
 IR drop, DRC, LVS                               0.045%, 0, clean    (0.044%, 0, clean)
 ==============================================  ==================  ==================
 
+The CI probe's function checks (clean clone of 24d2fe8, ``build/ci``)
+ended with these lines:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 6382 s
+   PASS  bench        16 of 16 items passed, 6398 s
+   PASS  mutants      2 of 2 items passed, 9298 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 1 (all): rtl/tx_store.v:113: u_store.ev_tx_compressed is never reset
+           note: survivor 2 (all): rtl/link_sched.v:606: u_sched.read_pipe is never reset
+           note: survivor 26 (all): rtl/link_sched.v:300: u_sched.warm is never reset
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Run R7 (clean clone of cc99fa6, routed DEF equal to run R6's) had printed
+these lines, and no failure, when the session ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  lvs          11 of 11 items passed, 3742 s
+   PASS  slack        39 of 39 items passed, 4006 s
+   PASS  routing      6 of 6 items passed, 6318 s
+   PASS  rtl          7 of 7 items passed, 7731 s
+
 9. Not checked
 ==============
 
