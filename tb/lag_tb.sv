@@ -2148,6 +2148,11 @@ module lag_tb;
 
     `include "lag_tb_tests.svh"
 
+    // run selection
+    bit test_started  = 1'b0;
+    bit test_taken    = 1'b0;
+    bit test_finished = 1'b0;
+
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -2174,44 +2179,63 @@ module lag_tb;
         if (test_name == "registers")
             check_shift_clocks();
         power_on();
-        case (test_name)
-            "workload": test_workload();
-            "vectors":  test_vectors();
-            "registers": test_registers();
-            "resets":   test_resets();
-            "load":     test_load();
-            "skew":     test_skew();
-            "code_drop_install": test_code_drop_install();
-            "codes":    test_codes();
-            "code_zero_store": test_code_zero_store();
-            "restart":  test_restart();
-            "restart_floor": test_restart_floor();
-            "restart_far_code": test_restart_far_code();
-            "restart_code_drop": test_restart_code_drop();
-            "restart_stall": test_restart_stall();
-            "restart_again": test_restart_again();
-            "restart_old": test_restart_old();
-            "restart_second": test_restart_second();
-            "restart_cfg_reset": test_restart_cfg_reset();
-            "restart_late": test_restart_late();
-            "skip_in_drop": test_skip_in_drop();
-            "restart_queued": test_restart_queued();
-            "restart_abandon": test_restart_abandon();
-            "restart_down_window": test_restart_down_window();
-            "restart_stall_second": test_restart_stall_second();
-            "restart_car_reset": test_restart_car_reset();
-            "restart_close": test_restart_close();
-            "timeout":  test_timeout();
-            "faults":   test_faults();
-            "gaps":     test_gaps();
-            "deframer_length": test_deframer_length();
-            "credit_after_reset": test_credit_after_reset();
-            "code_fall_cut": test_code_fall_cut();
-            "code_zero_pending": test_code_zero_pending();
-            default:    fail($sformatf("unknown test %s", test_name));
-        endcase
+        test_started = 1'b1;
+        #1;
+        if (!test_taken)
+            fail($sformatf("unknown test %s", test_name));
+        else
+            wait (test_finished);
         finish_run();
     end
+
+    // Each run starts from an initial block of its own, so that Verilator
+    // compiles it as a function of its own. With every run in the block
+    // above, one function of the model took most of an hour to compile.
+`define LAG_TB_RUN(name) \
+    initial begin \
+        wait (test_started); \
+        if (test_name == `"name`") begin \
+            test_taken = 1'b1; \
+            test_``name(); \
+            test_finished = 1'b1; \
+        end \
+    end
+
+    `LAG_TB_RUN(workload)
+    `LAG_TB_RUN(vectors)
+    `LAG_TB_RUN(registers)
+    `LAG_TB_RUN(resets)
+    `LAG_TB_RUN(load)
+    `LAG_TB_RUN(skew)
+    `LAG_TB_RUN(code_drop_install)
+    `LAG_TB_RUN(codes)
+    `LAG_TB_RUN(code_zero_store)
+    `LAG_TB_RUN(restart)
+    `LAG_TB_RUN(restart_floor)
+    `LAG_TB_RUN(restart_far_code)
+    `LAG_TB_RUN(restart_code_drop)
+    `LAG_TB_RUN(restart_stall)
+    `LAG_TB_RUN(restart_again)
+    `LAG_TB_RUN(restart_old)
+    `LAG_TB_RUN(restart_second)
+    `LAG_TB_RUN(restart_cfg_reset)
+    `LAG_TB_RUN(restart_late)
+    `LAG_TB_RUN(skip_in_drop)
+    `LAG_TB_RUN(restart_queued)
+    `LAG_TB_RUN(restart_abandon)
+    `LAG_TB_RUN(restart_down_window)
+    `LAG_TB_RUN(restart_stall_second)
+    `LAG_TB_RUN(restart_car_reset)
+    `LAG_TB_RUN(restart_close)
+    `LAG_TB_RUN(timeout)
+    `LAG_TB_RUN(faults)
+    `LAG_TB_RUN(gaps)
+    `LAG_TB_RUN(deframer_length)
+    `LAG_TB_RUN(credit_after_reset)
+    `LAG_TB_RUN(code_fall_cut)
+    `LAG_TB_RUN(code_zero_pending)
+
+`undef LAG_TB_RUN
 
     // watchdog
     initial begin
