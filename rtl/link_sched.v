@@ -404,7 +404,7 @@ module link_sched (
     reg         back_fits;
 
     // bit of newer for a carrier that gave a segment back and another one
-    function [3:0] pair;
+    function automatic [3:0] pair;
         input [1:0] owner;
         input [1:0] other;
         begin
@@ -413,7 +413,7 @@ module link_sched (
     endfunction
 
     // the three bits of a carrier's vector that belong to the others
-    function [2:0] others;
+    function automatic [2:0] others;
         input [3:0] bits;
         input [1:0] owner;
         begin
