@@ -2234,6 +2234,7 @@ module lag_tb;
     `LAG_TB_RUN(credit_after_reset)
     `LAG_TB_RUN(code_fall_cut)
     `LAG_TB_RUN(code_zero_pending)
+    `LAG_TB_RUN(code_zero_override)
 
 `undef LAG_TB_RUN
 

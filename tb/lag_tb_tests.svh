@@ -3078,17 +3078,18 @@
         drain(40000);
     endtask
 
-    // the carrier whose 48-byte segment has words_left payload words to go
-    task automatic wait_words_left(input int k, input int words_left, output segment_item segment);
+    // the carrier whose segment of this length has words_left payload words to go
+    task automatic wait_words_left(input int k, input int words_left, output segment_item segment,
+                                   input int length = 48);
         int waited;
         waited = 0;
         do begin
             @(posedge clk_car_out[0]) #1;
             waited++;
-        end while (!segment_at(k, 48, 48 - 4 * words_left) && waited < 20000);
+        end while (!segment_at(k, length, length - 4 * words_left) && waited < 20000);
         segment = tx_segment[k];
         if (waited >= 20000) begin
-            fail($sformatf("code_zero_pending: no 48-byte segment on car%0d", k));
+            fail($sformatf("no %0d-byte segment on car%0d with %0d words left", length, k, words_left));
             segment = null;
         end
     endtask
@@ -3339,4 +3340,113 @@
         if (!stalled)
             code_zero_fall(255, 200, 200, 0, 4, stalled);
         report_frames("code_zero_store");
+    endtask
+
+    // =======================================================================
+    // Override to code 0 from code 25
+    // =======================================================================
+
+    // numbers of the data headers on the carrier ports
+    task automatic watch_numbers(ref bit seen [int], ref bit watching);
+        while (watching) begin
+            @(posedge clk_car_out[0]) #1;
+            for (int k = 0; k < 4; k++)
+                if (tx_valid[k] && tx_sof[k] && tx_data[k][17:16] != KIND_IDLE)
+                    seen[int'(tx_data[k][31:20])] = 1;
+        end
+    endtask
+
+    task automatic override_fall(input int fall, input int k, input int words_left, input bit release_override);
+        rx_counts_t  counts_before;
+        rx_counts_t  counts_after;
+        segment_item segment;
+        bit          seen [int];
+        bit          watching;
+        int          lost_before;
+        int          abandoned_before;
+        int          span;
+        int          never_sent;
+        int          skipped;
+        int          lost;
+        longint      start;
+        string       name;
+
+        name = $sformatf("code_zero_override: fall %0d", fall);
+        read_rx_counts(counts_before);
+        lost_before      = frames_cut + frames_dropped;
+        abandoned_before = tx_abandoned;
+
+        watching = 1;
+        fork
+            watch_numbers(seen, watching);
+            begin
+                // Watch from 256 clk_car cycles ahead, because a segment at code 25
+                // can be cut some 110 cycles before the fall finds it, and every
+                // number after it must be seen.
+                wait_car(256);
+                wait_words_left(k, words_left, segment, 16);
+                if (segment != null) begin
+                    start = core_cycle;
+                    mark_lossy(start - 400, start + 2400);
+                    write_setting(REG_OVERRIDE + 4 * k, 32'h100);
+                    wait_car(300);
+                    write_setting(REG_OVERRIDE + 4 * k, release_override ? 0 : 32'h100 | 25);
+                    wait_core(2 * timeout_effective() + 3000);
+                end
+                watching = 0;
+            end
+        join
+        if (segment == null)
+            return;
+
+        // cost of the fall
+        read_rx_counts(counts_after);
+        never_sent = 0;
+        span = (tx_highest - 16 - segment.seq) & 12'hFFF;
+        if (span < 2048)
+            for (int i = 1; i <= span; i++)
+                if (!seen.exists(seq_add(segment.seq, i)))
+                    never_sent++;
+        skipped = counts_after.skipped - counts_before.skipped;
+        lost    = frames_cut + frames_dropped - lost_before;
+        $display("%s: car%0d to code 0 with %0d words left in segment %0d, then %s; %0d numbers never sent, %0d segments abandoned, RX_SKIPPED +%0d, RX_DROPPED +%0d, %0d frames lost",
+                 name, k, words_left, segment.seq, release_override ? "released" : "back to 25", never_sent,
+                 tx_abandoned - abandoned_before, skipped, counts_after.dropped - counts_before.dropped, lost);
+        if (skipped > 1)
+            fail($sformatf("%s: car%0d to code 0 in segment %0d cost %0d numbers, at most the late segment's may be lost%s",
+                           name, k, segment.seq, skipped,
+                           never_sent > 0 ? $sformatf(" (%0d never went out, so the segment given back was dropped)",
+                                                      never_sent) : ""));
+        if (lost > 1)
+            fail($sformatf("%s: car%0d to code 0 in segment %0d lost %0d frames, at most the late segment's may be lost",
+                           name, k, segment.seq, lost));
+    endtask
+
+    task automatic test_code_zero_override();
+        int fall;
+
+        set_delays(0, 0, 0, 0);
+        write_setting(REG_REFRESH, 0);
+        rate_window_on = 1;
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(3000);
+
+        // each carrier in turn at code 25, the others at 255
+        fall = 0;
+        for (int k = 0; k < 4; k++) begin
+            write_setting(REG_OVERRIDE + 4 * k, 32'h100 | 25);
+            wait_core(timeout_effective() + 2000);
+            for (int words_left = 4; words_left > 0; words_left--) begin
+                override_fall(fall, k, words_left, words_left == 1);
+                fall++;
+            end
+        end
+
+        drain(60000);
+        report_frames("code_zero_override");
     endtask
