@@ -155,6 +155,7 @@ help:
 	@echo "make spare-picture             picture of the spare clusters as doc/layout_spares.png"
 	@echo "make restart-rows              the extra bench's runs with sign-off's bench check"
 	@echo "make gate-runs                 the extra bench's runs on the routed netlist"
+	@echo "make bench-run TEST=name       one testbench run on the RTL"
 	@echo "make register-table            register groups by load enable, duty at the workload and idle"
 	@echo "make clean-flow                remove the layout build"
 
