@@ -1243,10 +1243,26 @@ others            395            0      0         100.0     100.0
 total            8352         7194   6298          23.3      17.2
 ==============  =====  ===========  =====  ============  ========
 
-Release 4.0's RTL has 8,584 flops in synthesis, the 232 more in the
-gearboxes, the scheduler, the deframers and the resequencer. The table
-has not been measured on it, because ``make register-table`` does not
-match its elaboration of the scheduler and the gearboxes with synthesis.
+Release 4.0's RTL has 8,584 flops in 535 groups, the 232 more in the
+gearboxes, the scheduler, the deframers and the resequencer. 7,386 load on
+an enable and 6,430 sit behind a clock gate. Measured by ``make
+register-table`` at commit 40ca8eb, the units sum as follows.
+
+==============  =====  ===========  =====  ============  ========
+Unit            Flops  With enable  Gated  Workload (%)  Idle (%)
+==============  =====  ===========  =====  ============  ========
+u_compress       1054          984    955          13.2       7.0
+u_store           413          389    385           8.2       5.8
+u_sched           411          327    299          34.7      41.6
+g_gearbox[k]    4x368        4x348  4x224          27.6       9.0
+g_deframer[k]   4x235        4x199  4x166          25.3      20.1
+u_reorder        1386         1118   1044          20.4      19.4
+u_reseq           698          607    428          26.6      24.3
+u_restore         886          880    869          13.4       0.9
+u_regs            929          893    890           4.6       3.9
+others            395            0      0         100.0     100.0
+total            8584         7386   6430          23.1      17.1
+==============  =====  ===========  =====  ============  ========
 
 9.2 Clock gate rule
 -------------------

@@ -120,8 +120,8 @@ restart on car1 delivered``). The other five findings changed the text.
 =========================
 
 CI's function checks now run ``signoff/lag.toml`` on the delivered RTL,
-with coverage and mutants over the bench and its extra bench of 23 runs,
-and ``make restart-rows`` runs all 23 with sign-off's bench check in two
+with coverage and mutants over the bench and its extra bench of 22 runs,
+and ``make restart-rows`` runs all 22 with sign-off's bench check in two
 groups of at most twelve, side by side, because the bench check still
 takes twelve runs at most (``bench_run_limit``, tried again: "13 runs (at
 most 12)"). ``make signoff`` builds and signs off the one layout and runs
@@ -142,14 +142,19 @@ and the ``skew_divider_roots`` row of ``tb/pending`` is gone.
 6. Register table and a stopped run
 ===================================
 
-``make register-table`` passes on release 3.1's RTL and fails on release
-4.0's: its elaboration of the scheduler and the gearboxes does not match
-synthesis (``u_sched.size_words``, ``rest_q``, ``newer`` and the
-gearboxes' ``pend_words`` unmatched, and enables unknown in the workload
-run). A first form of the scheduler's record of later takers wrote four
-flops that nothing read (a carrier with itself), which synthesis removed;
-it now holds the twelve pairs of different carriers. The table itself was
-not mended, and specification 9.1 keeps release 3.0's figures.
+``make register-table`` passed on release 3.1's RTL and failed on release
+4.0's. The scheduler's functions ``pair`` and ``others`` were static and
+called from two combinational blocks, so their arguments were variables of
+the module written by both; the table's elaboration, which keeps named
+nets, made a latch and a net with two drivers of them, and the workload
+run on its netlist lost frames (16 never left the carriers, enables
+unknown). Both functions are now automatic (commit 40ca8eb). Synthesis
+gives the same netlist, byte for byte, so the layout is unchanged. The
+table then passes with all 8,584 flops in 535 groups, its selftest fails
+as it must on a monitor without enable 17, and specification 9.1 gives
+release 4.0's figures. A first form of the scheduler's record of later
+takers wrote four flops that nothing read (a carrier with itself), which
+synthesis removed; it now holds the twelve pairs of different carriers.
 
 Run R3, ``make signoff`` from a clean clone of 92160c2, failed sign-off's
 ``rebuilt`` check at once: the committed Liberty views were those of run
@@ -249,6 +254,6 @@ had not finished when this record was written. The code-0
 write by ``OVERRIDEk`` at code 25 (one of the cases of the fall to code 0)
 has no run of its own, nor resets longer than their minimum in
 ``credit_after_reset``. The protocol model does not hold the mends.
-``make register-table`` fails on the new RTL (section 6). The ``registers``
+The ``registers``
 run fails in the simulator's four-state mode before the first reset, on
 release 3.1's RTL as well; sign-off runs it in two states, where it passes.
