@@ -21,8 +21,7 @@ check() {
 # header windows with the floor table, the extra bench's runs, and the flow
 # through global placement with the checks that read its results, the
 # spare cells' among them. The function checks get most of the machine's
-# 15 cores, because each of their testbench builds takes about 45 minutes
-# on one core, and at 6 cores they ran two at a time.
+# 15 cores, for their mutant runs.
 (
     check function signoff run signoff/lag.toml -j 14 --only lock,design,bench,coverage,mutants \
         --out build/ci/function
