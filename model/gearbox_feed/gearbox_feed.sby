@@ -17,7 +17,7 @@ cover: depth 260
 multiclock on
 
 [engines]
-prove: smtbmc z3
+prove: smtbmc yices
 late:  abc bmc3
 cover: smtbmc yices
 
@@ -37,6 +37,8 @@ read_verilog -formal -sv gearbox_feed.sv
 late: chparam -set READ_DELAY 1 gearbox_feed
 late: chformal -assert -remove gearbox_words
 prep -top gearbox_feed
+late: techmap t:$shiftx
+late: setundef -zero
 
 [files]
 kit_cells.v

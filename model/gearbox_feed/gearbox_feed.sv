@@ -167,6 +167,12 @@ module gearbox_feed #(
     wire        loaded;
     wire [10:0] rest_q;
     wire [19:0] size_words;
+    wire [3:0]  back_valid;
+    wire [99:0] back_fields;
+    wire [35:0] back_addr;
+    wire [19:0] back_words;
+    wire [3:0]  back_take;
+    wire [3:0]  back_drop;
 
     link_sched u_sched (
         .clk           (clk_core_g),
@@ -192,6 +198,12 @@ module gearbox_feed #(
         .give_fields   (give_fields),
         .give_addr     (give_addr),
         .give_words    (give_words),
+        .back_valid    (back_valid),
+        .back_fields   (back_fields),
+        .back_addr     (back_addr),
+        .back_words    (back_words),
+        .back_take     (back_take),
+        .back_drop     (back_drop),
         .rd_req        (rd_req),
         .rd_addr       (rd_addr),
         .rd_grant      (rd_grant),
@@ -291,6 +303,12 @@ module gearbox_feed #(
                 .give_fields   (give_fields),
                 .give_addr     (give_addr),
                 .give_words    (give_words),
+                .back_valid    (back_valid[k]),
+                .back_fields   (back_fields[25 * k +: 25]),
+                .back_addr     (back_addr[9 * k +: 9]),
+                .back_words    (back_words[5 * k +: 5]),
+                .back_take     (back_take[k]),
+                .back_drop     (back_drop[k]),
                 .rd_req        (rd_req[k]),
                 .rd_addr       (rd_addr[9 * k +: 9]),
                 .rd_grant      (rd_grant[k]),
@@ -340,11 +358,14 @@ module gearbox_feed #(
 
             gearbox_words u_words (
                 .running       (~abandon[k] & ~flush[k] & gb_alive[k]),
+                .core_up       (rst_core_sn & ~car_down),
                 .in_segment    (in_segment[k]),
                 .spare_valid   (spare_valid[k]),
                 .words_left    (words_left[6 * k +: 6]),
                 .pend_valid    (pend_valid[k]),
                 .pend_length   (pend_fields[25 * k +: 8]),
+                .back_valid    (back_valid[k]),
+                .pend_words    (back_words[5 * k +: 5]),
                 .read_left     (read_left[5 * k +: 5]),
                 .read_busy     (read_busy[k]),
                 .in_flight     (in_flight[2 * k +: 2]),
@@ -425,11 +446,14 @@ endmodule
 // the current one.
 module gearbox_words (
     input  wire       running,
+    input  wire       core_up,
     input  wire       in_segment,
     input  wire       spare_valid,
     input  wire [5:0] words_left,
     input  wire       pend_valid,
     input  wire [7:0] pend_length,
+    input  wire       back_valid,
+    input  wire [4:0] pend_words,
     input  wire [4:0] read_left,
     input  wire       read_busy,
     input  wire [1:0] in_flight,
@@ -460,6 +484,16 @@ module gearbox_words (
     assign core_has         = {5'd0, stage_valid} + {5'd0, read_busy} + {1'd0, read_left};
     assign head_store_words = head_length[7:3] + {4'd0, (head_length[2:0] != 3'd0)};
     assign pend_store_words = pend_length[7:3] + {4'd0, (pend_length[2:0] != 3'd0)};
+
+    // The record of a segment given, loaded or given back (the gearbox's
+    // back_words output is its pend_words) matches its store words, also
+    // while the carrier is at code 0.
+    always @* begin
+        if (core_up && (back_valid || pend_valid || head_toggle != head_ack_core)) begin
+            assert (pend_length >= 8'd1 && pend_length <= 8'd128);
+            assert (pend_words == pend_store_words);
+        end
+    end
 
     always @* begin
         if (running) begin
