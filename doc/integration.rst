@@ -720,7 +720,8 @@ sections 3.3 to 3.6, 4.1 and 4.5). For the chip it changes the following.
   255 clk_car cycles across a reset; a code fall between a segment's cut
   and its header starts the overdue pause; at a fall to code 0 the segment
   already numbered for that carrier and not yet begun is sent by another
-  carrier, so at full load a fall costs one number; and the sender's restart window runs
+  carrier, so at full load and equal codes a fall costs one number; and
+  the sender's restart window runs
   only while the carrier sides are out of reset, also with codes from
   ``OVERRIDEk``. Seen at the receiver: repeated idle keep-alives take no
   buffer space, so a drop to code 1 at 6 us of skew loses nothing with
@@ -752,5 +753,10 @@ The items below stay open; the README lists them with their figures too.
   new numbering; and a second restart whose window reaches only carriers
   that have not shown the first, or a carrier that is down from inside one
   window to inside the next, is not detected.
+- A fall to code 0 costs two numbers and two frames where the segment
+  already numbered for that carrier cannot be given back to another: at
+  light load, at codes of 13 or below, and where the codes differ (a
+  carrier at 25 among carriers at 255 lost two in 12 of 16 falls). The
+  rule is in section 3.3 of the specification.
 - The register and carrier ports' timing against the forwarded clocks is not
   in the Liberty views and must be added by the chip (section 11).

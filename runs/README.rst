@@ -38,9 +38,10 @@ review's last RTL change, R4 after it), R3 ``make signoff`` from a clean
 clone of 92160c2, which failed sign-off's ``rebuilt`` check on views of
 R2's layout and was stopped, R5 ``make signoff`` from a clean clone of
 aa23d9e, which failed only sign-off's mutant check (its bench did not
-build), R6 the mended scheduler in the build folder, and R7 ``make
-signoff`` from a clean clone of cc99fa6, the release run, which had not
-finished when this table was written.
+build), R6 the mended scheduler in the build folder, R7 ``make signoff``
+from a clean clone of cc99fa6, stopped by the end of a session after 20
+checks had passed, and R8 ``make signoff`` from a clean clone of f4d07e9,
+the release run, which passed sign-off and every check of the project.
 Synthesis is described in its own record.
 
 1. Runs
@@ -105,21 +106,22 @@ R4      ``release4``          GDS           0.504     0.000    0.050     5      
 R5      ``release4``          sign-off      0.504     0.000    0.050     5         0      2,044,400     aa23d9e
 R6      ``release4``          GDS           0.743     0.000    0.051     5                 2,043,847     24d2fe8
 R7      ``release4``          sign-off      --        --       --        --        --     --            cc99fa6
+R8      ``release4``          sign-off      0.760     0.000    0.045     5         0      2,043,847     f4d07e9
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run R6 is the layout of release 4.0 in the build folder (record
-``release4``); run R7, ``make signoff`` from a clean clone of cc99fa6,
-rebuilt the same routed DEF. The figures below come from the flow's
-reports and the project's checks on R6, and from sign-off on R5, the
-layout of aa23d9e, whose scheduler differs from R6's in one record; the
-clock figures are ``make check-clocks`` on the flow's extraction, which
-equals sign-off's, and run Z4's (release 3.0) are given beside them.
+Run R8 is the layout of release 4.0, the release run (record
+``release4``): ``make signoff`` from a clean clone of f4d07e9, whose
+routed DEF equals run R6's in the build folder. The figures below come
+from its flow reports, its sign-off run and the project's checks in it,
+except the hold buffers, counted on R6; the clock figures are ``make
+check-clocks`` on the flow's extraction, which equals sign-off's, and run
+Z4's (release 3.0) are given beside them.
 
 ==============================================  ==================  ==================
-Figure                                          Run R6              Run Z4
+Figure                                          Run R8              Run Z4
 ==============================================  ==================  ==================
 standard cells as placed, logic / spares        31,067 / 2,113      29,611 / 2,118
 clock gates                                     278                 278
@@ -127,20 +129,19 @@ global route overflow                           5 tracks            2 tracks
 router markers, antenna nets                    0, 0                0, 0
 setup WNS slow / fast, flow extraction (ns)     0.760 / 2.921       0.910 / 2.792
 hold WNS slow / fast, flow extraction (ns)      0.094 / 0.045       0.114 / 0.045
-setup / hold slack, sign-off, all corners (ns)  0.577 / 0.046 (R5)  0.913 / 0.045
+setup / hold slack, sign-off, all corners (ns)  0.761 / 0.021       0.913 / 0.045
 worst insertion delay, slow corner (ns)         2.495               2.445
 skew in clk_core with the SRAMs, slow (ns)      0.435 (with         0.390 (without
                                                 div_count)          div_count)
 SRAM clock lead on the core median, slow (ns)   0.130 to 0.281      0.158 to 0.235
-hold buffers, delay cells                       668, 223            838, 199
-power at the workload, IR drop                  43.9 mW, 0.044%     42.7 mW, 0.045%
-                                                (R5)
-DRC markers, LVS                                0, clean (R5)       0, clean
+hold buffers, delay cells                       668, 223 (R6)       838, 199
+power at the workload, IR drop                  44.2 mW, 0.073%     42.7 mW, 0.045%
+DRC markers, LVS                                0, clean            0, clean
 ==============================================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record`` from run Z4's
-layout; run R5's ``--record`` went to its clone only.
+compares, written by the sign-off command with ``--record`` in run R8 and
+copied from its clone.
 
 The SRAM taps are tuned against the finished tree by measurement, to a
 lead of 0.22 ns, and the macro input hold is met by delay cells beside the

@@ -11,8 +11,9 @@ restart hold that release 3.1 made by an ECO on release 3.0's database is
 folded into ``rtl/`` and ``tb/`` (the ECO's two patches, applied exactly),
 seven faults that release 3.1 showed at its ports are mended in the RTL,
 the divider's phase count moves onto the balanced core tree, and CI checks
-the RTL that is delivered. The runs below are R1 to R3: R1 and R2 in one
-build folder, R3 ``make signoff`` from a clean clone. The ECO's scripts,
+the RTL that is delivered. The runs below are R1 to R8: R1, R2, R4 and R6
+in the build folder, R3, R5, R7 and R8 ``make signoff`` from clean clones;
+R8 is the release run. The ECO's scripts,
 patches and configuration (``flow/eco3.mk``, ``flow/eco3.tcl``,
 ``flow/eco_plan.py``, ``eco/``, ``signoff/lag_eco3*.toml``) stay in the
 tree outside the build and CI; they run at commit 21e28f0.
@@ -194,15 +195,15 @@ were made again, and run R7 is ``make signoff`` from a clean clone.
 ===========================
 
 The table compares release 3.1's layout (run E4, the ECO on release 3.0)
-with release 4.0's (run R6 in the build folder, and sign-off on run R5,
-the layout of aa23d9e, where R6 has no sign-off run of its own yet).
+with release 4.0's (the release run R8, whose routed DEF equals run R6's;
+hold buffers counted on R6).
 
 ==============================================  ==================  ==================
-Figure                                          Run E4              Run R6 (R5)
+Figure                                          Run E4              Run R8
 ==============================================  ==================  ==================
 cells synthesized                               26,254              26,827
 standard cells as placed                        35,768              33,180
-setup / hold slack, sign-off (ns)               0.212 / 0.043       (0.577 / 0.046)
+setup / hold slack, sign-off (ns)               0.212 / 0.043       0.761 / 0.021
 clk_core spread, slow corner (ns)               0.378 without       0.435 with
                                                 div_count           div_count
 worst insertion delay, slow corner (ns)         2.468               2.495
@@ -210,8 +211,8 @@ SRAM clock lead on the core median (ns)         0.170 to 0.236      0.130 to 0.2
 skew, clk_core to divided clocks (ns)           0.347               0.132
 forwarded clocks to their registers (ns)        0.219               0.194
 hold buffers                                    --                  668
-power at the workload (mW)                      43.4                (43.9)
-IR drop, DRC, LVS                               0.045%, 0, clean    (0.044%, 0, clean)
+power at the workload (mW)                      43.4                44.2
+IR drop, DRC, LVS                               0.045%, 0, clean    0.073%, 0, clean
 ==============================================  ==================  ==================
 
 The CI probe's function checks (clean clone of 24d2fe8, ``build/ci``)
@@ -240,20 +241,159 @@ these lines, and no failure, when the session ended:
    PASS  routing      6 of 6 items passed, 6318 s
    PASS  rtl          7 of 7 items passed, 7731 s
 
-9. Not checked
-==============
+9. Testbench build time
+=======================
 
-A CI probe of 24d2fe8 from a clean clone, with an empty HOME, ran the
-function checks to their end: bench 16 of 16, coverage 3 of 3 (lines
-99.5% and branches 98.6% by the design's bench alone), and mutants 2 of 2
-at the bars, 26 of 30 and 18 of 20, with the survivors ``u_store``'s
-``ev_tx_compressed``, ``u_sched``'s ``read_pipe`` and ``warm`` never reset,
-which want better tests. It took 155 minutes; its 48-byte window build was
-stopped by hand and passes with the shortened build. The release run R7
-had not finished when this record was written. The code-0
-write by ``OVERRIDEk`` at code 25 (one of the cases of the fall to code 0)
-has no run of its own, nor resets longer than their minimum in
-``credit_after_reset``. The protocol model does not hold the mends.
-The ``registers``
-run fails in the simulator's four-state mode before the first reset, on
-release 3.1's RTL as well; sign-off runs it in two states, where it passes.
+CI's probe of 24d2fe8 took 155 minutes, and sign-off's gate-level check
+ended 7,982 s into run R5, because every build of the testbench in
+Verilator spent 45 to 55 minutes compiling one function. All runs were
+called from one case statement in one initial block, so Verilator inlined
+every run's tasks into a single coroutine of 355,000 lines of C++, which
+took 47 minutes at sign-off's flags. Each run now starts from an initial
+block of its own once the common power-on sequence is done (commit
+fa1f0b2). At sign-off's flags the model verilates in 18 s and compiles in
+123 s at 4 jobs, the simulator's logs of all 34 runs are the same as
+before line for line, and the Verilator model passes all 34. Sign-off's
+gate-level check then ended 842 s into run R8, and a CI probe of f4d07e9 (clean clone, empty HOME) passed all 17 checks in
+700 s, with the release run's DRC and a proof running beside it:
+
+.. code-block:: text
+
+   PASS  function  (700 s)
+   PASS  windows-24  (120 s)
+   PASS  windows-48  (153 s)
+   PASS  restart-rows  (444 s)
+   PASS  flow  (302 s)
+   PASS  early  (170 s)
+   17 passed, 0 failed in 700 s
+
+A later probe, of commit 0182789 on a newly built machine, ran ``.ci/run``
+with only ``PATH`` set. Before that commit 13 checks failed there, because
+the kit and flow paths came from ``PDK_ROOT`` and ``FLOW_HOME`` alone;
+``.ci/run`` now gives both the machine's defaults and stops with a message
+when either folder is missing. The probe passed all 17 checks in 621 s
+(function 621 s, restart-rows 342 s, flow 250 s, early 137 s).
+
+10. Register table
+==================
+
+Section 6 gives the cause and the mend (commit 40ca8eb). ``make
+register-table`` at that commit passes, and its selftest fails as it must:
+
+.. code-block:: text
+
+   535 groups, 8584 flops, 28 constant and 14 merged in the elaboration
+   load enable in synthesis 1568, in the elaboration 1053, different on 515 flops
+   REGISTER TABLE PASS
+
+11. A fall to code 0 from code 25
+=================================
+
+Run ``code_zero_override``, written from the specification by an engineer
+who had not written the RTL, writes code 0 to ``OVERRIDEk`` of a carrier
+running at code 25 while the others run at 255, with 64-byte compressed
+frames over 256 installed flows, at 4, 3, 2 and 1 words left of its
+16-byte segment, four falls on each carrier. It fails on release 3.1's RTL
+and on release 4.0's with the same lines: 12 of 16 falls cost two numbers
+and two frames.
+
+.. code-block:: text
+
+   code_zero_override: fall 1: car0 to code 0 with 3 words left in segment 1226, then back to 25;
+   1 numbers never sent, 1 segments abandoned, RX_SKIPPED +2, RX_DROPPED +1, 2 frames lost
+
+The segment already numbered for the falling carrier is the 16-byte first
+piece of a 48-byte frame, which a carrier at 255 does not cut, so the
+scheduler drops it (specification, section 3.3). In a trial on a copy of
+the RTL with that length rule eased to "no longer than the carrier cuts",
+the falls at 4 and 3 words left cost one number each and those at 2 and 1
+words left still cost two. In those, each of the three carriers at 255 had
+taken a segment with a later number before the fall (the scheduler's
+``newer`` bits of the falling carrier all set when the segment came back),
+and a given-back segment goes only to a carrier whose numbers still rise.
+A carrier at code 25 asks for its next segment two of its words, some 20
+clk_car cycles, before it needs it, while a carrier at 255 takes a 48-byte
+segment about every 13 cycles. In the same trial ``code_zero_store`` failed on a 64-byte
+segment that was not the last of its frame on a carrier at 255, which
+section 3.3 forbids. The trial was not taken. The run stands in neither
+bench (``make bench-run TEST=code_zero_override``) and is listed under
+``code_zero_two_numbers``.
+
+12. The release run (run R8)
+============================
+
+Three starts of the release run were stopped when their inputs changed:
+at bf71578 and fa1f0b2 before sign-off, and at 40ca8eb after 14 checks of
+sign-off had passed, for the run of section 11. Run R8, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of f4d07e9 beside the project's
+lock, rebuilt the layout to GDS in about six minutes (synthesis equal to
+run R6's byte for byte, routed DEF equal to R6's) and passed sign-off and
+every check of the project. Its record went into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 418 s
+   PASS  slack        39 of 39 items passed, 554 s
+   PASS  coverage     3 of 3 items passed, 673 s
+   PASS  lvs          11 of 11 items passed, 739 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 976 s
+           note: survivor 1 (all): rtl/tx_store.v:113: u_store.ev_tx_compressed is never reset
+           note: survivor 2 (all): rtl/link_sched.v:606: u_sched.read_pipe is never reset
+           note: survivor 26 (all): rtl/link_sched.v:300: u_sched.warm is never reset
+           note: survivor 109 (control): rtl/car_gearbox.v:329: g_gearbox[2].u_gearbox.hold_full stuck at 1
+   PASS  drc          3 of 3 items passed, 2248 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lag: 30 passed; not applicable: frozen, levels, faults, record
+   PASS slow_1p08V_125C.spef equal
+   PASS skew       clk_core, every sink                 0.435 ns  (limit 0.600)
+   SCAN SHIFT PASS: 8 chains, 8584 flops, 2640 shifts
+   XCHECK PASS: 29 control outputs known in 10041 samples over 5020 core cycles
+   CROSSING LIST PASS
+   SPARE CHECK PASS
+
+Sign-off's worst hold slack, 0.021 ns, is at input ports in shift mode at
+the fast corner (``car1_cap[4]``, ``s_axis_tdata[18]``); ``make correlate``
+reads the flow 0.033 ns more optimistic on those endpoints, within its
+0.05 ns limit. The mutant check caught 27 of 30 and 19 of 20; its four
+survivors are discussed in the README's open items (three lost resets
+that no run can tell from the design, and ``hold_full`` stuck at 1, which
+``make gearbox-proof`` covers, section 13).
+
+13. Gearbox proof on release 4.0's RTL
+======================================
+
+The proof that the holding register is never empty when the carrier side
+asks (``model/gearbox_feed``) was written before the give-back ports, which
+its model left unconnected, so the scheduler saw given-back segments as
+free inputs. On release 4.0's RTL its base case held to depth 24, and its
+induction with z3 failed after 8,254 s on a state in which such a segment
+handed gearbox 3 a segment of 30 store words. The ports now run as in
+``lag_top``, and a relation holds every given, loaded or given-back
+segment record to 1 to 128 bytes and the store words of its length. The
+run with the late store read also stopped before its engine, whose AIGER
+writer refused the undefined out-of-range bits of the scheduler's variable
+part-selects; these are now mapped to gates and tied to 0, and no index in
+them leaves its range. At commit 927df8c:
+
+.. code-block:: text
+
+   gearbox_feed_prove: engine_0 (smtbmc yices) returned pass for basecase
+   gearbox_feed_prove: engine_0 (smtbmc yices) returned pass for induction
+   gearbox_feed_prove: DONE (PASS, rc=0)                              35 s
+   gearbox_feed_late: failed assertion gearbox_feed.sv:397 step 211
+   gearbox_feed_late: DONE (FAIL, rc=2)                            2,719 s
+
+The cover task, which shows that the property's cases are reached from
+reset, ran on release 3.1's RTL only (section 14).
+
+14. Not checked
+===============
+
+The protocol model does not hold the mends. Resets longer than their
+minimum are not run in ``credit_after_reset``. The ``registers`` run fails
+in the simulator's four-state mode before the first reset, on release
+3.1's RTL as well; sign-off runs it in two states, where it passes. The
+lost-reset survivors are argued from the RTL, not proved. The gearbox
+proof's cover task was not run on release 4.0's RTL.
