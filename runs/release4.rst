@@ -272,7 +272,8 @@ with only ``PATH`` set. Before that commit 13 checks failed there, because
 the kit and flow paths came from ``PDK_ROOT`` and ``FLOW_HOME`` alone;
 ``.ci/run`` now gives both the machine's defaults and stops with a message
 when either folder is missing. The probe passed all 17 checks in 621 s
-(function 621 s, restart-rows 342 s, flow 250 s, early 137 s).
+(function 621 s, restart-rows 342 s, flow 250 s, early 137 s), and a
+probe of commit 90ffb7f in the same way passed all 17 in 596 s.
 
 10. Register table
 ==================
