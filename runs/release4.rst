@@ -254,8 +254,9 @@ block of its own once the common power-on sequence is done (commit
 fa1f0b2). At sign-off's flags the model verilates in 18 s and compiles in
 123 s at 4 jobs, the simulator's logs of all 34 runs are the same as
 before line for line, and the Verilator model passes all 34. Sign-off's
-gate-level check then ended 842 s into run R8, and a CI probe of f4d07e9 (clean clone, empty HOME) passed all 17 checks in
-700 s, with the release run's DRC and a proof running beside it:
+gate-level check then ended 842 s into run R8, and a CI probe of f4d07e9
+(clean clone, empty HOME) passed all 17 checks in 700 s, with the release
+run's DRC and a proof running beside it:
 
 .. code-block:: text
 
