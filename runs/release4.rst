@@ -377,15 +377,18 @@ segment record to 1 to 128 bytes and the store words of its length. The
 run with the late store read also stopped before its engine, whose AIGER
 writer refused the undefined out-of-range bits of the scheduler's variable
 part-selects; these are now mapped to gates and tied to 0, and no index in
-them leaves its range. At commit 927df8c:
+them leaves its range. The two tasks of ``make gearbox-proof`` on the
+model and RTL of commit 927df8c:
 
 .. code-block:: text
 
-   gearbox_feed_prove: engine_0 (smtbmc yices) returned pass for basecase
-   gearbox_feed_prove: engine_0 (smtbmc yices) returned pass for induction
-   gearbox_feed_prove: DONE (PASS, rc=0)                              35 s
-   gearbox_feed_late: failed assertion gearbox_feed.sv:397 step 211
-   gearbox_feed_late: DONE (FAIL, rc=2)                            2,719 s
+   [gearbox_feed_prove] summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:34 (34)
+   [gearbox_feed_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   [gearbox_feed_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   [gearbox_feed_prove] DONE (PASS, rc=0)
+   [gearbox_feed_late] summary: Elapsed clock time [H:MM:SS (secs)]: 0:45:19 (2719)
+   [gearbox_feed_late] summary:   failed assertion gearbox_feed._witness_.check_assert_gearbox_feed_sv_397_1950 at gearbox_feed.sv:397.13-397.49 step 211
+   [gearbox_feed_late] DONE (FAIL, rc=2)
 
 The cover task, which shows that the property's cases are reached from
 reset, ran on release 3.1's RTL only (section 14).
@@ -393,9 +396,11 @@ reset, ran on release 3.1's RTL only (section 14).
 14. Not checked
 ===============
 
-The protocol model does not hold the mends. Resets longer than their
-minimum are not run in ``credit_after_reset``. The ``registers`` run fails
+The protocol model does not hold the mends (``protocol_model_40``).
+Resets longer than their minimum are not run in ``credit_after_reset``
+(``credit_reset_lengths``). The ``registers`` run fails
 in the simulator's four-state mode before the first reset, on release
 3.1's RTL as well; sign-off runs it in two states, where it passes. The
-lost-reset survivors are argued from the RTL, not proved. The gearbox
-proof's cover task was not run on release 4.0's RTL.
+lost-reset survivors are argued from the RTL, not proved
+(``mutant_lost_resets``). The gearbox proof's cover task was not run on
+release 4.0's RTL (``gearbox_cover_40``).
