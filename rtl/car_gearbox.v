@@ -13,12 +13,6 @@ module car_gearbox (
     input  wire [24:0] give_fields,
     input  wire [8:0]  give_addr,
     input  wire [4:0]  give_words,
-    output wire        back_valid,
-    output wire [24:0] back_fields,
-    output wire [8:0]  back_addr,
-    output wire [4:0]  back_words,
-    input  wire        back_take,
-    input  wire        back_drop,
     output wire        rd_req,
     output wire [8:0]  rd_addr,
     input  wire        rd_grant,
@@ -27,6 +21,7 @@ module car_gearbox (
     output wire        unread_valid,
     output wire [8:0]  unread_addr,
     input  wire [7:0]  code,
+    input  wire [7:0]  code_ahead,
     input  wire        code_ok,
     input  wire [31:0] idle_hdr,
     input  wire        car_down,
@@ -50,17 +45,15 @@ module car_gearbox (
 
     reg         pend_valid;
     reg  [24:0] pend_fields;
-    reg  [8:0]  pend_addr;
-    reg  [4:0]  pend_words;
     reg  [7:0]  pend_code;
-    reg         back_held;
     reg  [8:0]  read_ptr;
     reg  [4:0]  read_left;
     reg         read_busy;
     reg         stage_valid;
     reg  [63:0] stage;
 
-    // loaded only when car_phase is 0, read by the carrier side
+    // loaded only when car_phase is 0 (header) or 0 to 2 (hold), read by
+    // the carrier side
     reg  [31:0] head_hdr;
     reg  [7:0]  head_code;
     reg         head_toggle;
@@ -72,6 +65,16 @@ module car_gearbox (
     reg         head_ack_core;
     reg         hold_ack_core;
 
+    // carrier side state after its last edge, sampled when car_phase is 0
+    reg         seen_alive;
+    reg         seen_in_segment;
+    reg         seen_last;
+    reg         seen_spare;
+    reg         seen_quiet;
+    reg         seen_head_ack;
+    reg         seen_hold_ack;
+    reg  [8:0]  seen_credit;
+
     // carrier side registers
     reg         head_ack;
     reg         hold_ack;
@@ -79,49 +82,54 @@ module car_gearbox (
     wire        flush;
     wire        phase_load;
     wire        phase_sample;
+    wire        phase_open;
     wire        head_free;
     wire        hold_free;
     wire        load_head;
     wire        load_hold;
-    wire        head_unsent;
-    wire        give_back;
+    wire        slot;
 
     // abandon on code 0 or carrier reset
     assign flush = (code == 8'd0) | car_down;
 
     assign phase_load   = (car_phase == 2'd0);
     assign phase_sample = (car_phase == 2'd3);
+    assign phase_open   = ~phase_sample;
 
     assign head_free = (head_toggle == head_ack_core);
     assign hold_free = (hold_toggle == hold_ack_core);
     assign load_head = phase_load & ~flush & pend_valid & head_free;
-    assign load_hold = phase_load & ~flush & stage_valid & hold_free;
+    assign load_hold = phase_open & ~flush & stage_valid & hold_free;
 
-    // Next segment wanted once the last store word of this one is in hold
-    // and its header has left, so that at most one numbered segment waits
-    // here at any time.
-    assign seg_req = ~flush & ~pend_valid & head_free & (read_left == 5'd0) & ~read_busy & ~stage_valid;
+    // Header slot at the second clk_car edge from the sample. The carrier
+    // side's next step is worked out from the sample with the code of the
+    // coming edge, and the code of the edge after must not be 0, so that the
+    // header, loaded at the next phase 0, always leaves there. A segment is
+    // cut only for such a slot, in phases 1 to 3, so no numbered segment is
+    // left behind at a fall to code 0.
+    wire       seen_hold_full;
+    wire       seen_word;
+    wire       seen_send;
+    wire [9:0] seen_sum;
+    wire       seen_ends;
+    wire       seen_credit_ok;
+
+    assign seen_hold_full = (hold_toggle != seen_hold_ack);
+    assign seen_word      = seen_in_segment ? (seen_spare | seen_hold_full) : (seen_quiet & code_ok);
+    assign seen_send      = seen_word & (seen_credit >= 9'd255);
+    assign seen_sum       = {1'b0, seen_credit} + {2'b00, code};
+    assign seen_ends      = ~seen_in_segment | (seen_send & seen_last);
+    assign seen_credit_ok = seen_send ? (seen_sum >= 10'd510) : (seen_sum >= 10'd255);
+
+    assign slot = core_run & seen_alive & seen_ends & seen_credit_ok & (code != 8'd0) & (code_ahead != 8'd0);
+
+    assign seg_req = ~phase_load & ~flush & ~pend_valid & (head_toggle == seen_head_ack) & slot;
 
     assign rd_req  = ~flush & (read_left != 5'd0) & ~read_busy & ~stage_valid;
     assign rd_addr = read_ptr;
 
-    // A numbered segment whose header has not left is given back to the
-    // scheduler when the carrier falls to code 0. A loaded header is taken
-    // back at the first phase 0 of the fall, when the last header that the
-    // carrier side could have sent is known and it has stopped sending. A
-    // carrier reset hides whether a loaded header left, and the segments
-    // would leave only after the warm-up, so none is given back then.
-    assign head_unsent = ~head_free;
-    assign give_back   = (code == 8'd0) & ~car_down & (pend_valid | (phase_load & head_unsent));
-
-    assign back_valid  = back_held;
-    assign back_fields = pend_fields;
-    assign back_addr   = pend_addr;
-    assign back_words  = pend_words;
-
-    // the store keeps the words of a segment that may still be given back
-    assign unread_valid = (read_left != 5'd0) | pend_valid | head_unsent | back_held;
-    assign unread_addr  = (pend_valid | head_unsent | back_held) ? pend_addr : read_ptr;
+    assign unread_valid = (read_left != 5'd0);
+    assign unread_addr  = read_ptr;
 
     // segment given by the scheduler
     always @(posedge clk_core or negedge rst_core_n) begin
@@ -147,19 +155,7 @@ module car_gearbox (
 
     always @(posedge pend_fields_clk) begin
         pend_fields <= give_fields;
-        pend_addr   <= give_addr;
-        pend_words  <= give_words;
         pend_code   <= code;
-    end
-
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            back_held <= 1'b0;
-        end else if (give_back) begin
-            back_held <= 1'b1;
-        end else if (back_take | back_drop | car_down) begin
-            back_held <= 1'b0;
-        end
     end
 
     // store reads
@@ -240,7 +236,7 @@ module car_gearbox (
             if (phase_load) begin
                 core_run <= 1'b1;
             end
-            if (load_head | (phase_load & give_back & ~pend_valid)) begin
+            if (load_head) begin
                 head_toggle <= ~head_toggle;
             end
             if (load_hold) begin
@@ -267,7 +263,7 @@ module car_gearbox (
     );
 
     // hold is read on the clk_car side. Its gate takes load_hold as it
-    // stands, so the load keeps its phase 0 cycle across the boundary.
+    // stands, so the load keeps its phase across the boundary.
     lag_clk_gate u_hold_gate (
         .clk         (clk_core),
         .enable      (load_hold),
@@ -382,9 +378,7 @@ module car_gearbox (
             tx_valid    <= 1'b0;
             tx_sof      <= 1'b0;
         end else if (abandon) begin
-            if (!core_run) begin
-                head_ack <= head_toggle;
-            end
+            head_ack    <= head_toggle;
             hold_ack    <= hold_toggle;
             in_segment  <= 1'b0;
             spare_valid <= 1'b0;
@@ -432,6 +426,30 @@ module car_gearbox (
             tx_data <= head_hdr;
         end else if (send_idle) begin
             tx_data <= idle_hdr;
+        end
+    end
+
+    // carrier side state for the core side's header slot, one core cycle
+    // after the clk_car edge
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            seen_alive      <= 1'b0;
+            seen_in_segment <= 1'b0;
+            seen_last       <= 1'b0;
+            seen_spare      <= 1'b0;
+            seen_quiet      <= 1'b0;
+            seen_head_ack   <= 1'b0;
+            seen_hold_ack   <= 1'b0;
+            seen_credit     <= 9'd0;
+        end else if (phase_load) begin
+            seen_alive      <= alive;
+            seen_in_segment <= in_segment;
+            seen_last       <= (words_left == 6'd1);
+            seen_spare      <= spare_valid;
+            seen_quiet      <= quiet[6];
+            seen_head_ack   <= head_ack;
+            seen_hold_ack   <= hold_ack;
+            seen_credit     <= credit;
         end
     end
 

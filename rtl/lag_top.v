@@ -404,18 +404,13 @@ module lag_top #(
     wire [24:0]  tx_give_fields;
     wire [8:0]   tx_give_addr;
     wire [4:0]   tx_give_words;
-    wire [3:0]   tx_back_valid;
-    wire [99:0]  tx_back_fields;
-    wire [35:0]  tx_back_addr;
-    wire [19:0]  tx_back_words;
-    wire [3:0]   tx_back_take;
-    wire [3:0]   tx_back_drop;
     wire [3:0]   tx_rd_req;
     wire [35:0]  tx_rd_addr;
     wire [3:0]   tx_rd_grant;
     wire [3:0]   tx_rd_valid;
     wire [3:0]   tx_unread_valid;
     wire [35:0]  tx_unread_addr;
+    wire [31:0]  tx_code_ahead;
     wire [3:0]   tx_car_ok;
     wire [31:0]  tx_idle_hdr;
     wire         tx_car_down;
@@ -511,12 +506,6 @@ module lag_top #(
         .give_fields   (tx_give_fields),
         .give_addr     (tx_give_addr),
         .give_words    (tx_give_words),
-        .back_valid    (tx_back_valid),
-        .back_fields   (tx_back_fields),
-        .back_addr     (tx_back_addr),
-        .back_words    (tx_back_words),
-        .back_take     (tx_back_take),
-        .back_drop     (tx_back_drop),
         .rd_req        (tx_rd_req),
         .rd_addr       (tx_rd_addr),
         .rd_grant      (tx_rd_grant),
@@ -527,6 +516,7 @@ module lag_top #(
         .unread_addr   (tx_unread_addr),
         .rel_addr      (tx_rel_addr),
         .car_code      (car_code),
+        .code_ahead    (tx_code_ahead),
         .car_ok        (tx_car_ok),
         .idle_hdr      (tx_idle_hdr),
         .car_down      (tx_car_down),
@@ -545,12 +535,6 @@ module lag_top #(
                 .give_fields  (tx_give_fields),
                 .give_addr    (tx_give_addr),
                 .give_words   (tx_give_words),
-                .back_valid   (tx_back_valid[k]),
-                .back_fields  (tx_back_fields[25 * k +: 25]),
-                .back_addr    (tx_back_addr[9 * k +: 9]),
-                .back_words   (tx_back_words[5 * k +: 5]),
-                .back_take    (tx_back_take[k]),
-                .back_drop    (tx_back_drop[k]),
                 .rd_req       (tx_rd_req[k]),
                 .rd_addr      (tx_rd_addr[9 * k +: 9]),
                 .rd_grant     (tx_rd_grant[k]),
@@ -559,6 +543,7 @@ module lag_top #(
                 .unread_valid (tx_unread_valid[k]),
                 .unread_addr  (tx_unread_addr[9 * k +: 9]),
                 .code         (car_code[8 * k +: 8]),
+                .code_ahead   (tx_code_ahead[8 * k +: 8]),
                 .code_ok      (tx_car_ok[k]),
                 .idle_hdr     (tx_idle_hdr),
                 .car_down     (tx_car_down),

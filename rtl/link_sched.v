@@ -35,14 +35,6 @@ module link_sched (
     output wire [8:0]  give_addr,
     output wire [4:0]  give_words,
 
-    // segments given back by a carrier that fell before their header left
-    input  wire [3:0]  back_valid,
-    input  wire [99:0] back_fields,
-    input  wire [35:0] back_addr,
-    input  wire [19:0] back_words,
-    output wire [3:0]  back_take,
-    output wire [3:0]  back_drop,
-
     // store reads
     input  wire [3:0]  rd_req,
     input  wire [35:0] rd_addr,
@@ -56,8 +48,10 @@ module link_sched (
     input  wire [35:0] unread_addr,
     output reg  [8:0]  rel_addr,
 
-    // carrier settings, loaded when car_phase is 0
+    // carrier settings, loaded when car_phase is 0, and the codes of the
+    // clk_car cycle after
     output reg  [31:0] car_code,
+    output reg  [31:0] code_ahead,
     output reg  [3:0]  car_ok,
     output reg  [31:0] idle_hdr,
     output wire        car_down,
@@ -140,7 +134,7 @@ module link_sched (
     // One gated block below writes each byte. The vector stays whole to
     // keep the register names of the ungated RTL.
     /* verilator lint_off MULTIDRIVEN */
-    reg  [31:0] code_next;
+    reg  [23:0] code_stage;
     /* verilator lint_on MULTIDRIVEN */
 
     // one multiplier, operands of carrier k taken in phase k
@@ -171,10 +165,11 @@ module link_sched (
         end
     end
 
-    // product of carrier k, one clock gate a byte
+    // products of carriers 0 to 2, one clock gate a byte; carrier 3's
+    // product is ready in phase 0 and goes straight to code_ahead
     genvar car;
     generate
-        for (car = 0; car < 4; car = car + 1) begin : g_code
+        for (car = 0; car < 3; car = car + 1) begin : g_code
             localparam [1:0] CARRIER = car;
 
             wire code_clk;
@@ -188,19 +183,25 @@ module link_sched (
 
             always @(posedge code_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    code_next[8 * car +: 8] <= 8'd0;
+                    code_stage[8 * car +: 8] <= 8'd0;
                 end else begin
-                    code_next[8 * car +: 8] <= scaled_k;
+                    code_stage[8 * car +: 8] <= scaled_k;
                 end
             end
         end
     endgenerate
 
+    // The codes are taken one clk_car cycle ahead of their use, so that the
+    // gearboxes know whether a header can still leave two clk_car edges on.
+    wire [31:0] code_next;
+
+    assign code_next = {scaled_k, code_stage};
+
     reg  [3:0]  ok_next;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            ok_next[k] = (code_next[8 * k +: 8] >= min_code);
+            ok_next[k] = (code_ahead[8 * k +: 8] >= min_code);
         end
     end
 
@@ -224,13 +225,15 @@ module link_sched (
 
     always @(posedge car_settings_clk or negedge rst_n) begin
         if (!rst_n) begin
-            car_code <= 32'd0;
-            car_ok   <= 4'd0;
-            idle_hdr <= 32'd0;
+            code_ahead <= 32'd0;
+            car_code   <= 32'd0;
+            car_ok     <= 4'd0;
+            idle_hdr   <= 32'd0;
         end else begin
-            car_code <= code_next;
-            car_ok   <= ok_next;
-            idle_hdr <= {idle_fields, idle_crc};
+            code_ahead <= code_next;
+            car_code   <= code_ahead;
+            car_ok     <= ok_next;
+            idle_hdr   <= {idle_fields, idle_crc};
         end
     end
 
@@ -241,7 +244,7 @@ module link_sched (
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            size_raw = {1'b0, code_next[8 * k + 4 +: 4]} + {4'd0, (code_next[8 * k +: 4] == 4'hf)};
+            size_raw = {1'b0, code_ahead[8 * k + 4 +: 4]} + {4'd0, (code_ahead[8 * k +: 4] == 4'hf)};
             size_next[5 * k +: 5] = (size_raw < 5'd2) ? 5'd2 : size_raw;
         end
     end
@@ -261,7 +264,7 @@ module link_sched (
     reg         started;
     reg  [16:0] restart_count;
 
-    // one gated block a carrier, as code_next
+    // one gated block a carrier, as code_stage
     /* verilator lint_off MULTIDRIVEN */
     reg  [63:0] warm_count;
     reg  [3:0]  warm;
@@ -360,7 +363,6 @@ module link_sched (
     wire [10:0] piece_len;
     wire [4:0]  piece_words;
     wire        do_cut;
-    wire        do_back;
 
     // no carrier takes a segment while another one is overdue
     always @(*) begin
@@ -382,108 +384,10 @@ module link_sched (
         end
     end
 
-    // A segment given back keeps its number. It may go only to another
-    // carrier that has taken no segment since it was cut, so that each
-    // carrier's numbers still rise, and that was given a segment within
-    // the last 60 clk_car cycles, so that it cannot have sent an idle
-    // header with a later number since (3.5). It must also be of the size
-    // that the carrier would cut. It goes before any new cut. One that no
-    // carrier can take any more, since each has taken a later segment or
-    // gone 60 cycles without one, is dropped, which releases its store
-    // words within about 60 clk_car cycles.
-    reg  [11:0] newer;
-    reg  [11:0] newer_next;
-    reg  [23:0] since_give;
-    reg  [3:0]  stale_give;
-    reg  [3:0]  back_ok;
-    reg  [3:0]  back_passed;
-    reg  [1:0]  back_from;
-    reg         back_any;
-    reg  [7:0]  back_len;
-    reg  [7:0]  pick_size;
-    reg         back_fits;
-
-    // bit of newer for a carrier that gave a segment back and another one
-    function automatic [3:0] pair;
-        input [1:0] owner;
-        input [1:0] other;
-        begin
-            pair = 4'd3 * {2'd0, owner} + ((other < owner) ? {2'd0, other} : {2'd0, other} - 4'd1);
-        end
-    endfunction
-
-    // the three bits of a carrier's vector that belong to the others
-    function automatic [2:0] others;
-        input [3:0] bits;
-        input [1:0] owner;
-        begin
-            case (owner)
-                2'd0:    others = bits[3:1];
-                2'd1:    others = {bits[3:2], bits[0]};
-                2'd2:    others = {bits[3], bits[1:0]};
-                default: others = bits[2:0];
-            endcase
-        end
-    endfunction
-
-    always @(*) begin
-        pick_size = {size_words[5 * pick +: 5], 3'd0};
-        for (k = 0; k < 4; k = k + 1) begin
-            stale_give[k] = (since_give[6 * k +: 6] >= 6'd60);
-        end
-        for (k = 0; k < 4; k = k + 1) begin
-            back_len       = back_fields[25 * k +: 8];
-            back_fits      = back_fields[25 * k + 11] ? (back_len <= pick_size) : (back_len == pick_size);
-            back_ok[k]     = back_valid[k] & (k[1:0] != pick) & ~newer[pair(k[1:0], pick)] & ~back_valid[pick]
-                           & ~stale_give[pick] & back_fits;
-            back_passed[k] = back_valid[k] & (&(newer[3 * k +: 3] | others(stale_give, k[1:0])));
-        end
-        back_from = 2'd0;
-        back_any  = 1'b0;
-        for (k = 3; k >= 0; k = k - 1) begin
-            if (back_ok[k]) begin
-                back_from = k[1:0];
-                back_any  = 1'b1;
-            end
-        end
-    end
-
-    assign do_back   = pick_any & back_any;
-    assign back_take = {4{do_back}} & (4'd1 << back_from);
-    assign back_drop = (back_passed | (back_valid & seg_give)) & ~back_take;
-
-    // A carrier that takes a given-back segment may hold a number below
-    // others already given, so its own row is set whole.
-    always @(*) begin
-        newer_next = newer;
-        for (k = 0; k < 4; k = k + 1) begin
-            if (k[1:0] == pick) begin
-                newer_next[3 * k +: 3] = {3{do_back}};
-            end else begin
-                newer_next[pair(k[1:0], pick)] = 1'b1;
-            end
-        end
-    end
-
-    // clk_car cycles since each carrier was last given a segment
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            since_give <= {4{6'd63}};
-        end else begin
-            for (k = 0; k < 4; k = k + 1) begin
-                if (seg_give[k]) begin
-                    since_give[6 * k +: 6] <= 6'd0;
-                end else if (phase_load & (since_give[6 * k +: 6] != 6'd63)) begin
-                    since_give[6 * k +: 6] <= since_give[6 * k +: 6] + 6'd1;
-                end
-            end
-        end
-    end
-
     // the frame being cut is taken off the descriptor FIFO into registers
     wire        load;
 
-    assign do_cut = pick_any & loaded & ~back_any;
+    assign do_cut = pick_any & loaded;
     assign load   = desc_valid & (~loaded | (do_cut & piece_last));
 
     assign pick_words  = size_words[5 * pick +: 5];
@@ -492,7 +396,7 @@ module link_sched (
     assign piece_len   = piece_last ? rest_q : pick_bytes;
     assign piece_words = piece_last ? rest_q[7:3] + {4'd0, (rest_q[2:0] != 3'd0)} : pick_words;
 
-    assign seg_give    = {4{do_cut | do_back}} & (4'd1 << pick);
+    assign seg_give    = {4{do_cut}} & (4'd1 << pick);
 
     // Overdue pause at the cut, checked in simulation: no carrier is given a
     // segment while another carrier's segment is overdue. The cut is not
@@ -506,10 +410,10 @@ module link_sched (
             end
         end
     end
-    assign give_fields = do_back ? back_fields[25 * back_from +: 25]
-                                 : {seq, first_q, piece_last, kind_q, restart, piece_len[7:0]};
-    assign give_addr   = do_back ? back_addr[9 * back_from +: 9] : addr_q;
-    assign give_words  = do_back ? back_words[5 * back_from +: 5] : piece_words;
+
+    assign give_fields = {seq, first_q, piece_last, kind_q, restart, piece_len[7:0]};
+    assign give_addr   = addr_q;
+    assign give_words  = piece_words;
     assign desc_pop    = load;
 
     wire cut_clk;
@@ -517,7 +421,7 @@ module link_sched (
 
     lag_clk_gate u_cut_gate (
         .clk         (clk),
-        .enable      (do_cut | do_back),
+        .enable      (do_cut),
         .test_enable (scan_en),
         .gclk        (cut_clk)
     );
@@ -526,13 +430,9 @@ module link_sched (
         if (!rst_n) begin
             seq      <= 12'd0;
             cut_last <= 2'd3;
-            newer    <= 12'd0;
         end else begin
-            if (do_cut) begin
-                seq <= seq + 12'd1;
-            end
+            seq      <= seq + 12'd1;
             cut_last <= pick;
-            newer    <= newer_next;
         end
     end
 

@@ -32,6 +32,8 @@ expose car_gearbox/abandon car_gearbox/flush car_gearbox/pend_valid car_gearbox/
 expose car_gearbox/read_left car_gearbox/read_busy car_gearbox/stage_valid car_gearbox/load_hold
 expose car_gearbox/head_toggle car_gearbox/head_ack car_gearbox/head_ack_core car_gearbox/head_hdr
 expose car_gearbox/hold_toggle car_gearbox/hold_ack car_gearbox/hold_ack_core
+expose car_gearbox/credit car_gearbox/quiet car_gearbox/seen_in_segment car_gearbox/seen_last car_gearbox/seen_spare
+expose car_gearbox/seen_quiet car_gearbox/seen_head_ack car_gearbox/seen_hold_ack car_gearbox/seen_credit
 expose link_sched/read_pipe link_sched/read_sel link_sched/loaded link_sched/rest_q link_sched/size_words
 read_verilog -formal -sv gearbox_feed.sv
 late: chparam -set READ_DELAY 1 gearbox_feed

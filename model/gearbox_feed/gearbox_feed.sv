@@ -155,6 +155,7 @@ module gearbox_feed #(
     wire [3:0]  unread_valid;
     wire [35:0] unread_addr;
     wire [31:0] car_code;
+    wire [31:0] code_ahead;
     wire [3:0]  car_ok;
     wire [31:0] idle_hdr;
     wire        car_down;
@@ -167,12 +168,6 @@ module gearbox_feed #(
     wire        loaded;
     wire [10:0] rest_q;
     wire [19:0] size_words;
-    wire [3:0]  back_valid;
-    wire [99:0] back_fields;
-    wire [35:0] back_addr;
-    wire [19:0] back_words;
-    wire [3:0]  back_take;
-    wire [3:0]  back_drop;
 
     link_sched u_sched (
         .clk           (clk_core_g),
@@ -198,12 +193,6 @@ module gearbox_feed #(
         .give_fields   (give_fields),
         .give_addr     (give_addr),
         .give_words    (give_words),
-        .back_valid    (back_valid),
-        .back_fields   (back_fields),
-        .back_addr     (back_addr),
-        .back_words    (back_words),
-        .back_take     (back_take),
-        .back_drop     (back_drop),
         .rd_req        (rd_req),
         .rd_addr       (rd_addr),
         .rd_grant      (rd_grant),
@@ -214,6 +203,7 @@ module gearbox_feed #(
         .unread_addr   (unread_addr),
         .rel_addr      (),
         .car_code      (car_code),
+        .code_ahead    (code_ahead),
         .car_ok        (car_ok),
         .idle_hdr      (idle_hdr),
         .car_down      (car_down),
@@ -289,6 +279,15 @@ module gearbox_feed #(
     wire [3:0]   hold_ack;
     wire [3:0]   hold_ack_core;
     wire [7:0]   in_flight;
+    wire [35:0]  credit;
+    wire [27:0]  quiet;
+    wire [3:0]   seen_in_segment;
+    wire [3:0]   seen_last;
+    wire [3:0]   seen_spare;
+    wire [3:0]   seen_quiet;
+    wire [3:0]   seen_head_ack;
+    wire [3:0]   seen_hold_ack;
+    wire [35:0]  seen_credit;
 
     genvar k;
     generate
@@ -303,12 +302,6 @@ module gearbox_feed #(
                 .give_fields   (give_fields),
                 .give_addr     (give_addr),
                 .give_words    (give_words),
-                .back_valid    (back_valid[k]),
-                .back_fields   (back_fields[25 * k +: 25]),
-                .back_addr     (back_addr[9 * k +: 9]),
-                .back_words    (back_words[5 * k +: 5]),
-                .back_take     (back_take[k]),
-                .back_drop     (back_drop[k]),
                 .rd_req        (rd_req[k]),
                 .rd_addr       (rd_addr[9 * k +: 9]),
                 .rd_grant      (rd_grant[k]),
@@ -317,6 +310,7 @@ module gearbox_feed #(
                 .unread_valid  (unread_valid[k]),
                 .unread_addr   (unread_addr[9 * k +: 9]),
                 .code          (car_code[8 * k +: 8]),
+                .code_ahead    (code_ahead[8 * k +: 8]),
                 .code_ok       (car_ok[k]),
                 .idle_hdr      (idle_hdr),
                 .car_down      (car_down),
@@ -348,8 +342,31 @@ module gearbox_feed #(
                 .head_hdr      (head_hdr[32 * k +: 32]),
                 .hold_toggle   (hold_toggle[k]),
                 .hold_ack      (hold_ack[k]),
-                .hold_ack_core (hold_ack_core[k])
+                .hold_ack_core (hold_ack_core[k]),
+                .credit          (credit[9 * k +: 9]),
+                .quiet           (quiet[7 * k +: 7]),
+                .seen_in_segment (seen_in_segment[k]),
+                .seen_last       (seen_last[k]),
+                .seen_spare      (seen_spare[k]),
+                .seen_quiet      (seen_quiet[k]),
+                .seen_head_ack   (seen_head_ack[k]),
+                .seen_hold_ack   (seen_hold_ack[k]),
+                .seen_credit     (seen_credit[9 * k +: 9])
             );
+
+            // The core side's sample of the carrier side, taken when
+            // car_phase is 0, equals the carrier side in phases 1 to 3.
+            always @* begin
+                if (~abandon[k] & ~flush[k] & gb_alive[k] && car_phase != 2'd0) begin
+                    assert (seen_in_segment[k] == in_segment[k]);
+                    assert (seen_last[k] == (words_left[6 * k +: 6] == 6'd1));
+                    assert (seen_spare[k] == spare_valid[k]);
+                    assert (seen_quiet[k] == quiet[7 * k + 6]);
+                    assert (seen_head_ack[k] == head_ack[k]);
+                    assert (seen_hold_ack[k] == hold_ack[k]);
+                    assert (seen_credit[9 * k +: 9] == credit[9 * k +: 9]);
+                end
+            end
 
             // store reads of this gearbox in the scheduler's read pipeline
             assign in_flight[2 * k +: 2] = {1'b0, read_pipe[0] && read_sel[1:0] == k}
@@ -358,14 +375,11 @@ module gearbox_feed #(
 
             gearbox_words u_words (
                 .running       (~abandon[k] & ~flush[k] & gb_alive[k]),
-                .core_up       (rst_core_sn & ~car_down),
                 .in_segment    (in_segment[k]),
                 .spare_valid   (spare_valid[k]),
                 .words_left    (words_left[6 * k +: 6]),
                 .pend_valid    (pend_valid[k]),
                 .pend_length   (pend_fields[25 * k +: 8]),
-                .back_valid    (back_valid[k]),
-                .pend_words    (back_words[5 * k +: 5]),
                 .read_left     (read_left[5 * k +: 5]),
                 .read_busy     (read_busy[k]),
                 .in_flight     (in_flight[2 * k +: 2]),
@@ -446,14 +460,11 @@ endmodule
 // the current one.
 module gearbox_words (
     input  wire       running,
-    input  wire       core_up,
     input  wire       in_segment,
     input  wire       spare_valid,
     input  wire [5:0] words_left,
     input  wire       pend_valid,
     input  wire [7:0] pend_length,
-    input  wire       back_valid,
-    input  wire [4:0] pend_words,
     input  wire [4:0] read_left,
     input  wire       read_busy,
     input  wire [1:0] in_flight,
@@ -484,16 +495,6 @@ module gearbox_words (
     assign core_has         = {5'd0, stage_valid} + {5'd0, read_busy} + {1'd0, read_left};
     assign head_store_words = head_length[7:3] + {4'd0, (head_length[2:0] != 3'd0)};
     assign pend_store_words = pend_length[7:3] + {4'd0, (pend_length[2:0] != 3'd0)};
-
-    // The record of a segment given, loaded or given back (the gearbox's
-    // back_words output is its pend_words) matches its store words, also
-    // while the carrier is at code 0.
-    always @* begin
-        if (core_up && (back_valid || pend_valid || head_toggle != head_ack_core)) begin
-            assert (pend_length >= 8'd1 && pend_length <= 8'd128);
-            assert (pend_words == pend_store_words);
-        end
-    end
 
     always @* begin
         if (running) begin
