@@ -3356,22 +3356,28 @@
         end
     endtask
 
-    task automatic override_fall(input int fall, input int k, input int words_left, input bit release_override);
-        rx_counts_t  counts_before;
-        rx_counts_t  counts_after;
-        segment_item segment;
-        bit          seen [int];
-        bit          watching;
-        int          lost_before;
-        int          abandoned_before;
-        int          span;
-        int          never_sent;
-        int          skipped;
-        int          lost;
-        longint      start;
-        string       name;
+    typedef struct {
+        int never_sent;
+        int abandoned;
+        int skipped;
+        int dropped;
+        int lost;
+    } fall_cost_t;
 
-        name = $sformatf("code_zero_override: fall %0d", fall);
+    // Carrier k falls to code 0 with words_left payload words of its segment to go, by
+    // OVERRIDEk or on its cark_cap pin, stays there 300 clk_car cycles and goes back to
+    // code_after (-1 releases the override). The cost is read once the receiver has settled.
+    task automatic fall_to_zero(input int k, input int words_left, input int length, input bit by_override,
+                                input int code_after, output segment_item segment, output fall_cost_t cost);
+        rx_counts_t counts_before;
+        rx_counts_t counts_after;
+        bit         seen [int];
+        bit         watching;
+        int         lost_before;
+        int         abandoned_before;
+        int         span;
+        longint     start;
+
         read_rx_counts(counts_before);
         lost_before      = frames_cut + frames_dropped;
         abandoned_before = tx_abandoned;
@@ -3380,17 +3386,25 @@
         fork
             watch_numbers(seen, watching);
             begin
-                // Watch from 256 clk_car cycles ahead, because a segment at code 25
-                // can be cut some 110 cycles before the fall finds it, and every
-                // number after it must be seen.
+                // Watch from 256 clk_car cycles ahead, because a segment can be cut
+                // some 110 cycles before the fall finds it at code 25, and some 190
+                // at code 8, and every number after it must be seen.
                 wait_car(256);
-                wait_words_left(k, words_left, segment, 16);
+                wait_words_left(k, words_left, segment, length);
                 if (segment != null) begin
                     start = core_cycle;
                     mark_lossy(start - 400, start + 2400);
-                    write_setting(REG_OVERRIDE + 4 * k, 32'h100);
+                    if (by_override)
+                        write_setting(REG_OVERRIDE + 4 * k, 32'h100);
+                    else
+                        cap[k] = 8'd0;
                     wait_car(300);
-                    write_setting(REG_OVERRIDE + 4 * k, release_override ? 0 : 32'h100 | 25);
+                    if (!by_override)
+                        cap[k] = code_after[7:0];
+                    else if (code_after < 0)
+                        write_setting(REG_OVERRIDE + 4 * k, 0);
+                    else
+                        write_setting(REG_OVERRIDE + 4 * k, 32'h100 | code_after);
                     wait_core(2 * timeout_effective() + 3000);
                 end
                 watching = 0;
@@ -3399,27 +3413,40 @@
         if (segment == null)
             return;
 
-        // cost of the fall
         read_rx_counts(counts_after);
-        never_sent = 0;
+        cost.never_sent = 0;
         span = (tx_highest - 16 - segment.seq) & 12'hFFF;
         if (span < 2048)
             for (int i = 1; i <= span; i++)
                 if (!seen.exists(seq_add(segment.seq, i)))
-                    never_sent++;
-        skipped = counts_after.skipped - counts_before.skipped;
-        lost    = frames_cut + frames_dropped - lost_before;
+                    cost.never_sent++;
+        cost.abandoned = tx_abandoned - abandoned_before;
+        cost.skipped   = counts_after.skipped - counts_before.skipped;
+        cost.dropped   = counts_after.dropped - counts_before.dropped;
+        cost.lost      = frames_cut + frames_dropped - lost_before;
+    endtask
+
+    task automatic override_fall(input int fall, input int k, input int words_left, input bit release_override);
+        fall_cost_t  cost;
+        segment_item segment;
+        string       name;
+
+        name = $sformatf("code_zero_override: fall %0d", fall);
+        fall_to_zero(k, words_left, 16, 1, release_override ? -1 : 25, segment, cost);
+        if (segment == null)
+            return;
+
         $display("%s: car%0d to code 0 with %0d words left in segment %0d, then %s; %0d numbers never sent, %0d segments abandoned, RX_SKIPPED +%0d, RX_DROPPED +%0d, %0d frames lost",
-                 name, k, words_left, segment.seq, release_override ? "released" : "back to 25", never_sent,
-                 tx_abandoned - abandoned_before, skipped, counts_after.dropped - counts_before.dropped, lost);
-        if (skipped > 1)
+                 name, k, words_left, segment.seq, release_override ? "released" : "back to 25", cost.never_sent,
+                 cost.abandoned, cost.skipped, cost.dropped, cost.lost);
+        if (cost.skipped > 1)
             fail($sformatf("%s: car%0d to code 0 in segment %0d cost %0d numbers, at most the late segment's may be lost%s",
-                           name, k, segment.seq, skipped,
-                           never_sent > 0 ? $sformatf(" (%0d never went out, so the segment given back was dropped)",
-                                                      never_sent) : ""));
-        if (lost > 1)
+                           name, k, segment.seq, cost.skipped,
+                           cost.never_sent > 0 ? $sformatf(" (%0d never went out, so the segment given back was dropped)",
+                                                           cost.never_sent) : ""));
+        if (cost.lost > 1)
             fail($sformatf("%s: car%0d to code 0 in segment %0d lost %0d frames, at most the late segment's may be lost",
-                           name, k, segment.seq, lost));
+                           name, k, segment.seq, cost.lost));
     endtask
 
     task automatic test_code_zero_override();
