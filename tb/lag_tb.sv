@@ -2235,6 +2235,7 @@ module lag_tb;
     `LAG_TB_RUN(code_fall_cut)
     `LAG_TB_RUN(code_zero_pending)
     `LAG_TB_RUN(code_zero_override)
+    `LAG_TB_RUN(code_zero_unequal)
 
 `undef LAG_TB_RUN
 

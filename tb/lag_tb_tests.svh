@@ -3477,3 +3477,110 @@
         drain(60000);
         report_frames("code_zero_override");
     endtask
+
+    // =======================================================================
+    // Code 0 on the pin at unequal codes and loads
+    // =======================================================================
+
+    // idle headers on the carrier ports over a number of clk_car cycles
+    task automatic count_idle_headers(input int cycles, output int count);
+        count = 0;
+        repeat (cycles) begin
+            @(posedge clk_car_out[0]) #1;
+            for (int k = 0; k < 4; k++)
+                if (tx_valid[k] && tx_sof[k] && tx_data[k][17:16] == KIND_IDLE)
+                    count++;
+        end
+    endtask
+
+    // A fall may lose the number of the segment on the air, whose header has left, or
+    // that of the segment numbered for the carrier, whose header has not, but never both.
+    task automatic cap_fall(input string load, input int fall, input int k, input int code, input int words_left,
+                            inout int costly);
+        fall_cost_t  cost;
+        segment_item segment;
+        int          code_after;
+        int          numbers;
+        string       name;
+
+        name       = $sformatf("code_zero_unequal: fall %0d", fall);
+        code_after = words_left == 1 ? 255 : code;
+        fall_to_zero(k, words_left, segment_size(code), 0, code_after, segment, cost);
+        if (segment == null)
+            return;
+
+        numbers = cost.never_sent + cost.abandoned;
+        $display("%s: %s load, car%0d_cap %0d to 0 with %0d of %0d words left in segment %0d (%0d unsent), then %0d; %0d numbers never sent, %0d segments abandoned, RX_SKIPPED +%0d, RX_DROPPED +%0d, %0d frames lost",
+                 name, load, k, code, words_left, segment.length / 4, segment.seq,
+                 (segment.length - segment.payload.size() + 3) / 4, code_after, cost.never_sent, cost.abandoned,
+                 cost.skipped, cost.dropped, cost.lost);
+        if (numbers > 1 || cost.skipped > 1)
+            costly++;
+        if (numbers > 1)
+            fail($sformatf("%s: car%0d_cap %0d to 0 in segment %0d lost %0d numbers on the air (%0d never sent, %0d abandoned), at most one may be lost",
+                           name, k, code, segment.seq, numbers, cost.never_sent, cost.abandoned));
+        if (cost.skipped > 1)
+            fail($sformatf("%s: car%0d_cap %0d to 0 in segment %0d raised RX_SKIPPED by %0d, at most one number may be lost",
+                           name, k, code, segment.seq, cost.skipped));
+        if (cost.lost > 1)
+            fail($sformatf("%s: car%0d_cap %0d to 0 in segment %0d lost %0d frames, at most one may be lost",
+                           name, k, code, segment.seq, cost.lost));
+    endtask
+
+    // carrier k at a code, the others at 255, with a fall at each count of payload words left
+    task automatic cap_falls(input string load, input int k, input int code, inout int fall, inout int costly);
+        set_cap(k, code);
+        wait_core(timeout_effective() + 2000);
+        for (int words_left = segment_size(code) / 4; words_left > 0; words_left--) begin
+            cap_fall(load, fall, k, code, words_left, costly);
+            fall++;
+        end
+    endtask
+
+    task automatic test_code_zero_unequal();
+        int codes [3];
+        int fall;
+        int costly;
+        int idle_headers;
+
+        set_delays(0, 0, 0, 0);
+        write_setting(REG_REFRESH, 0);
+        rate_window_on = 1;
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(3000);
+
+        // full load, 16- and 32-byte segments
+        codes  = '{25, 40, 64};
+        fall   = 0;
+        costly = 0;
+        foreach (codes[i]) begin
+            cap_falls("full", 0, codes[i], fall, costly);
+            cap_falls("full", 2, codes[i], fall, costly);
+        end
+
+        // light load, with idle headers between segments
+        source_gap_percent = 97;
+        wait_core(4000);
+        count_idle_headers(2000, idle_headers);
+        $display("code_zero_unequal: light load, %0d idle headers in 2,000 clk_car cycles", idle_headers);
+        if (idle_headers == 0)
+            fail("code_zero_unequal: no idle header in 2,000 clk_car cycles at light load");
+        cap_falls("light", 1, 25, fall, costly);
+
+        // Low code at full load. MIN_CODE is lowered to 8, or a carrier at code 8
+        // would take no segment. The timeout in use stays at 1,140 cycles, above
+        // the floor of MIN_CODE 8.
+        source_gap_percent = 0;
+        write_setting(REG_MIN_CODE, 8);
+        wait_core(3000);
+        cap_falls("full", 3, 8, fall, costly);
+
+        drain(60000);
+        $display("code_zero_unequal: %0d of %0d falls cost more than one number", costly, fall);
+        report_frames("code_zero_unequal");
+    endtask
