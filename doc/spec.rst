@@ -256,11 +256,21 @@ Each carrier *k* has an effective code
 where code_k is ``OVERRIDE_k.CODE`` when ``OVERRIDE_k.EN`` is set and
 ``cark_cap`` otherwise. With the default weight of 255, C_k equals the code.
 
-A carrier whose gearbox will need a new segment within two words, and whose
-last segment's header has left, asks the scheduler for one. The scheduler
-then cuts the next piece of the oldest frame in the store, gives it the next
-sequence number and hands it to that carrier. A gearbox therefore holds at
-most one numbered segment whose header has not left.
+A carrier asks the scheduler for a segment when the header of that segment
+is certain to leave at the second clk_car edge from now. The gearbox works
+this out once in each clk_car cycle, one core cycle after the edge, from its
+carrier side's state (the segment on the air, its last words, the credit and
+the keep-alive count), the code of the coming edge and the code of the edge
+after, which the scheduler holds one clk_car cycle ahead of its use. It asks
+when the segment on the air ends by the coming edge, the credit then allows a
+word, both codes are above 0, the carrier side is out of reset and its last
+header has left. The scheduler then cuts the next piece of the oldest frame
+in the store, gives it the next sequence number and hands it to that carrier,
+in core phases 1 to 3, and the header is loaded in the next phase 0, so that
+it leaves at that second edge. A segment is therefore numbered at most two
+clk_car cycles before its header leaves, and but for a car reset (3.4) it
+always leaves.
+
 The payload of a segment for carrier *k* is at most
 
     S(C_k) = 8 x max(2, floor((C_k + 1) / 16)) bytes,
@@ -268,34 +278,16 @@ The payload of a segment for carrier *k* is at most
 so 128 bytes at code 255, 64 at 128 and 16 at 32 and below. Every segment but
 the last of its frame is exactly S(C_k) long, so segments start on store word
 boundaries. Requests from several carriers in one cycle are served in carrier
-order starting after the last carrier served (round robin). A frame's
-segments carry consecutive numbers.
+order starting after the last carrier served (round robin), one in each of
+the three phases. A carrier that is not served asks again in the next
+clk_car cycle, for a slot one edge later. A frame's segments carry
+consecutive numbers.
 
 A carrier takes no new segment when any of the following holds:
 
 - C_k is below ``MIN_CODE``;
 - it is in its warm-up time (3.5);
 - another carrier's segment is overdue (3.4).
-
-A segment given back by a carrier whose code fell to 0 (3.4) keeps its
-number and goes, ahead of any new cut, to the next carrier that asks and
-meets all of the following, so that the numbers on each carrier still rise
-and no idle header has promised a later one (2.6):
-
-- it is not the carrier that gave the segment back;
-- it has taken no segment since the given-back one was cut;
-- it was handed a segment within the last 60 clk_car cycles;
-- the segment has the length that the carrier would cut, or is the last of
-  its frame and no longer.
-
-A given-back segment that no carrier can take any more, because each other
-carrier has taken a later segment or has gone 60 clk_car cycles without
-one, is dropped and its store words are released, so it is held for at
-most about 60 clk_car cycles. At full load and codes above 13 it is
-normally taken within one segment time. At light load, where carriers send
-idle headers, and at lower codes it is dropped. A segment is given back
-once at most: if the carrier that took it also falls before its header
-leaves, it is dropped.
 
 3.4 Pacing and code changes
 ---------------------------
@@ -309,9 +301,11 @@ every cycle at 255.
 
 When C_k falls to 0, the gearbox abandons its segment: no further word of it
 is sent and its store space is released. The far end drops the truncated
-segment (4.2). A segment that the carrier holds but whose header has not
-left is given back to the scheduler with its number (3.3). A car reset
-abandons both, since the reset hides whether a loaded header has left.
+segment (4.2). No numbered segment waits behind it, since a segment is cut
+only for a header that is certain to leave (3.3), so a fall to 0 costs at
+most the number and the frame of the segment on the air, at any codes and
+load. A car reset abandons the segment on the air and a header that is
+loaded but has not left, since the reset hides whether it left.
 
 A segment is overdue when it has been on the air 9 clk_car cycles longer
 than a shadow pacer, running at the carrier's code when the segment was
@@ -734,12 +728,16 @@ The core domain reads the count as the phase of each divided clock.
 
 Every crossing between clk_core and a divided clock is an ordinary
 synchronous path, timed at one core period. For the data crossings (the
-gearbox holding registers, the received carrier words and the counter
-snapshot) a core register that a divided-clock register reads is loaded only
-in the core cycle that starts at the divided clock's rising edge, and a core
-register that reads a divided-clock register does so in the core cycle that
-ends at that clock's next rising edge, so each value is stable for at least
-one core period before it is sampled. The settings, which the core domain
+gearbox header and holding registers, the received carrier words and the
+counter snapshot) a core register that a divided-clock register reads is
+loaded only in a core cycle that ends at least one core period before the
+divided clock's next rising edge (the header and the counter snapshot in the
+cycle that starts at the edge, a holding register in any of the first
+three). A core register that reads a divided-clock register does so in the
+core cycle that ends at that clock's next rising edge, or, for the gearbox's
+sample of its carrier side (3.3), in the core cycle that starts at the edge.
+Each value is therefore stable for at least one core period before it is
+sampled. The settings, which the core domain
 reads from clk_cfg registers, and the status bits, which the register port
 reads from the core domain, have no load enable. Every bit of a setting
 changes on one clk_cfg edge and each status bit is read alone, so a read
@@ -1035,9 +1033,7 @@ stretch adds one or two stored idle segments on each other carrier, since
 repeated keep-alives are not stored (4.1), and a drop to 0 abandons the segment
 (3.4), whose number is then lost at any skew. At 8 us of skew and full load, a drop
 of the late carrier's code in mid-segment therefore costs at most one number,
-that of the late segment, where the segment already numbered for that
-carrier is taken by another (3.3); where it is dropped, its number is lost
-too. The late number is lost at every drop to 0, and can be lost at a drop
+that of the late segment. It is lost at every drop to 0, and can be lost at a drop
 to a code low enough to stretch the segment far past the pause. The buffer-full
 rule skips it and ``RX_SKIPPED`` counts 1. When the late segment completes it
 is dropped as behind E and ``RX_DROPPED`` counts 1, and a segment cut short
@@ -1057,7 +1053,7 @@ The missing-number timer starts only when a later segment is complete and is
 held while the awaited header is arriving, so it must cover the time from a
 later segment's end on a fast carrier to the awaited header on a slow one.
 That is the 8 us of differential carrier delay, plus the start skew of
-segments cut up to two words early (67 ns), plus the deframer and buffer
+segments cut up to two clk_car cycles early (67 ns), plus the deframer and buffer
 latency (about 0.1 us). The default of 9.5 us (1,140 core cycles) leaves 1.3
 us in hand. The keep-alive interval of 64 clk_car cycles (2.1 us) is well
 inside it, so an idle carrier stays active, and the deframer's silence limit

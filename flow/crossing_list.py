@@ -23,8 +23,9 @@ GATE_ENABLE = "clock gate enable, taken only when cfg_phase is 0"
 MECHANISMS = [
     (r"^scan_in -> ", "scan input into the chain head, idle while scan_en is 0"),
     (r" -> scan_out$", "chain tail to the scan output, idle while scan_en is 0"),
-    (r"^g_gearbox\[\*\]\.u_gearbox\.(head_hdr|head_code|hold|head_toggle|hold_toggle|core_run) -> ",
-     CAR_LOAD),
+    (r"^g_gearbox\[\*\]\.u_gearbox\.(head_hdr|head_code|head_toggle|core_run) -> ", CAR_LOAD),
+    (r"^g_gearbox\[\*\]\.u_gearbox\.(hold|hold_toggle) -> ",
+     "launch loaded only when car_phase is 0, 1 or 2"),
     (r"^u_sched\.(car_code|car_ok|idle_hdr) -> g_gearbox\[\*\]\.", CAR_LOAD),
     (r"^u_sched\.car_code -> u_regs\.rdata$",
      "launch loaded only when car_phase is 0, a cycle that starts at a clk_cfg edge"),
@@ -45,6 +46,9 @@ MECHANISMS = [
     (r"^g_gearbox\[\*\]\.u_gearbox\.(alive|cap_reg|overdue|sent_toggle|head_ack|hold_ack) -> "
      r"(u_sched\.|g_gearbox\[\*\]\.u_gearbox\.\w+_core$)",
      "capture loaded only when car_phase is 3"),
+    (r"^g_gearbox\[\*\]\.u_gearbox\.(alive|credit|in_segment|words_left|spare_valid|quiet|head_ack|hold_ack) -> "
+     r"g_gearbox\[\*\]\.u_gearbox\.seen_\w+$",
+     "capture loaded only when car_phase is 0"),
 ]
 
 # Synchronizer inputs that each reset may reach, and the clocks of the synchronizers
