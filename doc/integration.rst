@@ -221,10 +221,14 @@ scan_clk and the only asynchronous inputs are the resets.
 
 The divider's phase count in the core domain gives the phase of each divided
 clock. A core register that a divided-clock register reads is loaded only in
-the core cycle that starts at the divided clock's rising edge, and a core
-register that reads a divided-clock register samples it at the end of the
-core cycle that ends at that clock's next rising edge. Each value is
-therefore stable for at least one core period before it is sampled, which is
+a core cycle that ends at least one core period before the divided clock's
+next rising edge (the gearbox holding registers in any of the first three
+core cycles after the edge, the others in the first). A core register that
+reads a divided-clock register samples it at the end of the core cycle that
+ends at that clock's next rising edge, or, for the gearbox's sample of its
+carrier side, at the end of the core cycle that starts at the edge. Each
+value is therefore stable for at least one core period before it is sampled,
+which is
 the setup window that static timing checks, so no multicycle path is used.
 In the direction from a divided clock to clk_core the hold check at the
 common edge is real, because the core register samples on the edge at which
@@ -738,7 +742,31 @@ sections 3.3 to 3.6, 4.1 and 4.5). For the chip it changes the following.
   release 2.0. Cells, routing and every view (GDS, LEF, Liberty, netlists,
   SPEF) are new.
 
-18. Open items
+18. Release 4.1
+===============
+
+Release 4.1 is a new layout of release 4.0's function with the fall to code
+0 mended (specification, sections 3.3 and 3.4). For the chip it changes the
+following.
+
+- **Function.** Seen at the carrier ports: a segment is numbered at most
+  two clk_car cycles before its header leaves, and only when the header is
+  certain to leave, so a fall to code 0, through ``cark_cap`` or
+  ``OVERRIDEk``, costs at most the number and the frame of the segment on
+  the air, at any codes and load. Release 4.0 lost a second number and
+  frame where the segment already numbered for that carrier could not be
+  given to another (light load, low codes, unequal codes). Carriers 0 to 2
+  take a code change at carrier 3's latency, which the interface document's
+  bounds already allowed.
+- **Registers and ports.** Unchanged.
+- **Clocks.** The gearbox holding registers are loaded in any of the first
+  three core cycles after a clk_car edge, and each gearbox samples its
+  carrier side in the first; both stay within the load-enable rule of
+  section 6.2, and the crossing list of section 6 is renewed.
+- **Layout.** The outline, pins, macro places and grid are those of
+  release 2.0. Cells, routing and every view are new.
+
+19. Open items
 ==============
 
 The items below stay open; the README lists them with their figures too.
@@ -753,10 +781,5 @@ The items below stay open; the README lists them with their figures too.
   new numbering; and a second restart whose window reaches only carriers
   that have not shown the first, or a carrier that is down from inside one
   window to inside the next, is not detected.
-- A fall to code 0 costs two numbers and two frames where the segment
-  already numbered for that carrier cannot be given back to another: at
-  light load, at codes of 13 or below, and where the codes differ (a
-  carrier at 25 among carriers at 255 lost two in 12 of 16 falls). The
-  rule is in section 3.3 of the specification.
 - The register and carrier ports' timing against the forwarded clocks is not
   in the Liberty views and must be added by the chip (section 11).
