@@ -638,9 +638,14 @@ module lag_tb;
     longint      lossy_windows[$];
     longint      tx_gap_since;
 
+    // A number that never went out may have ended one frame or opened the next,
+    // so the checker does not know its KIND or where it stood in a frame.
+    localparam int KIND_UNKNOWN = -1;
+
     frame_item    tx_frame;
     bytes_t       tx_carried;
     int           tx_kind;
+    int           tx_lost_run;
     bit           tx_damaged;
     bit           tx_have_first;
     int           tx_frame_segments[$];
@@ -719,6 +724,7 @@ module lag_tb;
                 scoreboard_push(tx_frame);
         end
         tx_frame    = null;
+        tx_lost_run = 0;
         tx_expect.delete();
         tx_table.clear();
         for (int i = 0; i < 512; i++)
@@ -751,7 +757,7 @@ module lag_tb;
 
         // encoding of the frame against the model table
         if (!tx_have_first) begin
-            if (eligible(item.data) && tx_kind == KIND_INSTALL) begin
+            if (eligible(item.data) && (tx_kind == KIND_INSTALL || tx_kind == KIND_UNKNOWN)) begin
                 index = frame_index(item.data);
                 tx_table_known[index]  = 0;
                 rx_context_risk[index] = -2;
@@ -885,10 +891,15 @@ module lag_tb;
             tx_have_first = !segment.abandoned || segment.payload.size() >= 2;
             tx_frame_segments = {};
             tx_frame_headers  = {};
-        end else if (tx_frame == null) begin
-            // the start of this frame was lost, so it is the next one owed
+        end else if (tx_frame == null || (tx_lost_run >= 2 && !segment.lost && tx_kind != KIND_UNKNOWN
+                                          && segment.kind != tx_kind)) begin
+            // The start of this frame was lost, so it is the next one owed. Two
+            // lost numbers can hold the end of the open frame and the start of
+            // another, and a segment of another kind then belongs to that one.
             if (!lossy)
                 fail($sformatf("TX: segment %0d continues no frame", segment.seq));
+            if (tx_frame != null)
+                tx_frame_finish();
             if (tx_expect.size() == 0)
                 return;
             tx_frame = tx_expect.pop_front();
@@ -900,8 +911,16 @@ module lag_tb;
             tx_frame_headers  = {};
         end
 
-        if (segment.kind != tx_kind)
-            fail($sformatf("TX: segment %0d has kind %0d in a frame of kind %0d", segment.seq, segment.kind, tx_kind));
+        // a frame opened by a lost number takes the kind of its first segment seen
+        if (segment.lost) begin
+            tx_lost_run++;
+        end else begin
+            tx_lost_run = 0;
+            if (tx_kind == KIND_UNKNOWN)
+                tx_kind = segment.kind;
+            if (segment.kind != tx_kind)
+                fail($sformatf("TX: segment %0d has kind %0d in a frame of kind %0d", segment.seq, segment.kind, tx_kind));
+        end
         foreach (segment.payload[i])
             tx_carried.push_back(segment.payload[i]);
         tx_frame_segments.push_back(segment.uid);
@@ -947,7 +966,7 @@ module lag_tb;
         segment.uid  = 0;
         segment.first = 0;
         segment.last  = 0;
-        segment.kind  = tx_kind;
+        segment.kind  = KIND_UNKNOWN;
         segment.cycle = core_cycle;
         tx_pending[tx_next_seq] = segment;
         tx_drain();
@@ -2025,6 +2044,7 @@ module lag_tb;
         tx_to_scoreboard = 1;
         tx_vectors = 0;
         tx_frame = null;
+        tx_lost_run = 0;
         tx_gap_since = 0;
         lossy_gap_seen = 0;
         restart_from = 0;
