@@ -524,6 +524,20 @@ module lag_tb;
     logic [7:0]  sink_held_keep;
     logic        sink_held_last;
     bit     sink_check_reset;
+    bit     core_reset_stage1;
+    bit     core_reset_stage2;
+
+    // The core domain takes rst_core_n through two clk_core registers and rst_n
+    // at once. A beat not yet taken may vanish as soon as that reset acts.
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            core_reset_stage1 <= 1'b0;
+            core_reset_stage2 <= 1'b0;
+        end else begin
+            core_reset_stage1 <= rst_core_n;
+            core_reset_stage2 <= core_reset_stage1;
+        end
+    end
 
     function automatic bit keep_good(input logic [7:0] keep, input logic last);
         if (!last)
@@ -540,7 +554,7 @@ module lag_tb;
         if (sink_check_reset && s_axis_tready)
             fail("s_axis_tready high while the core domain is in reset");
 
-        if (sink_held && rst_n && !sink_check_reset && !test_mode && reset_acted) begin
+        if (sink_held && rst_n && core_reset_stage2 && !test_mode && reset_acted) begin
             if (!m_axis_tvalid || m_axis_tdata != sink_held_data || m_axis_tkeep != sink_held_keep
                 || m_axis_tlast != sink_held_last)
                 fail("m_axis: beat changed or withdrawn before it was taken");
