@@ -25,6 +25,102 @@ file delete $stage_dir/hold_classes.rpt
 report_hold_classes $stage_dir/hold_classes.rpt "routed, extracted, before repair" $::env(HOLD_MARGIN)
 
 # ---------------------------------------------------------------------------
+# Late gated branches
+# ---------------------------------------------------------------------------
+
+# The tree builder balances on estimated wires. After routing, a few clock
+# gates with small gated trees hang on leaf buffers deep in the core tree,
+# and their registers arrive close to the 2.7 ns insertion limit. Such a
+# gate is moved one level up, onto the input net of the buffer that drives
+# it, which takes that buffer's delay out of its branch. The buffer that
+# drives the upper net is sized to sg13g2_buf_16, because the added load
+# otherwise delays its other sinks by as much (2.733 ns at a moved gate
+# became 2.738 ns at a neighbour). Where that puts an SRAM pair more than
+# 0.30 ns ahead of the core median, against the lead budget of 0.33 ns
+# (a sized tap source put the reorder buffer 0.359 ns ahead), the move is
+# undone and the leaf buffer is sized instead. The repair rounds below then
+# fix any hold path that this shortens.
+proc gated_sinks_latest {net} {
+    set latest 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match "sg13g2_buf_*" [get_property $cell ref_name]]} {
+            set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+            set arrival [gated_sinks_latest $output]
+        } else {
+            set arrival [get_property $pin arrival_max_rise]
+        }
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+# largest lead of an SRAM clock pin on the median of the core registers
+proc sram_lead {} {
+    set arrivals {}
+    set srams {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams $arrival
+        } elseif {[lsearch -exact [get_property $pin clocks] [get_clocks clk_core]] >= 0} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    return [expr {$median - [lindex [lsort -real $srams] 0]}]
+}
+
+set late_limit 2.62
+set lead_limit 0.30
+set largest [[ord::get_db] findMaster sg13g2_buf_16]
+set report [open $stage_dir/timing_summary.rpt a]
+foreach gate [get_cells -quiet -filter "ref_name==sg13g2_slgcp_1" *] {
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
+    set latest [gated_sinks_latest $gated]
+    if {$latest <= $late_limit} {
+        continue
+    }
+    set clock_pin [[[ord::get_db_block] findInst [get_full_name $gate]] findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {![string match "sg13g2_buf_*" [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set upper [[$leaf findITerm A] getNet]
+    set driver [[$upper getFirstOutput] getInst]
+    set driver_master [$driver getMaster]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    if {[string match "sg13g2_buf_*" [$driver_master getName]]} {
+        $driver swapMaster $largest
+    }
+    set lead [sram_lead]
+    if {$lead <= $lead_limit} {
+        puts $report [format "late gate %s (%.3f ns) moved from %s to %s (%s, was %s), SRAM lead %.3f ns" \
+            [get_full_name $gate] $latest [$leaf getName] [$upper getName] [[$driver getMaster] getName] \
+            [$driver_master getName] $lead]
+        continue
+    }
+
+    $driver swapMaster $driver_master
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    set leaf_master [[$leaf getMaster] getName]
+    $leaf swapMaster $largest
+    puts $report [format "late gate %s (%.3f ns) kept (moved, SRAM lead %.3f ns), %s sg13g2_buf_16, was %s" \
+        [get_full_name $gate] $latest $lead [$leaf getName] $leaf_master]
+}
+close $report
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
