@@ -19,7 +19,6 @@ NAME_ITEMS = 4
 # conditions. Each text is the load condition as the RTL writes it, keyed
 # by the unit (generate indices as [*]) and the group's register names.
 RTL_ENABLES = {
-    ("u_sched", "code_next[31:24]"): "(index_k == 2'd3)",
     ("u_restore", "state"):
         "start | take_mark | open_append | (append & (state == ST_DISCARD)) | "
         "(lookup_done & (~lookup_hit | out_ready)) | header1_push",
