@@ -268,8 +268,8 @@ header has left. The scheduler then cuts the next piece of the oldest frame
 in the store, gives it the next sequence number and hands it to that carrier,
 in core phases 1 to 3, and the header is loaded in the next phase 0, so that
 it leaves at that second edge. A segment is therefore numbered at most two
-clk_car cycles before its header leaves, and but for a car reset (3.4) it
-always leaves.
+clk_car cycles before its header leaves, and but for a car or core reset
+(3.4, 5.3) it always leaves.
 
 The payload of a segment for carrier *k* is at most
 
@@ -294,8 +294,10 @@ A carrier takes no new segment when any of the following holds:
 
 Each gearbox adds C_k to a credit accumulator every clk_car cycle and may send
 a word when the credit is at least 255, which it then spends. Credit is held
-at 255 while there is nothing to send, starts at 0 when the car domain
-leaves reset, and is kept through a core reset and an abandon. A carrier with code C
+at 255 while there is nothing to send, but for the clk_car cycle after a
+segment's last word, in which the next header is on its way (3.3). It
+starts at 0 when the car domain leaves reset, and is kept through a core
+reset and an abandon. A carrier with code C
 therefore sends at most C words in every 255 clk_car cycles, and one word
 every cycle at 255.
 

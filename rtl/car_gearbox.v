@@ -304,6 +304,7 @@ module car_gearbox (
     reg  [8:0]  shadow_credit;
     reg  [5:0]  shadow_left;
     reg  [3:0]  slack;
+    reg         ended;
 
     wire        head_full;
     wire        hold_full;
@@ -350,13 +351,24 @@ module car_gearbox (
         end
     end
 
-    // pacing, credit kept through an abandon as when there is nothing to send
+    // Pacing, credit kept through an abandon as when there is nothing to
+    // send. The cycle after a segment's last word keeps its credit too,
+    // because the next header, cut for the slot after it, is not loaded
+    // yet; capping it there lost up to 2.5% of the rate at codes 129 to 254.
+    always @(posedge clk_car or negedge rst_car_n) begin
+        if (!rst_car_n) begin
+            ended <= 1'b0;
+        end else begin
+            ended <= segment_end & ~abandon;
+        end
+    end
+
     always @(posedge clk_car or negedge rst_car_n) begin
         if (!rst_car_n) begin
             credit <= 9'd0;
         end else if (send & ~abandon) begin
             credit <= credit_sum[8:0] - 9'd255;
-        end else if (have_word & ~abandon) begin
+        end else if ((have_word | ended) & ~abandon) begin
             credit <= credit_sum[8:0];
         end else if (credit_sum >= 10'd255) begin
             credit <= 9'd255;
