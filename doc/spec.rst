@@ -299,7 +299,8 @@ segment's last word, in which the next header is on its way (3.3). It
 starts at 0 when the car domain leaves reset, and is kept through a core
 reset and an abandon. A carrier with code C
 therefore sends at most C words in every 255 clk_car cycles, and one word
-every cycle at 255.
+every cycle at 255. At full load, where a segment is cut for every slot, it
+sends C words in every 255 clk_car cycles on average, headers included.
 
 When C_k falls to 0, the gearbox abandons its segment: no further word of it
 is sent and its store space is released. The far end drops the truncated
