@@ -2270,6 +2270,7 @@ module lag_tb;
     `LAG_TB_RUN(code_zero_pending)
     `LAG_TB_RUN(code_zero_override)
     `LAG_TB_RUN(code_zero_unequal)
+    `LAG_TB_RUN(code_rate)
 
 `undef LAG_TB_RUN
 

@@ -3584,3 +3584,65 @@
         $display("code_zero_unequal: %0d of %0d falls cost more than one number", costly, fall);
         report_frames("code_zero_unequal");
     endtask
+
+    // =======================================================================
+    // Word rate at codes below 255
+    // =======================================================================
+
+    // every word on each carrier, headers and idle headers included
+    task automatic count_words(input int cycles, output int words [4]);
+        words = '{0, 0, 0, 0};
+        repeat (cycles) begin
+            @(posedge clk_car_out[0]) #1;
+            for (int k = 0; k < 4; k++)
+                if (tx_valid[k])
+                    words[k]++;
+        end
+    endtask
+
+    // Full load of compressed 64-byte frames with all four carriers at one
+    // code on cark_cap. The window of 25,500 clk_car cycles owes exactly
+    // 100 x C words, and the credit at its two ends is worth two words.
+    task automatic test_code_rate();
+        int codes [3];
+        int words [4];
+        int window;
+        int owed;
+
+        set_delays(0, 0, 0, 0);
+        write_setting(REG_REFRESH, 0);
+        rate_window_on = 1;
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(3000);
+
+        codes  = '{200, 140, 170};
+        window = 25500;
+        foreach (codes[i]) begin
+            set_caps(codes[i], codes[i], codes[i], codes[i]);
+            wait_car(600);
+            for (int k = 0; k < 4; k++)
+                read_expect(REG_CODE + 4 * k, codes[i], $sformatf("CODE%0d at cap %0d", k, codes[i]));
+
+            count_words(window, words);
+            owed = window * codes[i] / 255;
+            for (int k = 0; k < 4; k++) begin
+                $display("code_rate: code %0d, car%0d sent %0d words in %0d clk_car cycles, %0d owed, bounds %0d to %0d",
+                         codes[i], k, words[k], window, owed, owed - 2, owed + 2);
+                if (words[k] < owed - 2)
+                    fail($sformatf("code_rate: car%0d sent %0d words at code %0d in %0d clk_car cycles of full load, below %0d",
+                                   k, words[k], codes[i], window, owed - 2));
+                if (words[k] > owed + 2)
+                    fail($sformatf("code_rate: car%0d sent %0d words at code %0d in %0d clk_car cycles, over %0d",
+                                   k, words[k], codes[i], window, owed + 2));
+            end
+        end
+
+        drain(40000);
+        report_frames("code_rate");
+        check_counters_clean(0);
+    endtask
