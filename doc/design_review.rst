@@ -50,7 +50,16 @@ yet to show, were reviewed by a reviewer who had the requirements, the
 specification and the RTL change. The review worked the races between the
 gearbox's two clock sides at a fall, the order of numbers on each carrier,
 the store release, the idle filter against the restart hold, and the
-restart cases of section 4.5 in simulation, and found rows 61 to 67. Every finding below held. The table gives the failing case, its
+restart cases of section 4.5 in simulation, and found rows 61 to 67. The
+cut of release 4.1, which numbers a segment only for a header slot that is
+certain (specification, sections 3.3 and 3.4), was reviewed by a reviewer
+who had the requirements, the specification and the RTL change. The review
+worked falls to code 0 in every core phase and at codes 1 to 255, each
+domain's reset around a cut, the slot prediction branch by branch, the
+code taken one clk_car cycle ahead, idle promises, the store release, the
+store read contention and the latency of a code change, with a stress
+testbench of its own over about 10 million core cycles, and found rows 68
+to 71. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -774,3 +783,36 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - minor
      - Text states it (4.5); not mended.
      - not covered
+   * - 68
+     - With the header loaded only for its slot, the clk_car cycle after a
+       segment's last word had nothing to send and capped the credit at
+       255, so at codes 129 to 254 part of the rate was lost: at code 200
+       with 64-byte frames 76,471 words in 100,000 clk_car cycles against
+       78,431.
+     - minor
+     - Mended: the credit is kept in that cycle (3.4); 78,431 after.
+     - ``code_rate`` (codes 200 and 140)
+   * - 69
+     - A core reset, like a car reset, abandons a header that is loaded
+       but has not left (5 to 14 times in 2 million core cycles of the
+       review's runs); the text named the car reset only.
+     - note
+     - Text corrected (3.3).
+     - ``resets``
+   * - 70
+     - The cut still sizes a segment and sets its shadow pacer by the code
+       of the coming edge, not that of the header's edge, so a fall from
+       255 to a code of 1 to 15 seen one cycle ahead still gets a 128-byte
+       segment, which turns overdue and pauses the other carriers. Release
+       4.0 cut earlier still.
+     - note
+     - Not changed; the overdue pause bounds it (3.4, 8.4).
+     - ``code_fall_cut``
+   * - 71
+     - Run ``resets`` failed on two checks of the testbench that the new
+       timing reached: a frame's first segment lost at a car reset was
+       given the previous frame's kind, and the held-beat check on m_axis
+       was still armed when the synchronized core reset withdrew the beat.
+     - note
+     - Testbench corrected; the design holds (3.4, 5.3).
+     - ``resets``

@@ -21,8 +21,8 @@ gds   = "build/lag/final/lag_top.gds"
 # rows 36, 38, 42 and 43, the flagged segment queued behind a stalled
 # release (data and idle), the flagged segment abandoned at code 0, the
 # headers with a sound check and a length over 128, the port defects
-# of release 3.1, and the falls to code 0 through OVERRIDEk and cark_cap at
-# unequal codes, light load and a low code.
+# of release 3.1, the falls to code 0 through OVERRIDEk and cark_cap at
+# unequal codes, light load and a low code, and the rate at codes below 255.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["tb/lag_tb_pkg.sv", "tb/lag_tb.sv"]
@@ -34,7 +34,8 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
             "+test=deframer_length", "+test=credit_after_reset", "+test=code_fall_cut",
             "+test=code_zero_pending", "+test=restart_stall_second", "+test=restart_car_reset",
             "+test=code_drop_install", "+test=restart_close", "+test=code_zero_store",
-            "+test=restart_down_window", "+test=code_zero_override", "+test=code_zero_unequal"]
+            "+test=restart_down_window", "+test=code_zero_override", "+test=code_zero_unequal",
+            "+test=code_rate"]
 
 # ---------------------------------------------------------------------------
 # Views
