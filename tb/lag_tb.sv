@@ -1049,10 +1049,12 @@ module lag_tb;
             fail($sformatf("TX car%0d: segment %0d after an idle that carried %0d", k, seq, idle_floor[k]));
         idle_floor[k] = -1;
 
-        // no new segment while another carrier's segment is overdue. A segment is
-        // cut up to two words before its carrier needs it, so one cut just before
-        // the other went overdue may still start two word times later. The exact
-        // rule at the cut is an assertion in the scheduler.
+        // no new segment while another carrier's segment is overdue. The check
+        // allows 6 clk_car cycles and two word times of this carrier past the
+        // overdue point. The two word times are a slack that an earlier design,
+        // which cut segments sooner, needed. A header leaves at most two clk_car
+        // cycles after its cut, well within it. The exact rule at the cut is an
+        // assertion in the scheduler.
         for (int other = 0; other < 4; other++)
             if (other != k && tx_segment[other] != null && now > quiet_until)
                 if (!tx_segment[other].ended

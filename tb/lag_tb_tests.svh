@@ -3175,7 +3175,7 @@
     endtask
 
     // =======================================================================
-    // Given-back segment that no carrier can take
+    // Code 0 with the store full
     // =======================================================================
 
     // payload words per 1,000 clk_car cycles of a carrier at a code, with a full store
@@ -3201,9 +3201,10 @@
 
     // Frames of 1,522 bytes at full load. Car0 falls to code 0 when left words of a segment
     // that is not the last of its frame remain, and comes back 300 clk_car cycles later. The
-    // fall is timed so that car0's next segment is already cut but its header has not left.
-    // The other carriers cut longer segments or sit at code 0, so none can take that segment
-    // back, and it must be dropped and its store words released.
+    // code reaches the gearbox about when car0's next header is due. The other carriers cut
+    // segments of other sizes or sit at code 0. Those that stay up must keep their rate, the
+    // abandoned segment's store words must be released, and the fall may cost one number and
+    // one frame at most.
     task automatic code_zero_fall(input int c0, input int c1, input int c2, input int c3, input int left,
                                   output bit stalled);
         int          codes [4];
@@ -3270,8 +3271,9 @@
                  segment.length - segment.payload.size(), segment.seq);
 
         // s_axis_tready must rise once the carriers that stay up have sent the 200 store
-        // words of its threshold, with their headers, and the given-back segment has waited
-        // its 60 clk_car cycles
+        // words of its threshold, with their headers. The 64 clk_car cycles on top are a
+        // slack that an earlier design needed after a fall. The abandoned segment's store
+        // words are released at the fall, well within it.
         up_codes = c1 + c2 + c3;
         ready_bound = 2 * 200 * 255 * 17 / (16 * up_codes) + 64;
 
@@ -3293,7 +3295,7 @@
             for (int k = 0; k < 4; k++) begin
                 rate = payload_rate(codes[k]);
                 if ((k > 0 || window > 0) && words[k] < rate * 9 / 10)
-                    fail($sformatf("%s: car%0d sent %0d payload words in window %0d, below 90%% of its %0d; a given-back segment that no carrier can take must be dropped, and the carriers that are up keep sending",
+                    fail($sformatf("%s: car%0d sent %0d payload words in window %0d, below 90%% of its %0d; the carriers that stay up must keep their rate through car0's fall to code 0, and car0 must regain its own after warm-up",
                                    name, k, words[k], window, rate));
             end
             if (window > 0 && words[0] + words[1] + words[2] + words[3] == 0) begin
@@ -3305,7 +3307,7 @@
         $display("%s: s_axis_tready low for %0d clk_car cycles at most, %0d before the fall, bound %0d", name,
                  ready_longest, steady_longest, ready_bound);
         if (ready_longest > ready_bound)
-            fail($sformatf("%s: s_axis_tready low for %0d clk_car cycles after the fall, over %0d; the store words of a given-back segment that no carrier can take must be released within about 60 clk_car cycles",
+            fail($sformatf("%s: s_axis_tready low for %0d clk_car cycles after the fall, over %0d; the abandoned segment's store words must be released at the fall, so the carriers that stay up bring the store below its threshold within that time",
                            name, ready_longest, ready_bound));
         if (stalled)
             return;
@@ -3320,7 +3322,7 @@
                  name, never_sent, abandoned, lost, counts_after.skipped - counts_before.skipped,
                  counts_after.dropped - counts_before.dropped);
         if (never_sent > 1)
-            fail($sformatf("%s: %0d numbers never sent after one fall to code 0; a segment is given back once at most",
+            fail($sformatf("%s: %0d numbers never sent after one fall to code 0, over one; a segment is numbered only when its header is certain to leave",
                            name, never_sent));
         if (lost > 1)
             fail($sformatf("%s: %0d frames lost after one fall to code 0 in mid-frame", name, lost));
@@ -3330,9 +3332,9 @@
         rise_expect(name, "RX_BAD", counts_before.bad, counts_after.bad, abandoned);
     endtask
 
-    // Two cases of a given-back segment that no carrier can take. At code 128 the fall comes
-    // three words before the end of a segment. At 255 it comes four words before, because a
-    // code change takes up to five clk_car cycles to act.
+    // Two cases in which no carrier that stays up cuts car0's segment size. At code 128 the
+    // fall comes three words before the end of a segment. At 255 it comes four words before,
+    // because a code change takes up to five clk_car cycles to act.
     task automatic test_code_zero_store();
         bit stalled;
         set_delays(0, 0, 0, 0);
@@ -3387,7 +3389,7 @@
             watch_numbers(seen, watching);
             begin
                 // Watch from 256 clk_car cycles ahead, because a segment can be cut
-                // some 110 cycles before the fall finds it at code 25, and some 190
+                // some 35 cycles before the fall finds it at code 25, and some 100
                 // at code 8, and every number after it must be seen.
                 wait_car(256);
                 wait_words_left(k, words_left, segment, length);
@@ -3440,12 +3442,12 @@
                  name, k, words_left, segment.seq, release_override ? "released" : "back to 25", cost.never_sent,
                  cost.abandoned, cost.skipped, cost.dropped, cost.lost);
         if (cost.skipped > 1)
-            fail($sformatf("%s: car%0d to code 0 in segment %0d cost %0d numbers, at most the late segment's may be lost%s",
+            fail($sformatf("%s: car%0d to code 0 in segment %0d cost %0d numbers, at most that of the segment on the air may be lost%s",
                            name, k, segment.seq, cost.skipped,
-                           cost.never_sent > 0 ? $sformatf(" (%0d never went out, so the segment given back was dropped)",
+                           cost.never_sent > 0 ? $sformatf(" (%0d numbered but never sent)",
                                                            cost.never_sent) : ""));
         if (cost.lost > 1)
-            fail($sformatf("%s: car%0d to code 0 in segment %0d lost %0d frames, at most the late segment's may be lost",
+            fail($sformatf("%s: car%0d to code 0 in segment %0d lost %0d frames, at most that of the segment on the air may be lost",
                            name, k, segment.seq, cost.lost));
     endtask
 
