@@ -1,21 +1,179 @@
 .. ===========================================================================
-.. release_notes.rst - releases 1.0 to 3.1 of the block
+.. release_notes.rst - releases 1.0 to 4.0 of the block
 .. ===========================================================================
 
 =====================================
-Release notes, releases 1.0 to 3.1
+Release notes, releases 1.0 to 4.0
 =====================================
 
 Sections 1 and 2 are the status and open items of the block as the README
-gave them at release 3.1, sections 3 and 4 those of release 3.0, and
-sections 5 and 6 those of release 2.1, unchanged but for the numbers of
-these sections. The make targets and records that they name belong to the
-commit of each release, and a release is rebuilt from its own commit
-(``git checkout 21e28f0`` and ``make signoff`` for release 3.1, ``git
+gave them at release 4.0, sections 3 and 4 those of release 3.1, sections 5
+and 6 those of release 3.0, and sections 7 and 8 those of release 2.1,
+unchanged but for the numbers of these sections. The make targets and
+records that they name belong to the commit of each release, and a release
+is rebuilt from its own commit (``git checkout ab87eb6`` and ``make
+signoff`` for release 4.0, ``git checkout 21e28f0`` for release 3.1, ``git
 checkout 288a840`` for release 3.0, ``git checkout 86ef0ec`` for release
 2.1). Release 3.1 was never signed off.
 
-1. Status at release 3.1
+1. Status at release 4.0
+========================
+
+Release 4.0 is a new layout from the RTL. It holds release 3.1's restart
+hold, which release 3.1 made by an ECO on release 3.0's database, and
+mends seven faults that release 3.1 showed at its ports (record
+``runs/release4.rst``; integration notes, section 17): the first carrier
+word after a reset waits for its credit, a code fall between a segment's
+cut and its header starts the overdue pause, a fall to code 0 costs one
+number at full load and equal codes because the segment already numbered
+for that carrier is sent by another, the sender's restart window runs only while the
+carrier sides are up, repeated keep-alives take no reorder buffer space so
+a drop to code 1 at 6 us of skew loses nothing, a second far-end restart
+inside an m_axis stall is counted once, and two far-end restarts closer
+than the carriers' skew are counted twice. The divider's phase count is
+now a sink of the balanced core tree and is counted in the clk_core skew.
+CI checks the RTL that is delivered.
+
+Release 4.0 is signed off. The release run R8, ``make signoff`` from a
+clean clone of commit f4d07e9, rebuilt the layout to GDS (its routed DEF
+equals run R6's), gave SIGNOFF PASS with 30 checks passed (frozen,
+levels, faults and record not applicable, the record being written) and
+passed every check of the project: sign-off's SPEF equal to the flow's,
+the clock checks, the clock tables, the scan shift through 8 chains, the
+four-state run, the crossing list, the Liberty views against flat timing,
+the spare cells and the 22 extra runs on the routed netlist. Its figures
+are in ``runs/signoff.csv``. Later commits change documents, CI and the
+gearbox proof's model, none of which the layout reads.
+
+The ECO of release 3.1 (``flow/eco3.mk``, ``flow/eco3.tcl``,
+``flow/eco_plan.py``, ``flow/eco_design.py``, ``flow/eco_frozen.py``,
+``flow/eco3_picture.py``, the patches in ``eco/`` and
+``signoff/lag_eco3*.toml``) is no longer part of the build or of CI; its
+patches are in ``rtl/`` and ``tb/``, and it runs at commit 21e28f0, the
+last commit of release 3.1 (``git checkout 21e28f0``). Releases 1.0 to
+3.1 are described in the release notes (``doc/release_notes.rst``).
+
+The targets of the specification are compared below with the measured
+results of the release run R8 (commit f4d07e9), of run R6 where R8 has no
+figure of its own (the same layout in the build folder), and of the CI
+probes of f4d07e9 and 90ffb7f. Each run's commit is in the run table
+(``runs/README.rst``). The clock figures are those of ``make
+check-clocks`` in run R8, on the flow's extraction, which equals
+sign-off's.
+
+===================================  ==========================  ========================  ============================
+Target                               Specification               Measured                  Run, sinks counted
+===================================  ==========================  ========================  ============================
+Throughput, TX and RX                128 bits per clk_car cycle  128 and 128               run R8
+Throughput, 24 and 48-byte windows   128 bits per clk_car cycle  128 and 128 at both       CI probe of f4d07e9
+TX lookup, beat 2 to first word      at most 7 core cycles       6                         transmit unit bench,
+                                                                                           1f6b172; the compressor is
+                                                                                           unchanged
+Cells as placed                      about 31,000                33,180 with 2,113 spares  run R6 (26,827 synthesized)
+                                                                 and ties
+Utilization at floorplan             52%, outline fixed          51.4% (outline kept)      run R6
+Setup slack, both modes, corners     at least 0                  +0.761 ns                 run R8 (func, slow corner)
+Hold slack, both modes, corners      at least 0                  +0.021 ns                 run R8 (shift, fast corner;
+                                                                                           func +0.023 ns)
+Clock gating checks                  at least 0                  met                       run R8, sign-off slack
+Insertion delay, slow corner         at most 2.7 ns              2.495 ns                  run R8, every register and
+                                                                                           SRAM clock pin
+Skew within a domain                 at most 0.6 ns              0.435 ns (clk_core with   run R8, every register and
+                                                                 div_count, slow corner;   SRAM clock pin of the
+                                                                 0.435 ns scan_clk)        domain, both modes
+SRAM clock lead on the core median   at most 0.33 ns             0.130 to 0.281 ns         run R8
+Skew, clk_core to divided clocks     at most 0.6 ns              0.132 ns                  run R8, the two registers of
+                                                                                           each crossing path
+Forwarded clocks to their registers  at most 0.6 ns              0.194 ns                  run R8, the port registers
+                                                                                           of each forwarded clock
+Static IR drop per rail              at most 3%                  0.073%                    run R8 (VDD; VSS 0.043%)
+DRC and LVS                          clean                       0 markers, clean          run R8
+Power at the workload                at most 57.2 mW (10% below  44.2 mW                   run R8
+                                     release 2.1)
+Spare cells, count and reach         section 7.1, 450 um         all 12 kinds, reach 363   run R8, every standard cell
+                                                                 um (none in use)
+Port defects of release 3.1          outcome of the              each of 9 runs fails      fail at f6ad27b or c38e768;
+                                     specification               before its mend and       pass at f4d07e9 (CI probe,
+                                                                 passes; run               restart-rows) and on R8's
+                                                                 ``code_zero_override``    routed netlist (gate-runs);
+                                                                 fails (listed miss)       the failing run at f4d07e9
+Mutants caught, all and control      26 of 30, 14 of 20          27 of 30, 19 of 20        run R8
+Gate-level simulation                every run passes            24 of 24 items            run R8
+Liberty views against flat timing    within 20 ps                within 3 ps               run R8, liberty-check
+CI time                              about 20 minutes            596 s, 17 of 17 passed    CI probe of 90ffb7f (clean
+                                                                                           clone, only PATH set)
+===================================  ==========================  ========================  ============================
+
+2. Open items at release 4.0
+============================
+
+The items below are open. None fails a check of sign-off or of ``make
+signoff``. Those that miss a target, or stand apart from it, are listed in
+``tb/pending`` with their figures, under keys of the project's own.
+
+- **Restart hold** (``restart_hold_limits``). Three cases remain
+  (specification, section 4.5; design review, rows 57 to 59): an old
+  segment reaching its head after the hold's first part behind a release
+  held by ``m_axis``, a second window that reaches only carriers that have
+  not shown the first or a carrier down from one window into the next,
+  and a settings write just before a hold. A carrier four windows behind
+  in one hold takes its fourth mark for a further restart (row 67).
+- **Fall to code 0 at light load or unequal codes**
+  (``code_zero_two_numbers``). A segment given back at a fall to code 0 is
+  dropped when no other carrier has been served within 60 clk_car cycles,
+  when none cuts segments of its size, or when every other carrier has
+  already taken a later number, so a fall then costs two numbers
+  (specification, section 3.3). Run ``code_zero_override`` (``make
+  bench-run``, in neither bench) fails on it: a write of code 0 to
+  ``OVERRIDEk`` at code 25, with the other carriers at 255, costs two
+  numbers and two frames in 12 of 16 falls, as on release 3.1 (cause and
+  trial in record ``runs/release4.rst``, section 11). The case is not
+  mended.
+- **Four-state registers run** (``registers_four_state``). The ``registers`` run in the simulator's
+  four-state mode fails the scheduler's overdue assertion in the cycles
+  before the first reset, where every input of it is unknown; it does so on
+  release 3.1's RTL as well. Sign-off runs the bench in two states, where
+  it passes.
+- **Surviving mutants** (``mutant_lost_resets``). In the release run R8 the mutant check passed
+  at its bars, 27 of 30 and 19 of 20, with four survivors of the draw.
+  Three are lost resets of ``u_store.ev_tx_compressed``,
+  ``u_sched.read_pipe`` and ``u_sched.warm``, which no run can catch. Each
+  register is loaded at every edge of a clock that runs through a core
+  reset, from registers that the reset holds (``commit`` from the
+  compressor's ``out_valid``, ``read_any`` from the gearboxes'
+  ``read_left``, ``warm_start`` from ``started``), so within three core
+  cycles of any reset the mutant holds the same value as the design, and a
+  reset lasts at least 16 (specification, section 5.3). ``warm`` alone
+  differs in the first cycle after the release, where it only masks a
+  carrier that no segment can reach yet, since the cut registers are empty
+  then. This is argued from the RTL, not proved by a tool. The fourth,
+  ``hold_full`` of gearbox 2 stuck at 1, differs only where the holding
+  register is empty when the carrier side asks, which ``make
+  gearbox-proof`` shows never happens: on release 4.0's RTL at commit
+  927df8c its k-induction passes in 34 s and its run with the store read
+  one core cycle late fails at step 211, as it must. Its cover task has
+  not been run on this RTL (``gearbox_cover_40``). Sign-off's
+  equivalence proofs could not model the design (a loop, and
+  ``$mem_v2``).
+- **Protocol model** (``protocol_model_40``). ``make -C model order`` fails on
+  ``messages_second_order``, the open restart-hold case of a carrier
+  without the first window, a listed miss (model results, section 8.3).
+  The model has not been extended to the mends of release 4.0.
+- **Extra bench outside the bench check** (``bench_run_limit``).
+  Sign-off's bench takes at most twelve runs, so the 22 restart and port
+  runs are an extra bench that coverage and mutants count; ``make
+  restart-rows`` runs them with sign-off's bench check in CI, and ``make
+  gate-runs`` on the routed netlist in ``make signoff``.
+- **Utilization** (``utilization_floorplan``, 51.4% against 52%) and
+  **hold cells** (``hold_cells``, 668 hold buffers and 223 delay cells)
+  are listed with run R6's figures.
+- **Reset lengths** (``credit_reset_lengths``). Run ``credit_after_reset``
+  drives each reset at its minimum length only.
+- **Window count** (``window_count_wrap``), **code-drop residual**
+  (``code_drop_8us``) and **equivalence at a 24-byte window**
+  (``equivalence_24``) stand as in release 2.1 (release notes, section 8).
+
+3. Status at release 3.1
 ========================
 
 Release 3.1 is release 3.0 with the restart hold mended (specification,
@@ -29,7 +187,7 @@ the hold. ``rtl/`` and ``tb/`` hold release 3.0 as locked; the change is
 ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``, and ``make`` rebuilds
 release 3.0 and then the ECO on it (``flow/eco3.mk``, record
 ``runs/eco3.rst``). Release 3.0 is described in the release notes
-(``doc/release_notes.rst``, sections 3 and 4) and is rebuilt from commit
+(``doc/release_notes.rst``, sections 5 and 6) and is rebuilt from commit
 288a840.
 
 Release 3.1 is **not yet signed off**: the release run, ``make signoff``
@@ -90,7 +248,7 @@ Liberty views against flat timing    within 20 ps                within 5.8 ps  
 E loop of head select and E advance  positive slack              +1.541 ns (2.102 before)  run E4, flow extraction
 ===================================  ==========================  ========================  ============================
 
-2. Open items at release 3.1
+4. Open items at release 3.1
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -121,14 +279,14 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   eco3-gate-runs`` runs them on the ECO's final netlist in ``make
   signoff``, and ``make restart-rows`` runs release 3.0's five in CI.
 - **Utilization** (``utilization_floorplan``) and **hold cells**
-  (``hold_cells``) stand as in release 3.0 (release notes, section 4).
+  (``hold_cells``) stand as in release 3.0 (release notes, section 6).
 - **Window count** (``window_count_wrap``), **code-drop residual**
   (``code_drop_8us``), **equivalence at a 24-byte window**
   (``equivalence_24``) and the **divider registers**
   (``skew_divider_roots``) stand as in release 2.1 (release notes,
-  section 6).
+  section 8).
 
-3. Status at release 3.0
+5. Status at release 3.0
 ========================
 
 The block is **signed off** at release 3.0, commit 288a840. ``make
@@ -200,7 +358,7 @@ Gate-level simulation                every run passes            24 of 24 items 
 Liberty views against flat timing    within 20 ps                within 5.8 ps             run Z6, liberty-check
 ===================================  ==========================  ========================  ============================
 
-4. Open items at release 3.0
+6. Open items at release 3.0
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -228,9 +386,9 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   (``window_count_wrap``), **code-drop residual** (``code_drop_8us``),
   **equivalence at a 24-byte window** (``equivalence_24``) and the
   **divider registers** (``skew_divider_roots``) stand as in release 2.1
-  (section 6).
+  (section 8).
 
-5. Status at release 2.1
+7. Status at release 2.1
 ========================
 
 The block is **signed off** at release 2.1, commit 86ef0ec. ``make
@@ -421,7 +579,7 @@ In release 1.0 the same clock check, counting the SRAM clock pins, reads
 1.503 ns of skew (0.311 ns for the registers alone) and 2.524 ns of
 insertion delay (run J).
 
-6. Open items at release 2.1
+8. Open items at release 2.1
 ============================
 
 
