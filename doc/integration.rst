@@ -755,9 +755,10 @@ following.
   ``OVERRIDEk``, costs at most the number and the frame of the segment on
   the air, at any codes and load. Release 4.0 lost a second number and
   frame where the segment already numbered for that carrier could not be
-  given to another (light load, low codes, unequal codes). Carriers 0 to 2
-  take a code change at carrier 3's latency, which the interface document's
-  bounds already allowed.
+  given to another (light load, low codes, unequal codes). At full load a
+  carrier sends its code's rate, C words in every 255 clk_car cycles, as in
+  release 4.0. Carriers 0 to 2 take a code change at carrier 3's latency,
+  which the interface document's bounds already allowed.
 - **Registers and ports.** Unchanged.
 - **Clocks.** The gearbox holding registers are loaded in any of the first
   three core cycles after a clk_car edge, and each gearbox samples its

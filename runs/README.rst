@@ -42,7 +42,14 @@ build), R6 the mended scheduler in the build folder, R7 ``make signoff``
 from a clean clone of cc99fa6, stopped by the end of a session after 20
 checks had passed, and R8 ``make signoff`` from a clean clone of f4d07e9,
 the release run, which passed sign-off and every check of the project.
-Synthesis is described in its own record.
+Runs R9 to R12 are release 4.1 (record ``release41``), the cut for a
+certain header slot: R9 the first layout in the build folder, whose clock
+check failed until the ECO stage moved its late gated branches, R10
+``make signoff`` from a clean clone of 98d8d6c, which passed, R11 the
+layout of the review's rate mend in the build folder, and R12 ``make
+signoff`` from a clean clone of bf9a7a8, the release run, which passed
+sign-off and every check of the project. Synthesis is described in its
+own record.
 
 1. Runs
 =======
@@ -107,40 +114,44 @@ R5      ``release4``          sign-off      0.504     0.000    0.050     5      
 R6      ``release4``          GDS           0.743     0.000    0.051     5                 2,043,847     24d2fe8
 R7      ``release4``          sign-off      --        --       --        --        --     --            cc99fa6
 R8      ``release4``          sign-off      0.760     0.000    0.045     5         0      2,043,847     f4d07e9
+R9      ``release41``         clock check   0.779     0.000    0.050     --        --     --            e2db210
+R10     ``release41``         sign-off      0.779     0.000    0.050     3         0      2,051,086     98d8d6c
+R11     ``release41``         GDS           0.584     0.000    0.051     2                 --            6770dfa
+R12     ``release41``         sign-off      0.584     0.000    0.051     2         0      2,053,042     bf9a7a8
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run R8 is the layout of release 4.0, the release run (record
-``release4``): ``make signoff`` from a clean clone of f4d07e9, whose
-routed DEF equals run R6's in the build folder. The figures below come
-from its flow reports, its sign-off run and the project's checks in it,
-except the hold buffers, counted on R6; the clock figures are ``make
-check-clocks`` on the flow's extraction, which equals sign-off's, and run
-Z4's (release 3.0) are given beside them.
+Run R12 is the layout of release 4.1, the release run (record
+``release41``): ``make signoff`` from a clean clone of bf9a7a8, which
+rebuilt run R11's layout (the committed views, built from R11, were found
+equal). The figures below come from its flow reports, its sign-off run and
+the project's checks in it, except the hold buffers, counted on R11; the
+clock figures are ``make check-clocks`` on the flow's extraction, which
+equals sign-off's, and run R8's (release 4.0) are given beside them.
 
 ==============================================  ==================  ==================
-Figure                                          Run R8              Run Z4
+Figure                                          Run R12             Run R8
 ==============================================  ==================  ==================
-standard cells as placed, logic / spares        31,067 / 2,113      29,611 / 2,118
-clock gates                                     278                 278
-global route overflow                           5 tracks            2 tracks
+standard cells as placed, logic / spares        31,731 / 2,113      31,067 / 2,113
+clock gates                                     277                 278
+global route overflow                           2 tracks            5 tracks
 router markers, antenna nets                    0, 0                0, 0
-setup WNS slow / fast, flow extraction (ns)     0.760 / 2.921       0.910 / 2.792
-hold WNS slow / fast, flow extraction (ns)      0.094 / 0.045       0.114 / 0.045
-setup / hold slack, sign-off, all corners (ns)  0.761 / 0.021       0.913 / 0.045
-worst insertion delay, slow corner (ns)         2.495               2.445
-skew in clk_core with the SRAMs, slow (ns)      0.435 (with         0.390 (without
-                                                div_count)          div_count)
-SRAM clock lead on the core median, slow (ns)   0.130 to 0.281      0.158 to 0.235
-hold buffers, delay cells                       668, 223 (R6)       838, 199
-power at the workload, IR drop                  44.2 mW, 0.073%     42.7 mW, 0.045%
+setup WNS slow / fast, flow extraction (ns)     0.584 / 2.875       0.760 / 2.921
+hold WNS slow / fast, flow extraction (ns)      0.106 / 0.051       0.094 / 0.045
+setup / hold slack, sign-off, all corners (ns)  0.606 / 0.048       0.761 / 0.021
+worst insertion delay, slow corner (ns)         2.516               2.495
+skew in clk_core with the SRAMs, slow (ns)      0.493               0.435
+SRAM clock lead on the core median, slow (ns)   0.158 to 0.315      0.130 to 0.281
+hold buffers                                    1,039 (R11)         668, 223 delay
+                                                                    cells (R6)
+power at the workload, IR drop                  44.5 mW, 0.045%     44.2 mW, 0.073%
 DRC markers, LVS                                0, clean            0, clean
 ==============================================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record`` in run R8 and
+compares, written by the sign-off command with ``--record`` in run R12 and
 copied from its clone.
 
 The SRAM taps are tuned against the finished tree by measurement, to a
@@ -148,7 +159,9 @@ lead of 0.22 ns, and the macro input hold is met by delay cells beside the
 macro pins (specification, section 8.6). The clock trunk runs from a buffer
 at the clk_core pin on Metal5 and Metal4 at double width and spacing, the
 divided trees' buffers above their leaves are ``buf_16``, and the core tree
-carries no delay buffers at its root.
+carries no delay buffers at its root. The ECO stage moves a clock gate
+whose registers arrive after 2.62 ns one level up the tree (record
+``release41``, section 4); run R12's layout needed none.
 
 3. Commands
 ===========
