@@ -1263,12 +1263,13 @@ others            395            0      0         100.0     100.0
 total            8584         7386   6430          23.1      17.1
 ==============  =====  ===========  =====  ============  ========
 
-Release 4.1's RTL has 8,576 flops in 529 groups. The scheduler loses the
+Release 4.1's RTL has 8,580 flops in 529 groups. The scheduler loses the
 record of release 4.0's given-back segments and gains the codes taken one
 clk_car cycle ahead, and each gearbox loses the given-back segment's
-address and length and gains its sample of the carrier side. 7,378 load on
-an enable and 6,386 sit behind a clock gate. Measured by ``make
-register-table`` on release 4.1's RTL, the units sum as follows.
+address and length and gains its sample of the carrier side and the flag
+that keeps the credit after a segment's last word. 7,378 load on an enable
+and 6,386 sit behind a clock gate. Measured by ``make register-table`` on
+release 4.1's RTL (commit 6770dfa), the units sum as follows.
 
 ==============  =====  ===========  =====  ============  ========
 Unit            Flops  With enable  Gated  Workload (%)  Idle (%)
@@ -1276,14 +1277,14 @@ Unit            Flops  With enable  Gated  Workload (%)  Idle (%)
 u_compress       1054          984    955          13.2       7.0
 u_store           413          389    385           8.2       5.8
 u_sched           399          315    311          35.8      44.4
-g_gearbox[k]    4x369        4x349  4x210          28.5      10.1
+g_gearbox[k]    4x370        4x349  4x210          28.7      10.4
 g_deframer[k]   4x235        4x199  4x166          25.3      20.1
 u_reorder        1386         1118   1044          20.4      19.4
 u_reseq           698          607    428          26.7      24.3
 u_restore         886          880    869          13.4       0.9
 u_regs            929          893    890           4.6       3.9
 others            395            0      0         100.0     100.0
-total            8576         7378   6386          23.3      17.4
+total            8580         7378   6386          23.4      17.4
 ==============  =====  ===========  =====  ============  ========
 
 9.2 Clock gate rule
