@@ -114,7 +114,7 @@ R5      ``release4``          sign-off      0.504     0.000    0.050     5      
 R6      ``release4``          GDS           0.743     0.000    0.051     5                 2,043,847     24d2fe8
 R7      ``release4``          sign-off      --        --       --        --        --     --            cc99fa6
 R8      ``release4``          sign-off      0.760     0.000    0.045     5         0      2,043,847     f4d07e9
-R9      ``release41``         clock check   0.779     0.000    0.050     --        --     --            e2db210
+R9      ``release41``         clock check   0.779     0.000    0.050     --        --     --            cb224b5+
 R10     ``release41``         sign-off      0.779     0.000    0.050     3         0      2,051,086     98d8d6c
 R11     ``release41``         GDS           0.584     0.000    0.051     2                 --            6770dfa
 R12     ``release41``         sign-off      0.584     0.000    0.051     2         0      2,053,042     bf9a7a8

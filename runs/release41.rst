@@ -107,8 +107,9 @@ outside reset.
 4. A first layout (run R9)
 ==========================
 
-The RTL went from synthesis to GDS in the build folder. Its first route
-met setup and hold, but ``make check-clocks`` failed the insertion delay:
+The RTL of commit 83b0acd went from synthesis to GDS in the build folder,
+on the flow of commit cb224b5. Its first route met setup and hold, but
+``make check-clocks`` failed the insertion delay:
 
 .. code-block:: text
 
@@ -123,7 +124,8 @@ now moves such a gate one level up and sizes the buffer of the upper net to
 would put an SRAM pair more than 0.30 ns ahead of the core median. Moving
 the gates alone put their neighbours at 2.738 ns, and sizing the reorder
 buffer's tap source put that pair 0.359 ns ahead, against the lead budget
-of 0.33 ns (specification, section 8.6). With both rules:
+of 0.33 ns (specification, section 8.6). With both rules (commit e2db210,
+on the same routed database):
 
 .. code-block:: text
 
