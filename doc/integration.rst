@@ -757,8 +757,9 @@ following.
   frame where the segment already numbered for that carrier could not be
   given to another (light load, low codes, unequal codes). At full load a
   carrier sends its code's rate, C words in every 255 clk_car cycles, as in
-  release 4.0. Carriers 0 to 2 take a code change at carrier 3's latency,
-  which the interface document's bounds already allowed.
+  release 4.0. A code written to ``WEIGHTk`` or ``OVERRIDEk`` takes effect
+  on carriers 0 to 2 up to one clk_car cycle later than in release 4.0; the
+  interface document (section 2) gives the bound.
 - **Registers and ports.** Unchanged.
 - **Clocks.** The gearbox holding registers are loaded in any of the first
   three core cycles after a clk_car edge, and each gearbox samples its

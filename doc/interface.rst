@@ -151,7 +151,7 @@ domain is in reset copies zeros.
 Settings are read by the core domain directly. A write to ``WEIGHTk``,
 ``OVERRIDEk`` or ``MIN_CODE`` during traffic applies to segment cuts and
 pacing, and a segment already cut keeps its length. A carrier's last word at
-the old value leaves at most three clk_car cycles after the write is
+the old value leaves at most four clk_car cycles after the write is
 accepted, and at most five clk_car cycles after a change of ``cark_cap``. A
 write to ``TIMEOUT`` takes effect for each carrier's activity count at that
 carrier's next word, and for the timers at their next comparison. The order of
