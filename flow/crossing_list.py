@@ -23,7 +23,9 @@ GATE_ENABLE = "clock gate enable, taken only when cfg_phase is 0"
 MECHANISMS = [
     (r"^scan_in -> ", "scan input into the chain head, idle while scan_en is 0"),
     (r" -> scan_out$", "chain tail to the scan output, idle while scan_en is 0"),
-    (r"^g_gearbox\[\*\]\.u_gearbox\.(head_hdr|head_code|head_toggle|core_run) -> ", CAR_LOAD),
+    (r"^g_gearbox\[\*\]\.u_gearbox\.core_run -> ", CAR_LOAD),
+    (r"^g_gearbox\[\*\]\.u_gearbox\.(head_hdr|head_code|head_toggle) -> ",
+     "launch loaded only when car_phase is 0 or 1"),
     (r"^g_gearbox\[\*\]\.u_gearbox\.(hold|hold_toggle) -> ",
      "launch loaded only when car_phase is 0, 1 or 2"),
     (r"^u_sched\.(car_code|car_ok|idle_hdr) -> g_gearbox\[\*\]\.", CAR_LOAD),

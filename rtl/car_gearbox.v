@@ -14,6 +14,7 @@ module car_gearbox (
     input  wire [8:0]  give_addr,
     input  wire [4:0]  give_words,
     output wire        rd_req,
+    output wire        rd_first,
     output wire [8:0]  rd_addr,
     input  wire        rd_grant,
     input  wire        rd_valid,
@@ -49,11 +50,12 @@ module car_gearbox (
     reg  [8:0]  read_ptr;
     reg  [4:0]  read_left;
     reg         read_busy;
+    reg         read_first;
     reg         stage_valid;
     reg  [63:0] stage;
 
-    // loaded only when car_phase is 0 (header) or 0 to 2 (hold), read by
-    // the carrier side
+    // loaded only when car_phase is 0 or 1 (header) or 0 to 2 (hold), read
+    // by the carrier side
     reg  [31:0] head_hdr;
     reg  [7:0]  head_code;
     reg         head_toggle;
@@ -83,6 +85,7 @@ module car_gearbox (
     wire        phase_load;
     wire        phase_sample;
     wire        phase_open;
+    wire        phase_head;
     wire        head_free;
     wire        hold_free;
     wire        load_head;
@@ -95,18 +98,21 @@ module car_gearbox (
     assign phase_load   = (car_phase == 2'd0);
     assign phase_sample = (car_phase == 2'd3);
     assign phase_open   = ~phase_sample;
+    assign phase_head   = ~car_phase[1];
 
     assign head_free = (head_toggle == head_ack_core);
     assign hold_free = (hold_toggle == hold_ack_core);
-    assign load_head = phase_load & ~flush & pend_valid & head_free;
+    assign load_head = phase_head & ~flush & pend_valid & head_free;
     assign load_hold = phase_open & ~flush & stage_valid & hold_free;
 
     // Header slot at the second clk_car edge from the sample. The carrier
     // side's next step is worked out from the sample with the code of the
     // coming edge, and the code of the edge after must not be 0, so that the
-    // header, loaded at the next phase 0, always leaves there. A segment is
-    // cut only for such a slot, in phases 1 to 3, so no numbered segment is
-    // left behind at a fall to code 0.
+    // header always leaves there. A segment is cut only for such a slot, so
+    // no numbered segment is left behind at a fall to code 0. The request
+    // stands from phase 1 to the next phase 0, four core cycles, so that
+    // the scheduler can serve all four carriers for one edge. A segment cut
+    // in that phase 0 is loaded in phase 1.
     wire       seen_hold_full;
     wire       seen_word;
     wire       seen_send;
@@ -123,10 +129,11 @@ module car_gearbox (
 
     assign slot = core_run & seen_alive & seen_ends & seen_credit_ok & (code != 8'd0) & (code_ahead != 8'd0);
 
-    assign seg_req = ~phase_load & ~flush & ~pend_valid & (head_toggle == seen_head_ack) & slot;
+    assign seg_req = ~flush & ~pend_valid & (head_toggle == seen_head_ack) & slot;
 
-    assign rd_req  = ~flush & (read_left != 5'd0) & ~read_busy & ~stage_valid;
-    assign rd_addr = read_ptr;
+    assign rd_req   = ~flush & (read_left != 5'd0) & ~read_busy & ~stage_valid;
+    assign rd_first = read_first;
+    assign rd_addr  = read_ptr;
 
     assign unread_valid = (read_left != 5'd0);
     assign unread_addr  = read_ptr;
@@ -182,16 +189,24 @@ module car_gearbox (
         if (!rst_core_n) begin
             read_left   <= 5'd0;
             read_busy   <= 1'b0;
+            read_first  <= 1'b0;
             stage_valid <= 1'b0;
         end else if (flush) begin
             read_left   <= 5'd0;
             read_busy   <= 1'b0;
+            read_first  <= 1'b0;
             stage_valid <= 1'b0;
         end else begin
             if (seg_give) begin
                 read_left <= give_words;
             end else if (rd_grant) begin
                 read_left <= read_left - 5'd1;
+            end
+
+            if (seg_give) begin
+                read_first <= 1'b1;
+            end else if (rd_grant) begin
+                read_first <= 1'b0;
             end
 
             if (rd_grant) begin

@@ -405,6 +405,7 @@ module lag_top #(
     wire [8:0]   tx_give_addr;
     wire [4:0]   tx_give_words;
     wire [3:0]   tx_rd_req;
+    wire [3:0]   tx_rd_first;
     wire [35:0]  tx_rd_addr;
     wire [3:0]   tx_rd_grant;
     wire [3:0]   tx_rd_valid;
@@ -507,6 +508,7 @@ module lag_top #(
         .give_addr     (tx_give_addr),
         .give_words    (tx_give_words),
         .rd_req        (tx_rd_req),
+        .rd_first      (tx_rd_first),
         .rd_addr       (tx_rd_addr),
         .rd_grant      (tx_rd_grant),
         .rd_valid      (tx_rd_valid),
@@ -536,6 +538,7 @@ module lag_top #(
                 .give_addr    (tx_give_addr),
                 .give_words   (tx_give_words),
                 .rd_req       (tx_rd_req[k]),
+                .rd_first     (tx_rd_first[k]),
                 .rd_addr      (tx_rd_addr[9 * k +: 9]),
                 .rd_grant     (tx_rd_grant[k]),
                 .rd_valid     (tx_rd_valid[k]),

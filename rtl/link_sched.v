@@ -37,6 +37,7 @@ module link_sched (
 
     // store reads
     input  wire [3:0]  rd_req,
+    input  wire [3:0]  rd_first,
     input  wire [35:0] rd_addr,
     output wire [3:0]  rd_grant,
     output wire [3:0]  rd_valid,
@@ -480,18 +481,27 @@ module link_sched (
     // =======================================================================
 
     reg  [1:0]  read_last;
+    wire [3:0]  read_first;
+    wire [3:0]  read_want;
     reg  [1:0]  read_pick;
     reg         read_any;
     reg  [1:0]  read_cand;
     reg  [5:0]  read_sel;
     reg  [2:0]  read_pipe;
 
+    // A segment's first word goes ahead of the other reads. A segment cut in
+    // phase 0 has its header out at the next clk_car edge, and the grant of
+    // its first word may wait one cycle at most. One cut a cycle raises at
+    // most one such request a cycle, so each is granted when raised.
+    assign read_first = rd_req & rd_first;
+    assign read_want  = (read_first != 4'd0) ? read_first : rd_req;
+
     always @(*) begin
         read_pick = 2'd0;
         read_any  = 1'b0;
         for (k = 4; k >= 1; k = k - 1) begin
             read_cand = read_last + k[1:0];
-            if (rd_req[read_cand]) begin
+            if (read_want[read_cand]) begin
                 read_pick = read_cand;
                 read_any  = 1'b1;
             end

@@ -149,6 +149,7 @@ module gearbox_feed #(
     wire [8:0]  give_addr;
     wire [4:0]  give_words;
     wire [3:0]  rd_req;
+    wire [3:0]  rd_first;
     wire [35:0] rd_addr;
     wire [3:0]  rd_grant;
     wire [3:0]  rd_valid;
@@ -194,6 +195,7 @@ module gearbox_feed #(
         .give_addr     (give_addr),
         .give_words    (give_words),
         .rd_req        (rd_req),
+        .rd_first      (rd_first),
         .rd_addr       (rd_addr),
         .rd_grant      (rd_grant),
         .rd_valid      (rd_valid),
@@ -303,6 +305,7 @@ module gearbox_feed #(
                 .give_addr     (give_addr),
                 .give_words    (give_words),
                 .rd_req        (rd_req[k]),
+                .rd_first      (rd_first[k]),
                 .rd_addr       (rd_addr[9 * k +: 9]),
                 .rd_grant      (rd_grant[k]),
                 .rd_valid      (rd_valid_used[k]),
@@ -394,6 +397,14 @@ module gearbox_feed #(
             );
         end
     endgenerate
+
+    // A segment's first store read stands alone and is granted when raised
+    always @* begin
+        if (rst_core_sn) begin
+            assert ((rd_first & (rd_first - 4'd1)) == 4'd0);
+            assert ((rd_first & ~flush & ~rd_req) == 4'd0);
+        end
+    end
 
     // =======================================================================
     // Holding register when asked
