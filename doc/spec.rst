@@ -264,12 +264,13 @@ the keep-alive count), the code of the coming edge and the code of the edge
 after, which the scheduler holds one clk_car cycle ahead of its use. It asks
 when the segment on the air ends by the coming edge, the credit then allows a
 word, both codes are above 0, the carrier side is out of reset and its last
-header has left. The scheduler then cuts the next piece of the oldest frame
-in the store, gives it the next sequence number and hands it to that carrier,
-in core phases 1 to 3, and the header is loaded in the next phase 0, so that
-it leaves at that second edge. A segment is therefore numbered at most two
-clk_car cycles before its header leaves, and but for a car or core reset
-(3.4, 5.3) it always leaves.
+header has left. The request stands for four core cycles, from phase 1 to
+the phase 0 after the coming edge. The scheduler then cuts the next piece of
+the oldest frame in the store, gives it the next sequence number and hands it
+to that carrier. The header is loaded in the next phase 0, or in phase 1 for
+a segment cut in phase 0, so that it leaves at that second edge. A segment is
+therefore numbered at most two clk_car cycles before its header leaves, and
+but for a car or core reset (3.4, 5.3) it always leaves.
 
 The payload of a segment for carrier *k* is at most
 
@@ -277,11 +278,19 @@ The payload of a segment for carrier *k* is at most
 
 so 128 bytes at code 255, 64 at 128 and 16 at 32 and below. Every segment but
 the last of its frame is exactly S(C_k) long, so segments start on store word
-boundaries. Requests from several carriers in one cycle are served in carrier
-order starting after the last carrier served (round robin), one in each of
-the three phases. A carrier that is not served asks again in the next
-clk_car cycle, for a slot one edge later. A frame's segments carry
+boundaries. The scheduler cuts one segment in each core cycle. Requests from
+several carriers are served in carrier order starting after the last carrier
+served (round robin), so the four core cycles of a request serve all four
+carriers, and at full load every carrier has its header for the slot at the
+second edge. A request that is not served in its four cycles, because no
+frame waits or the carrier may take no segment (below), stands again in the
+next clk_car cycle for a slot one edge later. A frame's segments carry
 consecutive numbers.
+
+The store read of a segment's first word goes ahead of the gearboxes' other
+reads. One segment is cut in a cycle, so that read is granted in the cycle
+after the cut, and the word is in the holding register at the edge after the
+header, also for a segment cut in phase 0.
 
 A carrier takes no new segment when any of the following holds:
 
@@ -734,11 +743,12 @@ synchronous path, timed at one core period. For the data crossings (the
 gearbox header and holding registers, the received carrier words and the
 counter snapshot) a core register that a divided-clock register reads is
 loaded only in a core cycle that ends at least one core period before the
-divided clock's next rising edge (the header and the counter snapshot in the
-cycle that starts at the edge, a holding register in any of the first
-three). A core register that reads a divided-clock register does so in the
-core cycle that ends at that clock's next rising edge, or, for the gearbox's
-sample of its carrier side (3.3), in the core cycle that starts at the edge.
+divided clock's next rising edge (the counter snapshot in the cycle that
+starts at the edge, the header in either of the first two cycles, a holding
+register in any of the first three). A core register that reads a
+divided-clock register does so in the core cycle that ends at that clock's
+next rising edge, or, for the gearbox's sample of its carrier side (3.3), in
+the core cycle that starts at the edge.
 Each value is therefore stable for at least one core period before it is
 sampled. The settings, which the core domain
 reads from clk_cfg registers, and the status bits, which the register port
