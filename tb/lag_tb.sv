@@ -402,6 +402,8 @@ module lag_tb;
     int        source_flows;
     int        source_flow_base;
     int        source_flow_list[$];
+    bit        source_in_turn;
+    int        source_turn;
     bit        source_unique;
     bit        source_tagged;
     int        source_sent;
@@ -426,7 +428,10 @@ module lag_tb;
         longint sa;
         bytes_t data;
         length = source_length_min + random_below(source_length_max - source_length_min + 1);
-        if (source_flow_list.size() > 0) begin
+        if (source_flow_list.size() > 0 && source_in_turn) begin
+            flow = source_flow_list[source_turn % source_flow_list.size()];
+            source_turn++;
+        end else if (source_flow_list.size() > 0) begin
             flow = source_flow_list[random_below(source_flow_list.size())];
         end else if (source_unique) begin
             flow = 4096 + frame_uid;
@@ -2033,6 +2038,8 @@ module lag_tb;
         source_flows = 256;
         source_flow_base = 0;
         source_flow_list = {};
+        source_in_turn = 0;
+        source_turn = 0;
         source_unique = 0;
         source_tagged = 1;
         source_sent = 0;
@@ -2273,6 +2280,7 @@ module lag_tb;
     `LAG_TB_RUN(code_zero_override)
     `LAG_TB_RUN(code_zero_unequal)
     `LAG_TB_RUN(code_rate)
+    `LAG_TB_RUN(line_rate)
 
 `undef LAG_TB_RUN
 

@@ -3648,3 +3648,253 @@
         report_frames("code_rate");
         check_counters_clean(0);
     endtask
+
+    // =======================================================================
+    // Line rate at code 255
+    // =======================================================================
+
+    // next header slot of each carrier, and frames by stream position
+    longint line_slot [4];
+    int     line_segment_uid [4];
+    int     line_carrier [int];
+    bit     line_install [int];
+    int     line_foreseen [int];
+    int     line_seq_first;
+    int     line_seen_last;
+    int     line_made;
+    int     line_spare [2];
+    int     line_spare_turn;
+    int     line_placed;
+    int     line_placed_right;
+
+    // two flows of one table index that no flow of the list uses
+    function automatic void line_spare_flows();
+        bit     used [512];
+        bytes_t data;
+        int     first_index;
+
+        foreach (source_flow_list[i]) begin
+            data = source_flow_frame(source_flow_list[i], 64);
+            used[frame_index(data)] = 1;
+        end
+        line_spare[0] = -1;
+        line_spare[1] = -1;
+        first_index = -1;
+        for (int flow = 4000; flow < 8000 && line_spare[1] < 0; flow++) begin
+            data = source_flow_frame(flow, 64);
+            if (used[frame_index(data)])
+                continue;
+            if (line_spare[0] < 0) begin
+                line_spare[0] = flow;
+                first_index = frame_index(data);
+            end else if (frame_index(data) == first_index) begin
+                line_spare[1] = flow;
+            end
+        end
+        if (line_spare[1] < 0)
+            fail("line_rate: no two spare flows on one free table index");
+    endfunction
+
+    // stream position of a header's number
+    function automatic int line_stream_position(input int seq);
+        int step;
+        step = (seq - line_seq_first - line_seen_last) & 12'hFFF;
+        if (step >= 2048)
+            step -= 4096;
+        return line_seen_last + step;
+    endfunction
+
+    // headers of the last clk_car edge
+    function automatic void line_observe();
+        int position;
+        for (int k = 0; k < 4; k++) begin
+            if (tx_segment[k] == null || tx_segment[k].uid == line_segment_uid[k])
+                continue;
+            line_segment_uid[k] = tx_segment[k].uid;
+            line_slot[k] = car_cycle + (tx_segment[k].length + 3) / 4;
+            position = line_stream_position(tx_segment[k].seq);
+            line_carrier[position] = k;
+            if (position > line_seen_last)
+                line_seen_last = position;
+            if (line_foreseen.exists(position) && line_foreseen[position] == k)
+                line_placed_right++;
+        end
+    endfunction
+
+    // carrier that takes the next frame: the earliest slot, in turn after the last one served
+    function automatic int line_next_carrier(const ref longint slot [4], input int last);
+        int chosen;
+        int k;
+        chosen = -1;
+        for (int step = 1; step <= 4; step++) begin
+            k = (last + step) % 4;
+            if (chosen < 0 || slot[k] < slot[chosen])
+                chosen = k;
+        end
+        return chosen;
+    endfunction
+
+    // installs that bring a slot to a target one, 5 cycles each modulo 13
+    function automatic int line_installs(input longint slot, input int target);
+        int offset;
+        offset = (target - int'(slot % 13) + 13) % 13;
+        return (offset * 8) % 13;
+    endfunction
+
+    // Next frame for s_axis. A 66-byte segment moves its carrier's slots 5
+    // cycles against the 13 of the 48-byte ones, so a frame is sent whole
+    // where the carrier that will take it must move, until the four slots
+    // fall together. The frames still ahead of it are played through from
+    // the slots seen.
+    function automatic void line_feed();
+        longint slot [4];
+        int     last;
+        int     carrier;
+        int     best;
+        int     best_most;
+        int     most;
+        bit     known;
+
+        known = line_seen_last >= 8;
+        for (int k = 0; k < 4; k++) begin
+            slot[k] = line_slot[k] < car_cycle ? car_cycle : line_slot[k];
+            if (line_slot[k] == 0)
+                known = 0;
+        end
+        last = line_carrier.exists(line_seen_last) ? line_carrier[line_seen_last] : 3;
+
+        // frames made but not seen
+        for (int position = line_seen_last + 1; position < line_made; position++) begin
+            carrier = line_next_carrier(slot, last);
+            slot[carrier] += line_install.exists(position) ? 18 : 13;
+            last = carrier;
+        end
+        carrier = line_next_carrier(slot, last);
+
+        best = 0;
+        best_most = 13;
+        for (int target = 0; target < 13; target++) begin
+            most = 0;
+            for (int k = 0; k < 4; k++)
+                if (line_installs(slot[k], target) > most)
+                    most = line_installs(slot[k], target);
+            if (most < best_most) begin
+                best = target;
+                best_most = most;
+            end
+        end
+
+        if (known && line_installs(slot[carrier], best) > 0) begin
+            source_queue.push_back(new_frame(source_flow_frame(line_spare[line_spare_turn], 64)));
+            line_spare_turn ^= 1;
+            line_install[line_made] = 1;
+            line_foreseen[line_made] = carrier;
+            line_placed++;
+        end else begin
+            source_queue.push_back(auto_frame());
+        end
+        line_made++;
+    endfunction
+
+    // Full load of 64-byte frames at code 255, every setting at its reset
+    // value. The refresh sweep alone sends a frame whole too seldom for the
+    // four carriers' segment ends to meet, so frames of two extra flows are
+    // placed whole where they bring the ends together. Every carrier must
+    // send a word in every clk_car cycle of the window, which starts 200
+    // cycles after the load, once s_axis is held.
+    task automatic test_line_rate();
+        int     window;
+        int     words [4];
+        int     missed [4];
+        longint first_miss [4];
+        int     meetings;
+        int     ended;
+        longint held_back;
+        longint last_car;
+
+        set_delays(0, 0, 0, 0);
+        rate_window_on = 1;
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+        line_spare_flows();
+
+        // steered load
+        source_in_turn    = 1;
+        line_seq_first    = seq_add(tx_highest, 1);
+        line_seen_last    = -1;
+        line_made         = 0;
+        line_spare_turn   = 0;
+        line_placed       = 0;
+        line_placed_right = 0;
+        line_carrier.delete();
+        line_install.delete();
+        line_foreseen.delete();
+        for (int k = 0; k < 4; k++) begin
+            line_slot[k] = 0;
+            line_segment_uid[k] = tx_segment[k] == null ? 0 : tx_segment[k].uid;
+        end
+
+        // measured window
+        window     = 1000;
+        words      = '{0, 0, 0, 0};
+        missed     = '{0, 0, 0, 0};
+        meetings   = 0;
+        held_back  = 0;
+        window_from  = car_cycle + 200;
+        window_until = window_from + window;
+        last_car = car_cycle;
+        while (car_cycle < window_until + 16) begin
+            if (source_queue.size() == 0)
+                line_feed();
+            @(posedge clk_core) #1;
+            if (car_cycle != last_car) begin
+                line_observe();
+                if (car_cycle >= window_from && car_cycle < window_until) begin
+                    ended = 0;
+                    for (int k = 0; k < 4; k++) begin
+                        if (tx_segment_end_car[k] == car_cycle - 1)
+                            ended++;
+                        if (tx_valid[k]) begin
+                            words[k]++;
+                        end else begin
+                            if (missed[k] == 0)
+                                first_miss[k] = car_cycle;
+                            missed[k]++;
+                        end
+                    end
+                    if (ended == 4)
+                        meetings++;
+                end
+            end
+            if (car_cycle >= window_from && car_cycle < window_until) begin
+                if (!s_axis_tvalid)
+                    fail($sformatf("line_rate: s_axis idle at clk_car cycle %0d of the window", car_cycle));
+                if (!s_axis_tready)
+                    held_back++;
+            end
+            last_car = car_cycle;
+        end
+
+        // words per carrier
+        for (int k = 0; k < 4; k++) begin
+            $display("line_rate: car%0d sent %0d words in %0d clk_car cycles of full load at code 255", k, words[k],
+                     window);
+            if (missed[k] > 0)
+                fail($sformatf("line_rate: car%0d sent nothing in %0d of %0d clk_car cycles while frames waited, first at clk_car cycle %0d",
+                               k, missed[k], window, first_miss[k]));
+        end
+        $display("line_rate: window at clk_car cycles %0d to %0d, the four segment ends met %0d times",
+                 window_from, window_until - 1, meetings);
+        $display("line_rate: %0d frames placed whole, %0d of them on the carrier foreseen; s_axis held back in %0d of %0d core cycles",
+                 line_placed, line_placed_right, held_back, 4 * window);
+        if (held_back == 0)
+            fail("line_rate: s_axis was never held back in the window, so the carriers did not set the rate");
+        if (meetings == 0)
+            fail("line_rate: the four carriers' segment ends never met in the window");
+
+        wait_car(300);
+        drain(40000);
+        print_figures();
+        report_frames("line_rate");
+        check_counters_clean(0);
+    endtask
