@@ -196,8 +196,9 @@ ceil(LENGTH / 4) payload words. In the last payload word, bytes past LENGTH
 are zero.
 
 An idle segment carries no payload. Its SEQ is the number that the sender
-will give to its next segment, and it tells the receiver that this carrier
-will bring no segment with a lower number (4.3).
+will give to its next segment, or the number of a segment cut in the core
+cycle in which the idle header is taken. It tells the receiver that this
+carrier will bring no segment with a lower number (4.3).
 
 3. Transmit path
 ================

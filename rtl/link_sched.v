@@ -365,10 +365,12 @@ module link_sched (
     wire [4:0]  piece_words;
     wire        do_cut;
 
-    // no carrier takes a segment while another one is overdue
+    // No carrier takes a segment while another one is overdue. car_up_last
+    // keeps the phase 0 in which the carrier sides come up out, since warm
+    // is set only at its end.
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            eligible[k] = seg_req[k] & car_ok[k] & ~warm[k] & car_up & ~|(overdue_core & ~(4'd1 << k));
+            eligible[k] = seg_req[k] & car_ok[k] & ~warm[k] & car_up & car_up_last & ~|(overdue_core & ~(4'd1 << k));
         end
     end
 
