@@ -81,6 +81,7 @@ proc sram_lead {} {
 set late_limit 2.62
 set lead_limit 0.30
 set largest [[ord::get_db] findMaster sg13g2_buf_16]
+set changed 0
 set report [open $stage_dir/timing_summary.rpt a]
 foreach gate [get_cells -quiet -filter "ref_name==sg13g2_slgcp_1" *] {
     set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
@@ -107,6 +108,7 @@ foreach gate [get_cells -quiet -filter "ref_name==sg13g2_slgcp_1" *] {
         puts $report [format "late gate %s (%.3f ns) moved from %s to %s (%s, was %s), SRAM lead %.3f ns" \
             [get_full_name $gate] $latest [$leaf getName] [$upper getName] [[$driver getMaster] getName] \
             [$driver_master getName] $lead]
+        set changed 1
         continue
     }
 
@@ -117,6 +119,57 @@ foreach gate [get_cells -quiet -filter "ref_name==sg13g2_slgcp_1" *] {
     $leaf swapMaster $largest
     puts $report [format "late gate %s (%.3f ns) kept (moved, SRAM lead %.3f ns), %s sg13g2_buf_16, was %s" \
         [get_full_name $gate] $latest $lead [$leaf getName] $leaf_master]
+    set changed 1
+}
+
+# Registers without a gate hang late in the same way, on leaf buffers whose
+# driver is a small buffer at the end of a chain (2.708 ns under a buf_4 in
+# the first layout of the phase-0 cut). That driver is sized to
+# sg13g2_buf_16, which took 0.06 ns off its leaves, or the leaf itself where
+# the SRAM lead would pass its limit.
+set late_leaves {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival <= $late_limit} {
+        continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set leaf [[[$inst findITerm [get_property $pin name]] getNet] getFirstOutput]
+    if {$leaf ne "NULL" && [string match "sg13g2_buf_*" [[[$leaf getInst] getMaster] getName]]} {
+        lappend late_leaves [$leaf getInst]
+    }
+}
+foreach leaf [lsort -unique $late_leaves] {
+    set output [get_nets [[[$leaf findITerm X] getNet] getName]]
+    set latest [gated_sinks_latest $output]
+    if {$latest <= $late_limit} {
+        continue
+    }
+    set driver [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    set driver_master [$driver getMaster]
+    if {[string match "sg13g2_buf_*" [$driver_master getName]] && $driver_master ne $largest} {
+        $driver swapMaster $largest
+        set lead [sram_lead]
+        if {$lead <= $lead_limit} {
+            puts $report [format "late leaf %s (%.3f ns), driver %s sg13g2_buf_16, was %s, SRAM lead %.3f ns" \
+                [$leaf getName] $latest [$driver getName] [$driver_master getName] $lead]
+            set changed 1
+            continue
+        }
+        $driver swapMaster $driver_master
+    }
+    set leaf_master [$leaf getMaster]
+    if {$leaf_master ne $largest} {
+        $leaf swapMaster $largest
+        puts $report [format "late leaf %s (%.3f ns) sg13g2_buf_16, was %s" \
+            [$leaf getName] $latest [$leaf_master getName]]
+        set changed 1
+    } else {
+        puts $report [format "late leaf %s (%.3f ns) left, driver and leaf sg13g2_buf_16" [$leaf getName] $latest]
+    }
 }
 close $report
 
@@ -152,7 +205,9 @@ proc repair_round {name} {
     report_summary $::stage_dir/timing_summary.rpt "routed, extracted, after $name"
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
+# A sized or moved clock cell needs at least one round, for its placement
+# and wires.
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && (($changed && $round == 1) || ![timing_met])} {incr round} {
     repair_round round$round
 }
 
