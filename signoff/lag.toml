@@ -23,7 +23,8 @@ gds   = "build/lag/final/lag_top.gds"
 # headers with a sound check and a length over 128, the port defects
 # of release 3.1, the falls to code 0 through OVERRIDEk and cark_cap at
 # unequal codes, light load and a low code, the rate at codes below 255,
-# and the full line rate at code 255.
+# the full line rate at code 255, and the warm-up after a car reset with
+# the codes from OVERRIDEk.
 [[extra_bench]]
 top      = "lag_tb"
 files    = ["tb/lag_tb_pkg.sv", "tb/lag_tb.sv"]
@@ -36,7 +37,7 @@ plusargs = ["+test=restart_far_code", "+test=restart_code_drop", "+test=restart_
             "+test=code_zero_pending", "+test=restart_stall_second", "+test=restart_car_reset",
             "+test=code_drop_install", "+test=restart_close", "+test=code_zero_store",
             "+test=restart_down_window", "+test=code_zero_override", "+test=code_zero_unequal",
-            "+test=code_rate", "+test=line_rate"]
+            "+test=code_rate", "+test=line_rate", "+test=car_reset_override"]
 
 # ---------------------------------------------------------------------------
 # Views

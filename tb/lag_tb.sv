@@ -656,6 +656,11 @@ module lag_tb;
     longint      quiet_until;
     longint      lossy_windows[$];
     longint      tx_gap_since;
+    // The warm-up check is kept on through the quiet time after a car reset,
+    // since a carrier whose code comes from OVERRIDEk sees no code rise there.
+    bit          warm_check_held;
+    // numbers cut before a car reset whose headers may never leave
+    bit          unsent_allowed [int];
 
     // A number that never went out may have ended one frame or opened the next,
     // so the checker does not know its KIND or where it stood in a frame.
@@ -965,6 +970,7 @@ module lag_tb;
     function automatic void tx_gap_check();
         segment_item segment;
         int          slowest;
+        bit          unsent;
         if (tx_pending.size() == 0) begin
             tx_gap_since = car_cycle;
             return;
@@ -974,10 +980,12 @@ module lag_tb;
         for (int k = 0; k < 4; k++)
             if (code_now[k] > 0 && code_now[k] < slowest)
                 slowest = code_now[k];
-        if (car_cycle - tx_gap_since < (cycle_lossy(core_cycle) ? 100 : 300) + 66 * 255 / slowest)
+        unsent = unsent_allowed.exists(tx_next_seq);
+        if (car_cycle - tx_gap_since < ((cycle_lossy(core_cycle) || unsent) ? 100 : 300) + 66 * 255 / slowest)
             return;
-        if (!cycle_lossy(core_cycle))
+        if (!cycle_lossy(core_cycle) && !unsent)
             fail($sformatf("TX: number %0d never sent while %0d later segments are done", tx_next_seq, tx_pending.size()));
+        unsent_allowed.delete(tx_next_seq);
         lossy_gap_seen = 1;
         segment = new();
         segment.seq  = tx_next_seq;
@@ -1067,7 +1075,7 @@ module lag_tb;
                     fail($sformatf("TX car%0d: segment %0d started while car%0d's segment %0d is %0d cycles overdue", k, seq,
                                    other, tx_segment[other].seq, car_cycle - tx_segment[other].due_car));
 
-        if (now < warm_until[k] - 8 && now > quiet_until)
+        if (now < warm_until[k] - 8 && (now > quiet_until || warm_check_held))
             fail($sformatf("TX car%0d: segment %0d sent during warm-up (%0d cycles early)", k, seq, warm_until[k] - now));
 
         // below MIN_CODE only the segments cut before the code fell may follow
@@ -1086,6 +1094,7 @@ module lag_tb;
 
         if (seq_later(seq, tx_highest))
             tx_highest = seq;
+        unsent_allowed.delete(seq);
         if (tx_first_carrier < 0)
             tx_first_carrier = k;
         tx_last_carrier = k;
@@ -1847,6 +1856,8 @@ module lag_tb;
             $display("%0d ns: core reset released", $time);
         tx_monitor_reset();
         scoreboard_lossy();
+        warm_check_held = 0;
+        unsent_allowed.delete();
         sweep_end     = core_cycle + 2 + 512;
         restart_from  = sweep_end + 8;
         restart_until = sweep_end + 2 * timeout_effective() + (inject == "restart" ? 4000 : 0);
@@ -1922,6 +1933,7 @@ module lag_tb;
             warm_until[k] = core_cycle + 8 + timeout_effective();
         end
         quiet_until = core_cycle + 2 * timeout_effective() + 2000;
+        warm_check_held = 1;
     endtask
 
     task automatic pulse_rst_cfg_n(input int phase);
@@ -2075,6 +2087,8 @@ module lag_tb;
         restart_off_after = 0;
         sweep_end = 0;
         quiet_until = 0;
+        warm_check_held = 0;
+        unsent_allowed.delete();
         window_from = 64'h7FFF_FFFF_FFFF;
         window_until = 0;
         tx_words_window = 0;
@@ -2281,6 +2295,7 @@ module lag_tb;
     `LAG_TB_RUN(code_zero_unequal)
     `LAG_TB_RUN(code_rate)
     `LAG_TB_RUN(line_rate)
+    `LAG_TB_RUN(car_reset_override)
 
 `undef LAG_TB_RUN
 

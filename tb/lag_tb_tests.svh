@@ -3898,3 +3898,124 @@
         report_frames("line_rate");
         check_counters_clean(0);
     endtask
+
+    // =======================================================================
+    // Carrier resets with the codes from OVERRIDEk
+    // =======================================================================
+
+    // Car reset of length core cycles. Only frames with a segment on the
+    // lines before the reset are at risk, and of the numbers cut before it,
+    // only those of headers not yet out may go unsent.
+    task automatic car_reset_for(input int phase, input int length, output longint released);
+        longint now;
+        int     reach;
+
+        wait_car_phase(phase);
+        quiet_until = core_cycle + 64000;
+        now = core_cycle;
+        reach = 0;
+        for (int k = 0; k < 4; k++)
+            if (line_delay[k] > reach)
+                reach = line_delay[k];
+        mark_lossy(now - 4 * reach - 400, now + length);
+        rst_car_n = 1'b0;
+        repeat (12) @(posedge clk_core) #1;
+        link_check_reset = 1;
+
+        // segments on the air abandoned, one loaded header a carrier unsent
+        for (int k = 0; k < 4; k++)
+            if (tx_segment[k] != null) begin
+                tx_segment[k].abandoned = 1;
+                tx_segment_end(k);
+            end
+        for (int i = 1; i <= 4; i++)
+            unsent_allowed[seq_add(tx_highest, i)] = 1;
+
+        repeat (length - 12) @(posedge clk_core) #1;
+        rst_car_n = 1'b1;
+        released = core_cycle;
+        repeat (2) @(posedge clk_core) #1;
+        link_check_reset = 0;
+        for (int k = 0; k < 4; k++)
+            warm_until[k] = core_cycle + 8 + timeout_effective();
+        quiet_until = core_cycle + 2 * timeout_effective() + 2000;
+        warm_check_held = 1;
+    endtask
+
+    // Every code comes from OVERRIDEk at 255, so a car reset leaves the
+    // codes up and only the reset starts the warm-up. Car1 to car3 are 8 us
+    // late. Eight resets are made at full load, in each clk_car phase, at the
+    // minimum of 8 clk_car cycles and at 2 x TIMEOUT, which leaves every
+    // carrier inactive at the far end. A segment taken inside the warm-up
+    // fails the monitor's warm-up check, and a frame lost by it fails the
+    // scoreboard.
+    task automatic test_car_reset_override();
+        rx_counts_t counts_before;
+        rx_counts_t counts_after;
+        longint     released;
+        longint     first_after;
+        int         first_carrier;
+        int         first_seq;
+        int         length;
+        int         phase;
+        int         waiting;
+
+        set_delays(0, 240, 240, 240);
+        write_setting(REG_REFRESH, 0);
+        for (int k = 0; k < 4; k++)
+            write_setting(REG_OVERRIDE + 4 * k, 32'h100 | 255);
+        wait_core(timeout_effective() + 1000);
+        install_distinct_flows();
+
+        // full load of compressed one-segment frames
+        source_auto       = 1;
+        source_length_min = 64;
+        source_length_max = 64;
+        wait_core(3000);
+
+        for (int round = 0; round < 8; round++) begin
+            phase  = round / 2;
+            length = round % 2 == 0 ? 32 : 2 * timeout_effective();
+            read_rx_counts(counts_before);
+            wait_core(random_below(200));
+            car_reset_for(phase, length, released);
+            waiting = tx_expect.size();
+            if (waiting < 5)
+                fail($sformatf("car_reset_override: round %0d, only %0d frames waiting at the end of the car reset",
+                               round, waiting));
+
+            // first data header after the reset
+            first_carrier = -1;
+            first_seq     = -1;
+            first_after   = 0;
+            while (first_carrier < 0 && core_cycle < released + 2 * timeout_effective()) begin
+                @(posedge clk_car_out[0]) #1;
+                for (int k = 0; k < 4; k++)
+                    if (tx_valid[k] && tx_sof[k] && tx_data[k][17:16] != KIND_IDLE
+                        && (first_carrier < 0 || seq_later(first_seq, tx_data[k][31:20]))) begin
+                        first_carrier = k;
+                        first_seq     = tx_data[k][31:20];
+                        first_after   = core_cycle - released;
+                    end
+            end
+            if (first_carrier < 0)
+                fail($sformatf("car_reset_override: round %0d, no data header within 2 x TIMEOUT after the car reset",
+                               round));
+
+            // past the line delay and the far end's timeout
+            wait_core(timeout_effective() + 4 * 240 + 1000);
+            read_rx_counts(counts_after);
+            $display("car_reset_override: round %0d, rst_car_n low %0d core cycles from phase %0d, %0d frames waiting; first data header on car%0d, SEQ %0d, %0d core cycles after the release; RX_SKIPPED +%0d, RX_DROPPED +%0d, RX_BAD +%0d, RX_CTX_MISS +%0d",
+                     round, length, phase, waiting, first_carrier, first_seq, first_after,
+                     counts_after.skipped - counts_before.skipped, counts_after.dropped - counts_before.dropped,
+                     counts_after.bad - counts_before.bad, counts_after.context_miss - counts_before.context_miss);
+        end
+
+        drain(80000);
+        report_frames("car_reset_override");
+        snapshot();
+        counter_within(REG_TX_FRAMES, tx_frames_expected, tx_frames_expected, "TX_FRAMES");
+        counter_within(REG_TX_DROPPED, 0, 0, "TX_DROPPED");
+        counter_within(REG_RX_FRAMES, frames_out, frames_out, "RX_FRAMES");
+        counter_within(REG_RX_RESTARTS, 0, 1, "RX_RESTARTS");
+    endtask
