@@ -2720,6 +2720,37 @@
     // Idle gaps and a capacity drop after a long segment's header
     // =======================================================================
 
+    // Frames sent back to back into an empty store must each be taken one
+    // beat per core cycle, the window beats included.
+    task automatic burst_check(input string name, input int frames, input int stamp);
+        int beats;
+        int cycles;
+        int stalls;
+        int first_stall;
+
+        for (int n = 0; n < frames; n++)
+            source_queue.push_back(new_frame(far_flow_frame(n % 2 ? 20 + n : n / 2, 64, stamp + n)));
+        beats = 0;
+        cycles = 0;
+        stalls = 0;
+        first_stall = 0;
+        while (source_queue.size() > 0 || source_frame != null) begin
+            if (s_axis_tvalid) begin
+                cycles++;
+                if (s_axis_tready)
+                    beats++;
+                else if (stalls++ == 0)
+                    first_stall = cycles;
+            end
+            wait_core(1);
+        end
+
+        $display("%s: burst of %0d frames of 64 bytes, %0d beats in %0d core cycles", name, frames, beats, cycles);
+        if (stalls > 0)
+            fail($sformatf("%s: s_axis_tready low in %0d of %0d core cycles of a burst of %0d frames into an empty store (first in cycle %0d); s_axis must take one beat per core cycle",
+                           name, stalls, cycles, frames, first_stall));
+    endtask
+
     task automatic test_gaps();
         frame_item   item;
         logic [31:0] data;
@@ -2737,6 +2768,10 @@
         read_register(REG_RX_SKIPPED, data);
         if (data != 0)
             fail($sformatf("gaps: %0d numbers skipped after idle gaps", data));
+
+        // a burst into the empty store, hits and installs in turn
+        burst_check("gaps", 8, 600);
+        drain(20000);
 
         // capacity drop just after a 128-byte segment's header, one carrier 8 us late
         set_delays(240, 0, 0, 0);
