@@ -59,7 +59,15 @@ domain's reset around a cut, the slot prediction branch by branch, the
 code taken one clk_car cycle ahead, idle promises, the store release, the
 store read contention and the latency of a code change, with a stress
 testbench of its own over about 10 million core cycles, and found rows 68
-to 71. Every finding below held. The table gives the failing case, its
+to 71. Row 72 was found at the carrier ports of release 4.1, at full load.
+Its mend in release 4.2, a segment request that stands through the phase 0
+after the coming edge and a store read priority for a segment's first word
+(specification, section 3.3), was reviewed by a reviewer who had the
+requirements, the specification and the RTL change. The review worked the
+rate with four carriers' segment ends meeting, falls to code 0, the
+holding register proof, the crossings, and resets, warm-up, ``MIN_CODE``
+and the overdue pause landing in phase 0 or 1, in simulation, and found
+rows 73 to 75. Every finding below held. The table gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
 
@@ -816,3 +824,39 @@ it. Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - note
      - Testbench corrected; the design holds (3.4, 5.3).
      - ``resets``
+   * - 72
+     - At full load at code 255, where the segments of all four carriers
+       ended at one clk_car edge, only three of the next segments were cut
+       in that clk_car cycle (one in each of phases 1 to 3), so one carrier
+       sent nothing for one or two cycles while frames waited: 12 empty
+       word slots in 1,000 clk_car cycles in which the ends met 8 times.
+     - serious
+     - Mended: a request stands through the phase 0 after the coming edge,
+       a segment cut then has its header loaded in phase 1, and a
+       segment's first store read goes ahead of the other reads (3.3).
+     - ``line_rate``; gearbox refill proof (``make gearbox-proof``)
+   * - 73
+     - With the request standing through phase 0, a carrier whose code
+       comes from ``OVERRIDEk`` was given a segment in the phase 0 in which
+       the carrier sides come up from a car reset, before its warm-up was
+       set, so a data header left 17 to 20 core cycles after the reset; on
+       a carrier with line delay the far end skipped its number and
+       dropped it, and the frame was lost.
+     - serious
+     - Mended: no segment is cut in that phase 0 (3.5).
+     - ``car_reset_override``
+   * - 74
+     - An idle header taken in the core cycle of a phase-0 cut carries the
+       number of that cut, not the next one. The promise of no lower
+       number still holds, so the receiver is not affected.
+     - note
+     - Text corrected (2.6).
+     - not covered
+   * - 75
+     - The crossing list for the clock owner still gave the header
+       registers as loaded only when car_phase is 0 until a layout renewed
+       it.
+     - note
+     - The list is renewed from release 4.2's layout (integration notes,
+       section 6.3).
+     - ``make crossing-list``

@@ -223,7 +223,8 @@ The divider's phase count in the core domain gives the phase of each divided
 clock. A core register that a divided-clock register reads is loaded only in
 a core cycle that ends at least one core period before the divided clock's
 next rising edge (the gearbox holding registers in any of the first three
-core cycles after the edge, the others in the first). A core register that
+core cycles after the edge, the gearbox header registers in either of the
+first two, the others in the first). A core register that
 reads a divided-clock register samples it at the end of the core cycle that
 ends at that clock's next rising edge, or, for the gearbox's sample of its
 carrier side, at the end of the core cycle that starts at the edge. Each
@@ -755,11 +756,10 @@ following.
   ``OVERRIDEk``, costs at most the number and the frame of the segment on
   the air, at any codes and load. Release 4.0 lost a second number and
   frame where the segment already numbered for that carrier could not be
-  given to another (light load, low codes, unequal codes). At full load a
-  carrier sends its code's rate, C words in every 255 clk_car cycles, as in
-  release 4.0. A code written to ``WEIGHTk`` or ``OVERRIDEk`` takes effect
-  on carriers 0 to 2 up to one clk_car cycle later than in release 4.0; the
-  interface document (section 2) gives the bound.
+  given to another (light load, low codes, unequal codes). A code written
+  to ``WEIGHTk`` or ``OVERRIDEk`` takes effect on carriers 0 to 2 up to
+  one clk_car cycle later than in release 4.0; the interface document
+  (section 2) gives the bound.
 - **Registers and ports.** Unchanged.
 - **Clocks.** The gearbox holding registers are loaded in any of the first
   three core cycles after a clk_car edge, and each gearbox samples its
@@ -768,7 +768,29 @@ following.
 - **Layout.** The outline, pins, macro places and grid are those of
   release 2.0. Cells, routing and every view are new.
 
-19. Open items
+19. Release 4.2
+===============
+
+Release 4.2 is a new layout of release 4.1's function with the full-load
+rate mended (specification, section 3.3). For the chip it changes the
+following.
+
+- **Function.** Seen at the carrier ports: at full load every carrier sends
+  a word in every clk_car cycle at code 255, and C words in every 255
+  clk_car cycles at code C, also where the segments of all four carriers
+  end at the same clk_car edge. There release 4.1 cut only three of the
+  four next segments in time, so one carrier sent nothing for one or two
+  clk_car cycles while frames waited. A fall to code 0 still costs at most
+  the number and the frame of the segment on the air.
+- **Registers and ports.** Unchanged.
+- **Clocks.** The gearbox header registers are loaded in either of the
+  first two core cycles after a clk_car edge, within the load-enable rule
+  of section 6.2; the clock tables of section 2 and the crossing list of
+  section 6 are renewed.
+- **Layout.** The outline, pins, macro places and grid are those of
+  release 2.0. Cells, routing and every view are new.
+
+20. Open items
 ==============
 
 The items below stay open; the README lists them with their figures too.

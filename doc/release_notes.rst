@@ -1,22 +1,182 @@
 .. ===========================================================================
-.. release_notes.rst - releases 1.0 to 4.0 of the block
+.. release_notes.rst - releases 1.0 to 4.1 of the block
 .. ===========================================================================
 
 =====================================
-Release notes, releases 1.0 to 4.0
+Release notes, releases 1.0 to 4.1
 =====================================
 
 Sections 1 and 2 are the status and open items of the block as the README
-gave them at release 4.0, sections 3 and 4 those of release 3.1, sections 5
-and 6 those of release 3.0, and sections 7 and 8 those of release 2.1,
-unchanged but for the numbers of these sections. The make targets and
-records that they name belong to the commit of each release, and a release
-is rebuilt from its own commit (``git checkout ab87eb6`` and ``make
-signoff`` for release 4.0, ``git checkout 21e28f0`` for release 3.1, ``git
+gave them at release 4.1, sections 3 and 4 those of release 4.0, sections 5
+and 6 those of release 3.1, sections 7 and 8 those of release 3.0, and
+sections 9 and 10 those of release 2.1, unchanged but for the numbers of
+these sections. The make targets and records that they name belong to the
+commit of each release, and a release is rebuilt from its own commit (``git
+checkout c08c871`` and ``make signoff`` for release 4.1, ``git checkout
+ab87eb6`` for release 4.0, ``git checkout 21e28f0`` for release 3.1, ``git
 checkout 288a840`` for release 3.0, ``git checkout 86ef0ec`` for release
-2.1). Release 3.1 was never signed off.
+2.1). Release 3.1 was never signed off. Release 4.1 lost carrier word slots
+at full load where the segments of all four carriers ended at one clk_car
+edge, which its throughput figure did not show (release 4.2, integration
+notes, section 19).
 
-1. Status at release 4.0
+1. Status at release 4.1
+========================
+
+Release 4.1 is a new layout from the RTL. It mends the fall to code 0 of
+release 4.0 (record ``runs/release41.rst``; integration notes, section
+18). A segment is now cut and numbered only when its header is certain to
+leave at the second clk_car edge, so a fall to code 0, through the cap pin
+or ``OVERRIDEk``, costs at most the number and the frame of the segment on
+the air, at any codes and load. Release 4.0 lost a second number and frame
+where the segment already numbered for the falling carrier could not be
+given to another (light load, low codes, unequal codes); that give-back is
+gone. The review of the change found that the new timing lost part of the
+rate at codes 129 to 254, which is mended too (design review, row 68).
+Release 4.0's mends of release 3.1's seven port faults stand (record
+``runs/release4.rst``).
+
+Release 4.1 is signed off. The release run R12, ``make signoff`` from a
+clean clone of commit bf9a7a8, rebuilt the layout of run R11 to GDS (the
+committed views, built from R11, were found equal), gave SIGNOFF PASS with
+30 checks passed (frozen, levels, faults and record not applicable, the
+record being written) and passed every check of the project: sign-off's
+SPEF equal to the flow's, the clock checks, the clock tables, the scan
+shift through 8 chains, the four-state run, the crossing list, the Liberty
+views against flat timing, the spare cells and the 25 extra runs on the
+routed netlist. Its figures are in ``runs/signoff.csv``. Later commits
+change documents and testbench comments, none of which the layout reads.
+
+The ECO of release 3.1 (``flow/eco3.mk``, ``flow/eco3.tcl``,
+``flow/eco_plan.py``, ``flow/eco_design.py``, ``flow/eco_frozen.py``,
+``flow/eco3_picture.py``, the patches in ``eco/`` and
+``signoff/lag_eco3*.toml``) is no longer part of the build or of CI; its
+patches are in ``rtl/`` and ``tb/``, and it runs at commit 21e28f0, the
+last commit of release 3.1 (``git checkout 21e28f0``). Releases 1.0 to
+4.0 are described in the release notes (``doc/release_notes.rst``).
+
+The targets of the specification are compared below with the measured
+results of the release run R12 (commit bf9a7a8), of run R11 where R12 has
+no figure of its own (the same layout in the build folder), and of the CI
+probe of 01393dc. Each run's commit is in the run table
+(``runs/README.rst``). The clock figures are those of ``make
+check-clocks`` in run R12, on the flow's extraction, which equals
+sign-off's.
+
+===================================  ==========================  ========================  ============================
+Target                               Specification               Measured                  Run, sinks counted
+===================================  ==========================  ========================  ============================
+Throughput, TX and RX                128 bits per clk_car cycle  128 and 128               run R12
+Throughput, 24 and 48-byte windows   128 bits per clk_car cycle  128 and 128 at both       CI probe of 01393dc
+Carrier rate at full load            C words in 255 clk_car      exactly, at codes 200,    ``code_rate``, run R12
+                                     cycles (section 3.4)        140 and 170               (gate-runs)
+Fall to code 0                       at most the number and      1 at most in each of 56   ``code_zero_unequal`` and
+                                     frame on the air            falls (40 and 16)         ``code_zero_override``, R12
+                                                                                           (gate-runs) and CI probe of
+                                                                                           01393dc (restart-rows)
+TX lookup, beat 2 to first word      at most 7 core cycles       6                         transmit unit bench,
+                                                                                           1f6b172; the compressor is
+                                                                                           unchanged
+Cells as placed                      about 31,000                33,844 with 2,113 spares  run R11 (27,522 synthesized)
+                                                                 and ties
+Utilization at floorplan             52%, outline fixed          51.5% (outline kept)      run R11
+Setup slack, both modes, corners     at least 0                  +0.606 ns                 run R12 (func, slow corner)
+Hold slack, both modes, corners      at least 0                  +0.048 ns                 run R12 (func, fast corner;
+                                                                                           shift +0.054 ns)
+Clock gating checks                  at least 0                  met                       run R12, sign-off slack
+Insertion delay, slow corner         at most 2.7 ns              2.516 ns                  run R12, every register and
+                                                                                           SRAM clock pin
+Skew within a domain                 at most 0.6 ns              0.493 ns (clk_core with   run R12, every register and
+                                                                 div_count, slow corner;   SRAM clock pin of the
+                                                                 0.552 ns scan_clk)        domain, both modes
+SRAM clock lead on the core median   at most 0.33 ns             0.158 to 0.315 ns         run R12
+Skew, clk_core to divided clocks     at most 0.6 ns              0.380 ns                  run R12, the two registers of
+                                                                                           each crossing path
+Forwarded clocks to their registers  at most 0.6 ns              0.269 ns                  run R12, the port registers
+                                                                                           of each forwarded clock
+Static IR drop per rail              at most 3%                  0.045%                    run R12 (VSS; VDD 0.042%)
+DRC and LVS                          clean                       0 markers, clean          run R12
+Power at the workload                at most 57.2 mW (10% below  44.5 mW                   run R12
+                                     release 2.1)
+Spare cells, count and reach         section 7.1, 450 um         all 12 kinds, reach 323   run R12, every standard cell
+                                                                 um (none in use)
+Mutants caught, all and control      26 of 30, 14 of 20          27 of 30, 19 of 20        run R12
+Gate-level simulation                every run passes            24 of 24 items, and the   run R12 (gatesim and
+                                                                 25 extra runs             gate-runs)
+Liberty views against flat timing    within 20 ps                within 3.3 ps             run R12, liberty-check
+CI time                              about 20 minutes            765 s, 17 of 17 passed    CI probe of 01393dc (clean
+                                                                                           clone, only PATH set)
+===================================  ==========================  ========================  ============================
+
+2. Open items at release 4.1
+============================
+
+The items below are open. None fails a check of sign-off or of ``make
+signoff``. Those that miss a target, or stand apart from it, are listed in
+``tb/pending`` with their figures, under keys of the project's own.
+
+- **Restart hold** (``restart_hold_limits``). Three cases remain
+  (specification, section 4.5; design review, rows 57 to 59): an old
+  segment reaching its head after the hold's first part behind a release
+  held by ``m_axis``, a second window that reaches only carriers that have
+  not shown the first or a carrier down from one window into the next,
+  and a settings write just before a hold. A carrier four windows behind
+  in one hold takes its fourth mark for a further restart (row 67).
+- **Four-state registers run** (``registers_four_state``). The ``registers`` run in the simulator's
+  four-state mode fails the scheduler's overdue assertion in the cycles
+  before the first reset, where every input of it is unknown; it does so on
+  release 3.1's RTL as well. Sign-off runs the bench in two states, where
+  it passes.
+- **Surviving mutants** (``mutant_lost_resets``). In the release run R12 the mutant check passed
+  at its bars, 27 of 30 and 19 of 20, with four survivors of the draw.
+  Three are lost resets of ``u_store.ev_tx_compressed``,
+  ``u_sched.read_pipe`` and ``u_sched.warm``, which no run can catch. Each
+  register is loaded at every edge of a clock that runs through a core
+  reset, from registers that the reset holds (``commit`` from the
+  compressor's ``out_valid``, ``read_any`` from the gearboxes'
+  ``read_left``, ``warm_start`` from ``started``), so within three core
+  cycles of any reset the mutant holds the same value as the design, and a
+  reset lasts at least 16 (specification, section 5.3). ``warm`` alone
+  differs in the first cycle after the release, where it only masks a
+  carrier that no segment can reach yet, since the cut registers are empty
+  then. The fourth samples a gearbox's carrier side in every core cycle
+  instead of in phase 0 only; the carrier side changes only at clk_car
+  edges, so the two differ only while a car reset changes it between
+  edges, which abandons that segment anyway (record
+  ``runs/release41.rst``, section 5). These are argued from the RTL, not
+  proved by a tool; sign-off's equivalence proofs could not model the
+  design (a loop, and ``$mem_v2``). The gearbox proof (``make
+  gearbox-proof``) passes on release 4.1's RTL (k-induction in 48 s; the
+  store read one core cycle late fails at step 243, as it must); its
+  cover task has not been run on this RTL (``gearbox_cover``).
+- **Protocol model** (``protocol_model``). ``make -C model order`` fails on
+  ``messages_second_order``, the open restart-hold case of a carrier
+  without the first window, a listed miss (model results, section 8.3).
+  The model has not been extended to the mends of release 4.0 nor to
+  release 4.1's cut.
+- **Segment size at a code fall** (``cut_coming_code``). The cut sizes a
+  segment by the code of the edge before its header's, so a fall from 255
+  to a code of 1 to 15 seen one cycle ahead still takes a 128-byte
+  segment, which the overdue pause then bounds (design review, row 70;
+  found by reasoning, not measured).
+- **Extra bench outside the bench check** (``bench_run_limit``).
+  Sign-off's bench takes at most twelve runs (tried again at 1.6d), so the
+  25 restart, port, code-0 and rate runs are an extra bench that coverage
+  and mutants count; ``make restart-rows`` runs them with sign-off's bench
+  check in CI, and ``make gate-runs`` on the routed netlist in ``make
+  signoff``. By the design's own bench alone, which binds at sign-off's
+  release bars, R12's draw catches 25 of 30 (83.3%, against 85%) and 17 of
+  20; two mutants fall only to the extra run ``code_fall_cut``.
+- **Utilization** (``utilization_floorplan``, 51.5% against 52%) and
+  **hold cells** (``hold_cells``, 1,039 hold buffers) are listed with run
+  R11's figures.
+- **Reset lengths** (``credit_reset_lengths``). Run ``credit_after_reset``
+  drives each reset at its minimum length only.
+- **Window count** (``window_count_wrap``), **code-drop residual**
+  (``code_drop_8us``) and **equivalence at a 24-byte window**
+  (``equivalence_24``) stand as in release 2.1 (release notes, section 10).
+
+3. Status at release 4.0
 ========================
 
 Release 4.0 is a new layout from the RTL. It holds release 3.1's restart
@@ -104,7 +264,7 @@ CI time                              about 20 minutes            596 s, 17 of 17
                                                                                            clone, only PATH set)
 ===================================  ==========================  ========================  ============================
 
-2. Open items at release 4.0
+4. Open items at release 4.0
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -171,9 +331,9 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   drives each reset at its minimum length only.
 - **Window count** (``window_count_wrap``), **code-drop residual**
   (``code_drop_8us``) and **equivalence at a 24-byte window**
-  (``equivalence_24``) stand as in release 2.1 (release notes, section 8).
+  (``equivalence_24``) stand as in release 2.1 (release notes, section 10).
 
-3. Status at release 3.1
+5. Status at release 3.1
 ========================
 
 Release 3.1 is release 3.0 with the restart hold mended (specification,
@@ -248,7 +408,7 @@ Liberty views against flat timing    within 20 ps                within 5.8 ps  
 E loop of head select and E advance  positive slack              +1.541 ns (2.102 before)  run E4, flow extraction
 ===================================  ==========================  ========================  ============================
 
-4. Open items at release 3.1
+6. Open items at release 3.1
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -279,14 +439,14 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   eco3-gate-runs`` runs them on the ECO's final netlist in ``make
   signoff``, and ``make restart-rows`` runs release 3.0's five in CI.
 - **Utilization** (``utilization_floorplan``) and **hold cells**
-  (``hold_cells``) stand as in release 3.0 (release notes, section 6).
+  (``hold_cells``) stand as in release 3.0 (release notes, section 8).
 - **Window count** (``window_count_wrap``), **code-drop residual**
   (``code_drop_8us``), **equivalence at a 24-byte window**
   (``equivalence_24``) and the **divider registers**
   (``skew_divider_roots``) stand as in release 2.1 (release notes,
   section 8).
 
-5. Status at release 3.0
+7. Status at release 3.0
 ========================
 
 The block is **signed off** at release 3.0, commit 288a840. ``make
@@ -358,7 +518,7 @@ Gate-level simulation                every run passes            24 of 24 items 
 Liberty views against flat timing    within 20 ps                within 5.8 ps             run Z6, liberty-check
 ===================================  ==========================  ========================  ============================
 
-6. Open items at release 3.0
+8. Open items at release 3.0
 ============================
 
 The items below are open. None fails a check of sign-off or of ``make
@@ -388,7 +548,7 @@ signoff``. Those that miss a target, or stand apart from it, are listed in
   **divider registers** (``skew_divider_roots``) stand as in release 2.1
   (section 8).
 
-7. Status at release 2.1
+9. Status at release 2.1
 ========================
 
 The block is **signed off** at release 2.1, commit 86ef0ec. ``make
@@ -579,8 +739,8 @@ In release 1.0 the same clock check, counting the SRAM clock pins, reads
 1.503 ns of skew (0.311 ns for the registers alone) and 2.524 ns of
 insertion delay (run J).
 
-8. Open items at release 2.1
-============================
+10. Open items at release 2.1
+=============================
 
 
 The items below are open. None fails a check of sign-off or of

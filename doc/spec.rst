@@ -1298,6 +1298,14 @@ others            395            0      0         100.0     100.0
 total            8580         7378   6386          23.4      17.4
 ==============  =====  ===========  =====  ============  ========
 
+Release 4.2's RTL has 8,584 flops in 529 groups. Each gearbox gains the flag
+of a segment's first store read, which joins the group of its read count.
+7,382 load on an enable and 6,386 sit behind a clock gate. Measured by
+``make register-table`` on release 4.2's RTL (commit 9962fe9), a gearbox
+has 371 flops, 350 with an enable and 210 gated, at a duty of 28.7% in the
+workload and 10.3% idle, and the other units are as in release 4.1. The
+mean duty is 23.4% in the workload and 17.4% idle.
+
 9.2 Clock gate rule
 -------------------
 
