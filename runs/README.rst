@@ -48,8 +48,14 @@ check failed until the ECO stage moved its late gated branches, R10
 ``make signoff`` from a clean clone of 98d8d6c, which passed, R11 the
 layout of the review's rate mend in the build folder, and R12 ``make
 signoff`` from a clean clone of bf9a7a8, the release run, which passed
-sign-off and every check of the project. Synthesis is described in its
-own record.
+sign-off and every check of the project. Runs R13 to R16 are release 4.2
+(record ``release42``), the segment request that stands through phase 0:
+R13 the first layout in the build folder, R14 the layout of the review's
+warm-up mend in the build folder, whose clock check failed until the ECO
+stage sized the drivers of its late leaf buffers, R15 ``make signoff``
+from a clean clone of 9962fe9, which passed, and R16 ``make signoff``
+from a clean clone of 142284b, the release run, with the burst check of
+run ``gaps``. Synthesis is described in its own record.
 
 1. Runs
 =======
@@ -118,40 +124,44 @@ R9      ``release41``         clock check   0.779     0.000    0.050     --     
 R10     ``release41``         sign-off      0.779     0.000    0.050     3         0      2,051,086     98d8d6c
 R11     ``release41``         GDS           0.584     0.000    0.051     2                 --            6770dfa
 R12     ``release41``         sign-off      0.584     0.000    0.051     2         0      2,053,042     bf9a7a8
+R13     ``release42``         GDS           0.740     0.000    0.050     4                 --            04bbb8d
+R14     ``release42``         clock check   0.653     0.000    0.050     2                 2,044,362     cb61aca,
+                                                                                                        3a7b503
+R15     ``release42``         sign-off      0.653     0.000    0.050     2         0      2,044,362     9962fe9
+R16     ``release42``         sign-off      0.653     0.000    0.050     2         0      2,044,362     142284b
 ======  ====================  ============  ========  =======  ========  ========  =====  ============  =========
 
 2. Current layout
 =================
 
-Run R12 is the layout of release 4.1, the release run (record
-``release41``): ``make signoff`` from a clean clone of bf9a7a8, which
-rebuilt run R11's layout (the committed views, built from R11, were found
+Run R16 is the layout of release 4.2, the release run (record
+``release42``): ``make signoff`` from a clean clone of 142284b, which
+rebuilt run R14's layout (the committed views, built from R14, were found
 equal). The figures below come from its flow reports, its sign-off run and
-the project's checks in it, except the hold buffers, counted on R11; the
+the project's checks in it, except the hold buffers, counted on R14; the
 clock figures are ``make check-clocks`` on the flow's extraction, which
-equals sign-off's, and run R8's (release 4.0) are given beside them.
+equals sign-off's, and run R12's (release 4.1) are given beside them.
 
 ==============================================  ==================  ==================
-Figure                                          Run R12             Run R8
+Figure                                          Run R16             Run R12
 ==============================================  ==================  ==================
-standard cells as placed, logic / spares        31,731 / 2,113      31,067 / 2,113
-clock gates                                     277                 278
-global route overflow                           2 tracks            5 tracks
+standard cells as placed, logic / spares        30,717 / 2,115      31,731 / 2,113
+clock gates                                     277                 277
+global route overflow                           2 tracks            2 tracks
 router markers, antenna nets                    0, 0                0, 0
-setup WNS slow / fast, flow extraction (ns)     0.584 / 2.875       0.760 / 2.921
-hold WNS slow / fast, flow extraction (ns)      0.106 / 0.051       0.094 / 0.045
-setup / hold slack, sign-off, all corners (ns)  0.606 / 0.048       0.761 / 0.021
-worst insertion delay, slow corner (ns)         2.516               2.495
-skew in clk_core with the SRAMs, slow (ns)      0.493               0.435
-SRAM clock lead on the core median, slow (ns)   0.158 to 0.315      0.130 to 0.281
-hold buffers                                    1,039 (R11)         668, 223 delay
-                                                                    cells (R6)
-power at the workload, IR drop                  44.5 mW, 0.045%     44.2 mW, 0.073%
+setup WNS slow / fast, flow extraction (ns)     0.653 / 2.766       0.584 / 2.875
+hold WNS slow / fast, flow extraction (ns)      0.117 / 0.050       0.106 / 0.051
+setup / hold slack, sign-off, all corners (ns)  0.733 / 0.047       0.606 / 0.048
+worst insertion delay, slow corner (ns)         2.685               2.516
+skew in clk_core with the SRAMs, slow (ns)      0.468               0.493
+SRAM clock lead on the core median, slow (ns)   -0.010 to 0.246     0.158 to 0.315
+hold buffers                                    1,124 (R14)         1,039 (R11)
+power at the workload, IR drop                  44.4 mW, 0.048%     44.5 mW, 0.045%
 DRC markers, LVS                                0, clean            0, clean
 ==============================================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures that sign-off's ``record`` check
-compares, written by the sign-off command with ``--record`` in run R12 and
+compares, written by the sign-off command with ``--record`` in run R16 and
 copied from its clone.
 
 The SRAM taps are tuned against the finished tree by measurement, to a
@@ -161,7 +171,11 @@ at the clk_core pin on Metal5 and Metal4 at double width and spacing, the
 divided trees' buffers above their leaves are ``buf_16``, and the core tree
 carries no delay buffers at its root. The ECO stage moves a clock gate
 whose registers arrive after 2.62 ns one level up the tree (record
-``release41``, section 4); run R12's layout needed none.
+``release41``, section 4), and sizes the driver of a leaf buffer whose
+ungated registers arrive after 2.62 ns, or the leaf itself (record
+``release42``, section 4). In run R16's layout it moved five gates of the
+compressor and sized three drivers and nine leaves; the TX context SRAM
+pair then trails the core median by 0.010 ns.
 
 3. Commands
 ===========
