@@ -125,7 +125,7 @@ R10     ``release41``         sign-off      0.779     0.000    0.050     3      
 R11     ``release41``         GDS           0.584     0.000    0.051     2                 --            6770dfa
 R12     ``release41``         sign-off      0.584     0.000    0.051     2         0      2,053,042     bf9a7a8
 R13     ``release42``         GDS           0.740     0.000    0.050     4                 --            04bbb8d
-R14     ``release42``         clock check   0.653     0.000    0.050     2                 2,044,362     cb61aca,
+R14     ``release42``         clock check   0.653     0.000    0.050     2                2,044,362     cb61aca,
                                                                                                         3a7b503
 R15     ``release42``         sign-off      0.653     0.000    0.050     2         0      2,044,362     9962fe9
 R16     ``release42``         sign-off      0.653     0.000    0.050     2         0      2,044,362     142284b
