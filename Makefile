@@ -503,7 +503,7 @@ model:
 # The gearbox holding register is never empty when its carrier asks: a
 # k-induction proof, and the same model with the store read one core cycle
 # late, which must fail. Outside CI; the proof takes under a minute and
-# the late run about 85 minutes.
+# the late run well over an hour.
 gearbox-proof:
 	cd model/gearbox_feed && rm -rf gearbox_feed_prove gearbox_feed_late && \
 	    sby -f gearbox_feed.sby prove > prove.log 2>&1 && grep -q "DONE (PASS" prove.log && \

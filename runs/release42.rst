@@ -68,7 +68,10 @@ cycle after the cut, and the word is in the stage register a core cycle
 before its last load phase. The proof holds two new relations (at most
 one first read is open, and its gearbox is asking) and passes by
 k-induction in 27 s on the final RTL. Without the priority it fails in
-induction on the first relation.
+induction on the first relation. Its run with the store read one core
+cycle late, which must fail, had reached step 198 of 260 without a failure
+after 3,375 s when this record was written, and is not finished; a first
+run was cut at step 220 by its three-hour time-out.
 
 On the mended RTL ``line_rate`` passes:
 
@@ -246,9 +249,11 @@ of release 4.2 from R16's routed netlist, which equal the RTL's.
 9. Not checked
 ==============
 
-- The gearbox proof's cover task had not reached all three covers when
-  this record was written, and none of its covers reaches a segment cut
-  in phase 0 (``gearbox_cover``).
+- The gearbox proof's cover task reaches its three covers on release 4.2's
+  RTL, but none of them is a segment cut in phase 0 (``gearbox_cover``).
+- The gearbox proof's run with the store read one core cycle late did not
+  finish on release 4.2's RTL (step 198 of 260, no failure yet), so the
+  proof's check is not seen to fail on this RTL (``gearbox_late``).
 - The protocol model was not extended to the request service
   (``protocol_model``).
 - The four mutant survivors are argued, not proved.
