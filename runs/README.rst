@@ -165,7 +165,8 @@ compares, written by the sign-off command with ``--record`` in run R16 and
 copied from its clone.
 
 The SRAM taps are tuned against the finished tree by measurement, to a
-lead of 0.22 ns, and the macro input hold is met by delay cells beside the
+lead of 0.22 ns (R16's routed leads are -0.010 to 0.246 ns, the TX context
+pair behind the median, ``tb/pending`` row ``sram_tap_drift``), and the macro input hold is met by delay cells beside the
 macro pins (specification, section 8.6). The clock trunk runs from a buffer
 at the clk_core pin on Metal5 and Metal4 at double width and spacing, the
 divided trees' buffers above their leaves are ``buf_16``, and the core tree
