@@ -144,7 +144,10 @@ again from R14's routed database, it sized 3 drivers and 9 leaves, and:
 
 The TX context registers of the sized leaves came out later than the
 static estimate, 15 ps inside the limit, because the larger leaves load
-their drivers. The views, clock tables, crossing list and pictures of R14
+their drivers. The TX context SRAM pair's tap hangs on the same
+``sg13g2_buf_2`` net as one of the sized drivers, and went from 0.040 ns
+ahead of the core median to 0.010 ns behind it; the rule checks only the
+largest lead (``sram_tap_drift``). The views, clock tables, crossing list and pictures of R14
 are in commit 9962fe9.
 
 5. Sign-off of the layout (run R15)
@@ -257,6 +260,10 @@ of release 4.2 from R16's routed netlist, which equal the RTL's.
 - The protocol model was not extended to the request service
   (``protocol_model``).
 - The four mutant survivors are argued, not proved.
+- The TX context SRAM pair trails the core median by 0.010 ns against the
+  tuned lead of 0.22 ns, and the latest register leads the median by more
+  than the budget of specification 8.6 (``sram_tap_drift``); setup, skew
+  and lead targets are met.
 - The write latency of interface section 2 (four clk_car cycles) was
   measured on release 4.1's RTL when it was found; the code's path to the
   carriers is unchanged here, and it was not measured again.
