@@ -1925,16 +1925,21 @@ module lag_tb;
         rst_car_n = 1'b1;
         repeat (2) @(posedge clk_core) #1;
         link_check_reset = 0;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 4; k++)
             if (tx_segment[k] != null) begin
                 tx_segment[k].abandoned = 1;
                 tx_segment_end(k);
             end
+        car_reset_warm();
+    endtask
+
+    // warm-up of every carrier from the end of a car reset
+    function automatic void car_reset_warm();
+        for (int k = 0; k < 4; k++)
             warm_until[k] = core_cycle + 8 + timeout_effective();
-        end
         quiet_until = core_cycle + 2 * timeout_effective() + 2000;
         warm_check_held = 1;
-    endtask
+    endfunction
 
     task automatic pulse_rst_cfg_n(input int phase);
         wait_car_phase(phase);

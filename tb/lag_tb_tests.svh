@@ -3971,10 +3971,7 @@
         released = core_cycle;
         repeat (2) @(posedge clk_core) #1;
         link_check_reset = 0;
-        for (int k = 0; k < 4; k++)
-            warm_until[k] = core_cycle + 8 + timeout_effective();
-        quiet_until = core_cycle + 2 * timeout_effective() + 2000;
-        warm_check_held = 1;
+        car_reset_warm();
     endtask
 
     // Every code comes from OVERRIDEk at 255, so a car reset leaves the
